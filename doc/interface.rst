@@ -1,0 +1,495 @@
+Lionfish-DCC interface specification
+====================================
+
+Lionfish-DCC is the tag and directory controller of one 64-bit HBM3 channel used as a
+memory-side cache in front of DDR5. Each cached line sits in HBM with a 64-bit tag word in the
+channel's metadata bits, so one HBM read returns the line, its hit status and its directory
+state. The HBM cache is direct mapped and inclusive of every socket's copies: a line that any
+socket holds is present in HBM, and its tag word names the holders. This page specifies what
+you see at the ports and in the ring registers. It is complete enough to write a checking
+testbench from.
+
+All clk_mem ports are synchronous to the rising edge of ``clk_mem`` (800 MHz). Every output port
+is driven straight from a register, and every input port goes straight into a register, so no
+path runs combinationally from an input port to an output port.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk_mem``, ``clk_ring``, ``scan_clk``
+     - in
+     - 1
+     - 800 MHz main clock, 100 MHz ring clock (asynchronous), 100 MHz scan shift clock
+   * - ``rst_mem_n``, ``rst_ring_n``
+     - in
+     - 1
+     - resets of the ``clk_mem`` and ``clk_ring`` domains, active low, asserted asynchronously
+   * - ``ch_rd_valid``, ``ch_rd_data``, ``ch_rd_tag``, ``ch_rd_id``
+     - in
+     - 1, 512, 64, 8
+     - read return from the channel controller: line, tag word and ID
+   * - ``ch_rd_credit``
+     - out
+     - 1
+     - one read-return credit for each cycle it is high
+   * - ``ch_cmd_rd_valid``, ``ch_cmd_rd_set``, ``ch_cmd_rd_id``
+     - out
+     - 1, 24, 8
+     - command read slot: read the set and return it with this ID
+   * - ``ch_cmd_wr_valid``, ``ch_cmd_wr_line``, ``ch_cmd_wr_set``, ``ch_cmd_wr_data``, ``ch_cmd_wr_tag``
+     - out
+     - 1, 1, 24, 512, 64
+     - command write slot: write the tag word, and the line too when ``ch_cmd_wr_line`` is 1
+   * - ``ch_cmd_rd_credit``, ``ch_cmd_wr_credit``
+     - in
+     - 1, 1
+     - one command credit of each slot for each cycle it is high
+   * - ``msh_req_valid``, ``msh_req_ready``, ``msh_req_data``
+     - in, out, in
+     - 1, 1, 96
+     - mesh requests
+   * - ``msh_wb_valid``, ``msh_wb_ready``, ``msh_wb_kind``, ``msh_wb_entry``, ``msh_wb_socket``, ``msh_wb_mask``, ``msh_wb_data``
+     - in, out, in...
+     - 1, 1, 2, 6, 3, 64, 512
+     - writeback data, snoop responses and DDR5 fills, each naming a tracker entry
+   * - ``msh_rsp_valid``, ``msh_rsp_ready``, ``msh_rsp_status``, ``msh_rsp_socket``, ``msh_rsp_txn``, ``msh_rsp_entry``, ``msh_rsp_data``
+     - out, in, out...
+     - 1, 1, 3, 3, 24, 6, 512
+     - responses to the requesting socket
+   * - ``msh_vic_valid``, ``msh_vic_ready``, ``msh_vic_addr``, ``msh_vic_data``
+     - out, in, out, out
+     - 1, 1, 46, 512
+     - dirty lines evicted from HBM, bound for DDR5
+   * - ``msh_snp_valid``, ``msh_snp_ready``, ``msh_snp_data``
+     - out, in, out
+     - 1, 1, 80
+     - snoops to sockets
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``
+     - in, in, out, out
+     - 1, 16, 1, 16
+     - daisy-chained register ring, ``clk_ring`` domain
+   * - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 16, 16
+     - scan test: 16 chains shifted by ``scan_clk``
+
+Addresses and the tag word
+--------------------------
+
+A line address is the physical address bits 51:6 (46 bits). Its bits 5:0 select the channel,
+which is constant for this block and held in the ring register CHANNEL. Bits 29:6 are the HBM
+set index (24 bits, 16 M sets of one line, 1 GiB) and bits 45:30 the tag (16 bits).
+
+The tag word is 56 payload bits protected by 8 check bits of a Hsiao SEC-DED code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 15:0
+     - tag
+     - address tag of the line in the set
+   * - 16
+     - valid
+     - the set holds a line
+   * - 17
+     - dirty
+     - the HBM copy differs from DDR5
+   * - 19:18
+     - state
+     - directory state: 0 invalid (no socket holds the line), 1 shared, 2 remote-owned
+   * - 27:20
+     - vector
+     - sharer vector (shared) or the owner's bit alone (remote-owned), bit k for socket k
+   * - 55:28
+     - reserved
+     - written as 0
+   * - 63:56
+     - check
+     - check bit k is the XOR of the payload bits whose code column has bit k set
+
+The code column of payload bit i is the i-th 8-bit value of weight three in increasing numeric
+order (bit 0 has 8'b0000_0111, bit 55 has 8'b1110_0000). Check bit k has the column with only
+bit k set. On a read the syndrome (recomputed check XOR received check) is decoded: zero is
+clean, a payload column flips that payload bit, a single set bit is a check-bit error, and any
+other syndrome is uncorrectable. A corrected word counts in CE_COUNT. An uncorrectable word
+is handled as in `Uncorrectable tag words`_.
+
+Channel controller link
+-----------------------
+
+Command slots
+~~~~~~~~~~~~~
+
+``ch_cmd`` carries one read slot and one write slot in each cycle. Each slot has its own credit
+counter in the block. The counters are zero after reset, each cycle with ``ch_cmd_rd_credit``
+(or ``ch_cmd_wr_credit``) high adds one, and each command sent in that slot takes one. The block
+counts up to 63 credits of each slot, so the controller must never hold out more than 63. The
+block never sends a command without a credit. After ``rst_mem_n`` the controller returns its
+initial credits by pulsing the credit inputs.
+
+A read command (``ch_cmd_rd_valid``) reads set ``ch_cmd_rd_set`` and names the tracker entry in
+``ch_cmd_rd_id`` (bits 5:0; bits 7:6 are 0). A write command (``ch_cmd_wr_valid``) writes the tag
+word ``ch_cmd_wr_tag`` to set ``ch_cmd_wr_set``, and with ``ch_cmd_wr_line`` at 1 also the line
+``ch_cmd_wr_data``. With ``ch_cmd_wr_line`` at 0 the data bus carries no meaning. The block sends
+each tag word with a correct check byte.
+
+The controller must perform commands to one set in the order they leave the block: a read
+sent in a later cycle than a write to the same set returns the written tag word and line.
+
+Read returns
+~~~~~~~~~~~~
+
+A read returns one beat on ``ch_rd`` with the set's line, its tag word and the ID of the read.
+Bits 7:6 of ``ch_rd_id`` are ignored. The block returns one ``ch_rd`` credit, by raising
+``ch_rd_credit`` for one cycle, in the same cycle as each read command leaves, because the
+return slot of a read is reserved with its tracker entry. The controller needs a credit to send
+a beat and holds none after reset. The controller returns each read exactly once, in any
+order. Beats offered while ``rst_mem_n`` is asserted are ignored.
+
+Mesh links
+----------
+
+Every mesh link is a valid/ready link. A transfer happens in a cycle where both valid and
+ready are high. A sender holds valid and its payload unchanged until the transfer. The block
+raises its ready outputs and valid outputs only from registers, and never lowers a valid
+before its transfer.
+
+Requests
+~~~~~~~~
+
+.. list-table:: ``msh_req_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 45:0
+     - address
+     - line address; bits 5:0 (channel) are not used by this block
+   * - 48:46
+     - op
+     - 1 read shared (RD_S), 2 read for ownership (RD_X), 3 writeback (WB); other codes must not be sent
+   * - 51:49
+     - socket
+     - requesting socket
+   * - 75:52
+     - txn
+     - transaction tag, returned unchanged in the response; (socket, txn) is unique among a socket's open requests
+   * - 95:76
+     - reserved
+     - not used by this block
+
+A request is accepted whenever a tracker entry is free. Requests from any sockets may name the
+same line or set; `Ordering and races`_ gives the outcome. A writeback (WB) announces that the
+socket, the line's owner, wants to write the line back. The block answers it with
+RSP_WB_GO naming an entry, and the socket then sends its data on ``msh_wb``.
+
+Writeback data, snoop responses and fills
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every ``msh_wb`` message names a tracker entry in ``msh_wb_entry``, so it never needs a new
+entry and never waits behind ``msh_req``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``msh_wb_kind``
+     - name
+     - sent by
+     - meaning
+   * - 0
+     - WB_DATA
+     - the socket that received RSP_WB_GO
+     - writeback data; byte k of ``msh_wb_data`` is written where ``msh_wb_mask`` bit k is 1
+   * - 1
+     - WB_ACK
+     - a snooped socket
+     - acknowledgement without data, from socket ``msh_wb_socket``
+   * - 2
+     - WB_RECALL
+     - the socket that received SNP_RECALL
+     - acknowledgement with the whole line (the owner's copy); mask ignored
+   * - 3
+     - WB_FILL
+     - the mesh stop, after RSP_FILL
+     - the whole line read from DDR5; mask and socket ignored
+
+``msh_wb`` accepts one message a cycle while the write buffer's single port is free. A stream of
+writebacks alone runs at one every two cycles, because each needs a write buffer write and a
+merge read on one single-port memory pair. ``msh_wb_ready`` is low in the cycles that this takes.
+
+Responses
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``msh_rsp_status``
+     - name
+     - meaning
+   * - 0
+     - RSP_DATA
+     - the line, for RD_S or RD_X, in ``msh_rsp_data``
+   * - 1
+     - RSP_FILL
+     - the line missed in HBM. The mesh stop reads it from DDR5, gives it to the requester, and returns it on ``msh_wb`` as WB_FILL naming ``msh_rsp_entry``
+   * - 2
+     - RSP_WB_GO
+     - send the writeback data for ``msh_rsp_txn`` as WB_DATA naming ``msh_rsp_entry``
+   * - 3
+     - RSP_POISON
+     - the line's tag word is uncorrectable; the requester gets no data and must treat the line as poisoned
+
+``msh_rsp_socket`` and ``msh_rsp_txn`` are those of the request. ``msh_rsp_data`` is zero except
+for RSP_DATA. Responses leave in any order.
+
+Victims and snoops
+~~~~~~~~~~~~~~~~~~
+
+``msh_vic`` carries a dirty line evicted from HBM, with its full 46-bit line address (channel bits
+from CHANNEL). Victims leave in any order.
+
+.. list-table:: ``msh_snp_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 1:0
+     - kind
+     - 1 SNP_INV (invalidate, answer WB_ACK), 2 SNP_RECALL (give up the line, answer WB_RECALL with the data or WB_ACK without)
+   * - 4:2
+     - target
+     - snooped socket
+   * - 10:5
+     - entry
+     - tracker entry to name in the answer
+   * - 56:11
+     - address
+     - line address, channel bits from CHANNEL
+   * - 79:57
+     - reserved
+     - 0
+
+What the mesh must guarantee
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block relies on these rules of the mesh stop and the sockets. The message model in
+``model/`` checks the protocol under them.
+
+1. Every snoop is answered by exactly one ``msh_wb`` message from the snooped socket naming the
+   snoop's entry: WB_ACK for SNP_INV, and WB_RECALL or WB_ACK for SNP_RECALL. A socket answers
+   a snoop without waiting for any of its own requests.
+2. After RSP_WB_GO the socket sends exactly one WB_DATA for that entry. A socket keeps the data
+   of a line that it is writing back until it has sent WB_DATA, and answers a SNP_RECALL for
+   that line with WB_RECALL and that data.
+3. After RSP_FILL the mesh stop sends exactly one WB_FILL for that entry, read from DDR5 after
+   every victim that it accepted on ``msh_vic`` before it accepted the RSP_FILL.
+4. A DDR5 read that the mesh stop issues after accepting a victim returns that victim's data.
+5. ``msh_rsp``, ``msh_vic`` and ``msh_snp`` are eventually accepted without waiting for the
+   block to accept anything, and ``msh_wb`` messages are sent without waiting for ``msh_req``.
+6. Sockets drop clean lines silently, and an owner writes a modified line back (WB) before it
+   drops it.
+
+Transactions
+------------
+
+The outcome of each request depends on the tag word read from HBM. Let s be the requesting
+socket, A the requested line and V the line that the set holds.
+
+Reads that hit
+~~~~~~~~~~~~~~
+
+A read hits when the tag word is valid and its tag equals A's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - state read
+     - snoops
+     - response
+     - state written
+   * - RD_S
+     - invalid
+     - none
+     - RSP_DATA from HBM
+     - shared, {s}
+   * - RD_S
+     - shared, vector v
+     - none
+     - RSP_DATA from HBM
+     - shared, v with s
+   * - RD_S
+     - remote-owned by s
+     - none
+     - RSP_DATA from HBM
+     - shared, {s}
+   * - RD_S or RD_X
+     - remote-owned by o, o not s
+     - SNP_RECALL to o
+     - RSP_DATA, the owner's data if it sent WB_RECALL, else HBM's
+     - RD_S: shared, {s}; RD_X: remote-owned by s
+   * - RD_X
+     - invalid, or shared with no socket but s, or remote-owned by s
+     - none
+     - RSP_DATA from HBM
+     - remote-owned by s
+   * - RD_X
+     - shared, vector v with other sockets
+     - SNP_INV to each socket of v but s
+     - RSP_DATA from HBM, after every WB_ACK
+     - remote-owned by s
+
+The dirty bit written is the dirty bit read, or 1 when the owner sent WB_RECALL. Each read that
+hits writes its tag word back: a line write with the owner's data when the owner sent
+WB_RECALL, otherwise a tag-word write.
+
+Reads that miss
+~~~~~~~~~~~~~~~
+
+A read misses when the tag word is not valid or names another tag. The block replaces V with A.
+It first takes V back from every socket that holds it, because the tag word is V's only
+directory record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - V's state
+     - snoops, for V
+     - victim on ``msh_vic``
+   * - not valid, or invalid state
+     - none
+     - V with HBM's data when V is dirty, else none
+   * - shared, vector v
+     - SNP_INV to each socket of v
+     - V with HBM's data when V is dirty, else none
+   * - remote-owned by o
+     - SNP_RECALL to o
+     - V with the owner's data if o sent WB_RECALL, else with HBM's data when V is dirty, else none
+
+After every answer is in, the victim (if any) and the response RSP_FILL leave. When WB_FILL
+arrives, the block writes the line with tag word {A, valid, clean, shared {s}} for RD_S or
+{A, valid, clean, remote-owned by s} for RD_X.
+
+Writebacks
+~~~~~~~~~~
+
+A WB is answered with RSP_WB_GO as soon as it has an entry. Its data is merged when both the
+data and the tag word are in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tag word read
+     - outcome
+   * - hit, remote-owned by s
+     - line write: HBM's line with the bytes of WB_DATA whose mask bit is 1, tag word {A, valid, dirty, invalid state, empty vector}
+   * - any other (miss, or s not the owner)
+     - the data is stale (the line was recalled after s sent the WB, and the recall carried the same data); it is dropped and nothing is written
+
+Because the cache is inclusive, a writeback from the owner always hits. A miss happens only when
+the line was recalled or replaced while the WB was on its way, and then its data already
+reached HBM or DDR5 with the recall.
+
+Uncorrectable tag words
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An uncorrectable tag word is never rewritten. A read of that set is answered RSP_POISON, with
+no snoop, victim or write. A WB data to that set is dropped. The first such set is recorded in
+UE_SET with UE, and a later one at another set sets UE_MORE. Every request to the set is
+poisoned until software writes COMMAND.SCRUB with that set in SCRUB_SET, after it has dealt
+with the loss. The scrub is ordered with requests like a request: it waits for every earlier
+entry of the set and then writes the tag word {tag 0, not valid, clean, invalid state, empty
+vector}. SCRUB_BUSY is 1 from the command until that write has left.
+
+Latency and throughput
+----------------------
+
+Let cycle 0 be the cycle in which a tag word is at ``ch_rd``. With the mesh link ready and
+nothing ahead of it, the decision is at the mesh port in cycle 4: the response of a read that
+needs no snoop at ``msh_rsp``, or the first snoop at ``msh_snp``. This is within the required 5
+cycles. The victim of a miss without snoops is at ``msh_vic`` in cycle 4, and the tag-word
+write of a hit at ``ch_cmd`` in cycle 4.
+
+An entry is held from the request until its response, tag-word write and victim have left and
+its snoops are answered. For a hit that is about 30 cycles at a 24-cycle read latency, so
+TRACKER_DEPTH entries sustain min(1, TRACKER_DEPTH / 30) lines a cycle. A miss also holds its
+entry through the DDR5 fill. Writebacks alone run at 0.5 a cycle.
+
+Ordering and races
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two requests to one line, in consecutive cycles or later
+     - both are served in the order accepted; the second waits until the first's entry is free and then reads HBM, so it sees the tag word written by the first
+   * - two requests to different lines of one set
+     - as above: the second waits for the first, then reads the set again
+   * - a request to a line whose victim has not yet been accepted on ``msh_vic``
+     - it waits, because the victim's entry holds the set until the victim is accepted
+   * - a WB racing a SNP_RECALL of the same line
+     - if the WB has the older entry, it merges and the later read finds the line invalid with no snoop; otherwise the owner answers the recall with WB_RECALL and the WB's data is dropped as stale
+   * - a snoop answer racing a new request to the same set
+     - the answer enters on ``msh_wb`` without waiting; the request waits for the entry to free
+   * - two snoop answers for one entry in consecutive cycles
+     - each updates the entry's directory state in one cycle, and the second sees the first's update
+   * - tracker full
+     - ``msh_req_ready`` is low until an entry frees; ``msh_wb`` is not affected
+   * - ``msh_rsp``, ``msh_vic`` or ``msh_snp`` stalled
+     - the affected entries wait with their data in the buffers; nothing is lost, and decoding stops only when the tracker is full
+   * - return buffer bank conflict
+     - none: the line of entry e goes to address e of the pair that is not being read in that cycle
+   * - request and scrub to one set
+     - in the order they took their entries
+   * - WB_DATA before or after the tag word returns
+     - either order gives the same result
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_mem_n``
+     - 64 ``clk_mem`` cycles
+     - clears the tracker, the buffers' state, all credit counters, the response, victim and snoop queues and UE, UE_MORE, CE, CE_COUNT and SCRUB_BUSY. At assertion ``msh_req_ready``, ``msh_wb_ready``, ``ch_rd_credit`` and every valid output fall at once (asynchronously). ``ch_rd`` beats are ignored. The ring keeps working, STATUS.MEM_RESET is 1, and accesses to the clk_mem registers are refused.
+   * - ``rst_ring_n``
+     - 8 ``clk_ring`` cycles
+     - clears the ring node, CHANNEL, SCRUB_SET and REFUSED. The clk_mem side keeps serving traffic, and takes CHANNEL = 0 once the ring side is out of reset.
+   * - both
+     - the longer of the two
+     - both of the above
+
+The channel controller and the mesh stop reset their link state with ``rst_mem_n``, so both ends
+restart credit counts together and no transfer is open across a reset. ``msh_req_ready`` and
+``msh_wb_ready`` first rise within 4 ``clk_mem`` cycles after ``rst_mem_n`` rises, and a transfer in
+that first cycle is accepted normally.
+
+Register ring
+-------------
+
+The register ring is specified in ``doc/ring.rst``.
+
+Scan
+----
+
+In shift mode ``scan_mode`` is 1, ``scan_clk`` clocks both domains, and ``scan_en`` at 1 shifts the
+16 chains from ``scan_in[k]`` to ``scan_out[k]``. Scan flops in ASAP7 have only an inverting output,
+so a chain may invert its data. With ``scan_mode`` at 0, ``scan_out`` carries no meaning.

@@ -1,0 +1,364 @@
+Lionfish-DCC design plan
+========================
+
+Lionfish-DCC is the tag and directory controller of one HBM3 channel, built in ASAP7 at 800 MHz
+(``clk_mem``, 1.25 ns) as one flat level, ``lionfish_dcc``. It decodes one returned line and
+issues one tag-word write each cycle against a channel controller with a 24-cycle read
+latency. What you see at the ports is in ``doc/interface.rst``. This page gives the inside:
+units, pipeline, tracker, memories, clocks and the floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``lf_req_intake``
+     - two-entry input queue of ``msh_req``, with a registered ready
+   * - ``lf_tracker``
+     - ``TRACKER_DEPTH`` entries of in-flight requests, the set compare at allocation, the
+       dependency matrix, the read arbiter, every directory read-modify-write, entry release
+   * - ``lf_tag_decoder``
+     - C0 and C1: channel input register, SEC-DED syndrome and correction
+   * - ``lf_dir_update``
+     - C2: tag compare and the decision (new tag word, snoops, response, victim, write)
+   * - ``lf_completion``
+     - K0 and K1: completion passes, which read the buffers, merge and send a response, a
+       tag-word or line write and a victim
+   * - ``lf_snoop_issuer``
+     - one snoop a cycle from the entries' pending snoop vectors to ``msh_snp``
+   * - ``lf_wb_intake``
+     - two-entry input queue of ``msh_wb``, with a registered ready
+   * - ``lf_return_buffer``
+     - ``rbuf`` pairs 0 and 1, one write and one read a cycle on different pairs
+   * - ``lf_write_buffer``
+     - ``wbuf`` pair and its byte masks in flip-flops
+   * - ``lf_line_merge``
+     - byte merge of a ``wbuf`` line over an ``rbuf`` line
+   * - ``lf_victim_buffer``
+     - ``vbuf`` pair, the victim bypass and ``msh_vic``
+   * - ``lf_rsp_queue``
+     - response queue and ``msh_rsp``
+   * - ``lf_channel_out``
+     - ``ch_cmd`` slots, credit counters, ``ch_rd_credit``, the check-byte encoder
+   * - ``lf_ring``
+     - register ring node, status registers and the crossings to ``clk_mem``
+   * - wrappers
+     - ``lf_sram_64x256``, ``lf_clock_gate``, ``lf_sync``, ``lf_reset_sync``, ``lf_clock_mux``,
+       and the code modules ``lf_secded_encode`` and ``lf_secded_decode``
+
+One entry, one slot
+-------------------
+
+Every memory slot that a transaction uses is addressed by its tracker entry number e. Its
+line returns into address e of one ``rbuf`` pair, its writeback, recall or fill data goes to
+address e of ``wbuf``, and its victim waits at address e of ``vbuf``. ``TRACKER_DEPTH`` is at most
+48, so every slot fits in 64 words, and nothing needs a free list or a reservation: a recall's
+``wbuf`` slot and a victim's ``vbuf`` slot exist as long as the entry does. Every ``msh_wb`` message
+names its entry, so none of them waits for a resource behind ``msh_req``, which breaks the
+deadlock of design-review finding DR-7.
+
+An entry is released only when its response, its write and its victim have left (the victim
+accepted on ``msh_vic``), its snoops are answered, and, for a writeback, its data has arrived.
+A request whose set matches a live entry waits until that entry is released and then reads
+HBM. This one rule orders same-line races (DR-6), same-set races of different lines, and a
+request behind the victim of its own line.
+
+Pipeline
+--------
+
+Cycle numbers count from the cycle in which a beat is at ``ch_rd`` (cycle 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - work
+   * - 0
+     - port
+     - ``ch_rd`` beat at the port, captured into the C0 register
+   * - 1
+     - C0
+     - syndrome and correction of the tag word into the C1 register; the line is written to
+       address e of the ``rbuf`` pair that K0 is not reading; entry e's static fields are looked
+       up into the C1 register
+   * - 2
+     - C1, K0
+     - tag compare and decision (``lf_dir_update``); entry e is updated at the end of the cycle;
+       the fresh completion pass for e reads ``rbuf`` (and ``wbuf`` for a writeback)
+   * - 3
+     - K1
+     - merge; the response, write and victim are loaded into their port registers; snoops of
+       the decision are arbitrated and the first loaded into ``msh_snp``
+   * - 4
+     - port
+     - response, first snoop, victim and tag-word write at their ports
+
+Requests enter through ``lf_req_intake`` and take an entry one cycle after they are accepted.
+The read command leaves the cycle after allocation at the earliest. An entry that needs no
+snoop is released after cycle 3, about 30 cycles after the request.
+
+Tracker
+-------
+
+Entry fields
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - written by
+   * - ``valid``
+     - 1
+     - allocation, release
+   * - ``op``
+     - 2
+     - allocation: RD_S, RD_X, WB or SCRUB
+   * - ``socket``, ``txn``, ``set``, ``tag``
+     - 3, 24, 24, 16
+     - allocation
+   * - ``dep``
+     - ``TRACKER_DEPTH``
+     - allocation (live entries of the same set); a column is cleared when its entry is
+       released
+   * - ``issued``
+     - 1
+     - read arbiter (set at allocation for SCRUB)
+   * - ``decided``
+     - 1
+     - decision (set at allocation for SCRUB)
+   * - ``pair``
+     - 1
+     - C0: the ``rbuf`` pair that holds the line
+   * - ``vtag``
+     - 16
+     - decision: the tag of the line the set held
+   * - ``new_word``
+     - 28
+     - decision: tag word payload bits 27:0 to write
+   * - ``snp_kind``, ``snp_victim``
+     - 1, 1
+     - decision: SNP_INV or SNP_RECALL; the snoops address the old line (``vtag``)
+   * - ``snp_todo``
+     - 8
+     - decision; the snoop issuer clears a bit per snoop sent
+   * - ``snp_wait``
+     - 8
+     - decision; WB_ACK and WB_RECALL clear the sender's bit
+   * - ``rsp_todo``, ``rsp_status``
+     - 1, 2
+     - allocation (RSP_WB_GO for WB), decision; cleared by the pass that sends it
+   * - ``wr_todo``, ``wr_line``
+     - 1, 1
+     - decision or WB_FILL; cleared by the pass or the fill bypass that sends it
+   * - ``fill_wait``
+     - 1
+     - decision (miss); cleared by WB_FILL
+   * - ``vic_todo``, ``vic_dirty``
+     - 1, 1
+     - decision; cleared by the pass that handles the victim
+   * - ``vic_pend``
+     - 1
+     - set by that pass when a victim is sent; cleared when ``msh_vic`` accepts it
+   * - ``wdata``
+     - 1
+     - WB_DATA, WB_RECALL or a WB_FILL written to ``wbuf``
+
+Every field is a flip-flop, and every event on an entry is a read-modify-write of these
+fields completed in one cycle. Events on one entry in one cycle touch different fields, and an
+event in the next cycle sees the result. This is the one-cycle directory read-modify-write of
+the specification: acknowledgements arriving in consecutive cycles each clear their own
+``snp_wait`` bit, and a request to the set in the next cycle finds the entry live.
+
+Allocation
+~~~~~~~~~~
+
+Each cycle the tracker takes the head of ``lf_req_intake`` (or a pending scrub from the ring,
+which goes first) into the lowest free entry. The head's set index is compared with the set of
+every live entry. The matches, less any entry released in the same cycle, become the new
+entry's ``dep`` row. A WB entry starts with ``rsp_todo`` and RSP_WB_GO, so its go-ahead leaves at
+once. A SCRUB entry starts issued and decided, with ``wr_todo``, a tag-word write and
+``new_word`` zero.
+
+Read issue
+~~~~~~~~~~
+
+An entry that is live, not issued, not SCRUB and has an empty ``dep`` row may read. One such
+entry a cycle, by round robin, goes to the read slot of ``lf_channel_out`` while a read credit is
+available, and is marked issued.
+
+Decision
+~~~~~~~~
+
+``lf_dir_update`` computes, from the corrected tag word and the entry's op, socket and tag, the
+outcome of the tables in ``doc/interface.rst``: hit, the snoop vector and kind, whether they
+address the old line, ``new_word`` (with the dirty bit read; a line write of recalled data sets
+it), the response status, the write (tag word, merged line, or line on fill), the victim and
+its dirty bit, and UE or CE events for the ring. An uncorrectable word gives RSP_POISON for a
+read and a drop for a WB, with no write, snoop or victim.
+
+Entry release
+~~~~~~~~~~~~~
+
+An entry is released at the end of a cycle in which it is live, decided and has an empty
+``dep`` row, no ``snp_todo``, ``snp_wait``, ``rsp_todo``, ``wr_todo``, ``vic_todo``, ``vic_pend`` or
+``fill_wait``, and, for a WB, ``wdata``. Its column of every ``dep`` row clears in the same
+edge.
+
+Completion passes
+-----------------
+
+A completion pass handles one entry in two cycles. In K0 it reads address e of the entry's
+``rbuf`` pair and, when the entry has ``wdata`` or is a WB, address e of ``wbuf``, and latches the
+entry's fields and byte mask into the K1 register. In K1 the merged line (``wbuf`` bytes where
+the mask is set, ``rbuf`` bytes elsewhere, and ``rbuf`` alone without ``wdata``) goes to every
+output that the pass carries: ``lf_rsp_queue`` (RSP_DATA only; other statuses carry zero data),
+the write slot of ``lf_channel_out``, and ``lf_victim_buffer``. The pass clears the entry's todo
+flags in K0, so no other pass takes the same action.
+
+A pass carries each action whose conditions hold in K0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - action
+     - conditions
+   * - response
+     - ``rsp_todo``; for RSP_WB_GO nothing else; otherwise decided, no ``snp_todo`` or
+       ``snp_wait``, no ``vic_todo`` left after this pass, and space reserved in ``lf_rsp_queue``
+   * - write
+     - ``wr_todo``, decided, no ``snp_todo`` or ``snp_wait``, no ``fill_wait``, ``wdata`` if it is a
+       line write, empty ``dep`` row, and a write credit reserved
+   * - victim
+     - ``vic_todo``, decided, no ``snp_todo`` or ``snp_wait``; the victim is sent when
+       ``vic_dirty`` or ``wdata`` (recalled data), otherwise only the flag clears
+
+RSP_FILL never leaves ahead of its victim, because WB_FILL overwrites ``wbuf`` address e, which
+may hold the recalled data of the victim.
+
+Each cycle K0 takes the fresh pass of the entry in C1, if there is one. Its actions come from
+the decision made in the same cycle and need no snoop. What it cannot carry (for want of a
+credit, queue space, or writeback data) is left in the entry's todo flags. In other cycles K0
+takes, by round robin, an entry with an action ready. Fresh passes come first because they
+carry the 5-cycle latency. Parked passes can starve only while decisions arrive every cycle,
+and they stop arriving once the tracker is full.
+
+A WB_FILL at the head of ``lf_wb_intake`` is written straight to the write slot of
+``lf_channel_out`` (the fill bypass) in a cycle where K1 carries no write and a credit is left
+after K0's reservation. Otherwise it is written to ``wbuf`` and the entry gets ``wr_todo``, so a
+later pass writes it. The bypass keeps a stream of misses at one line a cycle, since a fill
+then costs no ``wbuf`` access.
+
+Memories
+--------
+
+Eight ``fakeram7_64x256`` macros (64 words of 256 bits, 33.25 x 46.8 um, single port, pins on one
+46.8 um edge on M4) are used in pairs, the low and high 256 bits of a line at the same
+address. They read in 218 ps and need 50 ps of setup and hold. Their view is typical only, so
+timing derates them by 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - written
+     - read
+     - port use
+   * - ``rbuf`` pair 0 and pair 1
+     - C0, address e of the pair not read in that cycle
+     - K0
+     - one write and one read a cycle in different pairs, so no bank conflict exists
+   * - ``wbuf``
+     - ``msh_wb`` head (WB_DATA, WB_RECALL, WB_FILL not bypassed)
+     - K0
+     - K0's read goes first; the ``msh_wb`` head waits, and ``msh_wb_ready`` falls when the queue
+       fills
+   * - ``vbuf``
+     - K1, when ``msh_vic`` cannot take the victim
+     - drain
+     - the write goes first; a drain read is speculative, and a drained victim that finds the
+       port register busy is read again later
+
+A victim goes from K1 straight into the ``msh_vic`` port register whenever that register is free
+in that cycle, even when ``vbuf`` holds older victims. Victims leave in any order. ``vbuf`` can never
+overflow, because each victim occupies its own entry's slot. A drained line that arrives at the
+port register takes it ahead of a K1 victim, which then goes to ``vbuf``, so older victims drain
+even in a steady stream.
+
+The byte masks of ``wbuf`` are flip-flops beside it (``TRACKER_DEPTH`` x 64). A WB_DATA stores its
+mask, and WB_RECALL and a written WB_FILL store all ones.
+
+Module interfaces
+-----------------
+
+Signals named here connect the units in ``rtl/lionfish_dcc.sv``. E is ``TRACKER_DEPTH``. Every
+clk_mem module takes ``clk`` and ``rst_n`` (the synchronized ``clk_mem`` reset, used
+synchronously). Modules with port registers that clear asynchronously also take
+``rst_async_n`` (the same synchronized reset, used as an asynchronous clear).
+
+``lf_req_intake``: ``msh_req_*`` ports; ``head_valid``, ``head_op[2:0]``, ``head_socket[2:0]``,
+``head_txn[23:0]``, ``head_set[23:0]``, ``head_tag[15:0]`` out; ``pop`` in. Two entries; the ready
+register is high when at most one entry will be full at the end of the cycle.
+
+``lf_wb_intake``: ``msh_wb_*`` ports; ``head_valid``, ``head_kind[1:0]``, ``head_entry[5:0]``,
+``head_socket[2:0]``, ``head_mask[63:0]``, ``head_data[511:0]`` out; ``pop`` in. Same queue rule.
+
+``lf_tag_decoder``: ``ch_rd_*`` ports; ``c0_valid``, ``c0_entry[5:0]``, ``c0_data[511:0]`` out (the
+C0 register); ``c1_valid``, ``c1_entry[5:0]``, ``c1_payload[55:0]``, ``c1_corrected``,
+``c1_uncorrectable`` out (the C1 register). Beats are ignored while reset is asserted.
+
+``lf_return_buffer``: ``write_enable``, ``write_pair``, ``write_address[5:0]``,
+``write_data[511:0]``, ``read_enable``, ``read_pair``, ``read_address[5:0]`` in; ``read_data[511:0]``
+out, valid in the cycle after ``read_enable``. A write and a read in one cycle never use the same
+pair. Macro instances ``u_pair0_low``, ``u_pair0_high``, ``u_pair1_low``, ``u_pair1_high``.
+
+``lf_write_buffer``: ``read_enable``, ``read_address[5:0]`` in, ``read_data[511:0]`` out (next
+cycle); ``write_enable``, ``write_address[5:0]``, ``write_data[511:0]``, ``write_mask[63:0]`` in;
+``mask_address[5:0]`` in, ``mask[63:0]`` out (combinational from the mask flip-flops). Never a read
+and a write in one cycle. Macro instances ``u_low``, ``u_high``.
+
+``lf_line_merge``: ``base[511:0]``, ``over[511:0]``, ``mask[63:0]``, ``use_over`` in; ``line[511:0]``
+out.
+
+``lf_victim_buffer``: ``push_valid``, ``push_entry[5:0]``, ``push_address[45:0]``,
+``push_data[511:0]`` in (K1); ``drain_entry[5:0]`` out and ``drain_address[45:0]`` in (the address of
+a ``vbuf`` victim, looked up in the tracker); ``msh_vic_*`` ports; ``accept_valid``,
+``accept_entry[5:0]`` out, for the cycle in which ``msh_vic`` accepts a victim. Macro instances
+``u_low``, ``u_high``.
+
+``lf_rsp_queue``: ``reserve`` in (K0), ``space`` out (a reservation may be made this cycle);
+``push_valid``, ``push_status[2:0]``, ``push_socket[2:0]``, ``push_txn[23:0]``, ``push_entry[5:0]``,
+``push_data[511:0]`` in (K1); ``msh_rsp_*`` ports. A push into an empty queue reaches the port
+register at the end of the same cycle.
+
+``lf_channel_out``: ``read_credit`` out (a read may be issued this cycle), ``read_issue``,
+``read_set[23:0]``, ``read_entry[5:0]`` in; ``write_credit`` out (a write credit is free for K0 to
+reserve), ``write_spare`` out (a second credit is free, for the fill bypass in the same cycle),
+``write_reserve`` in (K0), ``write_push``, ``write_line``, ``write_set[23:0]``,
+``write_data[511:0]``, ``write_word[27:0]`` in (K1 or the fill bypass; the module encodes the
+check byte); ``ch_cmd_*`` and ``ch_rd_credit`` ports.
+
+``lf_ring``: see ``doc/ring.rst``; at ``clk_mem`` it gives ``mem_channel[5:0]`` and the scrub
+request, and takes the UE and CE events.
+
+The tracker, decision, completion and snoop issuer (``lf_tracker``, ``lf_dir_update``,
+``lf_completion``, ``lf_snoop_issuer``) connect to each other as their author finds best. To the
+modules above they present the signals named there.
+
+Clocks and resets
+-----------------
+
+``clk_mem`` and ``clk_ring`` each enter through ``lf_clock_mux``, which selects ``scan_clk`` when
+``scan_mode`` is 1. Each reset passes ``lf_reset_sync`` in its own domain, and the ring crossings
+use synchronized copies of the other domain's reset. Every register is reset synchronously
+from the synchronized reset, except the synchronizer stages, the reset synchronizers, and the
+port registers that must fall at once when reset is asserted: ``msh_req_ready``,
+``msh_wb_ready``, ``ch_rd_credit``, ``msh_rsp_valid``, ``msh_vic_valid``, ``msh_snp_valid``,
+``ch_cmd_rd_valid``, ``ch_cmd_wr_valid`` and ``ring_out_valid``. Those clear asynchronously from
+the synchronizer's output, so no transfer completes on the edge where reset is asserted
+(DR-11). They are not scan flops.
