@@ -133,9 +133,9 @@ Command slots
 ``ch_cmd`` carries one read slot and one write slot in each cycle. Each slot has its own credit
 counter in the block. The counters are zero after reset, each cycle with ``ch_cmd_rd_credit``
 (or ``ch_cmd_wr_credit``) high adds one, and each command sent in that slot takes one. The block
-counts up to 63 credits of each slot, so the controller must never hold out more than 63. The
-block never sends a command without a credit. After ``rst_mem_n`` the controller returns its
-initial credits by pulsing the credit inputs.
+counts up to 63 credits of each slot, so the controller must never hold out more than 63. The block never sends a command without a credit. After ``rst_mem_n`` the controller returns its
+initial credits by pulsing the credit inputs, starting no earlier than the fourth rising edge
+of ``clk_mem`` after ``rst_mem_n`` rises. Pulses before that edge are not counted.
 
 A read command (``ch_cmd_rd_valid``) reads set ``ch_cmd_rd_set`` and names the tracker entry in
 ``ch_cmd_rd_id`` (bits 5:0; bits 7:6 are 0). A write command (``ch_cmd_wr_valid``) writes the tag
@@ -144,7 +144,8 @@ word ``ch_cmd_wr_tag`` to set ``ch_cmd_wr_set``, and with ``ch_cmd_wr_line`` at 
 each tag word with a correct check byte.
 
 The controller must perform commands to one set in the order they leave the block: a read
-sent in a later cycle than a write to the same set returns the written tag word and line.
+sent in a later cycle than a write to the same set, or in the same cycle, returns the written
+tag word and line. Within one cycle the write slot goes first.
 
 Read returns
 ~~~~~~~~~~~~
@@ -192,7 +193,9 @@ Requests
 A request is accepted whenever a tracker entry is free. Requests from any sockets may name the
 same line or set; `Ordering and races`_ gives the outcome. A writeback (WB) announces that the
 socket, the line's owner, wants to write the line back. The block answers it with
-RSP_WB_GO naming an entry, and the socket then sends its data on ``msh_wb``.
+RSP_WB_GO naming an entry once every earlier entry of the same set has been released, and the
+socket then sends its data on ``msh_wb``. Holding the go-ahead back keeps the owner's data in
+its cache while an earlier request of the set may still recall it.
 
 Writeback data, snoop responses and fills
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -224,7 +227,9 @@ entry and never waits behind ``msh_req``.
      - the mesh stop, after RSP_FILL
      - the whole line read from DDR5; mask and socket ignored
 
-``msh_wb`` accepts one message a cycle while the write buffer's single port is free. A stream of
+A message that names an entry not waiting for that kind of message (a free entry, an
+acknowledgement from a socket that was not snooped, a second WB_DATA or WB_FILL) is accepted
+and dropped. ``msh_wb`` accepts one message a cycle while the write buffer's single port is free. A stream of
 writebacks alone runs at one every two cycles, because each needs a write buffer write and a
 merge read on one single-port memory pair. ``msh_wb_ready`` is low in the cycles that this takes.
 
@@ -385,8 +390,8 @@ arrives, the block writes the line with tag word {A, valid, clean, shared {s}} f
 Writebacks
 ~~~~~~~~~~
 
-A WB is answered with RSP_WB_GO as soon as it has an entry. Its data is merged when both the
-data and the tag word are in.
+A WB is answered with RSP_WB_GO once every earlier entry of its set has been released. Its
+data is merged when both the data and the tag word are in.
 
 .. list-table::
    :header-rows: 1
@@ -423,9 +428,11 @@ cycles. The victim of a miss without snoops is at ``msh_vic`` in cycle 4, and th
 write of a hit at ``ch_cmd`` in cycle 4.
 
 An entry is held from the request until its response, tag-word write and victim have left and
-its snoops are answered. For a hit that is about 30 cycles at a 24-cycle read latency, so
-TRACKER_DEPTH entries sustain min(1, TRACKER_DEPTH / 30) lines a cycle. A miss also holds its
-entry through the DDR5 fill. Writebacks alone run at 0.5 a cycle.
+its snoops are answered. A hit needing no snoop lets an entry be taken again every 28 cycles at
+a 24-cycle read latency, so TRACKER_DEPTH entries sustain min(1, TRACKER_DEPTH / 28) lines a
+cycle. A miss also holds its entry through the DDR5 fill. With F cycles from the transfer of
+RSP_FILL to the transfer of WB_FILL, a stream of misses sustains min(1, TRACKER_DEPTH / (32 + F))
+lines a cycle. Writebacks alone run at 0.5 a cycle.
 
 Ordering and races
 ------------------
@@ -469,16 +476,23 @@ Resets
      - effect
    * - ``rst_mem_n``
      - 64 ``clk_mem`` cycles
-     - clears the tracker, the buffers' state, all credit counters, the response, victim and snoop queues and UE, UE_MORE, CE, CE_COUNT and SCRUB_BUSY. At assertion ``msh_req_ready``, ``msh_wb_ready``, ``ch_rd_credit`` and every valid output fall at once (asynchronously). ``ch_rd`` beats are ignored. The ring keeps working, STATUS.MEM_RESET is 1, and accesses to the clk_mem registers are refused.
+     - clears the tracker, the buffers' state, all credit counters, the response, victim and snoop queues and UE, UE_MORE, CE, CE_COUNT and SCRUB_BUSY. CHANNEL keeps its value. At assertion ``msh_req_ready``, ``msh_wb_ready``, ``ch_rd_credit`` and every valid output fall at once (asynchronously). ``ch_rd`` beats are ignored. The ring keeps working, STATUS.MEM_RESET is 1, and accesses to the clk_mem registers are refused.
    * - ``rst_ring_n``
      - 8 ``clk_ring`` cycles
-     - clears the ring node, CHANNEL, SCRUB_SET and REFUSED. The clk_mem side keeps serving traffic, and takes CHANNEL = 0 once the ring side is out of reset.
+     - clears the ring node, SCRUB_SET, REFUSED and the ring side's mirror of the status. The clk_mem side keeps serving traffic, and CHANNEL keeps its value.
    * - both
      - the longer of the two
      - both of the above
 
 The channel controller and the mesh stop reset their link state with ``rst_mem_n``, so both ends
-restart credit counts together and no transfer is open across a reset. ``msh_req_ready`` and
+restart credit counts together and no transfer is open across a reset. Because the tracker is
+cleared, ``rst_mem_n`` alone must only be used when the mesh stop has also dropped every snoop
+answer, WB_DATA and WB_FILL still on its way to the block, and when the sockets' copies of this
+channel's lines are discarded too: otherwise the tag words in HBM no longer describe the
+sockets' copies.
+
+CHANNEL is a register of the ``clk_mem`` domain without a reset. Software writes it once after
+power-up, before the first request, and neither reset changes it. ``msh_req_ready`` and
 ``msh_wb_ready`` first rise within 4 ``clk_mem`` cycles after ``rst_mem_n`` rises, and a transfer in
 that first cycle is accepted normally.
 

@@ -62,6 +62,10 @@ deadlock of design-review finding DR-7.
 
 An entry is released only when its response, its write and its victim have left (the victim
 accepted on ``msh_vic``), its snoops are answered, and, for a writeback, its data has arrived.
+Only ``TRACKER_DEPTH`` words of each pair are ever used, so the buffers hold at most that many
+returned lines, dirty lines and victims, against the 128, 64 and 64 words that the memories
+offer. The memories are the ones required; the unused words are the price of giving each slot
+to an entry, which needs no free list and no reservation and removes the deadlock of DR-7.
 A request whose set matches a live entry waits until that entry is released and then reads
 HBM. This one rule orders same-line races (DR-6), same-set races of different lines, and a
 request behind the victim of its own line.
@@ -98,8 +102,10 @@ Cycle numbers count from the cycle in which a beat is at ``ch_rd`` (cycle 0).
      - response, first snoop, victim and tag-word write at their ports
 
 Requests enter through ``lf_req_intake`` and take an entry one cycle after they are accepted.
-The read command leaves the cycle after allocation at the earliest. An entry that needs no
-snoop is released after cycle 3, about 30 cycles after the request.
+When no live entry has the same set and no older entry is waiting to read, the read command is
+loaded into the read slot in the allocation cycle itself. An entry whose fresh pass carries
+every action it needs is released at the end of cycle 2, so it can be taken again 28 cycles
+after it was last allocated.
 
 Tracker
 -------
@@ -181,8 +187,9 @@ Allocation
 Each cycle the tracker takes the head of ``lf_req_intake`` (or a pending scrub from the ring,
 which goes first) into the lowest free entry. The head's set index is compared with the set of
 every live entry. The matches, less any entry released in the same cycle, become the new
-entry's ``dep`` row. A WB entry starts with ``rsp_todo`` and RSP_WB_GO, so its go-ahead leaves at
-once. A SCRUB entry starts issued and decided, with ``wr_todo``, a tag-word write and
+entry's ``dep`` row. A WB entry starts with ``rsp_todo`` and RSP_WB_GO. The go-ahead waits for an empty ``dep``
+row, so that the owner still holds its data while an earlier entry of the set may recall it.
+The decision never changes the response fields of a WB entry. A SCRUB entry starts issued and decided, with ``wr_todo``, a tag-word write and
 ``new_word`` zero.
 
 Read issue
@@ -190,16 +197,19 @@ Read issue
 
 An entry that is live, not issued, not SCRUB and has an empty ``dep`` row may read. One such
 entry a cycle, by round robin, goes to the read slot of ``lf_channel_out`` while a read credit is
-available, and is marked issued.
+available, and is marked issued. When none is waiting, the request being allocated reads in the
+same cycle if its ``dep`` row is empty.
 
 Decision
 ~~~~~~~~
 
 ``lf_dir_update`` computes, from the corrected tag word and the entry's op, socket and tag, the
 outcome of the tables in ``doc/interface.rst``: hit, the snoop vector and kind, whether they
-address the old line, ``new_word`` (with the dirty bit read; a line write of recalled data sets
-it), the response status, the write (tag word, merged line, or line on fill), the victim and
-its dirty bit, and UE or CE events for the ring. An uncorrectable word gives RSP_POISON for a
+address the old line, ``new_word`` (with the dirty bit read), the response status, the write
+(tag word, merged line, or line on fill), the victim and its dirty bit, and UE or CE events for
+the ring. A WB_RECALL that arrives for a read that hit sets ``wr_line`` and the dirty bit of
+``new_word``, so the owner's data is written to HBM. For a miss it does not, since the recalled
+data belongs to the victim and the fill is written clean. An uncorrectable word gives RSP_POISON for a
 read and a drop for a WB, with no write, snoop or victim.
 
 Entry release
@@ -207,14 +217,24 @@ Entry release
 
 An entry is released at the end of a cycle in which it is live, decided and has an empty
 ``dep`` row, no ``snp_todo``, ``snp_wait``, ``rsp_todo``, ``wr_todo``, ``vic_todo``, ``vic_pend`` or
-``fill_wait``, and, for a WB, ``wdata``. Its column of every ``dep`` row clears in the same
-edge.
+``fill_wait``, and, for a WB, ``wdata``. It is also released at the end of its fresh pass's K0
+cycle when that pass carries every action the decision asks for and sends no victim. Its
+column of every ``dep`` row clears at the next edge, including the row of an entry allocated in
+the release cycle, which still counts the released entry. That keeps the release path out of
+the allocation loop, and the released entry is taken again no earlier than the edge that clears its column.
+The K1 register holds all the fields that K1 needs, so a released entry may be taken again
+while its last pass is in K1.
+
+A ``msh_wb`` message that names an entry not waiting for it is dropped: WB_ACK and WB_RECALL
+act only on a set ``snp_wait`` bit of their socket, WB_DATA only on a WB entry without
+``wdata``, and WB_FILL only on an entry with ``fill_wait``.
 
 Completion passes
 -----------------
 
 A completion pass handles one entry in two cycles. In K0 it reads address e of the entry's
-``rbuf`` pair and, when the entry has ``wdata`` or is a WB, address e of ``wbuf``, and latches the
+``rbuf`` pair and, when the entry has ``wdata`` and the pass carries a line, address e of
+``wbuf``, and latches the
 entry's fields and byte mask into the K1 register. In K1 the merged line (``wbuf`` bytes where
 the mask is set, ``rbuf`` bytes elsewhere, and ``rbuf`` alone without ``wdata``) goes to every
 output that the pass carries: ``lf_rsp_queue`` (RSP_DATA only; other statuses carry zero data),
@@ -229,8 +249,8 @@ A pass carries each action whose conditions hold in K0:
    * - action
      - conditions
    * - response
-     - ``rsp_todo``; for RSP_WB_GO nothing else; otherwise decided, no ``snp_todo`` or
-       ``snp_wait``, no ``vic_todo`` left after this pass, and space reserved in ``lf_rsp_queue``
+          - ``rsp_todo`` and space reserved in ``lf_rsp_queue``; for RSP_WB_GO an empty ``dep`` row;
+       otherwise decided, no ``snp_todo`` or ``snp_wait``, and no ``vic_todo`` left after this pass
    * - write
      - ``wr_todo``, decided, no ``snp_todo`` or ``snp_wait``, no ``fill_wait``, ``wdata`` if it is a
        line write, empty ``dep`` row, and a write credit reserved

@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by reading alone, in
+passes that worked concrete cases through it: ordinary operation, limits, errors and mode
+changes, and the budgets. A second review later read the plan and the requirements and worked
+six more cases. Each finding below has its failing case, its severity, the fix now in the
+specification (``doc/plan.rst`` and ``doc/interface.rst``) or the reason for none, and the test or
+run that covers it. Bench runs are named by their plusargs (``+test=NAME``). A row whose test or
+run has not been run yet says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Read misses with dirty victims need a ``vbuf`` write and a ``msh_vic`` read per line on one
+       single-port pair, so decoding falls to half a line a cycle.
+     - serious
+     - Every pass reads the line back from ``rbuf``, and a victim goes from K1 straight into the
+       ``msh_vic`` port register whenever it is free, even with older victims in ``vbuf``. ``vbuf``
+       is written only when the port register is busy.
+     - bench ``dirty_miss`` (line rate with fills, then ``msh_vic`` stalled)
+   * - DR-2
+     - Writebacks alone need a ``wbuf`` write and a merge read each, so they run at one every
+       two cycles.
+     - serious
+     - No fix within the required memories. The limit is specified, K0's read goes first and
+       ``msh_wb_ready`` falls when the queue fills.
+     - bench ``writeback`` (rate measured against 0.5)
+   * - DR-3
+     - Responses released in order let a line waiting for acknowledgements delay later hits
+       past 5 cycles.
+     - serious
+     - Responses leave in any order. A waiting line stays at its entry's ``rbuf`` address.
+     - bench ``snoop`` (hits behind an ownership read, latency checked on each)
+   * - DR-4
+     - After a long ``msh_rsp`` stall every free slot is in the pair being read, so writes and
+       reads alternate.
+     - serious
+     - Each entry owns address e of both pairs, and the line goes to the pair not read in
+       that cycle, so a conflict cannot arise.
+     - bench ``rsp_stall`` (200-cycle stall at full input)
+   * - DR-5
+     - A read of a remote-owned line returned the stale HBM copy, because the recalled data
+       reached only ``wbuf``.
+     - serious
+     - Every pass merges ``wbuf`` over ``rbuf``, so the response carries the owner's data, and the
+       line write carries it to HBM.
+     - bench ``snoop`` (read of a remote-owned line)
+   * - DR-6
+     - An entry released before its tag-word write left let a second socket read the old
+       word and lose the first sharer.
+     - serious
+     - An entry is held until its write is in the port register, and a request to the set
+       waits for it. The controller returns written words to later reads.
+     - bench ``snoop`` (back-to-back reads from two sockets); ``model/pipeline.m``
+   * - DR-7
+     - Acknowledgements queued behind new requests on ``msh_req`` deadlock a full tracker.
+     - serious
+     - Every ``msh_wb`` message names its entry and has its slot, and writebacks obtain an
+       entry through ``msh_req`` with RSP_WB_GO, so nothing on ``msh_wb`` waits for an entry.
+     - bench ``snoop`` (tracker full of entries awaiting acknowledgements); ``model/messages.m``
+   * - DR-8
+     - An uncorrectable tag word treated as a miss erased a remote owner's record.
+     - serious
+     - An uncorrectable word is never rewritten. Reads get RSP_POISON, the set is recorded,
+       and only a software scrub rewrites it.
+     - bench ``poison``
+   * - DR-9
+     - A reset of one side of a toggle handshake made a false transfer or replayed one.
+     - serious
+     - Both ends of each crossing are held in reset while either reset is asserted, the
+       receiver reloads its last-seen toggle on release, and ring accesses during a
+       ``clk_mem`` reset are refused and flagged.
+     - bench ``ring_reset``
+   * - DR-10
+     - A short ``rst_mem_n`` with reads in flight took beats during reset and left credits out
+       of step.
+     - serious
+     - Beats are ignored in reset, both ends reset their credits with ``rst_mem_n``, and the
+       reset lasts at least 64 cycles.
+     - bench ``mem_reset``
+   * - DR-11
+     - A synchronously cleared ready let a transfer complete on the edge where reset rises.
+     - minor
+     - Ready, credit and valid port registers clear asynchronously from the reset
+       synchronizer and are not scan flops.
+     - bench ``mem_reset`` (reset asserted while a transfer is offered)
+   * - DR-12
+     - With one feed point a bump, a macro column's IR drop reaches about 4.1% against 3%.
+     - serious
+     - M7 straps over every macro column, each bump fed over its pad footprint on M9, and the
+       whole 3% measured in this block's run, with the column hot spots checked on their own.
+     - signoff ``ir`` with the stated sources (not yet run)
+   * - DR-13
+     - Hold on about 2,100 SRAM input pins with the delay cells barred takes 9 to 11% of the
+       cell area.
+     - serious
+     - The SRAM clocks are scheduled early, and the HB delay cells are allowed for hold repair.
+     - hold-buffer area script after the tree and after routing (not yet run)
+   * - DR-14
+     - Offsets made of buffer delay shrink at the fast corner and miss a single planned value.
+     - minor
+     - The skew schedule gives each group an offset at SS and at FF, each checked at its own
+       corner.
+     - skew schedule script at SS and FF (not yet run)
+   * - DR-15
+     - An early C1 does not help the tracker loop, which starts and ends on the entries.
+     - minor
+     - The early candidate is the intake register that feeds the compare, SLVT is allowed on
+       the compare cone, and ``TRACKER_DEPTH`` is chosen with the loop slack in view.
+     - placed timing of the loop at SS, in ``runs/`` (not yet run)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - Two lines of one set in flight together: the second writeback acts on the old tag word
+       and overwrites the first's dirty line without a victim.
+     - serious
+     - The tracker compares set indices, not whole addresses, and any request waits for every
+       live entry of its set.
+     - bench ``set_conflict`` (two writebacks of one set)
+   * - SR-2
+     - Replacing a line dropped its directory state while sockets still held it.
+     - serious
+     - A miss first snoops the old line's holders (SNP_INV to sharers, SNP_RECALL to the
+       owner) and only then evicts it, with the owner's data if returned. The cache is
+       inclusive of the sockets' copies.
+     - bench ``set_conflict`` (replacement of shared and remote-owned lines);
+       ``model/messages.m``
+   * - SR-3
+     - A miss response overtook the same line's victim, so the requester read stale DDR5 data.
+     - serious
+     - The evicting entry is held until ``msh_vic`` accepts the victim, so a request for the
+       victim line waits on its set. The mesh stop reads DDR5 after the victims it accepted.
+     - bench ``set_conflict`` (request behind a stalled victim)
+   * - SR-4
+     - A partial writeback that missed was merged with another line's bytes.
+     - serious
+     - A miss allocates with a DDR5 fill, so the cache is inclusive and an owner's writeback
+       always hits. A writeback that misses, or whose writer is no longer the owner, carries
+       stale data already delivered by a recall, and is dropped.
+     - bench ``set_conflict`` (writeback racing a recall); ``model/messages.m``
+   * - SR-5
+     - ``vbuf`` overflowed because nothing reserved its slots.
+     - serious
+     - A victim occupies its own entry's ``vbuf`` address, and a new victim takes the free port
+       register even when ``vbuf`` is not empty.
+     - bench ``dirty_miss`` (victims with ``msh_vic`` stalled and released)
+   * - SR-6
+     - After an uncorrectable tag word, later requests were answered as uncached misses with
+       stale DDR5 data.
+     - serious
+     - Every read of such a set is poisoned until the software scrub command rewrites its tag
+       word as invalid.
+     - bench ``poison``

@@ -1,0 +1,13 @@
+// Scan clock select
+
+module lf_clock_mux (
+  input  logic clk_func,
+  input  logic clk_scan,
+  input  logic scan_mode,
+  output logic clk_out
+);
+
+  // Select is static in each mode, so a plain mux needs no glitch protection
+  assign clk_out = scan_mode ? clk_scan : clk_func;
+
+endmodule

@@ -1,0 +1,170 @@
+// Snoop issuer
+
+module lf_snoop_issuer
+  import lf_pkg::*;
+#(
+  parameter int TRACKER_DEPTH = 32
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       rst_async_n,
+
+  // decision
+  input  logic                       c1_valid,
+  input  logic [5:0]                 c1_entry,
+  input  logic [TRACKER_DEPTH-1:0]   c1_select,
+  input  logic [7:0]                 dir_snoop,
+
+  // tracker
+  input  logic [8*TRACKER_DEPTH-1:0] snoop_todo,
+  output logic [TRACKER_DEPTH-1:0]   snoop_select,
+  input  logic                       snoop_kind,
+  input  logic [15:0]                snoop_tag,
+  input  logic [23:0]                snoop_set,
+  output logic                       snoop_sent,
+  output logic [7:0]                 snoop_sent_bits,
+  input  logic [5:0]                 mem_channel,
+
+  // mesh snoops
+  output logic                       msh_snp_valid,
+  input  logic                       msh_snp_ready,
+  output logic [79:0]                msh_snp_data
+);
+
+  localparam int E = TRACKER_DEPTH;
+
+  // entry being snooped
+  logic         current_valid;
+  logic [E-1:0] current_select;
+  logic [5:0]   current_entry;
+  logic [7:0]   current_bits;
+
+  // Send the lowest socket of the current entry
+  logic       port_free;
+  logic       send;
+  logic [7:0] current_below;
+  logic [7:0] current_first;
+  logic [7:0] remaining;
+  logic [2:0] target;
+  logic       current_done;
+
+  assign port_free = !msh_snp_valid || msh_snp_ready;
+  assign send = current_valid && port_free;
+
+  always_comb begin
+    current_below = {current_bits[6:0], 1'b0};
+    for (int span = 1; span < 8; span = span * 2) begin
+      current_below = current_below | (current_below << span);
+    end
+  end
+
+  assign current_first = current_bits & ~current_below;
+  assign remaining = current_bits & ~current_first;
+  assign current_done = !current_valid || (send && remaining == '0);
+
+  always_comb begin
+    target = '0;
+    for (int k = 0; k < 8; k++) begin
+      target = target | (current_first[k] ? 3'(k) : 3'd0);
+    end
+  end
+
+  assign snoop_select = current_select;
+  assign snoop_sent = send;
+  assign snoop_sent_bits = current_first;
+
+  // Pick the next entry, a fresh decision first
+  logic [E-1:0] request;
+  logic [E-1:0] grant;
+  logic         grant_valid;
+  logic [5:0]   grant_entry;
+  logic [7:0]   grant_bits;
+  logic         load_grant;
+
+  always_comb begin
+    for (int e = 0; e < E; e++) begin
+      request[e] = snoop_todo[8*e +: 8] != '0 && !current_select[e];
+    end
+  end
+
+  lf_arbiter #(
+    .WIDTH(E)
+  ) u_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(request),
+    .advance(load_grant),
+    .grant(grant),
+    .valid(grant_valid)
+  );
+
+  always_comb begin
+    grant_entry = '0;
+    grant_bits = '0;
+    for (int e = 0; e < E; e++) begin
+      grant_entry = grant_entry | (grant[e] ? 6'(e) : 6'd0);
+      grant_bits = grant_bits | (snoop_todo[8*e +: 8] & {8{grant[e]}});
+    end
+  end
+
+  // Choose the next entry without msh_snp_ready, which then only selects the load
+  logic         fresh_wanted;
+  logic         next_valid;
+  logic [E-1:0] next_select;
+  logic [5:0]   next_entry;
+  logic [7:0]   next_bits;
+
+  assign fresh_wanted = c1_valid && dir_snoop != '0;
+  assign next_valid = fresh_wanted || grant_valid;
+  assign next_select = fresh_wanted ? c1_select : grant;
+  assign next_entry = fresh_wanted ? c1_entry : grant_entry;
+  assign next_bits = fresh_wanted ? dir_snoop : grant_bits;
+  assign load_grant = current_done && !fresh_wanted && grant_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+      current_select <= '0;
+    end else if (current_done) begin
+      current_valid <= next_valid;
+      current_select <= next_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (current_done) begin
+      current_entry <= next_entry;
+      current_bits <= next_bits;
+    end else if (send) begin
+      current_bits <= remaining;
+    end
+  end
+
+  // Load the port register
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      msh_snp_valid <= 1'b0;
+    end else if (send) begin
+      msh_snp_valid <= 1'b1;
+    end else if (msh_snp_ready) begin
+      msh_snp_valid <= 1'b0;
+    end
+  end
+
+  logic [79:0] snoop_word;
+
+  always_comb begin
+    snoop_word = '0;
+    snoop_word[SNP_KIND_LSB +: 2] = snoop_kind ? 2'(SNP_RECALL) : 2'(SNP_INV);
+    snoop_word[SNP_TARGET_LSB +: 3] = target;
+    snoop_word[SNP_ENTRY_LSB +: ENTRY_BITS] = current_entry;
+    snoop_word[SNP_ADDR_LSB +: ADDR_BITS] = {snoop_tag, snoop_set, mem_channel};
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      msh_snp_data <= snoop_word;
+    end
+  end
+
+endmodule
