@@ -12,17 +12,21 @@ module lf_arbiter #(
 );
 
   logic [WIDTH-2:0]   last;
+  logic [WIDTH-1:0]   last_shifted;
   logic [WIDTH-1:0]   above;
   logic [2*WIDTH-1:0] doubled;
+  logic [2*WIDTH-1:0] doubled_shifted;
   logic [2*WIDTH-1:0] doubled_below;
   logic [2*WIDTH-1:0] doubled_first;
 
   // Mark every position above the last grant, from its register so that the
   // prefix stays off the grant path
+  assign last_shifted = {last, 1'b0};
+
   always_comb begin
-    above = {last, 1'b0};
-    for (int span = 1; span < WIDTH; span = span * 2) begin
-      above = above | (above << span);
+    above = last_shifted;
+    for (int level = 0; level < $clog2(WIDTH); level++) begin
+      above = above | (above << (1 << level));
     end
   end
 
@@ -30,10 +34,12 @@ module lf_arbiter #(
   assign doubled = {request, request & above};
 
   // Find the lowest request by a log-depth prefix OR
+  assign doubled_shifted = {doubled[2*WIDTH-2:0], 1'b0};
+
   always_comb begin
-    doubled_below = {doubled[2*WIDTH-2:0], 1'b0};
-    for (int span = 1; span < 2 * WIDTH; span = span * 2) begin
-      doubled_below = doubled_below | (doubled_below << span);
+    doubled_below = doubled_shifted;
+    for (int level = 0; level < $clog2(2 * WIDTH); level++) begin
+      doubled_below = doubled_below | (doubled_below << (1 << level));
     end
   end
 

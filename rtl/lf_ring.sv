@@ -27,7 +27,7 @@ module lf_ring (
   input  logic        mem_ce_valid
 );
 
-  // reset copies in the other domain
+  // Copy each reset into the other clock
   logic mem_rst_at_ring_n;
   logic ring_rst_at_mem_n;
 
@@ -52,7 +52,7 @@ module lf_ring (
   assign ring_crossing_rst_n = rst_ring_n && mem_rst_at_ring_n;
   assign mem_crossing_rst_n = rst_mem_n && ring_rst_at_mem_n;
 
-  // toggle synchronizers
+  // Synchronize the toggles
   logic        command_toggle;
   logic        command_toggle_sync;
   logic [31:0] command_data;
@@ -83,7 +83,7 @@ module lf_ring (
     .q(status_ack_sync)
   );
 
-  // clk_ring side
+  // Serve the ring in clk_ring
   lf_ring_node u_node (
     .clk_ring(clk_ring),
     .rst_ring_n(rst_ring_n),
@@ -99,7 +99,7 @@ module lf_ring (
     .status_ack(status_ack)
   );
 
-  // clk_mem side
+  // Keep the status in clk_mem
   lf_ring_status u_status (
     .clk_mem(clk_mem),
     .rst_mem_n(rst_mem_n),

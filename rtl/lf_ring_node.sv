@@ -41,7 +41,7 @@ module lf_ring_node (
 
   localparam logic [15:0] ID_VALUE = 16'h4C46;
 
-  // input port register
+  // Register the input port
   logic        in_valid;
   logic [15:0] in_data;
   logic        in_is_data;
@@ -58,7 +58,7 @@ module lf_ring_node (
     end
   end
 
-  // status mirror
+  // Mirror the clk_mem status
   logic        status_change;
   logic        mirror_valid;
   logic        mirror_command_ack;
@@ -84,7 +84,7 @@ module lf_ring_node (
     end
   end
 
-  // command state
+  // Track the open command
   logic        command_idle;
   logic        command_busy;
   logic        auto_pending;
@@ -95,7 +95,7 @@ module lf_ring_node (
   assign command_busy = !command_idle || auto_pending;
   assign scrub_busy = mirror_scrub_busy || (command_data[31] && command_toggle != mirror_command_ack);
 
-  // header decode
+  // Decode the header
   logic       header_valid;
   logic [1:0] header_op;
   logic [1:0] header_state;
@@ -116,7 +116,7 @@ module lf_ring_node (
   // The header leaves before its data word is registered, so the port is looked at directly
   assign header_here = header_live && header_hops == 5'd0 && ring_in_valid;
 
-  // refusal
+  // Decide refusal
   logic starts_command;
   logic starts_scrub;
   logic reads_mirror;
@@ -134,7 +134,7 @@ module lf_ring_node (
     end
   end
 
-  // access in the data word cycle
+  // Execute in the data word cycle
   logic       access_valid;
   logic       access_write;
   logic [6:0] access_address;
@@ -151,7 +151,7 @@ module lf_ring_node (
     end
   end
 
-  // register writes
+  // Write the registers
   logic        write_valid;
   logic        write_channel;
   logic        write_command;
@@ -163,15 +163,19 @@ module lf_ring_node (
   assign write_channel = write_valid && access_address == ADDRESS_CHANNEL;
   assign write_command = write_valid && access_address == ADDRESS_COMMAND;
 
+    // Keep CHANNEL through both resets. Clearing it would send channel 0 to the
+  // clk_mem side with the automatic transfer while traffic runs.
+  always_ff @(posedge clk_ring) begin
+    if (write_channel) begin
+      channel <= in_data[5:0];
+    end
+  end
+
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n) begin
-      channel <= '0;
       scrub_set <= '0;
       refused <= 1'b0;
     end else begin
-      if (write_channel) begin
-        channel <= in_data[5:0];
-      end
       if (write_valid && access_address == ADDRESS_SCRUB_SET_LO) begin
         scrub_set[15:0] <= in_data;
       end
@@ -187,7 +191,7 @@ module lf_ring_node (
     end
   end
 
-  // command sender
+  // Send commands
   logic       command_open;
   logic [5:0] command_channel;
 
@@ -211,7 +215,7 @@ module lf_ring_node (
     end
   end
 
-  // read data
+  // Select read data
   logic [15:0] read_value;
 
   always_comb begin
@@ -229,7 +233,7 @@ module lf_ring_node (
     endcase
   end
 
-  // output word
+  // Form the output word
   logic [15:0] out_data_next;
 
   always_comb begin

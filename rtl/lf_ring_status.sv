@@ -25,7 +25,7 @@ module lf_ring_status (
   input  logic        mem_ce_valid
 );
 
-  // command receiver
+  // Take commands
   logic command_seen;
   logic command_take;
   logic take_scrub;
@@ -42,16 +42,14 @@ module lf_ring_status (
     end
   end
 
-  // channel
+    // Apply the channel, which has no reset
   always_ff @(posedge clk_mem) begin
-    if (!rst_mem_n) begin
-      mem_channel <= '0;
-    end else if (command_take) begin
+    if (command_take) begin
       mem_channel <= command_data[5:0];
     end
   end
 
-  // scrub request
+  // Raise the scrub request
   logic scrub_busy;
 
   always_ff @(posedge clk_mem) begin
@@ -74,7 +72,7 @@ module lf_ring_status (
     end
   end
 
-  // error status
+  // Record errors
   logic        ue;
   logic        ue_more;
   logic        ce;
@@ -111,7 +109,7 @@ module lf_ring_status (
     end
   end
 
-  // snapshot sender
+  // Send status snapshots
   logic status_idle;
 
   assign status_idle = crossing_rst_n && status_toggle == status_ack_sync;

@@ -42,6 +42,7 @@ module lf_snoop_issuer
   // Send the lowest socket of the current entry
   logic       port_free;
   logic       send;
+  logic [7:0] current_shifted;
   logic [7:0] current_below;
   logic [7:0] current_first;
   logic [7:0] remaining;
@@ -51,10 +52,12 @@ module lf_snoop_issuer
   assign port_free = !msh_snp_valid || msh_snp_ready;
   assign send = current_valid && port_free;
 
+  assign current_shifted = {current_bits[6:0], 1'b0};
+
   always_comb begin
-    current_below = {current_bits[6:0], 1'b0};
-    for (int span = 1; span < 8; span = span * 2) begin
-      current_below = current_below | (current_below << span);
+    current_below = current_shifted;
+    for (int level = 0; level < 3; level++) begin
+      current_below = current_below | (current_below << (1 << level));
     end
   end
 

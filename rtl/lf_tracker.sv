@@ -182,6 +182,7 @@ module lf_tracker
 
   // Find the lowest free entry
   logic [E-1:0] free;
+  logic [E-1:0] free_shifted;
   logic [E-1:0] free_below;
   logic [E-1:0] free_first;
   logic         any_free;
@@ -189,10 +190,12 @@ module lf_tracker
   assign free = ~valid;
   assign any_free = |free;
 
+  assign free_shifted = {free[E-2:0], 1'b0};
+
   always_comb begin
-    free_below = {free[E-2:0], 1'b0};
-    for (int span = 1; span < E; span = span * 2) begin
-      free_below = free_below | (free_below << span);
+    free_below = free_shifted;
+    for (int level = 0; level < $clog2(E); level++) begin
+      free_below = free_below | (free_below << (1 << level));
     end
   end
 
@@ -204,6 +207,7 @@ module lf_tracker
   logic [E-1:0] alloc_select;
   logic [23:0] alloc_set;
   logic [1:0]  alloc_op;
+  logic [1:0]  request_op;
   logic [5:0]  alloc_index;
 
   assign alloc_scrub = mem_scrub_valid && any_free;
@@ -214,11 +218,13 @@ module lf_tracker
   assign mem_scrub_taken = alloc_scrub;
 
   // Serve a request op code outside RD_S, RD_X and WB as RD_S, so it never acts as a scrub
+  assign request_op = req_head_op[1:0];
+
   always_comb begin
     if (mem_scrub_valid) begin
       alloc_op = ENTRY_SCRUB;
     end else if (req_head_op == OP_RD_X || req_head_op == OP_WB) begin
-      alloc_op = req_head_op[1:0];
+      alloc_op = request_op;
     end else begin
       alloc_op = 2'(OP_RD_S);
     end
@@ -555,13 +561,7 @@ module lf_tracker
   end
 
   // Write recalled data back dirty, and a scrub as an all-zero word
-  always_comb begin
-    pass_word = pass_new_word;
-    pass_word[TW_DIRTY] = pass_new_word[TW_DIRTY] | pass_recalled;
-    if (pass_scrub) begin
-      pass_word = '0;
-    end
-  end
+  assign pass_word = pass_scrub ? '0 : (pass_new_word | (28'(pass_recalled) << TW_DIRTY));
 
   assign pass_rsp_status = pass_writeback ? 2'(RSP_WB_GO) : pass_status;
 
