@@ -56,6 +56,7 @@ module lf_completion
   input  logic                     wb_head_valid,
   input  logic [1:0]               wb_head_kind,
   input  logic [5:0]               wb_head_entry,
+  input  logic                     wb_head_live,
   input  logic [63:0]              wb_head_mask,
   input  logic [511:0]             fill_data,
   output logic                     wb_pop,
@@ -124,6 +125,7 @@ module lf_completion
   logic [5:0]   park_entry;
   logic         park_pair;
   logic         park_wdata;
+  logic         park_line;
 
   // pair written in C0, read by the fresh pass
   logic         fresh_pair;
@@ -163,7 +165,7 @@ module lf_completion
   assign rbuf_read_pair = fresh ? fresh_pair : park_pair;
   assign rbuf_read_address = k0_entry;
   assign rbuf_write_pair = k0_valid && !rbuf_read_pair;
-  assign wbuf_read_enable = k0_valid && k0_wdata;
+  assign wbuf_read_enable = fresh ? c1_wdata : park_valid && park_wdata && park_line;
   assign wbuf_read_address = k0_entry;
   assign wbuf_mask_address = k0_entry;
 
@@ -245,6 +247,7 @@ module lf_completion
   logic wb_is_ack;
   logic wb_is_data;
   logic wb_is_fill;
+  logic wb_drop;
   logic bypass_allowed;
   logic wb_to_buffer;
 
@@ -254,9 +257,12 @@ module lf_completion
 
   // Count K0 as reserving whenever it runs a pass, which keeps the credit check off the decision path
   assign bypass_allowed = !k1_write && (write_spare || (write_credit && !k0_valid));
-  assign fill_bypass = wb_head_valid && wb_is_fill && bypass_allowed;
-  assign wb_to_buffer = wb_head_valid && !wb_is_ack && !fill_bypass && !wbuf_read_enable;
-  assign wb_pop = (wb_head_valid && wb_is_ack) || fill_bypass || wb_to_buffer;
+  assign fill_bypass = wb_head_valid && wb_head_live && wb_is_fill && bypass_allowed;
+
+  // Pop an acknowledgement or an unexpected message without the wbuf port
+  assign wb_drop = wb_head_valid && (wb_is_ack || !wb_head_live);
+  assign wb_to_buffer = wb_head_valid && wb_head_live && !wb_is_ack && !fill_bypass && !wbuf_read_enable;
+  assign wb_pop = wb_drop || fill_bypass || wb_to_buffer;
 
   assign wbuf_write_enable = wb_to_buffer;
   assign wbuf_write_address = wb_head_entry;
@@ -317,5 +323,14 @@ module lf_completion
     park_pair <= |(park_grant & entry_pair);
     park_wdata <= |(park_grant & entry_wdata);
   end
+
+  // Read wbuf in a parked pass only for an action that carries the line.
+  // The ready flags are looked up in K0 itself, so a flag that rises after
+  // the selection cannot send a line without its wbuf bytes.
+  logic rsp_needs_line;
+
+  assign rsp_needs_line = pass_rsp_status == 2'(RSP_DATA);
+  assign park_line = (pass_rsp_ready && rsp_needs_line) || (pass_write_ready && pass_line)
+    || (pass_victim_ready && pass_victim_send);
 
 endmodule

@@ -28,7 +28,7 @@ module lf_secded_decode (
   logic [55:0] flip;
   logic        check_error;
 
-  // Recompute the check byte over the received check byte
+  // Add the recomputed check byte to the received one
   always_comb begin
     syndrome = word[63:56];
     for (int i = 0; i < 56; i++) begin

@@ -83,6 +83,7 @@ module lf_tracker
   input  logic [1:0]                 wb_head_kind,
   input  logic [5:0]                 wb_head_entry,
   input  logic [2:0]                 wb_head_socket,
+  output logic                       wb_head_live,
   input  logic                       fill_bypass,
   output logic [27:0]                fill_word,
   output logic [23:0]                fill_set,
@@ -153,7 +154,7 @@ module lf_tracker
     for (int e = 0; e < E; e++) begin
       c0_select[e] = c0_valid && c0_entry == 6'(e);
       fill_select[e] = wb_head_entry == 6'(e);
-      wb_select[e] = wb_pop && fill_select[e];
+      wb_select[e] = wb_pop && wb_head_live && fill_select[e];
       accept_select[e] = accept_valid && accept_entry == 6'(e);
       drain_select[e] = drain_entry == 6'(e);
     end
@@ -166,6 +167,8 @@ module lf_tracker
   logic [E-1:0] snoops_done;
   logic [E-1:0] settled;
   logic [E-1:0] release_now;
+  logic [E-1:0] release_last;
+  logic         fresh_done;
 
   always_comb begin
     for (int e = 0; e < E; e++) begin
@@ -174,9 +177,10 @@ module lf_tracker
       dep_empty[e] = dep[e] == '0;
       snoops_done[e] = snp_todo[e] == '0 && snp_wait[e] == '0;
       settled[e] = valid[e] && decided[e] && snoops_done[e];
-      release_now[e] = settled[e] && dep_empty[e] && !rsp_todo[e] && !write_todo[e]
+      release_now[e] = (settled[e] && dep_empty[e] && !rsp_todo[e] && !write_todo[e]
         && !victim_todo[e] && !victim_pend[e] && !fill_wait[e]
-        && (!is_writeback[e] || wdata[e]);
+        && (!is_writeback[e] || wdata[e]))
+        || (c1_select[e] && fresh_done);
     end
   end
 
@@ -202,6 +206,7 @@ module lf_tracker
   assign free_first = free & ~free_below;
 
   // Take a scrub ahead of the request at the head
+  logic        scrub_turn;
   logic        alloc_scrub;
   logic        alloc_request;
   logic [E-1:0] alloc_select;
@@ -210,18 +215,28 @@ module lf_tracker
   logic [1:0]  request_op;
   logic [5:0]  alloc_index;
 
-  assign alloc_scrub = mem_scrub_valid && any_free;
-  assign alloc_request = !mem_scrub_valid && req_head_valid && any_free;
+  assign alloc_scrub = scrub_turn && any_free;
+  assign alloc_request = !scrub_turn && req_head_valid && any_free;
   assign alloc_select = (alloc_scrub || alloc_request) ? free_first : '0;
-  assign alloc_set = mem_scrub_valid ? mem_scrub_set : req_head_set;
+  assign alloc_set = scrub_turn ? mem_scrub_set : req_head_set;
   assign req_pop = alloc_request;
   assign mem_scrub_taken = alloc_scrub;
+
+  // Give a scrub its turn one cycle after it is raised, so that the set
+  // select comes from a local register and stays off the compare path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scrub_turn <= 1'b0;
+    end else begin
+      scrub_turn <= mem_scrub_valid && !alloc_scrub;
+    end
+  end
 
   // Serve a request op code outside RD_S, RD_X and WB as RD_S, so it never acts as a scrub
   assign request_op = req_head_op[1:0];
 
   always_comb begin
-    if (mem_scrub_valid) begin
+    if (scrub_turn) begin
       alloc_op = ENTRY_SCRUB;
     end else if (req_head_op == OP_RD_X || req_head_op == OP_WB) begin
       alloc_op = request_op;
@@ -242,7 +257,7 @@ module lf_tracker
 
   always_comb begin
     for (int e = 0; e < E; e++) begin
-      dep_new[e] = valid[e] && set[e] == alloc_set && !release_now[e];
+      dep_new[e] = valid[e] && set[e] == alloc_set;
     end
   end
 
@@ -255,8 +270,9 @@ module lf_tracker
   logic [E-1:0] candidate_select;
   logic         candidate_free;
   logic         load_grant;
-  logic         load_alloc;
+  logic         issue_alloc;
   logic [5:0]   grant_index;
+  logic [23:0]  candidate_set;
 
   always_comb begin
     for (int e = 0; e < E; e++) begin
@@ -282,52 +298,67 @@ module lf_tracker
     end
   end
 
-  assign read_issue = candidate_valid && read_credit;
-  assign candidate_free = !candidate_valid || read_issue;
+  // Let the request being allocated read at once when nothing older waits
+  assign candidate_free = !candidate_valid || read_credit;
   assign load_grant = candidate_free && read_grant_valid;
-  assign load_alloc = candidate_free && !read_grant_valid && alloc_request && dep_new == '0;
+  assign issue_alloc = !candidate_valid && !read_grant_valid && read_credit && alloc_request
+    && dep_new == '0;
+  assign read_issue = (candidate_valid && read_credit) || issue_alloc;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
     end else begin
-      candidate_valid <= load_grant || load_alloc || !candidate_free;
+      candidate_valid <= load_grant || !candidate_free;
     end
   end
 
-  // Load the new request whenever the candidate is free, so the set compare only decides the valid bit
   always_ff @(posedge clk) begin
     if (load_grant) begin
       candidate_entry <= grant_index;
       candidate_select <= read_grant;
-    end else if (candidate_free) begin
-      candidate_entry <= alloc_index;
-      candidate_select <= free_first;
     end
   end
 
-  // Look up the set of the candidate, which allocation has written by then
+  // Look up the set of the candidate
   always_comb begin
-    read_set = '0;
+    candidate_set = '0;
     for (int e = 0; e < E; e++) begin
-      read_set = read_set | (set[e] & {24{candidate_select[e]}});
+      candidate_set = candidate_set | (set[e] & {24{candidate_select[e]}});
     end
   end
 
-  assign read_entry = candidate_entry;
+  // Select by the candidate register alone, so the set compare only decides read_issue
+  assign read_set = candidate_valid ? candidate_set : req_head_set;
+  assign read_entry = candidate_valid ? candidate_entry : alloc_index;
 
   // Decode the head of the writeback intake
   logic [7:0] wb_socket_bit;
   logic       wb_is_ack;
   logic       wb_is_recall;
+  logic       wb_is_data;
   logic       wb_is_fill;
   logic       wb_to_buffer;
 
   assign wb_socket_bit = 8'd1 << wb_head_socket;
   assign wb_is_ack = wb_head_kind == WB_ACK;
   assign wb_is_recall = wb_head_kind == WB_RECALL;
+  assign wb_is_data = wb_head_kind == WB_DATA;
   assign wb_is_fill = wb_head_kind == WB_FILL;
   assign wb_to_buffer = !wb_is_ack && !(wb_is_fill && fill_bypass);
+
+  // Check that the named entry waits for this message, others are dropped
+  logic [E-1:0] wb_expected;
+
+  always_comb begin
+    for (int e = 0; e < E; e++) begin
+      wb_expected[e] = valid[e] && (((wb_is_ack || wb_is_recall) && (snp_wait[e] & wb_socket_bit) != '0)
+        || (wb_is_data && is_writeback[e] && !wdata[e])
+        || (wb_is_fill && fill_wait[e]));
+    end
+  end
+
+  assign wb_head_live = |(fill_select & wb_expected);
 
   // Show written data at once to the C1 and parked lookups
   always_comb begin
@@ -355,7 +386,10 @@ module lf_tracker
       victim_todo <= '0;
       victim_pend <= '0;
       wdata <= '0;
+      release_last <= '0;
     end else begin
+      release_last <= release_now;
+
       for (int e = 0; e < E; e++) begin
         valid[e] <= alloc_select[e] || (valid[e] && !release_now[e]);
 
@@ -364,7 +398,7 @@ module lf_tracker
         end
 
         if (alloc_select[e]) begin
-          issued[e] <= alloc_scrub || load_alloc;
+          issued[e] <= alloc_scrub || issue_alloc;
           decided[e] <= alloc_scrub;
           dep[e] <= dep_new;
           snp_todo[e] <= '0;
@@ -379,7 +413,7 @@ module lf_tracker
         end else begin
           issued[e] <= issued[e] || (load_grant && read_grant[e]);
           decided[e] <= decided[e] || decide_select[e];
-          dep[e] <= dep[e] & ~release_now;
+          dep[e] <= dep[e] & ~release_last;
 
           if (decide_select[e]) begin
             snp_todo[e] <= dir_snoop;
@@ -512,7 +546,7 @@ module lf_tracker
   // Report what each entry could send in a parked pass
   always_comb begin
     for (int e = 0; e < E; e++) begin
-      ready_rsp[e] = rsp_todo[e] && (is_writeback[e] || settled[e]);
+      ready_rsp[e] = rsp_todo[e] && (is_writeback[e] ? valid[e] && dep_empty[e] : settled[e]);
       ready_write[e] = write_todo[e] && settled[e] && !fill_wait[e]
         && (!write_line[e] || wdata[e]) && dep_empty[e];
       ready_victim[e] = victim_todo[e] && settled[e];
@@ -520,6 +554,15 @@ module lf_tracker
   end
 
   assign entry_pair = pair;
+
+  // Release the C1 entry after its fresh pass when that pass carries every action
+  logic c1_rsp_todo;
+
+  assign c1_rsp_todo = |(c1_select & rsp_todo);
+  assign fresh_done = dir_snoop == '0 && !dir_fill_wait && !dir_victim_todo
+    && (!dir_write_todo || pass_carry_write)
+    && (!(dir_rsp_todo || c1_rsp_todo) || pass_carry_rsp)
+    && (c1_op != ENTRY_WB || c1_wdata);
 
   // Look up the entry of the completion pass
   logic        pass_writeback;

@@ -187,6 +187,7 @@ module lionfish_dcc
   logic         wb_head_valid;
   logic [1:0]   wb_head_kind;
   logic [5:0]   wb_head_entry;
+  logic         wb_head_live;
   logic [2:0]   wb_head_socket;
   logic [63:0]  wb_head_mask;
   logic [511:0] wb_head_data;
@@ -393,6 +394,7 @@ module lionfish_dcc
     .wb_pop(wb_pop),
     .wb_head_kind(wb_head_kind),
     .wb_head_entry(wb_head_entry),
+    .wb_head_live(wb_head_live),
     .wb_head_socket(wb_head_socket),
     .fill_bypass(fill_bypass),
     .fill_word(fill_word),
@@ -492,6 +494,7 @@ module lionfish_dcc
     .wb_head_valid(wb_head_valid),
     .wb_head_kind(wb_head_kind),
     .wb_head_entry(wb_head_entry),
+    .wb_head_live(wb_head_live),
     .wb_head_mask(wb_head_mask),
     .fill_data(wb_head_data),
     .wb_pop(wb_pop),
