@@ -3,7 +3,7 @@
 module lionfish_dcc
   import lf_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = 28
 ) (
   // clocks and resets
   input  logic         clk_mem,

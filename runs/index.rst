@@ -1,0 +1,55 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build folder, named by its date and purpose.
+Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 38 ps setup and 8 ps hold
+uncertainty, and ideal clocks before the clock tree. Instances exclude taps, fill and decap.
+Overflow and DRC stay empty until routing is run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage
+     - WNS ps
+     - TNS ps
+     - hold WNS ps
+     - overflow
+     - DRC
+     - instances
+     - cell area um2
+   * - trial-d32
+     - b67a0a3
+     - place
+     - +1.0
+     - 0.0
+     - -10.3
+     -
+     -
+     - 53,685
+     - 8,868.9
+   * - trial-d32-fixes
+     - 8a8c871
+     - place
+     - -2.4
+     - -4.6
+     - -11.5
+     -
+     -
+     - not recorded
+     - not recorded
+   * - trial-d28
+     - 8a8c871 with TRACKER_DEPTH 28
+     - place
+     - -0.6
+     - -0.6
+     - -11.8
+     -
+     -
+     - 51,131
+     - 8,204.2
+
+Records of the runs that decided something:
+
+- ``trial-depth.rst``: the first synthesis and placement, and the choice of ``TRACKER_DEPTH``.
