@@ -256,7 +256,11 @@ Responses
      - the line's tag word is uncorrectable; the requester gets no data and must treat the line as poisoned
 
 ``msh_rsp_socket`` and ``msh_rsp_txn`` are those of the request. ``msh_rsp_data`` is zero except
-for RSP_DATA. Responses leave in any order.
+for RSP_DATA. Responses leave in any order. The entry named by RSP_FILL and RSP_WB_GO stays
+held until its WB_FILL or WB_DATA has arrived. The entry named by RSP_DATA and RSP_POISON is for
+information only: the block may already have given it to another request, whose read command
+can name it in the cycle in which this response is at the port, or earlier while the response
+waits in the queue.
 
 Victims and snoops
 ~~~~~~~~~~~~~~~~~~
@@ -427,8 +431,8 @@ needs no snoop at ``msh_rsp``, or the first snoop at ``msh_snp``. This is within
 cycles. The victim of a miss without snoops is at ``msh_vic`` in cycle 4, and the tag-word
 write of a hit at ``ch_cmd`` in cycle 4.
 
-An entry is held from the request until its response, tag-word write and victim have left and
-its snoops are answered. A hit needing no snoop lets an entry be taken again every 28 cycles at
+An entry is held from the request until its snoops are answered, its victim has been accepted,
+and its response and tag-word write have been carried to their port registers or queue. A hit needing no snoop lets an entry be taken again every 28 cycles at
 a 24-cycle read latency, so TRACKER_DEPTH entries sustain min(1, TRACKER_DEPTH / 28) lines a
 cycle. A miss also holds its entry through the DDR5 fill. With F cycles from the transfer of
 RSP_FILL to the transfer of WB_FILL, a stream of misses sustains min(1, TRACKER_DEPTH / (32 + F))
