@@ -60,7 +60,7 @@ Port timing
    * - ports
      - budget
      - reference
-   * - ``ch_rd_*``, ``ch_cmd_rd_credit``, ``ch_cmd_wr_credit`` (inputs)
+   * - ``ch_rd_*``, ``ch_cmd_credit_rd``, ``ch_cmd_credit_wr`` (inputs)
      - 810 ps input delay
      - mean clock arrival at the block's registers
    * - ``ch_cmd_*``, ``ch_rd_credit`` (outputs)

@@ -47,7 +47,7 @@ Ports
      - out
      - 1, 1, 24, 512, 64
      - command write slot: write the tag word, and the line too when ``ch_cmd_wr_line`` is 1
-   * - ``ch_cmd_rd_credit``, ``ch_cmd_wr_credit``
+   * - ``ch_cmd_credit_rd``, ``ch_cmd_credit_wr``
      - in
      - 1, 1
      - one command credit of each slot for each cycle it is high
@@ -131,8 +131,8 @@ Command slots
 ~~~~~~~~~~~~~
 
 ``ch_cmd`` carries one read slot and one write slot in each cycle. Each slot has its own credit
-counter in the block. The counters are zero after reset, each cycle with ``ch_cmd_rd_credit``
-(or ``ch_cmd_wr_credit``) high adds one, and each command sent in that slot takes one. The block
+counter in the block. The counters are zero after reset, each cycle with ``ch_cmd_credit_rd``
+(or ``ch_cmd_credit_wr``) high adds one, and each command sent in that slot takes one. The block
 counts up to 63 credits of each slot, so the controller must never hold out more than 63. The block never sends a command without a credit. After ``rst_mem_n`` the controller returns its
 initial credits by pulsing the credit inputs, starting no earlier than the fourth rising edge
 of ``clk_mem`` after ``rst_mem_n`` rises. Pulses before that edge are not counted.

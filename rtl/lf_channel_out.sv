@@ -29,13 +29,13 @@ module lf_channel_out
   output logic                  ch_cmd_rd_valid,
   output logic [SET_BITS-1:0]   ch_cmd_rd_set,
   output logic [ID_BITS-1:0]    ch_cmd_rd_id,
-  input  logic                  ch_cmd_rd_credit,
+  input  logic                  ch_cmd_credit_rd,
   output logic                  ch_cmd_wr_valid,
   output logic                  ch_cmd_wr_line,
   output logic [SET_BITS-1:0]   ch_cmd_wr_set,
   output logic [LINE_BITS-1:0]  ch_cmd_wr_data,
   output logic [63:0]           ch_cmd_wr_tag,
-  input  logic                  ch_cmd_wr_credit
+  input  logic                  ch_cmd_credit_wr
 );
 
   logic                  read_credit_in;
@@ -56,8 +56,8 @@ module lf_channel_out
       read_credit_in <= 1'b0;
       write_credit_in <= 1'b0;
     end else begin
-      read_credit_in <= ch_cmd_rd_credit;
-      write_credit_in <= ch_cmd_wr_credit;
+      read_credit_in <= ch_cmd_credit_rd;
+      write_credit_in <= ch_cmd_credit_wr;
     end
   end
 

@@ -23,7 +23,7 @@ module lionfish_dcc
   output logic         ch_cmd_rd_valid,
   output logic [23:0]  ch_cmd_rd_set,
   output logic [7:0]   ch_cmd_rd_id,
-  input  logic         ch_cmd_rd_credit,
+  input  logic         ch_cmd_credit_rd,
 
   // channel controller, command write slot
   output logic         ch_cmd_wr_valid,
@@ -31,7 +31,7 @@ module lionfish_dcc
   output logic [23:0]  ch_cmd_wr_set,
   output logic [511:0] ch_cmd_wr_data,
   output logic [63:0]  ch_cmd_wr_tag,
-  input  logic         ch_cmd_wr_credit,
+  input  logic         ch_cmd_credit_wr,
 
   // mesh requests
   input  logic         msh_req_valid,
@@ -672,13 +672,13 @@ module lionfish_dcc
     .ch_cmd_rd_valid(ch_cmd_rd_valid),
     .ch_cmd_rd_set(ch_cmd_rd_set),
     .ch_cmd_rd_id(ch_cmd_rd_id),
-    .ch_cmd_rd_credit(ch_cmd_rd_credit),
+    .ch_cmd_credit_rd(ch_cmd_credit_rd),
     .ch_cmd_wr_valid(ch_cmd_wr_valid),
     .ch_cmd_wr_line(ch_cmd_wr_line),
     .ch_cmd_wr_set(ch_cmd_wr_set),
     .ch_cmd_wr_data(ch_cmd_wr_data),
     .ch_cmd_wr_tag(ch_cmd_wr_tag),
-    .ch_cmd_wr_credit(ch_cmd_wr_credit)
+    .ch_cmd_credit_wr(ch_cmd_credit_wr)
   );
 
 endmodule

@@ -21,13 +21,13 @@ module smoke_tb;
   logic         ch_cmd_rd_valid;
   logic [23:0]  ch_cmd_rd_set;
   logic [7:0]   ch_cmd_rd_id;
-  logic         ch_cmd_rd_credit = 1'b0;
+  logic         ch_cmd_credit_rd = 1'b0;
   logic         ch_cmd_wr_valid;
   logic         ch_cmd_wr_line;
   logic [23:0]  ch_cmd_wr_set;
   logic [511:0] ch_cmd_wr_data;
   logic [63:0]  ch_cmd_wr_tag;
-  logic         ch_cmd_wr_credit = 1'b0;
+  logic         ch_cmd_credit_wr = 1'b0;
   logic         msh_req_valid = 1'b0;
   logic         msh_req_ready;
   logic [95:0]  msh_req_data = '0;
@@ -202,11 +202,11 @@ module smoke_tb;
       end
 
       // Hand back command credits one a cycle
-      ch_cmd_rd_credit = cmd_rd_owed > 0;
+      ch_cmd_credit_rd = cmd_rd_owed > 0;
       if (cmd_rd_owed > 0) begin
         cmd_rd_owed--;
       end
-      ch_cmd_wr_credit = cmd_wr_owed > 0;
+      ch_cmd_credit_wr = cmd_wr_owed > 0;
       if (cmd_wr_owed > 0) begin
         cmd_wr_owed--;
       end
