@@ -382,3 +382,93 @@ port registers that must fall at once when reset is asserted: ``msh_req_ready``,
 ``ch_cmd_rd_valid``, ``ch_cmd_wr_valid`` and ``ring_out_valid``. Those clear asynchronously from
 the synchronizer's output, so no transfer completes on the edge where reset is asserted
 (DR-11). They are not scan flops.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+One ``clk_mem`` tree enters on the west edge and is rooted near the die centre, with at most
+350 ps of insertion delay and 80 ps of skew outside the scheduled offsets. The offsets below are
+the plan for the clock tree stage. Offsets made of buffer delay shrink at the fast corner to about
+0.6 of their slow value, so each group has an offset at each corner, and routed arrivals must lie
+within 20 ps of the offset of their corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - offset at SS
+     - offset at FF
+     - reason
+   * - ``ch_cmd_*`` and ``ch_rd_credit`` port registers
+     - -100 ps
+     - -60 ps
+     - Their 440 ps output budget (1,250 less 810 ps) counts from the clock pin and includes
+       this block's insertion delay: 350 ps with 5% derate and 38 ps of uncertainty leave
+       about 35 ps, less than a flop's clock-to-output of 62 ps (LVT, SS). Clocking them 100 ps
+       early leaves about 70 ps of slack. Their inputs come from K1, which has about 600 ps to
+       spare after the SRAM read.
+   * - the eight SRAM clock pins
+     - -70 ps
+     - -42 ps
+     - The SRAM inputs need 50 ps of hold (55 ps derated), which at the nominal clock would
+       take about 2,100 hold buffers. The reads gain the same time.
+   * - the intake registers that feed the set compare
+     - 0 ps
+     - 0 ps
+     - Kept with the tracker entries (within 20 ps) because the allocation loop starts and
+       ends on the entries; an early intake would only move slack into the loop.
+
+Scan shift runs through the same tree. The chains are stitched by clock group, and a chain that
+passes from an early group to a later one gets a lockup latch or is checked for hold in ``shift``
+at both corners.
+
+Floorplan
+---------
+
+The outline is 246.24 x 164.16 um (1.5:1), with a 2.16 um core margin, so the core is
+241.92 x 159.84 um. It was sized from the synthesis of run place-d28: 7,647 um2 of standard
+cells with scan flops and 12,449 um2 of macros give 51.97% of the core, against the 52% start.
+
+.. code-block:: text
+
+    north: msh_* pins (1,879)
+   +--------------------------------------------------------------------+
+   | mesh band: request and writeback intake, response, victim and      |
+   | snoop port registers                                               |
+   +----+-------+-------+-------+--------------+-------+-------+-------+-+
+   |ring| rbuf  | chan  | rbuf  |  tracker,    | wbuf  | chan  | vbuf  | |
+   |clk | pair0 | W     | pair1 |  decision,   | MY    | E     | R0    | |
+   |rst | MY    | 24 um | R0    |  completion, |       | 24 um |       | |
+   |scan|       |       |       |  snoop issuer|       |       |       | |
+   +----+-------+-------+-------+--------------+-------+-------+-------+-+
+   | channel band: C0/C1 registers, tag decoder, command registers      |
+   +--------------------------------------------------------------------+
+    south: ch_* pins (1,223)                west edge: clocks, resets, ring, scan (73)
+
+Each pair is a column of two macros, stacked on the 2.16 um row pitch halfway between the bands.
+The two ``rbuf`` pairs face each other across the west logic channel and ``wbuf`` and ``vbuf``
+across the east one, so each macro's pin edge faces the registers that read and write it. The
+channel between a pair is 24 um: it holds each pair's 512 data inputs, read data and the hold
+buffers of the SRAM inputs. A 10.8 um strip along the west edge holds the ``clk_ring`` logic,
+the reset synchronizers and the clock muxes. Every macro has a 3.0 x 2.2 um halo.
+
+The pin counts fit on one layer each: 1,879 north pins on 241.9 um leave 0.129 um a pin, 2.7 M5
+tracks, and 1,223 south pins leave 0.198 um. The command write data leave from the east half of
+the south edge, under ``wbuf``, which supplies the merged line, and the channel inputs spread
+over the whole edge. North, the response pins sit over the ``rbuf`` columns and the victim pins
+over ``vbuf``.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 rails follow the rows. M5, M6 and M7 straps run over the whole core at a 5.4 um pitch,
+so every macro column is crossed by M7 straps, and the macros' M4 supply stripes join the M5
+straps that cross them. M8 and M9 straps (1.6 um wide, 10 um pitch) stand for the top-level grid.
+The M6 to M7 and M8 to M9 connections use spaced cut arrays, because the default arrays break the
+via spacing rules.
+
+For static IR analysis the supplies are fed by bumps of each rail on a 50 um checkerboard, each
+over a 16 um pad on M9, and every strap under a pad is a feed point (``scripts/bump_sources.py``
+writes the points into the sign-off configuration). Each macro counts 5 mW. The whole 3% is
+measured from the pads to the cells in this block's run, and the hot spots over the macro
+columns are reported on their own.
