@@ -49,7 +49,31 @@ Overflow and DRC stay empty until routing is run.
      -
      - 51,131
      - 8,204.2
+   * - place-d32-nobuf
+     - 8a8c871 without ABC's buffers
+     - place
+     - -29.5
+     - -52.9
+     - -5.6
+     -
+     -
+     - 53,202
+     - 9,175.2
+   * - place-d28
+     - cec45c6
+     - place
+     - -5.4
+     - -5.4
+     - -10.7
+     -
+     -
+     - 50,868
+     - 8,159.5
 
 Records of the runs that decided something:
 
 - ``trial-depth.rst``: the first synthesis and placement, and the choice of ``TRACKER_DEPTH``.
+- ``place-d28.rst``: the fixed outline, the scan chains, the worst placed paths, and the fixes
+  to synthesis, ``scan_en`` and the tie cells on the way.
+- ``early-d28.rst``: ``signoff run --early`` on the placed database, the port budgets of each
+  mode, and the renamed command credit ports.

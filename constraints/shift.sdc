@@ -1,0 +1,50 @@
+# Lionfish-DCC scan shift mode
+
+set_units -time ps -capacitance fF
+
+# scan_clk, which reaches both domain roots through their clock muxes
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 38 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Hold both clock muxes on the scan clock
+set_case_analysis 1 [get_ports scan_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the SRAMs twice as much because their Liberty is a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+source /opt/signoff/sdc.tcl
+set scan_mean [at_mean_arrival scan_clk]
+
+# scan chains
+set_input_delay {*}$scan_mean -max 5000 [get_ports scan_in[*]]
+set_input_delay {*}$scan_mean -min 0 [get_ports scan_in[*]]
+set_output_delay {*}$scan_mean -max 5000 [get_ports scan_out[*]]
+set_output_delay {*}$scan_mean -min 0 [get_ports scan_out[*]]
+
+# scan enable
+set_input_delay {*}$scan_mean -max 5000 [get_ports scan_en]
+set_input_delay {*}$scan_mean -min 0 [get_ports scan_en]
+
+# functional ports, driven and strobed by the tester at the scan clock
+set functional_inputs [get_ports {rst_* ch_rd_valid ch_rd_data[*] ch_rd_tag[*] ch_rd_id[*] ch_cmd_credit_* msh_* ring_in_*} \
+  -filter "direction == input"]
+set functional_outputs [get_ports {ch_rd_credit ch_cmd_* msh_* ring_out_*} -filter "direction == output"]
+set_input_delay {*}$scan_mean -max 5000 $functional_inputs
+set_input_delay {*}$scan_mean -min 0 $functional_inputs
+set_output_delay {*}$scan_mean -max 5000 $functional_outputs
+set_output_delay {*}$scan_mean -min 0 $functional_outputs

@@ -1,0 +1,94 @@
+{
+  "top": "lionfish_dcc",
+  "files": [
+    "rtl/lf_pkg.sv",
+    "rtl/lf_sync.sv",
+    "rtl/lf_reset_sync.sv",
+    "rtl/lf_clock_mux.sv",
+    "rtl/lf_clock_gate.sv",
+    "rtl/lf_sram_64x256.sv",
+    "rtl/lf_arbiter.sv",
+    "rtl/lf_secded_encode.sv",
+    "rtl/lf_secded_decode.sv",
+    "rtl/lf_ring_node.sv",
+    "rtl/lf_ring_status.sv",
+    "rtl/lf_ring.sv",
+    "rtl/lf_req_intake.sv",
+    "rtl/lf_wb_intake.sv",
+    "rtl/lf_tag_decoder.sv",
+    "rtl/lf_dir_update.sv",
+    "rtl/lf_tracker.sv",
+    "rtl/lf_completion.sv",
+    "rtl/lf_snoop_issuer.sv",
+    "rtl/lf_return_buffer.sv",
+    "rtl/lf_write_buffer.sv",
+    "rtl/lf_line_merge.sv",
+    "rtl/lf_victim_buffer.sv",
+    "rtl/lf_rsp_queue.sv",
+    "rtl/lf_channel_out.sv",
+    "rtl/lionfish_dcc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_mem",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_mem_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lionfish_dcc_tb",
+    "files": [
+      "tb/lf_ref_model.sv",
+      "tb/lf_tb_env.sv",
+      "tb/lionfish_dcc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=dirty_miss",
+      "+test=writeback",
+      "+test=snoop",
+      "+test=rsp_stall",
+      "+test=poison",
+      "+test=set_conflict",
+      "+test=mem_reset",
+      "+test=ring_reset",
+      "+test=random +seed=3"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/lf_ref_model.sv",
+  "macros": [
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lionfish_dcc/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

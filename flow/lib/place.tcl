@@ -1,0 +1,33 @@
+# Placement step
+
+source $::env(FLOW_DIR)/lib/open.tcl
+read_db $out_dir/global_place.odb
+read_constraints $::env(SDC)
+source $kit_dir/setRC.tcl
+set_dont_use $kit_dont_use
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout, then setup, then the slew that the
+# setup moves broke
+repair_design
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100 \
+  -sequence $place_repair_moves -skip_last_gasp
+repair_design
+global_connect
+
+# Legalize, then repair the slew that legalization moved and legalize again
+detailed_placement
+estimate_parasitics -placement
+repair_design
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Write the database and its reports
+set stage place
+set chains_stitched 1
+source $::env(FLOW_DIR)/lib/report.tcl
+write_db $out_dir/place.odb
+write_def $out_dir/place.def

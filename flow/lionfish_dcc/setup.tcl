@@ -1,0 +1,48 @@
+# Lionfish-DCC flow settings
+
+# design
+set clock_period_ps 1250
+set macro_master fakeram7_64x256
+set macro_lef $kit_dir/lef/fakeram7_64x256.lef
+set macro_lib $kit_lib_dir/fakeram7_64x256.lib
+
+# synthesis
+set synth_parameters {}
+set synth_abc_load 3.9
+
+# floorplan
+set die_width 246.24
+set die_height 164.16
+set core_margin 2.16
+set core_utilization 0.52
+set macro_halo_x 3.024
+set macro_halo_y 2.16
+set west_strip 10.8
+set channel_width 24.0
+set south_share 0.5
+set macro_columns {
+  rbuf0 u_rbuf.u_pair0_* MY
+  rbuf1 u_rbuf.u_pair1_* R0
+  wbuf u_wbuf.* MY
+  vbuf u_vbuf.* R0
+}
+set signal_layers {M1 M7}
+set supply_only_layers {M8 M9}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set tap_distance 25
+
+# power grid, fed by bumps of each rail every 50 um in a checkerboard, each on a 16 um pad
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_layer M9
+
+# scan
+set scan_chains 16
+set scan_exclude {*stage_first* *stage_last*}
+set scan_domains {clk_ring clk_mem}
+
+# placement
+set place_density 0.62
+set place_setup_margin 0
+set place_repair_moves {unbuffer sizeup swap buffer vt_swap}

@@ -1,0 +1,80 @@
+# Lionfish-DCC sign-off configuration
+include = "signoff/lionfish_dcc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/lionfish_dcc/synth.v"
+odb = "build/lionfish_dcc/final.odb"
+gds = "build/lionfish_dcc/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Port budgets where the specification sets none: the scan ports shift at
+# clk_mem in functional mode, and the tester drives and strobes the functional
+# ports at the scan clock in shift mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["ch_*", "msh_*", "ring_*", "rst_*", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# SRAM
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after synthesis, and the chains are stitched by location after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the clk_ring flops to the clk_mem flops"
+
+# register ring handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.command_toggle", "u_ring.status_toggle", "u_ring.status_ack"]
+reason = "toggles of the two ring handshakes, each into a two-flop lf_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.command_data", "u_ring.status_data"]
+reason = "data held stable while its handshake is open, sampled only on a change of the synchronized toggle"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_mem_n", "rst_ring_n"]
+modes = ["func"]
+reason = "raw resets, asserted asynchronously and released through lf_reset_sync in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_mem_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "in scan mode each reset synchronizer passes its pin straight through, so the tester drives reset at the scan clock"
+
+# Supply feed points, from scripts/bump_sources.py on the floorplan. Each rail has a
+# bump every 50 um in a checkerboard with the other, each on a 16 um pad over two
+# M9 straps of its rail, fed at three points along each strap under the pad.
+[power]
+sources.VDD = [["M9", 29.160, 19.000], ["M9", 29.160, 25.000], ["M9", 29.160, 31.000], ["M9", 19.160, 19.000], ["M9", 19.160, 25.000], ["M9", 19.160, 31.000], ["M9", 29.160, 69.000], ["M9", 29.160, 75.000], ["M9", 29.160, 81.000], ["M9", 19.160, 69.000], ["M9", 19.160, 75.000], ["M9", 19.160, 81.000], ["M9", 29.160, 119.000], ["M9", 29.160, 125.000], ["M9", 29.160, 131.000], ["M9", 19.160, 119.000], ["M9", 19.160, 125.000], ["M9", 19.160, 131.000], ["M9", 79.160, 19.000], ["M9", 79.160, 25.000], ["M9", 79.160, 31.000], ["M9", 69.160, 19.000], ["M9", 69.160, 25.000], ["M9", 69.160, 31.000], ["M9", 79.160, 69.000], ["M9", 79.160, 75.000], ["M9", 79.160, 81.000], ["M9", 69.160, 69.000], ["M9", 69.160, 75.000], ["M9", 69.160, 81.000], ["M9", 79.160, 119.000], ["M9", 79.160, 125.000], ["M9", 79.160, 131.000], ["M9", 69.160, 119.000], ["M9", 69.160, 125.000], ["M9", 69.160, 131.000], ["M9", 129.160, 19.000], ["M9", 129.160, 25.000], ["M9", 129.160, 31.000], ["M9", 119.160, 19.000], ["M9", 119.160, 25.000], ["M9", 119.160, 31.000], ["M9", 129.160, 69.000], ["M9", 129.160, 75.000], ["M9", 129.160, 81.000], ["M9", 119.160, 69.000], ["M9", 119.160, 75.000], ["M9", 119.160, 81.000], ["M9", 129.160, 119.000], ["M9", 129.160, 125.000], ["M9", 129.160, 131.000], ["M9", 119.160, 119.000], ["M9", 119.160, 125.000], ["M9", 119.160, 131.000], ["M9", 179.160, 19.000], ["M9", 179.160, 25.000], ["M9", 179.160, 31.000], ["M9", 169.160, 19.000], ["M9", 169.160, 25.000], ["M9", 169.160, 31.000], ["M9", 179.160, 69.000], ["M9", 179.160, 75.000], ["M9", 179.160, 81.000], ["M9", 169.160, 69.000], ["M9", 169.160, 75.000], ["M9", 169.160, 81.000], ["M9", 179.160, 119.000], ["M9", 179.160, 125.000], ["M9", 179.160, 131.000], ["M9", 169.160, 119.000], ["M9", 169.160, 125.000], ["M9", 169.160, 131.000], ["M9", 229.160, 19.000], ["M9", 229.160, 25.000], ["M9", 229.160, 31.000], ["M9", 219.160, 19.000], ["M9", 219.160, 25.000], ["M9", 219.160, 31.000], ["M9", 229.160, 69.000], ["M9", 229.160, 75.000], ["M9", 229.160, 81.000], ["M9", 219.160, 69.000], ["M9", 219.160, 75.000], ["M9", 219.160, 81.000], ["M9", 229.160, 119.000], ["M9", 229.160, 125.000], ["M9", 229.160, 131.000], ["M9", 219.160, 119.000], ["M9", 219.160, 125.000], ["M9", 219.160, 131.000]]
+sources.VSS = [["M9", 54.160, 44.000], ["M9", 54.160, 50.000], ["M9", 54.160, 56.000], ["M9", 44.160, 44.000], ["M9", 44.160, 50.000], ["M9", 44.160, 56.000], ["M9", 54.160, 94.000], ["M9", 54.160, 100.000], ["M9", 54.160, 106.000], ["M9", 44.160, 94.000], ["M9", 44.160, 100.000], ["M9", 44.160, 106.000], ["M9", 54.160, 144.000], ["M9", 54.160, 150.000], ["M9", 54.160, 156.000], ["M9", 44.160, 144.000], ["M9", 44.160, 150.000], ["M9", 44.160, 156.000], ["M9", 104.160, 44.000], ["M9", 104.160, 50.000], ["M9", 104.160, 56.000], ["M9", 94.160, 44.000], ["M9", 94.160, 50.000], ["M9", 94.160, 56.000], ["M9", 104.160, 94.000], ["M9", 104.160, 100.000], ["M9", 104.160, 106.000], ["M9", 94.160, 94.000], ["M9", 94.160, 100.000], ["M9", 94.160, 106.000], ["M9", 104.160, 144.000], ["M9", 104.160, 150.000], ["M9", 104.160, 156.000], ["M9", 94.160, 144.000], ["M9", 94.160, 150.000], ["M9", 94.160, 156.000], ["M9", 154.160, 44.000], ["M9", 154.160, 50.000], ["M9", 154.160, 56.000], ["M9", 144.160, 44.000], ["M9", 144.160, 50.000], ["M9", 144.160, 56.000], ["M9", 154.160, 94.000], ["M9", 154.160, 100.000], ["M9", 154.160, 106.000], ["M9", 144.160, 94.000], ["M9", 144.160, 100.000], ["M9", 144.160, 106.000], ["M9", 154.160, 144.000], ["M9", 154.160, 150.000], ["M9", 154.160, 156.000], ["M9", 144.160, 144.000], ["M9", 144.160, 150.000], ["M9", 144.160, 156.000], ["M9", 204.160, 44.000], ["M9", 204.160, 50.000], ["M9", 204.160, 56.000], ["M9", 194.160, 44.000], ["M9", 194.160, 50.000], ["M9", 194.160, 56.000], ["M9", 204.160, 94.000], ["M9", 204.160, 100.000], ["M9", 204.160, 106.000], ["M9", 194.160, 94.000], ["M9", 194.160, 100.000], ["M9", 194.160, 106.000], ["M9", 204.160, 144.000], ["M9", 204.160, 150.000], ["M9", 204.160, 156.000], ["M9", 194.160, 144.000], ["M9", 194.160, 150.000], ["M9", 194.160, 156.000]]
