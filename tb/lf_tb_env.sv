@@ -1,0 +1,1464 @@
+// Lionfish-DCC testbench environment
+
+package lf_tb_env;
+
+  import lf_ref_model::*;
+
+  // latency-checked ports
+  localparam int PORT_RSP = 0;
+  localparam int PORT_SNP = 1;
+  localparam int PORT_VIC = 2;
+  localparam int PORT_WR = 3;
+
+  // cycles from the tag word at ch_rd to the decision at the mesh port
+  localparam int DECISION_CYCLES = 4;
+
+  // due cycle of a request held until released
+  localparam longint HELD = 64'h7FFF_FFFF_FFFF;
+
+  // socket line states
+  localparam int LINE_I = 0;
+  localparam int LINE_S = 1;
+  localparam int LINE_M = 2;
+
+  typedef struct {
+    logic ch_rd_credit;
+    logic rd_valid;
+    logic [23:0] rd_set;
+    logic [7:0] rd_id;
+    logic wr_valid;
+    logic wr_line;
+    logic [23:0] wr_set;
+    line_t wr_data;
+    word_t wr_tag;
+    logic req_ready;
+    logic wb_ready;
+    logic rsp_valid;
+    logic [2:0] rsp_status;
+    logic [2:0] rsp_socket;
+    logic [23:0] rsp_txn;
+    logic [5:0] rsp_entry;
+    line_t rsp_data;
+    logic vic_valid;
+    addr_t vic_addr;
+    line_t vic_data;
+    logic snp_valid;
+    logic [79:0] snp_data;
+  } dut_out_t;
+
+  typedef struct {
+    logic ch_rd_valid;
+    line_t ch_rd_data;
+    word_t ch_rd_tag;
+    logic [7:0] ch_rd_id;
+    logic rd_credit;
+    logic wr_credit;
+    logic req_valid;
+    logic [95:0] req_data;
+    logic wb_valid;
+    logic [1:0] wb_kind;
+    logic [5:0] wb_entry;
+    logic [2:0] wb_socket;
+    mask_t wb_mask;
+    line_t wb_data;
+    logic rsp_ready;
+    logic vic_ready;
+    logic snp_ready;
+  } dut_in_t;
+
+  typedef class lf_mesh;
+
+  // Seeded generator, so a run repeats whatever $urandom does
+  class lf_random;
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = seed ^ 64'h9E37_79B9_7F4A_7C15;
+      if (state == 0) begin
+        state = 1;
+      end
+    endfunction
+
+    function longint unsigned next();
+      state = state ^ (state >> 12);
+      state = state ^ (state << 25);
+      state = state ^ (state >> 27);
+      return state * 64'h2545_F491_4F6C_DD1D;
+    endfunction
+
+    function int below(int limit);
+      if (limit <= 1) begin
+        return 0;
+      end
+      return int'((next() >> 8) % longint'(limit));
+    endfunction
+
+    function int range(int low, int high);
+      return low + below(high - low + 1);
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+
+    function line_t line();
+      line_t value;
+      for (int k = 0; k < 8; k++) begin
+        value[64 * k +: 64] = next();
+      end
+      return value;
+    endfunction
+  endclass
+
+  class lf_set_queue;
+    lf_txn items [$];
+  endclass
+
+  class lf_obligation;
+    lf_txn t;
+    longint start;
+    int port;
+  endclass
+
+  // Matches every port event to the transaction the model expects it from
+  class lf_scoreboard;
+    lf_model model;
+    lf_mesh mesh;
+    longint cycle = 0;
+    int errors = 0;
+    string first_error = "";
+    int serial = 0;
+    int open_count = 0;
+    longint last_progress = 0;
+    lf_txn by_entry [64];
+    lf_txn by_request [longint];
+    lf_set_queue sets [int];
+    lf_obligation obligations [$];
+
+    // sets whose scrub a reset may have dropped, written at most once
+    bit optional_scrubs [int];
+    int optional_scrubs_done = 0;
+
+    // port state of the current cycle for the latency check
+    longint unready_last [4];
+    bit carried [4];
+    longint carried_cause [4];
+
+    // statistics
+    longint beats = 0;
+    longint writes = 0;
+    longint tag_writes = 0;
+    longint line_writes = 0;
+    longint responses = 0;
+    longint victims = 0;
+    longint snoops = 0;
+    longint completed = 0;
+    longint latency_checked = 0;
+    longint latency_excused = 0;
+    longint latency_worst = 0;
+    longint stale_dropped = 0;
+    longint poisoned = 0;
+    longint hits = 0;
+    longint misses = 0;
+    longint recalls_with_data = 0;
+    longint corrected = 0;
+    longint entries_seen = 0;
+    longint op_count [5];
+    longint wb_go_count = 0;
+    longint wb_go_total = 0;
+    longint wb_go_worst = 0;
+    bit entry_used [64];
+
+    function new(lf_model model);
+      this.model = model;
+      for (int k = 0; k < 64; k++) begin
+        by_entry[k] = null;
+        entry_used[k] = 0;
+      end
+      for (int k = 0; k < 5; k++) begin
+        op_count[k] = 0;
+      end
+      for (int p = 0; p < 4; p++) begin
+        unready_last[p] = -1;
+        carried[p] = 0;
+        carried_cause[p] = 0;
+      end
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      if (errors == 1) begin
+        first_error = $sformatf("cycle %0d: %s", cycle, message);
+      end
+      if (errors <= 40) begin
+        $display("ERROR cycle %0d: %s", cycle, message);
+      end
+    endfunction
+
+    function lf_set_queue set_queue(logic [23:0] set);
+      if (!sets.exists(int'(set))) begin
+        sets[int'(set)] = new();
+      end
+      return sets[int'(set)];
+    endfunction
+
+    function longint request_key(int socket, logic [23:0] txn);
+      return longint'({socket[2:0], txn});
+    endfunction
+
+    // Oldest transaction of a set that still holds its entry
+    function lf_txn active(logic [23:0] set);
+      lf_set_queue q;
+      q = set_queue(set);
+      foreach (q.items[i]) begin
+        if (!q.items[i].freed) begin
+          return q.items[i];
+        end
+      end
+      return null;
+    endfunction
+
+    function void start_cycle(longint now);
+      cycle = now;
+      for (int p = 0; p < 4; p++) begin
+        carried[p] = 0;
+        carried_cause[p] = 0;
+      end
+    endfunction
+
+    function void port_ready(int port, bit ready);
+      if (!ready) begin
+        unready_last[port] = cycle;
+      end
+    endfunction
+
+    function void carry(int port, longint cause);
+      carried[port] = 1;
+      carried_cause[port] = cause;
+    endfunction
+
+    // Check that every earlier transaction of the set has released its entry
+    function bit earlier_freed(lf_txn t, string what);
+      lf_set_queue q;
+      q = set_queue(t.set);
+      foreach (q.items[i]) begin
+        if (q.items[i] == t) begin
+          return 1;
+        end
+        if (!q.items[i].freed || q.items[i].free_after > cycle) begin
+          fail($sformatf("%s of %s while the earlier %s of the set still holds its entry", what, t.name(),
+                         q.items[i].name()));
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    function lf_txn accept_request(int socket, int op, addr_t addr, logic [23:0] txn);
+      lf_txn t;
+      lf_set_queue q;
+      longint key;
+      t = new();
+      serial++;
+      t.serial = serial;
+      t.op = op;
+      t.addr = addr;
+      t.set = addr[29:6];
+      t.tag = addr[45:30];
+      t.socket = socket;
+      t.txn = txn;
+      t.accept_cycle = cycle;
+      if (op >= 0 && op < 5) begin
+        op_count[op]++;
+      end
+      key = request_key(socket, txn);
+      if (by_request.exists(key)) begin
+        fail($sformatf("bench reused socket %0d txn %06h", socket, txn));
+      end
+      by_request[key] = t;
+      q = set_queue(t.set);
+      q.items.push_back(t);
+      open_count++;
+      return t;
+    endfunction
+
+    function lf_txn accept_scrub(logic [23:0] set);
+      lf_txn t;
+      lf_set_queue q;
+      t = new();
+      serial++;
+      t.serial = serial;
+      t.op = OP_SCRUB;
+      t.set = set;
+      t.tag = 16'd0;
+      t.socket = 0;
+      t.accept_cycle = cycle;
+      t.decided = 1;
+      q = set_queue(set);
+      q.items.push_back(t);
+      open_count++;
+      return t;
+    endfunction
+
+    function void claim_entry(lf_txn t, int entry, string what);
+      if (by_entry[entry] != null && by_entry[entry] != t) begin
+        fail($sformatf("%s names entry %0d, still held by %s", what, entry, by_entry[entry].name()));
+      end
+      if (t.entry >= 0 && t.entry != entry) begin
+        fail($sformatf("%s names entry %0d, but %s holds entry %0d", what, entry, t.name(), t.entry));
+      end
+      t.entry = entry;
+      by_entry[entry] = t;
+      if (!entry_used[entry]) begin
+        entry_used[entry] = 1;
+        entries_seen++;
+      end
+    endfunction
+
+    // ch_cmd read slot
+    function void on_read(logic [23:0] set, logic [7:0] id);
+      lf_set_queue q;
+      lf_txn t;
+      t = null;
+      if (id[7:6] != 2'b00) begin
+        fail($sformatf("read of set %06h with ID %02h, bits 7:6 not zero", set, id));
+      end
+      q = set_queue(set);
+      foreach (q.items[i]) begin
+        if (t == null && !q.items[i].freed && !q.items[i].read_done && q.items[i].op != OP_SCRUB) begin
+          t = q.items[i];
+        end
+      end
+      if (t == null) begin
+        fail($sformatf("read of set %06h (ID %02h) with no request waiting for it", set, id));
+        return;
+      end
+      void'(earlier_freed(t, "read"));
+      claim_entry(t, int'(id[5:0]), $sformatf("read of %s", t.name()));
+      t.read_done = 1;
+      t.read_cycle = cycle;
+      t.model_word = model.word_of(set);
+      t.model_line = model.line_of(set);
+    endfunction
+
+    // ch_rd beat, with the bits that the channel model flipped
+    function void on_beat(logic [7:0] id, word_t flip);
+      lf_txn t;
+      int code;
+      beats++;
+      t = by_entry[int'(id[5:0])];
+      if (t == null || !t.read_done || t.beat_done) begin
+        fail($sformatf("bench channel returned ID %02h with no read open", id));
+        return;
+      end
+      t.beat_done = 1;
+      t.beat_cycle = cycle;
+      code = model.decide(t, t.model_word ^ flip, t.model_line);
+      if (code == CODE_PAYLOAD || code == CODE_CHECK) begin
+        corrected++;
+      end
+      if (t.poisoned) begin
+        poisoned++;
+      end else if (t.is_read()) begin
+        if (t.hit) begin
+          hits++;
+        end else begin
+          misses++;
+        end
+      end
+      if (t.is_read()) begin
+        if (t.snoop_targets == 0) begin
+          oblige(t, PORT_RSP);
+          if (!t.poisoned && t.hit) begin
+            oblige(t, PORT_WR);
+          end
+          if (!t.poisoned && !t.hit && model.victim_wanted(t)) begin
+            oblige(t, PORT_VIC);
+          end
+        end else begin
+          oblige(t, PORT_SNP);
+        end
+      end
+      try_complete(t);
+    endfunction
+
+    function void oblige(lf_txn t, int port);
+      lf_obligation o;
+      o = new();
+      o.t = t;
+      o.start = cycle;
+      o.port = port;
+      obligations.push_back(o);
+    endfunction
+
+    function bit obligation_met(lf_obligation o, output longint when);
+      case (o.port)
+        PORT_RSP: when = o.t.rsp_done ? o.t.rsp_cycle : -1;
+        PORT_SNP: when = o.t.first_snoop_cycle;
+        PORT_VIC: when = o.t.vic_done ? o.t.vic_cycle : -1;
+        default: when = o.t.wr_done ? o.t.wr_cycle : -1;
+      endcase
+      return when >= 0 && when <= o.start + DECISION_CYCLES;
+    endfunction
+
+    // Check the decision latency once its cycle has passed.
+    // An output is ahead of the checked one when its cause came no later than the checked tag
+    // word: its own tag word at ch_rd, the last snoop answer that released it, its WB request,
+    // its WB_DATA or its WB_FILL. A checked output must be at its port in cycle 4 when the port
+    // was ready in every cycle from 0 to 4 (for ch_cmd, a write credit held throughout) and the
+    // port did not carry an output ahead of it in cycle 4.
+    function void check_latency();
+      lf_obligation o;
+      longint when;
+      string port_name;
+      while (obligations.size() > 0 && obligations[0].start + DECISION_CYCLES <= cycle) begin
+        o = obligations.pop_front();
+        if (obligation_met(o, when)) begin
+          latency_checked++;
+          if (when - o.start > latency_worst) begin
+            latency_worst = when - o.start;
+          end
+        end else if (unready_last[o.port] >= o.start) begin
+          latency_excused++;
+        end else if (carried[o.port] && carried_cause[o.port] <= o.start) begin
+          latency_excused++;
+        end else begin
+          case (o.port)
+            PORT_RSP: port_name = "response at msh_rsp";
+            PORT_SNP: port_name = "first snoop at msh_snp";
+            PORT_VIC: port_name = "victim at msh_vic";
+            default: port_name = "tag-word write at ch_cmd";
+          endcase
+          fail($sformatf("%s of %s (tag word at ch_rd in cycle %0d) not there in cycle %0d with the port ready and nothing ahead%s",
+                         port_name, o.t.name(), o.start, o.start + DECISION_CYCLES,
+                         carried[o.port] ? $sformatf(" (the port carried an output caused in cycle %0d)", carried_cause[o.port]) : ""));
+        end
+      end
+    endfunction
+
+    function longint response_cause(lf_txn t);
+      if (t.op == OP_WB || !t.beat_done) begin
+        return t.accept_cycle;
+      end
+      if (t.snoop_targets != 0) begin
+        return t.last_answer_cycle;
+      end
+      return t.beat_cycle;
+    endfunction
+
+    // msh_rsp transfer
+    function void on_response(int status, int socket, logic [23:0] txn, int entry, line_t data);
+      lf_txn t;
+      int expected_status;
+      line_t expected_data;
+      longint key;
+      responses++;
+      key = request_key(socket, txn);
+      if (!by_request.exists(key)) begin
+        fail($sformatf("%s to socket %0d txn %06h, which has no open request", status_name(status),
+                       socket, txn));
+        return;
+      end
+      t = by_request[key];
+      if (t.rsp_done) begin
+        fail($sformatf("second response %s for %s", status_name(status), t.name()));
+        return;
+      end
+      if (!t.decided && status == RSP_POISON && t.is_read() && model.ue && model.ue_set == t.set
+          && model.set_poisoned(t.set)) begin
+        void'(earlier_freed(t, "poisoned response"));
+        t.decided = 1;
+        t.poisoned = 1;
+        poisoned++;
+      end
+      if (!model.response_ready(t, expected_status, expected_data)) begin
+        fail($sformatf("%s for %s before it may leave (decided %0d, snoops sent %02h answered %02h of %02h)",
+                       status_name(status), t.name(), t.decided, t.snoops_sent, t.answers_in,
+                       t.snoop_targets));
+        return;
+      end
+      if (status != expected_status) begin
+        fail($sformatf("%s for %s, expected %s", status_name(status), t.name(),
+                       status_name(expected_status)));
+      end else if (data != expected_data) begin
+        fail($sformatf("%s for %s carries wrong data: %0128h, expected %0128h", status_name(status),
+                       t.name(), data, expected_data));
+      end
+      if (status == RSP_WB_GO) begin
+        void'(earlier_freed(t, "RSP_WB_GO"));
+        wb_go_count++;
+        wb_go_total += cycle - t.accept_cycle;
+        if (cycle - t.accept_cycle > wb_go_worst) begin
+          wb_go_worst = cycle - t.accept_cycle;
+        end
+        claim_entry(t, entry, $sformatf("RSP_WB_GO of %s", t.name()));
+      end else if (status == RSP_FILL && entry != t.entry) begin
+        fail($sformatf("RSP_FILL for %s names entry %0d", t.name(), entry));
+      end
+      t.rsp_done = 1;
+      t.rsp_cycle = cycle;
+      carry(PORT_RSP, response_cause(t));
+      try_complete(t);
+    endfunction
+
+    // msh_snp transfer
+    function void on_snoop(logic [79:0] snoop);
+      lf_txn t;
+      int kind;
+      int target;
+      int entry;
+      addr_t address;
+      snoops++;
+      kind = int'(snoop[1:0]);
+      target = int'(snoop[4:2]);
+      entry = int'(snoop[10:5]);
+      address = snoop[56:11];
+      t = by_entry[entry];
+      if (snoop[79:57] != 0) begin
+        fail($sformatf("snoop %020h has reserved bits set", snoop));
+      end
+      if (t == null || !t.decided || !t.beat_done) begin
+        fail($sformatf("snoop kind %0d to socket %0d for line %012h names entry %0d with no decided transaction",
+                       kind, target, address, entry));
+        return;
+      end
+      if (kind != t.snoop_kind || !t.snoop_targets[target] || t.snoops_sent[target]) begin
+        fail($sformatf("snoop kind %0d to socket %0d for %s, expected kind %0d to %02h, sent %02h",
+                       kind, target, t.name(), t.snoop_kind, t.snoop_targets, t.snoops_sent));
+        return;
+      end
+      if (address != t.snoop_addr) begin
+        fail($sformatf("snoop for %s names line %012h, expected %012h", t.name(), address,
+                       t.snoop_addr));
+      end
+      t.snoops_sent[target] = 1'b1;
+      if (t.first_snoop_cycle < 0) begin
+        t.first_snoop_cycle = cycle;
+      end
+      carry(PORT_SNP, t.beat_cycle);
+    endfunction
+
+    // msh_wb transfer of an answer, writeback data or fill
+    function void on_wb(int kind, int entry, int socket, mask_t mask, line_t data);
+      lf_txn t;
+      t = by_entry[entry];
+      if (t == null) begin
+        fail($sformatf("bench sent msh_wb kind %0d to entry %0d with nothing open", kind, entry));
+        return;
+      end
+      case (kind)
+        WB_DATA: begin
+          t.wb_data_done = 1;
+          t.wb_data = data;
+          t.wb_mask = mask;
+          t.wb_data_cycle = cycle;
+        end
+        WB_FILL: begin
+          t.fill_done = 1;
+          t.fill_data = data;
+          t.fill_cycle = cycle;
+        end
+        default: begin
+          t.answers_in[socket] = 1'b1;
+          t.last_answer_cycle = cycle;
+          if (kind == WB_RECALL) begin
+            t.recalled = 1;
+            t.recall_data = data;
+            recalls_with_data++;
+          end
+        end
+      endcase
+      try_complete(t);
+    endfunction
+
+    // msh_vic transfer
+    function void on_victim(addr_t address, line_t data);
+      lf_txn t;
+      addr_t expected_address;
+      line_t expected_data;
+      victims++;
+      t = active(address[29:6]);
+      if (t == null || !t.decided || !t.beat_done) begin
+        fail($sformatf("victim %012h with no decided transaction on its set", address));
+        return;
+      end
+      if (t.vic_done) begin
+        fail($sformatf("second victim %012h for %s", address, t.name()));
+        return;
+      end
+      if (!model.victim_ready(t, expected_address, expected_data)) begin
+        fail($sformatf("victim %012h for %s not expected now (answers %02h of %02h)", address,
+                       t.name(), t.answers_in, t.snoop_targets));
+        return;
+      end
+      if (address != expected_address) begin
+        fail($sformatf("victim for %s at %012h, expected %012h", t.name(), address, expected_address));
+      end
+      if (data != expected_data) begin
+        fail($sformatf("victim %012h for %s carries wrong data", address, t.name()));
+      end
+      t.vic_done = 1;
+      t.vic_cycle = cycle;
+      carry(PORT_VIC, t.snoop_targets != 0 ? t.last_answer_cycle : t.beat_cycle);
+      try_complete(t);
+    endfunction
+
+    function longint write_cause(lf_txn t);
+      longint cause;
+      if (t.op == OP_SCRUB) begin
+        return 0;
+      end
+      if (t.op == OP_WB) begin
+        cause = t.beat_cycle > t.wb_data_cycle ? t.beat_cycle : t.wb_data_cycle;
+        return cause;
+      end
+      if (!t.hit) begin
+        return t.fill_cycle;
+      end
+      if (t.snoop_kind == SNP_RECALL) begin
+        return t.last_answer_cycle;
+      end
+      return t.beat_cycle;
+    endfunction
+
+    // ch_cmd write slot
+    function void on_write(logic with_line, logic [23:0] set, line_t data, word_t word);
+      lf_txn t;
+      payload_t payload;
+      bit expected_line;
+      word_t expected_word;
+      line_t expected_data;
+      writes++;
+      if (with_line) begin
+        line_writes++;
+      end else begin
+        tag_writes++;
+      end
+      if (decode_word(word, payload) != CODE_CLEAN) begin
+        fail($sformatf("write to set %06h with a bad check byte: %016h", set, word));
+      end
+      if (payload.reserved != 0) begin
+        fail($sformatf("write to set %06h sets reserved tag-word bits: %016h", set, word));
+      end
+      t = active(set);
+      if (t == null && optional_scrubs.exists(int'(set))) begin
+        optional_scrubs.delete(int'(set));
+        optional_scrubs_done++;
+        if (with_line || word != encode_word('0)) begin
+          fail($sformatf("scrub write to set %06h carries tag word %016h, line %0d", set, word, with_line));
+        end
+        model.apply_write(set, 1'b0, encode_word('0), '0);
+        model.scrubbed(set);
+        return;
+      end
+      if (t == null) begin
+        fail($sformatf("write of tag word %016h to set %06h with no open transaction", word, set));
+        return;
+      end
+      if (t.op == OP_SCRUB) begin
+        void'(earlier_freed(t, "scrub write"));
+      end else if (!t.decided || !t.beat_done) begin
+        fail($sformatf("write of tag word %016h for %s before its tag word returned", word, t.name()));
+        return;
+      end
+      if (t.wr_done) begin
+        fail($sformatf("second write of tag word %016h for %s", word, t.name()));
+        return;
+      end
+      if (!model.write_ready(t, expected_line, expected_word, expected_data)) begin
+        fail($sformatf("write of tag word %016h for %s not expected now (drop %0d poison %0d fill %0d wb data %0d)",
+                       word, t.name(), t.drop, t.poisoned, t.fill_done, t.wb_data_done));
+        return;
+      end
+      if (with_line != expected_line) begin
+        fail($sformatf("write for %s has ch_cmd_wr_line %0d, expected %0d", t.name(), with_line,
+                       expected_line));
+      end
+      if (word != expected_word) begin
+        fail($sformatf("write for %s has tag word %016h, expected %016h", t.name(), word, expected_word));
+      end
+      if (expected_line && data != expected_data) begin
+        fail($sformatf("line write for %s carries wrong data", t.name()));
+      end
+      model.apply_write(set, expected_line, expected_word, expected_data);
+      if (t.op == OP_SCRUB) begin
+        model.scrubbed(set);
+      end
+      t.wr_done = 1;
+      t.wr_cycle = cycle;
+      carry(PORT_WR, write_cause(t));
+      try_complete(t);
+    endfunction
+
+    function longint later(longint a, longint b);
+      return a > b ? a : b;
+    endfunction
+
+    // Release the entry once the block may have freed it, and finish the transaction once its
+    // response has left too. A RSP_DATA or RSP_POISON may still wait in the queue after release.
+    function void try_complete(lf_txn t);
+      lf_set_queue q;
+      int status;
+      line_t data;
+      if (t.complete) begin
+        return;
+      end
+      if (!t.freed) begin
+        if (!t.decided) begin
+          return;
+        end
+        if (t.op != OP_SCRUB && !t.poisoned && !t.beat_done) begin
+          return;
+        end
+        if (t.op == OP_SCRUB && !t.wr_done) begin
+          return;
+        end
+        if (!t.answers_complete()) begin
+          return;
+        end
+        if (model.victim_wanted(t) && !t.vic_done) begin
+          return;
+        end
+        if (t.is_read() && !t.poisoned && !t.hit && !t.fill_done) begin
+          return;
+        end
+        if (model.write_wanted(t) && !t.wr_done) begin
+          return;
+        end
+        if (t.op == OP_WB && !(t.wb_data_done && t.rsp_done)) begin
+          return;
+        end
+        if (t.op != OP_SCRUB && !t.rsp_done && !model.response_ready(t, status, data)) begin
+          return;
+        end
+        t.freed = 1;
+        t.free_after = later(t.accept_cycle + 1, t.beat_cycle + 1);
+        if (t.wr_done) begin
+          t.free_after = later(t.free_after, t.wr_cycle);
+        end
+        if (t.vic_done) begin
+          t.free_after = later(t.free_after, t.vic_cycle + 1);
+        end
+        if (t.snoop_targets != 0) begin
+          t.free_after = later(t.free_after, t.last_answer_cycle + 1);
+        end
+        if (t.wb_data_done) begin
+          t.free_after = later(t.free_after, t.wb_data_cycle + 1);
+        end
+        if (t.fill_done) begin
+          t.free_after = later(t.free_after, t.fill_cycle + 1);
+        end
+        if (t.entry >= 0 && by_entry[t.entry] == t) begin
+          by_entry[t.entry] = null;
+        end
+        if (t.op == OP_WB && t.drop) begin
+          stale_dropped++;
+        end
+        if (t.op == OP_WB) begin
+          wb_finished(t);
+        end
+        last_progress = cycle;
+      end
+      if (t.op != OP_SCRUB && !t.rsp_done) begin
+        return;
+      end
+      t.complete = 1;
+      t.complete_cycle = cycle;
+      if (t.op != OP_SCRUB) begin
+        by_request.delete(request_key(t.socket, t.txn));
+      end
+      q = set_queue(t.set);
+      while (q.items.size() > 0 && q.items[0].complete && q.items[0].free_after < cycle) begin
+        void'(q.items.pop_front());
+      end
+      open_count--;
+      completed++;
+      last_progress = cycle;
+    endfunction
+
+    extern function void wb_finished(lf_txn t);
+
+    // Drop the completed heads left from earlier cycles
+    function void tidy();
+      lf_set_queue q;
+      foreach (sets[s]) begin
+        q = sets[s];
+        while (q.items.size() > 0 && q.items[0].complete && q.items[0].free_after < cycle) begin
+          void'(q.items.pop_front());
+        end
+      end
+    endfunction
+
+    // Forget every open transaction, as rst_mem_n does
+    function void reset();
+      for (int k = 0; k < 64; k++) begin
+        by_entry[k] = null;
+      end
+      by_request.delete();
+      sets.delete();
+      obligations.delete();
+      open_count = 0;
+      for (int p = 0; p < 4; p++) begin
+        unready_last[p] = -1;
+      end
+    endfunction
+
+    function void report_open();
+      int shown;
+      lf_set_queue q;
+      lf_txn t;
+      shown = 0;
+      foreach (sets[s]) begin
+        q = sets[s];
+        foreach (q.items[i]) begin
+          if (!q.items[i].complete && shown < 8) begin
+            t = q.items[i];
+            $display("  open %s: read %0d beat %0d rsp %0d snoops %02h/%02h answers %02h vic %0d wr %0d fill %0d wb data %0d",
+                     t.name(), t.read_done, t.beat_done, t.rsp_done, t.snoops_sent, t.snoop_targets,
+                     t.answers_in, t.vic_done, t.wr_done, t.fill_done, t.wb_data_done);
+            shown++;
+          end
+        end
+      end
+    endfunction
+  endclass
+
+  // Channel controller with HBM behind it
+  class lf_channel;
+    lf_model model;
+    lf_scoreboard sb;
+    lf_random rng;
+    longint cycle = 0;
+    word_t store_word [int];
+    line_t store_line [int];
+
+    // read returns waiting for their cycle
+    longint return_due [$];
+    logic [7:0] return_id [$];
+    word_t return_word [$];
+    line_t return_data [$];
+    word_t return_flip [$];
+    word_t flip_next [int];
+
+    int latency_min = 24;
+    int latency_max = 24;
+    int credit_delay_min = 1;
+    int credit_delay_max = 1;
+    int initial_credits = 16;
+    int credit_gap_percent = 0;
+    bit beats_in_reset = 0;
+
+    // credits held by the block as counted here, and pulses still to send
+    int block_rd_credits = 0;
+    int block_wr_credits = 0;
+    int rd_credits_held = 0;
+    longint rd_pulse_due [$];
+    longint wr_pulse_due [$];
+    int wr_pulses_past [$];
+    int credit_low_cycles = 0;
+    word_t current_flip;
+
+    function new(lf_model model, lf_scoreboard sb, lf_random rng);
+      this.model = model;
+      this.sb = sb;
+      this.rng = rng;
+      current_flip = '0;
+    endfunction
+
+    function word_t word_of(logic [23:0] set);
+      if (store_word.exists(int'(set))) begin
+        return store_word[int'(set)];
+      end
+      return 64'd0;
+    endfunction
+
+    function line_t line_of(logic [23:0] set);
+      if (store_line.exists(int'(set))) begin
+        return store_line[int'(set)];
+      end
+      return '0;
+    endfunction
+
+    // Queue the initial credits of a fresh link. Pulses before first_cycle are not counted by
+    // the block, so the bench sends a few there that it does not count either.
+    longint counted_from = 0;
+
+    function void start_link(longint first_cycle);
+      counted_from = first_cycle;
+      rd_pulse_due.delete();
+      wr_pulse_due.delete();
+      for (int k = 0; k < initial_credits; k++) begin
+        rd_pulse_due.push_back(first_cycle + k);
+        wr_pulse_due.push_back(first_cycle + k);
+      end
+    endfunction
+
+    // Reset the credits at once, and let reads in flight drain while reset lasts
+    function void reset_link();
+      if (!beats_in_reset) begin
+        drop_returns();
+      end
+      block_rd_credits = 0;
+      block_wr_credits = 0;
+      rd_credits_held = 0;
+      rd_pulse_due.delete();
+      wr_pulse_due.delete();
+    endfunction
+
+    function void drop_returns();
+      return_due.delete();
+      return_id.delete();
+      return_word.delete();
+      return_data.delete();
+      return_flip.delete();
+    endfunction
+
+    function void release_link(longint first_cycle);
+      drop_returns();
+      start_link(first_cycle);
+    endfunction
+
+    function void on_read(logic [23:0] set, logic [7:0] id);
+      longint due;
+      word_t flip;
+      if (block_rd_credits <= 0) begin
+        sb.fail($sformatf("read of set %06h sent without a read-slot credit", set));
+      end
+      block_rd_credits--;
+      flip = '0;
+      if (flip_next.exists(int'(set))) begin
+        flip = flip_next[int'(set)];
+        flip_next.delete(int'(set));
+      end
+      due = cycle + rng.range(latency_min, latency_max);
+      return_due.push_back(due);
+      return_id.push_back(id);
+      return_word.push_back(word_of(set) ^ flip);
+      return_data.push_back(line_of(set));
+      return_flip.push_back(flip);
+      rd_pulse_due.push_back(cycle + rng.range(credit_delay_min, credit_delay_max));
+    endfunction
+
+    function void on_write(logic with_line, logic [23:0] set, line_t data, word_t word);
+      if (block_wr_credits <= 0) begin
+        sb.fail($sformatf("write to set %06h sent without a write-slot credit", set));
+      end
+      block_wr_credits--;
+      store_word[int'(set)] = word;
+      if (with_line) begin
+        store_line[int'(set)] = data;
+      end
+      wr_pulse_due.push_back(cycle + rng.range(credit_delay_min, credit_delay_max));
+    endfunction
+
+    function void on_rd_credit(logic credit, logic read_sent);
+      if (credit !== read_sent) begin
+        sb.fail($sformatf("ch_rd_credit is %0d in a cycle where ch_cmd_rd_valid is %0d", credit, read_sent));
+      end
+      if (credit) begin
+        rd_credits_held++;
+      end
+    endfunction
+
+    // Count credits that the block saw in this cycle
+    function void on_cmd_credits(logic rd_credit, logic wr_credit);
+      if (cycle < counted_from) begin
+        return;
+      end
+      if (rd_credit) begin
+        block_rd_credits++;
+      end
+      if (wr_credit) begin
+        block_wr_credits++;
+      end
+      if (block_rd_credits > 63 || block_wr_credits > 63) begin
+        sb.fail("bench channel holds out more than 63 credits");
+      end
+    endfunction
+
+    // Pick the inputs of the next cycle
+    function void drive(ref dut_in_t next, input bit in_reset);
+      int pick;
+      pick = -1;
+      next.ch_rd_valid = 1'b0;
+      next.ch_rd_id = 8'(rng.next());
+      next.ch_rd_tag = rng.next();
+      next.ch_rd_data = rng.line();
+      current_flip = '0;
+      for (int i = 0; i < return_due.size(); i++) begin
+        if (pick < 0 && return_due[i] <= cycle + 1) begin
+          pick = i;
+        end
+      end
+      if (pick >= 0 && (in_reset ? beats_in_reset : rd_credits_held > 0)) begin
+        next.ch_rd_valid = 1'b1;
+        next.ch_rd_id = {2'(rng.next()), return_id[pick][5:0]};
+        next.ch_rd_tag = return_word[pick];
+        next.ch_rd_data = return_data[pick];
+        current_flip = return_flip[pick];
+        return_due.delete(pick);
+        return_id.delete(pick);
+        return_word.delete(pick);
+        return_data.delete(pick);
+        return_flip.delete(pick);
+        if (!in_reset) begin
+          rd_credits_held--;
+        end
+      end else if (in_reset && beats_in_reset) begin
+        next.ch_rd_valid = 1'(rng.below(2));
+      end
+      next.rd_credit = 1'b0;
+      next.wr_credit = 1'b0;
+      if (in_reset || cycle + 1 < counted_from) begin
+        next.rd_credit = 1'(rng.below(2));
+        next.wr_credit = 1'(rng.below(2));
+        return;
+      end
+      if (rd_pulse_due.size() > 0 && rd_pulse_due[0] <= cycle + 1 && !rng.chance(credit_gap_percent)) begin
+        next.rd_credit = 1'b1;
+        void'(rd_pulse_due.pop_front());
+      end
+      if (wr_pulse_due.size() > 0 && wr_pulse_due[0] <= cycle + 1 && !rng.chance(credit_gap_percent)) begin
+        next.wr_credit = 1'b1;
+        void'(wr_pulse_due.pop_front());
+      end
+    endfunction
+
+    // Load a set directly, as if HBM held it from before
+    function void preload(logic [23:0] set, word_t word, line_t line);
+      store_word[int'(set)] = word;
+      store_line[int'(set)] = line;
+    endfunction
+
+    function int pending_returns();
+      return return_due.size();
+    endfunction
+  endclass
+
+  // One socket's cache of lines on this channel
+  class lf_socket;
+    int id;
+    int state [longint];
+    line_t data [longint];
+    mask_t modified [longint];
+    bit busy [longint];
+    bit wb_open [longint];
+    line_t wb_copy [longint];
+    mask_t wb_mask [longint];
+    int request_op [logic [23:0]];
+    longint request_line [logic [23:0]];
+    logic [23:0] next_txn;
+    int outstanding = 0;
+
+    function new(int id, longint first_txn);
+      this.id = id;
+      next_txn = first_txn[23:0];
+    endfunction
+
+    function int state_of(longint key);
+      if (state.exists(key)) begin
+        return state[key];
+      end
+      return LINE_I;
+    endfunction
+
+    function bit is_busy(longint key);
+      return busy.exists(key) && busy[key];
+    endfunction
+
+    function void drop(longint key);
+      state[key] = LINE_I;
+      modified[key] = '0;
+    endfunction
+  endclass
+
+  typedef struct {
+    int socket;
+    int op;
+    addr_t addr;
+    logic [23:0] txn;
+    logic [19:0] spare;
+    longint due;
+  } request_t;
+
+  typedef struct {
+    int kind;
+    int entry;
+    int socket;
+    mask_t mask;
+    line_t data;
+    longint due;
+    longint key;
+    bit spurious;
+  } wb_message_t;
+
+  // Mesh stop, the sockets behind it and DDR5
+  class lf_mesh;
+    lf_model model;
+    lf_scoreboard sb;
+    lf_random rng;
+    longint cycle = 0;
+    lf_socket sockets [8];
+
+    request_t requests [$];
+    bit req_offered = 0;
+    request_t req_current;
+    int req_gap_percent = 0;
+
+    wb_message_t wb_pool [$];
+    bit wb_offered = 0;
+    wb_message_t wb_current;
+    bit wb_random_order = 0;
+
+    int rsp_ready_percent = 100;
+    int vic_ready_percent = 100;
+    int snp_ready_percent = 100;
+    bit rsp_hold = 0;
+    bit vic_hold = 0;
+    bit snp_hold = 0;
+    int answer_delay_min = 1;
+    int answer_delay_max = 1;
+    int wb_delay_min = 1;
+    int wb_delay_max = 1;
+    int fill_latency_min = 4;
+    int fill_latency_max = 4;
+    int clean_recall_data_percent = 50;
+    int spurious_percent = 0;
+    longint spurious_sent = 0;
+    bit hold_answers = 0;
+
+    longint requests_sent = 0;
+    longint data_checked = 0;
+    longint fills_sent = 0;
+    longint answers_sent = 0;
+
+    function new(lf_model model, lf_scoreboard sb, lf_random rng);
+      this.model = model;
+      this.sb = sb;
+      this.rng = rng;
+      for (int s = 0; s < 8; s++) begin
+        sockets[s] = new(s, rng.next());
+      end
+    endfunction
+
+    function addr_t address_of(longint key);
+      logic [39:0] bits;
+      bits = 40'(key);
+      return {bits[39:24], bits[23:0], 6'(rng.next())};
+    endfunction
+
+    function longint key_of(addr_t address);
+      return line_key(address[45:30], address[29:6]);
+    endfunction
+
+    // Compare what a socket receives with the line's current value
+    function void check_golden(int socket, longint key, line_t data, string what);
+      data_checked++;
+      if (model.lost.exists(key)) begin
+        return;
+      end
+      if (data != model.golden_read(key)) begin
+        sb.fail($sformatf("socket %0d received stale data for line %010h in %s", socket, key, what));
+      end
+    endfunction
+
+    // Queue a request from a socket, offered from cycle due on
+    function void request(int socket, int op, longint key, longint due = 0);
+      lf_socket s;
+      request_t r;
+      s = sockets[socket];
+      if (s.is_busy(key)) begin
+        sb.fail($sformatf("bench error: socket %0d already busy on line %010h", socket, key));
+        return;
+      end
+      s.busy[key] = 1;
+      s.outstanding++;
+      r.socket = socket;
+      r.op = op;
+      r.addr = address_of(key);
+      r.txn = s.next_txn;
+      r.spare = 20'(rng.next());
+      r.due = due;
+      s.request_op[s.next_txn] = op;
+      s.request_line[s.next_txn] = key;
+      s.next_txn = s.next_txn + 24'd1;
+      if (op == OP_WB) begin
+        s.wb_open[key] = 1;
+        s.wb_copy[key] = s.data[key];
+        s.wb_mask[key] = s.modified.exists(key) ? s.modified[key] : '0;
+      end else if (op == OP_RD_S || s.state_of(key) != LINE_S) begin
+        s.drop(key);
+      end
+      requests.push_back(r);
+    endfunction
+
+    // Change some bytes of an owned line
+    function void modify(int socket, longint key, mask_t mask);
+      lf_socket s;
+      line_t fresh;
+      s = sockets[socket];
+      if (s.state_of(key) != LINE_M || s.is_busy(key)) begin
+        sb.fail($sformatf("bench error: socket %0d cannot modify line %010h", socket, key));
+        return;
+      end
+      fresh = rng.line();
+      s.data[key] = merge_line(s.data[key], fresh, mask);
+      s.modified[key] = s.modified[key] | mask;
+      model.golden[key] = s.data[key];
+    endfunction
+
+    function void silent_drop(int socket, longint key);
+      lf_socket s;
+      s = sockets[socket];
+      if (s.state_of(key) == LINE_M && s.modified[key] != 0) begin
+        sb.fail($sformatf("bench error: socket %0d dropping modified line %010h", socket, key));
+      end
+      s.drop(key);
+    endfunction
+
+    function void on_request_accepted();
+      req_offered = 0;
+      requests_sent++;
+    endfunction
+
+    function void on_response(int status, int socket, logic [23:0] txn, int entry, line_t data);
+      lf_socket s;
+      longint key;
+      int op;
+      wb_message_t m;
+      s = sockets[socket];
+      if (!s.request_op.exists(txn)) begin
+        return;
+      end
+      op = s.request_op[txn];
+      key = s.request_line[txn];
+      if (status == RSP_WB_GO) begin
+        m.kind = WB_DATA;
+        m.entry = entry;
+        m.socket = socket;
+        m.mask = s.wb_mask[key];
+        m.data = s.wb_copy[key];
+        m.key = key;
+        m.due = cycle + rng.range(wb_delay_min, wb_delay_max);
+        wb_pool.push_back(m);
+        s.request_op.delete(txn);
+        return;
+      end
+      s.request_op.delete(txn);
+      s.request_line.delete(txn);
+      s.busy[key] = 0;
+      s.outstanding--;
+      if (status == RSP_POISON) begin
+        s.drop(key);
+        model.lost[key] = 1;
+        return;
+      end
+      if (status == RSP_FILL) begin
+        data = model.ddr_read(key);
+        m.kind = WB_FILL;
+        m.entry = entry;
+        m.socket = int'(rng.below(8));
+        m.mask = rng.next();
+        m.data = data;
+        m.due = cycle + rng.range(fill_latency_min, fill_latency_max);
+        wb_pool.push_back(m);
+        fills_sent++;
+      end
+      if (status == RSP_DATA || status == RSP_FILL) begin
+        check_golden(socket, key, data, status_name(status));
+        if (model.lost.exists(key)) begin
+          model.lost.delete(key);
+          model.golden[key] = data;
+        end
+        s.state[key] = op == OP_RD_S ? LINE_S : LINE_M;
+        s.data[key] = data;
+        s.modified[key] = '0;
+      end
+    endfunction
+
+    // Answer a snoop from the socket's present state
+    function void on_snoop(logic [79:0] snoop);
+      lf_socket s;
+      wb_message_t m;
+      longint key;
+      int kind;
+      int line_state;
+      kind = int'(snoop[1:0]);
+      s = sockets[int'(snoop[4:2])];
+      key = key_of(snoop[56:11]);
+      line_state = s.state_of(key);
+      m.kind = WB_ACK;
+      m.entry = int'(snoop[10:5]);
+      m.socket = s.id;
+      m.mask = rng.next();
+      m.data = rng.line();
+      m.due = cycle + rng.range(answer_delay_min, answer_delay_max);
+      if (kind == SNP_INV && line_state == LINE_M) begin
+        sb.fail($sformatf("SNP_INV to socket %0d, which owns line %010h", s.id, key));
+      end
+      if (kind == SNP_RECALL && line_state == LINE_S) begin
+        sb.fail($sformatf("SNP_RECALL to socket %0d, which only shares line %010h", s.id, key));
+      end
+      if (kind == SNP_RECALL) begin
+        if (s.wb_open.exists(key) && s.wb_open[key]) begin
+          m.kind = WB_RECALL;
+          m.data = s.wb_copy[key];
+        end else if (line_state == LINE_M && (s.modified[key] != 0 || rng.chance(clean_recall_data_percent))) begin
+          m.kind = WB_RECALL;
+          m.data = s.data[key];
+        end
+      end
+      s.drop(key);
+      m.spurious = 0;
+      wb_pool.push_back(m);
+      add_spurious(m.entry);
+    endfunction
+
+    // Send an answer from a socket that was not snooped, which the block must drop. It goes
+    // ahead of every real answer, so the entry is still waiting when it arrives.
+    function void add_spurious(int entry);
+      wb_message_t m;
+      lf_txn t;
+      int socket;
+      t = sb.by_entry[entry];
+      if (t == null || !rng.chance(spurious_percent) || t.snoop_targets == 8'hFF) begin
+        return;
+      end
+      socket = rng.below(8);
+      while (t.snoop_targets[socket]) begin
+        socket = (socket + 1) % 8;
+      end
+      m.kind = rng.chance(50) ? WB_ACK : WB_RECALL;
+      m.entry = entry;
+      m.socket = socket;
+      m.mask = rng.next();
+      m.data = rng.line();
+      m.due = cycle;
+      m.key = 0;
+      m.spurious = 1;
+      wb_pool.push_back(m);
+    endfunction
+
+    function void on_victim(addr_t address, line_t data);
+      model.ddr_write(key_of(address), data);
+    endfunction
+
+    function void on_wb_accepted();
+      wb_offered = 0;
+      if (wb_current.spurious) begin
+        spurious_sent++;
+      end else if (wb_current.kind == WB_DATA) begin
+        sockets[wb_current.socket].wb_open[wb_current.key] = 0;
+      end
+      if (wb_current.kind == WB_ACK || wb_current.kind == WB_RECALL) begin
+        answers_sent++;
+      end
+    endfunction
+
+    // Release the copy kept for a writeback
+    function void wb_finished(lf_txn t);
+      lf_socket s;
+      longint key;
+      s = sockets[t.socket];
+      key = line_key(t.tag, t.set);
+      if (s.wb_open.exists(key) && s.wb_open[key]) begin
+        sb.fail($sformatf("writeback of %s finished before its WB_DATA was sent", t.name()));
+      end
+      s.busy[key] = 0;
+      s.outstanding--;
+      s.request_line.delete(t.txn);
+    endfunction
+
+    // Let held requests go
+    function void release_requests();
+      for (int i = 0; i < requests.size(); i++) begin
+        requests[i].due = 0;
+      end
+    endfunction
+
+    function bit idle();
+      foreach (requests[i]) begin
+        if (requests[i].due != HELD) begin
+          return 0;
+        end
+      end
+      return !req_offered && wb_pool.size() == 0 && !wb_offered;
+    endfunction
+
+    // Pick the inputs of the next cycle
+    function void drive(ref dut_in_t next);
+      int pick;
+      if (!req_offered && requests.size() > 0 && !rng.chance(req_gap_percent)) begin
+        pick = -1;
+        for (int i = 0; i < requests.size(); i++) begin
+          if (pick < 0 && requests[i].due <= cycle + 1) begin
+            pick = i;
+          end
+        end
+        if (pick >= 0) begin
+          req_current = requests[pick];
+          requests.delete(pick);
+          req_offered = 1;
+        end
+      end
+      next.req_valid = req_offered;
+      if (req_offered) begin
+        next.req_data = {req_current.spare, req_current.txn, 3'(req_current.socket),
+                         3'(req_current.op), req_current.addr};
+      end else begin
+        next.req_data = {32'(rng.next()), rng.next()};
+      end
+      if (!wb_offered && wb_pool.size() > 0) begin
+        pick = -1;
+        for (int i = 0; i < wb_pool.size(); i++) begin
+          if (pick < 0 && wb_pool[i].spurious && wb_pool[i].due <= cycle + 1 && !hold_answers) begin
+            pick = i;
+          end
+        end
+        for (int i = 0; i < wb_pool.size() && pick < 0; i++) begin
+          if (wb_pool[i].due <= cycle + 1 && (pick < 0 || (wb_random_order && rng.chance(40)))) begin
+            if (!(hold_answers && (wb_pool[i].kind == WB_ACK || wb_pool[i].kind == WB_RECALL))) begin
+              pick = i;
+            end
+          end
+        end
+        if (pick >= 0) begin
+          wb_current = wb_pool[pick];
+          wb_pool.delete(pick);
+          wb_offered = 1;
+        end
+      end
+      next.wb_valid = wb_offered;
+      if (wb_offered) begin
+        next.wb_kind = 2'(wb_current.kind);
+        next.wb_entry = 6'(wb_current.entry);
+        next.wb_socket = 3'(wb_current.socket);
+        next.wb_mask = wb_current.mask;
+        next.wb_data = wb_current.data;
+      end else begin
+        next.wb_kind = 2'(rng.next());
+        next.wb_entry = 6'(rng.next());
+        next.wb_socket = 3'(rng.next());
+        next.wb_mask = rng.next();
+        next.wb_data = rng.line();
+      end
+      next.rsp_ready = !rsp_hold && rng.chance(rsp_ready_percent);
+      next.vic_ready = !vic_hold && rng.chance(vic_ready_percent);
+      next.snp_ready = !snp_hold && rng.chance(snp_ready_percent);
+    endfunction
+
+    function void reset_link();
+      requests.delete();
+      req_offered = 0;
+      wb_pool.delete();
+      wb_offered = 0;
+    endfunction
+  endclass
+
+  function void lf_scoreboard::wb_finished(lf_txn t);
+    if (mesh != null) begin
+      mesh.wb_finished(t);
+    end
+  endfunction
+
+endpackage

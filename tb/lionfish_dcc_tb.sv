@@ -1,0 +1,1739 @@
+// Lionfish-DCC top-level testbench
+
+module lionfish_dcc_tb;
+
+  import lf_ref_model::*;
+  import lf_tb_env::*;
+
+  // clocks
+  real period_ns = 1.25;
+  real ring_period_ns = 10.03;
+  real scan_period_ns = 10.0;
+  logic clk_mem = 1'b0;
+  logic clk_ring = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_mem_n = 1'b1;
+  logic rst_ring_n = 1'b1;
+
+  // ports
+  logic ch_rd_valid = 1'b0;
+  logic [511:0] ch_rd_data = '0;
+  logic [63:0] ch_rd_tag = '0;
+  logic [7:0] ch_rd_id = '0;
+  logic ch_rd_credit;
+  logic ch_cmd_rd_valid;
+  logic [23:0] ch_cmd_rd_set;
+  logic [7:0] ch_cmd_rd_id;
+  logic ch_cmd_credit_rd = 1'b0;
+  logic ch_cmd_wr_valid;
+  logic ch_cmd_wr_line;
+  logic [23:0] ch_cmd_wr_set;
+  logic [511:0] ch_cmd_wr_data;
+  logic [63:0] ch_cmd_wr_tag;
+  logic ch_cmd_credit_wr = 1'b0;
+  logic msh_req_valid = 1'b0;
+  logic msh_req_ready;
+  logic [95:0] msh_req_data = '0;
+  logic msh_wb_valid = 1'b0;
+  logic msh_wb_ready;
+  logic [1:0] msh_wb_kind = '0;
+  logic [5:0] msh_wb_entry = '0;
+  logic [2:0] msh_wb_socket = '0;
+  logic [63:0] msh_wb_mask = '0;
+  logic [511:0] msh_wb_data = '0;
+  logic msh_rsp_valid;
+  logic msh_rsp_ready = 1'b0;
+  logic [2:0] msh_rsp_status;
+  logic [2:0] msh_rsp_socket;
+  logic [23:0] msh_rsp_txn;
+  logic [5:0] msh_rsp_entry;
+  logic [511:0] msh_rsp_data;
+  logic msh_vic_valid;
+  logic msh_vic_ready = 1'b0;
+  logic [45:0] msh_vic_addr;
+  logic [511:0] msh_vic_data;
+  logic msh_snp_valid;
+  logic msh_snp_ready = 1'b0;
+  logic [79:0] msh_snp_data;
+  logic ring_in_valid = 1'b0;
+  logic [15:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [15:0] ring_out_data;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  lionfish_dcc dut (
+    .clk_mem(clk_mem),
+    .clk_ring(clk_ring),
+    .scan_clk(scan_clk),
+    .rst_mem_n(rst_mem_n),
+    .rst_ring_n(rst_ring_n),
+    .ch_rd_valid(ch_rd_valid),
+    .ch_rd_data(ch_rd_data),
+    .ch_rd_tag(ch_rd_tag),
+    .ch_rd_id(ch_rd_id),
+    .ch_rd_credit(ch_rd_credit),
+    .ch_cmd_rd_valid(ch_cmd_rd_valid),
+    .ch_cmd_rd_set(ch_cmd_rd_set),
+    .ch_cmd_rd_id(ch_cmd_rd_id),
+    .ch_cmd_credit_rd(ch_cmd_credit_rd),
+    .ch_cmd_wr_valid(ch_cmd_wr_valid),
+    .ch_cmd_wr_line(ch_cmd_wr_line),
+    .ch_cmd_wr_set(ch_cmd_wr_set),
+    .ch_cmd_wr_data(ch_cmd_wr_data),
+    .ch_cmd_wr_tag(ch_cmd_wr_tag),
+    .ch_cmd_credit_wr(ch_cmd_credit_wr),
+    .msh_req_valid(msh_req_valid),
+    .msh_req_ready(msh_req_ready),
+    .msh_req_data(msh_req_data),
+    .msh_wb_valid(msh_wb_valid),
+    .msh_wb_ready(msh_wb_ready),
+    .msh_wb_kind(msh_wb_kind),
+    .msh_wb_entry(msh_wb_entry),
+    .msh_wb_socket(msh_wb_socket),
+    .msh_wb_mask(msh_wb_mask),
+    .msh_wb_data(msh_wb_data),
+    .msh_rsp_valid(msh_rsp_valid),
+    .msh_rsp_ready(msh_rsp_ready),
+    .msh_rsp_status(msh_rsp_status),
+    .msh_rsp_socket(msh_rsp_socket),
+    .msh_rsp_txn(msh_rsp_txn),
+    .msh_rsp_entry(msh_rsp_entry),
+    .msh_rsp_data(msh_rsp_data),
+    .msh_vic_valid(msh_vic_valid),
+    .msh_vic_ready(msh_vic_ready),
+    .msh_vic_addr(msh_vic_addr),
+    .msh_vic_data(msh_vic_data),
+    .msh_snp_valid(msh_snp_valid),
+    .msh_snp_ready(msh_snp_ready),
+    .msh_snp_data(msh_snp_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // bench state
+  string test_name = "workload";
+  longint unsigned seed = 1;
+  longint cycle = 0;
+  longint max_cycles = 20000;
+  bit started = 0;
+  bit finished = 0;
+  bit mem_in_reset = 0;
+  bit release_pending = 0;
+  longint release_cycle = 0;
+  bit ready_seen_after_release = 1;
+  bit offer_in_reset = 0;
+  bit trace = 0;
+  lf_model model;
+  lf_scoreboard sb;
+  lf_channel chan;
+  lf_mesh mesh;
+  lf_random rng;
+  dut_in_t drive_now;
+  dut_in_t drive_next;
+  dut_out_t out_now;
+  dut_out_t out_last;
+  logic ready_last_rsp = 1'b0;
+  logic ready_last_vic = 1'b0;
+  logic ready_last_snp = 1'b0;
+  logic wr_pulse_last = 1'b0;
+
+  // run statistics for the coverage summary
+  longint req_blocked_cycles = 0;
+  longint wb_during_block = 0;
+  longint back_to_back_answers = 0;
+  longint last_answer_entry_cycle [64];
+
+  // ring registers
+  localparam int REG_ID = 8'h00;
+  localparam int REG_CHANNEL = 8'h01;
+  localparam int REG_STATUS = 8'h02;
+  localparam int REG_UE_SET_LO = 8'h03;
+  localparam int REG_UE_SET_HI = 8'h04;
+  localparam int REG_CE_COUNT = 8'h05;
+  localparam int REG_SCRUB_SET_LO = 8'h06;
+  localparam int REG_SCRUB_SET_HI = 8'h07;
+  localparam int REG_COMMAND = 8'h08;
+
+  // ring header fields
+  localparam int RING_READ = 1;
+  localparam int RING_WRITE = 2;
+  localparam int RING_PENDING = 0;
+  localparam int RING_DONE = 1;
+  localparam int RING_REFUSED = 2;
+  localparam int RING_LOST = -1;
+
+  // STATUS bits
+  localparam int STATUS_UE = 0;
+  localparam int STATUS_UE_MORE = 1;
+  localparam int STATUS_CE = 2;
+  localparam int STATUS_SCRUB_BUSY = 3;
+  localparam int STATUS_REFUSED = 4;
+  localparam int STATUS_MEM_RESET = 5;
+
+  logic [15:0] ring_out_words [$];
+  longint ring_cycle = 0;
+  longint ring_accesses = 0;
+  longint ring_refused = 0;
+  lf_random ring_rng = new(64'd11);
+
+  // Collect what leaves the ring node
+  always @(posedge clk_ring) begin
+    ring_cycle++;
+    if (started && !finished && rst_ring_n) begin
+      if ($isunknown(ring_out_valid)) begin
+        sb.fail("ring_out_valid is unknown");
+      end
+      if (ring_out_valid) begin
+        ring_out_words.push_back(ring_out_data);
+      end
+    end
+  end
+
+  task automatic ring_tick(int count = 1);
+    repeat (count) @(negedge clk_ring);
+  endtask
+
+  function automatic logic [15:0] ring_header(int op, int status, int hops, int address);
+    return {2'(op), 2'(status), 5'(hops), 7'(address)};
+  endfunction
+
+  // Send one header and data word through the node and check what comes back
+  task automatic ring_access(input int op, input int address, input logic [15:0] data,
+                             output int status, output logic [15:0] value, input bit may_be_lost = 0,
+                             input bit at_once = 0);
+    logic [15:0] header;
+    logic [15:0] back;
+    header = ring_header(op, RING_PENDING, 0, address);
+    ring_out_words.delete();
+    if (!at_once) begin
+      @(negedge clk_ring);
+    end
+    ring_in_valid = 1'b1;
+    ring_in_data = header;
+    @(negedge clk_ring);
+    ring_in_data = data;
+    @(negedge clk_ring);
+    ring_in_valid = 1'b0;
+    ring_in_data = 16'(ring_rng.next());
+    ring_accesses++;
+    for (int k = 0; k < 6 && ring_out_words.size() < 2; k++) begin
+      @(negedge clk_ring);
+    end
+    status = RING_LOST;
+    value = '0;
+    if (ring_out_words.size() != 2) begin
+      if (!may_be_lost) begin
+        sb.fail($sformatf("ring access to register %02h came back as %0d words", address, ring_out_words.size()));
+      end
+      return;
+    end
+    back = ring_out_words[0];
+    value = ring_out_words[1];
+    status = int'(back[13:12]);
+    if (back[15:14] != header[15:14] || back[11:0] != header[11:0]
+        || (status != RING_DONE && status != RING_REFUSED)) begin
+      sb.fail($sformatf("ring header %04h came back as %04h", header, back));
+    end
+    if (status == RING_REFUSED) begin
+      ring_refused++;
+    end
+    if ((op == RING_WRITE || status == RING_REFUSED) && value != data) begin
+      sb.fail($sformatf("ring data word %04h to register %02h came back as %04h", data, address, value));
+    end
+  endtask
+
+  task automatic ring_read(input int address, output logic [15:0] value);
+    int status;
+    ring_access(RING_READ, address, 16'(ring_rng.next()), status, value);
+    if (status != RING_DONE) begin
+      sb.fail($sformatf("ring read of register %02h not done (status %0d)", address, status));
+    end
+  endtask
+
+  task automatic ring_write(input int address, input logic [15:0] data);
+    int status;
+    logic [15:0] value;
+    ring_access(RING_WRITE, address, data, status, value);
+    if (status != RING_DONE) begin
+      sb.fail($sformatf("ring write of %04h to register %02h not done (status %0d)", data, address, status));
+    end
+  endtask
+
+  task automatic ring_expect(input int address, input logic [15:0] expected, input string what);
+    logic [15:0] value;
+    ring_read(address, value);
+    if (value !== expected) begin
+      sb.fail($sformatf("%s reads %04h, expected %04h", what, value, expected));
+    end
+  endtask
+
+  // Write CHANNEL and wait for the transfer to reach clk_mem
+  task automatic set_channel(logic [5:0] channel);
+    ring_write(REG_CHANNEL, {10'd0, channel});
+    model.channel = channel;
+    ring_tick(12);
+    ring_expect(REG_CHANNEL, {10'd0, channel}, "CHANNEL");
+    $display("cycle %0d: CHANNEL set to %0d", cycle, channel);
+  endtask
+
+  // Pass words for other nodes and dead headers through the node
+  task automatic ring_forwarding();
+    logic [15:0] words [$];
+    logic [15:0] expected [$];
+    int hops;
+    for (int k = 0; k < 6; k++) begin
+      logic [15:0] header;
+      logic [15:0] data;
+      hops = 1 + ring_rng.below(31);
+      data = 16'(ring_rng.next());
+      case (k % 3)
+        0: header = ring_header(RING_WRITE, RING_PENDING, hops, REG_CHANNEL);
+        1: header = ring_header(RING_WRITE, RING_DONE, 0, REG_CHANNEL);
+        default: header = ring_header(0, RING_PENDING, 0, REG_COMMAND);
+      endcase
+      words.push_back(header);
+      words.push_back(data);
+      expected.push_back(k % 3 == 0 ? header - 16'h0080 : header);
+      expected.push_back(data);
+    end
+    ring_out_words.delete();
+    foreach (words[i]) begin
+      @(negedge clk_ring);
+      ring_in_valid = 1'b1;
+      ring_in_data = words[i];
+    end
+    @(negedge clk_ring);
+    ring_in_valid = 1'b0;
+    ring_tick(5);
+    if (ring_out_words.size() != expected.size()) begin
+      sb.fail($sformatf("ring passed %0d words for other nodes, expected %0d", ring_out_words.size(), expected.size()));
+    end else begin
+      foreach (expected[i]) begin
+        if (ring_out_words[i] != expected[i]) begin
+          sb.fail($sformatf("ring word %0d passed as %04h, expected %04h", i, ring_out_words[i], expected[i]));
+        end
+      end
+    end
+
+    // Send a header with no data word, which must do nothing
+    ring_out_words.delete();
+    @(negedge clk_ring);
+    ring_in_valid = 1'b1;
+    ring_in_data = ring_header(RING_WRITE, RING_PENDING, 0, REG_CHANNEL);
+    @(negedge clk_ring);
+    ring_in_valid = 1'b0;
+    ring_tick(5);
+    if (ring_out_words.size() != 1 || ring_out_words[0] != ring_header(RING_WRITE, RING_PENDING, 0, REG_CHANNEL)) begin
+      sb.fail("a ring header without a data word did not pass unchanged");
+    end
+    ring_expect(REG_CHANNEL, {10'd0, model.channel}, "CHANNEL after a header without data");
+  endtask
+
+  // Start the clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.25;
+    end
+    forever begin
+      #(period_ns / 2.0) clk_mem = ~clk_mem;
+    end
+  end
+
+  initial begin
+    #(0.37);
+    forever begin
+      #(ring_period_ns / 2.0) clk_ring = ~clk_ring;
+    end
+  end
+
+  initial begin
+    #(0.11);
+    forever begin
+      #(scan_period_ns / 2.0) scan_clk = ~scan_clk;
+    end
+  end
+
+  // Scan inputs carry noise outside shift mode
+  lf_random scan_rng = new(64'd7);
+
+  always @(posedge scan_clk) begin
+    scan_in <= 16'(scan_rng.next());
+  end
+
+  function automatic dut_out_t sample();
+    dut_out_t o;
+    o.ch_rd_credit = ch_rd_credit;
+    o.rd_valid = ch_cmd_rd_valid;
+    o.rd_set = ch_cmd_rd_set;
+    o.rd_id = ch_cmd_rd_id;
+    o.wr_valid = ch_cmd_wr_valid;
+    o.wr_line = ch_cmd_wr_line;
+    o.wr_set = ch_cmd_wr_set;
+    o.wr_data = ch_cmd_wr_data;
+    o.wr_tag = ch_cmd_wr_tag;
+    o.req_ready = msh_req_ready;
+    o.wb_ready = msh_wb_ready;
+    o.rsp_valid = msh_rsp_valid;
+    o.rsp_status = msh_rsp_status;
+    o.rsp_socket = msh_rsp_socket;
+    o.rsp_txn = msh_rsp_txn;
+    o.rsp_entry = msh_rsp_entry;
+    o.rsp_data = msh_rsp_data;
+    o.vic_valid = msh_vic_valid;
+    o.vic_addr = msh_vic_addr;
+    o.vic_data = msh_vic_data;
+    o.snp_valid = msh_snp_valid;
+    o.snp_data = msh_snp_data;
+    return o;
+  endfunction
+
+  // Check that a stalled output kept its valid and payload
+  function automatic void check_holds(dut_out_t o);
+    if (out_last.rsp_valid && !ready_last_rsp) begin
+      if (!o.rsp_valid || o.rsp_status != out_last.rsp_status || o.rsp_socket != out_last.rsp_socket
+          || o.rsp_txn != out_last.rsp_txn || o.rsp_entry != out_last.rsp_entry
+          || o.rsp_data != out_last.rsp_data) begin
+        sb.fail("msh_rsp dropped or changed a response before it was taken");
+      end
+    end
+    if (out_last.vic_valid && !ready_last_vic) begin
+      if (!o.vic_valid || o.vic_addr != out_last.vic_addr || o.vic_data != out_last.vic_data) begin
+        sb.fail("msh_vic dropped or changed a victim before it was taken");
+      end
+    end
+    if (out_last.snp_valid && !ready_last_snp) begin
+      if (!o.snp_valid || o.snp_data != out_last.snp_data) begin
+        sb.fail("msh_snp dropped or changed a snoop before it was taken");
+      end
+    end
+  endfunction
+
+  function automatic void check_known();
+    if ($isunknown({ch_rd_credit, ch_cmd_rd_valid, ch_cmd_wr_valid, msh_req_ready, msh_wb_ready,
+                    msh_rsp_valid, msh_vic_valid, msh_snp_valid, ring_out_valid})) begin
+      sb.fail("a control output is unknown after reset");
+    end
+    if ($isunknown({ch_cmd_rd_set, ch_cmd_rd_id, ch_cmd_wr_line, ch_cmd_wr_set, ch_cmd_wr_data,
+                    ch_cmd_wr_tag, msh_rsp_status, msh_rsp_socket, msh_rsp_txn, msh_rsp_entry,
+                    msh_rsp_data, msh_vic_addr, msh_vic_data, msh_snp_data, ring_out_data})) begin
+      sb.fail("a data output is unknown after reset");
+    end
+  endfunction
+
+  // Check the outputs that rst_mem_n clears
+  function automatic void check_reset_outputs(string when);
+    if (msh_req_ready || msh_wb_ready || ch_rd_credit || msh_rsp_valid || msh_vic_valid
+        || msh_snp_valid || ch_cmd_rd_valid || ch_cmd_wr_valid) begin
+      sb.fail($sformatf("%s: ready %0d%0d credit %0d valid rsp %0d vic %0d snp %0d rd %0d wr %0d not all low",
+                        when, msh_req_ready, msh_wb_ready, ch_rd_credit, msh_rsp_valid, msh_vic_valid,
+                        msh_snp_valid, ch_cmd_rd_valid, ch_cmd_wr_valid));
+    end
+  endfunction
+
+  // Process one clk_mem cycle of traffic
+  function automatic void clock_env();
+    dut_out_t o;
+    int usable;
+    o = sample();
+    sb.start_cycle(cycle);
+    chan.cycle = cycle;
+    mesh.cycle = cycle;
+    check_known();
+    check_holds(o);
+
+    // outputs of this cycle, the read last because it may take an entry released in this cycle
+    usable = chan.block_wr_credits - (wr_pulse_last ? 1 : 0);
+    sb.port_ready(PORT_WR, usable > 0);
+    if (o.wr_valid) begin
+      sb.on_write(o.wr_line, o.wr_set, o.wr_data, o.wr_tag);
+      chan.on_write(o.wr_line, o.wr_set, o.wr_data, o.wr_tag);
+    end
+    sb.port_ready(PORT_RSP, drive_now.rsp_ready);
+    if (o.rsp_valid && drive_now.rsp_ready) begin
+      sb.on_response(int'(o.rsp_status), int'(o.rsp_socket), o.rsp_txn, int'(o.rsp_entry), o.rsp_data);
+      mesh.on_response(int'(o.rsp_status), int'(o.rsp_socket), o.rsp_txn, int'(o.rsp_entry), o.rsp_data);
+    end
+    sb.port_ready(PORT_VIC, drive_now.vic_ready);
+    if (o.vic_valid && drive_now.vic_ready) begin
+      sb.on_victim(o.vic_addr, o.vic_data);
+      mesh.on_victim(o.vic_addr, o.vic_data);
+    end
+    sb.port_ready(PORT_SNP, drive_now.snp_ready);
+    if (o.snp_valid && drive_now.snp_ready) begin
+      sb.on_snoop(o.snp_data);
+      mesh.on_snoop(o.snp_data);
+    end
+    if (o.rd_valid) begin
+      sb.on_read(o.rd_set, o.rd_id);
+      chan.on_read(o.rd_set, o.rd_id);
+    end
+    chan.on_rd_credit(o.ch_rd_credit, o.rd_valid);
+
+    // inputs of this cycle
+    if (drive_now.ch_rd_valid) begin
+      sb.on_beat(drive_now.ch_rd_id, chan.current_flip);
+    end
+    if (drive_now.req_valid && !o.req_ready) begin
+      req_blocked_cycles++;
+    end
+    if (drive_now.req_valid && o.req_ready) begin
+      void'(sb.accept_request(int'(drive_now.req_data[51:49]), int'(drive_now.req_data[48:46]),
+                              drive_now.req_data[45:0], drive_now.req_data[75:52]));
+      mesh.on_request_accepted();
+    end
+    if (drive_now.wb_valid && o.wb_ready) begin
+      if (drive_now.req_valid && !o.req_ready) begin
+        wb_during_block++;
+      end
+      if (drive_now.wb_kind == 2'(WB_ACK) || drive_now.wb_kind == 2'(WB_RECALL)) begin
+        if (last_answer_entry_cycle[drive_now.wb_entry] == cycle - 1) begin
+          back_to_back_answers++;
+        end
+        last_answer_entry_cycle[drive_now.wb_entry] = cycle;
+      end
+      mesh.on_wb_accepted();
+      if (!mesh.wb_current.spurious) begin
+        sb.on_wb(int'(drive_now.wb_kind), int'(drive_now.wb_entry), int'(drive_now.wb_socket),
+                 drive_now.wb_mask, drive_now.wb_data);
+      end
+    end
+    chan.on_cmd_credits(drive_now.rd_credit, drive_now.wr_credit);
+    sb.check_latency();
+    if (trace) begin
+      trace_cycle(o);
+    end
+
+    out_last = o;
+    ready_last_rsp = drive_now.rsp_ready;
+    ready_last_vic = drive_now.vic_ready;
+    ready_last_snp = drive_now.snp_ready;
+    wr_pulse_last = drive_now.wr_credit;
+  endfunction
+
+  // Print the transfers of a cycle
+  function automatic void trace_cycle(dut_out_t o);
+    string line;
+    line = "";
+    if (o.rd_valid) line = {line, $sformatf(" rd %06h/%0d", o.rd_set, o.rd_id)};
+    if (o.wr_valid) line = {line, $sformatf(" wr %06h line %0d tag %016h", o.wr_set, o.wr_line, o.wr_tag)};
+    if (o.rsp_valid) line = {line, $sformatf(" rsp%s %s s%0d txn %06h e%0d", drive_now.rsp_ready ? "" : "(held)",
+                                              status_name(int'(o.rsp_status)), o.rsp_socket, o.rsp_txn, o.rsp_entry)};
+    if (o.vic_valid) line = {line, $sformatf(" vic%s %012h", drive_now.vic_ready ? "" : "(held)", o.vic_addr)};
+    if (o.snp_valid) line = {line, $sformatf(" snp%s %0d s%0d e%0d %012h", drive_now.snp_ready ? "" : "(held)",
+                                              o.snp_data[1:0], o.snp_data[4:2], o.snp_data[10:5], o.snp_data[56:11])};
+    if (drive_now.ch_rd_valid) line = {line, $sformatf(" beat %0d", drive_now.ch_rd_id[5:0])};
+    if (drive_now.req_valid) line = {line, $sformatf(" req%s %s s%0d txn %06h %012h", o.req_ready ? "" : "(held)",
+                                                      op_name(int'(drive_now.req_data[48:46])), drive_now.req_data[51:49],
+                                                      drive_now.req_data[75:52], drive_now.req_data[45:0])};
+    if (drive_now.wb_valid) line = {line, $sformatf(" wb%s k%0d e%0d s%0d", o.wb_ready ? "" : "(held)",
+                                                     drive_now.wb_kind, drive_now.wb_entry, drive_now.wb_socket)};
+    if (line != "") begin
+      $display("%0d:%s", cycle, line);
+    end
+  endfunction
+
+  // Choose the inputs of the next cycle
+  function automatic void choose_inputs(bit in_reset);
+    drive_next = drive_now;
+    chan.cycle = cycle;
+    mesh.cycle = cycle;
+    chan.drive(drive_next, in_reset);
+    if (in_reset) begin
+      drive_next.req_valid = offer_in_reset && rng.chance(50);
+      drive_next.req_data = {32'(rng.next()), rng.next()};
+      drive_next.wb_valid = offer_in_reset && rng.chance(50);
+      drive_next.wb_entry = 6'(rng.next());
+      drive_next.wb_kind = 2'(rng.next());
+      drive_next.rsp_ready = 1'(rng.next());
+      drive_next.vic_ready = 1'(rng.next());
+      drive_next.snp_ready = 1'(rng.next());
+    end else begin
+      mesh.drive(drive_next);
+    end
+    drive_now = drive_next;
+  endfunction
+
+  always @(posedge clk_mem) begin
+    if (started && !finished) begin
+      cycle = cycle + 1;
+      if (release_pending && rst_mem_n) begin
+        release_pending = 0;
+        check_reset_outputs("in the cycle where rst_mem_n rose");
+        release_cycle = cycle;
+        mem_in_reset = 0;
+        ready_seen_after_release = 0;
+        resync_after_reset();
+        chan.release_link(release_cycle + 3);
+        $display("cycle %0d: rst_mem_n released", cycle);
+        choose_inputs(0);
+      end else if (rst_mem_n && !mem_in_reset) begin
+        if (!ready_seen_after_release) begin
+          if (msh_req_ready && msh_wb_ready) begin
+            ready_seen_after_release = 1;
+            $display("cycle %0d: msh_req_ready and msh_wb_ready high %0d cycles after rst_mem_n rose",
+                     cycle, cycle - release_cycle);
+          end else if (cycle - release_cycle >= 4) begin
+            ready_seen_after_release = 1;
+            sb.fail("msh_req_ready or msh_wb_ready not high within 4 cycles after rst_mem_n rose");
+          end
+        end
+        clock_env();
+        choose_inputs(0);
+      end else begin
+        if (!rst_mem_n) begin
+          check_reset_outputs("rst_mem_n asserted");
+        end
+        choose_inputs(1);
+      end
+      ch_rd_valid <= drive_now.ch_rd_valid;
+      ch_rd_data <= drive_now.ch_rd_data;
+      ch_rd_tag <= drive_now.ch_rd_tag;
+      ch_rd_id <= drive_now.ch_rd_id;
+      ch_cmd_credit_rd <= drive_now.rd_credit;
+      ch_cmd_credit_wr <= drive_now.wr_credit;
+      msh_req_valid <= drive_now.req_valid;
+      msh_req_data <= drive_now.req_data;
+      msh_wb_valid <= drive_now.wb_valid;
+      msh_wb_kind <= drive_now.wb_kind;
+      msh_wb_entry <= drive_now.wb_entry;
+      msh_wb_socket <= drive_now.wb_socket;
+      msh_wb_mask <= drive_now.wb_mask;
+      msh_wb_data <= drive_now.wb_data;
+      msh_rsp_ready <= drive_now.rsp_ready;
+      msh_vic_ready <= drive_now.vic_ready;
+      msh_snp_ready <= drive_now.snp_ready;
+    end
+  end
+
+  // Stop a run that hangs
+  always @(posedge clk_mem) begin
+    if (started && !finished) begin
+      if (cycle >= max_cycles) begin
+        sb.fail($sformatf("watchdog: run still going after %0d cycles", max_cycles));
+        sb.report_open();
+        finish_run();
+      end else if (sb.open_count > 0 && cycle - sb.last_progress > 4000 && !mem_in_reset) begin
+        sb.fail($sformatf("no transaction finished for 4000 cycles with %0d open", sb.open_count));
+        sb.report_open();
+        finish_run();
+      end
+    end
+  end
+
+  task automatic tick(int count = 1);
+    repeat (count) @(negedge clk_mem);
+  endtask
+
+  function automatic void finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1;
+    $display("summary: %0d RD_S, %0d RD_X, %0d WB, %0d scrubs", sb.op_count[OP_RD_S], sb.op_count[OP_RD_X],
+             sb.op_count[OP_WB], sb.serial - sb.op_count[OP_RD_S] - sb.op_count[OP_RD_X] - sb.op_count[OP_WB]);
+    $display("summary: %0d requests, %0d responses, %0d beats, %0d writes (%0d tag, %0d line), %0d victims, %0d snoops",
+             sb.serial, sb.responses, sb.beats, sb.writes, sb.tag_writes, sb.line_writes, sb.victims,
+             sb.snoops);
+    $display("summary: %0d hits, %0d misses, %0d poisoned, %0d corrected, %0d stale WB dropped, %0d recalls with data",
+             sb.hits, sb.misses, sb.poisoned, sb.corrected, sb.stale_dropped, sb.recalls_with_data);
+    $display("summary: latency checked on %0d outputs, worst %0d cycles, %0d excused; %0d data deliveries checked; %0d entries used",
+             sb.latency_checked, sb.latency_worst, sb.latency_excused, mesh.data_checked, sb.entries_seen);
+    if (sb.wb_go_count > 0) begin
+      $display("summary: RSP_WB_GO %0.1f cycles after the WB on average, at most %0d", real'(sb.wb_go_total) / real'(sb.wb_go_count),
+               sb.wb_go_worst);
+    end
+    if (mesh.spurious_sent > 0) begin
+      $display("summary: %0d answers from sockets that were not snooped, dropped", mesh.spurious_sent);
+    end
+    if (sb.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors, first at %s", sb.errors, sb.first_error);
+    end
+    $finish;
+  endfunction
+
+  // Wait until every transaction has finished
+  task automatic drain(string phase, int limit);
+    longint start;
+    start = cycle;
+    while (!(sb.open_count == 0 && mesh.idle() && chan.pending_returns() == 0)) begin
+      tick();
+      if (cycle - start > limit) begin
+        sb.fail($sformatf("%s: %0d transactions still open after %0d cycles", phase, sb.open_count, limit));
+        sb.report_open();
+        finish_run();
+      end
+    end
+    sb.tidy();
+    $display("cycle %0d: %s drained, %0d transactions done, %0d errors", cycle, phase, sb.completed, sb.errors);
+  endtask
+
+  // Load a line into a set as if an earlier run had left it
+  function automatic void preload(logic [23:0] set, logic [15:0] tag, bit dirty, int state,
+                                  logic [7:0] vector, line_t line);
+    word_t word;
+    longint key;
+    word = encode_word(make_payload(tag, 1'b1, dirty, state, vector));
+    chan.preload(set, word, line);
+    model.hbm_word[int'(set)] = word;
+    model.hbm_line[int'(set)] = line;
+    key = line_key(tag, set);
+    model.golden[key] = line;
+    if (!dirty) begin
+      model.ddr_write(key, line);
+    end
+    for (int s = 0; s < 8; s++) begin
+      if (vector[s]) begin
+        mesh.sockets[s].state[key] = state == DIR_S ? LINE_S : LINE_M;
+        mesh.sockets[s].data[key] = line;
+        mesh.sockets[s].modified[key] = '0;
+      end
+    end
+  endfunction
+
+  // Rebuild the bench's view after rst_mem_n from what HBM holds
+  function automatic void resync_after_reset();
+    payload_t payload;
+    longint key;
+    model.hbm_word = chan.store_word;
+    model.hbm_line = chan.store_line;
+    model.golden.delete();
+    model.lost.delete();
+    model.ue = 0;
+    model.ue_more = 0;
+    model.ce = 0;
+    model.ce_count = 0;
+    for (int s = 0; s < 8; s++) begin
+      mesh.sockets[s].state.delete();
+      mesh.sockets[s].data.delete();
+      mesh.sockets[s].modified.delete();
+      mesh.sockets[s].busy.delete();
+      mesh.sockets[s].wb_open.delete();
+      mesh.sockets[s].request_op.delete();
+      mesh.sockets[s].request_line.delete();
+      mesh.sockets[s].outstanding = 0;
+    end
+    foreach (model.hbm_word[set]) begin
+      if (decode_word(model.hbm_word[set], payload) != CODE_UNCORRECTABLE && payload.valid) begin
+        key = line_key(payload.tag, 24'(set));
+        model.golden[key] = model.hbm_line[set];
+        for (int s = 0; s < 8; s++) begin
+          if (payload.vector[s] && payload.state != 2'(DIR_I)) begin
+            mesh.sockets[s].state[key] = payload.state == 2'(DIR_S) ? LINE_S : LINE_M;
+            mesh.sockets[s].data[key] = model.hbm_line[set];
+            mesh.sockets[s].modified[key] = '0;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Assert rst_mem_n part way into a cycle and hold it for a number of cycles
+  task automatic mem_reset(int cycles, real offset);
+    @(posedge clk_mem);
+    #(offset);
+    mem_reset_begin(cycles);
+    #(cycles * period_ns - 0.01);
+    mem_reset_end();
+    tick();
+  endtask
+
+  // Assert rst_mem_n and reset the link state of the channel and mesh models with it
+  task automatic mem_reset_begin(int cycles);
+    rst_mem_n = 1'b0;
+    mem_in_reset = 1;
+    sb.reset();
+    chan.reset_link();
+    mesh.reset_link();
+    out_last = '{default: '0};
+    #(0.01);
+    check_reset_outputs("at rst_mem_n assertion");
+    $display("cycle %0d: rst_mem_n asserted for %0d cycles", cycle, cycles);
+  endtask
+
+  task automatic mem_reset_end();
+    rst_mem_n = 1'b1;
+    release_pending = 1;
+  endtask
+
+  function automatic void print_rate(string name, longint count, longint window);
+    real rate;
+    rate = real'(count) / real'(window);
+    $display("FIGURE %s %0.2f", name, rate);
+  endfunction
+
+  function automatic bit rate_at_least(string name, longint count, longint window, real floor);
+    real rate;
+    rate = real'(count) / real'(window);
+    if (rate < floor) begin
+      sb.fail($sformatf("%s %0.3f over %0d cycles, below %0.3f", name, rate, window, floor));
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  // Keep a stream of read hits on the request link
+  int stream_next = 0;
+  int stream_sets = 0;
+  logic [23:0] stream_base = 24'h000000;
+  int stream_op = OP_RD_S;
+  bit stream_on = 0;
+
+  function automatic logic [15:0] stream_tag(int index);
+    return 16'(16'h1000 + index * 7);
+  endfunction
+
+  always @(negedge clk_mem) begin
+    if (stream_on && started && !finished && !mem_in_reset) begin
+      while (mesh.requests.size() < 2) begin
+        int socket;
+        int index;
+        longint key;
+        index = stream_next % stream_sets;
+        key = line_key(stream_tag(index), stream_base + 24'(index));
+        socket = rng.below(8);
+        for (int k = 0; k < 8 && mesh.sockets[socket].is_busy(key); k++) begin
+          socket = (socket + 1) % 8;
+        end
+        mesh.request(socket, stream_op, key);
+        stream_next++;
+      end
+    end
+  end
+
+  // Preload a block of sets for a stream
+  function automatic void preload_stream(logic [23:0] base, int count, bit dirty, int state, bit share);
+    for (int i = 0; i < count; i++) begin
+      logic [7:0] vector;
+      vector = 8'h00;
+      if (state == DIR_S) begin
+        vector = share ? 8'(rng.next()) | 8'h01 : 8'h00;
+      end
+      preload(base + 24'(i), stream_tag(i), dirty, state, vector, rng.line());
+    end
+  endfunction
+
+  // workload: read hits from every socket over many sets, mesh always ready
+  task automatic run_workload();
+    longint beats_start;
+    longint writes_start;
+    longint window;
+    stream_base = 24'h010000;
+    stream_sets = 1024;
+    preload_stream(stream_base, stream_sets, 0, DIR_S, 1);
+    stream_op = OP_RD_S;
+    stream_next = 0;
+    stream_on = 1;
+    tick(400);
+    beats_start = sb.beats;
+    writes_start = sb.writes;
+    window = 2400;
+    $display("cycle %0d: measuring %0d cycles", cycle, window);
+    for (int k = 0; k < 4; k++) begin
+      tick(int'(window / 4));
+      $display("cycle %0d: %0d beats, %0d writes so far", cycle, sb.beats - beats_start, sb.writes - writes_start);
+    end
+    print_rate("line_rate", sb.beats - beats_start, window);
+    print_rate("update_rate", sb.writes - writes_start, window);
+    void'(rate_at_least("line rate", sb.beats - beats_start, window, 0.995));
+    void'(rate_at_least("update rate", sb.writes - writes_start, window, 0.995));
+    stream_on = 0;
+    drain("workload", 2000);
+    if (sb.latency_excused != 0) begin
+      sb.fail($sformatf("%0d decision latencies excused in a run with the mesh always ready", sb.latency_excused));
+    end
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // Measure the line rate of the running stream
+  task automatic measure(string name, int warm, int window, output real rate);
+    longint beats_start;
+    tick(warm);
+    beats_start = sb.beats;
+    tick(window);
+    rate = real'(sb.beats - beats_start) / real'(window);
+    $display("cycle %0d: %s %0.3f lines a cycle over %0d cycles", cycle, name, rate, window);
+  endtask
+
+  // dirty_miss: misses with dirty victims against misses without, then msh_vic stalled
+  task automatic run_dirty_miss();
+    real clean_rate;
+    real dirty_rate;
+    real after_rate;
+    longint victims_start;
+    mesh.fill_latency_min = 4;
+    mesh.fill_latency_max = 4;
+
+    // Run clean misses
+    stream_base = 24'h020000;
+    stream_sets = 1400;
+    for (int i = 0; i < stream_sets; i++) begin
+      preload(stream_base + 24'(i), stream_tag(i) ^ 16'h8000, 0, DIR_I, 8'h00, rng.line());
+    end
+    stream_op = OP_RD_S;
+    stream_next = 0;
+    stream_on = 1;
+    measure("clean misses", 300, 1000, clean_rate);
+    stream_on = 0;
+    drain("clean misses", 2000);
+
+    // Run dirty misses
+    stream_base = 24'h030000;
+    stream_sets = 3000;
+    for (int i = 0; i < stream_sets; i++) begin
+      preload(stream_base + 24'(i), stream_tag(i) ^ 16'h8000, 1, DIR_I, 8'h00, rng.line());
+    end
+    stream_next = 0;
+    stream_on = 1;
+    victims_start = sb.victims;
+    measure("dirty misses", 300, 1000, dirty_rate);
+    $display("FIGURE dirty_miss_rate %0.2f", dirty_rate);
+    $display("FIGURE clean_miss_rate %0.2f", clean_rate);
+    if (dirty_rate < 0.98 * clean_rate) begin
+      sb.fail($sformatf("dirty misses run at %0.3f against %0.3f for clean misses", dirty_rate, clean_rate));
+    end
+
+    // Stall msh_vic
+    mesh.vic_hold = 1;
+    $display("cycle %0d: msh_vic stalled", cycle);
+    tick(300);
+    mesh.vic_hold = 0;
+    $display("cycle %0d: msh_vic released, %0d victims so far", cycle, sb.victims - victims_start);
+    measure("dirty misses after the stall", 400, 600, after_rate);
+    $display("FIGURE dirty_miss_rate_after_stall %0.2f", after_rate);
+    if (after_rate < 0.95 * dirty_rate) begin
+      sb.fail($sformatf("dirty misses run at %0.3f after the msh_vic stall against %0.3f before",
+                        after_rate, dirty_rate));
+    end
+    stream_on = 0;
+    drain("dirty misses", 3000);
+  endtask
+
+  // writeback: a stream of writebacks alone from owners of modified lines
+  task automatic run_writeback();
+    longint writes_start;
+    int index;
+    int window;
+    int owners [int];
+    stream_base = 24'h040000;
+    stream_sets = 1400;
+    for (int i = 0; i < stream_sets; i++) begin
+      int owner;
+      owner = rng.below(8);
+      owners[i] = owner;
+      preload(stream_base + 24'(i), stream_tag(i), rng.chance(50), DIR_R, socket_bit(owner), rng.line());
+      mesh.modify(owner, line_key(stream_tag(i), stream_base + 24'(i)),
+                  rng.chance(30) ? 64'hFFFF_FFFF_FFFF_FFFF : rng.next());
+    end
+    mesh.wb_delay_min = 1;
+    mesh.wb_delay_max = 1;
+    index = 0;
+    window = 1000;
+    for (int c = 0; c < 200 + window; c++) begin
+      if (c == 200) begin
+        writes_start = sb.line_writes;
+      end
+      while (mesh.requests.size() < 2 && index < stream_sets) begin
+        mesh.request(owners[index], OP_WB, line_key(stream_tag(index), stream_base + 24'(index)));
+        index++;
+      end
+      tick();
+    end
+    print_rate("writeback_rate", sb.line_writes - writes_start, window);
+    void'(rate_at_least("writeback rate", sb.line_writes - writes_start, window, 0.495));
+    drain("writebacks", 2000);
+  endtask
+
+  task automatic wait_for(string what, int limit, ref bit flag);
+    longint start;
+    start = cycle;
+    while (!flag) begin
+      tick();
+      if (cycle - start > limit) begin
+        sb.fail($sformatf("%s did not happen within %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  // snoop: ownership reads, recalls, same-line races and a full tracker
+  task automatic run_snoop();
+    longint key;
+    longint excused_start;
+    longint checked_start;
+    logic [23:0] set;
+    longint blocked_start;
+    longint wb_block_start;
+    longint b2b_start;
+
+    // Hold the answers to an ownership read while hits pass it
+    set = 24'h050000;
+    preload(set, 16'h0aaa, 0, DIR_S, 8'b0000_0110, rng.line());
+    key = line_key(16'h0aaa, set);
+    stream_base = 24'h051000;
+    stream_sets = 64;
+    preload_stream(stream_base, stream_sets, 0, DIR_I, 0);
+    tick(10);
+    mesh.answer_delay_min = 80;
+    mesh.answer_delay_max = 80;
+    mesh.request(3, OP_RD_X, key);
+    tick(3);
+    excused_start = sb.latency_excused;
+    checked_start = sb.latency_checked;
+    stream_op = OP_RD_S;
+    stream_next = 0;
+    stream_on = 1;
+    tick(60);
+    stream_on = 0;
+    drain("ownership read behind acknowledgements", 1000);
+    $display("cycle %0d: %0d hits checked behind the ownership read, %0d excused", cycle,
+             sb.latency_checked - checked_start, sb.latency_excused - excused_start);
+    if (sb.latency_excused != excused_start || sb.latency_checked - checked_start < 60) begin
+      sb.fail("hits behind an ownership read were not all checked at the decision latency");
+    end
+    mesh.answer_delay_min = 1;
+    mesh.answer_delay_max = 3;
+
+    // Recall a modified line and a clean one
+    set = 24'h052000;
+    preload(set, 16'h0bbb, 1, DIR_R, socket_bit(5), rng.line());
+    mesh.modify(5, line_key(16'h0bbb, set), rng.next());
+    preload(set + 1, 16'h0bbc, 0, DIR_R, socket_bit(6), rng.line());
+    mesh.clean_recall_data_percent = 0;
+    mesh.request(1, OP_RD_S, line_key(16'h0bbb, set));
+    mesh.request(2, OP_RD_X, line_key(16'h0bbc, set + 1));
+    drain("recalls", 500);
+    preload(set + 2, 16'h0bbd, 0, DIR_R, socket_bit(7), rng.line());
+    mesh.modify(7, line_key(16'h0bbd, set + 2), 64'hFFFF_FFFF_FFFF_FFFF);
+    mesh.request(4, OP_RD_X, line_key(16'h0bbd, set + 2));
+    drain("recall for ownership", 500);
+    mesh.clean_recall_data_percent = 50;
+
+    // Read one line from two sockets back to back, then take ownership
+    set = 24'h053000;
+    preload(set, 16'h0ccc, 0, DIR_I, 8'h00, rng.line());
+    key = line_key(16'h0ccc, set);
+    mesh.request(1, OP_RD_S, key);
+    mesh.request(2, OP_RD_S, key);
+    drain("back-to-back reads", 500);
+    mesh.request(3, OP_RD_X, key);
+    drain("ownership after two sharers", 500);
+
+    // Answer three invalidations of one entry in consecutive cycles
+    set = 24'h054000;
+    preload(set, 16'h0ddd, 1, DIR_S, 8'b0001_0110, rng.line());
+    b2b_start = back_to_back_answers;
+    mesh.hold_answers = 1;
+    mesh.request(5, OP_RD_X, line_key(16'h0ddd, set));
+    tick(60);
+    mesh.hold_answers = 0;
+    drain("three acknowledgements", 500);
+    if (back_to_back_answers - b2b_start < 2) begin
+      sb.fail("the acknowledgements of one entry did not arrive in consecutive cycles");
+    end
+
+    // Fill the tracker with ownership reads that wait for acknowledgements
+    stream_base = 24'h055000;
+    for (int i = 0; i < 64; i++) begin
+      preload(stream_base + 24'(i), stream_tag(i), rng.chance(50), DIR_S, 8'b0000_0110, rng.line());
+    end
+    mesh.answer_delay_min = 60;
+    mesh.answer_delay_max = 90;
+    blocked_start = req_blocked_cycles;
+    wb_block_start = wb_during_block;
+    for (int i = 0; i < 64; i++) begin
+      mesh.request(3 + i % 5, OP_RD_X, line_key(stream_tag(i), stream_base + 24'(i)));
+    end
+    drain("tracker full of ownership reads", 3000);
+    $display("cycle %0d: msh_req held off for %0d cycles, %0d acknowledgements taken meanwhile", cycle,
+             req_blocked_cycles - blocked_start, wb_during_block - wb_block_start);
+    if (req_blocked_cycles - blocked_start < 20 || wb_during_block - wb_block_start < 10) begin
+      sb.fail("the tracker never filled while acknowledgements flowed");
+    end
+    mesh.answer_delay_min = 1;
+    mesh.answer_delay_max = 1;
+  endtask
+
+  // rsp_stall: msh_rsp held off for 200 cycles under a full stream of hits
+  task automatic run_rsp_stall();
+    real rate_before;
+    real rate_after;
+    stream_base = 24'h060000;
+    stream_sets = 2048;
+    preload_stream(stream_base, stream_sets, 0, DIR_S, 1);
+    stream_op = OP_RD_S;
+    stream_next = 0;
+    stream_on = 1;
+    measure("hits before the stall", 200, 400, rate_before);
+    mesh.rsp_hold = 1;
+    $display("cycle %0d: msh_rsp stalled", cycle);
+    tick(200);
+    mesh.rsp_hold = 0;
+    $display("cycle %0d: msh_rsp released", cycle);
+    measure("hits after the stall", 100, 1000, rate_after);
+    $display("FIGURE rsp_stall_rate %0.2f", rate_after);
+    if (rate_after < 0.995) begin
+      sb.fail($sformatf("line rate %0.3f after the msh_rsp stall", rate_after));
+    end
+    stream_on = 0;
+    drain("responses after the stall", 2000);
+  endtask
+
+  // set_conflict: races of lines and writebacks within one set
+  task automatic run_set_conflict();
+    logic [23:0] set;
+    longint line_a;
+    longint line_b;
+    longint stale_start;
+
+    // Two writebacks of different lines in one set, stale one first
+    set = 24'h070000;
+    preload(set, 16'h00b0, 1, DIR_R, socket_bit(2), rng.line());
+    line_a = line_key(16'h00a0, set);
+    line_b = line_key(16'h00b0, set);
+    mesh.modify(2, line_b, 64'hFFFF_FFFF_FFFF_FFFF);
+    stale_start = sb.stale_dropped;
+    mesh.wb_delay_min = 30;
+    mesh.wb_delay_max = 30;
+    mesh.request(1, OP_RD_X, line_a);
+    tick(1);
+    mesh.request(2, OP_WB, line_b);
+    tick(6);
+    drain("replacement racing a writeback", 1000);
+    mesh.wb_delay_min = 1;
+    mesh.wb_delay_max = 1;
+    mesh.modify(1, line_a, 64'hFFFF_FFFF_FFFF_FFFF);
+    mesh.request(1, OP_WB, line_a);
+    drain("full-line writeback of the new line", 500);
+
+    // Two writebacks of different lines in one set, stale one second
+    set = 24'h070100;
+    preload(set, 16'h00b1, 0, DIR_R, socket_bit(4), rng.line());
+    line_a = line_key(16'h00a1, set);
+    line_b = line_key(16'h00b1, set);
+    mesh.modify(4, line_b, 64'hFFFF_FFFF_FFFF_FFFF);
+    mesh.request(4, OP_WB, line_b, HELD);
+    mesh.request(6, OP_RD_S, line_a);
+    drain("replacement of an owned line", 500);
+    mesh.request(6, OP_RD_X, line_a);
+    drain("ownership of the new line", 500);
+    mesh.modify(6, line_a, 64'hFFFF_FFFF_FFFF_FFFF);
+    mesh.request(6, OP_WB, line_a);
+    tick(1);
+    mesh.release_requests();
+    drain("stale writeback after a full one", 500);
+    if (sb.stale_dropped - stale_start < 2) begin
+      sb.fail($sformatf("expected two stale writebacks dropped, saw %0d", sb.stale_dropped - stale_start));
+    end
+
+    // Replace a shared line and an owned one
+    set = 24'h070200;
+    preload(set, 16'h00c2, 1, DIR_S, 8'b1010_0001, rng.line());
+    mesh.request(3, OP_RD_S, line_key(16'h00d2, set));
+    preload(set + 1, 16'h00c3, 0, DIR_R, socket_bit(5), rng.line());
+    mesh.modify(5, line_key(16'h00c3, set + 1), rng.next());
+    mesh.request(3, OP_RD_X, line_key(16'h00d3, set + 1));
+    drain("replacements with snoops", 500);
+
+    // Request the line whose victim msh_vic holds back
+    set = 24'h070300;
+    preload(set, 16'h00e4, 1, DIR_I, 8'h00, rng.line());
+    mesh.vic_hold = 1;
+    mesh.request(2, OP_RD_S, line_key(16'h00f4, set));
+    tick(60);
+    mesh.request(3, OP_RD_S, line_key(16'h00e4, set));
+    tick(100);
+    if (sb.open_count != 2) begin
+      sb.fail($sformatf("%0d transactions open while msh_vic holds the victim, expected 2", sb.open_count));
+    end
+    mesh.vic_hold = 0;
+    drain("request behind a held victim", 500);
+
+    // Race a writeback with a recall, writeback older and then younger
+    set = 24'h070400;
+    preload(set, 16'h0105, 1, DIR_R, socket_bit(3), rng.line());
+    line_a = line_key(16'h0105, set);
+    mesh.modify(3, line_a, rng.next());
+    mesh.request(3, OP_WB, line_a);
+    mesh.request(1, OP_RD_S, line_a);
+    drain("writeback ahead of a read", 500);
+    preload(set + 1, 16'h0106, 1, DIR_R, socket_bit(3), rng.line());
+    line_a = line_key(16'h0106, set + 1);
+    mesh.modify(3, line_a, rng.next());
+    mesh.wb_delay_min = 20;
+    mesh.wb_delay_max = 20;
+    mesh.request(1, OP_RD_S, line_a);
+    mesh.request(3, OP_WB, line_a);
+    drain("writeback behind a recall", 500);
+    mesh.wb_delay_min = 1;
+    mesh.wb_delay_max = 1;
+    if (sb.stale_dropped - stale_start < 3) begin
+      sb.fail("the writeback behind a recall was not dropped as stale");
+    end
+  endtask
+
+  // Read the ring status registers and compare them with the model
+  task automatic check_status(string when);
+    logic [15:0] expected;
+    expected = 16'h0000;
+    expected[STATUS_UE] = model.ue;
+    expected[STATUS_UE_MORE] = model.ue_more;
+    expected[STATUS_CE] = model.ce;
+    ring_tick(12);
+    ring_expect(REG_STATUS, expected, $sformatf("STATUS %s", when));
+    ring_expect(REG_CE_COUNT, 16'(model.ce_count > 16'hFFFF ? 16'hFFFF : model.ce_count), $sformatf("CE_COUNT %s", when));
+    if (model.ue) begin
+      ring_expect(REG_UE_SET_LO, model.ue_set[15:0], $sformatf("UE_SET_LO %s", when));
+      ring_expect(REG_UE_SET_HI, {8'd0, model.ue_set[23:16]}, $sformatf("UE_SET_HI %s", when));
+    end
+  endtask
+
+  // Scrub a set through the ring and wait for SCRUB_BUSY to fall
+  task automatic scrub(logic [23:0] set, bit clear);
+    logic [15:0] status;
+    longint key;
+    ring_write(REG_SCRUB_SET_LO, set[15:0]);
+    ring_write(REG_SCRUB_SET_HI, {8'd0, set[23:16]});
+    void'(sb.accept_scrub(set));
+    ring_write(REG_COMMAND, clear ? 16'h0003 : 16'h0001);
+    if (clear) begin
+      model.ue = 0;
+      model.ue_more = 0;
+      model.ce = 0;
+      model.ce_count = 0;
+    end
+    for (int k = 0; k < 20; k++) begin
+      ring_read(REG_STATUS, status);
+      if (!status[STATUS_SCRUB_BUSY]) begin
+        break;
+      end
+    end
+    if (status[STATUS_SCRUB_BUSY]) begin
+      sb.fail($sformatf("SCRUB_BUSY still 1 long after the scrub of set %06h", set));
+    end
+
+    // Forget the lost lines of the set, as software does after it has dealt with the loss
+    foreach (model.lost[k]) begin
+      if (24'(k) == set) begin
+        key = k;
+        model.lost.delete(key);
+        model.golden.delete(key);
+      end
+    end
+    foreach (model.golden[k]) begin
+      if (24'(k) == set) begin
+        key = k;
+        model.golden.delete(key);
+      end
+    end
+    for (int s = 0; s < 8; s++) begin
+      foreach (mesh.sockets[s].state[k]) begin
+        if (24'(k) == set) begin
+          mesh.sockets[s].state[k] = LINE_I;
+        end
+      end
+    end
+    $display("cycle %0d: set %06h scrubbed", cycle, set);
+  endtask
+
+  // Flip bits of a set's stored tag word, in HBM and in the model
+  function automatic void corrupt(logic [23:0] set, word_t bits);
+    chan.store_word[int'(set)] = chan.word_of(set) ^ bits;
+    model.hbm_word[int'(set)] = model.word_of(set) ^ bits;
+  endfunction
+
+  // poison: uncorrectable and corrected tag words, the ring status and the scrub
+  task automatic run_poison();
+    logic [23:0] bad;
+    logic [23:0] other_bad;
+    longint line_a;
+    longint line_b;
+    int flips;
+
+    // Poison a set whose line socket 3 owns and has modified
+    bad = 24'h0a0000;
+    preload(bad, 16'h0a11, 1, DIR_R, socket_bit(3), rng.line());
+    line_a = line_key(16'h0a11, bad);
+    line_b = line_key(16'h0b11, bad);
+    mesh.modify(3, line_a, rng.next());
+    corrupt(bad, (64'(1) << 5) | (64'(1) << 44));
+    mesh.request(1, OP_RD_S, line_a);
+    drain("read of a poisoned set", 500);
+    mesh.request(2, OP_RD_X, line_b);
+    mesh.request(3, OP_WB, line_a);
+    mesh.request(4, OP_RD_S, line_a);
+    drain("requests to a poisoned set", 500);
+    if (sb.poisoned < 3 || sb.stale_dropped < 1) begin
+      sb.fail($sformatf("%0d poisoned responses and %0d dropped writebacks, expected 3 and 1",
+                        sb.poisoned, sb.stale_dropped));
+    end
+    check_status("after the first uncorrectable word");
+
+    // Poison a second set, which sets UE_MORE and leaves UE_SET alone
+    other_bad = 24'h0a0001;
+    preload(other_bad, 16'h0a12, 0, DIR_S, 8'b0000_0011, rng.line());
+    corrupt(other_bad, 64'h0300_0000_0000_0000);
+    mesh.request(5, OP_RD_S, line_key(16'h0a12, other_bad));
+    drain("read of a second poisoned set", 500);
+
+    // Correct single-bit errors in payload and check bits
+    stream_base = 24'h0a1000;
+    preload_stream(stream_base, 64, 0, DIR_I, 0);
+    flips = 0;
+    for (int i = 0; i < 64; i++) begin
+      chan.flip_next[int'(stream_base) + i] = 64'(1) << i;
+      mesh.request(rng.below(8), i % 3 == 0 ? OP_RD_X : OP_RD_S, line_key(stream_tag(i), stream_base + 24'(i)));
+      flips++;
+    end
+    drain("reads with single-bit errors", 1000);
+    if (sb.corrected != flips) begin
+      sb.fail($sformatf("%0d corrected words seen, %0d injected", sb.corrected, flips));
+    end
+    check_status("after corrected words");
+
+    // Scrub both sets and serve them again
+    scrub(bad, 0);
+    mesh.request(1, OP_RD_S, line_a);
+    mesh.request(2, OP_RD_X, line_key(16'h0b11, bad + 0));
+    drain("reads after the scrub", 500);
+    check_status("after the scrub");
+    scrub(other_bad, 1);
+    mesh.request(6, OP_RD_X, line_key(16'h0a12, other_bad));
+    drain("read after scrub and clear", 500);
+    check_status("after scrub and clear");
+    ring_forwarding();
+  endtask
+
+  // ring_reset: each reset alone and both together, in each ring cycle of a command transfer
+  longint probe_key;
+  int probe_socket = 1;
+  longint ce_key;
+  logic [23:0] ce_set = 24'h0c0000;
+  logic [23:0] scrub_next = 24'h0c1000;
+  bit expect_refused = 0;
+
+  // Make a snoop, whose address carries the CHANNEL that clk_mem applies
+  task automatic probe(string why);
+    probe_socket = 3 - probe_socket;
+    mesh.request(probe_socket, OP_RD_X, probe_key);
+    drain(why, 800);
+  endtask
+
+  task automatic corrected_read();
+    chan.flip_next[int'(ce_set)] = 64'(1) << rng.below(64);
+    mesh.request(3, OP_RD_S, ce_key);
+    drain("corrected read", 800);
+  endtask
+
+  task automatic ring_reset_pulse(bit first_access);
+    int status;
+    logic [15:0] value;
+    rst_ring_n = 1'b0;
+    #(0.01);
+    if (ring_out_valid) begin
+      sb.fail("ring_out_valid did not fall when rst_ring_n was asserted");
+    end
+    #(8 * ring_period_ns - 0.01);
+    @(negedge clk_ring);
+    #(0.5);
+    rst_ring_n = 1'b1;
+    expect_refused = 0;
+    if (first_access) begin
+      ring_access(RING_READ, REG_ID, 16'(ring_rng.next()), status, value, 0, 1);
+      if (status != RING_DONE || value != 16'h4C46) begin
+        sb.fail($sformatf("ID read in the first ring cycle after rst_ring_n gave status %0d value %04h", status, value));
+      end
+    end
+  endtask
+
+  task automatic reset_experiment(int kind, int command, int offset);
+    logic [5:0] old_channel;
+    logic [5:0] new_channel;
+    logic [15:0] data;
+    logic [15:0] value;
+    logic [15:0] expected;
+    int status;
+    int address;
+    bit command_done;
+    int scrubs_before;
+    logic [23:0] scrub_set;
+    string kind_name;
+    kind_name = kind == 0 ? "rst_ring_n" : kind == 1 ? "rst_mem_n" : "both resets";
+
+    // Start from a corrected word, a fresh snoop and, for a scrub, a set to clear
+    ring_tick(25);
+    corrected_read();
+    old_channel = model.channel;
+    if (command == 0) begin
+      new_channel = 6'(old_channel + 1 + ring_rng.below(62));
+      address = REG_CHANNEL;
+      data = {10'(ring_rng.next()), new_channel};
+    end else begin
+      scrub_set = scrub_next;
+      scrub_next = scrub_next + 24'd1;
+      preload(scrub_set, 16'h0777, 0, DIR_I, 8'h00, rng.line());
+      ring_write(REG_SCRUB_SET_LO, scrub_set[15:0]);
+      ring_write(REG_SCRUB_SET_HI, {8'd0, scrub_set[23:16]});
+      sb.optional_scrubs[int'(scrub_set)] = 1;
+      scrubs_before = sb.optional_scrubs_done;
+      address = REG_COMMAND;
+      data = 16'h0001;
+      random_on = 1;
+    end
+    command_done = 0;
+    status = RING_LOST;
+
+    fork
+      begin
+        ring_access(RING_WRITE, address, data, status, value, kind != 1);
+        command_done = 1;
+      end
+      begin
+        @(negedge clk_ring);
+        @(negedge clk_ring);
+        ring_tick(offset);
+        repeat (ring_rng.below(8)) @(posedge clk_mem);
+        @(posedge clk_mem);
+        #(period_ns * 0.4);
+        $display("cycle %0d: %s in ring cycle %0d of a %s transfer", cycle, kind_name, offset,
+                 command == 0 ? "CHANNEL" : "SCRUB");
+        if (kind == 0) begin
+          ring_reset_pulse(1);
+        end else if (kind == 1) begin
+          mem_reset_begin(64);
+          fork
+            begin
+              #(64 * period_ns - 0.01);
+              mem_reset_end();
+            end
+            begin
+              refused_during_mem_reset();
+            end
+          join
+          ring_access(RING_READ, REG_STATUS, 16'(ring_rng.next()), status, value, 0, 0);
+        end else begin
+          rst_ring_n = 1'b0;
+          mem_reset_begin(64);
+          #(64 * period_ns - 0.01);
+          mem_reset_end();
+          #(8 * ring_period_ns - 64 * period_ns);
+          @(negedge clk_ring);
+          #(0.5);
+          rst_ring_n = 1'b1;
+          expect_refused = 0;
+          ring_access(RING_READ, REG_ID, 16'(ring_rng.next()), status, value, 0, 1);
+          if (status != RING_DONE || value != 16'h4C46) begin
+            sb.fail($sformatf("ID read in the first ring cycle after both resets gave status %0d value %04h", status, value));
+          end
+        end
+      end
+    join
+    random_on = 0;
+    drain("traffic around the reset", 3000);
+    ring_tick(25);
+
+    // Check that the command took effect once or not at all
+    if (command == 0) begin
+      ring_read(REG_CHANNEL, value);
+      if (value[5:0] != old_channel && value[5:0] != new_channel) begin
+        sb.fail($sformatf("CHANNEL reads %0d after %s, neither %0d nor %0d", value[5:0], kind_name,
+                          old_channel, new_channel));
+      end else if (kind == 1 && command_done && value[5:0] != (status == RING_DONE ? new_channel : old_channel)) begin
+        sb.fail($sformatf("CHANNEL reads %0d after a write that was %s", value[5:0],
+                          status == RING_DONE ? "done" : "refused"));
+      end
+      model.channel = value[5:0];
+      probe("snoop after the reset");
+    end else begin
+      for (int k = 0; k < 20; k++) begin
+        ring_read(REG_STATUS, value);
+        if (!value[STATUS_SCRUB_BUSY]) begin
+          break;
+        end
+      end
+      if (value[STATUS_SCRUB_BUSY]) begin
+        sb.fail($sformatf("SCRUB_BUSY still 1 after %s", kind_name));
+      end
+      if (kind == 0 && offset >= 11 && status == RING_DONE && sb.optional_scrubs_done == scrubs_before) begin
+        sb.fail("a scrub whose transfer had closed before rst_ring_n was not carried out");
+      end
+      if (sb.optional_scrubs.exists(int'(scrub_set))) begin
+        sb.optional_scrubs.delete(int'(scrub_set));
+      end
+    end
+
+    // Check the status that each reset keeps or clears
+    expected = 16'h0000;
+    expected[STATUS_UE] = model.ue;
+    expected[STATUS_UE_MORE] = model.ue_more;
+    expected[STATUS_CE] = model.ce;
+    expected[STATUS_REFUSED] = expect_refused;
+    ring_expect(REG_STATUS, expected, $sformatf("STATUS after %s", kind_name));
+    ring_expect(REG_CE_COUNT, 16'(model.ce_count), $sformatf("CE_COUNT after %s", kind_name));
+    if (expect_refused) begin
+      ring_write(REG_COMMAND, 16'h0004);
+      expect_refused = 0;
+      ring_expect(REG_STATUS, expected & ~(16'(1) << STATUS_REFUSED), "STATUS after CLEAR_REFUSED");
+    end
+  endtask
+
+  // Read STATUS and try a CHANNEL write while clk_mem is in reset. MEM_RESET stays 1 until the
+  // first snapshot after the release, so the write is refused even if it lands after the release.
+  task automatic refused_during_mem_reset();
+    int status;
+    logic [15:0] value;
+    ring_tick(3);
+    if (rst_mem_n) begin
+      return;
+    end
+    ring_access(RING_READ, REG_STATUS, 16'(ring_rng.next()), status, value);
+    if (status != RING_DONE || value != 16'h0020) begin
+      sb.fail($sformatf("STATUS during rst_mem_n gave status %0d value %04h, expected done with 0020", status, value));
+    end
+    ring_access(RING_WRITE, REG_CHANNEL, {10'd0, 6'(model.channel + 6'd1)}, status, value);
+    if (status != RING_REFUSED) begin
+      sb.fail("a CHANNEL write during rst_mem_n was not refused");
+    end
+    expect_refused = 1;
+  endtask
+
+  task automatic run_ring_reset();
+    logic [23:0] probe_set;
+    probe_set = 24'h0b0000;
+    preload(probe_set, 16'h0555, 0, DIR_S, 8'b0000_0110, rng.line());
+    probe_key = line_key(16'h0555, probe_set);
+    preload(ce_set, 16'h0666, 0, DIR_I, 8'h00, rng.line());
+    ce_key = line_key(16'h0666, ce_set);
+    probe("first snoop");
+    for (int offset = 0; offset < 12; offset++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        reset_experiment(kind, (offset + kind) % 2, offset);
+      end
+      $display("cycle %0d: offset %0d done, %0d errors", cycle, offset, sb.errors);
+    end
+  endtask
+
+  // Random traffic over a few sets
+  int random_sets = 4;
+  int random_tags = 3;
+  logic [23:0] random_base = 24'h080000;
+  bit random_on = 0;
+  int random_percent = 60;
+
+  function automatic longint random_line();
+    return line_key(16'(16'h2000 + rng.below(random_tags)), random_base + 24'(rng.below(random_sets)));
+  endfunction
+
+  // Let one socket act on one line, often one that it owns
+  function automatic void random_action();
+    int socket;
+    longint key;
+    lf_socket s;
+    int line_state;
+    socket = rng.below(8);
+    s = mesh.sockets[socket];
+    key = random_line();
+    if (rng.chance(40)) begin
+      for (int k = 0; k < 6; k++) begin
+        longint other;
+        other = random_line();
+        if (s.state_of(other) == LINE_M && !s.is_busy(other)) begin
+          key = other;
+        end
+      end
+    end
+    if (s.is_busy(key) || s.outstanding >= 4) begin
+      return;
+    end
+    line_state = s.state_of(key);
+    if (line_state == LINE_I) begin
+      mesh.request(socket, rng.chance(50) ? OP_RD_S : OP_RD_X, key);
+    end else if (line_state == LINE_S) begin
+      case (rng.below(3))
+        0: mesh.silent_drop(socket, key);
+        1: mesh.request(socket, OP_RD_X, key);
+        default: mesh.request(socket, OP_RD_S, key);
+      endcase
+    end else if (s.modified[key] != 0) begin
+      if (rng.chance(40)) begin
+        mesh.modify(socket, key, rng.next() & rng.next());
+      end else begin
+        mesh.request(socket, OP_WB, key);
+      end
+    end else begin
+      case (rng.below(4))
+        0: mesh.silent_drop(socket, key);
+        1: mesh.request(socket, OP_RD_S, key);
+        default: mesh.modify(socket, key, rng.chance(20) ? 64'hFFFF_FFFF_FFFF_FFFF : rng.next());
+      endcase
+    end
+  endfunction
+
+  always @(negedge clk_mem) begin
+    if (random_on && started && !finished && !mem_in_reset && mesh.requests.size() < 3) begin
+      if (rng.chance(random_percent)) begin
+        random_action();
+      end
+    end
+  end
+
+  task automatic run_random();
+    random_sets = 12;
+    mesh.spurious_percent = 15;
+    mesh.rsp_ready_percent = 70;
+    mesh.vic_ready_percent = 60;
+    mesh.snp_ready_percent = 70;
+    mesh.answer_delay_min = 1;
+    mesh.answer_delay_max = 24;
+    mesh.wb_delay_min = 1;
+    mesh.wb_delay_max = 16;
+    mesh.fill_latency_min = 4;
+    mesh.fill_latency_max = 20;
+    mesh.req_gap_percent = 20;
+    mesh.wb_random_order = 1;
+    chan.latency_min = 24;
+    chan.latency_max = 40;
+    chan.credit_delay_min = 1;
+    chan.credit_delay_max = 12;
+    chan.credit_gap_percent = 20;
+    random_on = 1;
+    for (int k = 0; k < 12; k++) begin
+      tick(500);
+      if (rng.chance(50)) begin
+        chan.flip_next[int'(random_base) + rng.below(random_sets)] = 64'(1) << rng.below(64);
+      end
+      $display("cycle %0d: %0d requests, %0d open, %0d errors", cycle, sb.serial, sb.open_count, sb.errors);
+    end
+    random_on = 0;
+    drain("random traffic", 4000);
+    if (sb.stale_dropped == 0 || sb.recalls_with_data == 0 || sb.victims == 0) begin
+      $display("note: random traffic reached %0d stale writebacks, %0d recalls with data, %0d victims",
+               sb.stale_dropped, sb.recalls_with_data, sb.victims);
+    end
+  endtask
+
+  // mem_reset: rst_mem_n in mid-traffic and while transfers are offered
+  task automatic run_mem_reset();
+    longint served;
+    stream_base = 24'h090000;
+    stream_sets = 512;
+    preload_stream(stream_base, stream_sets, 1, DIR_S, 1);
+    random_sets = 16;
+    random_percent = 15;
+    random_on = 1;
+    stream_op = OP_RD_S;
+    stream_next = 0;
+    stream_on = 1;
+    chan.beats_in_reset = 1;
+    tick(300);
+    $display("cycle %0d: %0d reads in flight", cycle, chan.pending_returns());
+    if (chan.pending_returns() < 10) begin
+      sb.fail("too few reads in flight at the reset");
+    end
+    offer_in_reset = 1;
+    mem_reset(64, period_ns * 0.4);
+    served = sb.completed;
+    tick(400);
+    if (sb.completed - served < 100) begin
+      sb.fail($sformatf("only %0d transactions finished after the reset", sb.completed - served));
+    end
+
+    // Assert the reset while both mesh links offer a transfer
+    wait_for_offers();
+    #(0.1);
+    mem_reset_begin(64);
+    #(64 * period_ns - 0.01);
+    mem_reset_end();
+    tick(300);
+    stream_on = 0;
+    random_on = 0;
+    drain("traffic after the resets", 3000);
+  endtask
+
+  task automatic wait_for_offers();
+    for (int k = 0; k < 2000; k++) begin
+      if (msh_req_valid && msh_wb_valid) begin
+        return;
+      end
+      tick();
+    end
+    sb.fail("never saw msh_req and msh_wb offered together");
+  endtask
+
+  // Reset both domains and start the run
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    build_code();
+    rng = new(seed * 64'd1000003 + 64'(test_name.len()));
+    model = new();
+    sb = new(model);
+    chan = new(model, sb, rng);
+    mesh = new(model, sb, rng);
+    sb.mesh = mesh;
+    drive_now = '{default: '0};
+    drive_next = '{default: '0};
+    out_last = '{default: '0};
+    for (int k = 0; k < 64; k++) begin
+      last_answer_entry_cycle[k] = -10;
+    end
+    $display("test %s, seed %0d, clk_mem period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": max_cycles = 6000;
+      "dirty_miss": max_cycles = 9000;
+      "random": max_cycles = 12000;
+      "ring_reset": max_cycles = 60000;
+      default: max_cycles = 8000;
+    endcase
+
+    // Reset both domains
+    #(2.0);
+    rst_mem_n = 1'b0;
+    rst_ring_n = 1'b0;
+    mem_in_reset = 1;
+    started = 1;
+    #(0.01);
+    check_reset_outputs("at the first rst_mem_n");
+    tick(100);
+    rst_mem_n = 1'b1;
+    rst_ring_n = 1'b1;
+    release_pending = 1;
+    ring_tick(20);
+    ring_expect(REG_ID, 16'h4C46, "ID");
+    set_channel(6'(1 + rng.below(63)));
+    ring_expect(REG_STATUS, 16'h0000, "STATUS after reset");
+
+    case (test_name)
+      "workload": run_workload();
+      "dirty_miss": run_dirty_miss();
+      "writeback": run_writeback();
+      "snoop": run_snoop();
+      "rsp_stall": run_rsp_stall();
+      "set_conflict": run_set_conflict();
+      "mem_reset": run_mem_reset();
+      "random": run_random();
+      "poison": run_poison();
+      "ring_reset": run_ring_reset();
+      default: sb.fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (test_name != "ring_reset") begin
+      check_status("at the end");
+    end
+    tick(10);
+    finish_run();
+  end
+
+endmodule
