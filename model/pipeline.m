@@ -786,6 +786,9 @@ begin
     end;
     n.in_flight[p.read_port_entry] := true;
     n.returned_word[p.read_port_entry] := p.hbm;
+    if p.poisoned then
+      clear_word(n.returned_word[p.read_port_entry]);
+    end;
     n.read_port_valid := false;
     undefine n.read_port_entry;
   end;
@@ -915,8 +918,11 @@ begin
        | p.entry[fresh_entry].decided then
       error "a tag word returned for an entry that was not waiting for it";
     end;
+    -- Clear the stored word once it is poisoned, because nothing reads it until the scrub
+    -- rewrites it, and a single value keeps the states few.
     if p.c1_broken | p.poisoned then
       n.poisoned := true;
+      clear_word(n.hbm);
       n.entry[fresh_entry].decided := true;
       if p.entry[fresh_entry].op != WB then
         n.entry[fresh_entry].rsp_todo := true;

@@ -1124,6 +1124,7 @@ package lf_tb_env;
     int fill_latency_max = 4;
     int clean_recall_data_percent = 50;
     int spurious_percent = 0;
+    longint watch_key = -1;
     longint spurious_sent = 0;
     bit hold_answers = 0;
 
@@ -1173,6 +1174,10 @@ package lf_tb_env;
       end
       s.busy[key] = 1;
       s.outstanding++;
+      if (key == watch_key) begin
+        $display("watch %0d: socket %0d requests %s txn %06h in state %0d", cycle, socket, op_name(op), s.next_txn,
+                 s.state_of(key));
+      end
       r.socket = socket;
       r.op = op;
       r.addr = address_of(key);
@@ -1205,11 +1210,17 @@ package lf_tb_env;
       s.data[key] = merge_line(s.data[key], fresh, mask);
       s.modified[key] = s.modified[key] | mask;
       model.golden[key] = s.data[key];
+      if (key == watch_key) begin
+        $display("watch %0d: socket %0d modifies the line", cycle, socket);
+      end
     endfunction
 
     function void silent_drop(int socket, longint key);
       lf_socket s;
       s = sockets[socket];
+      if (key == watch_key) begin
+        $display("watch %0d: socket %0d drops the line", cycle, socket);
+      end
       if (s.state_of(key) == LINE_M && s.modified[key] != 0) begin
         sb.fail($sformatf("bench error: socket %0d dropping modified line %010h", socket, key));
       end
@@ -1232,6 +1243,9 @@ package lf_tb_env;
       end
       op = s.request_op[txn];
       key = s.request_line[txn];
+      if (key == watch_key) begin
+        $display("watch %0d: socket %0d gets %s for txn %06h", cycle, socket, status_name(status), txn);
+      end
       if (status == RSP_WB_GO) begin
         m.kind = WB_DATA;
         m.entry = entry;
@@ -1308,6 +1322,9 @@ package lf_tb_env;
           m.data = s.data[key];
         end
       end
+      if (key == watch_key) begin
+        $display("watch %0d: socket %0d in state %0d answers snoop %0d with kind %0d", cycle, s.id, line_state, kind, m.kind);
+      end
       s.drop(key);
       m.spurious = 0;
       wb_pool.push_back(m);
@@ -1340,6 +1357,9 @@ package lf_tb_env;
     endfunction
 
     function void on_victim(addr_t address, line_t data);
+      if (key_of(address) == watch_key) begin
+        $display("watch %0d: victim written to DDR5", cycle);
+      end
       model.ddr_write(key_of(address), data);
     endfunction
 

@@ -1684,6 +1684,7 @@ module lionfish_dcc_tb;
     chan = new(model, sb, rng);
     mesh = new(model, sb, rng);
     sb.mesh = mesh;
+    void'($value$plusargs("watch=%h", mesh.watch_key));
     drive_now = '{default: '0};
     drive_next = '{default: '0};
     out_last = '{default: '0};
