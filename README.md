@@ -14,7 +14,7 @@ run are not done yet, and the testbench still has failing runs, listed in `signo
 
 | target | specification | measured | run |
 |---|---|---|---|
-| line rate, sustained hits | 1.0 a cycle | 1.00 | bench `workload` (run fails on an entry-reuse check, see pending) |
+| line rate, sustained hits | 1.0 a cycle | 1.00 | bench `workload`, passing (commit e2887a2) |
 | tag-word updates | 1.0 a cycle | 1.00 | bench `workload` |
 | decision latency | at most 5 cycles | 4 cycles by design; checked by the bench | bench |
 | setup at SS, placed, ideal clocks | WNS at least -62 ps at this stage | -5.4 ps | place-d28 |
