@@ -760,8 +760,12 @@ ruleset e: entry_t; uncorrectable: boolean do
     ==>
     begin
       this.read := true;
+      -- Clear the stored word once it is poisoned, because nothing reads it until the scrub
+      -- rewrites it, and a single value keeps the states few.
       if poisoned | uncorrectable then
         poisoned := true;
+        clear_word(hbm.word);
+        undefine hbm.data;
         this.outcome := OUTCOME_POISON;
         if this.op != WB then
           this.response := RSP_POISON;
@@ -956,3 +960,29 @@ invariant "every line held by a socket is in HBM with that socket in its directo
 liveness "the tracker and every link can drain"
   forall e: entry_t do !entry[e].busy & !wb_link[e].data & !wb_link[e].fill end
   & forall t: socket_t do request_queue[t].count = 0 & inbox[t].count = 0 end;
+
+-- Scenarios that must be reached
+
+cover "a writeback races a recall"
+  exists t: socket_t do exists l: line_t do cache[t][l].state = CACHE_WB_STALE end end;
+
+cover "a stale writeback is dropped"
+  exists e: entry_t do
+    entry[e].busy & entry[e].read & entry[e].outcome = OUTCOME_STALE & entry[e].data_in
+  end;
+
+cover "a miss replaces a line recalled from its owner"
+  exists e: entry_t do
+    entry[e].busy & entry[e].read & entry[e].outcome = OUTCOME_MISS & entry[e].recalled
+  end;
+
+cover "the tracker and every request queue are full"
+  forall e: entry_t do entry[e].busy end
+  & forall t: socket_t do request_queue[t].count = REQUEST_DEPTH end;
+
+cover "the tracker and every inbox are full"
+  forall e: entry_t do entry[e].busy end
+  & forall t: socket_t do inbox[t].count = INBOX_DEPTH end;
+
+cover "a request is poisoned"
+  exists e: entry_t do entry[e].busy & entry[e].read & entry[e].outcome = OUTCOME_POISON end;

@@ -11,7 +11,7 @@ const
   STALL_LIMIT: 16;
   REQUEST_OPTIONS: 13;
   WB_OPTIONS: 11;
-  CHOICE_MAX: 400;
+  CHOICE_MAX: 256;
 
 type
   entry_t: 0..ENTRY_COUNT - 1;
@@ -100,6 +100,7 @@ type
     beat_broken: boolean;
     scrub: boolean;
     credit: boolean;
+    foreign_victim: boolean;
     response_ready: boolean;
     victim_ready: boolean;
     snoop_ready: boolean;
@@ -159,6 +160,7 @@ type
     snoop_port_kind: snoop_t;
     victim_port_valid: boolean;
     victim_port_entry: entry_t;
+    victim_port_foreign: boolean;
     drain_valid: boolean;
     drain_entry: entry_t;
 
@@ -248,6 +250,8 @@ begin
   return forall d: entry_t do !this.dep[d] end;
 end;
 
+-- Keep an entry until its response has left msh_rsp, because a later snoop of the same line
+-- to the same socket must not leave ahead of it.
 function releasable(this: entry_state_t): boolean;
 begin
   return this.valid & this.decided & dep_clear(this) & snoops_clear(this)
@@ -334,8 +338,10 @@ begin
   if !this.rsp_todo then
     return false;
   end;
+  -- Hold RSP_WB_GO until no older entry of the set is live, because an older recall must
+  -- find the writer still holding its data.
   if this.rsp_status = RSP_WB_GO then
-    return dep_clear(this);
+    return dep_clear(this) & space;
   end;
   return this.decided & snoops_clear(this) & space;
 end;
@@ -467,6 +473,15 @@ begin
   return 1;
 end;
 
+-- Another set can take the msh_vic port register from a K1 victim.
+function foreign_options(): 1..2;
+begin
+  if !p.victim_port_valid & p.k1.valid & p.k1.victim then
+    return 2;
+  end;
+  return 1;
+end;
+
 function credit_options(): 1..2;
 begin
   if p.write_credits < CREDIT_MAX then
@@ -510,13 +525,11 @@ begin
     return 1;
   end;
   return request_options() * wb_options() * beat_options() * credit_options() * ready_options()
-    * scrub_options() + 1;
+    * scrub_options() * foreign_options() + 1;
 end;
 
 -- Choose the inputs of a cooperative mesh and channel with no new requests.
 procedure cooperate(var input: input_t);
-var
-  picked: boolean;
 begin
   input.request := false;
   undefine input.request_value;
@@ -554,6 +567,7 @@ begin
     end;
   end;
   input.credit := p.write_credits < CREDIT_MAX;
+  input.foreign_victim := false;
   input.response_ready := true;
   input.victim_ready := true;
   input.snoop_ready := true;
@@ -578,11 +592,13 @@ begin
     for t: socket_t do
       for g: tag_t do
         for op: op_t do
-          index := index + 1;
-          if index = digit then
-            input.request_value.op := op;
-            input.request_value.socket := t;
-            input.request_value.tag := g;
+          if op != SCRUB then
+            index := index + 1;
+            if index = digit then
+              input.request_value.op := op;
+              input.request_value.socket := t;
+              input.request_value.tag := g;
+            end;
           end;
         end;
       end;
@@ -662,6 +678,13 @@ begin
   rest := rest / credit_options();
   input.credit := digit > 0;
 
+  -- Victim of another set
+  input.foreign_victim := false;
+  if !p.victim_port_valid & p.k1.valid & p.k1.victim then
+    input.foreign_victim := rest % 2 = 1;
+    rest := rest / 2;
+  end;
+
   -- Ready inputs of the stalled ports
   input.response_ready := true;
   input.victim_ready := true;
@@ -676,6 +699,20 @@ begin
   end;
   if p.snoop_port_valid then
     input.snoop_ready := rest % 2 = 1;
+  end;
+end;
+
+-- Write order
+
+procedure check_write_order(writer: entry_t);
+begin
+  if !p.entry[writer].valid then
+    error "a write left after its entry was released";
+  end;
+  for d: entry_t do
+    if p.entry[d].valid & p.entry[d].rank < p.entry[writer].rank then
+      error "a write of the set left ahead of an earlier entry of the set";
+    end;
   end;
 end;
 
@@ -745,6 +782,7 @@ begin
   undefine p.snoop_port_kind;
   p.victim_port_valid := false;
   undefine p.victim_port_entry;
+  p.victim_port_foreign := false;
   p.drain_valid := false;
   undefine p.drain_entry;
   p.choices := count_choices();
@@ -768,7 +806,6 @@ var
   picked: boolean;
   released: array[entry_t] of boolean;
   message: wb_message_t;
-  word: tag_word_t;
   rank: rank_t;
   moved: boolean;
 begin
@@ -848,12 +885,15 @@ begin
 
   -- Send the victim at msh_vic
   if p.victim_port_valid & input.victim_ready then
-    if !p.entry[p.victim_port_entry].vic_pend then
-      error "a victim left for an entry that did not send one";
+    if !p.victim_port_foreign then
+      if !p.entry[p.victim_port_entry].vic_pend then
+        error "a victim left for an entry that did not send one";
+      end;
+      n.entry[p.victim_port_entry].vic_pend := false;
     end;
-    n.entry[p.victim_port_entry].vic_pend := false;
     n.victim_port_valid := false;
     undefine n.victim_port_entry;
+    n.victim_port_foreign := false;
   end;
 
   -- Take a request into lf_req_intake
@@ -957,6 +997,13 @@ begin
     n.response_reserved := n.response_reserved + 1;
   end;
 
+  -- Let another set's victim take a free msh_vic port register
+  if input.foreign_victim then
+    n.victim_port_valid := true;
+    undefine n.victim_port_entry;
+    n.victim_port_foreign := true;
+  end;
+
   -- Load the port registers from K1
   to_vbuf := false;
   n.write_port_valid := false;
@@ -973,6 +1020,7 @@ begin
       if p.poisoned & p.entry[p.k1.entry].op != SCRUB then
         error "a poisoned set was rewritten";
       end;
+      check_write_order(p.k1.entry);
       n.write_port_valid := true;
       n.write_port_word := p.k1.word;
     end;
@@ -1075,6 +1123,7 @@ begin
         if p.poisoned then
           error "a fill was written to a poisoned set";
         end;
+        check_write_order(message.entry);
         if !(p.k1.valid & p.k1.write) & credit_free - reserved > 0 then
           n.write_port_valid := true;
           n.write_port_word := before.new_word;
@@ -1162,7 +1211,7 @@ begin
           this.rank := 0;
           for d: entry_t do
             this.dep[d] := p.entry[d].valid & !released[d];
-            if this.dep[d] then
+            if p.entry[d].valid & !released[d] then
               this.rank := this.rank + 1;
             end;
           end;
@@ -1248,3 +1297,40 @@ ruleset choice: 0..CHOICE_MAX - 1 do
     clock(input);
   end;
 end;
+
+-- Scenarios that must be reached
+
+cover "a snoop answer is handled while the other answer of its entry can arrive"
+  p.wb_count > 0 & (p.wb_queue[0].kind = WB_ACK | p.wb_queue[0].kind = WB_RECALL)
+  & exists t: socket_t do
+      t != p.wb_queue[0].socket & p.owed[p.wb_queue[0].entry].answer[t] != SNOOP_NONE
+    end;
+
+cover "a request waits for an older entry of its line"
+  exists e: entry_t do exists d: entry_t do
+    p.entry[e].valid & p.entry[e].op != SCRUB & p.entry[e].dep[d]
+    & p.entry[d].op != SCRUB & p.entry[e].tag = p.entry[d].tag
+  end end;
+
+cover "the tracker is full and a request waits in lf_req_intake"
+  p.request_count > 0 & forall e: entry_t do p.entry[e].valid end;
+
+cover "a victim waits in vbuf"
+  exists e: entry_t do p.vbuf[e] end;
+
+cover "a scrub waits for an older entry"
+  exists e: entry_t do p.entry[e].valid & p.entry[e].op = SCRUB & !dep_clear(p.entry[e]) end;
+
+cover "a poisoned response waits in lf_rsp_queue"
+  exists i: 0..RESPONSE_DEPTH - 1 do
+    i < p.response_count & p.response_queue[i].status = RSP_POISON
+  end;
+
+cover "a drained victim waits for msh_vic behind another set's victim"
+  p.drain_valid & p.victim_port_valid & p.victim_port_foreign;
+
+cover "a fill goes to wbuf because the write slot is taken"
+  exists e: entry_t do p.entry[e].valid & p.wbuf[e] = SLOT_FILL end;
+
+cover "the pipeline drains from a full tracker"
+  p.draining & forall e: entry_t do p.entry[e].valid end;

@@ -247,6 +247,7 @@ package lf_ref_model;
     line_t ddr [longint];
     line_t golden [longint];
     bit lost [longint];
+    bit golden_adopt = 0;
 
     logic [5:0] channel = 6'd0;
     bit ue = 0;

@@ -164,6 +164,8 @@ package lf_tb_env;
     longint corrected = 0;
     longint entries_seen = 0;
     longint op_count [5];
+    longint fill_gap_count = 0;
+    longint fill_gap_total = 0;
     longint wb_go_count = 0;
     longint wb_go_total = 0;
     longint wb_go_worst = 0;
@@ -405,8 +407,8 @@ package lf_tb_env;
     // An output is ahead of the checked one when its cause came no later than the checked tag
     // word: its own tag word at ch_rd, the last snoop answer that released it, its WB request,
     // its WB_DATA or its WB_FILL. A checked output must be at its port in cycle 4 when the port
-    // was ready in every cycle from 0 to 4 (for ch_cmd, a write credit held throughout) and the
-    // port did not carry an output ahead of it in cycle 4.
+    // was ready in every cycle from 0 to 4 (for ch_cmd, five write credits held throughout) and
+    // the port did not carry an output ahead of it in cycle 4.
     function void check_latency();
       lf_obligation o;
       longint when;
@@ -554,6 +556,8 @@ package lf_tb_env;
           t.wb_data_cycle = cycle;
         end
         WB_FILL: begin
+          fill_gap_count++;
+          fill_gap_total += cycle - t.rsp_cycle;
           t.fill_done = 1;
           t.fill_data = data;
           t.fill_cycle = cycle;
@@ -880,8 +884,9 @@ package lf_tb_env;
     endfunction
 
     // Queue the initial credits of a fresh link. Pulses before first_cycle are not counted by
-    // the block, so the bench sends a few there that it does not count either.
+    // the block, so with early_pulses the bench sends some there that it does not count either.
     longint counted_from = 0;
+    bit early_pulses = 0;
 
     function void start_link(longint first_cycle);
       counted_from = first_cycle;
@@ -1010,8 +1015,8 @@ package lf_tb_env;
       next.rd_credit = 1'b0;
       next.wr_credit = 1'b0;
       if (in_reset || cycle + 1 < counted_from) begin
-        next.rd_credit = 1'(rng.below(2));
-        next.wr_credit = 1'(rng.below(2));
+        next.rd_credit = early_pulses && (rng.chance(50) || cycle + 2 == counted_from);
+        next.wr_credit = early_pulses && (rng.chance(50) || cycle + 2 == counted_from);
         return;
       end
       if (rd_pulse_due.size() > 0 && rd_pulse_due[0] <= cycle + 1 && !rng.chance(credit_gap_percent)) begin
@@ -1156,6 +1161,10 @@ package lf_tb_env;
     function void check_golden(int socket, longint key, line_t data, string what);
       data_checked++;
       if (model.lost.exists(key)) begin
+        return;
+      end
+      if (model.golden_adopt && !model.golden.exists(key)) begin
+        model.golden[key] = data;
         return;
       end
       if (data != model.golden_read(key)) begin
@@ -1369,13 +1378,14 @@ package lf_tb_env;
         spurious_sent++;
       end else if (wb_current.kind == WB_DATA) begin
         sockets[wb_current.socket].wb_open[wb_current.key] = 0;
+        sockets[wb_current.socket].drop(wb_current.key);
       end
       if (wb_current.kind == WB_ACK || wb_current.kind == WB_RECALL) begin
         answers_sent++;
       end
     endfunction
 
-    // Release the copy kept for a writeback
+    // Free the line for new requests once its writeback has released its entry
     function void wb_finished(lf_txn t);
       lf_socket s;
       longint key;

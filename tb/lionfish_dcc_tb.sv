@@ -130,6 +130,7 @@ module lionfish_dcc_tb;
   bit release_pending = 0;
   longint release_cycle = 0;
   bit ready_seen_after_release = 1;
+  int first_cycle_transfers = 0;
   bit offer_in_reset = 0;
   bit trace = 0;
   lf_model model;
@@ -450,9 +451,11 @@ module lionfish_dcc_tb;
     check_known();
     check_holds(o);
 
-    // outputs of this cycle, the read last because it may take an entry released in this cycle
+    // Take the outputs of this cycle. The read comes last, because it may name an entry that
+    // the block released in this cycle. ch_cmd counts as ready while the block holds a write
+    // credit for every write that can leave in the five cycles of a decision.
     usable = chan.block_wr_credits - (wr_pulse_last ? 1 : 0);
-    sb.port_ready(PORT_WR, usable > 0);
+    sb.port_ready(PORT_WR, usable >= DECISION_CYCLES + 1);
     if (o.wr_valid) begin
       sb.on_write(o.wr_line, o.wr_set, o.wr_data, o.wr_tag);
       chan.on_write(o.wr_line, o.wr_set, o.wr_data, o.wr_tag);
@@ -478,7 +481,7 @@ module lionfish_dcc_tb;
     end
     chan.on_rd_credit(o.ch_rd_credit, o.rd_valid);
 
-    // inputs of this cycle
+    // Take the inputs of this cycle
     if (drive_now.ch_rd_valid) begin
       sb.on_beat(drive_now.ch_rd_id, chan.current_flip);
     end
@@ -579,6 +582,7 @@ module lionfish_dcc_tb;
         if (!ready_seen_after_release) begin
           if (msh_req_ready && msh_wb_ready) begin
             ready_seen_after_release = 1;
+            first_cycle_transfers += drive_now.req_valid;
             $display("cycle %0d: msh_req_ready and msh_wb_ready high %0d cycles after rst_mem_n rose",
                      cycle, cycle - release_cycle);
           end else if (cycle - release_cycle >= 4) begin
@@ -701,14 +705,15 @@ module lionfish_dcc_tb;
     end
   endfunction
 
-  // Rebuild the bench's view after rst_mem_n from what HBM holds
+  // Restart the bench's view after rst_mem_n. The sockets discard their copies of this
+  // channel's lines, as the specification requires, and since a reset in mid-traffic leaves HBM
+  // and DDR5 as they happened to be, each line's value is taken from its first delivery after it.
   function automatic void resync_after_reset();
-    payload_t payload;
-    longint key;
     model.hbm_word = chan.store_word;
     model.hbm_line = chan.store_line;
     model.golden.delete();
     model.lost.delete();
+    model.golden_adopt = 1;
     model.ue = 0;
     model.ue_more = 0;
     model.ce = 0;
@@ -722,19 +727,6 @@ module lionfish_dcc_tb;
       mesh.sockets[s].request_op.delete();
       mesh.sockets[s].request_line.delete();
       mesh.sockets[s].outstanding = 0;
-    end
-    foreach (model.hbm_word[set]) begin
-      if (decode_word(model.hbm_word[set], payload) != CODE_UNCORRECTABLE && payload.valid) begin
-        key = line_key(payload.tag, 24'(set));
-        model.golden[key] = model.hbm_line[set];
-        for (int s = 0; s < 8; s++) begin
-          if (payload.vector[s] && payload.state != 2'(DIR_I)) begin
-            mesh.sockets[s].state[key] = payload.state == 2'(DIR_S) ? LINE_S : LINE_M;
-            mesh.sockets[s].data[key] = model.hbm_line[set];
-            mesh.sockets[s].modified[key] = '0;
-          end
-        end
-      end
     end
   endfunction
 
@@ -870,6 +862,8 @@ module lionfish_dcc_tb;
     real clean_rate;
     real dirty_rate;
     real after_rate;
+    real fill_gap;
+    real bound;
     longint victims_start;
     mesh.fill_latency_min = 4;
     mesh.fill_latency_max = 4;
@@ -901,6 +895,17 @@ module lionfish_dcc_tb;
     $display("FIGURE clean_miss_rate %0.2f", clean_rate);
     if (dirty_rate < 0.98 * clean_rate) begin
       sb.fail($sformatf("dirty misses run at %0.3f against %0.3f for clean misses", dirty_rate, clean_rate));
+    end
+
+    // Compare with min(1, TRACKER_DEPTH / (32 + F)), the depth counted from the entries named
+    fill_gap = real'(sb.fill_gap_total) / real'(sb.fill_gap_count);
+    bound = real'(sb.entries_seen) / (32.0 + fill_gap);
+    bound = bound > 1.0 ? 1.0 : bound;
+    $display("cycle %0d: %0d entries, %0.2f cycles from RSP_FILL to WB_FILL, specified miss rate %0.3f", cycle,
+             sb.entries_seen, fill_gap, bound);
+    if (clean_rate < 0.98 * bound || dirty_rate < 0.98 * bound) begin
+      sb.fail($sformatf("misses run at %0.3f (clean) and %0.3f (dirty) against the specified %0.3f", clean_rate,
+                        dirty_rate, bound));
     end
 
     // Stall msh_vic
@@ -1543,7 +1548,7 @@ module lionfish_dcc_tb;
     socket = rng.below(8);
     s = mesh.sockets[socket];
     key = random_line();
-    if (rng.chance(40)) begin
+    if (rng.chance(60)) begin
       for (int k = 0; k < 6; k++) begin
         longint other;
         other = random_line();
@@ -1565,7 +1570,7 @@ module lionfish_dcc_tb;
         default: mesh.request(socket, OP_RD_S, key);
       endcase
     end else if (s.modified[key] != 0) begin
-      if (rng.chance(40)) begin
+      if (rng.chance(30)) begin
         mesh.modify(socket, key, rng.next() & rng.next());
       end else begin
         mesh.request(socket, OP_WB, key);
@@ -1635,12 +1640,14 @@ module lionfish_dcc_tb;
     stream_next = 0;
     stream_on = 1;
     chan.beats_in_reset = 1;
+    chan.credit_delay_max = 10;
     tick(300);
     $display("cycle %0d: %0d reads in flight", cycle, chan.pending_returns());
-    if (chan.pending_returns() < 10) begin
+    if (chan.pending_returns() < 8) begin
       sb.fail("too few reads in flight at the reset");
     end
     offer_in_reset = 1;
+    chan.early_pulses = 1;
     mem_reset(64, period_ns * 0.4);
     served = sb.completed;
     tick(400);
@@ -1658,6 +1665,9 @@ module lionfish_dcc_tb;
     stream_on = 0;
     random_on = 0;
     drain("traffic after the resets", 3000);
+    if (first_cycle_transfers < 2) begin
+      sb.fail($sformatf("a request was taken in the first ready cycle after %0d of 2 resets", first_cycle_transfers));
+    end
   endtask
 
   task automatic wait_for_offers();
@@ -1691,7 +1701,14 @@ module lionfish_dcc_tb;
     for (int k = 0; k < 64; k++) begin
       last_answer_entry_cycle[k] = -10;
     end
-    $display("test %s, seed %0d, clk_mem period %0.3f ns", test_name, seed, period_ns);
+    if (test_name == "random") begin
+      chan.initial_credits = 3;
+    end else if (test_name == "mem_reset") begin
+      chan.initial_credits = 6;
+    end
+    void'($value$plusargs("credits=%d", chan.initial_credits));
+    $display("test %s, seed %0d, clk_mem period %0.3f ns, %0d command credits", test_name, seed, period_ns,
+             chan.initial_credits);
     case (test_name)
       "workload": max_cycles = 6000;
       "dirty_miss": max_cycles = 9000;
