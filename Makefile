@@ -92,3 +92,4 @@ ci-flow: $(BUILD)/global_place.odb
 
 clean:
 	rm -rf $(BUILD)
+-include model/model.mk
