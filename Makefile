@@ -3,7 +3,7 @@
 BLOCK := lionfish_dcc
 THREADS ?= 4
 PYTHON ?= python3
-BUILD := build/$(BLOCK)
+BUILD ?= build/$(BLOCK)
 FLOW := flow
 
 SHELL := bash
@@ -86,6 +86,27 @@ ci-flow: $(BUILD)/global_place.odb
 	$(PYTHON) scripts/check_floorplan.py --global-placement $(BUILD)/floorplan.def $(BUILD)/global_place.def
 
 # Clock tree, routing, final database, views and sign-off stages follow here.
+
+# scan shift, four-state reset and cell checks
+.PHONY: scan-sim four-state check-cells
+ODB ?= $(BUILD)/final.odb
+SCAN_DIR ?= $(BUILD)/scan_sim
+FOUR_STATE_DIR ?= build/four_state
+
+# Add SCAN_ARGS=--break-chain=5 to simulate a copy in which chain 5 skips one flop
+scan-sim:
+	$(PYTHON) scripts/scan_sim.py $(ODB) --out $(SCAN_DIR) --threads $(THREADS) $(SCAN_ARGS)
+
+# Add FOUR_STATE_ARGS=+skip_reset=mem to leave rst_mem_n unasserted
+four-state:
+	@mkdir -p $(FOUR_STATE_DIR)
+	iverilog -g2012 -o $(FOUR_STATE_DIR)/fourstate.vvp -s fourstate_tb $(RTL_FILES) \
+	  $(wildcard models/*.sv) tests/fourstate/fourstate_tb.sv
+	vvp -n $(FOUR_STATE_DIR)/fourstate.vvp $(FOUR_STATE_ARGS) | tee $(FOUR_STATE_DIR)/fourstate.log
+	grep -q '^FOUR-STATE PASS$$' $(FOUR_STATE_DIR)/fourstate.log
+
+check-cells:
+	$(PYTHON) scripts/check_cells.py $(ODB) --threads $(THREADS)
 
 # continuous integration
 -include ci.mk
