@@ -134,8 +134,8 @@ Command slots
 counter in the block. The counters are zero after reset, each cycle with ``ch_cmd_credit_rd``
 (or ``ch_cmd_credit_wr``) high adds one, and each command sent in that slot takes one. The block
 counts up to 63 credits of each slot, so the controller must never hold out more than 63. The block never sends a command without a credit. After ``rst_mem_n`` the controller returns its
-initial credits by pulsing the credit inputs, starting no earlier than the fourth rising edge
-of ``clk_mem`` after ``rst_mem_n`` rises. Pulses before that edge are not counted.
+initial credits by pulsing the credit inputs. The first pulse that counts is the one at the
+fourth ``clk_mem`` edge after the reset, as `Resets`_ gives for every port.
 
 A read command (``ch_cmd_rd_valid``) reads set ``ch_cmd_rd_set`` and names the tracker entry in
 ``ch_cmd_rd_id`` (bits 5:0; bits 7:6 are 0). A write command (``ch_cmd_wr_valid``) writes the tag
@@ -256,11 +256,12 @@ Responses
      - the line's tag word is uncorrectable; the requester gets no data and must treat the line as poisoned
 
 ``msh_rsp_socket`` and ``msh_rsp_txn`` are those of the request. ``msh_rsp_data`` is zero except
-for RSP_DATA. Responses leave in any order. The entry named by RSP_FILL and RSP_WB_GO stays
-held until its WB_FILL or WB_DATA has arrived. The entry named by RSP_DATA and RSP_POISON is for
-information only: the block may already have given it to another request, whose read command
-can name it in the cycle in which this response is at the port, or earlier while the response
-waits in the queue.
+for RSP_DATA. Responses leave in any order. The entry named by a response stays held at least
+until ``msh_rsp`` has accepted that response, and the entry named by RSP_FILL and RSP_WB_GO
+until its WB_FILL or WB_DATA has arrived as well. The entry named by RSP_DATA and RSP_POISON is
+for information only. It can be given to another request once the response has been accepted,
+so a read command that names it again is at ``ch_cmd`` two cycles after that acceptance at the
+earliest.
 
 Victims and snoops
 ~~~~~~~~~~~~~~~~~~
@@ -290,11 +291,11 @@ from CHANNEL). Victims leave in any order.
      - reserved
      - 0
 
-What the mesh must guarantee
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+What the mesh and software must guarantee
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block relies on these rules of the mesh stop and the sockets. The message model in
-``model/`` checks the protocol under them.
+The block relies on these rules of the mesh stop, the sockets and the software that drives the
+register ring. The message model in ``model/`` checks the protocol under them.
 
 1. Every snoop is answered by exactly one ``msh_wb`` message from the snooped socket naming the
    snoop's entry: WB_ACK for SNP_INV, and WB_RECALL or WB_ACK for SNP_RECALL. A socket answers
@@ -309,6 +310,18 @@ The block relies on these rules of the mesh stop and the sockets. The message mo
    block to accept anything, and ``msh_wb`` messages are sent without waiting for ``msh_req``.
 6. Sockets drop clean lines silently, and an owner writes a modified line back (WB) before it
    drops it.
+7. The mesh stop delivers to each socket the responses from ``msh_rsp`` (for RSP_FILL, the line
+   that it reads from DDR5) and the snoops from ``msh_snp`` in the order of the cycles in which
+   it accepted them. A snoop accepted in a later cycle than a response to the same socket never
+   reaches the socket first. A snoop and a response accepted in the same cycle may arrive in
+   either order, because the block never sends them for the same set in one cycle.
+8. A socket has at most one request open for each line. A read is open from its transfer on
+   ``msh_req`` until its response (for RSP_FILL, the DDR5 line) has reached the socket, and a WB
+   until the socket has sent its WB_DATA. A socket that is writing a line back therefore sends
+   no request for that line before its WB_DATA.
+9. Software writes COMMAND.SCRUB for a poisoned set only after every socket has given up its
+   copies of the lines of that set and has received every response for them. The scrub clears
+   the set's directory, so a copy kept past the scrub would be one that no tag word records.
 
 Transactions
 ------------
@@ -418,7 +431,7 @@ An uncorrectable tag word is never rewritten. A read of that set is answered RSP
 no snoop, victim or write. A WB data to that set is dropped. The first such set is recorded in
 UE_SET with UE, and a later one at another set sets UE_MORE. Every request to the set is
 poisoned until software writes COMMAND.SCRUB with that set in SCRUB_SET, after it has dealt
-with the loss. The scrub is ordered with requests like a request: it waits for every earlier
+with the loss as rule 9 of `What the mesh and software must guarantee`_ asks. The scrub is ordered with requests like a request: it waits for every earlier
 entry of the set and then writes the tag word {tag 0, not valid, clean, invalid state, empty
 vector}. SCRUB_BUSY is 1 from the command until that write has left.
 
@@ -431,10 +444,12 @@ needs no snoop at ``msh_rsp``, or the first snoop at ``msh_snp``. This is within
 cycles. The victim of a miss without snoops is at ``msh_vic`` in cycle 4, and the tag-word
 write of a hit at ``ch_cmd`` in cycle 4.
 
-An entry is held from the request until its snoops are answered, its victim has been accepted,
-and its response and tag-word write have been carried to their port registers or queue. A hit needing no snoop lets an entry be taken again every 28 cycles at
-a 24-cycle read latency, so TRACKER_DEPTH entries sustain min(1, TRACKER_DEPTH / 28) lines a
-cycle. A miss also holds its entry through the DDR5 fill. With F cycles from the transfer of
+An entry is held from the request until its snoops are answered, its victim and its response
+have been accepted on ``msh_vic`` and ``msh_rsp``, and its tag-word write has been carried to its
+port register. A hit needing no snoop, with ``msh_rsp`` ready, lets an entry be taken again
+every 30 cycles at a 24-cycle read latency, so TRACKER_DEPTH entries sustain
+min(1, TRACKER_DEPTH / 30) lines a cycle. The block has 30 entries, so a stream of hits runs at
+one line a cycle. A miss also holds its entry through the DDR5 fill. With F cycles from the transfer of
 RSP_FILL to the transfer of WB_FILL, a stream of misses sustains min(1, TRACKER_DEPTH / (32 + F))
 lines a cycle. Writebacks alone run at 0.5 a cycle.
 
@@ -454,6 +469,8 @@ Ordering and races
      - it waits, because the victim's entry holds the set until the victim is accepted
    * - a WB racing a SNP_RECALL of the same line
      - if the WB has the older entry, it merges and the later read finds the line invalid with no snoop; otherwise the owner answers the recall with WB_RECALL and the WB's data is dropped as stale
+   * - a response and a snoop of a later request to the same set
+     - the snoop leaves only after ``msh_rsp`` has accepted the response, because the later request waits for the earlier entry, which is held until then
    * - a snoop answer racing a new request to the same set
      - the answer enters on ``msh_wb`` without waiting; the request waits for the entry to free
    * - two snoop answers for one entry in consecutive cycles
@@ -480,7 +497,7 @@ Resets
      - effect
    * - ``rst_mem_n``
      - 64 ``clk_mem`` cycles
-     - clears the tracker, the buffers' state, all credit counters, the response, victim and snoop queues and UE, UE_MORE, CE, CE_COUNT and SCRUB_BUSY. CHANNEL keeps its value. At assertion ``msh_req_ready``, ``msh_wb_ready``, ``ch_rd_credit`` and every valid output fall at once (asynchronously). ``ch_rd`` beats are ignored. The ring keeps working, STATUS.MEM_RESET is 1, and ring accesses are refused as ``doc/ring.rst`` states.
+     - clears the tracker, the buffers' state, all credit counters, the response, victim and snoop queues and UE, UE_MORE, CE, CE_COUNT and SCRUB_BUSY. CHANNEL keeps its value. At assertion ``msh_req_ready``, ``msh_wb_ready``, ``ch_rd_credit`` and every valid output fall at once (asynchronously). ``ch_rd`` beats are ignored. The ring keeps working, STATUS.MEM_RESET is 1, and ring accesses are refused as the register ring specification states under Refusal.
    * - ``rst_ring_n``
      - 8 ``clk_ring`` cycles
      - clears the ring node, SCRUB_SET, REFUSED and the ring side's mirror of the status. The clk_mem side keeps serving traffic, and CHANNEL keeps its value.
@@ -496,14 +513,49 @@ channel's lines are discarded too: otherwise the tag words in HBM no longer desc
 sockets' copies.
 
 CHANNEL is a register of the ``clk_mem`` domain without a reset. Software writes it once after
-power-up, before the first request, and neither reset changes it. ``msh_req_ready`` and
-``msh_wb_ready`` first rise within 4 ``clk_mem`` cycles after ``rst_mem_n`` rises, and a transfer in
-that first cycle is accepted normally.
+power-up, before the first request, and neither reset changes it.
+
+First transfers after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Edge n is the n-th rising edge of the reset's own clock after its reset pin rises. Each reset
+passes a two-flop synchronizer, so the logic behind every port is in reset up to and including
+edge 2, and the reset ends there. No port takes a transfer before edge 3. The table gives, for
+each port, the first edge at which a transfer or a credit pulse is taken, both after a reset
+alone and after both resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - first edge
+     - before it
+   * - ``ch_cmd_credit_rd``, ``ch_cmd_credit_wr``
+     - 4 of ``clk_mem``
+     - pulses at edges 1 to 3 are not counted
+   * - ``msh_req``, ``msh_wb``
+     - 4 of ``clk_mem``
+     - the ready output rises after edge 3, so a transfer offered from edge 4 on is taken in its first cycle
+   * - ``ch_rd``
+     - 3 of ``clk_mem``
+     - beats at edges 1 and 2 are ignored; no beat is due before the first ``ch_rd_credit``, which is high no earlier than the cycle after edge 5
+   * - ``msh_rsp``, ``msh_vic``, ``msh_snp``
+     - not applicable
+     - the valid outputs stay low until the block has something to send, so the ready inputs have no effect
+   * - ``ring_in``
+     - 3 of ``clk_ring``
+     - words at edges 1 and 2 are dropped; the word at edge 3 is taken as a header
+
+``rst_mem_n`` is timed as a ``clk_mem`` input, so edge 1 is exact. ``rst_ring_n`` is asynchronous
+to ``clk_ring``, and an edge that falls within the recovery time of its synchronizer may not
+count. A ring master that does not time ``rst_ring_n`` to ``clk_ring`` therefore sends its first
+word at edge 4 to be safe.
 
 Register ring
 -------------
 
-The register ring is specified in ``doc/ring.rst``.
+The register ring, its registers and its crossings to ``clk_mem`` are specified in the
+Register ring document.
 
 Scan
 ----

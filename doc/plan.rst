@@ -103,9 +103,9 @@ Cycle numbers count from the cycle in which a beat is at ``ch_rd`` (cycle 0).
 
 Requests enter through ``lf_req_intake`` and take an entry one cycle after they are accepted.
 When no live entry has the same set and no older entry is waiting to read, the read command is
-loaded into the read slot in the allocation cycle itself. An entry whose fresh pass carries
-every action it needs is released at the end of cycle 2, so it can be taken again 28 cycles
-after it was last allocated.
+loaded into the read slot in the allocation cycle itself. A hit whose fresh pass carries every
+action it needs is released at the end of cycle 4, when ``msh_rsp`` accepts its response, so
+with the port ready its entry can be taken again 30 cycles after it was last allocated.
 
 Tracker
 -------
@@ -168,6 +168,9 @@ Entry fields
    * - ``vic_todo``, ``vic_dirty``
      - 1, 1
      - decision; cleared by the pass that handles the victim
+   * - ``rsp_pend``
+     - 1
+     - set by the pass that sends the response; cleared when ``msh_rsp`` accepts it
    * - ``vic_pend``
      - 1
      - set by that pass when a victim is sent; cleared when ``msh_vic`` accepts it
@@ -217,8 +220,12 @@ Entry release
 
 An entry is released at the end of a cycle in which it is live, decided and has an empty
 ``dep`` row, no ``snp_todo``, ``snp_wait``, ``rsp_todo``, ``wr_todo``, ``vic_todo``, ``vic_pend`` or
-``fill_wait``, and, for a WB, ``wdata``. It is also released at the end of its fresh pass's K0
-cycle when that pass carries every action the decision asks for and sends no victim. Its
+``fill_wait``, and, for a WB, ``wdata``. Its ``rsp_pend`` must be clear, or ``msh_rsp`` must accept
+its response in that cycle. Holding the entry until then keeps the set's next entry from
+reading, and so from snooping, while the response can still be overtaken at the mesh stop. It
+is also released at the end of its fresh pass's K0 cycle when that pass carries every action
+the decision asks for, sends no victim and no response, and no response of the entry is still
+waiting, which happens for a WB whose RSP_WB_GO has left. Its
 column of every ``dep`` row clears at the next edge, including the row of an entry allocated in
 the release cycle, which still counts the released entry. That keeps the release path out of
 the allocation loop, and the released entry is taken again no earlier than the edge that clears its column.
@@ -264,8 +271,12 @@ may hold the recalled data of the victim.
 Each cycle K0 takes the fresh pass of the entry in C1, if there is one. Its actions come from
 the decision made in the same cycle and need no snoop. What it cannot carry (for want of a
 credit, queue space, or writeback data) is left in the entry's todo flags. In other cycles K0
-takes, by round robin, an entry with an action ready. Fresh passes come first because they
-carry the 5-cycle latency. Parked passes can starve only while decisions arrive every cycle,
+takes, by round robin, an entry with an action ready. An entry with RSP_WB_GO ready goes ahead
+of the other parked actions, because the writer's data and the entry's release wait for it,
+and a new WB takes the lowest free entry, often just behind the round-robin position. The
+parked pass is chosen one cycle ahead, and no choice is made in a cycle whose C0 register holds
+a beat, since K0 then runs a fresh pass and the round robin would skip a chosen entry. Fresh
+passes come first because they carry the 5-cycle latency. Parked passes can starve only while decisions arrive every cycle,
 and they stop arriving once the tracker is full.
 
 A WB_FILL at the head of ``lf_wb_intake`` is written straight to the write slot of
@@ -353,7 +364,8 @@ a ``vbuf`` victim, looked up in the tracker); ``msh_vic_*`` ports; ``accept_vali
 
 ``lf_rsp_queue``: ``reserve`` in (K0), ``space`` out (a reservation may be made this cycle);
 ``push_valid``, ``push_status[2:0]``, ``push_socket[2:0]``, ``push_txn[23:0]``, ``push_entry[5:0]``,
-``push_data[511:0]`` in (K1); ``msh_rsp_*`` ports. A push into an empty queue reaches the port
+``push_data[511:0]`` in (K1); ``msh_rsp_*`` ports; ``accept_valid``, ``accept_entry[5:0]`` out, for the
+cycle in which ``msh_rsp`` accepts a response. A push into an empty queue reaches the port
 register at the end of the same cycle.
 
 ``lf_channel_out``: ``read_credit`` out (a read may be issued this cycle), ``read_issue``,
@@ -381,7 +393,9 @@ port registers that must fall at once when reset is asserted: ``msh_req_ready``,
 ``msh_wb_ready``, ``ch_rd_credit``, ``msh_rsp_valid``, ``msh_vic_valid``, ``msh_snp_valid``,
 ``ch_cmd_rd_valid``, ``ch_cmd_wr_valid`` and ``ring_out_valid``. Those clear asynchronously from
 the synchronizer's output, so no transfer completes on the edge where reset is asserted
-(DR-11). They are not scan flops.
+(DR-11). They are not scan flops. The ``ch_cmd`` credit capture registers stay in reset for one
+cycle longer than the rest, so that the first credit pulse, like the first ``msh_req`` and
+``msh_wb`` transfer, is taken at the fourth ``clk_mem`` edge after ``rst_mem_n`` rises.
 
 Skew schedule
 ~~~~~~~~~~~~~

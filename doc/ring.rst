@@ -80,7 +80,7 @@ done.
      - block identifier
    * - 0x01
      - CHANNEL
-          - read, write
+     - read, write
      - none
      - bits 5:0, the channel number, which is the low six bits of every line address this block serves; software writes it once after power-up, and neither reset changes it
    * - 0x02
@@ -220,8 +220,10 @@ bit either. Software retries a refused access.
 
 Because a second command is refused while one is open, commands reach ``clk_mem`` in the order
 in which they were accepted, and ``mem_channel`` only takes values that were accepted on the
-ring, or 0 after a reset. Only one scrub is outstanding at a time. SCRUB_SET can be written
-while a transfer is open, and the next SCRUB uses the new value.
+ring. CHANNEL and ``mem_channel`` have no reset, so before the first CHANNEL write after
+power-up their value is undefined, and neither reset changes it. Only one scrub is outstanding
+at a time. SCRUB_SET can be written while a transfer is open, and the next SCRUB uses the new
+value.
 
 ``clk_mem`` ports
 -----------------
@@ -285,7 +287,12 @@ after it. A command accepted just before the reset reached the node can be lost,
 is sent again by the automatic transfer.
 
 Ring words that arrive while ``rst_ring_n`` is asserted are dropped, and ``ring_out_valid`` falls
-as soon as it is asserted. The first word after the release is a header. Error reports on
+as soon as it is asserted. The pin passes a two-flop reset synchronizer, so the node stays in
+reset up to and including the second ``clk_ring`` edge after ``rst_ring_n`` rises, and the ring
+reset ends there. Words at those two edges are dropped as well. The word at the third edge is
+the first that the node takes, and it is taken as a header, so an access that starts there is
+served. A ring master that does not time ``rst_ring_n`` to ``clk_ring`` starts at the fourth
+edge, because an edge within the synchronizer's recovery time may not count. Error reports on
 ``mem_ue_valid`` and ``mem_ce_valid`` are ignored while ``rst_mem_n`` is asserted, and a report in
 the first ``clk_mem`` cycle after the release is recorded.
 

@@ -38,9 +38,12 @@ module lf_channel_out
   input  logic                  ch_cmd_credit_wr
 );
 
+  logic                  credit_live;
   logic                  read_credit_in;
   logic                  write_credit_in;
   logic [5:0]            read_count;
+  (* keep *) logic [5:0] read_count_kept;
+  (* keep *) logic [5:0] read_count_taken;
   logic [5:0]            write_count;
   logic                  reserved;
   logic                  unreserved_push;
@@ -50,9 +53,20 @@ module lf_channel_out
   logic                  write_clk;
   logic                  line_clk;
 
-  // Capture the credit pulses
+  // Hold the credit capture in reset for one more cycle, so that the first
+  // pulse is taken at the fourth clk_mem edge after rst_mem_n rises, together
+  // with the first msh_req and msh_wb transfers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      credit_live <= 1'b0;
+    end else begin
+      credit_live <= 1'b1;
+    end
+  end
+
+  // Capture the credit pulses
+  always_ff @(posedge clk) begin
+    if (!rst_n || !credit_live) begin
       read_credit_in <= 1'b0;
       write_credit_in <= 1'b0;
     end else begin
@@ -61,12 +75,18 @@ module lf_channel_out
     end
   end
 
-  // Count read credits, a pulse captured last cycle is usable at once
+  // Count read credits, a pulse captured last cycle is usable at once. Both
+  // sums are formed ahead of read_issue, which comes late from the set
+  // compare, and are kept as nets so that synthesis cannot fold read_issue
+  // back into the adder.
+  assign read_count_kept = read_count + 6'(read_credit_in);
+  assign read_count_taken = read_count_kept - 6'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_count <= '0;
     end else begin
-      read_count <= read_count + 6'(read_credit_in) - 6'(read_issue);
+      read_count <= read_issue ? read_count_taken : read_count_kept;
     end
   end
 

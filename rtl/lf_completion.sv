@@ -9,6 +9,7 @@ module lf_completion
   input  logic                     rst_n,
 
   // tag decoder
+  input  logic                     c0_valid,
   input  logic                     c1_valid,
   input  logic [5:0]               c1_entry,
   input  logic [TRACKER_DEPTH-1:0] c1_select,
@@ -47,6 +48,7 @@ module lf_completion
   input  logic                     pass_write_ready,
   input  logic                     pass_victim_ready,
   input  logic [TRACKER_DEPTH-1:0] ready_rsp,
+  input  logic [TRACKER_DEPTH-1:0] ready_go,
   input  logic [TRACKER_DEPTH-1:0] ready_write,
   input  logic [TRACKER_DEPTH-1:0] ready_victim,
   input  logic [TRACKER_DEPTH-1:0] entry_pair,
@@ -282,21 +284,31 @@ module lf_completion
   assign mem_scrub_done = k1_scrub;
 
   // Select the next parked pass among entries with an action ready
+  logic [E-1:0] park_ready;
+  logic [E-1:0] go_ready;
   logic [E-1:0] park_request;
   logic [E-1:0] park_grant;
   logic         park_grant_valid;
   logic [5:0]   park_grant_entry;
 
-  assign park_request = ((ready_rsp & {E{rsp_space}}) | (ready_write & {E{write_credit}}) | ready_victim)
+  assign park_ready = ((ready_rsp & {E{rsp_space}}) | (ready_write & {E{write_credit}}) | ready_victim)
     & ~pass_select;
 
+  // Serve RSP_WB_GO ahead of the other parked actions. A new WB entry takes
+  // the lowest free entry, usually just behind the round-robin position, and
+  // its data and release wait for the go-ahead.
+  assign go_ready = ready_go & {E{rsp_space}} & ~pass_select;
+  assign park_request = go_ready != '0 ? go_ready : park_ready;
+
+  // Choose nothing while C0 holds a beat, because its fresh pass takes K0 in
+  // the next cycle and the round robin would otherwise pass over the choice
   lf_arbiter #(
     .WIDTH(E)
   ) u_park_arbiter (
     .clk(clk),
     .rst_n(rst_n),
     .request(park_request),
-    .advance(1'b1),
+    .advance(!c0_valid),
     .grant(park_grant),
     .valid(park_grant_valid)
   );
@@ -313,7 +325,7 @@ module lf_completion
       park_valid <= 1'b0;
       park_select <= '0;
     end else begin
-      park_valid <= park_grant_valid;
+      park_valid <= park_grant_valid && !c0_valid;
       park_select <= park_grant;
     end
   end

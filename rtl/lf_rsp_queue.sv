@@ -27,7 +27,11 @@ module lf_rsp_queue
   output logic [2:0]            msh_rsp_socket,
   output logic [TXN_BITS-1:0]   msh_rsp_txn,
   output logic [ENTRY_BITS-1:0] msh_rsp_entry,
-  output logic [LINE_BITS-1:0]  msh_rsp_data
+  output logic [LINE_BITS-1:0]  msh_rsp_data,
+
+  // acceptance, to the tracker
+  output logic                  accept_valid,
+  output logic [ENTRY_BITS-1:0] accept_entry
 );
 
   localparam int HEAD_BITS = 3 + 3 + TXN_BITS + ENTRY_BITS;
@@ -139,5 +143,9 @@ module lf_rsp_queue
   always_ff @(posedge port_clk) begin
     msh_rsp_data <= slots_empty ? push_data : slot_line[read_pointer];
   end
+
+  // Report the response that the mesh takes
+  assign accept_valid = msh_rsp_valid && msh_rsp_ready;
+  assign accept_entry = msh_rsp_entry;
 
 endmodule

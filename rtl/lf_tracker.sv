@@ -73,6 +73,7 @@ module lf_tracker
   output logic                       pass_write_ready,
   output logic                       pass_victim_ready,
   output logic [TRACKER_DEPTH-1:0]   ready_rsp,
+  output logic [TRACKER_DEPTH-1:0]   ready_go,
   output logic [TRACKER_DEPTH-1:0]   ready_write,
   output logic [TRACKER_DEPTH-1:0]   ready_victim,
   output logic [TRACKER_DEPTH-1:0]   entry_pair,
@@ -97,6 +98,10 @@ module lf_tracker
   input  logic                       snoop_sent,
   input  logic [7:0]                 snoop_sent_bits,
 
+  // response queue
+  input  logic                       rsp_accept_valid,
+  input  logic [5:0]                 rsp_accept_entry,
+
   // victim buffer
   input  logic                       accept_valid,
   input  logic [5:0]                 accept_entry,
@@ -119,6 +124,7 @@ module lf_tracker
   logic [E-1:0][7:0]   snp_todo;
   logic [E-1:0][7:0]   snp_wait;
   logic [E-1:0]        rsp_todo;
+  logic [E-1:0]        rsp_pend;
   logic [E-1:0]        write_todo;
   logic [E-1:0]        write_line;
   logic [E-1:0]        fill_wait;
@@ -148,6 +154,7 @@ module lf_tracker
   logic [E-1:0] wb_select;
   logic [E-1:0] fill_select;
   logic [E-1:0] accept_select;
+  logic [E-1:0] rsp_accept_select;
   logic [E-1:0] drain_select;
 
   always_comb begin
@@ -156,6 +163,7 @@ module lf_tracker
       fill_select[e] = wb_head_entry == 6'(e);
       wb_select[e] = wb_pop && wb_head_live && fill_select[e];
       accept_select[e] = accept_valid && accept_entry == 6'(e);
+      rsp_accept_select[e] = rsp_accept_valid && rsp_accept_entry == 6'(e);
       drain_select[e] = drain_entry == 6'(e);
     end
   end
@@ -179,6 +187,7 @@ module lf_tracker
       settled[e] = valid[e] && decided[e] && snoops_done[e];
       release_now[e] = (settled[e] && dep_empty[e] && !rsp_todo[e] && !write_todo[e]
         && !victim_todo[e] && !victim_pend[e] && !fill_wait[e]
+        && (!rsp_pend[e] || rsp_accept_select[e])
         && (!is_writeback[e] || wdata[e]))
         || (c1_select[e] && fresh_done);
     end
@@ -380,6 +389,7 @@ module lf_tracker
       snp_todo <= '0;
       snp_wait <= '0;
       rsp_todo <= '0;
+      rsp_pend <= '0;
       write_todo <= '0;
       write_line <= '0;
       fill_wait <= '0;
@@ -404,6 +414,7 @@ module lf_tracker
           snp_todo[e] <= '0;
           snp_wait[e] <= '0;
           rsp_todo[e] <= alloc_op == ENTRY_WB;
+          rsp_pend[e] <= 1'b0;
           write_todo[e] <= alloc_scrub;
           write_line[e] <= 1'b0;
           fill_wait[e] <= 1'b0;
@@ -430,6 +441,8 @@ module lf_tracker
 
           rsp_todo[e] <= (rsp_todo[e] || (decide_select[e] && dir_rsp_todo))
             && !(pass_select[e] && pass_carry_rsp);
+          rsp_pend[e] <= (rsp_pend[e] || (pass_select[e] && pass_carry_rsp))
+            && !rsp_accept_select[e];
           write_todo[e] <= (write_todo[e] || (decide_select[e] && dir_write_todo))
             && !(pass_select[e] && pass_carry_write)
             && !(wb_select[e] && wb_is_fill && fill_bypass);
@@ -547,6 +560,7 @@ module lf_tracker
   always_comb begin
     for (int e = 0; e < E; e++) begin
       ready_rsp[e] = rsp_todo[e] && (is_writeback[e] ? valid[e] && dep_empty[e] : settled[e]);
+      ready_go[e] = rsp_todo[e] && is_writeback[e] && valid[e] && dep_empty[e];
       ready_write[e] = write_todo[e] && settled[e] && !fill_wait[e]
         && (!write_line[e] || wdata[e]) && dep_empty[e];
       ready_victim[e] = victim_todo[e] && settled[e];
@@ -555,13 +569,17 @@ module lf_tracker
 
   assign entry_pair = pair;
 
-  // Release the C1 entry after its fresh pass when that pass carries every action
+  // Release the C1 entry after its fresh pass when that pass carries every
+  // action. A response holds the entry until msh_rsp takes it, so only an
+  // entry whose response has already left can go here.
   logic c1_rsp_todo;
+  logic c1_rsp_pend;
 
   assign c1_rsp_todo = |(c1_select & rsp_todo);
+  assign c1_rsp_pend = |(c1_select & rsp_pend);
   assign fresh_done = dir_snoop == '0 && !dir_fill_wait && !dir_victim_todo
     && (!dir_write_todo || pass_carry_write)
-    && (!(dir_rsp_todo || c1_rsp_todo) || pass_carry_rsp)
+    && !dir_rsp_todo && !c1_rsp_todo && !c1_rsp_pend
     && (c1_op != ENTRY_WB || c1_wdata);
 
   // Look up the entry of the completion pass

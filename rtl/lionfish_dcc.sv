@@ -3,7 +3,7 @@
 module lionfish_dcc
   import lf_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 28
+  parameter int TRACKER_DEPTH = 30
 ) (
   // clocks and resets
   input  logic         clk_mem,
@@ -310,6 +310,7 @@ module lionfish_dcc
   logic                         pass_write_ready;
   logic                         pass_victim_ready;
   logic [TRACKER_DEPTH-1:0]     ready_rsp;
+  logic [TRACKER_DEPTH-1:0]     ready_go;
   logic [TRACKER_DEPTH-1:0]     ready_write;
   logic [TRACKER_DEPTH-1:0]     ready_victim;
   logic [TRACKER_DEPTH-1:0]     entry_pair;
@@ -325,6 +326,8 @@ module lionfish_dcc
   logic [7:0]                   snoop_sent_bits;
   logic                         accept_valid;
   logic [5:0]                   accept_entry;
+  logic                         rsp_accept_valid;
+  logic [5:0]                   rsp_accept_entry;
   logic [5:0]                   drain_entry;
   logic [45:0]                  drain_address;
 
@@ -387,6 +390,7 @@ module lionfish_dcc
     .pass_write_ready(pass_write_ready),
     .pass_victim_ready(pass_victim_ready),
     .ready_rsp(ready_rsp),
+    .ready_go(ready_go),
     .ready_write(ready_write),
     .ready_victim(ready_victim),
     .entry_pair(entry_pair),
@@ -406,6 +410,8 @@ module lionfish_dcc
     .snoop_set(snoop_set),
     .snoop_sent(snoop_sent),
     .snoop_sent_bits(snoop_sent_bits),
+    .rsp_accept_valid(rsp_accept_valid),
+    .rsp_accept_entry(rsp_accept_entry),
     .accept_valid(accept_valid),
     .accept_entry(accept_entry),
     .drain_entry(drain_entry),
@@ -453,6 +459,7 @@ module lionfish_dcc
   ) u_completion (
     .clk(mem_clk),
     .rst_n(mem_rst_n),
+    .c0_valid(c0_valid),
     .c1_valid(c1_valid),
     .c1_entry(c1_entry),
     .c1_select(c1_select),
@@ -487,6 +494,7 @@ module lionfish_dcc
     .pass_write_ready(pass_write_ready),
     .pass_victim_ready(pass_victim_ready),
     .ready_rsp(ready_rsp),
+    .ready_go(ready_go),
     .ready_write(ready_write),
     .ready_victim(ready_victim),
     .entry_pair(entry_pair),
@@ -647,7 +655,9 @@ module lionfish_dcc
     .msh_rsp_socket(msh_rsp_socket),
     .msh_rsp_txn(msh_rsp_txn),
     .msh_rsp_entry(msh_rsp_entry),
-    .msh_rsp_data(msh_rsp_data)
+    .msh_rsp_data(msh_rsp_data),
+    .accept_valid(rsp_accept_valid),
+    .accept_entry(rsp_accept_entry)
   );
 
   // channel command slots
