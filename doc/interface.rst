@@ -106,7 +106,7 @@ The tag word is 56 payload bits protected by 8 check bits of a Hsiao SEC-DED cod
      - the HBM copy differs from DDR5
    * - 19:18
      - state
-     - directory state: 0 invalid (no socket holds the line), 1 shared, 2 remote-owned
+     - directory state: 0 invalid (no socket holds the line), 1 shared, 2 remote-owned, 3 poisoned set (the poison marker)
    * - 27:20
      - vector
      - sharer vector (shared) or the owner's bit alone (remote-owned), bit k for socket k
@@ -253,7 +253,7 @@ Responses
      - send the writeback data for ``msh_rsp_txn`` as WB_DATA naming ``msh_rsp_entry``
    * - 3
      - RSP_POISON
-     - the line's tag word is uncorrectable; the requester gets no data and must treat the line as poisoned
+     - the line's set is poisoned (see `Uncorrectable tag words`_); the requester gets no data and must treat the line as poisoned
 
 ``msh_rsp_socket`` and ``msh_rsp_txn`` are those of the request. ``msh_rsp_data`` is zero except
 for RSP_DATA. Responses leave in any order. The entry named by a response stays held at least
@@ -327,7 +327,9 @@ Transactions
 ------------
 
 The outcome of each request depends on the tag word read from HBM. Let s be the requesting
-socket, A the requested line and V the line that the set holds.
+socket, A the requested line and V the line that the set holds. The tables below apply to a
+correct or corrected word whose state is 0, 1 or 2. A request whose set is poisoned is served
+as `Uncorrectable tag words`_ gives instead.
 
 Reads that hit
 ~~~~~~~~~~~~~~
@@ -427,13 +429,52 @@ reached HBM or DDR5 with the recall.
 Uncorrectable tag words
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-An uncorrectable tag word is never rewritten. A read of that set is answered RSP_POISON, with
-no snoop, victim or write. A WB data to that set is dropped. The first such set is recorded in
-UE_SET with UE, and a later one at another set sets UE_MORE. Every request to the set is
-poisoned until software writes COMMAND.SCRUB with that set in SCRUB_SET, after it has dealt
-with the loss as rule 9 of `What the mesh and software must guarantee`_ asks. The scrub is ordered with requests like a request: it waits for every earlier
-entry of the set and then writes the tag word {tag 0, not valid, clean, invalid state, empty
-vector}. SCRUB_BUSY is 1 from the command until that write has left.
+A set is poisoned from the read that returns an uncorrectable tag word for it until its scrub.
+The record is kept in HBM itself. After the uncorrectable read the block writes the poison
+marker to the set: a tag-word write (``ch_cmd_wr_line`` at 0) of the payload with state 3 and
+every other bit 0, which is 64'h0C00_0000_000C_0000 with its check byte. A later read that
+returns the marker, with or without a corrected bit error, finds the set poisoned as well. The
+set therefore stays poisoned whether the error was in the stored word or only on the link, for
+any number of sets, and across ``rst_mem_n``. Note that the marker overwrites the set's
+directory record, which the block could not read.
+
+A request that finds its set poisoned is served as below. No snoop or victim leaves the set,
+and a WB still gets its RSP_WB_GO, as every WB does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tag word read
+     - RD_S or RD_X
+     - WB
+   * - uncorrectable
+     - RSP_POISON and the marker write
+     - the WB data is dropped, and the marker is written
+   * - the marker
+     - RSP_POISON, nothing written
+     - the WB data is dropped, nothing written
+
+No request writes a poisoned set except with the marker, so only the scrub clears it. The
+marker write is held like any tag-word write: the entry stays live until the write is in
+its port register, so the next request of the set reads the marker.
+
+Every poisoned read, from an uncorrectable word or from the marker, is reported to the register
+ring. The first one records its set in UE_SET and sets UE, and one at another set while UE is 1
+sets UE_MORE. A set that is still poisoned after CLEAR or ``rst_mem_n`` is therefore recorded
+again at its next read, and you can find the poisoned sets that traffic reaches through
+UE_SET, one after each CLEAR.
+
+Every request to the set is poisoned until you write COMMAND.SCRUB with that set in SCRUB_SET,
+after you have dealt with the loss as rule 9 of `What the mesh and software must guarantee`_
+asks. The scrub is ordered with requests like a request. It waits until every earlier entry of
+the set has been released, including the marker write of an earlier uncorrectable read, and
+then writes the tag word {tag 0, not valid, clean, invalid state, empty vector} (64'h0) over
+the marker. A request that took its entry before the scrub is served from the word as it was,
+so it is poisoned when the set was, and one that took its entry after the scrub reads the
+cleared word. SCRUB_BUSY is 1 from the command until the scrub write has left.
+
+A ``rst_mem_n`` that falls between an uncorrectable read and its marker write leaves the set as
+HBM holds it, because the reset clears the entry that owed the write.
 
 Latency and throughput
 ----------------------
@@ -442,7 +483,7 @@ Let cycle 0 be the cycle in which a tag word is at ``ch_rd``. With the mesh link
 nothing ahead of it, the decision is at the mesh port in cycle 4: the response of a read that
 needs no snoop at ``msh_rsp``, or the first snoop at ``msh_snp``. This is within the required 5
 cycles. The victim of a miss without snoops is at ``msh_vic`` in cycle 4, and the tag-word
-write of a hit at ``ch_cmd`` in cycle 4.
+write of a hit, or the marker write after an uncorrectable word, at ``ch_cmd`` in cycle 4.
 
 An entry is held from the request until its snoops are answered, its victim and its response
 have been accepted on ``msh_vic`` and ``msh_rsp``, and its tag-word write has been carried to its
@@ -482,7 +523,7 @@ Ordering and races
    * - return buffer bank conflict
      - none: the line of entry e goes to address e of the pair that is not being read in that cycle
    * - request and scrub to one set
-     - in the order they took their entries
+     - in the order they took their entries; a scrub behind an uncorrectable read writes after that read's marker
    * - WB_DATA before or after the tag word returns
      - either order gives the same result
 

@@ -212,8 +212,14 @@ address the old line, ``new_word`` (with the dirty bit read), the response statu
 (tag word, merged line, or line on fill), the victim and its dirty bit, and UE or CE events for
 the ring. A WB_RECALL that arrives for a read that hit sets ``wr_line`` and the dirty bit of
 ``new_word``, so the owner's data is written to HBM. For a miss it does not, since the recalled
-data belongs to the victim and the fill is written clean. An uncorrectable word gives RSP_POISON for a
-read and a drop for a WB, with no write, snoop or victim.
+data belongs to the victim and the fill is written clean.
+
+An uncorrectable word, or a word whose state is 3 (the poison marker), gives RSP_POISON for a
+read and a drop for a WB, with no snoop or victim, and a UE event for the ring. After an
+uncorrectable word the decision also sets ``wr_todo`` with the marker in ``new_word``, a
+tag-word write that goes through the completion passes like the write of a hit, so the set's
+next entry reads the marker. A WB entry carries its line only when it merges (``wr_line``),
+so a poisoned WB whose data is already in ``wbuf`` writes the marker alone and drops the data.
 
 Entry release
 ~~~~~~~~~~~~~
@@ -439,9 +445,10 @@ at both corners.
 Floorplan
 ---------
 
-The outline is 246.24 x 164.16 um (1.5:1), with a 2.16 um core margin, so the core is
-241.92 x 159.84 um. It was sized from the synthesis of run place-d28: 7,647 um2 of standard
-cells with scan flops and 12,449 um2 of macros give 51.97% of the core, against the 52% start.
+The outline is 248.67 x 165.78 um (1.5:1, 614 rows high), with a 2.16 um core margin, so the
+core is 244.35 x 161.46 um. It was sized from the floorplan of run trial-d30 (30 tracker
+entries): 8,034 um2 of standard cells with scan flops and 12,449 um2 of macros give 51.92% of
+the core, against the 52% start.
 
 .. code-block:: text
 
@@ -466,8 +473,8 @@ channel between a pair is 24 um: it holds each pair's 512 data inputs, read data
 buffers of the SRAM inputs. A 10.8 um strip along the west edge holds the ``clk_ring`` logic,
 the reset synchronizers and the clock muxes. Every macro has a 3.0 x 2.2 um halo.
 
-The pin counts fit on one layer each: 1,879 north pins on 241.9 um leave 0.129 um a pin, 2.7 M5
-tracks, and 1,223 south pins leave 0.198 um. The command write data leave from the east half of
+The pin counts fit on one layer each: 1,879 north pins on 244.4 um leave 0.130 um a pin, 2.7 M5
+tracks, and 1,223 south pins leave 0.200 um. The command write data leave from the east half of
 the south edge, under ``wbuf``, which supplies the merged line, and the channel inputs spread
 over the whole edge. North, the response pins sit over the ``rbuf`` columns and the victim pins
 over ``vbuf``.

@@ -92,12 +92,12 @@ done.
      - UE_SET_LO
      - read only
      - 0
-     - set index bits 15:0 of the first uncorrectable tag word
+     - set index bits 15:0 of the first poisoned read
    * - 0x04
      - UE_SET_HI
      - read only
      - 0
-     - bits 7:0, set index bits 23:16 of the first uncorrectable tag word
+     - bits 7:0, set index bits 23:16 of the first poisoned read
    * - 0x05
      - CE_COUNT
      - read only
@@ -128,11 +128,11 @@ done.
      - cleared by
    * - 0
      - UE
-     - an uncorrectable tag word
+     - a poisoned read
      - CLEAR, ``rst_mem_n``
    * - 1
      - UE_MORE
-     - an uncorrectable tag word at another set than UE_SET while UE is 1
+     - a poisoned read at another set than UE_SET while UE is 1
      - CLEAR, ``rst_mem_n``
    * - 2
      - CE
@@ -151,8 +151,10 @@ done.
      - either reset
      - the first status snapshot from ``clk_mem`` after both resets have ended
 
-While MEM_RESET is 1, bits 3:0 of STATUS read 0. UE_SET keeps the first uncorrectable set
-until a later uncorrectable tag word finds UE at 0, so CLEAR does not change it. A CLEAR in the
+A poisoned read returns an uncorrectable tag word or the poison marker, as the interface
+specification gives under Uncorrectable tag words, so a set is reported at each of its reads
+until its scrub. While MEM_RESET is 1, bits 3:0 of STATUS read 0. UE_SET keeps the first
+poisoned set until a later poisoned read finds UE at 0, so CLEAR does not change it. A CLEAR in the
 same ``clk_mem`` cycle as an error report clears first and then records the report. Setting
 COMMAND bits 0 and 1 together scrubs and clears in one transfer.
 
@@ -248,7 +250,7 @@ value.
      - one-cycle pulse, the scrub write left the block, which clears SCRUB_BUSY
    * - ``mem_ue_valid``, ``mem_ue_set[23:0]``
      - in
-     - one-cycle pulse for each uncorrectable tag word, with its set
+     - one-cycle pulse for each poisoned read, with its set
    * - ``mem_ce_valid``
      - in
      - one-cycle pulse for each corrected tag word

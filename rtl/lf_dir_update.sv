@@ -39,6 +39,7 @@ module lf_dir_update
   assign word_vector = payload[TW_VECTOR_LSB +: SOCKETS];
 
   // request and line
+  logic       poisoned;
   logic       is_writeback;
   logic       is_exclusive;
   logic       hit;
@@ -47,6 +48,7 @@ module lf_dir_update
   logic [7:0] requester;
   logic [7:0] others;
 
+  assign poisoned = uncorrectable || word_state == 2'(DIR_POISONED);
   assign is_writeback = op == 2'(OP_WB);
   assign is_exclusive = op == 2'(OP_RD_X);
   assign hit = word_valid && word_tag == tag;
@@ -76,9 +78,13 @@ module lf_dir_update
     victim_todo = 1'b0;
     victim_dirty = 1'b0;
 
-    if (uncorrectable) begin
+    // Mark the set in HBM after an uncorrectable word, so that later reads
+    // find it poisoned even when the error was on the link alone
+    if (poisoned) begin
       rsp_todo = !is_writeback;
       rsp_status = 2'(RSP_POISON);
+      write_todo = uncorrectable;
+      new_word = {8'd0, 2'(DIR_POISONED), 18'd0};
     end else if (is_writeback) begin
       // Merge only the owner's writeback, any other one is stale
       if (hit && owned && word_vector[socket]) begin
@@ -113,7 +119,7 @@ module lf_dir_update
   end
 
   assign victim_tag = word_tag;
-  assign ue = uncorrectable;
+  assign ue = poisoned;
   assign ce = corrected;
 
 endmodule

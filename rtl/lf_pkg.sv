@@ -62,11 +62,12 @@ package lf_pkg;
     SNP_RECALL = 2'd2
   } snp_kind_t;
 
-  // directory state in the tag word
+  // directory state in the tag word, with the spare code marking a poisoned set
   typedef enum logic [1:0] {
     DIR_I = 2'd0,
     DIR_S = 2'd1,
-    DIR_R = 2'd2
+    DIR_R = 2'd2,
+    DIR_POISONED = 2'd3
   } dir_state_t;
 
   // tag word payload fields (bits 55:0), check byte in 63:56

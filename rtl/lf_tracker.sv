@@ -582,7 +582,8 @@ module lf_tracker
     && !dir_rsp_todo && !c1_rsp_todo && !c1_rsp_pend
     && (c1_op != ENTRY_WB || c1_wdata);
 
-  // Look up the entry of the completion pass
+  // Look up the entry of the completion pass. A WB entry carries its line
+  // only when it merges, so a poisoned WB with its data in writes the marker alone.
   logic        pass_writeback;
   logic        pass_recalled;
   logic [27:0] pass_new_word;
@@ -612,9 +613,9 @@ module lf_tracker
       pass_victim_tag = pass_victim_tag | (victim_tag[e] & {16{pass_select[e]}});
       pass_new_word = pass_new_word | (new_word[e] & {28{pass_select[e]}});
       pass_status = pass_status | (rsp_status[e] & {2{pass_select[e]}});
-      pass_line = pass_line | (pass_select[e] & (write_line[e] | wdata[e]));
+      pass_line = pass_line | (pass_select[e] & (write_line[e] | (wdata[e] & !is_writeback[e])));
       pass_victim_send = pass_victim_send | (pass_select[e] & (victim_dirty[e] | wdata[e]));
-      pass_recalled = pass_recalled | (pass_select[e] & wdata[e] & !snoop_victim[e]);
+      pass_recalled = pass_recalled | (pass_select[e] & wdata[e] & !snoop_victim[e] & !is_writeback[e]);
       pass_rsp_ready = pass_rsp_ready | (pass_select[e] & ready_rsp[e]);
       pass_write_ready = pass_write_ready | (pass_select[e] & ready_write[e]);
       pass_victim_ready = pass_victim_ready | (pass_select[e] & ready_victim[e]);

@@ -11,8 +11,8 @@ set synth_parameters {}
 set synth_abc_load 3.9
 
 # floorplan
-set die_width 246.24
-set die_height 164.16
+set die_width 248.67
+set die_height 165.78
 set core_margin 2.16
 set core_utilization 0.52
 set macro_halo_x 3.024
@@ -46,3 +46,26 @@ set scan_domains {clk_ring clk_mem}
 set place_density 0.62
 set place_setup_margin 0
 set place_repair_moves {unbuffer sizeup swap buffer vt_swap}
+
+# routing
+set route_bottom_layer M2
+set route_layer_adjustments {M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
+
+# clock tree, in SLVT to keep the insertion delay under 350 ps at SS
+set clock_schedule $::env(FLOW_DIR)/$::env(BLOCK)/skew_schedule.csv
+set clock_wire_layer M5
+set clock_mux_master AO21x2_ASAP7_75t_SL
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_tree_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_sink_cluster 24
+set clock_cluster_diameter 40
+set clock_gate_master ICGx5_ASAP7_75t_SL
+set clock_leaf_buffer BUFx12_ASAP7_75t_SL
+set clock_branch_buffer BUFx16f_ASAP7_75t_SL
+set clock_branch_fanout 8
+set clock_pad_buffer BUFx2_ASAP7_75t_L
+set clock_insertion_target 300
+set clock_tap_tolerance 10
+set clock_tap_passes 8
+set hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
