@@ -138,6 +138,17 @@ module lf_dir_update_tb;
     return result;
   endfunction
 
+  // Expected outcome of a poisoned request
+  function automatic outcome_t poison(
+    input logic rsp,
+    input logic write
+  );
+    outcome_t result;
+    result = '{snoop: 8'd0, recall: 1'b0, old_line: 1'b0, rsp: rsp, status: 2'(RSP_POISON),
+      write: write, line: 1'b0, fill: 1'b0, victim: 1'b0, dirty_victim: 1'b0, word: 28'h00c0000};
+    return result;
+  endfunction
+
   // Apply one case and compare every output
   task automatic run_case(
     input string name,
@@ -162,7 +173,7 @@ module lf_dir_update_tb;
       && fill_wait == expect_out.fill
       && victim_todo == expect_out.victim
       && victim_dirty == expect_out.dirty_victim
-      && ue == case_uncorrectable
+      && ue == (case_uncorrectable || word[19:18] == 2'd3)
       && ce == case_corrected;
     if (expect_out.snoop != 8'd0) begin
       good = good && snoop_kind == expect_out.recall;
@@ -253,11 +264,15 @@ module lf_dir_update_tb;
 
     $display("tag word errors");
     run_case("RD_S uncorrectable", RD_S, 3'd1, tag_word(A, 1, 1, R, 8'h04), 0, 1,
-      quiet(1, 2'(RSP_POISON), 0, 28'd0));
+      poison(1, 1));
     run_case("RD_X uncorrectable", RD_X, 3'd1, tag_word(V, 1, 1, S, 8'h0c), 0, 1,
-      quiet(1, 2'(RSP_POISON), 0, 28'd0));
+      poison(1, 1));
     run_case("WB uncorrectable", WB, 3'd2, tag_word(A, 1, 0, R, 8'h04), 0, 1,
-      quiet(0, 2'(RSP_DATA), 0, 28'd0));
+      poison(0, 1));
+    run_case("RD_S marker", RD_S, 3'd1, tag_word(16'h0, 0, 0, 2'd3, 8'h00), 0, 0, poison(1, 0));
+    run_case("RD_X marker, corrected", RD_X, 3'd4, tag_word(16'h0, 0, 0, 2'd3, 8'h00), 1, 0, poison(1, 0));
+    run_case("WB marker", WB, 3'd2, tag_word(16'h0, 0, 0, 2'd3, 8'h00), 0, 0, poison(0, 0));
+    run_case("RD_S marker with the requested tag", RD_S, 3'd1, tag_word(A, 1, 0, 2'd3, 8'h02), 0, 0, poison(1, 0));
     run_case("RD_S corrected hit", RD_S, 3'd6, tag_word(A, 1, 0, S, 8'h01), 1, 0,
       read_hit(8'h00, 0, new_tag_word(A, 0, S, 8'h41)));
 
