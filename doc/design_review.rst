@@ -72,8 +72,9 @@ First review
    * - DR-8
      - An uncorrectable tag word treated as a miss erased a remote owner's record.
      - serious
-     - An uncorrectable word is never rewritten. Reads get RSP_POISON, the set is recorded,
-       and only a software scrub rewrites it.
+     - An uncorrectable word is never treated as a miss. Reads get RSP_POISON, the set is
+       recorded, and the word is replaced by a poison marker that keeps every later read of
+       the set poisoned until the software scrub writes it invalid.
      - bench ``poison``
    * - DR-9
      - A reset of one side of a toggle handshake made a false transfer or replayed one.
@@ -171,5 +172,6 @@ Second review
        stale DDR5 data.
      - serious
      - Every read of such a set is poisoned until the software scrub command rewrites its tag
-       word as invalid.
+       word as invalid. A poison marker written over the bad word keeps the record in HBM, so
+       a transient channel error poisons the set as well.
      - bench ``poison``
