@@ -69,6 +69,16 @@ Overflow and DRC stay empty until routing is run.
      -
      - 50,868
      - 8,159.5
+   * - trial-d30
+     - 4357851 with the outline of b09cec7
+     - place
+     - +2.9
+     - 0.0
+     - -11.3
+     -
+     -
+     - 53,671
+     - 8,620.6
 
 Records of the runs that decided something:
 
@@ -77,3 +87,4 @@ Records of the runs that decided something:
   to synthesis, ``scan_en`` and the tie cells on the way.
 - ``early-d28.rst``: ``signoff run --early`` on the placed database, the port budgets of each
   mode, and the renamed command credit ports.
+- ``trial-d30.rst``: 30 tracker entries for the longer hit loop, and the outline grown to keep 52%.
