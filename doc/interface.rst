@@ -10,8 +10,11 @@ you see at the ports and in the ring registers. It is complete enough to write a
 testbench from.
 
 All clk_mem ports are synchronous to the rising edge of ``clk_mem`` (800 MHz). Every output port
-is driven straight from a register, and every input port goes straight into a register, so no
-path runs combinationally from an input port to an output port.
+is driven straight from a register, and every input port other than the ready inputs goes
+straight into a register, so no path runs combinationally from an input port to an output port.
+``msh_rsp_ready``, ``msh_vic_ready`` and ``msh_snp_ready`` also select the loads of their port
+registers, and ``msh_rsp_ready`` in addition chooses whether a new response goes to the port
+register or to a queue slot and releases the tracker entry whose response it accepts.
 
 Ports
 -----
@@ -322,6 +325,9 @@ register ring. The message model in ``model/`` checks the protocol under them.
 9. Software writes COMMAND.SCRUB for a poisoned set only after every socket has given up its
    copies of the lines of that set and has received every response for them. The scrub clears
    the set's directory, so a copy kept past the scrub would be one that no tag word records.
+   After the scrub every line address of the set counts as lost, and any dirty data that HBM
+   held for the set is discarded. This holds as well when the marker was caused by a transient
+   error on the channel link and the stored word was sound.
 
 Transactions
 ------------
@@ -429,9 +435,10 @@ reached HBM or DDR5 with the recall.
 Uncorrectable tag words
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A set is poisoned from the read that returns an uncorrectable tag word for it until its scrub.
-The record is kept in HBM itself. After the uncorrectable read the block writes the poison
-marker to the set: a tag-word write (``ch_cmd_wr_line`` at 0) of the payload with state 3 and
+A poisoned read is a tag-word read whose word is uncorrectable or decodes, after any
+correction, to state 3. A set is poisoned from the read that returns an uncorrectable tag word
+for it until its scrub. The record is kept in HBM itself. After the uncorrectable read the
+block writes the poison marker to the set: a tag-word write (``ch_cmd_wr_line`` at 0) of the payload with state 3 and
 every other bit 0, which is 64'h0C00_0000_000C_0000 with its check byte. A later read that
 returns the marker, with or without a corrected bit error, finds the set poisoned as well. The
 set therefore stays poisoned whether the error was in the stored word or only on the link, for
@@ -455,12 +462,15 @@ and a WB still gets its RSP_WB_GO, as every WB does.
      - the WB data is dropped, nothing written
 
 No request writes a poisoned set except with the marker, so only the scrub clears it. The
-marker write is held like any tag-word write: the entry stays live until the write is in
-its port register, so the next request of the set reads the marker.
+marker write is ordered like any tag-word write. The entry can be released as soon as the write is
+granted its write slot, one cycle before the write leaves the block, so the next request of the
+set sends its read no earlier than the cycle in which the write leaves. A write and a read of one
+set that leave in the same cycle are performed write first, so that read returns the marker.
 
-Every poisoned read, from an uncorrectable word or from the marker, is reported to the register
-ring. The first one records its set in UE_SET and sets UE, and one at another set while UE is 1
-sets UE_MORE. A set that is still poisoned after CLEAR or ``rst_mem_n`` is therefore recorded
+Every poisoned read is reported to the register ring. The first one records its set in UE_SET
+and sets UE, and one at another set while UE is 1 sets UE_MORE. A marker read with a corrected
+bit error is reported both as a poisoned read and as a corrected word, so it also counts in
+CE_COUNT. A set that is still poisoned after CLEAR or ``rst_mem_n`` is therefore recorded
 again at its next read, and you can find the poisoned sets that traffic reaches through
 UE_SET, one after each CLEAR.
 
@@ -472,6 +482,11 @@ then writes the tag word {tag 0, not valid, clean, invalid state, empty vector} 
 the marker. A request that took its entry before the scrub is served from the word as it was,
 so it is poisoned when the set was, and one that took its entry after the scrub reads the
 cleared word. SCRUB_BUSY is 1 from the command until the scrub write has left.
+
+``rst_mem_n`` drops a scrub that has not yet written and clears SCRUB_BUSY, so a dropped scrub
+looks like a finished one. After a ``rst_mem_n`` (STATUS.MEM_RESET read as 1), you must write
+COMMAND.SCRUB again for every set whose scrub you had not seen finish, with SCRUB_BUSY read as 0
+while MEM_RESET was 0, before the reset. Rule 9 applies to the repeated scrub as to the first.
 
 A ``rst_mem_n`` that falls between an uncorrectable read and its marker write leaves the set as
 HBM holds it, because the reset clears the entry that owed the write.
@@ -486,8 +501,8 @@ cycles. The victim of a miss without snoops is at ``msh_vic`` in cycle 4, and th
 write of a hit, or the marker write after an uncorrectable word, at ``ch_cmd`` in cycle 4.
 
 An entry is held from the request until its snoops are answered, its victim and its response
-have been accepted on ``msh_vic`` and ``msh_rsp``, and its tag-word write has been carried to its
-port register. A hit needing no snoop, with ``msh_rsp`` ready, lets an entry be taken again
+have been accepted on ``msh_vic`` and ``msh_rsp``, and a pass has taken its tag-word write, which
+leaves the block one cycle later. A hit needing no snoop, with ``msh_rsp`` ready, lets an entry be taken again
 every 30 cycles at a 24-cycle read latency, so TRACKER_DEPTH entries sustain
 min(1, TRACKER_DEPTH / 30) lines a cycle. The block has 30 entries, so a stream of hits runs at
 one line a cycle. A miss also holds its entry through the DDR5 fill. With F cycles from the transfer of
@@ -541,7 +556,7 @@ Resets
      - clears the tracker, the buffers' state, all credit counters, the response, victim and snoop queues and UE, UE_MORE, CE, CE_COUNT and SCRUB_BUSY. CHANNEL keeps its value. At assertion ``msh_req_ready``, ``msh_wb_ready``, ``ch_rd_credit`` and every valid output fall at once (asynchronously). ``ch_rd`` beats are ignored. The ring keeps working, STATUS.MEM_RESET is 1, and ring accesses are refused as the register ring specification states under Refusal.
    * - ``rst_ring_n``
      - 8 ``clk_ring`` cycles
-     - clears the ring node, SCRUB_SET, REFUSED and the ring side's mirror of the status. The clk_mem side keeps serving traffic, and CHANNEL keeps its value.
+     - clears the ring node, SCRUB_SET, REFUSED and the ring side's mirror of the status. The clk_mem side keeps serving traffic, and CHANNEL keeps its value. The node follows the header and data framing of ``ring_in`` through the reset, so the data word of a transaction already under way upstream is never taken as a header, and it is dropped when its header was dropped.
    * - both
      - the longer of the two
      - both of the above
@@ -560,32 +575,39 @@ First transfers after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Edge n is the n-th rising edge of the reset's own clock after its reset pin rises. Each reset
-passes a two-flop synchronizer, so the logic behind every port is in reset up to and including
-edge 2, and the reset ends there. No port takes a transfer before edge 3. The table gives, for
-each port, the first edge at which a transfer or a credit pulse is taken, both after a reset
-alone and after both resets.
+passes a two-flop synchronizer whose output rises after edge 2. The reset of a port ends after
+the last edge at which the logic behind the port is held in reset, which is edge 2 for every port
+except the credit inputs, whose capture registers are held through edge 3. The table gives, for
+each port, that last edge and the first edge at which a transfer, a credit pulse or a ring word
+counts, both after a reset alone and after both resets. No port takes a transfer before edge 3.
 
 .. list-table::
    :header-rows: 1
 
    * - port
-     - first edge
+     - held in reset through edge
+     - first edge that counts
      - before it
    * - ``ch_cmd_credit_rd``, ``ch_cmd_credit_wr``
+     - 3 of ``clk_mem``
      - 4 of ``clk_mem``
      - pulses at edges 1 to 3 are not counted
    * - ``msh_req``, ``msh_wb``
+     - 2 of ``clk_mem``
      - 4 of ``clk_mem``
      - the ready output rises after edge 3, so a transfer offered from edge 4 on is taken in its first cycle
    * - ``ch_rd``
+     - 2 of ``clk_mem``
      - 3 of ``clk_mem``
      - beats at edges 1 and 2 are ignored; no beat is due before the first ``ch_rd_credit``, which is high no earlier than the cycle after edge 5
    * - ``msh_rsp``, ``msh_vic``, ``msh_snp``
+     - 2 of ``clk_mem``
      - not applicable
      - the valid outputs stay low until the block has something to send, so the ready inputs have no effect
    * - ``ring_in``
+     - 2 of ``clk_ring``
      - 3 of ``clk_ring``
-     - words at edges 1 and 2 are dropped; the word at edge 3 is taken as a header
+     - words at edges 1 and 2 are dropped; the word at edge 3 is taken as a header unless the word at edge 2 was a header, in which case it is that header's data word and is dropped
 
 ``rst_mem_n`` is timed as a ``clk_mem`` input, so edge 1 is exact. ``rst_ring_n`` is asynchronous
 to ``clk_ring``, and an edge that falls within the recovery time of its synchronizer may not

@@ -189,8 +189,9 @@ Allocation
 
 Each cycle the tracker takes the head of ``lf_req_intake`` (or a pending scrub from the ring,
 which goes first) into the lowest free entry. The head's set index is compared with the set of
-every live entry. The matches, less any entry released in the same cycle, become the new
-entry's ``dep`` row. A WB entry starts with ``rsp_todo`` and RSP_WB_GO. The go-ahead waits for an empty ``dep``
+every live entry. The matches become the new entry's ``dep`` row. An entry released in the same
+cycle still matches, and its bit clears at the next edge with the rest of its column (see
+`Entry release`_). A WB entry starts with ``rsp_todo`` and RSP_WB_GO. The go-ahead waits for an empty ``dep``
 row, so that the owner still holds its data while an earlier entry of the set may recall it.
 The decision never changes the response fields of a WB entry. A SCRUB entry starts issued and decided, with ``wr_todo``, a tag-word write and
 ``new_word`` zero.
@@ -277,13 +278,23 @@ may hold the recalled data of the victim.
 Each cycle K0 takes the fresh pass of the entry in C1, if there is one. Its actions come from
 the decision made in the same cycle and need no snoop. What it cannot carry (for want of a
 credit, queue space, or writeback data) is left in the entry's todo flags. In other cycles K0
-takes, by round robin, an entry with an action ready. An entry with RSP_WB_GO ready goes ahead
-of the other parked actions, because the writer's data and the entry's release wait for it,
-and a new WB takes the lowest free entry, often just behind the round-robin position. The
-parked pass is chosen one cycle ahead, and no choice is made in a cycle whose C0 register holds
-a beat, since K0 then runs a fresh pass and the round robin would skip a chosen entry. Fresh
-passes come first because they carry the 5-cycle latency. Parked passes can starve only while decisions arrive every cycle,
-and they stop arriving once the tracker is full.
+takes a parked pass of an entry with an action ready. Two round robins choose it, one among
+the entries with RSP_WB_GO ready and one among the entries with any other action ready, each
+with its own position, which moves only when its choice is taken. The go-ahead goes first,
+because the writer's data and the entry's release wait for it, except in the choice right
+after one in which it went first while another action was waiting. A steady WB stream
+therefore gets every choice when nothing else waits and every second choice otherwise, which
+keeps the writeback run at one WB every two cycles, since C0 takes every other cycle there and
+a choice is made in each of the others. The parked pass is chosen one cycle ahead, and no
+choice is made in a cycle whose C0 register holds a beat, since K0 then runs a fresh pass and
+the round robin would skip a chosen entry. Fresh passes come first because they carry the
+5-cycle latency.
+
+A parked action that stays ready gets its pass within 2 x TRACKER_DEPTH - 1 choices (59 at
+TRACKER_DEPTH 30), because at most TRACKER_DEPTH - 1 others of its round robin go before it
+and its round robin wins at least every second choice. Choices are made only in cycles whose
+C0 register is empty, so parked passes can starve only while the decoder takes a beat every
+cycle, and beats stop once the tracker is full and every read it has issued has returned.
 
 A WB_FILL at the head of ``lf_wb_intake`` is written straight to the write slot of
 ``lf_channel_out`` (the fill bypass) in a cycle where K1 carries no write and a credit is left
@@ -371,8 +382,13 @@ a ``vbuf`` victim, looked up in the tracker); ``msh_vic_*`` ports; ``accept_vali
 ``lf_rsp_queue``: ``reserve`` in (K0), ``space`` out (a reservation may be made this cycle);
 ``push_valid``, ``push_status[2:0]``, ``push_socket[2:0]``, ``push_txn[23:0]``, ``push_entry[5:0]``,
 ``push_data[511:0]`` in (K1); ``msh_rsp_*`` ports; ``accept_valid``, ``accept_entry[5:0]`` out, for the
-cycle in which ``msh_rsp`` accepts a response. A push into an empty queue reaches the port
-register at the end of the same cycle.
+cycle in which ``msh_rsp`` accepts a response. The queue holds three responses, the
+``msh_rsp`` port register and two slots behind it. The port register reloads in the cycle in
+which its response is accepted, from the oldest slot or else from the push, and a push into an
+empty queue reaches the port register at the end of the same cycle. ``space`` assumes that no
+response leaves, counting the port register, the slots and the reservation of the cycle
+before, and is 1 while that count is 2 or less. With ``msh_rsp_ready`` high it therefore allows
+one reservation every cycle, which the 30-cycle loop of a hit needs.
 
 ``lf_channel_out``: ``read_credit`` out (a read may be issued this cycle), ``read_issue``,
 ``read_set[23:0]``, ``read_entry[5:0]`` in; ``write_credit`` out (a write credit is free for K0 to
@@ -407,40 +423,43 @@ Skew schedule
 ~~~~~~~~~~~~~
 
 One ``clk_mem`` tree enters on the west edge and is rooted near the die centre, with at most
-350 ps of insertion delay and 80 ps of skew outside the scheduled offsets. The offsets below are
-the plan for the clock tree stage. Offsets made of buffer delay shrink at the fast corner to about
-0.6 of their slow value, so each group has an offset at each corner, and routed arrivals must lie
-within 20 ps of the offset of their corner.
+350 ps of insertion delay and 80 ps of skew outside the scheduled offsets. Offsets made of buffer
+delay shrink at the fast corner to about 0.6 of their slow value, so each group has an offset at
+each corner, and routed arrivals must lie within 20 ps of the offset of their corner. An offset
+is measured from the mean arrival of the unscheduled sinks at the same corner, and an arrival is
+the midpoint of its early and late value.
 
-.. list-table::
+The table below is the content of ``flow/lionfish_dcc/skew_schedule.csv``, which the clock tree
+script reads. A group's sinks are the registers and SRAMs whose instance names match one of its
+patterns.
+
+.. csv-table::
+   :file: ../flow/lionfish_dcc/skew_schedule.csv
    :header-rows: 1
+   :widths: 12 20 8 8 52
 
-   * - group
-     - offset at SS
-     - offset at FF
-     - reason
-   * - ``ch_cmd_*`` and ``ch_rd_credit`` port registers
-     - -100 ps
-     - -60 ps
-     - Their 440 ps output budget (1,250 less 810 ps) counts from the clock pin and includes
-       this block's insertion delay: 350 ps with 5% derate and 38 ps of uncertainty leave
-       about 35 ps, less than a flop's clock-to-output of 62 ps (LVT, SS). Clocking them 100 ps
-       early leaves about 70 ps of slack. Their inputs come from K1, which has about 600 ps to
-       spare after the SRAM read.
-   * - the eight SRAM clock pins
-     - -70 ps
-     - -42 ps
-     - The SRAM inputs need 50 ps of hold (55 ps derated), which at the nominal clock would
-       take about 2,100 hold buffers. The reads gain the same time.
-   * - the intake registers that feed the set compare
-     - 0 ps
-     - 0 ps
-     - Kept with the tracker entries (within 20 ps) because the allocation loop starts and
-       ends on the entries; an early intake would only move slack into the loop.
+``flow/lib/clock.tcl`` builds the tree in four parts:
+
+- Each clock mux stays beside its pin and drives root buffers placed next to it.
+- The registers clocked straight from ``clk_mem`` get a tree from ``clock_tree_synthesis``,
+  which roots it at the die centre.
+- Every clock gate, SRAM and set of scheduled registers becomes a branch. A gate is moved to the
+  middle of its registers and drives leaf buffers of at most 24 registers each, and each SRAM
+  gets a buffer of its own. Branches on time hang on taps under a hub in their middle, fed by a
+  second root buffer. Each early group has its own root buffer and hub.
+- Alignment passes at SS then bring the tree and the branches on time to one insertion delay with
+  delay buffers at their roots, and pad each early branch at its own root until it lies within
+  10 ps of its target. The fast corner follows from the same cells.
+
+Every clock cell except the pads is SLVT, which keeps the insertion delay under 350 ps with the
+clock pin at the south end of the west edge. ``make skew-report`` measures every sink at SS and
+FF, one corner a session, and writes the report handed to the top level
+(``build/lionfish_dcc/skew_schedule.txt``). It fails on any miss of the limits above.
 
 Scan shift runs through the same tree. The chains are stitched by clock group, and a chain that
 passes from an early group to a later one gets a lockup latch or is checked for hold in ``shift``
-at both corners.
+at both corners. The flow repairs shift-mode hold after the tree with one corner loaded a session,
+as sign-off times it.
 
 Floorplan
 ---------

@@ -151,11 +151,10 @@ done.
      - either reset
      - the first status snapshot from ``clk_mem`` after both resets have ended
 
-A poisoned read returns an uncorrectable tag word or the poison marker, as the interface
-specification gives under Uncorrectable tag words, so a set is reported at each of its reads
-until its scrub. While MEM_RESET is 1, bits 3:0 of STATUS read 0. UE_SET keeps the first
-poisoned set until a later poisoned read finds UE at 0, so CLEAR does not change it. A CLEAR in the
-same ``clk_mem`` cycle as an error report clears first and then records the report. Setting
+Poisoned reads are defined in the interface specification under Uncorrectable tag words. A
+poisoned set is reported at each of its reads until its scrub. While MEM_RESET is 1, bits 3:0
+of STATUS read 0. UE_SET keeps the first poisoned set until a later poisoned read finds UE at 0,
+so CLEAR does not change it. A CLEAR in the same ``clk_mem`` cycle as an error report clears first and then records the report. Setting
 COMMAND bits 0 and 1 together scrubs and clears in one transfer.
 
 Crossings
@@ -291,12 +290,25 @@ is sent again by the automatic transfer.
 Ring words that arrive while ``rst_ring_n`` is asserted are dropped, and ``ring_out_valid`` falls
 as soon as it is asserted. The pin passes a two-flop reset synchronizer, so the node stays in
 reset up to and including the second ``clk_ring`` edge after ``rst_ring_n`` rises, and the ring
-reset ends there. Words at those two edges are dropped as well. The word at the third edge is
-the first that the node takes, and it is taken as a header, so an access that starts there is
+reset ends there. Words at those two edges are dropped as well.
+
+The upstream nodes may keep forwarding while this node alone is reset, so the first word after
+the reset can be the data word of a transaction already under way. The node therefore follows
+the framing of ``ring_in`` (a valid word is a data word when the word before it was a header) at
+every edge, during its own reset too, in flip-flops that no reset clears. A data word after
+the reset is never taken as a header. A data word whose header the node did not forward is
+dropped as well, so the next node does not take it as a header either. The word at the third
+edge is the first that the node takes. When it is a header, an access that starts there is
 served. A ring master that does not time ``rst_ring_n`` to ``clk_ring`` starts at the fourth
-edge, because an edge within the synchronizer's recovery time may not count. Error reports on
-``mem_ue_valid`` and ``mem_ce_valid`` are ignored while ``rst_mem_n`` is asserted, and a report in
-the first ``clk_mem`` cycle after the release is recorded.
+edge, because an edge within the synchronizer's recovery time may not count.
+
+The framing flip-flops hold no meaning at power-up or after scan shift. They follow ``ring_in``
+again from the first edge at which ``ring_in_valid`` is low, so after power-up or scan shift the
+ring master must leave ``ring_in_valid`` low for at least one ``clk_ring`` edge before its first
+word. Upstream nodes that are in reset do so anyway.
+
+Error reports on ``mem_ue_valid`` and ``mem_ce_valid`` are ignored while ``rst_mem_n`` is
+asserted, and a report in the first ``clk_mem`` cycle after the release is recorded.
 
 The minimum lengths that the logic needs are shown below, against those the specification
 requires. The clock periods are T\ :sub:`ring` and T\ :sub:`mem`. A reset pin must last until the

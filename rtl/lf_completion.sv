@@ -286,32 +286,61 @@ module lf_completion
   // Select the next parked pass among entries with an action ready
   logic [E-1:0] park_ready;
   logic [E-1:0] go_ready;
-  logic [E-1:0] park_request;
+  logic [E-1:0] other_ready;
+  logic [E-1:0] go_grant;
+  logic         go_grant_valid;
+  logic [E-1:0] other_grant;
+  logic         other_grant_valid;
+  logic         go_first;
+  logic         take_go;
   logic [E-1:0] park_grant;
   logic         park_grant_valid;
   logic [5:0]   park_grant_entry;
 
   assign park_ready = ((ready_rsp & {E{rsp_space}}) | (ready_write & {E{write_credit}}) | ready_victim)
     & ~pass_select;
-
-  // Serve RSP_WB_GO ahead of the other parked actions. A new WB entry takes
-  // the lowest free entry, usually just behind the round-robin position, and
-  // its data and release wait for the go-ahead.
   assign go_ready = ready_go & {E{rsp_space}} & ~pass_select;
-  assign park_request = go_ready != '0 ? go_ready : park_ready;
+  assign other_ready = park_ready & ~go_ready;
 
   // Choose nothing while C0 holds a beat, because its fresh pass takes K0 in
   // the next cycle and the round robin would otherwise pass over the choice
   lf_arbiter #(
     .WIDTH(E)
-  ) u_park_arbiter (
+  ) u_go_arbiter (
     .clk(clk),
     .rst_n(rst_n),
-    .request(park_request),
-    .advance(!c0_valid),
-    .grant(park_grant),
-    .valid(park_grant_valid)
+    .request(go_ready),
+    .advance(!c0_valid && take_go),
+    .grant(go_grant),
+    .valid(go_grant_valid)
   );
+
+  lf_arbiter #(
+    .WIDTH(E)
+  ) u_other_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(other_ready),
+    .advance(!c0_valid && !take_go),
+    .grant(other_grant),
+    .valid(other_grant_valid)
+  );
+
+  // Let RSP_WB_GO go first, except right after it went first over another
+  // waiting action. A new WB takes the lowest free entry and its data and
+  // release wait for the go-ahead, but a steady WB stream must not starve
+  // the other parked actions.
+  assign take_go = go_grant_valid && (go_first || !other_grant_valid);
+  assign park_grant = take_go ? go_grant : other_grant;
+  assign park_grant_valid = go_grant_valid || other_grant_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      go_first <= 1'b1;
+    end else if (!c0_valid && park_grant_valid) begin
+      go_first <= !take_go || !other_grant_valid;
+    end
+  end
 
   always_comb begin
     park_grant_entry = '0;

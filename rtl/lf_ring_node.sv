@@ -44,18 +44,26 @@ module lf_ring_node (
   // Register the input port
   logic        in_valid;
   logic [15:0] in_data;
-  logic        in_is_data;
 
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n) begin
       in_valid <= 1'b0;
       in_data <= '0;
-      in_is_data <= 1'b0;
     end else begin
       in_valid <= ring_in_valid;
       in_data <= ring_in_data;
-      in_is_data <= ring_in_valid && in_valid && !in_is_data;
     end
+  end
+
+  // Follow the header and data framing through reset as well. Upstream
+  // nodes keep forwarding while this node alone is reset, so the first word
+  // after the reset can be the data word of a transaction already under way.
+  logic seen_valid;
+  logic in_is_data;
+
+  always_ff @(posedge clk_ring) begin
+    seen_valid <= ring_in_valid;
+    in_is_data <= ring_in_valid && seen_valid && !in_is_data;
   end
 
   // Mirror the clk_mem status
@@ -249,12 +257,13 @@ module lf_ring_node (
     end
   end
 
-  // Clear the valid port register at once, so that no word leaves on the edge where reset is asserted
+  // Clear the valid port register at once, so that no word leaves on the edge where reset is asserted.
+  // Drop a data word whose header did not leave, or the next node would take it as a header.
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
       ring_out_valid <= 1'b0;
     end else begin
-      ring_out_valid <= in_valid;
+      ring_out_valid <= in_valid && (!in_is_data || ring_out_valid);
     end
   end
 
