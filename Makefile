@@ -20,7 +20,12 @@ export BLOCK THREADS SDC RTL_FILES
 export OUT_DIR := $(CURDIR)/$(BUILD)
 
 OPENROAD := openroad -no_init -no_splash -exit
-LIBRARY := $(FLOW)/lib/kit.tcl $(FLOW)/lib/open.tcl $(FLOW)/lib/report.tcl $(FLOW)/$(BLOCK)/setup.tcl
+LIBRARY := $(FLOW)/lib/kit.tcl $(FLOW)/lib/open.tcl $(FLOW)/lib/report.tcl
+SETTINGS := $(FLOW)/$(BLOCK)/setup.tcl
+
+# The stages up to placement read only the settings above the routing ones, so
+# a new clock tree or routing setting does not rebuild them
+EARLY_SETTINGS := $(shell sed '/^\# routing$$/,$$d' $(SETTINGS) | sha256sum | cut -c1-64)
 
 # Rewrite a stage's stamp only when the content of its inputs changes, so that
 # a stage reruns on new content and never on a new date alone
@@ -38,7 +43,7 @@ endef
 
 # synthesis
 $(BUILD)/synth.stamp: FORCE
-	$(call stamp,design.json $(RTL_FILES) $(FLOW)/lib/synth.tcl $(LIBRARY),$(shell yosys -V))
+	$(call stamp,$(RTL_FILES) $(FLOW)/lib/synth.tcl $(LIBRARY),$(EARLY_SETTINGS) $(BLOCK) $(shell yosys -V))
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(call run,synth,TMPDIR=$(CURDIR)/$(BUILD)/tmp yosys -q -l $(BUILD)/synth.log -c $(FLOW)/lib/synth.tcl)
@@ -49,7 +54,7 @@ synth: $(BUILD)/synth.v
 # floorplan, scan replacement and power grid
 $(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
 	$(call stamp,$(BUILD)/synth.v $(SDC) $(FLOW)/lib/floorplan.tcl $(FLOW)/lib/scan_replace.tcl \
-	  $(FLOW)/$(BLOCK)/floorplan.tcl $(FLOW)/$(BLOCK)/pdn.tcl $(LIBRARY),$(shell openroad -version))
+	  $(FLOW)/$(BLOCK)/floorplan.tcl $(FLOW)/$(BLOCK)/pdn.tcl $(LIBRARY),$(EARLY_SETTINGS) $(shell openroad -version))
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	$(call run,floorplan,$(OPENROAD) $(FLOW)/lib/floorplan.tcl)
@@ -60,7 +65,7 @@ floorplan: $(BUILD)/floorplan.odb
 # global placement and scan stitching
 $(BUILD)/global_place.stamp: $(BUILD)/floorplan.odb FORCE
 	$(call stamp,$(BUILD)/floorplan.odb $(SDC) $(FLOW)/lib/global_place.tcl $(FLOW)/lib/scan_stitch.tcl \
-	  $(LIBRARY),$(shell openroad -version))
+	  $(LIBRARY),$(EARLY_SETTINGS) $(shell openroad -version))
 
 $(BUILD)/global_place.odb: $(BUILD)/global_place.stamp
 	$(call run,global_place,$(OPENROAD) $(FLOW)/lib/global_place.tcl)
@@ -68,13 +73,44 @@ $(BUILD)/global_place.odb: $(BUILD)/global_place.stamp
 
 # resizing and detailed placement
 $(BUILD)/place.stamp: $(BUILD)/global_place.odb FORCE
-	$(call stamp,$(BUILD)/global_place.odb $(SDC) $(FLOW)/lib/place.tcl $(LIBRARY),$(shell openroad -version))
+	$(call stamp,$(BUILD)/global_place.odb $(SDC) $(FLOW)/lib/place.tcl $(LIBRARY),$(EARLY_SETTINGS) $(shell openroad -version))
 
 $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(call run,place,$(OPENROAD) $(FLOW)/lib/place.tcl)
 	@cat $(BUILD)/place.report.txt
 
 place: $(BUILD)/place.odb
+
+# clock tree with the skew schedule and timing repair, then shift-mode hold
+# repair with one corner loaded a session
+.PHONY: cts skew-report
+SHIFT_SDC := constraints/shift.sdc
+SCHEDULE := $(FLOW)/$(BLOCK)/skew_schedule.csv
+
+$(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
+	$(call stamp,$(BUILD)/place.odb $(SDC) $(SHIFT_SDC) $(SCHEDULE) $(FLOW)/lib/clock.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	$(call run,cts,$(OPENROAD) $(FLOW)/lib/clock.tcl)
+	$(call run,cts_shift_slow,SHIFT_CORNER=slow SHIFT_SDC=$(SHIFT_SDC) $(OPENROAD) $(FLOW)/lib/clock.tcl)
+	$(call run,cts_shift_fast,SHIFT_CORNER=fast SHIFT_SDC=$(SHIFT_SDC) $(OPENROAD) $(FLOW)/lib/clock.tcl)
+	@cat $(BUILD)/cts.report.txt
+	@grep -h '^shift' $(BUILD)/cts_shift_slow.log $(BUILD)/cts_shift_fast.log
+
+cts: $(BUILD)/cts.odb
+
+# skew schedule report for the top-level owner, from the clock tree database or,
+# with SKEW_DB=$(BUILD)/final.odb SKEW_SPEF=DIR/%.spef, from the routed one
+SKEW_DB ?= $(BUILD)/cts.odb
+SKEW_SPEF ?=
+
+skew-report: $(SKEW_DB)
+	$(call run,arrivals_slow,DATABASE=$(SKEW_DB) CORNER=slow ARRIVALS=$(BUILD)/arrivals.slow.txt \
+	  SPEF=$(subst %,slow,$(SKEW_SPEF)) $(OPENROAD) scripts/clock_arrivals.tcl)
+	$(call run,arrivals_fast,DATABASE=$(SKEW_DB) CORNER=fast ARRIVALS=$(BUILD)/arrivals.fast.txt \
+	  SPEF=$(subst %,fast,$(SKEW_SPEF)) $(OPENROAD) scripts/clock_arrivals.tcl)
+	$(PYTHON) scripts/check_skew.py $(SCHEDULE) $(BUILD)/arrivals.slow.txt $(BUILD)/arrivals.fast.txt \
+	  $(BUILD)/skew_schedule.txt
 
 # checks of the floorplan and the scan chains
 check-floorplan: $(BUILD)/place.odb
@@ -86,6 +122,59 @@ ci-flow: $(BUILD)/global_place.odb
 	$(PYTHON) scripts/check_floorplan.py --global-placement $(BUILD)/floorplan.def $(BUILD)/global_place.def
 
 # Clock tree, routing, final database, views and sign-off stages follow here.
+
+# routing, on more threads for the detailed route
+.PHONY: route final gds views
+ROUTE_THREADS ?= 8
+PYTHON_EXE ?= $(PYTHON)
+
+$(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(BUILD)/cts.odb $(SDC) $(FLOW)/lib/route.tcl scripts/congestion_picture.py \
+	  $(LIBRARY) $(SETTINGS),$(shell openroad -version))
+
+$(BUILD)/route.odb: $(BUILD)/route.stamp
+	$(call run,route,ROUTE_THREADS=$(ROUTE_THREADS) PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) $(FLOW)/lib/route.tcl)
+	@cat $(BUILD)/route.report.txt
+
+route: $(BUILD)/route.odb
+
+# fill, final database and extraction
+$(BUILD)/final.stamp: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.odb $(SDC) $(FLOW)/lib/finish.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version))
+
+$(BUILD)/final.odb: $(BUILD)/final.stamp
+	$(call run,final,$(OPENROAD) $(FLOW)/lib/finish.tcl)
+	@cat $(BUILD)/final.report.txt
+
+final: $(BUILD)/final.odb
+
+# GDS, with the kit's cell layouts merged, and the layout picture
+$(BUILD)/gds.stamp: $(BUILD)/final.odb FORCE
+	$(call stamp,$(BUILD)/final.def scripts/write_gds.py scripts/layout_picture.py,$(shell $(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)'))
+
+# The kit ships no layout for fakeram7_64x256, so its LEF pins stand in for it
+$(BUILD)/final.gds: $(BUILD)/gds.stamp
+	$(call run,gds,$(PYTHON_EXE) scripts/write_gds.py $(BUILD)/final.def $@ --top $(BLOCK) \
+	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef --abstract fakeram7_64x256)
+	@tail -1 $(BUILD)/gds.log
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/final.def $(BUILD)/layout.png
+
+gds: $(BUILD)/final.gds
+
+# hand-off views, one corner a session
+VIEWS := $(BUILD)/views
+
+$(BUILD)/views.stamp: $(BUILD)/final.gds FORCE
+	$(call stamp,$(BUILD)/final.odb $(BUILD)/final.gds $(SDC) $(FLOW)/lib/views.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version))
+
+$(VIEWS)/$(BLOCK).lef: $(BUILD)/views.stamp
+	@mkdir -p $(VIEWS)
+	$(call run,views_slow,CORNER=slow $(OPENROAD) $(FLOW)/lib/views.tcl)
+	$(call run,views_fast,CORNER=fast $(OPENROAD) $(FLOW)/lib/views.tcl)
+	cp $(BUILD)/final.gds $(VIEWS)/$(BLOCK).gds
+	@ls -l $(VIEWS)
+
+views: $(VIEWS)/$(BLOCK).lef
 
 # scan shift, four-state reset and cell checks
 .PHONY: scan-sim four-state check-cells
