@@ -127,18 +127,26 @@ module lf_ring_tb;
     logic [15:0] mask;
     int          id;
     bit          last;
+    bit          is_data;
   } word_t;
 
-  word_t normal_queue[$];
-  word_t urgent_queue[$];
-  word_t sent[4];
-  bit    reset_seen[4];
-  int    edge_index = 0;
-  int    next_id = 1;
-  bit    from_urgent = 1'b0;
-  bit    in_group = 1'b0;
+  typedef enum {SOURCE_NORMAL, SOURCE_URGENT, SOURCE_UPSTREAM} source_t;
+
+  word_t   normal_queue[$];
+  word_t   urgent_queue[$];
+  word_t   upstream_queue[$];
+  word_t   sent[4];
+  bit      reset_seen[4];
+  int      edge_index = 0;
+  int      next_id = 1;
+  source_t group_source = SOURCE_NORMAL;
+  bit      in_group = 1'b0;
+  bit      last_forward = 1'b0;
+  int      unframed_drops = 0;
   logic [15:0] result_data[int];
-  bit    result_dropped[int];
+  bit      result_dropped[int];
+  bit      result_unframed[int];
+  int      sent_edge[int];
 
   function automatic word_t make_word(input logic valid, input logic [15:0] data, input logic [15:0] expected, input logic [15:0] mask, input bit last);
     word_t word;
@@ -148,6 +156,7 @@ module lf_ring_tb;
     word.mask = mask;
     word.id = 0;
     word.last = last;
+    word.is_data = 1'b0;
     return word;
   endfunction
 
@@ -155,22 +164,57 @@ module lf_ring_tb;
   task automatic monitor(input int k);
     word_t word;
     bit live;
+    bit forward;
     word = sent[(k + 2) % 4];
     live = reset_seen[(k + 2) % 4] && reset_seen[(k + 3) % 4] && reset_seen[k % 4];
-    if (!rst_ring_n || !live) begin
+
+    // Predict the output from the framing sent, so a data word leaves only behind its own header
+    forward = live && word.valid && (!word.is_data || last_forward);
+    last_forward = forward;
+    if (!live) begin
       check(!ring_out_valid, "no word leaves in or just after reset");
-      if (word.id != 0 && word.valid) begin
+    end else begin
+      check(ring_out_valid == forward, $sformatf("output valid %0b two cycles after input valid %0b, sent as %0s", ring_out_valid, word.valid, word.is_data ? "data" : "header"));
+    end
+    if (forward && ((ring_out_data ^ word.expected) & word.mask) != 16'h0) begin
+      check(1'b0, $sformatf("word %h left as %h, expected %h", word.data, ring_out_data, word.expected));
+    end
+
+    // Count data words that arrive after a reset behind a header that came during it
+    if (live && word.valid && !forward) begin
+      unframed_drops++;
+    end
+
+    // Record the result by word
+    if (word.id != 0 && word.valid) begin
+      if (forward) begin
+        result_data[word.id] = ring_out_data;
+      end else begin
         result_dropped[word.id] = 1'b1;
       end
-    end else begin
-      check(ring_out_valid == word.valid, $sformatf("output valid %0b two cycles after input valid %0b", ring_out_valid, word.valid));
-      if (word.valid && ((ring_out_data ^ word.expected) & word.mask) != 16'h0) begin
-        check(1'b0, $sformatf("word %h left as %h, expected %h", word.data, ring_out_data, word.expected));
-      end
-      if (word.id != 0 && word.valid) begin
-        result_data[word.id] = ring_out_data;
+      if (live && !forward) begin
+        result_unframed[word.id] = 1'b1;
       end
     end
+  endtask
+
+  // Forward framed traffic from upstream while the node is in reset
+  bit upstream_on = 1'b1;
+
+  task automatic push_upstream();
+    case ($urandom_range(0, 3))
+      0, 1: begin
+        upstream_queue.push_back(make_word(1'b1, 16'($urandom), '0, '0, 1'b0));
+        upstream_queue.push_back(make_word(1'b1, 16'($urandom), '0, '0, 1'b1));
+      end
+      2: begin
+        upstream_queue.push_back(make_word(1'b1, 16'($urandom), '0, '0, 1'b0));
+        upstream_queue.push_back(make_word(1'b0, '0, '0, '0, 1'b1));
+      end
+      default: begin
+        upstream_queue.push_back(make_word(1'b0, '0, '0, '0, 1'b1));
+      end
+    endcase
   endtask
 
   // Drive one word a cycle, finishing a group before starting another
@@ -181,6 +225,7 @@ module lf_ring_tb;
     end
     forever begin
       word_t word;
+      word_t previous;
       @(negedge clk_ring);
       edge_index++;
       reset_seen[edge_index % 4] = rst_ring_n;
@@ -189,30 +234,39 @@ module lf_ring_tb;
       end
       #1;
 
-      // Drop the rest of a pair cut by reset, as the ring master does
-      while (!rst_ring_n && in_group) begin
-        word = from_urgent ? urgent_queue.pop_front() : normal_queue.pop_front();
-        if (word.id != 0) begin
-          result_dropped[word.id] = 1'b1;
-        end
-        in_group = !word.last;
+      // Hold the queued accesses during reset and send upstream traffic instead
+      if (!rst_ring_n && !in_group && upstream_queue.size() == 0 && upstream_on) begin
+        push_upstream();
       end
 
+      // Finish a group that either edge of a reset cuts, as the upstream node does
       word = make_word(1'b0, '0, '0, '0, 1'b1);
-      if (!rst_ring_n) begin
-        word = make_word($urandom_range(0, 1), 16'($urandom), '0, '0, 1'b1);
-      end else if (in_group && from_urgent) begin
-        word = urgent_queue.pop_front();
-      end else if (in_group) begin
-        word = normal_queue.pop_front();
+      if (in_group) begin
+        case (group_source)
+          SOURCE_URGENT: word = urgent_queue.pop_front();
+          SOURCE_UPSTREAM: word = upstream_queue.pop_front();
+          default: word = normal_queue.pop_front();
+        endcase
+      end else if (!rst_ring_n) begin
+        if (upstream_queue.size() > 0) begin
+          word = upstream_queue.pop_front();
+          group_source = SOURCE_UPSTREAM;
+        end
       end else if (urgent_queue.size() > 0) begin
         word = urgent_queue.pop_front();
-        from_urgent = 1'b1;
+        group_source = SOURCE_URGENT;
       end else if (normal_queue.size() > 0) begin
         word = normal_queue.pop_front();
-        from_urgent = 1'b0;
+        group_source = SOURCE_NORMAL;
       end
       in_group = !word.last;
+      if (word.id != 0) begin
+        sent_edge[word.id] = edge_index;
+      end
+
+      // Frame the word: it is a data word when the word before it was a header
+      previous = sent[(edge_index + 3) % 4];
+      word.is_data = word.valid && previous.valid && !previous.is_data;
       ring_in_valid = word.valid;
       ring_in_data = word.valid ? word.data : 16'($urandom);
       sent[edge_index % 4] = word;
@@ -751,19 +805,36 @@ module lf_ring_tb;
     model_refused = 1'b1;
   endtask
 
-  // Access the node in the first cycle after a clk_ring reset, when the mirror is not yet back
+  // Access the node at the first header after a clk_ring reset, when the mirror is not yet back
+  int          ring_first_edge = 0;
+  bit          early_status_valid = 1'b0;
+  logic [3:0]  early_status = '0;
+  bit          early_scrub_busy = 1'b0;
+
   task automatic first_after_ring(input int kind);
     logic [15:0] header_out;
     logic [15:0] data_out;
     bit lost;
+    int id;
     case (kind)
       0: begin
         access(OP_READ, ID, 16'h0000, 1'b1, header_out, data_out, lost);
         check(!lost && header_out[13:12] == DONE && data_out == 16'h4C46, "first read of ID after ring reset");
       end
       1: begin
-        access(OP_READ, STATUS, 16'h0000, 1'b1, header_out, data_out, lost);
-        check(!lost && header_out[13:12] == DONE && data_out == 16'h0020, $sformatf("first read of STATUS after ring reset gave %h with header %h, lost %0b", data_out, header_out, lost));
+        send_access(OP_READ, STATUS, 16'h0000, 1'b1, id);
+        collect(id, header_out, data_out, lost);
+        check(!lost && header_out[13:12] == DONE, $sformatf("first read of STATUS after ring reset done, header %h, lost %0b", header_out, lost));
+
+        // Allow the mirror back when a pair cut by the reset moved the header past edge 3
+        if (!lost && (data_out[5] || sent_edge[id] == ring_first_edge)) begin
+          check(data_out == 16'h0020, $sformatf("first read of STATUS after ring reset gave %h", data_out));
+        end else if (!lost) begin
+          check(data_out[15:4] == 12'd0, $sformatf("first read of STATUS after ring reset gave %h with the mirror back", data_out));
+          early_status_valid = 1'b1;
+          early_status = data_out[3:0];
+          early_scrub_busy = model_scrub_busy;
+        end
       end
       2: begin
         access(OP_WRITE, CHANNEL, 16'h0011, 1'b1, header_out, data_out, lost);
@@ -821,6 +892,56 @@ module lf_ring_tb;
 
   bit cleared_after_mem_reset = 1'b0;
 
+  // End a clk_ring reset between a header and its data word
+  task automatic test_cut_pair();
+    word_t header_word;
+    word_t data_word;
+    logic [15:0] header_out;
+    logic [15:0] data_out;
+    bit lost;
+
+    $display("ring: clk_ring reset that ends between a header and its data word");
+    upstream_on = 1'b0;
+    while (in_group || normal_queue.size() > 0 || urgent_queue.size() > 0) begin
+      ring_cycles(1);
+    end
+
+    // Hold the reset for its minimum length with the ring idle
+    @(negedge clk_ring);
+    #2;
+    rst_ring_raw_n = 1'b0;
+    ring_cycles(ring_reset_cycles);
+    #2;
+    rst_ring_raw_n = 1'b1;
+
+    // Send the header at edge 2 and its data word at edge 3. Both are CHANNEL writes, so that
+    // a data word taken as a header would write CHANNEL with the next header.
+    header_word = make_word(1'b1, {OP_WRITE, 2'b00, 5'd0, CHANNEL}, '0, '0, 1'b0);
+    data_word = make_word(1'b1, {OP_WRITE, 2'b00, 5'd0, CHANNEL}, '0, '0, 1'b1);
+    header_word.id = next_id;
+    data_word.id = next_id + 1;
+    next_id += 2;
+    ring_cycles(1);
+    check(!rst_ring_n, "node still in reset for the word at edge 2");
+    upstream_queue.push_back(header_word);
+    upstream_queue.push_back(data_word);
+
+    // Offer the next header at edge 4
+    ring_cycles(1);
+    check(rst_ring_n, "reset ended for the word at edge 3");
+    access(OP_READ, ID, 16'h0000, 1'b1, header_out, data_out, lost);
+    check(result_dropped.exists(header_word.id) && !result_unframed.exists(header_word.id), "header at edge 2 dropped in reset");
+    check(result_unframed.exists(data_word.id), "data word at edge 3 dropped after the reset");
+    check(!lost && header_out == 16'h5000 && data_out == 16'h4C46, $sformatf("next header served, read of ID gave %h with header %h, lost %0b", data_out, header_out, lost));
+    upstream_on = 1'b1;
+
+    // Expect nothing written by the cut pair
+    model_scrub_set = '0;
+    model_refused = 1'b0;
+    settle("after the cut pair");
+    check_registers("after the cut pair");
+  endtask
+
   // Reset one side or both at a given clk_mem offset into a transfer
   task automatic reset_run(input int mode, input int offset, input int command);
     bit reset_ring;
@@ -855,7 +976,7 @@ module lf_ring_tb;
     ring_cycles(CLOSE_CYCLES + LAG_CYCLES);
     scrubs_before = scrubs_taken;
 
-        // Open a transfer and reset in the middle of it, with traffic running
+    // Open a transfer and reset in the middle of it, with traffic running
     background_on = 1'b1;
     new_channel = 6'($urandom);
     allowed_channel[new_channel] = 1'b1;
@@ -929,7 +1050,7 @@ module lf_ring_tb;
     if (!lost && header_out[13:12] == REFUSED) begin
       model_refused = 1'b1;
     end
-        if (reset_ring) begin
+    if (reset_ring) begin
       model_scrub_set = '0;
       model_refused = 1'b0;
     end
@@ -952,6 +1073,7 @@ module lf_ring_tb;
           while (!rst_ring_n) begin
             @(negedge clk_ring);
           end
+          ring_first_edge = edge_index;
           first_after_ring(first_access);
         end else begin
           first_after_mem(first_access);
@@ -992,6 +1114,17 @@ module lf_ring_tb;
         model_ce_count = '0;
       end
     end
+
+    // Compare a STATUS read that found the mirror back with the status the reset left
+    if (early_status_valid) begin
+      if (reset_mem) begin
+        check(early_status == 4'd0 || early_status == 4'd4, $sformatf("early STATUS bits %b after both resets", early_status));
+      end else begin
+        check(early_status[2:0] == {model_ce, model_ue_more, model_ue} && (early_status[3] == early_scrub_busy || command == 2), $sformatf("early STATUS bits %b after a clk_ring reset", early_status));
+      end
+      early_status_valid = 1'b0;
+    end
+
     if (command == 2) begin
       check(scrubs_taken == scrubs_before || scrubs_taken == scrubs_before + 1, "interrupted scrub taken at most once");
       model_scrub_busy = 1'b0;
@@ -1007,6 +1140,8 @@ module lf_ring_tb;
   endtask
 
   int worst_ready = 0;
+  int cut_pairs;
+  int ring_resets = 0;
   int offsets;
   int ring_reset_cycles;
   int mem_reset_cycles;
@@ -1043,17 +1178,25 @@ module lf_ring_tb;
 
     test_basic();
     test_bounds();
+    test_cut_pair();
 
+    cut_pairs = unframed_drops;
     for (int mode = first_mode; mode <= last_mode; mode++) begin
       $display("ring: %s reset in each of %0d clk_mem cycles of a transfer, for 4 kinds of command", mode == 0 ? "clk_ring" : mode == 1 ? "clk_mem" : "both", offsets);
       for (int offset = 0; offset < offsets; offset++) begin
         for (int command = 0; command < 4; command++) begin
           reset_run(mode, offset, command);
+          ring_resets += mode != 1;
         end
       end
       $display("ring: %0d passed, %0d failed so far", passed, failed);
     end
     $display("ring: writes accepted again at most %0d cycles after a reset", worst_ready);
+    cut_pairs = unframed_drops - cut_pairs;
+    $display("ring: %0d resets ended between a header and its data word", cut_pairs);
+    if (ring_resets > 0) begin
+      check(cut_pairs > 0, "some random clk_ring reset ended between a header and its data word");
+    end
 
     $display("ring: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
