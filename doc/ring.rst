@@ -196,7 +196,7 @@ at 100 MHz.
      - 8 cycles, including one access
    * - CHANNEL and COMMAND writes accepted again after a reset
      - at most 20 ``clk_ring`` cycles after the later reset pin rises
-     - 16 cycles
+     - 17 cycles, where a reset cuts a header from its data word
 
 Refusal
 -------
