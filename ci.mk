@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/lionfish_dcc.toml
 CI_DIR := build/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-unit ci-smoke ci-function ci-early
 

@@ -59,16 +59,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=dirty_miss",
-      "+test=writeback",
-      "+test=snoop",
-      "+test=rsp_stall",
-      "+test=poison",
-      "+test=set_conflict",
-      "+test=mem_reset",
-      "+test=ring_reset",
-      "+test=random +seed=3"
+      "+test=workload +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=dirty_miss +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=writeback +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=snoop +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=rsp_stall +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=poison +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=set_conflict +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=mem_reset +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=ring_reset +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=random +seed=3 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=random +seed=8 +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/plan.rst",

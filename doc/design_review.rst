@@ -175,3 +175,88 @@ Second review
        word as invalid. A poison marker written over the bad word keeps the record in HBM, so
        a transient channel error poisons the set as well.
      - bench ``poison``
+
+Review of the revised specification
+-----------------------------------
+
+The specification changed after the bench and the protocol models ran: entries are held until
+their response is accepted, a poisoned set keeps a marker word, the go-ahead of a writeback
+goes first, and each port's first transfer after a reset is given. These changes were reviewed
+in the same way, by reading the requirements and the specification and working cases through
+them, and then reading the RTL only to confirm a finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RR-1
+     - The ``ch_cmd_rd_*`` and ``ch_rd_credit`` port registers are loaded from the read issue in
+       the allocation cycle, not from K1 as the skew schedule's reason said, so clocking them
+       100 ps early takes 100 ps from the worst placed path (``scrub_turn`` to the read credit
+       count).
+     - serious
+     - The schedule's offset for the channel command group is set from the measured insertion
+       delay, only as early as the output budget needs, and its reason names both inputs.
+     - skew schedule report and routed setup at SS (open, see ``signoff/pending``)
+   * - RR-2
+     - Under a stream of writebacks every second cycle, RSP_WB_GO won every parked choice, so a
+       parked RSP_DATA waiting for WB_ACK never got a pass.
+     - serious
+     - The go-ahead wins a choice only if it did not win the previous one while another action
+       waited, so every ready action gets a pass within 2 x ``TRACKER_DEPTH`` - 1 choices.
+     - bench ``writeback`` (rate with a parked writeback beside the stream); no bench case
+       starves a parked response
+   * - RR-3
+     - After a transient channel error, the marker replaces a good tag word, and once the set is
+       scrubbed a dirty line of the set is lost without any requester being told.
+     - serious
+     - The specification states that a scrub discards every line of the set and that software
+       treats them as lost. A retry of the read before writing the marker is not built.
+     - none; still open as a weakness
+   * - RR-4
+     - Clocking the SRAMs 70 ps early costs the paths into their inputs the same time, and the
+       ``vbuf`` drain search into the address pins had no slack at placement.
+     - moderate
+     - The SRAM offset is kept; the paths into the SRAM inputs are judged after the clock tree.
+     - routed setup at SS (open, see ``signoff/pending``)
+   * - RR-5
+     - After ``rst_ring_n`` of this block alone, with the ring still forwarding, the first data
+       word after the reset was taken as a header and could write CHANNEL in the next node.
+     - moderate
+     - The ring node follows the header and data framing through its reset, and drops a data
+       word whose header it did not forward.
+     - unit ring test (directed cut pair, and about 240 random resets that cut a pair)
+   * - RR-6
+     - The 30-cycle hit loop depends on response queue rules that were not written down.
+     - moderate
+     - The specification gives the queue's depth, its reload in the cycle of acceptance and one
+       reservation a cycle.
+     - bench ``workload`` (``line_rate`` 1.00)
+   * - RR-7
+     - Two sentences on the dependency row of an entry allocated in a release cycle
+       contradicted each other.
+     - minor
+     - The released entry still counts, and a write and a read of one set in the same cycle
+       leave write first.
+     - bench ``set_conflict``
+   * - RR-8
+     - A credit pulse in the first cycle after the reset ended was dropped.
+     - minor
+     - The specification gives each port's last edge in reset, edge 3 for the credit inputs.
+     - bench ``mem_reset``
+   * - RR-9
+     - "Poisoned" was defined in two ways.
+     - minor
+     - One definition: an uncorrectable word or a word in state 3. A corrected marker read also
+       counts in CE_COUNT.
+     - bench ``poison``; decision unit test (marker cases)
+   * - RR-10
+     - A scrub dropped by ``rst_mem_n`` looked like a finished one.
+     - minor
+     - Software repeats any scrub whose completion it did not see before a ``rst_mem_n``.
+     - none (a rule for software)

@@ -33,6 +33,7 @@ package lf_ref_model;
   localparam int DIR_I = 0;
   localparam int DIR_S = 1;
   localparam int DIR_R = 2;
+  localparam int DIR_POISONED = 3;
 
   // syndrome classes
   localparam int CODE_CLEAN = 0;
@@ -190,6 +191,7 @@ package lf_ref_model;
     // decision
     bit decided = 0;
     bit poisoned = 0;
+    bit marker = 0;
     bit hit = 0;
     bit drop = 0;
     payload_t stored;
@@ -247,6 +249,7 @@ package lf_ref_model;
     line_t ddr [longint];
     line_t golden [longint];
     bit lost [longint];
+    bit unchecked [longint];
     bit golden_adopt = 0;
 
     logic [5:0] channel = 6'd0;
@@ -315,12 +318,21 @@ package lf_ref_model;
       mine = socket_bit(t.socket);
       if (code == CODE_UNCORRECTABLE) begin
         t.poisoned = 1;
+        t.marker = 1;
         t.drop = t.op == OP_WB;
         note_uncorrectable(t.set);
         return code;
       end
       if (code != CODE_CLEAN) begin
         note_corrected();
+      end
+
+      // Serve a set whose word is the poison marker as poisoned, with no write
+      if (payload.state == 2'(DIR_POISONED)) begin
+        t.poisoned = 1;
+        t.drop = t.op == OP_WB;
+        note_uncorrectable(t.set);
+        return code;
       end
       t.hit = payload.valid && payload.tag == t.tag;
       if (t.op == OP_WB) begin
@@ -417,6 +429,10 @@ package lf_ref_model;
         word = encode_word('0);
         return 1;
       end
+      if (t.decided && t.marker) begin
+        word = encode_word(make_payload(16'd0, 1'b0, 1'b0, DIR_POISONED, 8'h00));
+        return 1;
+      end
       if (!t.decided || t.poisoned || t.drop) begin
         return 0;
       end
@@ -465,7 +481,7 @@ package lf_ref_model;
       if (t.op == OP_SCRUB) begin
         return 1;
       end
-      return t.decided && !t.poisoned && !t.drop;
+      return t.decided && (t.marker || (!t.poisoned && !t.drop));
     endfunction
 
     // Record an uncorrectable word as UE and UE_SET show it

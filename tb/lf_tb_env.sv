@@ -131,6 +131,7 @@ package lf_tb_env;
     int open_count = 0;
     longint last_progress = 0;
     lf_txn by_entry [64];
+    lf_txn last_holder [64];
     lf_txn by_request [longint];
     lf_set_queue sets [int];
     lf_obligation obligations [$];
@@ -175,6 +176,7 @@ package lf_tb_env;
       this.model = model;
       for (int k = 0; k < 64; k++) begin
         by_entry[k] = null;
+        last_holder[k] = null;
         entry_used[k] = 0;
       end
       for (int k = 0; k < 5; k++) begin
@@ -304,13 +306,24 @@ package lf_tb_env;
 
     function void claim_entry(lf_txn t, int entry, string what);
       if (by_entry[entry] != null && by_entry[entry] != t) begin
-        fail($sformatf("%s names entry %0d, still held by %s", what, entry, by_entry[entry].name()));
+        if (by_entry[entry].op != OP_SCRUB && by_entry[entry].decided && !by_entry[entry].rsp_done) begin
+          fail($sformatf("%s names entry %0d before the response of %s was accepted on msh_rsp", what, entry,
+                         by_entry[entry].name()));
+        end else begin
+          fail($sformatf("%s names entry %0d, still held by %s", what, entry, by_entry[entry].name()));
+        end
       end
       if (t.entry >= 0 && t.entry != entry) begin
         fail($sformatf("%s names entry %0d, but %s holds entry %0d", what, entry, t.name(), t.entry));
       end
+
+      // An entry is named again no earlier than two cycles after its response was accepted
+      if (last_holder[entry] != null && last_holder[entry] != t && last_holder[entry].free_after > cycle) begin
+        fail($sformatf("%s names entry %0d too soon after %s released it", what, entry, last_holder[entry].name()));
+      end
       t.entry = entry;
       by_entry[entry] = t;
+      last_holder[entry] = t;
       if (!entry_used[entry]) begin
         entry_used[entry] = 1;
         entries_seen++;
@@ -494,13 +507,38 @@ package lf_tb_env;
           wb_go_worst = cycle - t.accept_cycle;
         end
         claim_entry(t, entry, $sformatf("RSP_WB_GO of %s", t.name()));
-      end else if (status == RSP_FILL && entry != t.entry) begin
-        fail($sformatf("RSP_FILL for %s names entry %0d", t.name(), entry));
+      end else if (t.entry >= 0 && entry != t.entry) begin
+        fail($sformatf("%s for %s names entry %0d", status_name(status), t.name(), entry));
       end
       t.rsp_done = 1;
       t.rsp_cycle = cycle;
       carry(PORT_RSP, response_cause(t));
       try_complete(t);
+    endfunction
+
+    // Check a snoop at msh_snp against the responses to its target. Every earlier transaction of
+    // the set from that socket must have had its response accepted in an earlier cycle, since the
+    // mesh stop delivers to each socket in the order it accepts.
+    function void check_snoop_order(logic [79:0] snoop);
+      lf_txn t;
+      lf_set_queue q;
+      int target;
+      target = int'(snoop[4:2]);
+      t = by_entry[int'(snoop[10:5])];
+      if (t == null) begin
+        return;
+      end
+      q = set_queue(t.set);
+      foreach (q.items[i]) begin
+        if (q.items[i] == t) begin
+          return;
+        end
+        if (q.items[i].socket == target && q.items[i].op != OP_SCRUB && !q.items[i].rsp_done) begin
+          fail($sformatf("snoop to socket %0d for %s at msh_snp while the response of the earlier %s waits on msh_rsp",
+                         target, t.name(), q.items[i].name()));
+          return;
+        end
+      end
     endfunction
 
     // msh_snp transfer
@@ -612,6 +650,9 @@ package lf_tb_env;
       if (t.op == OP_SCRUB) begin
         return 0;
       end
+      if (t.marker) begin
+        return t.beat_cycle;
+      end
       if (t.op == OP_WB) begin
         cause = t.beat_cycle > t.wb_data_cycle ? t.beat_cycle : t.wb_data_cycle;
         return cause;
@@ -698,12 +739,10 @@ package lf_tb_env;
       return a > b ? a : b;
     endfunction
 
-    // Release the entry once the block may have freed it, and finish the transaction once its
-    // response has left too. A RSP_DATA or RSP_POISON may still wait in the queue after release.
+    // Release the entry once the block may have freed it, which is never before its response
+    // has been accepted on msh_rsp
     function void try_complete(lf_txn t);
       lf_set_queue q;
-      int status;
-      line_t data;
       if (t.complete) begin
         return;
       end
@@ -732,11 +771,14 @@ package lf_tb_env;
         if (t.op == OP_WB && !(t.wb_data_done && t.rsp_done)) begin
           return;
         end
-        if (t.op != OP_SCRUB && !t.rsp_done && !model.response_ready(t, status, data)) begin
+        if (t.op != OP_SCRUB && !t.rsp_done) begin
           return;
         end
         t.freed = 1;
         t.free_after = later(t.accept_cycle + 1, t.beat_cycle + 1);
+        if (t.rsp_done) begin
+          t.free_after = later(t.free_after, t.rsp_cycle + 2);
+        end
         if (t.wr_done) begin
           t.free_after = later(t.free_after, t.wr_cycle);
         end
@@ -797,6 +839,7 @@ package lf_tb_env;
     function void reset();
       for (int k = 0; k < 64; k++) begin
         by_entry[k] = null;
+        last_holder[k] = null;
       end
       by_request.delete();
       sets.delete();
@@ -1097,6 +1140,17 @@ package lf_tb_env;
     bit spurious;
   } wb_message_t;
 
+  // A response or snoop on its way from the mesh stop to a socket
+  typedef struct {
+    bit is_snoop;
+    int status;
+    logic [23:0] txn;
+    int entry;
+    line_t data;
+    logic [79:0] snoop;
+    longint due;
+  } delivery_t;
+
   // Mesh stop, the sockets behind it and DDR5
   class lf_mesh;
     lf_model model;
@@ -1133,6 +1187,11 @@ package lf_tb_env;
     longint spurious_sent = 0;
     bit hold_answers = 0;
 
+    // Each socket receives its responses and snoops in the order that the mesh stop accepted
+    // them, after up to deliver_delay_max cycles
+    delivery_t inbox [8][$];
+    int deliver_delay_max = 0;
+
     longint requests_sent = 0;
     longint data_checked = 0;
     longint fills_sent = 0;
@@ -1160,7 +1219,7 @@ package lf_tb_env;
     // Compare what a socket receives with the line's current value
     function void check_golden(int socket, longint key, line_t data, string what);
       data_checked++;
-      if (model.lost.exists(key)) begin
+      if (model.lost.exists(key) || model.unchecked.exists(key)) begin
         return;
       end
       if (model.golden_adopt && !model.golden.exists(key)) begin
@@ -1241,7 +1300,87 @@ package lf_tb_env;
       requests_sent++;
     endfunction
 
+    // Take a response at the mesh stop: read DDR5 for RSP_FILL and check the data
     function void on_response(int status, int socket, logic [23:0] txn, int entry, line_t data);
+      lf_socket s;
+      longint key;
+      wb_message_t m;
+      delivery_t d;
+      s = sockets[socket];
+      if (!s.request_op.exists(txn)) begin
+        return;
+      end
+      key = s.request_line[txn];
+      if (status == RSP_POISON) begin
+        model.lost[key] = 1;
+      end
+      if (status == RSP_FILL) begin
+        data = model.ddr_read(key);
+        m.kind = WB_FILL;
+        m.entry = entry;
+        m.socket = int'(rng.below(8));
+        m.mask = rng.next();
+        m.data = data;
+        m.due = cycle + rng.range(fill_latency_min, fill_latency_max);
+        wb_pool.push_back(m);
+        fills_sent++;
+      end
+      if (status == RSP_DATA || status == RSP_FILL) begin
+        check_golden(socket, key, data, status_name(status));
+        if (model.lost.exists(key)) begin
+          model.lost.delete(key);
+          model.golden[key] = data;
+        end
+      end
+      d.is_snoop = 0;
+      d.status = status;
+      d.txn = txn;
+      d.entry = entry;
+      d.data = data;
+      d.snoop = '0;
+      post(socket, d);
+    endfunction
+
+    // Take a snoop at the mesh stop
+    function void on_snoop(logic [79:0] snoop);
+      delivery_t d;
+      d.is_snoop = 1;
+      d.status = 0;
+      d.txn = '0;
+      d.entry = int'(snoop[10:5]);
+      d.data = '0;
+      d.snoop = snoop;
+      post(int'(snoop[4:2]), d);
+    endfunction
+
+    // Queue a delivery behind the earlier ones of its socket
+    function void post(int socket, delivery_t d);
+      int count;
+      d.due = cycle + (deliver_delay_max > 0 ? rng.range(0, deliver_delay_max) : 0);
+      count = inbox[socket].size();
+      if (count > 0 && inbox[socket][count - 1].due > d.due) begin
+        d.due = inbox[socket][count - 1].due;
+      end
+      inbox[socket].push_back(d);
+      deliver();
+    endfunction
+
+    // Hand each socket what has arrived for it, oldest first
+    function void deliver();
+      delivery_t d;
+      for (int k = 0; k < 8; k++) begin
+        while (inbox[k].size() > 0 && inbox[k][0].due <= cycle) begin
+          d = inbox[k].pop_front();
+          if (d.is_snoop) begin
+            receive_snoop(d.snoop);
+          end else begin
+            receive_response(k, d.status, d.txn, d.entry, d.data);
+          end
+        end
+      end
+    endfunction
+
+    function void receive_response(int socket, int status, logic [23:0] txn, int entry, line_t data);
       lf_socket s;
       longint key;
       int op;
@@ -1273,26 +1412,9 @@ package lf_tb_env;
       s.outstanding--;
       if (status == RSP_POISON) begin
         s.drop(key);
-        model.lost[key] = 1;
         return;
       end
-      if (status == RSP_FILL) begin
-        data = model.ddr_read(key);
-        m.kind = WB_FILL;
-        m.entry = entry;
-        m.socket = int'(rng.below(8));
-        m.mask = rng.next();
-        m.data = data;
-        m.due = cycle + rng.range(fill_latency_min, fill_latency_max);
-        wb_pool.push_back(m);
-        fills_sent++;
-      end
       if (status == RSP_DATA || status == RSP_FILL) begin
-        check_golden(socket, key, data, status_name(status));
-        if (model.lost.exists(key)) begin
-          model.lost.delete(key);
-          model.golden[key] = data;
-        end
         s.state[key] = op == OP_RD_S ? LINE_S : LINE_M;
         s.data[key] = data;
         s.modified[key] = '0;
@@ -1300,7 +1422,7 @@ package lf_tb_env;
     endfunction
 
     // Answer a snoop from the socket's present state
-    function void on_snoop(logic [79:0] snoop);
+    function void receive_snoop(logic [79:0] snoop);
       lf_socket s;
       wb_message_t m;
       longint key;
@@ -1412,12 +1534,18 @@ package lf_tb_env;
           return 0;
         end
       end
+      for (int k = 0; k < 8; k++) begin
+        if (inbox[k].size() > 0) begin
+          return 0;
+        end
+      end
       return !req_offered && wb_pool.size() == 0 && !wb_offered;
     endfunction
 
     // Pick the inputs of the next cycle
     function void drive(ref dut_in_t next);
       int pick;
+      deliver();
       if (!req_offered && requests.size() > 0 && !rng.chance(req_gap_percent)) begin
         pick = -1;
         for (int i = 0; i < requests.size(); i++) begin
@@ -1478,6 +1606,9 @@ package lf_tb_env;
     endfunction
 
     function void reset_link();
+      for (int k = 0; k < 8; k++) begin
+        inbox[k].delete();
+      end
       requests.delete();
       req_offered = 0;
       wb_pool.delete();

@@ -8,7 +8,7 @@ module lionfish_dcc_tb;
   // clocks
   real period_ns = 1.25;
   real ring_period_ns = 10.03;
-  real scan_period_ns = 10.0;
+  real scan_period_ns = 13.7;
   logic clk_mem = 1'b0;
   logic clk_ring = 1'b0;
   logic scan_clk = 1'b0;
@@ -339,6 +339,21 @@ module lionfish_dcc_tb;
     ring_expect(REG_CHANNEL, {10'd0, model.channel}, "CHANNEL after a header without data");
   endtask
 
+  // Write the read-only registers and an unlisted address, which must answer done and change
+  // nothing, and read the write-only COMMAND as 0
+  task automatic ring_plain_registers();
+    int address;
+    address = 9 + ring_rng.below(119);
+    ring_write(REG_ID, 16'(ring_rng.next()));
+    ring_expect(REG_ID, 16'h4C46, "ID after a write");
+    ring_write(REG_CE_COUNT, 16'(ring_rng.next()));
+    ring_expect(REG_CE_COUNT, 16'(model.ce_count), "CE_COUNT after a write");
+    ring_write(address, 16'(ring_rng.next()));
+    ring_expect(address, 16'h0000, $sformatf("unlisted register %02h", address));
+    ring_write(REG_COMMAND, 16'h0000);
+    ring_expect(REG_COMMAND, 16'h0000, "COMMAND");
+  endtask
+
   // Start the clocks
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -356,10 +371,17 @@ module lionfish_dcc_tb;
     end
   end
 
+  // Toggle scan_clk at a rate unrelated to both clocks, because it only matters in shift mode
+  // and a register on the wrong clock then fails at once
+  bit scan_clk_run = 1;
+
   initial begin
     #(0.11);
     forever begin
-      #(scan_period_ns / 2.0) scan_clk = ~scan_clk;
+      #(scan_period_ns / 2.0);
+      if (scan_clk_run || scan_clk) begin
+        scan_clk = ~scan_clk;
+      end
     end
   end
 
@@ -450,6 +472,9 @@ module lionfish_dcc_tb;
     mesh.cycle = cycle;
     check_known();
     check_holds(o);
+    if (o.snp_valid) begin
+      sb.check_snoop_order(o.snp_data);
+    end
 
     // Take the outputs of this cycle. The read comes last, because it may name an entry that
     // the block released in this cycle. ch_cmd counts as ready while the block holds a write
@@ -679,8 +704,37 @@ module lionfish_dcc_tb;
       end
     end
     sb.tidy();
+    check_inclusion(phase);
     $display("cycle %0d: %s drained, %0d transactions done, %0d errors", cycle, phase, sb.completed, sb.errors);
   endtask
+
+  // Check that every line a socket holds is in HBM with that socket in its directory
+  function automatic void check_inclusion(string phase);
+    payload_t payload;
+    logic [23:0] set;
+    int line_state;
+    bit named;
+    for (int socket = 0; socket < 8; socket++) begin
+      foreach (mesh.sockets[socket].state[key]) begin
+        line_state = mesh.sockets[socket].state[key];
+        set = key[23:0];
+        if (line_state == LINE_I || model.set_poisoned(set)
+            || decode_word(model.word_of(set), payload) == CODE_UNCORRECTABLE) begin
+          continue;
+        end
+        named = payload.valid && payload.tag == key[39:24] && payload.vector[socket];
+        if (line_state == LINE_M) begin
+          named = named && payload.state == 2'(DIR_R) && payload.vector == socket_bit(socket);
+        end else begin
+          named = named && payload.state == 2'(DIR_S);
+        end
+        if (!named) begin
+          sb.fail($sformatf("after %s, socket %0d holds line %010h in state %0d, but its tag word reads tag %04h valid %0d state %0d vector %02h",
+                            phase, socket, key, line_state, payload.tag, payload.valid, payload.state, payload.vector));
+        end
+      end
+    end
+  endfunction
 
   // Load a line into a set as if an earlier run had left it
   function automatic void preload(logic [23:0] set, logic [15:0] tag, bit dirty, int state,
@@ -709,11 +763,21 @@ module lionfish_dcc_tb;
   // channel's lines, as the specification requires, and since a reset in mid-traffic leaves HBM
   // and DDR5 as they happened to be, each line's value is taken from its first delivery after it.
   function automatic void resync_after_reset();
+    payload_t payload;
     model.hbm_word = chan.store_word;
     model.hbm_line = chan.store_line;
     model.golden.delete();
     model.lost.delete();
     model.golden_adopt = 1;
+
+    // Stop comparing the data of a line that HBM marks clean while DDR5 holds other data, which
+    // a reset between a victim and the next tag-word write can leave. It has no single value.
+    foreach (chan.store_word[set]) begin
+      if (decode_word(chan.store_word[set], payload) != CODE_UNCORRECTABLE && payload.valid && !payload.dirty
+          && chan.line_of(24'(set)) != model.ddr_read(line_key(payload.tag, 24'(set)))) begin
+        model.unchecked[line_key(payload.tag, 24'(set))] = 1;
+      end
+    end
     model.ue = 0;
     model.ue_more = 0;
     model.ce = 0;
@@ -865,6 +929,8 @@ module lionfish_dcc_tb;
     real fill_gap;
     real bound;
     longint victims_start;
+    longint completed_start;
+    longint blocked_start;
     mesh.fill_latency_min = 4;
     mesh.fill_latency_max = 4;
 
@@ -922,6 +988,32 @@ module lionfish_dcc_tb;
     end
     stream_on = 0;
     drain("dirty misses", 3000);
+
+    // Stall msh_vic on an idle block, then send more dirty misses than the tracker holds
+    stream_base = 24'h038000;
+    for (int i = 0; i < 64; i++) begin
+      preload(stream_base + 24'(i), stream_tag(i) ^ 16'h8000, 1, DIR_I, 8'h00, rng.line());
+    end
+    victims_start = sb.victims;
+    completed_start = sb.completed;
+    blocked_start = req_blocked_cycles;
+    mesh.vic_hold = 1;
+    tick(500);
+    for (int i = 0; i < 64; i++) begin
+      mesh.request(rng.below(8), i % 2 == 0 ? OP_RD_X : OP_RD_S, line_key(stream_tag(i), stream_base + 24'(i)));
+    end
+    tick(400);
+    $display("cycle %0d: %0d dirty misses open behind the stalled msh_vic, msh_req held off for %0d cycles", cycle,
+             sb.open_count, req_blocked_cycles - blocked_start);
+    if (sb.completed != completed_start || req_blocked_cycles - blocked_start < 300) begin
+      sb.fail($sformatf("with msh_vic stalled %0d dirty misses finished and msh_req was held off for %0d cycles",
+                        sb.completed - completed_start, req_blocked_cycles - blocked_start));
+    end
+    mesh.vic_hold = 0;
+    drain("dirty misses after a long msh_vic stall", 2000);
+    if (sb.victims - victims_start != 64) begin
+      sb.fail($sformatf("%0d victims after the burst of 64 dirty misses", sb.victims - victims_start));
+    end
   endtask
 
   // writeback: a stream of writebacks alone from owners of modified lines
@@ -931,7 +1023,7 @@ module lionfish_dcc_tb;
     int window;
     int owners [int];
     stream_base = 24'h040000;
-    stream_sets = 1400;
+    stream_sets = 1600;
     for (int i = 0; i < stream_sets; i++) begin
       int owner;
       owner = rng.below(8);
@@ -957,6 +1049,53 @@ module lionfish_dcc_tb;
     print_rate("writeback_rate", sb.line_writes - writes_start, window);
     void'(rate_at_least("writeback rate", sb.line_writes - writes_start, window, 0.495));
     drain("writebacks", 2000);
+
+    // Park a writeback in entry 15 behind a read of its set whose recall answer is held. Dirty
+    // misses whose victims msh_vic holds take entries 0 to 13 meanwhile.
+    mesh.vic_hold = 1;
+    for (int i = 0; i < 14; i++) begin
+      preload(24'h04f000 + 24'(i), 16'h0300, 1, DIR_I, 8'h00, rng.line());
+      mesh.request(2 + i % 4, OP_RD_S, line_key(16'h0301, 24'h04f000 + 24'(i)));
+    end
+    tick(30);
+    preload(24'h04f100, 16'h0400, 1, DIR_R, socket_bit(6), rng.line());
+    mesh.modify(6, line_key(16'h0400, 24'h04f100), rng.next());
+    mesh.hold_answers = 1;
+    mesh.request(1, OP_RD_S, line_key(16'h0401, 24'h04f100));
+    tick(2);
+    mesh.request(6, OP_WB, line_key(16'h0400, 24'h04f100));
+    tick(60);
+    mesh.vic_hold = 0;
+    for (int k = 0; k < 500 && sb.open_count > 2; k++) begin
+      tick();
+    end
+
+    // Measure the stream again while the parked writeback waits
+    for (int c = 0; c < 200 + window; c++) begin
+      if (c == 200) begin
+        writes_start = sb.line_writes;
+      end
+      while (mesh.requests.size() < 2 && index < stream_sets) begin
+        mesh.request(owners[index], OP_WB, line_key(stream_tag(index), stream_base + 24'(index)));
+        index++;
+      end
+      tick();
+    end
+    print_rate("writeback_rate_parked", sb.line_writes - writes_start, window);
+    void'(rate_at_least("writeback rate beside a parked writeback", sb.line_writes - writes_start, window, 0.495));
+    mesh.hold_answers = 0;
+    drain("writebacks after the parked one", 2000);
+
+    // Fill the tracker with writebacks while msh_rsp is stalled, so that every go-ahead waits at
+    // once, then release msh_rsp
+    mesh.rsp_hold = 1;
+    for (int i = 0; i < 40 && index < stream_sets; i++) begin
+      mesh.request(owners[index], OP_WB, line_key(stream_tag(index), stream_base + 24'(index)));
+      index++;
+    end
+    tick(200);
+    mesh.rsp_hold = 0;
+    drain("writebacks behind a stalled msh_rsp", 2000);
   endtask
 
   task automatic wait_for(string what, int limit, ref bit flag);
@@ -980,6 +1119,7 @@ module lionfish_dcc_tb;
     longint blocked_start;
     longint wb_block_start;
     longint b2b_start;
+    longint snoops_start;
 
     // Hold the answers to an ownership read while hits pass it
     set = 24'h050000;
@@ -1047,6 +1187,35 @@ module lionfish_dcc_tb;
       sb.fail("the acknowledgements of one entry did not arrive in consecutive cycles");
     end
 
+    // Hold the response of an ownership read while another socket reads the line, so that the
+    // recall must wait for the response and the held entry must not be taken again
+    set = 24'h056000;
+    preload(set, 16'h0eee, 0, DIR_I, 8'h00, rng.line());
+    key = line_key(16'h0eee, set);
+    stream_base = 24'h056100;
+    stream_sets = 16;
+    preload_stream(stream_base, stream_sets, 0, DIR_I, 0);
+    snoops_start = sb.snoops;
+    mesh.rsp_hold = 1;
+    mesh.request(1, OP_RD_X, key);
+    tick(2);
+    mesh.request(2, OP_RD_S, key);
+    for (int i = 0; i < stream_sets; i++) begin
+      mesh.request(4 + i % 4, OP_RD_S, line_key(stream_tag(i), stream_base + 24'(i)));
+    end
+    tick(150);
+    if (sb.snoops != snoops_start) begin
+      sb.fail("a recall left msh_snp while msh_rsp held the response of the line's owner");
+    end
+    mesh.rsp_hold = 0;
+    $display("cycle %0d: msh_rsp released after the ownership read", cycle);
+    drain("recall behind a held response", 1000);
+    if (sb.snoops - snoops_start != 1 || mesh.sockets[1].state_of(key) != LINE_I
+        || mesh.sockets[2].state_of(key) != LINE_S) begin
+      sb.fail($sformatf("after the held response: %0d snoops, socket 1 in state %0d, socket 2 in state %0d",
+                        sb.snoops - snoops_start, mesh.sockets[1].state_of(key), mesh.sockets[2].state_of(key)));
+    end
+
     // Fill the tracker with ownership reads that wait for acknowledgements
     stream_base = 24'h055000;
     for (int i = 0; i < 64; i++) begin
@@ -1100,6 +1269,8 @@ module lionfish_dcc_tb;
     longint line_a;
     longint line_b;
     longint stale_start;
+    longint go_start;
+    int filler;
 
     // Two writebacks of different lines in one set, stale one first
     set = 24'h070000;
@@ -1185,6 +1356,96 @@ module lionfish_dcc_tb;
     if (sb.stale_dropped - stale_start < 3) begin
       sb.fail("the writeback behind a recall was not dropped as stale");
     end
+
+    // Replace a partly modified line while its owner writes it back, so the partial writeback
+    // misses and is dropped, and read the line back from DDR5
+    set = 24'h070500;
+    preload(set, 16'h0107, 0, DIR_R, socket_bit(2), rng.line());
+    line_a = line_key(16'h0108, set);
+    line_b = line_key(16'h0107, set);
+    mesh.modify(2, line_b, 64'h0000_00FF_0000_F00F);
+    mesh.wb_delay_min = 30;
+    mesh.wb_delay_max = 30;
+    mesh.request(1, OP_RD_X, line_a);
+    tick(1);
+    mesh.request(2, OP_WB, line_b);
+    drain("partial writeback after its line was replaced", 500);
+    mesh.wb_delay_min = 1;
+    mesh.wb_delay_max = 1;
+    mesh.request(3, OP_RD_S, line_b);
+    drain("read of the replaced line", 500);
+    if (sb.stale_dropped - stale_start < 4) begin
+      sb.fail("the partial writeback of a replaced line was not dropped");
+    end
+
+    // Hold a miss's victim while the owner of the victim line writes it back: RSP_WB_GO must wait
+    // for the miss's entry, which is live until msh_vic takes the victim
+    set = 24'h070600;
+    preload(set, 16'h0109, 1, DIR_R, socket_bit(5), rng.line());
+    line_a = line_key(16'h010a, set);
+    line_b = line_key(16'h0109, set);
+    mesh.modify(5, line_b, rng.next());
+    go_start = sb.wb_go_count;
+    mesh.vic_hold = 1;
+    mesh.request(1, OP_RD_S, line_a);
+    tick(2);
+    mesh.request(5, OP_WB, line_b);
+    tick(150);
+    if (sb.wb_go_count != go_start) begin
+      sb.fail("RSP_WB_GO left while the older miss of its set waited for msh_vic");
+    end
+    mesh.vic_hold = 0;
+    drain("writeback behind a held victim", 500);
+    mesh.request(6, OP_RD_S, line_b);
+    drain("read of the held victim line", 500);
+
+    // Hold the recall answer of an older read while the owner writes the line back
+    set = 24'h070700;
+    preload(set, 16'h010b, 1, DIR_R, socket_bit(4), rng.line());
+    line_a = line_key(16'h010b, set);
+    mesh.modify(4, line_a, rng.next());
+    go_start = sb.wb_go_count;
+    mesh.hold_answers = 1;
+    mesh.request(1, OP_RD_S, line_a);
+    tick(2);
+    mesh.request(4, OP_WB, line_a);
+    tick(120);
+    if (sb.wb_go_count != go_start) begin
+      sb.fail("RSP_WB_GO left while the older read of its line waited for the recall answer");
+    end
+    mesh.hold_answers = 0;
+    drain("writeback behind a held recall answer", 500);
+    if (sb.stale_dropped - stale_start < 6) begin
+      sb.fail($sformatf("%0d writebacks dropped as stale in set_conflict, expected 6", sb.stale_dropped - stale_start));
+    end
+
+    // Repeat the writeback behind a held victim with the writeback in every higher entry. Dirty
+    // misses of other sets, whose victims msh_vic also holds, take the lower entries first.
+    filler = 0;
+    for (int held = 1; held <= 28; held++) begin
+      mesh.vic_hold = 1;
+      for (int i = 0; i < held; i++) begin
+        preload(24'h071000 + 24'(filler), 16'h0300, 1, DIR_I, 8'h00, rng.line());
+        mesh.request(int'(rng.below(4)) + 2, OP_RD_S, line_key(16'h0301, 24'h071000 + 24'(filler)));
+        filler++;
+      end
+      set = 24'h072000 + 24'(held);
+      preload(set, 16'h0200, 1, DIR_R, socket_bit(7), rng.line());
+      line_a = line_key(16'h0201, set);
+      line_b = line_key(16'h0200, set);
+      mesh.modify(7, line_b, rng.next());
+      tick(held + 4);
+      go_start = sb.wb_go_count;
+      mesh.request(1, OP_RD_S, line_a);
+      tick(2);
+      mesh.request(7, OP_WB, line_b);
+      tick(80);
+      if (sb.wb_go_count != go_start) begin
+        sb.fail($sformatf("RSP_WB_GO left behind %0d held entries while the older miss of its set waited for msh_vic", held));
+      end
+      mesh.vic_hold = 0;
+      drain($sformatf("writeback behind %0d held entries", held), 1000);
+    end
   endtask
 
   // Read the ring status registers and compare them with the model
@@ -1209,6 +1470,8 @@ module lionfish_dcc_tb;
     longint key;
     ring_write(REG_SCRUB_SET_LO, set[15:0]);
     ring_write(REG_SCRUB_SET_HI, {8'd0, set[23:16]});
+    ring_expect(REG_SCRUB_SET_LO, set[15:0], "SCRUB_SET_LO");
+    ring_expect(REG_SCRUB_SET_HI, {8'd0, set[23:16]}, "SCRUB_SET_HI");
     void'(sb.accept_scrub(set));
     ring_write(REG_COMMAND, clear ? 16'h0003 : 16'h0001);
     if (clear) begin
@@ -1261,9 +1524,17 @@ module lionfish_dcc_tb;
   task automatic run_poison();
     logic [23:0] bad;
     logic [23:0] other_bad;
+    logic [23:0] transient;
     longint line_a;
     longint line_b;
+    longint line_c;
+    longint line_d;
+    longint poisoned_start;
+    logic [23:0] busy_set;
+    logic [15:0] value;
+    int status;
     int flips;
+    int pairs;
 
     // Poison a set whose line socket 3 owns and has modified
     bad = 24'h0a0000;
@@ -1306,7 +1577,69 @@ module lionfish_dcc_tb;
     end
     check_status("after corrected words");
 
-    // Scrub both sets and serve them again
+    // Poison a set for every pair of flipped bits, over words with random tags and vectors
+    stream_base = 24'h0a3000;
+    poisoned_start = sb.poisoned;
+    pairs = 0;
+    for (int first = 0; first < 64; first++) begin
+      for (int second = first + 1; second < 64; second++) begin
+        logic [15:0] tag;
+        tag = 16'(rng.next());
+        preload(stream_base + 24'(pairs), tag, rng.chance(50), DIR_S, 8'(rng.next()), rng.line());
+        corrupt(stream_base + 24'(pairs), (64'(1) << first) | (64'(1) << second));
+        mesh.request(rng.below(8), OP_RD_S, line_key(tag, stream_base + 24'(pairs)));
+        pairs++;
+      end
+      tick(24);
+    end
+    drain("reads with double-bit errors", 3000);
+    if (sb.poisoned - poisoned_start != pairs) begin
+      sb.fail($sformatf("%0d of %0d reads with double-bit errors poisoned", sb.poisoned - poisoned_start, pairs));
+    end
+
+    // Scrub a set whose miss waits for its fill: SCRUB_BUSY reads 1 at once, and a second scrub
+    // is refused after the first transfer has closed
+    busy_set = 24'h0a2000;
+    preload(busy_set, 16'h0c01, 0, DIR_I, 8'h00, rng.line());
+    line_d = line_key(16'h0c02, busy_set);
+    mesh.fill_latency_min = 800;
+    mesh.fill_latency_max = 800;
+    mesh.request(4, OP_RD_S, line_d);
+    for (int k = 0; k < 200 && mesh.sockets[4].state_of(line_d) != LINE_S; k++) begin
+      tick();
+    end
+    mesh.silent_drop(4, line_d);
+    ring_write(REG_SCRUB_SET_LO, busy_set[15:0]);
+    ring_write(REG_SCRUB_SET_HI, {8'd0, busy_set[23:16]});
+    void'(sb.accept_scrub(busy_set));
+    ring_write(REG_COMMAND, 16'h0001);
+    ring_read(REG_STATUS, value);
+    if (!value[STATUS_SCRUB_BUSY]) begin
+      sb.fail($sformatf("STATUS reads %04h right after a SCRUB, without SCRUB_BUSY", value));
+    end
+    ring_tick(20);
+    ring_access(RING_WRITE, REG_COMMAND, 16'h0001, status, value);
+    if (status != RING_REFUSED) begin
+      sb.fail($sformatf("a second SCRUB while the first waits behind a miss gave status %0d, expected refused", status));
+    end
+    ring_read(REG_STATUS, value);
+    if (!value[STATUS_SCRUB_BUSY] || !value[STATUS_REFUSED]) begin
+      sb.fail($sformatf("STATUS reads %04h after a refused SCRUB, expected SCRUB_BUSY and REFUSED", value));
+    end
+    ring_write(REG_COMMAND, 16'h0004);
+    mesh.fill_latency_min = 4;
+    mesh.fill_latency_max = 4;
+    drain("scrub behind a miss", 1500);
+    for (int k = 0; k < 20 && value[STATUS_SCRUB_BUSY]; k++) begin
+      ring_read(REG_STATUS, value);
+    end
+    if (value[STATUS_SCRUB_BUSY] || value[STATUS_REFUSED]) begin
+      sb.fail($sformatf("STATUS reads %04h after the scrub behind a miss", value));
+    end
+    mesh.request(5, OP_RD_S, line_d);
+    drain("read after the scrub behind a miss", 500);
+
+    // Scrub the sets and serve them again
     scrub(bad, 0);
     mesh.request(1, OP_RD_S, line_a);
     mesh.request(2, OP_RD_X, line_key(16'h0b11, bad + 0));
@@ -1317,6 +1650,29 @@ module lionfish_dcc_tb;
     drain("read after scrub and clear", 500);
     check_status("after scrub and clear");
     ring_forwarding();
+    ring_plain_registers();
+
+    // Flip two bits of one read only: the set stays poisoned although later reads are clean
+    transient = 24'h0a0002;
+    preload(transient, 16'h0a13, 1, DIR_R, socket_bit(6), rng.line());
+    line_c = line_key(16'h0a13, transient);
+    mesh.modify(6, line_c, rng.next());
+    chan.flip_next[int'(transient)] = (64'(1) << 3) | (64'(1) << 17);
+    poisoned_start = sb.poisoned;
+    mesh.request(1, OP_RD_S, line_c);
+    drain("read with a double-bit error on the link", 500);
+    mesh.request(2, OP_RD_X, line_c);
+    mesh.request(6, OP_WB, line_c);
+    mesh.request(3, OP_RD_S, line_key(16'h0b13, transient));
+    drain("clean reads of a poisoned set", 500);
+    if (sb.poisoned - poisoned_start != 4) begin
+      sb.fail($sformatf("%0d of 4 requests poisoned after one double-bit error", sb.poisoned - poisoned_start));
+    end
+
+    check_status("after a double-bit error on the link");
+    scrub(transient, 1);
+    mesh.request(2, OP_RD_X, line_c);
+    drain("read after the scrub of a set poisoned once", 500);
   endtask
 
   // ring_reset: each reset alone and both together, in each ring cycle of a command transfer
@@ -1341,8 +1697,6 @@ module lionfish_dcc_tb;
   endtask
 
   task automatic ring_reset_pulse(bit first_access);
-    int status;
-    logic [15:0] value;
     rst_ring_n = 1'b0;
     #(0.01);
     if (ring_out_valid) begin
@@ -1354,10 +1708,25 @@ module lionfish_dcc_tb;
     rst_ring_n = 1'b1;
     expect_refused = 0;
     if (first_access) begin
-      ring_access(RING_READ, REG_ID, 16'(ring_rng.next()), status, value, 0, 1);
-      if (status != RING_DONE || value != 16'h4C46) begin
-        sb.fail($sformatf("ID read in the first ring cycle after rst_ring_n gave status %0d value %04h", status, value));
-      end
+      ring_first_access("rst_ring_n");
+    end
+  endtask
+
+  // Offer a CHANNEL write at clk_ring edges 1 and 2 after the ring reset pin rises, which the
+  // node must drop, and read ID with a header at edge 3, the first that the node takes. The
+  // caller releases the pin half a nanosecond after a falling edge.
+  task automatic ring_first_access(string after);
+    int status;
+    logic [15:0] value;
+    ring_out_words.delete();
+    ring_in_valid = 1'b1;
+    ring_in_data = ring_header(RING_WRITE, RING_PENDING, 0, REG_CHANNEL);
+    @(negedge clk_ring);
+    ring_in_data = {10'd0, 6'(model.channel + 6'd1)};
+    @(negedge clk_ring);
+    ring_access(RING_READ, REG_ID, 16'(ring_rng.next()), status, value, 0, 1);
+    if (status != RING_DONE || value != 16'h4C46) begin
+      sb.fail($sformatf("ID read from the third clk_ring edge after %s gave status %0d value %04h", after, status, value));
     end
   endtask
 
@@ -1436,10 +1805,7 @@ module lionfish_dcc_tb;
           #(0.5);
           rst_ring_n = 1'b1;
           expect_refused = 0;
-          ring_access(RING_READ, REG_ID, 16'(ring_rng.next()), status, value, 0, 1);
-          if (status != RING_DONE || value != 16'h4C46) begin
-            sb.fail($sformatf("ID read in the first ring cycle after both resets gave status %0d value %04h", status, value));
-          end
+          ring_first_access("both resets");
         end
       end
     join
@@ -1485,6 +1851,10 @@ module lionfish_dcc_tb;
     expected[STATUS_REFUSED] = expect_refused;
     ring_expect(REG_STATUS, expected, $sformatf("STATUS after %s", kind_name));
     ring_expect(REG_CE_COUNT, 16'(model.ce_count), $sformatf("CE_COUNT after %s", kind_name));
+    if (command == 1) begin
+      ring_expect(REG_SCRUB_SET_LO, kind == 1 ? scrub_set[15:0] : 16'h0000, $sformatf("SCRUB_SET_LO after %s", kind_name));
+      ring_expect(REG_SCRUB_SET_HI, kind == 1 ? {8'd0, scrub_set[23:16]} : 16'h0000, $sformatf("SCRUB_SET_HI after %s", kind_name));
+    end
     if (expect_refused) begin
       ring_write(REG_COMMAND, 16'h0004);
       expect_refused = 0;
@@ -1606,6 +1976,7 @@ module lionfish_dcc_tb;
     mesh.fill_latency_max = 20;
     mesh.req_gap_percent = 20;
     mesh.wb_random_order = 1;
+    mesh.deliver_delay_max = 6;
     chan.latency_min = 24;
     chan.latency_max = 40;
     chan.credit_delay_min = 1;
@@ -1630,6 +2001,16 @@ module lionfish_dcc_tb;
   // mem_reset: rst_mem_n in mid-traffic and while transfers are offered
   task automatic run_mem_reset();
     longint served;
+    longint poisoned_start;
+    logic [23:0] marked;
+
+    // Poison a set before the resets, so that its marker poisons a read after them
+    marked = 24'h09f000;
+    preload(marked, 16'h0d01, 0, DIR_I, 8'h00, rng.line());
+    corrupt(marked, (64'(1) << 9) | (64'(1) << 30));
+    mesh.request(2, OP_RD_S, line_key(16'h0d01, marked));
+    drain("read of a set to poison", 500);
+
     stream_base = 24'h090000;
     stream_sets = 512;
     preload_stream(stream_base, stream_sets, 1, DIR_S, 1);
@@ -1668,6 +2049,56 @@ module lionfish_dcc_tb;
     if (first_cycle_transfers < 2) begin
       sb.fail($sformatf("a request was taken in the first ready cycle after %0d of 2 resets", first_cycle_transfers));
     end
+    poisoned_start = sb.poisoned;
+    mesh.request(3, OP_RD_X, line_key(16'h0d02, marked));
+    drain("read of the poisoned set after the resets", 500);
+    if (sb.poisoned - poisoned_start != 1) begin
+      sb.fail("a set poisoned before rst_mem_n was served as clean after it");
+    end
+    scan_mode_check();
+  endtask
+
+  // Hold scan_clk, enter scan mode and release both resets: no register may move on clk_mem or
+  // clk_ring, and the ready outputs rise once scan_clk runs. Then leave scan mode through both
+  // resets at their minimum length.
+  task automatic scan_mode_check();
+    offer_in_reset = 0;
+    chan.beats_in_reset = 0;
+    scan_clk_run = 0;
+    tick(4);
+    rst_ring_n = 1'b0;
+    mem_reset_begin(64);
+    scan_mode = 1'b1;
+    #(64 * period_ns);
+    rst_mem_n = 1'b1;
+    rst_ring_n = 1'b1;
+    tick(40);
+    if (msh_req_ready || msh_wb_ready) begin
+      sb.fail("in scan mode msh_req_ready or msh_wb_ready rose with scan_clk held");
+    end
+    scan_clk_run = 1;
+    repeat (4) @(posedge scan_clk);
+    #(0.1);
+    if (!msh_req_ready || !msh_wb_ready) begin
+      sb.fail("in scan mode msh_req_ready and msh_wb_ready were not high after 4 scan_clk edges");
+    end
+    $display("cycle %0d: scan mode checked, leaving it through both resets", cycle);
+    rst_ring_n = 1'b0;
+    rst_mem_n = 1'b0;
+    #(0.01);
+    check_reset_outputs("rst_mem_n asserted in scan mode");
+    scan_mode = 1'b0;
+    fork
+      begin
+        #(64 * period_ns - 0.01);
+        mem_reset_end();
+      end
+      begin
+        #(8 * ring_period_ns - 0.01);
+        rst_ring_n = 1'b1;
+      end
+    join
+    ring_tick(20);
   endtask
 
   task automatic wait_for_offers();
@@ -1714,21 +2145,32 @@ module lionfish_dcc_tb;
       "dirty_miss": max_cycles = 9000;
       "random": max_cycles = 12000;
       "ring_reset": max_cycles = 60000;
+      "set_conflict": max_cycles = 20000;
+      "poison": max_cycles = 16000;
       default: max_cycles = 8000;
     endcase
 
-    // Reset both domains
-    #(2.0);
+    // Reset both domains together, each for its minimum length. With +verilator+rand+reset+2
+    // every register starts from a random value.
+    #(2.0 + 0.01 * real'(rng.below(125)));
     rst_mem_n = 1'b0;
     rst_ring_n = 1'b0;
     mem_in_reset = 1;
     started = 1;
     #(0.01);
     check_reset_outputs("at the first rst_mem_n");
-    tick(100);
-    rst_mem_n = 1'b1;
-    rst_ring_n = 1'b1;
-    release_pending = 1;
+    fork
+      begin
+        #(64 * period_ns - 0.01);
+        rst_mem_n = 1'b1;
+        release_pending = 1;
+      end
+      begin
+        #(8 * ring_period_ns - 0.01);
+        rst_ring_n = 1'b1;
+      end
+    join
+    $display("both resets released after %0.2f ns", $realtime - 2.0);
     ring_tick(20);
     ring_expect(REG_ID, 16'h4C46, "ID");
     set_channel(6'(1 + rng.below(63)));

@@ -1,12 +1,18 @@
 # Top-level testbench runs
 
-BENCH_BUILD ?= build/bench
+SHELL := bash
+PYTHON ?= python3
+BUILD ?= build/bench
+BENCH_BUILD ?= $(BUILD)
 BENCH_THREADS ?= 4
 BENCH_RTL := rtl/lf_pkg.sv $(filter-out rtl/lf_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard models/*.sv)
 BENCH_TB := tb/lf_ref_model.sv tb/lf_tb_env.sv tb/lionfish_dcc_tb.sv
-BENCH_RUNS := workload dirty_miss writeback snoop rsp_stall poison set_conflict mem_reset ring_reset random
+BENCH_PERIOD := +period_ns=1.25
 
-.PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS))
+# Take the runs from design.json, one line of plusargs each
+bench_runs = $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+.PHONY: bench bench-build bench-one bench-seeds
 
 bench-build: $(BENCH_BUILD)/lionfish_dcc_tb
 
@@ -16,27 +22,39 @@ $(BENCH_BUILD)/lionfish_dcc_tb: $(BENCH_RTL) $(BENCH_TB)
 		--timescale 1ns/1ps --top-module lionfish_dcc_tb -Mdir $(BENCH_BUILD)/obj \
 		-o $(abspath $@) $(BENCH_RTL) $(BENCH_TB)
 
-# Run one test, for example make bench-snoop, or with SEED=7 for another stimulus. Without SEED
-# the runs take the seeds of design.json.
-SEED ?=
-bench_seed = $(if $(SEED),+seed=$(SEED),$(if $(filter random,$(1)),+seed=3,+seed=1))
-
-$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BUILD)/lionfish_dcc_tb
-	$(BENCH_BUILD)/lionfish_dcc_tb +test=$* $(call bench_seed,$*) +period_ns=1.25 +verilator+quiet \
-		| tee $(BENCH_BUILD)/$*.log
-	grep -q '^BENCH PASS$$' $(BENCH_BUILD)/$*.log
-
-# Run every test and close with one count line
+# Run every run of design.json and close with one count line
 bench: $(BENCH_BUILD)/lionfish_dcc_tb
 	@passed=0; failed=0; \
-	for run in $(BENCH_RUNS); do \
-	  seed=$(if $(SEED),$(SEED),1); if [ -z "$(SEED)" ] && [ $$run = random ]; then seed=3; fi; \
-	  $(BENCH_BUILD)/lionfish_dcc_tb +test=$$run +seed=$$seed +period_ns=1.25 +verilator+quiet \
-	    > $(BENCH_BUILD)/$$run.log 2>&1; \
-	  if grep -q '^BENCH PASS$$' $(BENCH_BUILD)/$$run.log; then \
-	    passed=$$((passed + 1)); echo "bench: $$run passed"; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  log=$(BENCH_BUILD)/$$(echo "$$name" | tr '=,+' '-_-').log; \
+	  $(BENCH_BUILD)/lionfish_dcc_tb $$args $(BENCH_PERIOD) +verilator+quiet > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); echo "bench: $$name passed"; \
 	  else \
-	    failed=$$((failed + 1)); echo "bench: $$run failed: $$(grep -m1 '^BENCH FAIL' $(BENCH_BUILD)/$$run.log)"; \
+	    failed=$$((failed + 1)); echo "bench: $$name failed: $$(grep -m1 '^BENCH FAIL' $$log || tail -n 1 $$log)"; \
+	  fi; \
+	done < <($(bench_runs)); \
+	echo "bench: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Run one test with any plusargs, for example make -f tests/bench.mk bench-one ARGS="+test=snoop +trace"
+ARGS ?= +test=workload +seed=1
+bench-one: $(BENCH_BUILD)/lionfish_dcc_tb
+	$(BENCH_BUILD)/lionfish_dcc_tb $(ARGS) $(BENCH_PERIOD) +verilator+quiet | tee $(BENCH_BUILD)/one.log
+	test "$$(grep -v '^- ' $(BENCH_BUILD)/one.log | tail -n 1)" = "BENCH PASS"
+
+# Run the random test over the seeds of tests/cases/random_seeds.txt, each from a random start
+bench-seeds: $(BENCH_BUILD)/lionfish_dcc_tb
+	@passed=0; failed=0; \
+	for seed in $$(grep -v '^#' tests/cases/random_seeds.txt); do \
+	  log=$(BENCH_BUILD)/random-seed-$$seed.log; \
+	  $(BENCH_BUILD)/lionfish_dcc_tb +test=random +seed=$$seed +verilator+rand+reset+2 +verilator+seed+$$seed \
+	    $(BENCH_PERIOD) +verilator+quiet > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); echo "bench: random seed $$seed passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "bench: random seed $$seed failed: $$(grep -m1 '^BENCH FAIL' $$log || tail -n 1 $$log)"; \
 	  fi; \
 	done; \
 	echo "bench: $$passed passed, $$failed failed"; \
