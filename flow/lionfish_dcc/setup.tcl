@@ -49,7 +49,10 @@ set place_repair_moves {unbuffer sizeup swap buffer vt_swap}
 
 # routing
 set route_bottom_layer M2
-set route_layer_adjustments {M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
+# Take a little capacity from M2 to M4 only, which moves wires up to M5 to M7
+# at 0.5% more wire. A uniform 0.25, or 0.5 on M2 graded down, made the global
+# router detour around the tracker and the mesh band for over 20 minutes.
+set route_layer_adjustments {M2 0.15 M3 0.10 M4 0.05 M5 0.0 M6 0.0 M7 0.0}
 
 # clock tree, in SLVT to keep the insertion delay under 350 ps at SS
 set clock_schedule $::env(FLOW_DIR)/$::env(BLOCK)/skew_schedule.csv
@@ -59,10 +62,11 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_tree_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_sink_cluster 24
 set clock_cluster_diameter 40
+set clock_branch_diameter 80
 set clock_gate_master ICGx5_ASAP7_75t_SL
 set clock_leaf_buffer BUFx12_ASAP7_75t_SL
 set clock_branch_buffer BUFx16f_ASAP7_75t_SL
-set clock_branch_fanout 8
+set clock_branch_fanout 12
 set clock_pad_buffer BUFx2_ASAP7_75t_L
 set clock_insertion_target 300
 set clock_tap_tolerance 10

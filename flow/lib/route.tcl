@@ -1,0 +1,127 @@
+# Routing step
+
+source $::env(FLOW_DIR)/lib/open.tcl
+read_db $out_dir/cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+source $kit_dir/setRC.tcl
+set_dont_use $kit_dont_use
+
+set block [ord::get_db_block]
+set report [open $out_dir/route.report.txt w]
+proc report_line {text} {
+  upvar #0 report report
+  puts $text
+  puts $report $text
+  flush $report
+}
+proc report_timing_lines {stage} {
+  foreach corner $::kit_corners {
+    set scene [sta::find_scene $corner]
+    report_line [format "%s %s setup WNS: %.1f ps, TNS: %.1f ps, hold WNS: %.1f ps" $stage $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+}
+
+# Route on M2 and up; M1 serves only for pin access
+set top_layer [lindex $signal_layers 1]
+set_routing_layers -signal $route_bottom_layer-$top_layer -clock $route_bottom_layer-$top_layer
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally. Keep going through congestion so that the report and the
+# picture show where it lies; the overflow check below stops the stage.
+set start [clock seconds]
+utl::redirectStringBegin
+global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -verbose
+set log [utl::redirectStringEnd]
+puts -nonewline $log
+report_line "global route time: [expr {[clock seconds] - $start}] s"
+set overflow ""
+foreach line [split $log "\n"] {
+  if {[regexp {^(M[0-9]+|Total)\s+[0-9]+\s+[0-9]+\s+[0-9.]+%} $line]} {
+    report_line "global route usage: $line"
+  }
+  regexp {^Total\s.*/\s*([0-9]+)\s*$} $line -> overflow
+}
+if {$overflow eq ""} {
+  utl::error FLW 501 "global route: no overflow figure in the router's congestion report"
+}
+report_line "global route overflow: $overflow"
+
+# Write the die, the SRAMs with the layers that they block, and the usage of
+# each gcell for the congestion picture
+set congestion [open $out_dir/congestion.csv w]
+puts $congestion "kind,direction,x0,y0,x1,y1,capacity,usage"
+set die [$block getDieArea]
+puts $congestion "die,,[$die xMin],[$die yMin],[$die xMax],[$die yMax],0,0"
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set blocked [lsort -unique [lmap box [$master getObstructions] {[$box getTechLayer] getName}]]
+    set box [$inst getBBox]
+    puts $congestion "macro,$blocked,[$box xMin],[$box yMin],[$box xMax],[$box yMax],0,0"
+  }
+}
+set grid [$block getGCellGrid]
+set grid_x [concat [$grid getGridX] [$die xMax]]
+set grid_y [concat [$grid getGridY] [$die yMax]]
+foreach layer [[$block getTech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  set name [$layer getName]
+  set direction [$layer getDirection]
+  for {set i 0} {$i < [llength $grid_x] - 1} {incr i} {
+    set x0 [lindex $grid_x $i]
+    set x1 [lindex $grid_x [expr {$i + 1}]]
+    for {set j 0} {$j < [llength $grid_y] - 1} {incr j} {
+      set capacity [$grid getCapacity $layer $i $j]
+      if {$capacity > 0} {
+        puts $congestion "$name,$direction,$x0,[lindex $grid_y $j],$x1,[lindex $grid_y [expr {$j + 1}]],$capacity,[$grid getUsage $layer $i $j]"
+      }
+    }
+  }
+}
+close $congestion
+exec $::env(PYTHON_EXE) [file dirname $::env(FLOW_DIR)]/scripts/congestion_picture.py \
+  $out_dir/congestion.csv $out_dir/congestion.png >@ stdout 2>@ stderr
+
+# Repair antennas. The kit's LEF has neither antenna rules nor a diode, so
+# this only warns (GRT-0246); the check follows the detailed route.
+repair_antennas
+
+# Stop on any overflow, keeping the database for a look at the congestion
+if {$overflow > 0} {
+  write_db $out_dir/global_route.failed.odb
+  utl::error FLW 502 "global route: overflow $overflow, see $out_dir/congestion.rpt"
+}
+
+# Time the design on global-route parasitics
+estimate_parasitics -global_routing
+report_timing_lines "global route"
+report_checks -scenes slow -path_delay max -group_path_count 20 -sort_by_slack \
+  -fields {fanout capacitance slew} -format full_clock_expanded > $out_dir/global_route.paths.txt
+write_db $out_dir/global_route.odb
+
+# Route in detail on more threads
+set_thread_count $::env(ROUTE_THREADS)
+set start [clock seconds]
+detailed_route -output_drc $out_dir/route.drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+set_thread_count $::env(THREADS)
+report_line "detailed route time: [expr {[clock seconds] - $start}] s"
+report_line "detailed route violations: $violations"
+check_antennas -report_file $out_dir/antenna.route.txt
+report_line "detailed route antenna violations: [ant::antenna_violation_count]"
+
+# Stop on any violation, keeping the database for a look at the markers
+if {$violations > 0} {
+  write_db $out_dir/route.failed.odb
+  utl::error FLW 503 "detailed route: $violations violations, see $out_dir/route.drc.rpt"
+}
+write_db $out_dir/route.odb
+close $report
