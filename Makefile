@@ -176,6 +176,37 @@ $(VIEWS)/$(BLOCK).lef: $(BUILD)/views.stamp
 
 views: $(VIEWS)/$(BLOCK).lef
 
+# whole sign-off: every stage to GDS and the views, the sign-off command, then
+# the project's own checks. Each step runs even after a failure, and the last
+# line counts them.
+.PHONY: signoff
+SIGNOFF_CONFIG := signoff/$(BLOCK).toml
+SIGNOFF_OUT := build/signoff/$(BLOCK)
+OWN_CHECKS := check-floorplan scan-sim four-state check-cells skew-report
+
+signoff: views
+	@mkdir -p $(SIGNOFF_OUT)
+	@passed=0; failed=0; \
+	echo "signoff: signoff run $(SIGNOFF_CONFIG)"; \
+	if signoff run $(SIGNOFF_CONFIG) -j $(THREADS) > build/signoff.log 2>&1 \
+	  && grep -q '^SIGNOFF PASS' build/signoff.log; then \
+	  passed=$$((passed + 1)); \
+	else \
+	  failed=$$((failed + 1)); \
+	fi; \
+	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' build/signoff.log; \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: $$check"; \
+	  if $(MAKE) --no-print-directory $$check SKEW_DB=$(BUILD)/final.odb SKEW_SPEF=$(BUILD)/final.spef \
+	    > build/signoff-$$check.log 2>&1; then \
+	    passed=$$((passed + 1)); tail -2 build/signoff-$$check.log; echo "signoff: $$check passed"; \
+	  else \
+	    failed=$$((failed + 1)); tail -15 build/signoff-$$check.log; echo "signoff: $$check failed"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # scan shift, four-state reset and cell checks
 .PHONY: scan-sim four-state check-cells
 ODB ?= $(BUILD)/final.odb
