@@ -31,6 +31,11 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# Registers clocked early by the skew schedule (flow/lionfish_dcc/skew_schedule.csv)
+[[timing.offset]]
+name = ["ch_cmd_*", "ch_rd_credit*"]
+reason = "the channel command and read credit outputs are timed against the clock pin with 810 ps outside, so this block's insertion delay counts; their registers are clocked 100 ps early at SS (60 ps at FF) to leave the clock-to-output and output buffer inside the 440 ps"
+
 # SRAM
 [[macro]]
 name = "fakeram7_64x256"
