@@ -81,8 +81,8 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 
 place: $(BUILD)/place.odb
 
-# clock tree with the skew schedule and timing repair, then shift-mode hold
-# repair with one corner loaded a session
+# clock tree with the skew schedule and timing repair, then hold repair in each
+# mode, checked with one corner loaded a session
 .PHONY: cts skew-report
 SHIFT_SDC := constraints/shift.sdc
 SCHEDULE := $(FLOW)/$(BLOCK)/skew_schedule.csv
@@ -92,10 +92,13 @@ $(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
 
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(call run,cts,$(OPENROAD) $(FLOW)/lib/clock.tcl)
-	$(call run,cts_shift_slow,SHIFT_CORNER=slow SHIFT_SDC=$(SHIFT_SDC) $(OPENROAD) $(FLOW)/lib/clock.tcl)
-	$(call run,cts_shift_fast,SHIFT_CORNER=fast SHIFT_SDC=$(SHIFT_SDC) $(OPENROAD) $(FLOW)/lib/clock.tcl)
+	$(call run,cts_hold_func,HOLD_SDC=$(SDC) $(OPENROAD) $(FLOW)/lib/clock.tcl)
+	$(call run,cts_hold_shift,HOLD_SDC=$(SHIFT_SDC) $(OPENROAD) $(FLOW)/lib/clock.tcl)
+	@for sdc in $(SDC) $(SHIFT_SDC); do for corner in slow fast; do \
+	  CHECK_SDC=$$sdc CHECK_CORNER=$$corner $(OPENROAD) $(FLOW)/lib/clock.tcl 2>&1 | grep '^check' || exit 1; \
+	done; done
 	@cat $(BUILD)/cts.report.txt
-	@grep -h '^shift' $(BUILD)/cts_shift_slow.log $(BUILD)/cts_shift_fast.log
+	@grep -h '^hold' $(BUILD)/cts_hold_func.log $(BUILD)/cts_hold_shift.log
 
 cts: $(BUILD)/cts.odb
 

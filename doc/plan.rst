@@ -458,8 +458,12 @@ FF, one corner a session, and writes the report handed to the top level
 
 Scan shift runs through the same tree. The chains are stitched by clock group, and a chain that
 passes from an early group to a later one gets a lockup latch or is checked for hold in ``shift``
-at both corners. The flow repairs shift-mode hold after the tree with one corner loaded a session,
-as sign-off times it.
+at both corners. Because ``scan_clk`` drives both trees in shift mode, the ``clk_ring`` tree is
+delayed at its root to the ``clk_mem`` mean. The flow repairs hold in each mode with both corners
+loaded, so that no hold fix breaks setup at the other corner, and then checks each mode with one
+corner loaded a session, as sign-off times it. Hold repair leaves the paths from port registers to
+output ports alone, because a hold buffer shared with the scan path there would spend the output
+budget of a register clocked early.
 
 Floorplan
 ---------

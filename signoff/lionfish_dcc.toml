@@ -33,8 +33,8 @@ output_ns = [0.0, 5.0]
 
 # Registers clocked early by the skew schedule (flow/lionfish_dcc/skew_schedule.csv)
 [[timing.offset]]
-name = ["ch_cmd_*", "ch_rd_credit*"]
-reason = "the channel command and read credit outputs are timed against the clock pin with 810 ps outside, so this block's insertion delay counts; their registers are clocked 100 ps early at SS (60 ps at FF) to leave the clock-to-output and output buffer inside the 440 ps"
+name = ["ch_cmd_*"]
+reason = "the channel command outputs, and ch_rd_credit, which leaves from the ch_cmd_rd_valid register, are timed against the clock pin with 810 ps outside, so this block's insertion delay counts; their registers are clocked 100 ps early at SS (60 ps at FF) to leave the clock-to-output and output buffer inside the 440 ps"
 
 # SRAM
 [[macro]]

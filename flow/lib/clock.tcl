@@ -1,37 +1,76 @@
 # Clock tree and timing repair
 
-# Repair shift-mode hold with one corner loaded, as sign-off times it
-if {[info exists ::env(SHIFT_CORNER)]} {
+# Keep hold repair off the nets from port registers to output ports. A hold
+# buffer there, shared with the scan path, would cost the output budget of a
+# register clocked early, and shift mode strobes those outputs at the mean.
+proc keep_port_paths {keep} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+      $net setDoNotTouch $keep
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set input [[$driver getInst] findITerm A]
+      if {![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] || $input eq "NULL"} break
+      set net [$input getNet]
+    }
+  }
+}
+
+# Check one mode with one corner loaded, as sign-off times it
+if {[info exists ::env(CHECK_CORNER)]} {
   source $::env(FLOW_DIR)/lib/kit.tcl
   source $::env(FLOW_DIR)/$::env(BLOCK)/setup.tcl
-  set out_dir $::env(OUT_DIR)
-  set corner $::env(SHIFT_CORNER)
+  set corner $::env(CHECK_CORNER)
+  set mode [file rootname [file tail $::env(CHECK_SDC)]]
   set_thread_count $::env(THREADS)
   suppress_message STA 1212
-  read_db $out_dir/cts.odb
+  read_db $::env(OUT_DIR)/cts.odb
   foreach lib $kit_libs($corner) {
     read_liberty $lib
   }
   read_liberty $macro_lib
   set ::clock_tree_built 1
-  read_sdc $::env(SHIFT_SDC)
+  read_sdc $::env(CHECK_SDC)
   source $kit_dir/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
-  set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts [format "shift %s hold WNS before repair: %.1f ps" $corner $hold_before]
+  puts [format "check %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $mode $corner \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end \
+    > $::env(OUT_DIR)/cts.hold.$mode.$corner.txt
+  exit
+}
 
+# Repair hold of one mode with both corners loaded, so that a hold fix at one
+# corner is never a setup miss at the other
+if {[info exists ::env(HOLD_SDC)]} {
+  source $::env(FLOW_DIR)/lib/open.tcl
+  set mode [file rootname [file tail $::env(HOLD_SDC)]]
+  read_db $out_dir/cts.odb
+  set ::clock_tree_built 1
+  read_constraints $::env(HOLD_SDC)
+  source $kit_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
   set_dont_use $kit_dont_use
-  unset_dont_use $hold_cells
+  estimate_parasitics -placement
+  puts [format "hold %s: WNS before repair %.1f ps" $mode [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
   set cells_before [llength [[ord::get_db_block] getInsts]]
+  unset_dont_use $hold_cells
+  keep_port_paths 1
   repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
+  keep_port_paths 0
+  set_dont_use $hold_cells
   set added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
+  global_connect
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement
-  puts [format "shift %s hold WNS after repair: %.1f ps, %d cells added" \
-    $corner [sta::time_sta_ui [sta::worst_slack_cmd min]] $added]
-  puts [format "shift %s setup WNS: %.1f ps" $corner [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  puts [format "hold %s: WNS after repair %.1f ps, %d cells added, setup WNS %.1f ps" $mode \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] $added [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   write_db $out_dir/cts.odb
   exit
 }
@@ -306,22 +345,22 @@ foreach inst $fixed {
 }
 set_propagated_clock [all_clocks]
 
-# Midpoint of the early and late slow-corner arrival of clk_mem's rising edge, in ps
-proc arrival {pin} {
+# Midpoint of the early and late slow-corner arrival of a clock's rising edge, in ps
+proc arrival {pin {clock clk_mem}} {
   set vertex [lindex [$pin vertices] 0]
   set found {}
   foreach side {min max} {
     set paths [$vertex path_iterator rise $side]
     while {[$paths has_next]} {
       set path [$paths next]
-      if {[regexp {^\S+ slow \S+ clk_mem \^ \(clock prop\)} [$path tag]]} {
+      if {[regexp "^\\S+ slow \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} {
         lappend found [$path arrival]
       }
     }
     $paths finish
   }
   if {![llength $found]} {
-    utl::error FLW 406 "no clk_mem arrival at [get_full_name $pin]"
+    utl::error FLW 406 "no $clock arrival at [get_full_name $pin]"
   }
   return [expr {([tcl::mathfunc::min {*}$found] + [tcl::mathfunc::max {*}$found]) / 2 * 1e12}]
 }
@@ -524,6 +563,19 @@ foreach pin $plain_sinks {
 }
 puts "clock: $padded early registers padded"
 
+# Delay the clk_ring tree to the clk_mem mean. Scan shift clocks both trees
+# from scan_clk, and the chains and the ring crossings then see no skew.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set ring_sinks [all_registers -clock_pins -clock clk_ring]
+set ring_mean [mean [lmap pin $ring_sinks {arrival $pin clk_ring}]]
+set ring_steps [expr {max(0, round(($target - $ring_mean) / $root_step_ps))}]
+add_chain [$root_buffers(clk_ring) findITerm Y] $ring_steps $clock_root_buffer clock_ring_delay
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+puts [format "clock: clk_ring mean %.1f ps, %.1f ps after %d delay buffers, clk_mem mean %.1f ps" \
+  $ring_mean [mean [lmap pin $ring_sinks {arrival $pin clk_ring}]] $ring_steps $target]
+
 # Legalize the clock cells, so that timing repair sees their final places
 detailed_placement
 
@@ -545,7 +597,9 @@ repair_design
 # later step undoes it
 set cells_before [dict create {*}[concat {*}[lmap inst [$block getInsts] {list [$inst getName] 1}]]]
 unset_dont_use $hold_cells
+keep_port_paths 1
 repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
+keep_port_paths 0
 set_dont_use $hold_cells
 set hold_names [lmap inst [$block getInsts] {
   if {[dict exists $cells_before [$inst getName]]} continue
