@@ -141,9 +141,11 @@ proc add_buffer {name master_name xy} {
   return $inst
 }
 
+# Name each net apart from the buffer that drives it, because a netlist
+# cannot hold a wire and a cell of one name
 proc add_net {name} {
   upvar #0 block block
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   return $net
 }
