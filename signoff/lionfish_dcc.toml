@@ -58,6 +58,22 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from the clk_ring flops to the clk_mem flops"
 
+# Port bits that the specification fixes or leaves unused
+[[allow]]
+what = "constant_output"
+names = ["ch_cmd_wr_tag[28]", "ch_cmd_wr_tag[29]", "ch_cmd_wr_tag[30]", "ch_cmd_wr_tag[31]", "ch_cmd_wr_tag[32]", "ch_cmd_wr_tag[33]", "ch_cmd_wr_tag[34]", "ch_cmd_wr_tag[35]", "ch_cmd_wr_tag[36]", "ch_cmd_wr_tag[37]", "ch_cmd_wr_tag[38]", "ch_cmd_wr_tag[39]", "ch_cmd_wr_tag[40]", "ch_cmd_wr_tag[41]", "ch_cmd_wr_tag[42]", "ch_cmd_wr_tag[43]", "ch_cmd_wr_tag[44]", "ch_cmd_wr_tag[45]", "ch_cmd_wr_tag[46]", "ch_cmd_wr_tag[47]", "ch_cmd_wr_tag[48]", "ch_cmd_wr_tag[49]", "ch_cmd_wr_tag[50]", "ch_cmd_wr_tag[51]", "ch_cmd_wr_tag[52]", "ch_cmd_wr_tag[53]", "ch_cmd_wr_tag[54]", "ch_cmd_wr_tag[55]", "ch_cmd_wr_tag[63]"]
+reason = "bits 55:28 of the tag word are reserved and written as 0, and check bit 7 covers only reserved payload bits, so it is 0 too"
+
+[[allow]]
+what = "constant_output"
+names = ["ch_cmd_rd_id[5]", "ch_cmd_rd_id[6]", "ch_cmd_rd_id[7]", "msh_rsp_status[2]", "msh_snp_data[57]", "msh_snp_data[58]", "msh_snp_data[59]", "msh_snp_data[60]", "msh_snp_data[61]", "msh_snp_data[62]", "msh_snp_data[63]", "msh_snp_data[64]", "msh_snp_data[65]", "msh_snp_data[66]", "msh_snp_data[67]", "msh_snp_data[68]", "msh_snp_data[69]", "msh_snp_data[70]", "msh_snp_data[71]", "msh_snp_data[72]", "msh_snp_data[73]", "msh_snp_data[74]", "msh_snp_data[75]", "msh_snp_data[76]", "msh_snp_data[77]", "msh_snp_data[78]", "msh_snp_data[79]"]
+reason = "the read ID carries an entry number below 30 and bits 7:6 are 0, response status codes stop at 3, and snoop bits 79:57 are reserved"
+
+[[allow]]
+what = "unread_input"
+names = ["ch_rd_id[6]", "ch_rd_id[7]", "msh_req_data[0]", "msh_req_data[1]", "msh_req_data[2]", "msh_req_data[3]", "msh_req_data[4]", "msh_req_data[5]", "msh_req_data[76]", "msh_req_data[77]", "msh_req_data[78]", "msh_req_data[79]", "msh_req_data[80]", "msh_req_data[81]", "msh_req_data[82]", "msh_req_data[83]", "msh_req_data[84]", "msh_req_data[85]", "msh_req_data[86]", "msh_req_data[87]", "msh_req_data[88]", "msh_req_data[89]", "msh_req_data[90]", "msh_req_data[91]", "msh_req_data[92]", "msh_req_data[93]", "msh_req_data[94]", "msh_req_data[95]"]
+reason = "the read ID's bits 7:6 are ignored, request address bits 5:0 are the channel, which the block does not use, and request bits 95:76 are reserved"
+
 # register ring handshakes
 [[crossing]]
 scheme = "synchroniser"
