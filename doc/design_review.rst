@@ -101,25 +101,29 @@ First review
      - serious
      - M7 straps over every macro column, each bump fed over its pad footprint on M9, and the
        whole 3% measured in this block's run, with the column hot spots checked on their own.
-     - signoff ``ir`` with the stated sources (not yet run)
+     - signoff ``ir`` with the stated sources; not yet run, because no routed database exists
+       (run release-1 stopped in detailed routing)
    * - DR-13
      - Hold on about 2,100 SRAM input pins with the delay cells barred takes 9 to 11% of the
        cell area.
      - serious
      - The SRAM clocks are scheduled early, and the HB delay cells are allowed for hold repair.
-     - hold-buffer area script after the tree and after routing (not yet run)
+     - run release-1 after the tree: 8,971 hold buffers, 915 um2, 9.23% of cell area; after
+       routing not yet run
    * - DR-14
      - Offsets made of buffer delay shrink at the fast corner and miss a single planned value.
      - minor
      - The skew schedule gives each group an offset at SS and at FF, each checked at its own
        corner.
-     - skew schedule script at SS and FF (not yet run)
+     - run release-1 after the tree: channel commands -67.6/-45.9 ps against -100/-60, SRAMs
+       -105.8/-75.3 ps against -70/-42 (misses); routed arrivals not yet run
    * - DR-15
      - An early C1 does not help the tracker loop, which starts and ends on the entries.
      - minor
      - The early candidate is the intake register that feeds the compare, SLVT is allowed on
        the compare cone, and ``TRACKER_DEPTH`` is chosen with the loop slack in view.
-     - placed timing of the loop at SS, in ``runs/`` (not yet run)
+     - run trial-d30: at least +2.9 ps placed with ideal clocks (the worst placed path ends on
+       the write credit count); routed slack not yet run
 
 Second review
 -------------

@@ -79,6 +79,16 @@ Overflow and DRC stay empty until routing is run.
      -
      - 53,671
      - 8,620.6
+   * - release-1
+     - RTL 475e193, flow a57aa46
+     - detailed route, not converged
+     - -193.3 (global route)
+     - -100,906.5
+     - -157.9 (FF, global route)
+     - 0
+     - 51,831 (router, iteration 2)
+     - 63,979
+     - 9,922.1
 
 Records of the runs that decided something:
 
@@ -88,3 +98,6 @@ Records of the runs that decided something:
 - ``early-d28.rst``: ``signoff run --early`` on the placed database, the port budgets of each
   mode, and the renamed command credit ports.
 - ``trial-d30.rst``: 30 tracker entries for the longer hit loop, and the outline grown to keep 52%.
+- ``function-d30.rst``: bench, coverage and mutants on the 30-entry RTL.
+- ``release-1.rst``: the first pass through the clock tree and routing, its misses, and the
+  checks run on the clock tree database.
