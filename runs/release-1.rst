@@ -103,3 +103,25 @@ and ``structure`` passes. ``grid`` found 1,806 supply pins of the shift-mode hol
 net, because the shift hold sessions of a57aa46 ended without ``global_connect``; the later
 clock script connects them. Power, IR drop, timing with extracted parasitics, routing, DRC and
 LVS were not run.
+
+The later clock script on the same placement
+--------------------------------------------
+
+The clock script of commit 3d6d7e7 was run on a copy of this run's placed database (``make
+cts`` in a second checkout at 98a4ceb, stages up to placement taken over unchanged). It
+balanced the gated branches better but still missed, and its hold repair left the scan paths
+unrepaired::
+
+    corner    sinks  mean ps  skew ps  insertion ps  max slew ps
+    slow      12021    322.7     92.7         387.0         61.5
+    fast      12021    227.3     92.1         293.2         54.0
+    channel_commands      603     -100    -42.1 -102.2 to -25.3      -60    -16.3   -61.7 to -2.7
+    srams                   8      -70    -81.8  -82.9 to -80.7      -42    -47.1  -48.1 to -46.0
+    check func slow: setup WNS -62.7 ps, TNS -11352.8 ps, hold WNS -91.8 ps, TNS -2913.6 ps
+    check func fast: setup WNS 55.8 ps, TNS 0.0 ps, hold WNS -64.4 ps, TNS -2820.2 ps
+    hold func: WNS before repair -91.4 ps
+    hold func: WNS after repair -91.8 ps, 534 cells added, setup WNS -62.7 ps
+
+The worst hold endpoints are scan inputs (``u_tracker.g_entry[2].new_word_q[17]/SI``, -91.8 ps),
+so the repair in the two-corner session stopped without fixing them; why is not yet known.
+Neither tree was taken further.
