@@ -81,12 +81,12 @@ Overflow and DRC stay empty until routing is run.
      - 8,620.6
    * - release-1
      - RTL 475e193, flow a57aa46
-     - detailed route, not converged
+     - detailed route, stopped in iteration 4 (out of memory)
      - -193.3 (global route)
      - -100,906.5
      - -157.9 (FF, global route)
      - 0
-     - 51,831 (router, iteration 2)
+     - 36,859 (router, iteration 4 at 40%)
      - 63,979
      - 9,922.1
 

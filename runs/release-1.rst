@@ -4,7 +4,8 @@ Run release-1: the first pass through the clock tree and routing
 The run took the 30-entry RTL (commit 475e193, unchanged through 3d6d7e7) through the whole
 flow in a clean checkout, with the flow scripts of commit a57aa46, by ``make place``, ``make
 cts`` and ``make route`` at ``THREADS=4`` and ``ROUTE_THREADS=8``. It stopped in detailed
-routing: the router had not converged when the session's time ran out, so no final database,
+routing: the router had not converged when the kernel stopped it for want of memory in its
+fifth iteration, so no final database,
 GDS, views or whole sign-off run exist yet. The checks that need no routing were run by the
 sign-off command on the clock tree database.
 
@@ -70,7 +71,14 @@ iteration  violations  minutes
 0          76,583      14.5
 1          51,477      13.5
 2          51,831      11.5
+3          38,123      about 12
+4          36,859 at 40%  (stopped)
 =========  ==========  =========
+
+In the fifth iteration the kernel stopped the router for want of memory (``Out of memory:
+Killed process 32648 (openroad.bin) ... anon-rss:16629136kB``), because other OpenROAD and
+sign-off jobs on the machine held another 30 GB at the time. The run was not restarted, since
+at about 12 minutes an iteration it could not have converged within the session.
 
 The violations are spread over M2 to M5 (shorts, end-of-line keep-outs and cut spacing),
 which points at pin access and local density rather than at the global congestion.
