@@ -263,7 +263,7 @@ A pass carries each action whose conditions hold in K0:
    * - action
      - conditions
    * - response
-          - ``rsp_todo`` and space reserved in ``lf_rsp_queue``; for RSP_WB_GO an empty ``dep`` row;
+     - ``rsp_todo`` and space reserved in ``lf_rsp_queue``; for RSP_WB_GO an empty ``dep`` row;
        otherwise decided, no ``snp_todo`` or ``snp_wait``, and no ``vic_todo`` left after this pass
    * - write
      - ``wr_todo``, decided, no ``snp_todo`` or ``snp_wait``, no ``fill_wait``, ``wdata`` if it is a

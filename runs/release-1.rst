@@ -71,8 +71,8 @@ iteration  violations  minutes
 0          76,583      14.5
 1          51,477      13.5
 2          51,831      11.5
-3          38,123      about 12
-4          36,859 at 40%  (stopped)
+3          38,123      12
+4          36,859      stopped at 40% of the iteration
 =========  ==========  =========
 
 In the fifth iteration the kernel stopped the router for want of memory (``Out of memory:
