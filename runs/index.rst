@@ -89,6 +89,16 @@ Overflow and DRC stay empty until routing is run.
      - 36,859 (router, iteration 4 at 40%)
      - 63,979
      - 9,922.1
+   * - route-d28
+     - place-d28 database, stand-in clock tree
+     - detailed route, stopped in iteration 6
+     - -447.2 (global route)
+     - -229,920.6
+     - -176.7 (SS, global route)
+     - 0
+     - 22,438 (router, iteration 5)
+     - 62,544
+     - 9,293.2
 
 Records of the runs that decided something:
 
@@ -101,3 +111,5 @@ Records of the runs that decided something:
 - ``function-d30.rst``: bench, coverage and mutants on the 30-entry RTL.
 - ``release-1.rst``: the first pass through the clock tree and routing, its misses, and the
   checks run on the clock tree database.
+- ``route-d28.rst``: the global-route layer adjustments, the detailed router's failure to
+  converge on the dense centre, and a lower placement density that halved its violations.

@@ -8,7 +8,7 @@ import numpy
 
 csv_path = sys.argv[1]
 png_path = sys.argv[2]
-width = 900
+width = 600
 
 # Read the die, the SRAMs and the capacity and usage of each gcell and layer
 print("congestion_picture: reading", csv_path)
@@ -66,7 +66,9 @@ for box, share in cells.items():
 worst = max(cells.values())
 print("congestion_picture: %d gcells, the busiest at %.0f%% of its tracks" % (len(cells), 100 * worst))
 
-# Map 0 to 100% from dark blue through green and yellow to red; overflow is white
+# Map 0 to 100% in steps of 10% from dark blue through green and yellow to
+# red; overflow is white
+image = numpy.where(image > 1.0, image, numpy.floor(image * 10) / 10)
 stops = numpy.array([0.0, 0.25, 0.5, 0.75, 1.0])
 colours = numpy.array([[20, 20, 90], [30, 110, 200], [60, 180, 80], [240, 210, 40], [220, 40, 30]])
 clipped = numpy.clip(image, 0.0, 1.0)

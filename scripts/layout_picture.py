@@ -44,12 +44,13 @@ for instance in top.each_inst():
         top.shapes(sram_layer).insert(instance.bbox())
 
 # Draw cell outlines faintly, then the grid in pale grey, the SRAMs in steel
-# blue and the signal wires in a colour a layer; later layers are drawn on top
+# blue and the signal wires in a colour a layer. Later layers are drawn on
+# top, so the long wires of M7 go first and pale, and M2 last.
 styles = [("OUTLINE", 0, 0xe8e2cc, 1)] + \
     [("M%d.GRID" % level, 5, 0xe0e0e0, 0) for level in range(1, 10)] + \
     [("SRAM", 0, 0xb0c4de, 0)] + \
-    [("M%d" % level, 0, colour, 0) for level, colour in enumerate(
-        [0x9e9e9e, 0x1f77b4, 0x2ca02c, 0xd62728, 0x9467bd, 0xff7f0e, 0x17becf], 1)]
+    [("M%d" % level, 0, colour, 0) for level, colour in reversed(list(enumerate(
+        [0x9e9e9e, 0x6fa8dc, 0x2ca02c, 0xd62728, 0xc5b0d5, 0xffd8a8, 0xb8e6ee], 1)))]
 found = {(layout.get_info(index).name, layout.get_info(index).datatype): layout.get_info(index)
          for index in layout.layer_indexes()}
 view.clear_layers()

@@ -76,13 +76,30 @@ for cell in output.each_cell():
         print("write_gds: error: %s is an orphan" % cell.name)
         errors += 1
 
-# Check that the signal vias came through, on every cut layer that routing uses
-for number, (layer, datatype) in enumerate([(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0)], 1):
-    index = output.find_layer(layer, datatype)
-    shapes = output_top.begin_shapes_rec(index) if index is not None else None
-    if shapes is None or shapes.at_end():
-        print("write_gds: error: no V%d shapes (%d/%d)" % (number, layer, datatype))
+# Check that every via of the technology LEF that the routed nets use came
+# through as a cell of its own
+tech_vias = set()
+with open(os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")) as handle:
+    for line in handle:
+        words = line.split()
+        if len(words) > 1 and words[0] == "VIA":
+            tech_vias.add(words[1])
+used_vias = set()
+with open(arguments.def_path) as handle:
+    in_nets = False
+    for line in handle:
+        if line.startswith("NETS "):
+            in_nets = True
+        elif line.startswith("END NETS"):
+            break
+        elif in_nets:
+            used_vias.update(tech_vias.intersection(line.split()))
+for name in sorted(used_vias):
+    cell = output.cell("VIA_" + name)
+    if cell is None or cell.is_empty():
+        print("write_gds: error: via %s of the routed nets is missing" % name)
         errors += 1
+print("write_gds: routed nets use the LEF vias %s" % " ".join(sorted(used_vias)))
 
 if errors:
     sys.exit("write_gds: %d errors, no GDS written" % errors)

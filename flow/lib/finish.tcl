@@ -14,10 +14,13 @@ proc report_line {text} {
   flush $report
 }
 
-# Fill every empty site, widest cell first, so that decap takes each gap it fits
+# Fill every empty site, widest cell first, so that decap takes each gap it
+# fits. Each threshold needs its own set, to continue the implant of its row.
 set fill_masters {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_masters ${name}_ASAP7_75t_L
+foreach flavour {L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_$flavour
+  }
 }
 filler_placement $fill_masters
 check_placement -verbose
