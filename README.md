@@ -6,12 +6,15 @@ access, corrects the tag word (SEC-DED), decides hit, victim and snoops against 
 directory, and rewrites the tag word, at one line a cycle. It is built as one flat block,
 `lionfish_dcc`, in ASAP7 at 800 MHz with eight `fakeram7_64x256` SRAMs.
 
-![Global-route usage of run release-1 over the eight SRAMs (blue is free, red is full)](runs/congestion-release-1.png)
+![Layout of run route-d28: the previous 28-entry RTL after two detailed-routing iterations, with the supply grid pale](runs/layout-route-d28.png)
 
 The block is **not signed off**. Run release-1 (`runs/release-1.rst`) took the RTL of commit
 475e193 through placement, the clock tree and global routing; detailed routing had not
 converged when it was stopped, so no GDS, views or whole sign-off run exist yet. The checks
-that need no routing were run on its clock tree database. Open items are in `signoff/pending`.
+that need no routing were run on its clock tree database. Run route-d28 found why the router
+does not converge (a cell density of 72-89% in the centre) and a placement density that halves
+its violations. Open items are in `signoff/pending`; the global-route usage of release-1 is in
+`runs/congestion-release-1.png`.
 
 | target | specification | measured | run |
 |---|---|---|---|
