@@ -46,32 +46,47 @@ iteration                   violations  minutes
 5                           22,438      11.3
 ==========================  ==========  =======
 
-The router was stopped in its seventh iteration. It held 17 GB. A second copy, stopped after
-two iterations, placed its markers in the centre: of 32,760, over 16,000 lie in the 30 x 30
-um square from (110, 70) to (140, 100), where the placed cells fill 72 to 89% of each 10 um
-bin against 53% for the core. They are shorts, end-of-line keep-outs and spacing on M2 to
-M5. The cause is the local density that placement leaves, which no layer adjustment can
-cure.
+The router was stopped in iteration 6, after 75 minutes. It held 17 GB. A second copy, stopped
+after two iterations, placed its markers in the centre: of 32,760, over 16,000 lie in the
+30 x 30 um square from (110, 70) to (140, 100), where the cells with the stand-in tree's hold
+buffers fill 72 to 89% of each 10 um bin, against 53% for the core. They are shorts,
+end-of-line keep-outs and spacing on M2 to M5. The cause is the local density that placement
+leaves, which no layer adjustment can cure.
 
 Placement experiments
 ---------------------
 
 Each change below was made in a scratch copy of the global placement and placement steps,
-followed by the same stand-in tree and ``route.tcl``; the router's first two iterations
-judge them:
+followed by the same stand-in tree and ``route.tcl``. The router's first iterations judge
+them, at 4 threads each:
 
-=======================================  =============  ===========  ===========  ============
-placement                                densest 10 um  iteration 0  iteration 1  place WNS ps
-=======================================  =============  ===========  ===========  ============
-as in place-d28 (density 0.62)           94%            69,682       41,320       -5.4
-padding of 2 sites, 1 in legalization    71%            75,881       stopped      -8.5
-``-routability_driven``                  67%            60,880       stopped      -4.0
-density 0.50                             56%            52,834       19,971       -2.9
-=======================================  =============  ===========  ===========  ============
+=====================================  ===========  ===========  ===========  ===========  ========
+placement                              densest bin  iteration 0  iteration 1  iteration 2  place WNS
+=====================================  ===========  ===========  ===========  ===========  ========
+as in place-d28 (density 0.62)         68%, 94%     69,682       41,320       41,440       -5.4 ps
+padding of 2 sites, 1 in legalization  71%, 84%     75,881       stopped                   -8.5 ps
+``-routability_driven``                67%, 91%     60,880       stopped                   -4.0 ps
+density 0.50                           56%, 81%     52,834       19,971       19,127       -2.9 ps
+=====================================  ===========  ===========  ===========  ===========  ========
+
+The densest bin is the fullest 10 um square of cell area, after placement and after the
+stand-in tree with its hold buffers. With density 0.50, five bins exceed 70% after the tree,
+against 29 as in place-d28.
 
 Padding every cell spread the peaks but lengthened every wire. A global placement density of
 0.50, which fills the empty south band and west strip, halved the violations after two
 iterations and did not cost setup. It is the change proposed for the placement settings.
+
+That copy was left to route further, alone on the machine at 4 threads. It fell to 1,163
+violations by iteration 8 and to 164 by iteration 24, and then stalled between 164 and 1,003
+(292 in iteration 28). It was stopped in iteration 29, after 3 hours 18 minutes of detailed
+routing, so where the last violations lie is not known:
+
+==========  ======  ======  =====  =====  =====  ===  ===  =====  ===
+iteration   0       1       3      5      8      12   16   25     28
+==========  ======  ======  =====  =====  =====  ===  ===  =====  ===
+violations  52,834  19,971  5,238  2,094  1,163  456  244  1,003  292
+==========  ======  ======  =====  =====  =====  ===  ===  =====  ===
 
 Later stages
 ------------
@@ -108,5 +123,5 @@ Not run or not checked
 
 No database of this run routed without violations, so there is no sign-off, DRC, LVS,
 routing check or timing of a finished route here. Whether decap cells placed after routing
-break spacing to M1 wires was not checked. The density-0.50 placement was not routed to the
-end.
+break spacing to M1 wires was not checked by a rule deck; the router left no signal wire on
+M1 (0 um), only vias onto the cells' pins.

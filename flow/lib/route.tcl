@@ -107,10 +107,11 @@ report_checks -scenes slow -path_delay max -group_path_count 20 -sort_by_slack \
   -fields {fanout capacitance slew} -format full_clock_expanded > $out_dir/global_route.paths.txt
 write_db $out_dir/global_route.odb
 
-# Route in detail on more threads
+# Route in detail on more threads, writing the markers every fifth iteration
+# so that a route that does not converge can be judged before it ends
 set_thread_count $::env(ROUTE_THREADS)
 set start [clock seconds]
-detailed_route -output_drc $out_dir/route.drc.rpt -verbose 1
+detailed_route -output_drc $out_dir/route.drc.rpt -drc_report_iter_step 5 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 set_thread_count $::env(THREADS)
 report_line "detailed route time: [expr {[clock seconds] - $start}] s"
