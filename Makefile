@@ -22,6 +22,7 @@ export OUT_DIR := $(CURDIR)/$(BUILD)
 OPENROAD := openroad -no_init -no_splash -exit
 LIBRARY := $(FLOW)/lib/kit.tcl $(FLOW)/lib/open.tcl $(FLOW)/lib/report.tcl
 SETTINGS := $(FLOW)/$(BLOCK)/setup.tcl
+SCHEDULE := $(FLOW)/$(BLOCK)/skew_schedule.csv
 
 # The stages up to placement read only the settings above the routing ones, so
 # a new clock tree or routing setting does not rebuild them
@@ -65,7 +66,7 @@ floorplan: $(BUILD)/floorplan.odb
 # global placement and scan stitching
 $(BUILD)/global_place.stamp: $(BUILD)/floorplan.odb FORCE
 	$(call stamp,$(BUILD)/floorplan.odb $(SDC) $(FLOW)/lib/global_place.tcl $(FLOW)/lib/scan_stitch.tcl \
-	  $(LIBRARY),$(EARLY_SETTINGS) $(shell openroad -version))
+	  $(FLOW)/lib/schedule.tcl $(SCHEDULE) $(LIBRARY),$(EARLY_SETTINGS) $(shell openroad -version))
 
 $(BUILD)/global_place.odb: $(BUILD)/global_place.stamp
 	$(call run,global_place,$(OPENROAD) $(FLOW)/lib/global_place.tcl)
@@ -73,7 +74,8 @@ $(BUILD)/global_place.odb: $(BUILD)/global_place.stamp
 
 # resizing and detailed placement
 $(BUILD)/place.stamp: $(BUILD)/global_place.odb FORCE
-	$(call stamp,$(BUILD)/global_place.odb $(SDC) $(FLOW)/lib/place.tcl $(LIBRARY),$(EARLY_SETTINGS) $(shell openroad -version))
+	$(call stamp,$(BUILD)/global_place.odb $(SDC) $(FLOW)/lib/place.tcl $(FLOW)/lib/schedule.tcl $(SCHEDULE) \
+	  $(LIBRARY),$(EARLY_SETTINGS) $(shell openroad -version))
 
 $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(call run,place,$(OPENROAD) $(FLOW)/lib/place.tcl)
@@ -85,10 +87,9 @@ place: $(BUILD)/place.odb
 # mode, checked with one corner loaded a session
 .PHONY: cts skew-report
 SHIFT_SDC := constraints/shift.sdc
-SCHEDULE := $(FLOW)/$(BLOCK)/skew_schedule.csv
 
 $(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
-	$(call stamp,$(BUILD)/place.odb $(SDC) $(SHIFT_SDC) $(SCHEDULE) $(FLOW)/lib/clock.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version))
+	$(call stamp,$(BUILD)/place.odb $(SDC) $(SHIFT_SDC) $(SCHEDULE) $(FLOW)/lib/clock.tcl $(FLOW)/lib/schedule.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(call run,cts,$(OPENROAD) $(FLOW)/lib/clock.tcl)

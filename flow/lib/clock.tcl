@@ -1,11 +1,13 @@
 # Clock tree and timing repair
 
-# Keep hold repair off the nets from port registers to output ports. A hold
-# buffer there, shared with the scan path, would cost the output budget of a
-# register clocked early, and shift mode strobes those outputs at the mean.
+# Keep hold repair off the nets from port registers to functional output
+# ports. A hold buffer there, shared with the scan path, would cost the output
+# budget of a register clocked early, and shift mode strobes those outputs at
+# the mean. The scan outputs are left to the repair: the last chain ends in the
+# early channel command group, whose hold at scan_out needs buffers.
 proc keep_port_paths {keep} {
   foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT"} continue
+    if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} continue
     set net [$bterm getNet]
     while {$net ne "NULL"} {
       $net setDoNotTouch $keep
@@ -76,7 +78,6 @@ if {[info exists ::env(HOLD_SDC)]} {
 }
 
 source $::env(FLOW_DIR)/lib/open.tcl
-package require csv
 read_db $out_dir/place.odb
 read_constraints $::env(SDC)
 source $kit_dir/setRC.tcl
@@ -88,36 +89,8 @@ set dbu [$block getDefUnits]
 set start_time [clock seconds]
 
 # Read the skew schedule
-set table [open $clock_schedule]
-set header [csv::split [gets $table]]
-if {$header ne {group instances offset_slow_ps offset_fast_ps reason}} {
-  utl::error FLW 401 "$clock_schedule: unexpected header $header"
-}
-set schedule {}
-while {[gets $table line] >= 0} {
-  if {[string trim $line] eq ""} {
-    continue
-  }
-  lassign [csv::split $line] group patterns offset_slow offset_fast reason
-  if {![string is double -strict $offset_slow] || ![string is double -strict $offset_fast] || $reason eq ""} {
-    utl::error FLW 402 "$clock_schedule: group $group needs two offsets and a reason"
-  }
-  dict set schedule $group [dict create patterns $patterns offset $offset_slow]
-}
-close $table
-
-proc group_of {name} {
-  upvar #0 schedule schedule
-  set name [string map {\\ ""} $name]
-  dict for {group entry} $schedule {
-    foreach pattern [dict get $entry patterns] {
-      if {[string match $pattern $name]} {
-        return $group
-      }
-    }
-  }
-  return ""
-}
+source $::env(FLOW_DIR)/lib/schedule.tcl
+read_schedule $clock_schedule
 
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
@@ -294,9 +267,8 @@ dict for {group iterms} $direct {
 puts "clock: [llength $branches] branches taken off the clk_mem root, $gates of them behind clock gates"
 
 proc offset_of {branch} {
-  upvar #0 schedule schedule
   set group [dict get $branch group]
-  return [expr {$group eq "" ? 0.0 : double([dict get $schedule $group offset])}]
+  return [expr {$group eq "" ? 0.0 : double([dict get $::schedule $group offset])}]
 }
 
 # Feed the branches from more root buffers beside the mux: one for the branches

@@ -3,6 +3,9 @@
 source $::env(FLOW_DIR)/lib/open.tcl
 read_db $out_dir/global_place.odb
 read_constraints $::env(SDC)
+source $::env(FLOW_DIR)/lib/schedule.tcl
+read_schedule $clock_schedule
+apply_ideal_schedule $place_clock_mean
 source $kit_dir/setRC.tcl
 set_dont_use $kit_dont_use
 estimate_parasitics -placement

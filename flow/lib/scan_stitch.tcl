@@ -23,7 +23,10 @@ foreach inst [$block getInsts] {
 }
 
 # Order each domain along a serpentine of horizontal bands, two bands a chain,
-# so that a chain runs east in one band and back west in the next
+# so that a chain runs east in one band and back west in the next. Within a
+# domain, the skew schedule's groups follow each other from the latest clock to
+# the earliest, so that a chain only ever passes into an earlier-clocked group,
+# where the capture comes before the launch and hold gains the offset.
 set band_height [expr {double([$core dy]) / (2 * $scan_chains)}]
 set order {}
 foreach clock $scan_domains {
@@ -35,10 +38,10 @@ foreach clock $scan_domains {
     lassign [$inst getLocation] x y
     set band [expr {int(($y - [$core yMin]) / $band_height)}]
     set along [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $along $inst $clock]
+    lappend keyed [list [expr {-[offset_of_inst [$inst getName]]}] $band $along $inst $clock]
   }
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend order [lrange $entry 2 3]
+  foreach entry [lsort -real -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+    lappend order [lrange $entry 3 4]
   }
 }
 

@@ -43,7 +43,13 @@ set scan_exclude {*stage_first* *stage_last*}
 set scan_domains {clk_ring clk_mem}
 
 # placement
-set place_density 0.62
+# A density of 0.50 (from 0.62) spreads the tracker and decision logic in the
+# centre, where 10 um bins filled to 72-89% kept the detailed router from
+# converging (run route-d28), into the empty south band and west strip.
+set place_density 0.50
+# Planned mean clk_mem insertion delay at SS, given to the ideal clock before
+# the tree with the skew schedule's offsets on the scheduled groups
+set place_clock_mean 320
 set place_setup_margin 0
 set place_repair_moves {unbuffer sizeup swap buffer vt_swap}
 
