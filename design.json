@@ -69,7 +69,8 @@
       "+test=mem_reset +verilator+rand+reset+2 +verilator+seed+8",
       "+test=ring_reset +verilator+rand+reset+2 +verilator+seed+9",
       "+test=random +seed=3 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=random +seed=8 +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=random +seed=8 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=go_ahead +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/plan.rst",

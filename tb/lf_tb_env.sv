@@ -905,6 +905,9 @@ package lf_tb_env;
     int credit_low_cycles = 0;
     word_t current_flip;
 
+    // sets whose next read returns only when released
+    bit hold_set [int];
+
     function new(lf_model model, lf_scoreboard sb, lf_random rng);
       this.model = model;
       this.sb = sb;
@@ -979,12 +982,25 @@ package lf_tb_env;
         flip_next.delete(int'(set));
       end
       due = cycle + rng.range(latency_min, latency_max);
+      if (hold_set.exists(int'(set))) begin
+        hold_set.delete(int'(set));
+        due = HELD;
+      end
       return_due.push_back(due);
       return_id.push_back(id);
       return_word.push_back(word_of(set) ^ flip);
       return_data.push_back(line_of(set));
       return_flip.push_back(flip);
       rd_pulse_due.push_back(cycle + rng.range(credit_delay_min, credit_delay_max));
+    endfunction
+
+    // Let the held reads return after the usual latency
+    function void release_held();
+      foreach (return_due[i]) begin
+        if (return_due[i] == HELD) begin
+          return_due[i] = cycle + latency_min;
+        end
+      end
     endfunction
 
     function void on_write(logic with_line, logic [23:0] set, line_t data, word_t word);

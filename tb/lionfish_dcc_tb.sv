@@ -1998,6 +1998,149 @@ module lionfish_dcc_tb;
     end
   endtask
 
+  // go_ahead: a lone RSP_WB_GO in every entry, from every position of its round robin
+  bit count_beats = 0;
+  bit beat_at [longint];
+  logic [23:0] go_miss_set = 24'h100000;
+  logic [23:0] go_wb_set = 24'h0c0000;
+
+  // Note the beat at ch_rd in each cycle. A parked pass is chosen only in a cycle whose C0
+  // register is empty, which is a cycle after one without a beat.
+  always @(negedge clk_mem) begin
+    if (count_beats && started && !finished) begin
+      beat_at[cycle + 1] = ch_rd_valid;
+    end
+  end
+
+  // Count the cycles from first to last in which a parked pass may be chosen
+  function automatic int choice_cycles(longint first, longint last);
+    int count;
+    count = 0;
+    for (longint t = first; t <= last; t++) begin
+      if (!beat_at.exists(t - 1)) begin
+        sb.fail($sformatf("bench error: ch_rd not noted in cycle %0d", t - 1));
+      end else if (!beat_at[t - 1]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Wait until the block and the mesh have nothing open
+  task automatic settle(string phase, int limit);
+    longint start;
+    start = cycle;
+    while (!(sb.open_count == 0 && mesh.idle() && chan.pending_returns() == 0)) begin
+      tick();
+      if (cycle - start > limit) begin
+        sb.fail($sformatf("%s: %0d transactions still open after %0d cycles", phase, sb.open_count, limit));
+        sb.report_open();
+        finish_run();
+      end
+    end
+    tick(4);
+  endtask
+
+  // Hold the entries below one entry with misses, send a WB, which takes that entry, and time
+  // its RSP_WB_GO in choice cycles. A go-ahead chosen in cycle c is at msh_rsp in cycle c + 3,
+  // and the WB accepted in cycle a is live from cycle a + 2. The WB's tag word is held back
+  // until then, because its fresh pass could also carry the go-ahead and hide a starved choice.
+  task automatic lone_go_ahead(int entry, int bound, inout int worst);
+    lf_txn t;
+    longint key;
+    logic [23:0] txn;
+    int owner;
+    int choices;
+    longint start;
+    for (int i = 0; i < entry; i++) begin
+      mesh.request(rng.below(8), OP_RD_S, line_key(16'h0700, go_miss_set));
+      go_miss_set++;
+    end
+    owner = rng.below(8);
+    key = line_key(16'h0600, go_wb_set);
+    preload(go_wb_set, 16'h0600, rng.chance(50), DIR_R, socket_bit(owner), rng.line());
+    mesh.modify(owner, key, rng.next());
+    chan.hold_set[int'(go_wb_set)] = 1;
+    go_wb_set++;
+    txn = mesh.sockets[owner].next_txn;
+    mesh.request(owner, OP_WB, key);
+
+    // Wait for the go-ahead
+    t = null;
+    start = cycle;
+    while (1) begin
+      tick();
+      if (t == null && sb.by_request.exists(sb.request_key(owner, txn))) begin
+        t = sb.by_request[sb.request_key(owner, txn)];
+      end
+      if (t != null && t.rsp_done) begin
+        choices = choice_cycles(t.accept_cycle + 2, t.rsp_cycle - 3);
+        break;
+      end
+      if (t != null) begin
+        choices = choice_cycles(t.accept_cycle + 2, cycle - 3);
+        if (choices > bound) begin
+          sb.fail($sformatf("RSP_WB_GO of %s not chosen within %0d choices", t.name(), bound));
+          break;
+        end
+      end
+      if (cycle - start > 4000) begin
+        sb.fail($sformatf("WB to set %06h never accepted", go_wb_set - 24'd1));
+        return;
+      end
+    end
+    chan.release_held();
+    if (choices > worst) begin
+      worst = choices;
+    end
+    if (t.rsp_done && t.entry != entry) begin
+      sb.fail($sformatf("%s took entry %0d, not the lowest free entry %0d", t.name(), t.entry, entry));
+    end
+    settle($sformatf("lone go-ahead in entry %0d", entry), 3000);
+  endtask
+
+  task automatic run_go_ahead();
+    int depth;
+    int bound;
+    int worst;
+    int order [$];
+    mesh.fill_latency_min = 20;
+    mesh.fill_latency_max = 20;
+    count_beats = 1;
+
+    // Count the entries with more misses than the tracker holds
+    for (int i = 0; i < 40; i++) begin
+      mesh.request(rng.below(8), OP_RD_S, line_key(16'h0700, go_miss_set));
+      go_miss_set++;
+    end
+    drain("tracker full of misses", 2000);
+    depth = int'(sb.entries_seen);
+    bound = 2 * depth - 1;
+    $display("cycle %0d: %0d entries, so a waiting go-ahead is chosen within %0d choices", cycle, depth, bound);
+
+    // Take the entries in an order that holds every ordered pair once, so that each entry waits
+    // once from each position of the round robin, which the go-ahead before it sets
+    for (int a = 0; a < depth; a++) begin
+      order.push_back(a);
+      for (int b = a + 1; b < depth; b++) begin
+        order.push_back(a);
+        order.push_back(b);
+      end
+    end
+    order.push_back(0);
+    worst = 0;
+    foreach (order[i]) begin
+      lone_go_ahead(order[i], bound, worst);
+      if (i % 100 == 99) begin
+        $display("cycle %0d: %0d lone go-aheads, worst %0d choices, %0d errors", cycle, i + 1, worst, sb.errors);
+      end
+    end
+    drain("lone go-aheads", 2000);
+    $display("cycle %0d: %0d lone go-aheads, worst %0d choices against the bound of %0d", cycle, order.size(),
+             worst, bound);
+    count_beats = 0;
+  endtask
+
   // mem_reset: rst_mem_n in mid-traffic and while transfers are offered
   task automatic run_mem_reset();
     longint served;
@@ -2147,6 +2290,7 @@ module lionfish_dcc_tb;
       "ring_reset": max_cycles = 60000;
       "set_conflict": max_cycles = 20000;
       "poison": max_cycles = 16000;
+      "go_ahead": max_cycles = 100000;
       default: max_cycles = 8000;
     endcase
 
@@ -2187,6 +2331,7 @@ module lionfish_dcc_tb;
       "random": run_random();
       "poison": run_poison();
       "ring_reset": run_ring_reset();
+      "go_ahead": run_go_ahead();
       default: sb.fail($sformatf("unknown test %s", test_name));
     endcase
     if (test_name != "ring_reset") begin
