@@ -28,6 +28,9 @@ SCHEDULE := $(FLOW)/$(BLOCK)/skew_schedule.csv
 # a new clock tree or routing setting does not rebuild them
 EARLY_SETTINGS := $(shell sed '/^\# routing$$/,$$d' $(SETTINGS) | sha256sum | cut -c1-64)
 
+# The clock tree stage reads every setting but the routing ones
+CTS_SETTINGS := $(shell sed '/^\# routing$$/,/^\# clock tree/{/^\# clock tree/!d}' $(SETTINGS) | sha256sum | cut -c1-64)
+
 # Rewrite a stage's stamp only when the content of its inputs changes, so that
 # a stage reruns on new content and never on a new date alone
 define stamp
@@ -89,7 +92,7 @@ place: $(BUILD)/place.odb
 SHIFT_SDC := constraints/shift.sdc
 
 $(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
-	$(call stamp,$(BUILD)/place.odb $(SDC) $(SHIFT_SDC) $(SCHEDULE) $(FLOW)/lib/clock.tcl $(FLOW)/lib/schedule.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version))
+	$(call stamp,$(BUILD)/place.odb $(SDC) $(SHIFT_SDC) $(SCHEDULE) $(FLOW)/lib/clock.tcl $(FLOW)/lib/schedule.tcl $(LIBRARY),$(CTS_SETTINGS) $(shell openroad -version))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(call run,cts,$(OPENROAD) $(FLOW)/lib/clock.tcl)

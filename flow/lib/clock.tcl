@@ -1,21 +1,26 @@
 # Clock tree and timing repair
 
-# Keep hold repair off the nets from port registers to functional output
-# ports. A hold buffer there, shared with the scan path, would cost the output
-# budget of a register clocked early, and shift mode strobes those outputs at
-# the mean. The scan outputs are left to the repair: the last chain ends in the
-# early channel command group, whose hold at scan_out needs buffers.
+# Keep hold repair off the nets from early-clocked port registers to their
+# output ports. A hold buffer there, shared with the scan path, would cost the
+# output budget that the early clock buys. The other port registers are left to
+# the repair, because their scan successors need hold buffers on those nets.
 proc keep_port_paths {keep} {
   foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} continue
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set nets {}
     set net [$bterm getNet]
     while {$net ne "NULL"} {
-      $net setDoNotTouch $keep
+      lappend nets $net
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} break
       set input [[$driver getInst] findITerm A]
       if {![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] || $input eq "NULL"} break
       set net [$input getNet]
+    }
+    if {$driver ne "NULL" && [offset_of_inst [[$driver getInst] getName]] < 0} {
+      foreach net $nets {
+        $net setDoNotTouch $keep
+      }
     }
   }
 }
@@ -50,6 +55,8 @@ if {[info exists ::env(CHECK_CORNER)]} {
 # corner is never a setup miss at the other
 if {[info exists ::env(HOLD_SDC)]} {
   source $::env(FLOW_DIR)/lib/open.tcl
+  source $::env(FLOW_DIR)/lib/schedule.tcl
+  read_schedule $clock_schedule
   set mode [file rootname [file tail $::env(HOLD_SDC)]]
   read_db $out_dir/cts.odb
   set ::clock_tree_built 1

@@ -109,9 +109,13 @@ write_db $out_dir/global_route.odb
 
 # Route in detail on more threads, writing the markers every fifth iteration
 # so that a route that does not converge can be judged before it ends
+# Stop the detailed router after 40 iterations. At density 0.50 it reached 164
+# violations by iteration 24 and then wandered (run route-d28).
+set route_end_iteration 40
 set_thread_count $::env(ROUTE_THREADS)
 set start [clock seconds]
-detailed_route -output_drc $out_dir/route.drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $out_dir/route.drc.rpt -drc_report_iter_step 5 -verbose 1 \
+  -droute_end_iter $route_end_iteration
 set violations [drt::detailed_route_num_drvs]
 set_thread_count $::env(THREADS)
 report_line "detailed route time: [expr {[clock seconds] - $start}] s"
@@ -119,10 +123,10 @@ report_line "detailed route violations: $violations"
 check_antennas -report_file $out_dir/antenna.route.txt
 report_line "detailed route antenna violations: [ant::antenna_violation_count]"
 
-# Stop on any violation, keeping the database for a look at the markers
+# Go on with any violations left after the last iteration, so that the later
+# stages and sign-off still run. Sign-off's drc and routing checks fail on them.
 if {$violations > 0} {
-  write_db $out_dir/route.failed.odb
-  utl::error FLW 503 "detailed route: $violations violations, see $out_dir/route.drc.rpt"
+  utl::warn FLW 503 "detailed route: $violations violations left after iteration $route_end_iteration, see $out_dir/route.drc.rpt"
 }
 write_db $out_dir/route.odb
 close $report
