@@ -1,26 +1,45 @@
 # Clock tree and timing repair
 
-# Keep hold repair off the nets from early-clocked port registers to their
-# output ports. A hold buffer there, shared with the scan path, would cost the
-# output budget that the early clock buys. The other port registers are left to
-# the repair, because their scan successors need hold buffers on those nets.
+# Keep hold repair off the nets from port registers to functional output
+# ports. A hold buffer there, shared with the scan path, would cost the output
+# budget of a register clocked early, and shift mode strobes those outputs at
+# the mean. The scan outputs are left to the repair: the last chain ends in the
+# early channel command group, whose hold at scan_out needs buffers.
+#
+# Move the scan inputs on such a net behind a buffer of their own first. A port
+# register's output also feeds the next register of its chain, and with the
+# net held, the hold misses on those scan inputs (22 ps at FF) went unrepaired.
 proc keep_port_paths {keep} {
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT"} continue
-    set nets {}
+  global kit_buffer
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $kit_buffer 0]]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} continue
     set net [$bterm getNet]
     while {$net ne "NULL"} {
-      lappend nets $net
+      set scan [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "SI"} continue
+        set iterm
+      }]
+      if {$keep && [llength $scan]} {
+        set name scan_split_[$net getId]
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation {*}[[[lindex $scan 0] getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        set scan_net [odb::dbNet_create $block ${name}_net]
+        foreach iterm $scan {
+          $iterm disconnect
+          $iterm connect $scan_net
+        }
+        [$buffer findITerm [lindex $kit_buffer 1]] connect $net
+        [$buffer findITerm [lindex $kit_buffer 2]] connect $scan_net
+      }
+      $net setDoNotTouch $keep
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} break
       set input [[$driver getInst] findITerm A]
       if {![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] || $input eq "NULL"} break
       set net [$input getNet]
-    }
-    if {$driver ne "NULL" && [offset_of_inst [[$driver getInst] getName]] < 0} {
-      foreach net $nets {
-        $net setDoNotTouch $keep
-      }
     }
   }
 }
@@ -55,8 +74,6 @@ if {[info exists ::env(CHECK_CORNER)]} {
 # corner is never a setup miss at the other
 if {[info exists ::env(HOLD_SDC)]} {
   source $::env(FLOW_DIR)/lib/open.tcl
-  source $::env(FLOW_DIR)/lib/schedule.tcl
-  read_schedule $clock_schedule
   set mode [file rootname [file tail $::env(HOLD_SDC)]]
   read_db $out_dir/cts.odb
   set ::clock_tree_built 1
@@ -165,8 +182,12 @@ foreach inst $fixed {
 }
 
 # Split a net's loads into clusters by location, each on its own buffer, and
-# repeat on the buffers until the driver has at most its fanout. A cluster is
-# also split while it spans more than the cluster diameter.
+# repeat on the buffers until the driver has at most its fanout, and at most
+# three loads where they spread beyond the reach. A cluster is also split while
+# it spans more than the cluster diameter, which doubles at each level above
+# the first and on a level where no two loads are close enough to share one.
+# The reach keeps long wires with many loads off a branch: on M5, a buffer's
+# 160 um net to eleven leaf drivers took 66 ps to its farthest load.
 proc split_items {items limit diameter} {
   upvar #0 dbu dbu
   set count [llength $items]
@@ -186,20 +207,31 @@ proc split_items {items limit diameter} {
     [split_items [lrange $sorted $cut end] $limit $diameter]]
 }
 
-proc spread_loads {net prefix limit master diameter} {
-  global clock_branch_buffer clock_branch_fanout
+proc spread_loads {net prefix limit master diameter {reach 0}} {
+  global clock_branch_buffer clock_branch_fanout dbu
   set level 0
   while {1} {
     set items [lmap iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       list $iterm {*}[iterm_xy $iterm]
     }]
-    if {[llength $items] <= $clock_branch_fanout} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= $clock_branch_fanout && (!$reach || [llength $items] <= 3 || $span <= $reach * $dbu)} {
       return $level
+    }
+    if {$level} {
+      set diameter [expr {2 * $diameter}]
     }
     incr level
     set index 0
-    foreach cluster [split_items $items $limit $diameter] {
+    set clusters [split_items $items $limit $diameter]
+    while {[llength $clusters] == [llength $items]} {
+      set diameter [expr {2 * $diameter}]
+      set clusters [split_items $items $limit $diameter]
+    }
+    foreach cluster $clusters {
       set name ${prefix}_${level}_[incr index]
       set buffer [add_buffer $name $master [middle [lmap item $cluster {lindex $item 0}]]]
       set leaf_net [add_net $name]
@@ -211,7 +243,6 @@ proc spread_loads {net prefix limit master diameter} {
     }
     set limit $clock_branch_fanout
     set master $clock_branch_buffer
-    set diameter 0
   }
 }
 
@@ -230,12 +261,14 @@ proc input_loads {net} {
   }]
 }
 
-# Take every clock gate, SRAM and scheduled register off the clk_mem root. Each
-# becomes a branch with leaf buffers of its own. A gate moves to the middle of
-# its registers, so that its longest wire stays short.
+# Take every clock gate, SRAM and register off the clk_mem root. Each gate,
+# SRAM and scheduled group becomes a branch with leaf buffers of its own. A
+# gate moves to the middle of its registers, so that its longest wire stays
+# short.
 set branches {}
 set gates 0
 set direct {}
+set plain {}
 foreach iterm [input_loads $root_nets(clk_mem)] {
   set inst [$iterm getInst]
   set master [$inst getMaster]
@@ -249,16 +282,19 @@ foreach iterm [input_loads $root_nets(clk_mem)] {
     }
     $iterm disconnect
     $inst setLocation {*}[middle $loads]
-    set levels [spread_loads $gate_net clock_gate[incr gates] $clock_sink_cluster $clock_leaf_buffer $clock_branch_diameter]
-    lappend branches [dict create name [$inst getName] group [lindex $groups 0] root $iterm levels $levels]
+    spread_loads $gate_net clock_gate[incr gates] $clock_sink_cluster $clock_leaf_buffer \
+      $clock_branch_diameter $clock_branch_reach
+    lappend branches [dict create name [$inst getName] group [lindex $groups 0] root $iterm size [llength $loads]]
   } elseif {[$master isBlock]} {
     set name clock_[string map {. _} [$inst getName]]
     set buffer [add_buffer $name $clock_branch_buffer [iterm_xy $iterm]]
     move_iterm $iterm [add_net $name]
     [$buffer findITerm Y] connect [$iterm getNet]
-    lappend branches [dict create name [$inst getName] group [group_of [$inst getName]] root [$buffer findITerm A] levels 0]
+    lappend branches [dict create name [$inst getName] group [group_of [$inst getName]] root [$buffer findITerm A] size 1]
   } elseif {[group_of [$inst getName]] ne ""} {
     dict lappend direct [group_of [$inst getName]] $iterm
+  } else {
+    lappend plain [list $iterm {*}[iterm_xy $iterm]]
   }
 }
 dict for {group iterms} $direct {
@@ -268,56 +304,103 @@ dict for {group iterms} $direct {
     move_iterm $iterm $group_net
   }
   [$buffer findITerm Y] connect $group_net
-  set levels [spread_loads $group_net clock_${group} $clock_sink_cluster $clock_leaf_buffer $clock_branch_diameter]
-  lappend branches [dict create name clock_$group group $group root [$buffer findITerm A] levels $levels]
+  spread_loads $group_net clock_${group} $clock_sink_cluster $clock_leaf_buffer \
+    $clock_branch_diameter $clock_branch_reach
+  lappend branches [dict create name clock_$group group $group root [$buffer findITerm A] size [llength $iterms]]
 }
-puts "clock: [llength $branches] branches taken off the clk_mem root, $gates of them behind clock gates"
+
+# Split the other registers into tiles by location, each a branch of its own.
+# The tree builder's H-tree kept its level buffers near the die centre here and
+# hung leaves at the die corners on 150 um wires, 60 ps late.
+set tiles 0
+foreach cluster [expr {[llength $plain] ? [split_items $plain $clock_tile_size $clock_tile_diameter] : {}}] {
+  set iterms [lmap item $cluster {lindex $item 0}]
+  set name clock_tile_[incr tiles]
+  set buffer [add_buffer $name $clock_branch_buffer [middle $iterms]]
+  set tile_net [add_net $name]
+  foreach iterm $iterms {
+    move_iterm $iterm $tile_net
+  }
+  [$buffer findITerm Y] connect $tile_net
+  spread_loads $tile_net $name $clock_sink_cluster $clock_leaf_buffer \
+    $clock_branch_diameter $clock_branch_reach
+  lappend branches [dict create name $name group "" root [$buffer findITerm A] size [llength $iterms]]
+}
+puts "clock: [llength $branches] branches taken off the clk_mem root, $gates behind clock gates, $tiles tiles"
 
 proc offset_of {branch} {
   set group [dict get $branch group]
   return [expr {$group eq "" ? 0.0 : double([dict get $::schedule $group offset])}]
 }
 
-# Feed the branches from more root buffers beside the mux: one for the branches
-# on time, one for those with two levels of leaf buffers, and one for each early
-# group. Each feeds a hub in the middle of its branches, and the hub feeds taps
-# that each serve a few nearby ones.
+# Feed the branches from more root buffers beside the mux. One for each early
+# group, and one for the gates with more registers than one level of leaf
+# buffers serves, which are the slowest, hang on the mux itself. One for each
+# region of the other branches hangs on the clk_mem root buffer, so that the
+# mux drives four loads: with all sixteen it took 95 ps at SS. Each feed
+# reaches a hub in the middle of its branches through repeaters, and the hub
+# feeds taps that each serve a few nearby ones. The repeaters keep the wire
+# delay from the west edge near linear in its length: an unbuffered 230 um feed
+# on M5 took 70 ps of wire alone at SS.
 set mux_net [[$root_buffers(clk_mem) findITerm A] getNet]
 set mux_xy [iterm_xy [$root_buffers(clk_mem) findITerm A]]
 set feeds {}
-foreach branch $branches {
+set regional {}
+for {set index 0} {$index < [llength $branches]} {incr index} {
+  set branch [lindex $branches $index]
   if {[offset_of $branch] != 0} {
-    set feed [dict get $branch group]
-  } elseif {[dict get $branch levels] >= 2} {
-    set feed wide
+    dict lappend feeds [dict get $branch group] $index
+  } elseif {[dict get $branch size] > $clock_branch_fanout * $clock_sink_cluster} {
+    dict lappend feeds wide $index
   } else {
-    set feed trunk
+    lappend regional [list $index {*}[iterm_xy [dict get $branch root]]]
   }
-  dict lappend feeds $feed $branch
+}
+set region 0
+foreach cluster [split_items $regional $clock_feed_size $clock_feed_diameter] {
+  dict set feeds region[incr region] [lmap item $cluster {lindex $item 0}]
 }
 set feed_buffers {}
-dict for {feed members} $feeds {
+dict for {feed indices} $feeds {
+  set members [lmap index $indices {lindex $branches $index}]
+  foreach index $indices {
+    lset branches $index [dict replace [lindex $branches $index] feed $feed]
+  }
   set feed_net [add_net clk_mem_$feed]
   set feed_buffer [add_buffer clk_mem_${feed}_buffer $clock_root_buffer $mux_xy]
-  [$feed_buffer findITerm A] connect $mux_net
+  [$feed_buffer findITerm A] connect [expr {[string match region* $feed] ? $root_nets(clk_mem) : $mux_net}]
   [$feed_buffer findITerm Y] connect $feed_net
   $feed_buffer setPlacementStatus FIRM
   lappend fixed $feed_buffer
   dict set feed_buffers $feed $feed_buffer
+  set hub_xy [middle [lmap branch $members {dict get $branch root}]]
+
+  # Place the repeaters evenly between the mux and the hub
+  set distance [expr {(abs([lindex $hub_xy 0] - [lindex $mux_xy 0]) + abs([lindex $hub_xy 1] - [lindex $mux_xy 1])) / double($dbu)}]
+  set repeaters [expr {int($distance / $clock_repeater_spacing)}]
+  for {set step 1} {$step <= $repeaters} {incr step} {
+    set share [expr {double($step) / ($repeaters + 1)}]
+    set xy [lmap from $mux_xy to $hub_xy {expr {round($from + $share * ($to - $from))}}]
+    set repeater [add_buffer clk_mem_${feed}_repeater_$step $clock_root_buffer $xy]
+    [$repeater findITerm A] connect $feed_net
+    set feed_net [add_net clk_mem_${feed}_repeater_$step]
+    [$repeater findITerm Y] connect $feed_net
+  }
+
   set hub_net [add_net clk_mem_${feed}_hub]
-  set hub [add_buffer clk_mem_${feed}_hub $clock_root_buffer [middle [lmap branch $members {dict get $branch root}]]]
+  set hub [add_buffer clk_mem_${feed}_hub $clock_root_buffer $hub_xy]
   [$hub findITerm A] connect $feed_net
   [$hub findITerm Y] connect $hub_net
-
   foreach branch $members {
     [dict get $branch root] connect $hub_net
   }
-  spread_loads $hub_net clock_${feed}_tap $clock_branch_fanout $clock_branch_buffer 0
+  spread_loads $hub_net clock_${feed}_tap $clock_branch_fanout $clock_branch_buffer $clock_tap_diameter
+  puts [format "clock: feed %s, %d branches, hub %.0f um from the mux after %d repeaters" \
+    $feed [llength $members] $distance $repeaters]
 }
 
-# Build the trees of the remaining clk_mem registers and of clk_ring from the
-# die centre. The branches are built already, so they are left out.
-clock_tree_synthesis -clk_nets [lmap net [list $root_nets(clk_mem) $root_nets(clk_ring)] {$net getName}] \
+# Build the clk_ring tree from the die centre
+clock_tree_synthesis -clk_nets [$root_nets(clk_ring) getName] \
   -root_buf $clock_root_buffer -buf_list $clock_tree_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_sink_cluster \
   -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
@@ -354,10 +437,6 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-proc median {values} {
-  return [lindex [lsort -real $values] [expr {[llength $values] / 2}]]
-}
-
 # Collect the register clock pins below each branch root
 set branch_pins {}
 for {set index 0} {$index < [llength $branches]} {incr index} {
@@ -376,11 +455,14 @@ for {set index 0} {$index < [llength $branches]} {incr index} {
   }
   lset branches $index [dict replace [lindex $branches $index] sinks $sinks pads {}]
 }
-set plain_sinks [lmap pin [all_registers -clock_pins -clock clk_mem] {
+set stray [lmap pin [all_registers -clock_pins -clock clk_mem] {
   if {[dict exists $branch_pins [get_full_name $pin]]} continue
-  set pin
+  get_full_name $pin
 }]
-puts "clock: [llength $plain_sinks] registers on the clk_mem tree, [dict size $branch_pins] on branches"
+if {[llength $stray]} {
+  utl::error FLW 407 "[llength $stray] clk_mem registers are on no branch, such as [lindex $stray 0]"
+}
+puts "clock: [dict size $branch_pins] clk_mem registers on [llength $branches] branches"
 
 # Put a chain of buffers between a driver and its loads
 proc add_chain {driver count master prefix} {
@@ -418,31 +500,29 @@ proc remove_chain {cells} {
   }
 }
 
-# Align the branches with the tree in passes. The first two bring the tree and
-# the branches on time to one insertion delay, with buffers at their roots.
-# The next moves each late branch a level up its feed, never above the hub for
-# a branch on time. Later passes pad each early branch at its own root.
-set plain_delay {}
-set trunk_delay {}
+# Align each branch with the planned insertion delay plus its group's offset,
+# in passes. The first delays each feed at the mux, and the later ones pad each
+# early branch at its own root, learning the branch's delay per pad as they go.
+# Each pass legalizes first, because the delay buffers and pads stacked at one
+# point moved on legalization and arrived about 10 ps later than planned.
 set pad_ps 20.0
-set root_step_ps 20.0
-set branch_pass 0
 for {set pass 1} {$pass <= $clock_tap_passes} {incr pass} {
+  detailed_placement
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  set target [mean [lmap pin $plain_sinks {arrival $pin}]]
-  if {$pass == 2 && [info exists step_count] && $step_count} {
-    set root_step_ps [expr {max(5.0, ($target - $last_target) / $step_count)}]
-  }
   set errors {}
-  set lateness {}
+  set weighted 0.0
+  set count 0
   foreach branch $branches {
-    set error [expr {[mean [lmap pin [dict get $branch sinks] {arrival $pin}]] - $target - [offset_of $branch]}]
+    set arrivals [lmap pin [dict get $branch sinks] {arrival $pin}]
+    set error [expr {[mean $arrivals] - $clock_insertion_target - [offset_of $branch]}]
     lappend errors $error
     if {[offset_of $branch] == 0} {
-      lappend lateness $error
+      set weighted [expr {$weighted + [tcl::mathop::+ {*}$arrivals]}]
+      incr count [llength $arrivals]
     }
   }
+  set target [expr {$weighted / $count}]
   set off 0
   set worst 0.0
   foreach error $errors {
@@ -451,34 +531,34 @@ for {set pass 1} {$pass <= $clock_tap_passes} {incr pass} {
     }
     set worst [expr {max($worst, abs($error))}]
   }
-  puts [format "clock: pass %d, tree mean %.1f ps, branches on time late by %.1f ps (median), %d of %d off by more than %.0f ps, worst %.1f ps" \
-    $pass $target [median $lateness] $off [llength $branches] $clock_tap_tolerance $worst]
+  puts [format "clock: pass %d, mean on time %.1f ps, %d of %d branches off by more than %.0f ps, worst %.1f ps" \
+    $pass $target $off [llength $branches] $clock_tap_tolerance $worst]
   if {!$off || $pass == $clock_tap_passes} {
     break
   }
 
-  if {$pass <= 2} {
-    set branch_mean [expr {$target + [median $lateness]}]
-    set level [expr {max($clock_insertion_target, $target, $branch_mean)}]
-    set step_count [expr {round(($level - $target) / $root_step_ps)}]
-    set branch_steps [expr {round(($level - $branch_mean) / $root_step_ps)}]
-    set last_target $target
-    if {$step_count} {
-      set count [expr {[llength $plain_delay] + $step_count}]
-      remove_chain $plain_delay
-      set plain_delay [add_chain [$root_buffers(clk_mem) findITerm Y] $count $clock_root_buffer clock_tree_delay]
+  # Delay each feed until its latest branch is on time
+  if {$pass == 1} {
+    set latest {}
+    foreach branch $branches error $errors {
+      set feed [dict get $branch feed]
+      if {![dict exists $latest $feed] || $error > [dict get $latest $feed]} {
+        dict set latest $feed $error
+      }
     }
-    if {$branch_steps} {
-      set count [expr {[llength $trunk_delay] + $branch_steps}]
-      remove_chain $trunk_delay
-      set trunk_delay [add_chain [[dict get $feed_buffers trunk] findITerm Y] $count $clock_root_buffer clock_branch_delay]
+    set delays 0
+    dict for {feed error} $latest {
+      set count [expr {round(-$error / $clock_root_step)}]
+      if {$count > 0} {
+        add_chain [[dict get $feed_buffers $feed] findITerm Y] $count $clock_root_buffer clock_${feed}_delay
+        incr delays $count
+      }
     }
-    puts "clock: [llength $plain_delay] delay buffers on the tree root, [llength $trunk_delay] on the branch root"
-    if {$step_count || $branch_steps} {
+    puts "clock: $delays delay buffers on the feeds"
+    if {$delays} {
       continue
     }
   }
-  incr branch_pass
 
   for {set index 0} {$index < [llength $branches]} {incr index} {
     set branch [lindex $branches $index]
@@ -497,23 +577,9 @@ for {set pass 1} {$pass <= $clock_tap_passes} {incr pass} {
     lset branches $index $branch
     if {abs($error) <= $clock_tap_tolerance} continue
 
-    # Move a late branch a level up its feed, once, in the first of these passes
-    if {$branch_pass == 1 && $error > 0 && ![llength $pads]} {
-      set driver [[$root getNet] getFirstOutput]
-      set up [[[$driver getInst] findITerm A] getNet]
-      set allowed [expr {[offset_of $branch] != 0 || [string match clock_*_tap_* [$up getName]] ||
-                         [string match clk_mem_*_hub [$up getName]]}]
-      if {$allowed && [$driver getInst] ni [dict values $feed_buffers]} {
-        move_iterm $root $up
-        dict unset branch last_pads
-        lset branches $index $branch
-      }
-      continue
-    }
-
     # Pad an early branch, or take pads off a late one
     set branch_pad [expr {[dict exists $branch pad_ps] ? [dict get $branch pad_ps] : $pad_ps}]
-    set count [expr {min(6, max(0, [llength $pads] + round(-$error / $branch_pad)))}]
+    set count [expr {min($clock_pad_limit, max(0, [llength $pads] + round(-$error / $branch_pad)))}]
     if {$count == [llength $pads]} continue
     remove_chain $pads
     set pads {}
@@ -531,26 +597,13 @@ for {set pass 1} {$pass <= $clock_tap_passes} {incr pass} {
   }
 }
 
-# Pad the few registers that the tree builder hung on an upper level
-set padded 0
-foreach pin $plain_sinks {
-  if {[arrival $pin] >= $target - 2 * $clock_tap_tolerance} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  set pad [add_buffer clock_pad_register_[incr padded] $clock_pad_buffer [iterm_xy $iterm]]
-  set pad_net [add_net clock_pad_register_$padded]
-  [$pad findITerm A] connect [$iterm getNet]
-  move_iterm $iterm $pad_net
-  [$pad findITerm Y] connect $pad_net
-}
-puts "clock: $padded early registers padded"
-
 # Delay the clk_ring tree to the clk_mem mean. Scan shift clocks both trees
 # from scan_clk, and the chains and the ring crossings then see no skew.
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 set ring_sinks [all_registers -clock_pins -clock clk_ring]
 set ring_mean [mean [lmap pin $ring_sinks {arrival $pin clk_ring}]]
-set ring_steps [expr {max(0, round(($target - $ring_mean) / $root_step_ps))}]
+set ring_steps [expr {max(0, round(($target - $ring_mean) / $clock_root_step))}]
 add_chain [$root_buffers(clk_ring) findITerm Y] $ring_steps $clock_root_buffer clock_ring_delay
 estimate_parasitics -placement
 sta::worst_slack_cmd max

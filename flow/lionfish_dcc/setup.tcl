@@ -68,14 +68,26 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_tree_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_sink_cluster 24
 set clock_cluster_diameter 40
-set clock_branch_diameter 80
+set clock_branch_diameter 50
+set clock_branch_reach 60
 set clock_gate_master ICGx5_ASAP7_75t_SL
 set clock_leaf_buffer BUFx12_ASAP7_75t_SL
 set clock_branch_buffer BUFx16f_ASAP7_75t_SL
 set clock_branch_fanout 12
+set clock_tile_size 96
+set clock_tile_diameter 50
+set clock_tap_diameter 60
+set clock_feed_size 40
+set clock_feed_diameter 120
+set clock_repeater_spacing 120
 set clock_pad_buffer BUFx2_ASAP7_75t_L
-set clock_insertion_target 300
+# Align the branches on time 6 ps above the planned mean. The channel command
+# registers arrive no earlier than about 245 ps at SS, and must stay 80 ps or
+# more before the mean, while the latest register stays under 350 ps.
+set clock_insertion_target 326
 set clock_tap_tolerance 10
 set clock_tap_passes 8
+set clock_pad_limit 8
+set clock_root_step 20
 set hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
