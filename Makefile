@@ -145,9 +145,24 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 
 route: $(BUILD)/route.odb
 
+# timing ECO on the routed database, functional mode then shift mode
+.PHONY: eco
+$(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.odb $(SDC) $(SHIFT_SDC) $(FLOW)/lib/eco.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version))
+
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	@rm -f $(BUILD)/eco.report.txt
+	$(call run,eco_func,ECO_SDC=$(SDC) ECO_INPUT=$(BUILD)/route.odb ECO_OUTPUT=$(BUILD)/eco_func.odb \
+	  ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW)/lib/eco.tcl)
+	$(call run,eco_shift,ECO_SDC=$(SHIFT_SDC) ECO_INPUT=$(BUILD)/eco_func.odb ECO_OUTPUT=$@ \
+	  ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW)/lib/eco.tcl)
+	@cat $(BUILD)/eco.report.txt
+
+eco: $(BUILD)/eco.odb
+
 # fill, final database and extraction
-$(BUILD)/final.stamp: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb $(SDC) $(FLOW)/lib/finish.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version))
+$(BUILD)/final.stamp: $(BUILD)/eco.odb FORCE
+	$(call stamp,$(BUILD)/eco.odb $(SDC) $(FLOW)/lib/finish.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version))
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
 	$(call run,final,$(OPENROAD) $(FLOW)/lib/finish.tcl)

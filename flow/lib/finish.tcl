@@ -1,7 +1,7 @@
 # Fill and final database step
 
 source $::env(FLOW_DIR)/lib/open.tcl
-read_db $out_dir/route.odb
+read_db $out_dir/eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
