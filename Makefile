@@ -205,12 +205,14 @@ views: $(VIEWS)/$(BLOCK).lef
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_OUT := build/signoff/$(BLOCK)
 OWN_CHECKS := check-floorplan scan-sim four-state check-cells skew-report
+# Add SIGNOFF_ARGS=--record to write the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 signoff: views
 	@mkdir -p $(SIGNOFF_OUT)
 	@passed=0; failed=0; \
 	echo "signoff: signoff run $(SIGNOFF_CONFIG)"; \
-	if signoff run $(SIGNOFF_CONFIG) -j $(THREADS) > build/signoff.log 2>&1 \
+	if signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff.log 2>&1 \
 	  && grep -q '^SIGNOFF PASS' build/signoff.log; then \
 	  passed=$$((passed + 1)); \
 	else \

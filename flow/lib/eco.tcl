@@ -53,57 +53,41 @@ if {$setup_wns >= 0 && $hold_wns >= $hold_margin} {
   exit
 }
 
-# Remember each cell's master and place, to find the nets that the repair touches
+# Remember each cell's master and place, to check that the repair only swaps thresholds
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# Repair setup by sizing and threshold swaps first, then hold with the delay
-# cells, on the extracted parasitics
+# Repair setup by threshold swaps only. An LVT cell and its SLVT twin share one
+# layout, so the routed wires stay valid. Sizing and hold buffers moved 6,219
+# cells in run release-2, and the router then restarted from 1.3 million
+# violations, so those repairs belong before routing.
+# The global router must follow the swaps, or swapMaster stops in its callback.
 global_route -start_incremental
 if {$setup_wns < 0} {
-  repair_timing -setup -sequence {sizeup swap vt_swap buffer} -repair_tns 100 -skip_last_gasp
+  repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -skip_size_down -repair_tns 100 -skip_last_gasp
 }
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
-set_dont_use $hold_cells
-global_connect
-detailed_placement
-check_placement -verbose
-
-# Take the wires off every net with a new, resized or moved cell on it, so that
-# the incremental routers lay them again
-set touched {}
-set changed 0
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-report_line "eco $mode: $changed cells new, resized or moved, [dict size $touched] nets rerouted"
 global_route -end_incremental
 
-# Route the touched nets again on more threads
-set_thread_count $::env(ROUTE_THREADS)
-set start [clock seconds]
-detailed_route -output_drc $out_dir/eco_$mode.drc.rpt -verbose 1 -droute_end_iter 20
-set violations [drt::detailed_route_num_drvs]
-set_thread_count $::env(THREADS)
-report_line "eco $mode: detailed route [expr {[clock seconds] - $start}] s, $violations violations"
+# Stop on any change other than a threshold swap in place
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $before $name]} {
+    utl::error FLW 801 "eco: new cell $name"
+  }
+  set old [dict get $before $name]
+  if {$old eq $now} continue
+  if {[lrange $old 1 end] ne [lrange $now 1 end] ||
+      [regsub {_ASAP7_75t_(L|SL)$} [lindex $old 0] ""] ne [regsub {_ASAP7_75t_(L|SL)$} [lindex $now 0] ""]} {
+    utl::error FLW 802 "eco: $name changed from $old to $now, not by a threshold swap"
+  }
+  incr swapped
+}
+report_line "eco $mode: $swapped cells swapped to another threshold, no cell moved"
 
 read_routed_parasitics eco_$mode.after
 report_slack after
