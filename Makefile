@@ -145,17 +145,22 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 
 route: $(BUILD)/route.odb
 
-# timing ECO on the routed database, functional mode then shift mode
+# timing ECO on the routed database, functional mode then shift mode, each
+# planned in one session and applied in another
 .PHONY: eco
 $(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
 	$(call stamp,$(BUILD)/route.odb $(SDC) $(SHIFT_SDC) $(FLOW)/lib/eco.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	@rm -f $(BUILD)/eco.report.txt
-	$(call run,eco_func,ECO_SDC=$(SDC) ECO_INPUT=$(BUILD)/route.odb ECO_OUTPUT=$(BUILD)/eco_func.odb \
-	  ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW)/lib/eco.tcl)
-	$(call run,eco_shift,ECO_SDC=$(SHIFT_SDC) ECO_INPUT=$(BUILD)/eco_func.odb ECO_OUTPUT=$@ \
-	  ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW)/lib/eco.tcl)
+	$(call run,eco_func_plan,ECO_SDC=$(SDC) ECO_INPUT=$(BUILD)/route.odb ECO_SWAPS=$(BUILD)/eco_func.swaps \
+	  $(OPENROAD) $(FLOW)/lib/eco.tcl)
+	$(call run,eco_func,ECO_SDC=$(SDC) ECO_INPUT=$(BUILD)/route.odb ECO_SWAPS=$(BUILD)/eco_func.swaps \
+	  ECO_APPLY=1 ECO_OUTPUT=$(BUILD)/eco_func.odb $(OPENROAD) $(FLOW)/lib/eco.tcl)
+	$(call run,eco_shift_plan,ECO_SDC=$(SHIFT_SDC) ECO_INPUT=$(BUILD)/eco_func.odb ECO_SWAPS=$(BUILD)/eco_shift.swaps \
+	  $(OPENROAD) $(FLOW)/lib/eco.tcl)
+	$(call run,eco_shift,ECO_SDC=$(SHIFT_SDC) ECO_INPUT=$(BUILD)/eco_func.odb ECO_SWAPS=$(BUILD)/eco_shift.swaps \
+	  ECO_APPLY=1 ECO_OUTPUT=$@ $(OPENROAD) $(FLOW)/lib/eco.tcl)
 	@cat $(BUILD)/eco.report.txt
 
 eco: $(BUILD)/eco.odb

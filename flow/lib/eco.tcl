@@ -40,15 +40,39 @@ proc report_slack {label} {
   }
 }
 
+# Apply a list of threshold swaps in a session of its own, by odb alone. Done by
+# the resizer with the global router following, the swaps took the wires off
+# every net of each swapped cell (730 open nets in run release-2).
+if {[info exists ::env(ECO_APPLY)]} {
+  set swaps [open $::env(ECO_SWAPS)]
+  set swapped 0
+  while {[gets $swaps line] >= 0} {
+    lassign $line name old new
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+      utl::error FLW 803 "eco: $name is not a $old"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $new]
+    incr swapped
+  }
+  close $swaps
+  report_line "eco $mode: $swapped cells swapped to another threshold, no cell moved"
+  read_routed_parasitics eco_$mode.after
+  report_slack after
+  write_db $::env(ECO_OUTPUT)
+  close $report
+  exit
+}
+
 read_routed_parasitics eco_$mode.before
 report_slack before
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
-# Nothing to mend: pass the database on unchanged
-if {$setup_wns >= 0 && $hold_wns >= $hold_margin} {
-  report_line "eco $mode: no violation, no change"
-  write_db $::env(ECO_OUTPUT)
+# Nothing to mend: an empty list
+if {$setup_wns >= 0} {
+  report_line "eco $mode: no setup violation, no change"
+  close [open $::env(ECO_SWAPS) w]
   close $report
   exit
 }
@@ -63,16 +87,15 @@ foreach inst [$block getInsts] {
 # layout, so the routed wires stay valid. Sizing and hold buffers moved 6,219
 # cells in run release-2, and the router then restarted from 1.3 million
 # violations, so those repairs belong before routing.
-# The global router must follow the swaps, or swapMaster stops in its callback.
+# The resizer is only asked which cells to swap here. The global router must
+# follow its swaps, or swapMaster stops in the router's callback.
 global_route -start_incremental
-if {$setup_wns < 0} {
-  repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
-    -skip_buffer_removal -skip_size_down -repair_tns 100 -skip_last_gasp
-}
+repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
+  -skip_buffer_removal -skip_size_down -repair_tns 100 -skip_last_gasp
 global_route -end_incremental
 
-# Stop on any change other than a threshold swap in place
-set swapped 0
+# Stop on any change other than a threshold swap in place, and list the swaps
+set swaps [open $::env(ECO_SWAPS) w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -85,11 +108,7 @@ foreach inst [$block getInsts] {
       [regsub {_ASAP7_75t_(L|SL)$} [lindex $old 0] ""] ne [regsub {_ASAP7_75t_(L|SL)$} [lindex $now 0] ""]} {
     utl::error FLW 802 "eco: $name changed from $old to $now, not by a threshold swap"
   }
-  incr swapped
+  puts $swaps [list $name [lindex $old 0] [lindex $now 0]]
 }
-report_line "eco $mode: $swapped cells swapped to another threshold, no cell moved"
-
-read_routed_parasitics eco_$mode.after
-report_slack after
-write_db $::env(ECO_OUTPUT)
+close $swaps
 close $report
