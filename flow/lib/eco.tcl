@@ -57,9 +57,11 @@ if {[info exists ::env(ECO_APPLY)]} {
   }
   close $swaps
   report_line "eco $mode: $swapped cells swapped to another threshold, no cell moved"
+
+  # Write the database before extraction, which drops the router's patches
+  write_db $::env(ECO_OUTPUT)
   read_routed_parasitics eco_$mode.after
   report_slack after
-  write_db $::env(ECO_OUTPUT)
   close $report
   exit
 }
