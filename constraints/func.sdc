@@ -41,12 +41,13 @@ set channel_inputs [get_ports {ch_rd_valid ch_rd_data[*] ch_rd_tag[*] ch_rd_id[*
 set_input_delay {*}$mem_mean -max 810 $channel_inputs
 set_input_delay {*}$mem_mean -min 0 $channel_inputs
 
-# channel controller outputs, timed against the clock pin. The network latency
-# is included, so that an ideal clock's planned insertion delay counts on these
-# paths before the tree as the propagated tree does after it.
+# channel controller outputs, timed against the clock pin. Before the tree the
+# network latency is included, so that the ideal clock's planned insertion
+# delay, which the flow sets, counts on these paths as the built tree will.
 set channel_outputs [get_ports {ch_rd_credit ch_cmd_*} -filter "direction == output"]
-set_output_delay -clock clk_mem -max 810 -network_latency_included $channel_outputs
-set_output_delay -clock clk_mem -min 0 -network_latency_included $channel_outputs
+set latency_included [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? "" : "-network_latency_included"}]
+set_output_delay -clock clk_mem -max 810 {*}$latency_included $channel_outputs
+set_output_delay -clock clk_mem -min 0 {*}$latency_included $channel_outputs
 
 # mesh stop
 set mesh_inputs [get_ports msh_* -filter "direction == input"]

@@ -43,15 +43,8 @@ set_input_delay {*}$scan_mean -min 0 [get_ports scan_en]
 # functional ports, driven and strobed by the tester at the scan clock
 set functional_inputs [get_ports {rst_* ch_rd_valid ch_rd_data[*] ch_rd_tag[*] ch_rd_id[*] ch_cmd_credit_* msh_* ring_in_*} \
   -filter "direction == input"]
-set functional_outputs [get_ports {msh_* ring_out_*} -filter "direction == output"]
+set functional_outputs [get_ports {ch_rd_credit ch_cmd_* msh_* ring_out_*} -filter "direction == output"]
 set_input_delay {*}$scan_mean -max 5000 $functional_inputs
 set_input_delay {*}$scan_mean -min 0 $functional_inputs
 set_output_delay {*}$scan_mean -max 5000 $functional_outputs
 set_output_delay {*}$scan_mean -min 0 $functional_outputs
-
-# Strobe the channel outputs against the clock pin, as the channel controller
-# samples them in functional mode. Their registers are clocked early by the
-# skew schedule, so a strobe at the mean would turn that offset into a hold miss.
-set channel_outputs [get_ports {ch_rd_credit ch_cmd_*} -filter "direction == output"]
-set_output_delay -clock scan_clk -max 5000 -network_latency_included $channel_outputs
-set_output_delay -clock scan_clk -min 0 -network_latency_included $channel_outputs

@@ -268,6 +268,16 @@ def main():
     modeled = set(re.findall(r"^module (\w+)", open(cells).read(), re.M))
     for model in MODELS:
         modeled |= set(re.findall(r"^module (\w+)", open(f"{ROOT}/{model}").read(), re.M))
+
+    # Model every other clock gate master, such as the clock tree's ICGx5, as the ICGx1 model
+    template = open(f"{ROOT}/{MODELS[0]}").read()
+    gates = f"{out}/clock_gates.sv"
+    with open(gates, "w") as output:
+        for master in sorted(masters - modeled):
+            if re.fullmatch(r"ICGx\w+_ASAP7_75t_(L|SL|R)", master):
+                output.write(template.replace("ICGx1_ASAP7_75t_L", master))
+                modeled.add(master)
+                say(f"clock gate {master} modeled as ICGx1_ASAP7_75t_L")
     physical = {master for master in masters if master.startswith(PHYSICAL_CELLS)}
     missing = sorted(masters - modeled - physical)
     if missing:
@@ -287,7 +297,7 @@ def main():
         simulated = broken
 
     # Compile and shift
-    sources = [cells] + [f"{ROOT}/{model}" for model in MODELS] + [simulated, f"{ROOT}/{TESTBENCH}"]
+    sources = [cells, gates] + [f"{ROOT}/{model}" for model in MODELS] + [simulated, f"{ROOT}/{TESTBENCH}"]
     if arguments.simulator == "verilator":
         say("compiling with Verilator")
         run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", str(arguments.threads),

@@ -31,12 +31,6 @@ input_ns = [0.0, 0.625]
 output_ns = [0.0, 0.625]
 
 [[timing.port]]
-name = ["ch_cmd_*", "ch_rd_credit*"]
-modes = ["shift"]
-output_ns = [0.0, 5.0]
-against = "pin"
-
-[[timing.port]]
 name = ["ch_*", "msh_*", "ring_*", "rst_*", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]

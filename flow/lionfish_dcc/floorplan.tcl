@@ -50,10 +50,11 @@ set column_x [list \
 set centre_width [expr {[lindex $column_x 2] - [lindex $column_x 1] - $macro_width}]
 puts [format "floorplan: centre %.2f um between the rbuf and wbuf columns" $centre_width]
 
-# Stack each pair, on the M4 pin pitch and the row pitch, between the bands
+# Stack each pair, on the M4 pin pitch and the row pitch, between the bands,
+# with a gap between the two SRAMs of a pair
 set grid_y 2.16
 set grid_x 0.432
-set column_y [expr {$core_margin + ($core_height - 2 * $macro_height) * $south_share}]
+set column_y [expr {$core_margin + ($core_height - 2 * $macro_height - $macro_stack_gap) * $south_share}]
 set column_y [expr {round($column_y / $grid_y) * $grid_y}]
 foreach {column pattern orientation} $macro_columns x $column_x {
   set members [lsort [lmap entry $macros {
@@ -66,7 +67,7 @@ foreach {column pattern orientation} $macro_columns x $column_x {
   }
   set x [expr {round($x / $grid_x) * $grid_x}]
   foreach name $members level {0 1} {
-    set y [expr {$column_y + $level * $macro_height}]
+    set y [expr {$column_y + $level * ($macro_height + $macro_stack_gap)}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     puts "floorplan: $column $name at $x $y $orientation"
   }

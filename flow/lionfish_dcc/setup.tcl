@@ -17,6 +17,10 @@ set core_margin 2.16
 set core_utilization 0.52
 set macro_halo_x 3.024
 set macro_halo_y 2.16
+# Leave one halo between the two SRAMs of a pair. Abutted, the M4 access to the
+# first read data pin of the upper SRAM broke metal spacing to the lower one in
+# each column, and the router could not clear it (run release-2).
+set macro_stack_gap 2.16
 set west_strip 10.8
 set channel_width 24.0
 set south_share 0.5
@@ -89,5 +93,7 @@ set clock_tap_tolerance 10
 set clock_tap_passes 8
 set clock_pad_limit 8
 set clock_root_step 20
-set hold_margin 5
+# Repair hold 20 ps beyond zero after the tree. Routed parasitics and the
+# routed clock took up to 21 ps of the 5 ps margin at FF (run release-2).
+set hold_margin 20
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
