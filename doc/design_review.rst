@@ -101,29 +101,32 @@ First review
      - serious
      - M7 straps over every macro column, each bump fed over its pad footprint on M9, and the
        whole 3% measured in this block's run, with the column hot spots checked on their own.
-     - signoff ``ir`` with the stated sources; not yet run, because no routed database exists
-       (run release-1 stopped in detailed routing)
+     - run release-2, signoff ``ir`` with each bump fed at three points on each M9 strap under
+       its 16 um pad: VDD passes, VSS drops 3.04% (21.3 mV) at (85.2, 34.6) um, at the foot
+       of the ``rbuf`` pair 1 column, against 3% (open); the column hot spots were not
+       separated from the rest in this run
    * - DR-13
      - Hold on about 2,100 SRAM input pins with the delay cells barred takes 9 to 11% of the
        cell area.
      - serious
      - The SRAM clocks are scheduled early, and the HB delay cells are allowed for hold repair.
-     - run release-1 after the tree: 8,971 hold buffers, 915 um2, 9.23% of cell area; after
-       routing not yet run
+     - run release-2: 8,021 hold buffers after the tree (766.8 um2, 7.90%), and 6,865
+       (700.6 um2, 7.18%) counted by ``make check-cells`` on the routed database
    * - DR-14
      - Offsets made of buffer delay shrink at the fast corner and miss a single planned value.
      - minor
      - The skew schedule gives each group an offset at SS and at FF, each checked at its own
        corner.
-     - run release-1 after the tree: channel commands -67.6/-45.9 ps against -100/-60, SRAMs
-       -105.8/-75.3 ps against -70/-42 (misses); routed arrivals not yet run
+     - run release-2 on the routed database: channel commands -100.5/-71.2 ps against
+       -100/-60, SRAMs -74.5/-41.6 ps against -70/-42, intake 18.2/13.6 ps against 0, all
+       within 20 ps
    * - DR-15
      - An early C1 does not help the tracker loop, which starts and ends on the entries.
      - minor
      - The early candidate is the intake register that feeds the compare, SLVT is allowed on
        the compare cone, and ``TRACKER_DEPTH`` is chosen with the loop slack in view.
-     - run trial-d30: at least +2.9 ps placed with ideal clocks (the worst placed path ends on
-       the write credit count); routed slack not yet run
+     - run release-2 on the routed parasitics at SS: +0.9 ps through the tracker logic (into
+       ``u_tracker.dep``), +60.6 ps from the entry registers
 
 Second review
 -------------
@@ -206,7 +209,11 @@ them, and then reading the RTL only to confirm a finding.
      - serious
      - The schedule's offset for the channel command group is set from the measured insertion
        delay, only as early as the output budget needs, and its reason names both inputs.
-     - skew schedule report and routed setup at SS (open, see ``signoff/pending``)
+     - run release-2: placement times the channel outputs with the planned insertion delay and
+       the offsets, and met them (+9.9 ps); on the routed database the channel group sits at
+       -100.5 ps, and the worst channel output paths of the sign-off report at SS are
+       ``ch_cmd_wr_data`` outputs (-5.8 ps after the ECO), none on the read issue (open, see ``signoff/pending``); the schedule's reason still
+       names K1 only
    * - RR-2
      - Under a stream of writebacks every second cycle, RSP_WB_GO won every parked choice, so a
        parked RSP_DATA waiting for WB_ACK never got a pass.
@@ -227,7 +234,9 @@ them, and then reading the RTL only to confirm a finding.
        ``vbuf`` drain search into the address pins had no slack at placement.
      - moderate
      - The SRAM offset is kept; the paths into the SRAM inputs are judged after the clock tree.
-     - routed setup at SS (open, see ``signoff/pending``)
+     - run release-2: the worst routed setup path at SS ends on a ``vbuf`` SRAM address pin
+       (-6.8 ps from ``msh_vic_ready``), as this finding expected (open, see
+       ``signoff/pending``)
    * - RR-5
      - After ``rst_ring_n`` of this block alone, with the ring still forwarding, the first data
        word after the reset was taken as a header and could write CHANNEL in the next node.

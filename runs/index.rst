@@ -89,6 +89,16 @@ Overflow and DRC stay empty until routing is run.
      - 36,859 (router, iteration 4 at 40%)
      - 63,979
      - 9,922.1
+   * - release-2
+     - RTL 475e193, flow 6453182 to 0027e58
+     - final, ECO, GDS, views, whole sign-off (SIGNOFF FAIL, 6 checks)
+     - -6.8 (sign-off, SS)
+     - -32.5 (setup and output setup)
+     - -20.5 (FF)
+     - 0
+     - 4 (router); routing check 4
+     - 64,365
+     - 9,765.0
    * - route-d28
      - place-d28 database, stand-in clock tree
      - detailed route, stopped in iteration 6
@@ -111,5 +121,9 @@ Records of the runs that decided something:
 - ``function-d30.rst``: bench, coverage and mutants on the 30-entry RTL.
 - ``release-1.rst``: the first pass through the clock tree and routing, its misses, and the
   checks run on the clock tree database.
+- ``function-d31.rst``: the bench run ``go_ahead`` for the go-ahead bound, and the mutants that
+  stay.
+- ``release-2.rst``: the first routed database, the ECO stage, GDS, views and the whole
+  sign-off run with its misses; RTL freeze.
 - ``route-d28.rst``: the global-route layer adjustments, the detailed router's failure to
   converge on the dense centre, and a lower placement density that halved its violations.
