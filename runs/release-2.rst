@@ -161,3 +161,20 @@ Not run or not checked
 - Sixteen short M2 wire ends went missing from the GDS in the first sign-off attempt (KLayout
   joins short end segments when it reads the DEF). The second attempt's lvs passed, but the
   cause in the GDS writer was not looked into.
+
+The run after it
+----------------
+
+The fixes of commit f8fcf2b were started in a second checkout at that commit (``make route
+THREADS=4 ROUTE_THREADS=12``) and had reached the routed database when this record was
+written. With a halo between the SRAMs of each pair the detailed router finished with no
+violation in 24 minutes. The hold repair to 20 ps after the tree cost far more than it should:
+14,140 hold buffers (1,391.3 um2, 13.40% of cell area, against the 10% limit), and shift-mode
+hold still missed by 26.6 ps at FF (the channel outputs, and 96 cells added). Setup was
+-26.8 ps at SS after the tree and -84.5 ps at global route. The margin must come down, and the
+hold misses after routing must be mended where they are instead::
+
+    cts hold buffers: 14140, 1391.3 um2, 13.40 % of cell area
+    check shift fast: setup WNS 4090.9 ps, hold WNS -26.6 ps, TNS -7147.8 ps
+    global route slow setup WNS: -84.5 ps, TNS: -25448.1 ps, hold WNS: 32.4 ps
+    detailed route violations: 0
