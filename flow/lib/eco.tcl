@@ -72,7 +72,7 @@ set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 # Nothing to mend: an empty list
-if {$setup_wns >= 0} {
+if {$setup_wns >= $eco_setup_margin} {
   report_line "eco $mode: no setup violation, no change"
   close [open $::env(ECO_SWAPS) w]
   close $report
@@ -93,7 +93,7 @@ foreach inst [$block getInsts] {
 # follow its swaps, or swapMaster stops in the router's callback.
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
-  -skip_buffer_removal -skip_size_down -repair_tns 100 -skip_last_gasp
+  -skip_buffer_removal -skip_size_down -repair_tns 100 -skip_last_gasp -setup_margin $eco_setup_margin
 global_route -end_incremental
 
 # Stop on any change other than a threshold swap in place, and list the swaps

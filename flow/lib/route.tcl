@@ -25,9 +25,9 @@ proc report_timing_lines {stage} {
   }
 }
 
-# Route on M2 and up; M1 serves only for pin access
+# Route on M2 and up, the clock on its own layers; M1 serves only for pin access
 set top_layer [lindex $signal_layers 1]
-set_routing_layers -signal $route_bottom_layer-$top_layer -clock $route_bottom_layer-$top_layer
+set_routing_layers -signal $route_bottom_layer-$top_layer -clock [join $route_clock_layers -]
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -56,9 +56,25 @@ set place_density 0.50
 set place_clock_mean 320
 set place_setup_margin 0
 set place_repair_moves {unbuffer sizeup swap buffer vt_swap}
+# Repair slew and capacitance with a margin, and split nets of more loads than
+# the fanout limit, at placement and after the tree. A BUFx10 from placement
+# drove the 143 read data gates of an SRAM pair with 310 ps of estimated slew;
+# routed along the SRAM column, the net reached 460 ps against the 320 ps limit
+# (291 pins, run release-2).
+set repair_slew_margin 25
+set repair_cap_margin 20
+set repair_max_fanout 40
 
 # routing
 set route_bottom_layer M2
+# Route the clock nets on M4 to M7, whose resistance is near that of M5, which
+# the tree was built and timed with. Routed on M2 and up, the feeds to the
+# regions grew slower than planned: insertion 346.0 to 386.7 ps and skew 33.4 to
+# 66.6 ps at SS, which cost up to 21 ps of hold at FF (run release-2).
+set route_clock_layers {M4 M7}
+# Swap cells to SLVT on the routed database until setup has this margin. At
+# zero the swaps left -5.8 ps at SS, and sign-off read -6.8 ps (run release-2).
+set eco_setup_margin 5
 # Take a little capacity from M2 to M4 only, which moves wires up to M5 to M7
 # at 0.5% more wire. A uniform 0.25, or 0.5 on M2 graded down, made the global
 # router detour around the tracker and the mesh band for over 20 minutes.
@@ -93,7 +109,11 @@ set clock_tap_tolerance 10
 set clock_tap_passes 8
 set clock_pad_limit 8
 set clock_root_step 20
-# Repair hold 20 ps beyond zero after the tree. Routed parasitics and the
-# routed clock took up to 21 ps of the 5 ps margin at FF (run release-2).
-set hold_margin 20
+# Repair hold 8 ps beyond zero after the tree. Routed parasitics and the
+# routed clock took up to 21 ps of a 5 ps margin at FF (run release-2), most of
+# it from clock feeds routed on M2 and M3, which now stay on M4 to M7 (see the
+# routing settings). A 20 ps margin took 14,140 hold buffers, 13.4% of the cell
+# area against the 10% limit (the run after release-2, at f8fcf2b); 5 ps took
+# 8,021, 7.9%.
+set hold_margin 8
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
