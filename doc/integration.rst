@@ -75,6 +75,10 @@ Port timing
    * - ``scan_in*``, ``scan_out*``
      - 5 ns in shift mode
      - mean clock arrival of ``scan_clk``
+   * - functional inputs and outputs, in shift mode
+     - inputs change 0 to 5 ns after the ``scan_clk`` edge; outputs are strobed in the
+       middle of the 10 ns cycle, so they may change from 5 ns before the edge on
+     - mean clock arrival of ``scan_clk``
 
 Every input port is captured straight into a register and every output port is driven
 straight from a register. The channel outputs' registers are clocked early by the skew
