@@ -92,7 +92,8 @@ place: $(BUILD)/place.odb
 SHIFT_SDC := constraints/shift.sdc
 
 $(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
-	$(call stamp,$(BUILD)/place.odb $(SDC) $(SHIFT_SDC) $(SCHEDULE) $(FLOW)/lib/clock.tcl $(FLOW)/lib/schedule.tcl $(LIBRARY),$(CTS_SETTINGS) $(shell openroad -version))
+	$(call stamp,$(BUILD)/place.odb $(SDC) $(SHIFT_SDC) $(SCHEDULE) $(FLOW)/lib/clock.tcl $(FLOW)/lib/hold_keep.tcl \
+	  $(FLOW)/lib/schedule.tcl $(LIBRARY),$(CTS_SETTINGS) $(shell openroad -version))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(call run,cts,$(OPENROAD) $(FLOW)/lib/clock.tcl)
@@ -145,17 +146,38 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 
 route: $(BUILD)/route.odb
 
+# hold ECO on the routed database, functional mode then shift mode, each
+# extracted in one session and repaired and routed again in another
+.PHONY: hold
+$(BUILD)/hold.stamp: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.odb $(SDC) $(SHIFT_SDC) $(FLOW)/lib/hold_eco.tcl $(FLOW)/lib/hold_keep.tcl \
+	  $(LIBRARY) $(SETTINGS),$(shell openroad -version))
+
+$(BUILD)/hold.odb: $(BUILD)/hold.stamp
+	@rm -f $(BUILD)/hold.report.txt
+	$(call run,hold_func_extract,ECO_INPUT=$(BUILD)/route.odb ECO_EXTRACT=$(BUILD)/hold_func.spef \
+	  $(OPENROAD) $(FLOW)/lib/hold_eco.tcl)
+	$(call run,hold_func,ECO_SDC=$(SDC) ECO_INPUT=$(BUILD)/route.odb ECO_SPEF=$(BUILD)/hold_func.spef \
+	  ECO_OUTPUT=$(BUILD)/hold_func.odb ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW)/lib/hold_eco.tcl)
+	$(call run,hold_shift_extract,ECO_INPUT=$(BUILD)/hold_func.odb ECO_EXTRACT=$(BUILD)/hold_shift.spef \
+	  $(OPENROAD) $(FLOW)/lib/hold_eco.tcl)
+	$(call run,hold_shift,ECO_SDC=$(SHIFT_SDC) ECO_INPUT=$(BUILD)/hold_func.odb ECO_SPEF=$(BUILD)/hold_shift.spef \
+	  ECO_OUTPUT=$@ ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW)/lib/hold_eco.tcl)
+	@cat $(BUILD)/hold.report.txt
+
+hold: $(BUILD)/hold.odb
+
 # timing ECO on the routed database, functional mode then shift mode, each
 # planned in one session and applied in another
 .PHONY: eco
-$(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb $(SDC) $(SHIFT_SDC) $(FLOW)/lib/eco.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version))
+$(BUILD)/eco.stamp: $(BUILD)/hold.odb FORCE
+	$(call stamp,$(BUILD)/hold.odb $(SDC) $(SHIFT_SDC) $(FLOW)/lib/eco.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	@rm -f $(BUILD)/eco.report.txt
-	$(call run,eco_func_plan,ECO_SDC=$(SDC) ECO_INPUT=$(BUILD)/route.odb ECO_SWAPS=$(BUILD)/eco_func.swaps \
+	$(call run,eco_func_plan,ECO_SDC=$(SDC) ECO_INPUT=$(BUILD)/hold.odb ECO_SWAPS=$(BUILD)/eco_func.swaps \
 	  $(OPENROAD) $(FLOW)/lib/eco.tcl)
-	$(call run,eco_func,ECO_SDC=$(SDC) ECO_INPUT=$(BUILD)/route.odb ECO_SWAPS=$(BUILD)/eco_func.swaps \
+	$(call run,eco_func,ECO_SDC=$(SDC) ECO_INPUT=$(BUILD)/hold.odb ECO_SWAPS=$(BUILD)/eco_func.swaps \
 	  ECO_APPLY=1 ECO_OUTPUT=$(BUILD)/eco_func.odb $(OPENROAD) $(FLOW)/lib/eco.tcl)
 	$(call run,eco_shift_plan,ECO_SDC=$(SHIFT_SDC) ECO_INPUT=$(BUILD)/eco_func.odb ECO_SWAPS=$(BUILD)/eco_shift.swaps \
 	  $(OPENROAD) $(FLOW)/lib/eco.tcl)

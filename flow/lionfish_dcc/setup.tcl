@@ -75,6 +75,8 @@ set route_clock_layers {M4 M7}
 # Swap cells to SLVT on the routed database until setup has this margin. At
 # zero the swaps left -5.8 ps at SS, and sign-off read -6.8 ps (run release-2).
 set eco_setup_margin 5
+# Repair hold on the routed database to this margin, by hold buffers alone
+set eco_hold_margin 2
 # Take a little capacity from M2 to M4 only, which moves wires up to M5 to M7
 # at 0.5% more wire. A uniform 0.25, or 0.5 on M2 graded down, made the global
 # router detour around the tracker and the mesh band for over 20 minutes.

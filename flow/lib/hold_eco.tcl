@@ -1,0 +1,180 @@
+# Hold ECO on the routed database, one mode a run, in two sessions.
+#
+# With ECO_EXTRACT set, a session only extracts the routed wires and writes them
+# to that SPEF file. Extraction drops the router's patches from the database in
+# memory (10,094 corner-spacing markers in run release-2), so the repair runs in
+# a second session, which reads the database and that SPEF file.
+#
+# The repair inserts hold buffers only. Every other cell is locked while the new
+# ones are legalized, so that none moves, and only the nets of the new cells
+# lose their wires and are routed again. A hold repair by sizing and buffering
+# before, which legalized freely, moved 6,219 cells, and the router then started
+# again from 1.3 million markers (run release-2).
+
+source $::env(FLOW_DIR)/lib/open.tcl
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+
+if {[info exists ::env(ECO_EXTRACT)]} {
+  source $kit_dir/setRC.tcl
+  define_process_corner -ext_model_index 0 rcx
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $::env(ECO_EXTRACT)
+  exit
+}
+
+set mode [file rootname [file tail $::env(ECO_SDC)]]
+set ::clock_tree_built 1
+read_constraints $::env(ECO_SDC)
+source $kit_dir/setRC.tcl
+set_dont_use $kit_dont_use
+foreach corner $kit_corners {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+set report [open $out_dir/hold.report.txt a]
+proc report_line {text} {
+  upvar #0 report report
+  puts $text
+  puts $report $text
+  flush $report
+}
+proc report_slack {label} {
+  foreach corner $::kit_corners {
+    set scene [sta::find_scene $corner]
+    report_line [format "hold eco %s %s %s: setup WNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+      $::mode $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+report_slack before
+
+# Nothing to mend: the database goes on unchanged
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $eco_hold_margin} {
+  report_line "hold eco $mode: no hold miss, no change"
+  write_db $::env(ECO_OUTPUT)
+  close $report
+  exit
+}
+
+# Remember each cell's master, place and status
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+    [$inst getOrient] [$inst getPlacementStatus]]
+}
+
+# Insert hold buffers, with the global router following the new nets. The
+# nets from port registers to functional outputs stay out of the repair, as
+# after the tree (clock.tcl).
+source $::env(FLOW_DIR)/lib/hold_keep.tcl
+global_route -start_incremental
+unset_dont_use $hold_cells
+keep_port_paths 1
+repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp -skip_pin_swap \
+  -skip_gate_cloning -skip_size_down
+keep_port_paths 0
+set_dont_use $hold_cells
+
+# Stop on any change to a cell that was there, and list the new ones
+set added {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    if {[[$inst getMaster] getName] ni $hold_cells && ![string match BUF* [[$inst getMaster] getName]]} {
+      utl::error FLW 811 "hold eco: new cell $name is a [[$inst getMaster] getName]"
+    }
+    lappend added $inst
+    continue
+  }
+  set old [dict get $before $name]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  if {$old ne $now} {
+    utl::error FLW 812 "hold eco: $name changed from $old to $now"
+  }
+}
+if {[dict size $before] + [llength $added] != [llength [$block getInsts]]} {
+  utl::error FLW 813 "hold eco: cells were removed"
+}
+
+# Legalize the new cells alone, every other cell locked where it stands
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+foreach inst $added {
+  $inst setPlacementStatus PLACED
+}
+# Keep two sites free beside each new cell. An abutting hold buffer left the
+# scan enable pin of a register with no access point (DRT-1231), and the router
+# stopped.
+set_placement_padding -instances [lmap inst $added {$inst getName}] -left 2 -right 2
+global_connect
+detailed_placement
+set_placement_padding -instances [lmap inst $added {$inst getName}] -left 0 -right 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [lrange [dict get $before $name] 1 3] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    utl::error FLW 814 "hold eco: legalization moved $name"
+  }
+}
+
+# Take the wires off every net of a new cell, and of the cells in its row
+# within 0.5 um of it, whose pin access the new cell may change, then route
+# them again
+set nets {}
+set reach [expr {round(0.5 * [$block getDefUnits])}]
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE"} {
+    dict lappend rows [[$inst getBBox] yMin] $inst
+  }
+}
+set neighbours {}
+foreach inst $added {
+  set box [$inst getBBox]
+  foreach near [dict get $rows [$box yMin]] {
+    set other [$near getBBox]
+    if {[$other xMax] >= [$box xMin] - $reach && [$other xMin] <= [$box xMax] + $reach} {
+      dict set neighbours [$near getName] $near
+    }
+  }
+}
+foreach inst [dict values $neighbours] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+report_line [format "hold eco %s: %d hold buffers added, %d nets of them and %d cells beside them routed again" \
+  $mode [llength $added] [dict size $nets] [expr {[dict size $neighbours] - [llength $added]}]]
+
+set_thread_count $::env(ROUTE_THREADS)
+set start [clock seconds]
+detailed_route -output_drc $out_dir/hold_$mode.drc.rpt -verbose 1 -droute_end_iter 20
+set violations [drt::detailed_route_num_drvs]
+set_thread_count $::env(THREADS)
+report_line "hold eco $mode: detailed route $violations violations, [expr {[clock seconds] - $start}] s"
+if {$violations > 0} {
+  utl::warn FLW 815 "hold eco: $violations routing violations left, see $out_dir/hold_$mode.drc.rpt"
+}
+write_db $::env(ECO_OUTPUT)
+close $report
