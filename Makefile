@@ -231,7 +231,7 @@ views: $(VIEWS)/$(BLOCK).lef
 .PHONY: signoff
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_OUT := build/signoff/$(BLOCK)
-OWN_CHECKS := check-floorplan scan-sim four-state check-cells skew-report
+OWN_CHECKS := check-floorplan scan-sim four-state check-cells skew-report ir-columns
 # Add SIGNOFF_ARGS=--record to write the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
@@ -278,6 +278,12 @@ four-state:
 
 check-cells:
 	$(PYTHON) scripts/check_cells.py $(ODB) --threads $(THREADS)
+
+# static IR drop of each SRAM column on its own, from the sign-off command's ir results
+.PHONY: ir-columns
+ir-columns:
+	$(PYTHON) scripts/ir_columns.py $(SIGNOFF_OUT)/ir $(BUILD)/final.def \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 
 # continuous integration
 -include ci.mk
