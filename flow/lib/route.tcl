@@ -103,15 +103,36 @@ if {$overflow > 0} {
 # Time the design on global-route parasitics
 estimate_parasitics -global_routing
 report_timing_lines "global route"
+
+# Repair hold on global-route parasitics, in the functional mode with both
+# corners loaded, and route the new nets globally. After the tree, 8 ps of
+# margin on the placement estimate came to -7.9 ps at FF on these parasitics
+# (run release-3, stopped in detailed routing). New cells are legalized before
+# any wire is drawn, and a hold ECO on the routed database then has little left.
+if {$route_hold_margin ne ""} {
+  source $::env(FLOW_DIR)/lib/hold_keep.tcl
+  set cells_before [llength [$block getInsts]]
+  global_route -start_incremental
+  unset_dont_use $hold_cells
+  keep_port_paths 1
+  repair_timing -hold -hold_margin $route_hold_margin -skip_last_gasp
+  keep_port_paths 0
+  set_dont_use $hold_cells
+  global_connect
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_line "global route hold repair: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+  report_timing_lines "global route after hold repair"
+}
 report_checks -scenes slow -path_delay max -group_path_count 20 -sort_by_slack \
   -fields {fanout capacitance slew} -format full_clock_expanded > $out_dir/global_route.paths.txt
 write_db $out_dir/global_route.odb
 
 # Route in detail on more threads, writing the markers every fifth iteration
-# so that a route that does not converge can be judged before it ends
-# Stop the detailed router after 40 iterations. At density 0.50 it reached 164
-# violations by iteration 24 and then wandered (run route-d28).
-set route_end_iteration 40
+# so that a route that does not converge can be judged before it ends, and
+# stopping it after the settings' last iteration
 set_thread_count $::env(ROUTE_THREADS)
 set start [clock seconds]
 detailed_route -output_drc $out_dir/route.drc.rpt -drc_report_iter_step 5 -verbose 1 \

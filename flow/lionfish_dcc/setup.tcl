@@ -72,10 +72,15 @@ set route_bottom_layer M2
 # regions grew slower than planned: insertion 346.0 to 386.7 ps and skew 33.4 to
 # 66.6 ps at SS, which cost up to 21 ps of hold at FF (run release-2).
 set route_clock_layers {M4 M7}
+# Stop the detailed router after 40 iterations. At density 0.50 it reached 164
+# violations by iteration 24 and then wandered (run route-d28).
+set route_end_iteration 40
 # Swap cells to SLVT on the routed database until setup has this margin. At
 # zero the swaps left -5.8 ps at SS, and sign-off read -6.8 ps (run release-2).
 set eco_setup_margin 5
-# Repair hold on the routed database to this margin, by hold buffers alone
+# Repair hold again on global-route parasitics, and on the routed database, by
+# hold buffers alone, to these margins
+set route_hold_margin 5
 set eco_hold_margin 2
 # Take a little capacity from M2 to M4 only, which moves wires up to M5 to M7
 # at 0.5% more wire. A uniform 0.25, or 0.5 on M2 graded down, made the global
