@@ -6,10 +6,10 @@
 # a second session, which reads the database and that SPEF file.
 #
 # The repair inserts hold buffers only. Every other cell is locked while the new
-# ones are legalized, so that none moves, and the block is then routed again in
-# detail from its global routes. A hold repair by sizing and buffering before,
-# which legalized freely, moved 6,219 cells, and the router then started again
-# from 1.3 million markers (run release-2).
+# ones are legalized, so that none moves, and only the nets of the new cells and
+# of their row neighbours are routed again. A hold repair by sizing and buffering
+# before, which legalized freely, moved 6,219 cells, and the router then started
+# again from 1.3 million markers (run release-2).
 
 source $::env(FLOW_DIR)/lib/open.tcl
 read_db $::env(ECO_INPUT)
@@ -129,24 +129,60 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Take the wires off every net and route the whole block again from the
-# global routes. Routed again alone, with the nets of their row neighbours, the
-# nets of 655 hold buffers left a register pin with no access point
-# (DRT-1231) in the router's third pass, which stopped it (run release-2's
-# routed database, at f5f6ebb).
-set nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+# Take the wires off every net of a new cell, and of the cells in its row
+# within 0.5 um of it, whose pin access the new cell may change, then route
+# them again
+set nets {}
+set reach [expr {round(0.5 * [$block getDefUnits])}]
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE"} {
+    dict lappend rows [[$inst getBBox] yMin] $inst
+  }
+}
+set neighbours {}
+foreach inst $added {
+  set box [$inst getBBox]
+  foreach near [dict get $rows [$box yMin]] {
+    set other [$near getBBox]
+    if {[$other xMax] >= [$box xMin] - $reach && [$other xMin] <= [$box xMax] + $reach} {
+      dict set neighbours [$near getName] $near
+    }
+  }
+}
+foreach inst [dict values $neighbours] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr nets
   }
 }
 global_route -end_incremental
-report_line [format "hold eco %s: %d hold buffers added, %d nets routed again" $mode [llength $added] $nets]
+report_line [format "hold eco %s: %d hold buffers added, %d nets of them and %d cells beside them routed again" \
+  $mode [llength $added] [dict size $nets] [expr {[dict size $neighbours] - [llength $added]}]]
 
+# Route them in detail. On release-2's routed database, 655 buffers routed so
+# left a register pin with no access point (DRT-1231) in the router's third
+# pass, which stops the router; routing every net again from the global routes
+# would take as long as the first detailed route. If the router stops, the routed
+# database goes on unchanged, and the hold misses stay for sign-off to report.
 set_thread_count $::env(ROUTE_THREADS)
 set start [clock seconds]
-detailed_route -output_drc $out_dir/hold_$mode.drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
+if {[catch {detailed_route -output_drc $out_dir/hold_$mode.drc.rpt -verbose 1 \
+      -droute_end_iter $route_end_iteration} message]} {
+  report_line "hold eco $mode: the detailed route stopped ($message) after [expr {[clock seconds] - $start}] s;\
+ the routed database goes on without the [llength $added] hold buffers"
+  utl::warn FLW 816 "hold eco: the detailed route stopped ($message); $::env(ECO_INPUT) goes on unchanged"
+  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+  close $report
+  exit
+}
 set violations [drt::detailed_route_num_drvs]
 set_thread_count $::env(THREADS)
 report_line "hold eco $mode: detailed route $violations violations, [expr {[clock seconds] - $start}] s"
