@@ -279,6 +279,12 @@ four-state:
 check-cells:
 	$(PYTHON) scripts/check_cells.py $(ODB) --threads $(THREADS)
 
+# setup slack of the tracker loop on the routed database at SS (design review DR-15)
+.PHONY: tracker-loop
+tracker-loop:
+	DATABASE=$(BUILD)/final.odb CORNER=slow SPEF=$(BUILD)/final.spef $(OPENROAD) scripts/tracker_loop.tcl \
+	  | grep '^tracker loop'
+
 # static IR drop of each SRAM column on its own, from the sign-off command's ir results
 .PHONY: ir-columns
 ir-columns:
