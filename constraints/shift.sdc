@@ -40,18 +40,11 @@ set_output_delay {*}$scan_mean -min 0 [get_ports scan_out[*]]
 set_input_delay {*}$scan_mean -max 5000 [get_ports scan_en]
 set_input_delay {*}$scan_mean -min 0 [get_ports scan_en]
 
-# functional ports, driven and strobed by the tester at the scan clock. The
-# tester strobes the outputs in the middle of the 10 ns cycle, 5 ns after the
-# edge, as the -max of 5 ns says. The -min of 5 ns says the same for hold: the
-# value launched at an edge may replace the last one from that one's strobe on,
-# 5 ns before the edge. A -min of 0 asked for a strobe at the edge itself, which the
-# channel command registers, clocked 60 to 100 ps early by the skew schedule,
-# cannot give without hold buffers that would eat their functional output
-# budget (26.7 ps missed at FF after the tree at 03b9dee).
+# functional ports, driven and strobed by the tester at the scan clock
 set functional_inputs [get_ports {rst_* ch_rd_valid ch_rd_data[*] ch_rd_tag[*] ch_rd_id[*] ch_cmd_credit_* msh_* ring_in_*} \
   -filter "direction == input"]
 set functional_outputs [get_ports {ch_rd_credit ch_cmd_* msh_* ring_out_*} -filter "direction == output"]
 set_input_delay {*}$scan_mean -max 5000 $functional_inputs
 set_input_delay {*}$scan_mean -min 0 $functional_inputs
 set_output_delay {*}$scan_mean -max 5000 $functional_outputs
-set_output_delay {*}$scan_mean -min 5000 $functional_outputs
+set_output_delay {*}$scan_mean -min 0 $functional_outputs
