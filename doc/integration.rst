@@ -76,8 +76,7 @@ Port timing
      - 5 ns in shift mode
      - mean clock arrival of ``scan_clk``
    * - functional inputs and outputs, in shift mode
-     - inputs change 0 to 5 ns after the ``scan_clk`` edge; outputs are strobed in the
-       middle of the 10 ns cycle, so they may change from 5 ns before the edge on
+     - 5 ns input and output delay, with a minimum of 0
      - mean clock arrival of ``scan_clk``
 
 Every input port is captured straight into a register and every output port is driven
