@@ -101,32 +101,38 @@ First review
      - serious
      - M7 straps over every macro column, each bump fed over its pad footprint on M9, and the
        whole 3% measured in this block's run, with the column hot spots checked on their own.
-     - run release-2, signoff ``ir`` with each bump fed at three points on each M9 strap under
-       its 16 um pad: VDD passes, VSS drops 3.04% (21.3 mV) at (85.2, 34.6) um, at the foot
-       of the ``rbuf`` pair 1 column, against 3% (open); the column hot spots were not
-       separated from the rest in this run
+     - run release-4, signoff ``ir`` with each bump fed at three points on each M9 strap under
+       its 16 um pad: VDD 1.49%, VSS 2.64%, both under 3%; ``make ir-columns`` on the same
+       results, by SRAM column: worst VSS 2.64% in the ``rbuf`` pair 1 column (at a clock
+       repeater south of it), 1.18 to 1.69% in the other three, 1.77% outside the columns
+       (run release-2: VSS 3.04% at the same repeater)
    * - DR-13
      - Hold on about 2,100 SRAM input pins with the delay cells barred takes 9 to 11% of the
        cell area.
      - serious
      - The SRAM clocks are scheduled early, and the HB delay cells are allowed for hold repair.
-     - run release-2: 8,021 hold buffers after the tree (766.8 um2, 7.90%), and 6,865
-       (700.6 um2, 7.18%) counted by ``make check-cells`` on the routed database
+     - run release-4: 8,948 hold buffers after the tree (861.4 um2, 8.71%), and 7,808
+       (796.9 um2, 8.01%) counted by ``make check-cells`` on the routed database, with the
+       repairs at global route (88) and on the routed database (84); the tree's figure
+       counts every cell that its hold step added, ``check-cells`` the cells named
+       ``hold<N>`` and the HB delay cells
    * - DR-14
      - Offsets made of buffer delay shrink at the fast corner and miss a single planned value.
      - minor
      - The skew schedule gives each group an offset at SS and at FF, each checked at its own
        corner.
-     - run release-2 on the routed database: channel commands -100.5/-71.2 ps against
-       -100/-60, SRAMs -74.5/-41.6 ps against -70/-42, intake 18.2/13.6 ps against 0, all
-       within 20 ps
+     - run release-4 on the routed database (``make skew-report``): channel commands
+       -84.3/-58.1 ps against -100/-60, SRAMs -87.3/-53.0 ps against -70/-42, intake
+       1.9/3.8 ps against 0, all within 20 ps; after the tree, on the placement estimate, the
+       channel commands were at -75.3 ps at SS, 24.7 ps off their plan
    * - DR-15
      - An early C1 does not help the tracker loop, which starts and ends on the entries.
      - minor
      - The early candidate is the intake register that feeds the compare, SLVT is allowed on
        the compare cone, and ``TRACKER_DEPTH`` is chosen with the loop slack in view.
-     - run release-2 on the routed parasitics at SS: +0.9 ps through the tracker logic (into
-       ``u_tracker.dep``), +60.6 ps from the entry registers
+     - run release-4, ``make tracker-loop`` on the routed database at SS, func mode, one
+       corner loaded: +33.1 ps into ``u_tracker.dep``, +393.4 ps on the paths from the
+       entry registers into it (run release-2: +0.9 ps into ``u_tracker.dep``)
 
 Second review
 -------------

@@ -99,6 +99,17 @@ Overflow and DRC stay empty until routing is run.
      - 4 (router); routing check 4
      - 64,365
      - 9,765.0
+   * - release-4
+     - RTL 475e193, flow b701dba, one clone
+     - hold ECO, SLVT ECO, final, GDS, views, whole sign-off (SIGNOFF FAIL: clocks and two
+       stale pending rows; slack, electrical, sdc open)
+     - -19.6 (sign-off, SS)
+     - -111.4 (setup and output setup)
+     - -13.4 (FF, shift)
+     - 0
+     - 0 (router); routing check clean
+     - 65,851
+     - 9,953.0
    * - route-d28
      - place-d28 database, stand-in clock tree
      - detailed route, stopped in iteration 6
@@ -125,5 +136,8 @@ Records of the runs that decided something:
   stay.
 - ``release-2.rst``: the first routed database, the ECO stage, GDS, views and the whole
   sign-off run with its misses; RTL freeze.
+- ``release-4.rst``: one clone from synthesis to the whole sign-off: clean route, hold repairs
+  at global route and on the routed database, IR and DRC met; clock insertion, hold at FF on
+  input ports and the clock-gate enable setup still missed.
 - ``route-d28.rst``: the global-route layer adjustments, the detailed router's failure to
   converge on the dense centre, and a lower placement density that halved its violations.

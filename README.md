@@ -6,38 +6,42 @@ access, corrects the tag word (SEC-DED), decides hit, victim and snoops against 
 directory, and rewrites the tag word, at one line a cycle. It is built as one flat block,
 `lionfish_dcc`, in ASAP7 at 800 MHz with eight `fakeram7_64x256` SRAMs.
 
-![Layout of run release-2: the routed block with fill, the SRAM columns and the supply grid](runs/layout-release-2.png)
+![Layout of run release-4: the routed block with fill, the SRAM columns and the supply grid](runs/layout-release-4.png)
 
-The block is **not signed off**. Run release-2 (`runs/release-2.rst`) took the RTL of commit
-475e193 from synthesis to GDS, the hand-off views and a whole `make signoff`: the sign-off
-command's verdict was SIGNOFF FAIL, with 22 checks passed and 6 failed (lock, routing, ir,
-slack, electrical, sdc), and three of the project's six checks passed. Each miss is in
-`signoff/pending` with its figure and cause. The fixes for four of them are committed (f8fcf2b)
-and have not run yet. `runs/signoff.csv` holds that run's figures, written by `signoff run --record`.
+The block is **not signed off**. Run release-4 (`runs/release-4.rst`) took the RTL of commit
+475e193 from synthesis to GDS, the hand-off views and a whole `make signoff` in one clone, every
+stage from the inputs of commit b701dba. The sign-off command's verdict was SIGNOFF FAIL: 22
+checks passed; clocks failed (one clock pin 0.008 ps over its slew limit), routing and ir
+failed only because their pending rows from run release-2 had nothing left to cover (both
+removed since); slack, electrical and sdc were open. Five of the project's six checks passed;
+the skew report failed on insertion delay. Each miss is in `signoff/pending` with its figure and
+cause. `runs/signoff.csv` holds that run's figures, written by `signoff run --record`. After
+the run the shift SDC went back to a `-min` of 0 on the functional outputs (9d6c555), which
+sign-off's sdc check requires; that change has not run through sign-off.
 
 **RTL freeze.** The RTL of commit 475e193 is frozen from run release-2 on. An RTL change now
 needs a reason from a report, a review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| line rate, sustained hits | 1.0 a cycle | 1.00 | release-2, bench `workload` |
-| tag-word updates | 1.0 a cycle | 1.00 | release-2, bench `workload` |
-| decision latency | at most 5 cycles | at most 5, checked on every transaction | release-2 (12 of 12 runs pass) |
+| line rate, sustained hits | 1.0 a cycle | 1.00 | release-4, bench `workload` |
+| tag-word updates | 1.0 a cycle | 1.00 | release-4, bench `workload` |
+| decision latency | at most 5 cycles | at most 5, checked on every transaction | release-4 (bench, 15 of 15 items) |
 | coverage, lines and branches | 90% | 100%, 100% | release-2 |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | function-d31, release-2 |
-| setup at SS | no violation | -6.8 ps after routing and the ECO (-115.9 ps before it) | release-2 |
-| hold at SS and FF | no violation | -11.8 ps at SS, -20.5 ps at FF after routing | release-2 |
-| clk_mem insertion delay | at most 350 ps | 346.0 ps after the tree, 386.7 ps routed, at SS | release-2 |
-| clk_mem skew outside offsets | at most 80 ps | 33.4 ps after the tree, 66.6 ps routed, at SS | release-2 |
-| scheduled offsets | at most 120 ps, routed within 20 ps of plan | routed: -100.5/-71.2, -74.5/-41.6 and 18.2/13.6 ps against -100/-60, -70/-42 and 0/0 at SS/FF | release-2 |
-| hold buffers | under 10% of cell area | 7.90% after the tree, 7.18% routed | release-2 |
-| SLVT share | at most 25% | 4.74% routed | release-2 |
-| static IR drop | 3% per rail | VDD passes, VSS 3.04% | release-2 |
-| outline and utilization | 1.5:1, 52% | 1.500:1, 52.06% at the floorplan, 56.30% routed | release-2 |
-| placed instances | about 48,000 | 54,147 placed, 64,365 routed (without fill, decap and tap) | release-2 |
-| detailed routing | no violation | 4 markers (M4 spacing at the abutted SRAM pairs) | release-2 |
-| scan chains | every flop but the listed exceptions | 16 chains of 802 or 803 flops, flushed by `make scan-sim` on the routed netlist | release-2 |
-| DRC, LVS, equivalence, gate simulation, crossings | pass | pass (DRC on 85 of the 425 windows that the command samples) | release-2 |
+| setup at SS | no violation | -19.6 ps (a clock-gate enable), -7.5 ps on 47 channel outputs, after routing and the SLVT ECO | release-4 |
+| hold at SS and FF | no violation | -11.6 ps at FF in func, -13.4 ps in shift, on mesh write-data inputs; TT -6.2 ps, SS -3.9 ps (shift) | release-4 |
+| clk_mem insertion delay | at most 350 ps | 361.0 ps after the tree, 381.4 ps routed, at SS | release-4 |
+| clk_mem skew outside offsets | at most 80 ps | 52.7 ps after the tree, 77.3 ps routed, at SS | release-4 |
+| scheduled offsets | at most 120 ps, routed within 20 ps of plan | routed: -84.3/-58.1, -87.3/-53.0 and 1.9/3.8 ps against -100/-60, -70/-42 and 0/0 at SS/FF | release-4 |
+| hold buffers | under 10% of cell area | 8.71% after the tree, 8.01% routed | release-4 |
+| SLVT share | at most 25% | 5.65% routed | release-4 |
+| static IR drop | 3% per rail | VDD 1.49%, VSS 2.64%; worst SRAM column 2.64% (`make ir-columns`) | release-4 |
+| outline and utilization | 1.5:1, 52% | 1.500:1, 52.06% at the floorplan, 56.78% routed | release-4 |
+| placed instances | about 48,000 | 54,620 placed, 65,851 routed (without fill, decap and tap) | release-4 |
+| detailed routing | no violation | none | release-4 |
+| scan chains | every flop but the listed exceptions | 16 chains of 802 or 803 flops, flushed by `make scan-sim` on the routed netlist | release-4 |
+| DRC, LVS, equivalence, gate simulation, crossings | pass | pass (DRC on 85 of the 425 windows that the command samples) | release-4 |
 
 ## Documents
 
@@ -74,5 +78,6 @@ clock tree with hold repair in each mode, routing (with a hold repair on global-
 parasitics before the detailed route), a hold ECO on the routed database (hold buffers only,
 then the block routed again in detail), a timing ECO that swaps cells to SLVT in place, fill and
 extraction, GDS and views. The router stops after 40 iterations and leaves any violation to
-sign-off's routing check. `make model` runs the Murphi models, also outside CI.
+sign-off's routing check. `make tracker-loop` prints the tracker loop's setup slack on the
+routed database at SS. `make model` runs the Murphi models, also outside CI.
 The design is one flat level, so no flat-timing script across levels is needed.
