@@ -116,8 +116,10 @@ sdc             open: the shift-mode ``-min`` of +5 ns on the functional outputs
 ==============  ============================================================================
 
 Every other check passed, lock and drc among them. The routing and ir rows were removed after
-the run, and the shift SDC set back to ``-min 0`` (9d6c555); with it, shift hold misses again by
-26.7 ps at FF on the channel outputs (``shift_channel_outputs`` in ``signoff/pending``).
+the run, and the shift SDC set back to ``-min 0`` (9d6c555). ``signoff run --only sdc,slack`` on
+this run's database with that SDC (commit 679ac2a) passed sdc, and its slack adds the channel
+outputs' shift hold: -14.0 ps at FF on 464 outputs and -4.0 ps at TT on 36
+(``shift_channel_outputs`` in ``signoff/pending``); the sdc row was removed after it.
 
 The hold misses at FF are on input ports. Sign-off's input budgets at FF count from
 ``u_tracker.g_entry[6].new_word_q[11]``, clocked at 212.5 ps; a session of the flow on the same
@@ -148,7 +150,8 @@ Not run or not checked
 ----------------------
 
 - The kit has no antenna rules, so antennas were not judged.
-- The shift SDC of 9d6c555 (``-min 0``) has not run through sign-off; the miss it brings back
-  is the one seen after the tree.
+- The shift SDC of 9d6c555 (``-min 0``) ran through sign-off's sdc and slack checks only, on
+  this run's database; the other checks that read it (constrained, exceptions, clocks,
+  electrical) were not run with it.
 - The cause of the different reference register at FF, and of the clock tree's lost offset and
   insertion delay on this placement, were not looked into.

@@ -17,7 +17,8 @@ removed since); slack, electrical and sdc were open. Five of the project's six c
 the skew report failed on insertion delay. Each miss is in `signoff/pending` with its figure and
 cause. `runs/signoff.csv` holds that run's figures, written by `signoff run --record`. After
 the run the shift SDC went back to a `-min` of 0 on the functional outputs (9d6c555), which
-sign-off's sdc check requires; that change has not run through sign-off.
+sign-off's sdc check requires; `signoff run --only sdc,slack` on the same database then passed
+sdc, and its slack shows the channel outputs' shift hold at FF (-14.0 ps).
 
 **RTL freeze.** The RTL of commit 475e193 is frozen from run release-2 on. An RTL change now
 needs a reason from a report, a review or a failing test.
