@@ -146,38 +146,19 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 
 route: $(BUILD)/route.odb
 
-# hold ECO on the routed database, functional mode then shift mode, each
-# extracted in one session and repaired and routed again in another
-.PHONY: hold
-$(BUILD)/hold.stamp: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb $(SDC) $(SHIFT_SDC) $(FLOW)/lib/hold_eco.tcl $(FLOW)/lib/hold_keep.tcl \
-	  $(LIBRARY) $(SETTINGS),$(shell openroad -version))
-
-$(BUILD)/hold.odb: $(BUILD)/hold.stamp
-	@rm -f $(BUILD)/hold.report.txt
-	$(call run,hold_func_extract,ECO_INPUT=$(BUILD)/route.odb ECO_EXTRACT=$(BUILD)/hold_func.spef \
-	  $(OPENROAD) $(FLOW)/lib/hold_eco.tcl)
-	$(call run,hold_func,ECO_SDC=$(SDC) ECO_INPUT=$(BUILD)/route.odb ECO_SPEF=$(BUILD)/hold_func.spef \
-	  ECO_OUTPUT=$(BUILD)/hold_func.odb ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW)/lib/hold_eco.tcl)
-	$(call run,hold_shift_extract,ECO_INPUT=$(BUILD)/hold_func.odb ECO_EXTRACT=$(BUILD)/hold_shift.spef \
-	  $(OPENROAD) $(FLOW)/lib/hold_eco.tcl)
-	$(call run,hold_shift,ECO_SDC=$(SHIFT_SDC) ECO_INPUT=$(BUILD)/hold_func.odb ECO_SPEF=$(BUILD)/hold_shift.spef \
-	  ECO_OUTPUT=$@ ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW)/lib/hold_eco.tcl)
-	@cat $(BUILD)/hold.report.txt
-
-hold: $(BUILD)/hold.odb
-
 # timing ECO on the routed database, functional mode then shift mode, each
-# planned in one session and applied in another
+# planned in one session and applied in another. It runs ahead of the hold
+# ECO, because the threshold swaps speed up short paths too (-0.7 ps of hold at
+# FF after them in run release-4), and the hold ECO then ends on their timing.
 .PHONY: eco
-$(BUILD)/eco.stamp: $(BUILD)/hold.odb FORCE
-	$(call stamp,$(BUILD)/hold.odb $(SDC) $(SHIFT_SDC) $(FLOW)/lib/eco.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version))
+$(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.odb $(SDC) $(SHIFT_SDC) $(FLOW)/lib/eco.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	@rm -f $(BUILD)/eco.report.txt
-	$(call run,eco_func_plan,ECO_SDC=$(SDC) ECO_INPUT=$(BUILD)/hold.odb ECO_SWAPS=$(BUILD)/eco_func.swaps \
+	$(call run,eco_func_plan,ECO_SDC=$(SDC) ECO_INPUT=$(BUILD)/route.odb ECO_SWAPS=$(BUILD)/eco_func.swaps \
 	  $(OPENROAD) $(FLOW)/lib/eco.tcl)
-	$(call run,eco_func,ECO_SDC=$(SDC) ECO_INPUT=$(BUILD)/hold.odb ECO_SWAPS=$(BUILD)/eco_func.swaps \
+	$(call run,eco_func,ECO_SDC=$(SDC) ECO_INPUT=$(BUILD)/route.odb ECO_SWAPS=$(BUILD)/eco_func.swaps \
 	  ECO_APPLY=1 ECO_OUTPUT=$(BUILD)/eco_func.odb $(OPENROAD) $(FLOW)/lib/eco.tcl)
 	$(call run,eco_shift_plan,ECO_SDC=$(SHIFT_SDC) ECO_INPUT=$(BUILD)/eco_func.odb ECO_SWAPS=$(BUILD)/eco_shift.swaps \
 	  $(OPENROAD) $(FLOW)/lib/eco.tcl)
@@ -187,9 +168,30 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 
 eco: $(BUILD)/eco.odb
 
+# hold ECO on the routed database, functional mode then shift mode, each
+# extracted in one session and repaired and routed again in another
+.PHONY: hold
+$(BUILD)/hold.stamp: $(BUILD)/eco.odb FORCE
+	$(call stamp,$(BUILD)/eco.odb $(SDC) $(SHIFT_SDC) $(FLOW)/lib/hold_eco.tcl $(FLOW)/lib/hold_keep.tcl \
+	  $(LIBRARY) $(SETTINGS),$(shell openroad -version))
+
+$(BUILD)/hold.odb: $(BUILD)/hold.stamp
+	@rm -f $(BUILD)/hold.report.txt
+	$(call run,hold_func_extract,ECO_INPUT=$(BUILD)/eco.odb ECO_EXTRACT=$(BUILD)/hold_func.spef \
+	  $(OPENROAD) $(FLOW)/lib/hold_eco.tcl)
+	$(call run,hold_func,ECO_SDC=$(SDC) ECO_INPUT=$(BUILD)/eco.odb ECO_SPEF=$(BUILD)/hold_func.spef \
+	  ECO_OUTPUT=$(BUILD)/hold_func.odb ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW)/lib/hold_eco.tcl)
+	$(call run,hold_shift_extract,ECO_INPUT=$(BUILD)/hold_func.odb ECO_EXTRACT=$(BUILD)/hold_shift.spef \
+	  $(OPENROAD) $(FLOW)/lib/hold_eco.tcl)
+	$(call run,hold_shift,ECO_SDC=$(SHIFT_SDC) ECO_INPUT=$(BUILD)/hold_func.odb ECO_SPEF=$(BUILD)/hold_shift.spef \
+	  ECO_OUTPUT=$@ ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW)/lib/hold_eco.tcl)
+	@cat $(BUILD)/hold.report.txt
+
+hold: $(BUILD)/hold.odb
+
 # fill, final database and extraction
-$(BUILD)/final.stamp: $(BUILD)/eco.odb FORCE
-	$(call stamp,$(BUILD)/eco.odb $(SDC) $(FLOW)/lib/finish.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version))
+$(BUILD)/final.stamp: $(BUILD)/hold.odb FORCE
+	$(call stamp,$(BUILD)/hold.odb $(SDC) $(FLOW)/lib/finish.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version))
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
 	$(call run,final,$(OPENROAD) $(FLOW)/lib/finish.tcl)

@@ -43,8 +43,16 @@ set_input_delay {*}$scan_mean -min 0 [get_ports scan_en]
 # functional ports, driven and strobed by the tester at the scan clock
 set functional_inputs [get_ports {rst_* ch_rd_valid ch_rd_data[*] ch_rd_tag[*] ch_rd_id[*] ch_cmd_credit_* msh_* ring_in_*} \
   -filter "direction == input"]
-set functional_outputs [get_ports {ch_rd_credit ch_cmd_* msh_* ring_out_*} -filter "direction == output"]
+set functional_outputs [get_ports {msh_* ring_out_*} -filter "direction == output"]
 set_input_delay {*}$scan_mean -max 5000 $functional_inputs
 set_input_delay {*}$scan_mean -min 0 $functional_inputs
 set_output_delay {*}$scan_mean -max 5000 $functional_outputs
 set_output_delay {*}$scan_mean -min 0 $functional_outputs
+
+# Time the channel controller outputs against the clock pin, as in functional
+# mode, because the controller's receiving registers stay clocked at the pin
+# side during scan shift. Before the tree the network latency is included.
+set channel_outputs [get_ports {ch_rd_credit ch_cmd_*} -filter "direction == output"]
+set latency_included [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? "" : "-network_latency_included"}]
+set_output_delay -clock scan_clk -max 5000 {*}$latency_included $channel_outputs
+set_output_delay -clock scan_clk -min 0 {*}$latency_included $channel_outputs

@@ -45,6 +45,14 @@ modes = ["func"]
 output_ns = [0.0, 0.81]
 against = "pin"
 
+# In scan shift the channel controller's receiving registers are still clocked
+# at the pin side, so the pin-timed outputs keep that reference
+[[timing.port]]
+name = ["ch_rd_credit*", "ch_cmd_rd_*", "ch_cmd_wr_*"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+against = "pin"
+
 # channel controller inputs, launched by registers balanced with this block
 [[timing.port]]
 name = ["ch_rd_*", "ch_cmd_credit*"]
@@ -97,3 +105,8 @@ min = 1.0
 [[goal]]
 figure = "bench_update_rate"
 min = 1.0
+
+# outline at RTL freeze: 1.5:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 41300

@@ -15,10 +15,11 @@ if {[info exists ::env(CHECK_CORNER)]} {
     read_liberty $lib
   }
   read_liberty $macro_lib
-  set ::clock_tree_built 1
-  read_sdc $::env(CHECK_SDC)
   source $kit_dir/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_sdc $::env(CHECK_SDC)
   estimate_parasitics -placement
   puts [format "check %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $mode $corner \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
@@ -34,11 +35,15 @@ if {[info exists ::env(HOLD_SDC)]} {
   source $::env(FLOW_DIR)/lib/open.tcl
   set mode [file rootname [file tail $::env(HOLD_SDC)]]
   read_db $out_dir/cts.odb
-  set ::clock_tree_built 1
-  read_constraints $::env(HOLD_SDC)
   source $kit_dir/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer
   set_dont_use $kit_dont_use
+
+  # Estimate the wires before reading the SDC, so that the port budgets count
+  # from the register nearest the mean of the built tree (see eco.tcl)
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_constraints $::env(HOLD_SDC)
   estimate_parasitics -placement
   puts [format "hold %s: WNS before repair %.1f ps" $mode [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 

@@ -3,8 +3,6 @@
 source $::env(FLOW_DIR)/lib/open.tcl
 set mode [file rootname [file tail $::env(ECO_SDC)]]
 read_db $::env(ECO_INPUT)
-set ::clock_tree_built 1
-read_constraints $::env(ECO_SDC)
 source $kit_dir/setRC.tcl
 set_dont_use $kit_dont_use
 set block [ord::get_db_block]
@@ -17,7 +15,11 @@ proc report_line {text} {
   flush $report
 }
 
-# Extract the routed wires and read them at both corners
+# Extract the routed wires and read them at both corners, then read the SDC.
+# The port budgets count from the register nearest the mean clock arrival, which
+# the SDC picks from the arrivals known when it is read. Read before the wires,
+# it picked a register 20 ps from sign-off's at FF, and the repairs saw the
+# mesh inputs' hold 21 ps better than sign-off (run release-4).
 define_process_corner -ext_model_index 0 rcx
 proc read_routed_parasitics {name} {
   global kit_dir kit_corners out_dir
@@ -26,6 +28,8 @@ proc read_routed_parasitics {name} {
   foreach corner $kit_corners {
     read_spef -corner $corner $out_dir/$name.spef
   }
+  set ::clock_tree_built 1
+  read_constraints $::env(ECO_SDC)
 }
 
 proc report_slack {label} {

@@ -1,9 +1,7 @@
 # Fill and final database step
 
 source $::env(FLOW_DIR)/lib/open.tcl
-read_db $out_dir/eco.odb
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
+read_db $out_dir/hold.odb
 
 set block [ord::get_db_block]
 set report [open $out_dir/final.report.txt w]
@@ -61,6 +59,8 @@ write_spef $out_dir/final.spef
 foreach corner $kit_corners {
   read_spef -corner $corner $out_dir/final.spef
 }
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
 
 # Report setup and hold at each corner on the extracted parasitics
 foreach corner $kit_corners {

@@ -23,14 +23,16 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   exit
 }
 
+# Read the wires before the SDC, as sign-off does, so that the port budgets
+# count from the register that sign-off picks (see eco.tcl)
 set mode [file rootname [file tail $::env(ECO_SDC)]]
-set ::clock_tree_built 1
-read_constraints $::env(ECO_SDC)
 source $kit_dir/setRC.tcl
 set_dont_use $kit_dont_use
 foreach corner $kit_corners {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+set ::clock_tree_built 1
+read_constraints $::env(ECO_SDC)
 
 set report [open $out_dir/hold.report.txt a]
 proc report_line {text} {

@@ -2,8 +2,6 @@
 
 source $::env(FLOW_DIR)/lib/open.tcl
 read_db $out_dir/cts.odb
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
 source $kit_dir/setRC.tcl
 set_dont_use $kit_dont_use
 
@@ -100,7 +98,12 @@ if {$overflow > 0} {
   utl::error FLW 502 "global route: overflow $overflow, see $out_dir/congestion.rpt"
 }
 
-# Time the design on global-route parasitics
+# Time the design on global-route parasitics. The SDC is read once they are
+# known, so that the port budgets count from the register that sign-off picks
+# (see eco.tcl), and they are estimated again for its port loads.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
 estimate_parasitics -global_routing
 report_timing_lines "global route"
 

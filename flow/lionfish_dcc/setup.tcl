@@ -79,9 +79,10 @@ set route_end_iteration 40
 # zero the swaps left -5.8 ps at SS, and sign-off read -6.8 ps (run release-2).
 set eco_setup_margin 5
 # Repair hold again on global-route parasitics, and on the routed database, by
-# hold buffers alone, to these margins
+# hold buffers alone, to these margins. The routed margin leaves room for the
+# difference between this flow's extraction and sign-off's.
 set route_hold_margin 5
-set eco_hold_margin 2
+set eco_hold_margin 4
 # Take a little capacity from M2 to M4 only, which moves wires up to M5 to M7
 # at 0.5% more wire. A uniform 0.25, or 0.5 on M2 graded down, made the global
 # router detour around the tracker and the mesh band for over 20 minutes.
@@ -98,7 +99,9 @@ set clock_cluster_diameter 40
 set clock_branch_diameter 50
 set clock_branch_reach 60
 set clock_gate_master ICGx5_ASAP7_75t_SL
-set clock_leaf_buffer BUFx12_ASAP7_75t_SL
+# A BUFx12 leaf of 24 loads gave 60.008 ps of clock-pin slew at TT against
+# the 60 ps limit (run release-4), so the leaves are BUFx16f
+set clock_leaf_buffer BUFx16f_ASAP7_75t_SL
 set clock_branch_buffer BUFx16f_ASAP7_75t_SL
 set clock_branch_fanout 12
 set clock_tile_size 96
