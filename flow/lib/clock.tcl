@@ -583,14 +583,14 @@ estimate_parasitics -placement
 puts "clock: tree built in [expr {[clock seconds] - $start_time}] s"
 
 # Repair slew and setup, legalize, and repair the slew that legalization moved,
-# with the margins and fanout limit of placement
+# with the fanout limit of placement
 set_max_fanout $repair_max_fanout [current_design]
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $clock_repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 global_connect
 detailed_placement
 estimate_parasitics -placement
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $clock_repair_slew_margin -cap_margin $repair_cap_margin
 
 # Repair hold last, with the delay cells allowed for hold only, so that no
 # later step undoes it

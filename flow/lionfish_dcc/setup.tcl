@@ -102,6 +102,11 @@ set clock_gate_master ICGx5_ASAP7_75t_SL
 # A BUFx12 leaf of 24 loads gave 60.008 ps of clock-pin slew at TT against
 # the 60 ps limit (run release-4), so the leaves are BUFx16f
 set clock_leaf_buffer BUFx16f_ASAP7_75t_SL
+# Repair slew after the tree with a wider margin than at placement. Routed,
+# two nets that the placement estimate held under 256 ps (a 25% margin) reached
+# 336 ps against the 320 ps limit: a scan hop of 48 um on the QN of an SDFHx1
+# and a BUFx5 with 30 loads 60 um away (run release-4).
+set clock_repair_slew_margin 40
 set clock_branch_buffer BUFx16f_ASAP7_75t_SL
 set clock_branch_fanout 12
 set clock_tile_size 96
