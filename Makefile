@@ -281,6 +281,11 @@ four-state:
 check-cells:
 	$(PYTHON) scripts/check_cells.py $(ODB) --threads $(THREADS)
 
+# hold buffers by the class of endpoint that they serve
+.PHONY: hold-classes
+hold-classes:
+	DATABASE=$(ODB) $(OPENROAD) scripts/hold_classes.tcl
+
 # setup slack of the tracker loop on the routed database at SS (design review DR-15)
 .PHONY: tracker-loop
 tracker-loop:
