@@ -107,6 +107,78 @@ loaded into the read slot in the allocation cycle itself. A hit whose fresh pass
 action it needs is released at the end of cycle 4, when ``msh_rsp`` accepts its response, so
 with the port ready its entry can be taken again 30 cycles after it was last allocated.
 
+Sustained rate
+~~~~~~~~~~~~~~
+
+A stream that holds each entry for L cycles runs at min(1, TRACKER_DEPTH / L) lines a cycle,
+because a released entry is taken again in the next cycle. L counts from the allocation of an
+entry to its next allocation. With the mesh links ready it is made up as follows, where F is the
+mesh stop's fill latency, counted from the transfer of RSP_FILL on ``msh_rsp`` to the transfer
+of WB_FILL on ``msh_wb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - hit
+     - miss
+   * - 1
+     - allocation, with the read command loaded into the read slot
+     - as for a hit
+   * - 24
+     - read latency of the channel, from the command at ``ch_cmd`` to the beat at ``ch_rd``
+     - as for a hit
+   * - 5
+     - cycles 0 to 4, ``msh_rsp`` accepts the response in cycle 4 and the entry is released at
+       its end
+     - cycles 0 to 4, ``msh_rsp`` accepts RSP_FILL in cycle 4
+   * - F
+     -
+     - cycles 5 to 4 + F, ``msh_wb`` accepts WB_FILL in cycle 4 + F
+   * - 1
+     -
+     - WB_FILL is at the head of ``lf_wb_intake``, the fill bypass loads it into the write slot
+       and ``fill_wait`` clears at the end of the cycle
+   * - 1
+     -
+     - the entry is released, because its release condition reads the registered ``fill_wait``
+   * - total
+     - 30
+     - 32 + F
+
+A stream of misses therefore runs at min(1, TRACKER_DEPTH / (32 + F)) lines a cycle, which is
+30 / (32 + F) with 30 entries. A dirty victim goes to the ``msh_vic`` port register in cycle 4
+beside the response and does not lengthen the loop, so clean and dirty misses run at the same
+rate. The rate assumes that ``msh_rsp``, ``msh_vic`` and ``msh_wb`` do not stall, and that the
+channel controller has a read credit for each allocation and a write credit for each fill
+bypass. Misses stay under one line a cycle at any fill latency,
+so the line rate asked for in design-review case DR-1 is reached by hits only.
+
+The bench run ``dirty_miss`` measures a stream of clean misses and then one of dirty misses, each
+over 1,000 cycles, and fails when either is below 98% of the formula taken with the entries and
+fill latency that it observes. The plusarg ``+fill_latency=N`` sets F (4 cycles by default). The
+runs below are on the RTL of run release-4 (475e193), with the other plusargs of the regression
+run (``+verilator+rand+reset+2 +verilator+seed+2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench run
+     - F
+     - 30 / (32 + F)
+     - clean misses
+     - dirty misses
+   * - ``+test=dirty_miss``
+     - 4
+     - 0.833
+     - 0.832
+     - 0.832
+   * - ``+test=dirty_miss +fill_latency=12``
+     - 12
+     - 0.682
+     - 0.682
+     - 0.681
+
 Tracker
 -------
 
@@ -299,8 +371,8 @@ cycle, and beats stop once the tracker is full and every read it has issued has 
 A WB_FILL at the head of ``lf_wb_intake`` is written straight to the write slot of
 ``lf_channel_out`` (the fill bypass) in a cycle where K1 carries no write and a credit is left
 after K0's reservation. Otherwise it is written to ``wbuf`` and the entry gets ``wr_todo``, so a
-later pass writes it. The bypass keeps a stream of misses at one line a cycle, since a fill
-then costs no ``wbuf`` access.
+later pass writes it. A bypassed fill costs no ``wbuf`` access, so a stream of misses is limited
+only by the time that each entry waits for its fill (see `Sustained rate`_).
 
 Memories
 --------
@@ -464,6 +536,138 @@ loaded, so that no hold fix breaks setup at the other corner, and then checks ea
 corner loaded a session, as sign-off times it. Hold repair leaves the paths from port registers to
 output ports alone, because a hold buffer shared with the scan path there would spend the output
 budget of a register clocked early.
+
+Channel output budget
+~~~~~~~~~~~~~~~~~~~~~
+
+The output delay of the ``ch_cmd_*`` and ``ch_rd_credit`` outputs, 810 ps, is counted from the
+``clk_mem`` edge at the block's clock pin, so the insertion delay of the launching register is
+part of the path. A register of the channel command group has 1,250 - 810 = 440 ps from that
+edge to its output pin. Sign-off takes the 38 ps setup uncertainty off this and scales every delay
+of the launching path, the clock tree included, by the 5% late derate. That leaves
+402 / 1.05 = 382.9 ps of nominal delay. The group is clocked 100 ps early, at 250 ps against the
+350 ps insertion delay, so 132.9 ps remain for the register's clock-to-output, the output stage
+and the wire to the pin.
+
+The table compares this budget with ``ch_cmd_wr_data[163]``, the worst channel output of run
+release-4 in sign-off's SS setup report (``timing/func/SS/setup.rpt``). The measured terms are
+the reported delays divided by 1.05, and ``runs/excerpts/release-4-output-budget.txt`` holds the
+path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - budget (ps)
+     - run release-4 (ps)
+   * - clock period less the output delay
+     - 440.0
+     - 440.0
+   * - setup uncertainty
+     - 38.0
+     - 38.0
+   * - insertion delay of the channel command group
+     - 250.0
+     - 267.7
+   * - clock-to-output of the register (``SDFHx1``, SLVT)
+     -
+     - 54.2
+   * - output stage: the inverter on QN, a placement repair buffer and the port buffer
+     -
+     - 66.4
+   * - wire to the pin
+     -
+     - 1.7
+   * - clock-to-output, output stage and wire
+     - 132.9
+     - 122.3
+   * - 5% late derate of the insertion delay, clock-to-output, output stage and wire
+     - 19.1
+     - 19.5
+   * - slack
+     - 0.0
+     - -7.5
+
+The register and its output stage used 122.3 ps, 10.6 ps less than their budget. The clock
+reached the register 17.7 ps later than planned (18.6 ps with the derate), and the path misses by
+7.5 ps. The group's mean arrival at SS in the routed skew report is 254.9 ps (339.2 ps less
+84.3 ps), and this register lies at the late end of the group's range (-114.2 to -71.9 ps), so
+the spread inside the group takes the margin. The report counts the wire into each cell in that
+cell's delay, except at the register's clock pin (0.8 ps, part of the insertion delay) and at the
+output pin.
+
+Size
+----
+
+``TRACKER_DEPTH`` is 30, the smallest depth at which a stream of hits runs at one line a cycle
+(see `Sustained rate`_). In run release-4 the synthesized netlist holds 49,146 standard cells
+besides the eight SRAMs: 12,858 flip-flops, 101 clock gates, 5,077 buffers, 5,885 inverters, two
+tie cells and 25,223 other gates. The table gives what each step of the flow adds. The counts
+leave out taps, fill and decap, and are taken by instance name and master from each stage's
+database of run release-4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cells added
+     - cells after the stage
+   * - synthesis
+     -
+     - 49,146
+   * - scan replacement, 12,836 flip-flops changed in place to scan flops (the 22 with an
+       asynchronous clear stay)
+     - 0
+     -
+   * - tie cells, one for each load (98 in place of the netlist's two)
+     - 96
+     - 49,242 (floorplan)
+   * - global placement with timing-driven repair (6,853 buffers added, 5,003 netlist buffers
+       and 16 tie cells removed)
+     - 1,834
+     -
+   * - scan stitching, one lockup latch
+     - 1
+     -
+   * - port buffers (1,283 input, 1,804 output)
+     - 3,087
+     - 54,164 (global placement)
+   * - placement repair of slew, capacitance, fanout and setup
+     - 456
+     - 54,620 (placement)
+   * - ``clk_mem`` tree: 1,265 buffers under the clock gates and tiles, 79 tile buffers, 96
+       alignment pads, 38 delay buffers, and 67 root, feed, repeater, hub, tap, group and SRAM
+       buffers
+     - 1,545
+     -
+   * - ``clk_ring`` tree: its root buffer, 25 buffers and 8 dummy loads from
+       ``clock_tree_synthesis``, and 9 delay buffers
+     - 43
+     -
+   * - timing repair after the tree (64 buffers added, 5 removed)
+     - 59
+     -
+   * - scan split buffers, which take the scan inputs off the nets from port registers to
+       output ports
+     - 1,776
+     -
+   * - hold buffers after the tree (7,172, then 405 in ``func`` and 59 in ``shift``)
+     - 7,636
+     - 65,679 (clock tree)
+   * - hold buffers on global-route parasitics
+     - 88
+     - 65,767 (routed)
+   * - hold buffers of the hold ECO on the routed database
+     - 84
+     - 65,851 (hold ECO)
+   * - threshold swap ECO (726 cells change master)
+     - 0
+     - 65,851 (final)
+
+Against the estimate of about 48,000 instances, the synthesized count is 2.4% higher, the placed
+count 14% and the routed count 37%. Of the 11,231 cells added after placement, 7,808 are hold
+buffers (``HB4xp67``), 1,776 split the scan paths, 1,588 make up the two clock trees and 59 come
+from timing repair. The clock gates themselves come from synthesis, and the tree only sizes them.
 
 Floorplan
 ---------

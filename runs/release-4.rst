@@ -128,6 +128,12 @@ database with ``final.spef`` counts from a register at 233.3 ps (fast corner alo
 sign-off: ``msh_wb_data[162]`` into ``spare_fields[162]`` has +9.2 ps and +14.7 ps there, and
 -11.6 ps in sign-off. Why the reference register differs was not found.
 
+The worst channel output, ``ch_cmd_wr_data[163]`` at -7.5 ps, is taken apart term by term in
+``excerpts/release-4-output-budget.txt``. Its clock-to-output, output stage and wire take
+122.3 ps of nominal delay against the 132.9 ps of the plan's budget, but its clock arrives at
+267.7 ps against the planned 250 ps. The register lies at the late end of the channel command
+group, whose routed arrivals at SS span -114.2 to -71.9 ps around a mean offset of -84.3 ps.
+
 The project's checks after it::
 
     check-floorplan   pass, 7 of 7

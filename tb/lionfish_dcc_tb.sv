@@ -931,8 +931,14 @@ module lionfish_dcc_tb;
     longint victims_start;
     longint completed_start;
     longint blocked_start;
-    mesh.fill_latency_min = 4;
-    mesh.fill_latency_max = 4;
+    int fill_latency;
+
+    // Set the DDR5 fill latency, 4 cycles unless +fill_latency gives another
+    fill_latency = 4;
+    void'($value$plusargs("fill_latency=%d", fill_latency));
+    mesh.fill_latency_min = fill_latency;
+    mesh.fill_latency_max = fill_latency;
+    $display("cycle %0d: fills return %0d cycles after RSP_FILL", cycle, fill_latency);
 
     // Run clean misses
     stream_base = 24'h020000;
