@@ -92,7 +92,8 @@ place: $(BUILD)/place.odb
 SHIFT_SDC := constraints/shift.sdc
 
 $(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
-	$(call stamp,$(BUILD)/place.odb $(SDC) $(SHIFT_SDC) $(SCHEDULE) $(FLOW)/lib/clock.tcl $(FLOW)/lib/hold_keep.tcl \
+	$(call stamp,$(BUILD)/place.odb $(SDC) $(SHIFT_SDC) $(SCHEDULE) $(FLOW)/lib/clock.tcl $(FLOW)/lib/scan_reorder.tcl \
+	  $(FLOW)/lib/hold_keep.tcl \
 	  $(FLOW)/lib/schedule.tcl $(LIBRARY),$(CTS_SETTINGS) $(shell openroad -version))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
@@ -212,20 +213,47 @@ $(BUILD)/final.gds: $(BUILD)/gds.stamp
 
 gds: $(BUILD)/final.gds
 
-# hand-off views, one corner a session
+# hand-off views, one corner and one mode a session
 VIEWS := $(BUILD)/views
 
 $(BUILD)/views.stamp: $(BUILD)/final.gds FORCE
-	$(call stamp,$(BUILD)/final.odb $(BUILD)/final.gds $(SDC) $(FLOW)/lib/views.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version))
+	$(call stamp,$(BUILD)/final.odb $(BUILD)/final.gds $(SDC) $(SHIFT_SDC) $(FLOW)/lib/views.tcl $(LIBRARY) \
+	  $(SETTINGS),$(shell openroad -version))
 
 $(VIEWS)/$(BLOCK).lef: $(BUILD)/views.stamp
 	@mkdir -p $(VIEWS)
-	$(call run,views_slow,CORNER=slow $(OPENROAD) $(FLOW)/lib/views.tcl)
-	$(call run,views_fast,CORNER=fast $(OPENROAD) $(FLOW)/lib/views.tcl)
+	$(call run,views_func_slow,MODE=func MODE_SDC=$(SDC) CORNER=slow $(OPENROAD) $(FLOW)/lib/views.tcl)
+	$(call run,views_func_fast,MODE=func MODE_SDC=$(SDC) CORNER=fast $(OPENROAD) $(FLOW)/lib/views.tcl)
+	$(call run,views_shift_slow,MODE=shift MODE_SDC=$(SHIFT_SDC) CORNER=slow $(OPENROAD) $(FLOW)/lib/views.tcl)
+	$(call run,views_shift_fast,MODE=shift MODE_SDC=$(SHIFT_SDC) CORNER=fast $(OPENROAD) $(FLOW)/lib/views.tcl)
 	cp $(BUILD)/final.gds $(VIEWS)/$(BLOCK).gds
+
+# The skew schedule report and the cell table with the hold-buffer area, from
+# the routed database. Each is kept with the views even when it lists a miss,
+# since sign-off and the pending list carry the misses. The sub-make takes
+# final.odb as made (-o), because it is already a prerequisite here.
+$(VIEWS)/skew_schedule.txt: $(BUILD)/final.odb $(SCHEDULE) scripts/clock_arrivals.tcl scripts/check_skew.py
+	@mkdir -p $(VIEWS)
+	@rm -f $(BUILD)/skew_schedule.txt
+	-$(MAKE) --no-print-directory -o $(BUILD)/final.odb skew-report SKEW_DB=$(BUILD)/final.odb \
+	  SKEW_SPEF=$(BUILD)/final.spef
+	cp $(BUILD)/skew_schedule.txt $@
+
+$(VIEWS)/hold_buffer_area.txt: $(BUILD)/final.odb scripts/check_cells.py scripts/check_cells.tcl
+	@mkdir -p $(VIEWS)
+	-$(MAKE) -s --no-print-directory check-cells ODB=$(BUILD)/final.odb > $@
+	@grep 'hold-buffer share' $@
+
+views: $(VIEWS)/$(BLOCK).lef $(VIEWS)/skew_schedule.txt $(VIEWS)/hold_buffer_area.txt
 	@ls -l $(VIEWS)
 
-views: $(VIEWS)/$(BLOCK).lef
+# Compare the Liberty views with the block's own timing and the abstract with
+# the database. Add CHECK_VIEWS_ARGS="--scale-arc ch_cmd_wr_data[0]=1.1" to
+# check copies of the models with that pin's arcs 10% slower.
+.PHONY: check-views
+check-views:
+	$(PYTHON) scripts/check_views.py $(BUILD)/final.odb $(BUILD)/final.spef $(VIEWS) --block $(BLOCK) \
+	  --threads $(THREADS) $(CHECK_VIEWS_ARGS)
 
 # whole sign-off: every stage to GDS and the views, the sign-off command, then
 # the project's own checks. Each step runs even after a failure, and the last
@@ -233,7 +261,7 @@ views: $(VIEWS)/$(BLOCK).lef
 .PHONY: signoff
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_OUT := build/signoff/$(BLOCK)
-OWN_CHECKS := check-floorplan scan-sim four-state check-cells skew-report ir-columns
+OWN_CHECKS := check-floorplan scan-sim four-state check-cells skew-report ir-columns check-views
 # Add SIGNOFF_ARGS=--record to write the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 

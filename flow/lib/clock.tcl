@@ -230,6 +230,7 @@ proc input_loads {net} {
 # short.
 set branches {}
 set gates 0
+set copies 0
 set direct {}
 set plain {}
 foreach iterm [input_loads $root_nets(clk_mem)] {
@@ -244,10 +245,48 @@ foreach iterm [input_loads $root_nets(clk_mem)] {
       utl::error FLW 405 "[$inst getName] clocks registers of the groups {$groups}; a gate must serve one"
     }
     $iterm disconnect
-    $inst setLocation {*}[middle $loads]
-    spread_loads $gate_net clock_gate[incr gates] $clock_sink_cluster $clock_leaf_buffer \
-      $clock_branch_diameter $clock_branch_reach
-    lappend branches [dict create name [$inst getName] group [lindex $groups 0] root $iterm size [llength $loads]]
+
+    # Copy a gate whose registers spread wide or number many, one copy for each
+    # cluster of them, each with the gate's enables. Each copy then needs one
+    # level of leaf buffers. A tracker entry's 69 registers spread over more
+    # than the branch reach and took a second level, and the gates of over 500
+    # registers a third; those were the latest branches, up to 381 ps at SS
+    # routed (run release-4).
+    set items [lmap load $loads {list $load {*}[iterm_xy $load]}]
+    set copy 0
+    set copied {}
+    foreach cluster [split_items $items $clock_gate_registers $clock_gate_diameter] {
+      set members [lmap item $cluster {lindex $item 0}]
+      if {$copy == 0} {
+        set gate $inst
+        set root $iterm
+        set net $gate_net
+      } else {
+        set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy_$copy]
+        foreach pin {ENA SE} {
+          [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [add_net [$gate getName]]
+        [$gate findITerm GCLK] connect $net
+        foreach member $members {
+          move_iterm $member $net
+        }
+        set root [$gate findITerm CLK]
+      }
+      incr copy
+      $gate setLocation {*}[middle $members]
+      $gate setPlacementStatus PLACED
+      lappend copied [list $gate $root $net [llength $members]]
+    }
+    incr copies [expr {$copy - 1}]
+
+    # Give each copy its leaves once every copy has its registers
+    foreach item $copied {
+      lassign $item gate root net size
+      spread_loads $net clock_gate[incr gates] $clock_sink_cluster $clock_leaf_buffer \
+        $clock_branch_diameter $clock_branch_reach
+      lappend branches [dict create name [$gate getName] group [lindex $groups 0] root $root size $size]
+    }
   } elseif {[$master isBlock]} {
     set name clock_[string map {. _} [$inst getName]]
     set buffer [add_buffer $name $clock_branch_buffer [iterm_xy $iterm]]
@@ -289,7 +328,7 @@ foreach cluster [expr {[llength $plain] ? [split_items $plain $clock_tile_size $
     $clock_branch_diameter $clock_branch_reach
   lappend branches [dict create name $name group "" root [$buffer findITerm A] size [llength $iterms]]
 }
-puts "clock: [llength $branches] branches taken off the clk_mem root, $gates behind clock gates, $tiles tiles"
+puts "clock: [llength $branches] branches taken off the clk_mem root, $gates behind clock gates ($copies gate copies), $tiles tiles"
 
 proc offset_of {branch} {
   set group [dict get $branch group]
@@ -576,6 +615,9 @@ puts [format "clock: clk_ring mean %.1f ps, %.1f ps after %d delay buffers, clk_
 # Legalize the clock cells, so that timing repair sees their final places
 detailed_placement
 
+# Order the scan chains leaf by leaf
+source $::env(FLOW_DIR)/lib/scan_reorder.tcl
+
 # Read the SDC again, so that the port budgets count from the built tree
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
@@ -617,10 +659,13 @@ source $::env(FLOW_DIR)/lib/report.tcl
 set report [open $out_dir/$stage.report.txt a]
 set hold_count 0
 set hold_area 0.0
+# Count the delay cells alone. The scan split buffers of keep_port_paths are
+# new cells of the same session, and were counted with them in run release-4.
 foreach name $hold_names {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} continue
   set master [$inst getMaster]
+  if {[$master getName] ni $hold_cells} continue
   incr hold_count
   set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }

@@ -99,6 +99,12 @@ set clock_cluster_diameter 40
 set clock_branch_diameter 50
 set clock_branch_reach 60
 set clock_gate_master ICGx5_ASAP7_75t_SL
+# Copy a clock gate for each cluster of at most 72 of its registers within
+# 60 um (width plus height, the branch reach), so that every gate drives one
+# level of leaves. On release-4's placement this took the insertion delay from
+# 361.0 to 350.2 ps and the skew from 52.7 to 40.1 ps at SS on the estimate.
+set clock_gate_registers 72
+set clock_gate_diameter 60
 # A BUFx12 leaf of 24 loads gave 60.008 ps of clock-pin slew at TT against
 # the 60 ps limit (run release-4), so the leaves are BUFx16f
 set clock_leaf_buffer BUFx16f_ASAP7_75t_SL
