@@ -510,32 +510,50 @@ patterns.
    :header-rows: 1
    :widths: 12 20 8 8 52
 
-``flow/lib/clock.tcl`` builds the tree in four parts:
+``flow/lib/clock.tcl`` builds the ``clk_mem`` tree in these parts:
 
 - Each clock mux stays beside its pin and drives root buffers placed next to it.
-- The registers clocked straight from ``clk_mem`` get a tree from ``clock_tree_synthesis``,
-  which roots it at the die centre.
-- Every clock gate, SRAM and set of scheduled registers becomes a branch. A gate is moved to the
-  middle of its registers and drives leaf buffers of at most 24 registers each, and each SRAM
-  gets a buffer of its own. Branches on time hang on taps under a hub in their middle, fed by a
-  second root buffer. Each early group has its own root buffer and hub.
-- Alignment passes at SS then bring the tree and the branches on time to one insertion delay with
-  delay buffers at their roots, and pad each early branch at its own root until it lies within
-  10 ps of its target. The fast corner follows from the same cells.
+- Every clock gate, SRAM and set of scheduled registers becomes a branch, and the other
+  registers are split by location into tiles of at most 96, each a branch. A gate whose
+  registers number more than 72, or spread over more than 60 um of width plus height, is copied
+  with the same enables, one copy for each cluster of its registers. Every branch then drives
+  one level of leaf buffers of at most 24 registers each, and each SRAM gets a buffer of its
+  own.
+- The branches on time are grouped by location into regions of at most 40 branches. Each region
+  and each early group has a feed: a root buffer beside the mux, a repeater every 120 um and a
+  hub in the middle of its branches, which drives them through taps.
+- Alignment passes at SS delay each feed at the mux until its latest branch is on time, and then
+  pad each early branch at its own root until it lies within 10 ps of its target. The fast
+  corner follows from the same cells.
 
-Every clock cell except the pads is SLVT, which keeps the insertion delay under 350 ps with the
-clock pin at the south end of the west edge. ``make skew-report`` measures every sink at SS and
-FF, one corner a session, and writes the report handed to the top level
-(``build/lionfish_dcc/skew_schedule.txt``). It fails on any miss of the limits above.
+``clk_ring`` gets its tree from ``clock_tree_synthesis``. Every clock cell except the pads and
+one ``clk_ring`` dummy load is SLVT. The latest branches set the insertion delay, so the tree
+avoids extra levels rather than buffering the early ones less. Before the gates were copied, the
+tracker's entry gates (69 registers spread over the tracker) took a second level of leaves and
+the gates of over 500 registers a third, and those branches arrived up to 40 ps after the mean.
+``make skew-report`` measures every sink at SS and FF, one corner a session, and writes the
+report handed to the top level (``build/lionfish_dcc/skew_schedule.txt``). It fails on any miss
+of the limits above.
 
-Scan shift runs through the same tree. The chains are stitched by clock group, and a chain that
-passes from an early group to a later one gets a lockup latch or is checked for hold in ``shift``
-at both corners. Because ``scan_clk`` drives both trees in shift mode, the ``clk_ring`` tree is
-delayed at its root to the ``clk_mem`` mean. The flow repairs hold in each mode with both corners
-loaded, so that no hold fix breaks setup at the other corner, and then checks each mode with one
-corner loaded a session, as sign-off times it. Hold repair leaves the paths from port registers to
+Scan shift runs through the same tree. The chains are stitched by location at global placement,
+by clock group from the latest to the earliest, so that a chain only passes into an earlier
+group. Once the tree is built, each chain is ordered again within each run of one group, leaf by
+leaf, the nearest leaf next. A hop between two registers of one leaf needs no hold buffer,
+because they share their clock path up to the leaf buffer. On release-4's placement this took
+the hops between leaves from 9,251 to 2,206 and the hold buffers after the tree from 7,172 to
+3,308, together with the gate copies. A chain that passes between domains gets a lockup latch.
+Because ``scan_clk`` drives both trees in shift mode, the ``clk_ring`` tree is delayed at its
+root to the ``clk_mem`` mean. The flow repairs hold in each mode with both corners loaded, so
+that no hold fix breaks setup at the other corner, and then checks each mode with one corner
+loaded a session, as sign-off times it. Hold repair leaves the paths from port registers to
 output ports alone, because a hold buffer shared with the scan path there would spend the output
 budget of a register clocked early.
+
+Every repair session reads the SDC after the parasitics, as sign-off does. The port budgets
+count from the register nearest the mean clock arrival, and the SDC picks that register from
+the arrivals known when it is read. On release-4's database, read before the wires, it picked a
+register 20 ps from sign-off's at FF, and the flow saw the ``msh_wb_data`` inputs' hold 21 ps
+better than sign-off did.
 
 Channel output budget
 ~~~~~~~~~~~~~~~~~~~~~

@@ -53,8 +53,30 @@ proc report_slack {label} {
 }
 report_slack before
 
+# List the load pins over their slew limit at either corner, by net
+proc slew_misses {} {
+  set misses {}
+  foreach corner $::kit_corners {
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators -scene $corner
+    set text [utl::redirectStringEnd]
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [sta::pin_direction $pin] ne "input"} continue
+      set net [get_full_name [get_nets -of_objects $pin]]
+      if {![dict exists $misses $net] || $name ni [dict get $misses $net]} {
+        dict lappend misses $net $name
+      }
+    }
+  }
+  return $misses
+}
+set slew_misses [slew_misses]
+report_line "hold eco $mode: [dict size $slew_misses] nets with load pins over their slew limit"
+
 # Nothing to mend: the database goes on unchanged
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $eco_hold_margin} {
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $eco_hold_margin && ![dict size $slew_misses]} {
   report_line "hold eco $mode: no hold miss, no change"
   write_db $::env(ECO_OUTPUT)
   close $report
@@ -73,6 +95,31 @@ foreach inst [$block getInsts] {
 # after the tree (clock.tcl).
 source $::env(FLOW_DIR)/lib/hold_keep.tcl
 global_route -start_incremental
+
+# Buffer the loads over their slew limit beside their driver, so that a strong
+# buffer drives the long wire. A scan hop of 48 um on the QN of an SDFHx1 and a
+# BUFx5 with 30 loads 60 um away reached 336 ps against 320 (run release-4).
+set slew_buffers 0
+dict for {net loads} $slew_misses {
+  set driver [lindex [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    utl::warn FLW 817 "hold eco: $net has no driving pin, its slew is left to sign-off"
+    continue
+  }
+  # Take a scan hop alone off a functional net, because its long wire is the
+  # cause and the other loads keep their timing
+  set scan_loads [lsearch -all -inline -glob $loads */SI]
+  if {[llength $scan_loads]} {
+    set loads $scan_loads
+  }
+  set box [[sta::sta_to_db_inst [$driver instance]] getBBox]
+  set dbu [$block getDefUnits]
+  insert_buffer -buffer_cell $slew_buffer -net $net -load_pins [get_pins $loads] \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+    -buffer_name slew_buffer_[incr slew_buffers]
+}
+report_line "hold eco $mode: $slew_buffers slew buffers"
+
 unset_dont_use $hold_cells
 keep_port_paths 1
 repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp -skip_pin_swap \

@@ -83,6 +83,8 @@ set eco_setup_margin 5
 # difference between this flow's extraction and sign-off's.
 set route_hold_margin 5
 set eco_hold_margin 4
+# Buffer the routed loads still over their slew limit with this cell
+set slew_buffer BUFx6f_ASAP7_75t_L
 # Take a little capacity from M2 to M4 only, which moves wires up to M5 to M7
 # at 0.5% more wire. A uniform 0.25, or 0.5 on M2 graded down, made the global
 # router detour around the tracker and the mesh band for over 20 minutes.
