@@ -76,7 +76,8 @@ set slew_misses [slew_misses]
 report_line "hold eco $mode: [dict size $slew_misses] nets with load pins over their slew limit"
 
 # Nothing to mend: the database goes on unchanged
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $eco_hold_margin && ![dict size $slew_misses]} {
+set setup_short [expr {$mode eq "func" && [sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin}]
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $eco_hold_margin && ![dict size $slew_misses] && !$setup_short} {
   report_line "hold eco $mode: no hold miss, no change"
   write_db $::env(ECO_OUTPUT)
   close $report
@@ -120,6 +121,14 @@ dict for {net loads} $slew_misses {
 }
 report_line "hold eco $mode: $slew_buffers slew buffers"
 
+# Size up the cells of the paths that the threshold swaps left short of setup
+# at SS. Every cell on the worst paths of run release-5 was SLVT already, and
+# the swaps stopped at -17.6 ps.
+if {$setup_short} {
+  repair_timing -setup -sequence sizeup -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -skip_last_gasp -repair_tns 100 -setup_margin $eco_setup_margin
+}
+
 unset_dont_use $hold_cells
 keep_port_paths 1
 repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp -skip_pin_swap \
@@ -127,8 +136,10 @@ repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp -skip_pin_swap
 keep_port_paths 0
 set_dont_use $hold_cells
 
-# Stop on any change to a cell that was there, and list the new ones
+# Stop on any change to a cell that was there other than a larger size in
+# place, and list the new and the resized cells
 set added {}
+set resized {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
@@ -140,21 +151,25 @@ foreach inst [$block getInsts] {
   }
   set old [dict get $before $name]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-  if {$old ne $now} {
-    utl::error FLW 812 "hold eco: $name changed from $old to $now"
+  if {$old eq $now} continue
+  if {[lrange $old 1 end] eq [lrange $now 1 end] && $setup_short} {
+    lappend resized $inst
+    continue
   }
+  utl::error FLW 812 "hold eco: $name changed from $old to $now"
 }
+report_line "hold eco $mode: [llength $resized] cells sized up"
 if {[dict size $before] + [llength $added] != [llength [$block getInsts]]} {
   utl::error FLW 813 "hold eco: cells were removed"
 }
 
-# Legalize the new cells alone, every other cell locked where it stands
+# Legalize the new and resized cells alone, every other cell locked where it stands
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
-foreach inst $added {
+foreach inst [concat $added $resized] {
   $inst setPlacementStatus PLACED
 }
 # Keep two sites free beside each new cell. An abutting hold buffer left the
@@ -172,7 +187,7 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] &&
+  if {[dict exists $before $name] && $inst ni $resized &&
       [lrange [dict get $before $name] 1 3] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
     utl::error FLW 814 "hold eco: legalization moved $name"
   }
@@ -190,7 +205,7 @@ foreach inst [$block getInsts] {
   }
 }
 set neighbours {}
-foreach inst $added {
+foreach inst [concat $added $resized] {
   set box [$inst getBBox]
   foreach near [dict get $rows [$box yMin]] {
     set other [$near getBBox]
