@@ -176,16 +176,23 @@ $(BUILD)/hold.stamp: $(BUILD)/eco.odb FORCE
 	$(call stamp,$(BUILD)/eco.odb $(SDC) $(SHIFT_SDC) $(FLOW)/lib/hold_eco.tcl $(FLOW)/lib/hold_keep.tcl \
 	  $(LIBRARY) $(SETTINGS),$(shell openroad -version))
 
+# If a hold ECO session itself stops, say so in the report and let the routed
+# database go on unchanged, so that the later stages and sign-off still run
+eco_stopped = { echo "hold eco $(1): the session stopped, $(2) goes on unchanged" | tee -a $(BUILD)/hold.report.txt; \
+  cp $(2) $(3); }
+
 $(BUILD)/hold.odb: $(BUILD)/hold.stamp
 	@rm -f $(BUILD)/hold.report.txt
 	$(call run,hold_func_extract,ECO_INPUT=$(BUILD)/eco.odb ECO_EXTRACT=$(BUILD)/hold_func.spef \
 	  $(OPENROAD) $(FLOW)/lib/hold_eco.tcl)
-	$(call run,hold_func,ECO_SDC=$(SDC) ECO_INPUT=$(BUILD)/eco.odb ECO_SPEF=$(BUILD)/hold_func.spef \
-	  ECO_OUTPUT=$(BUILD)/hold_func.odb ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW)/lib/hold_eco.tcl)
+	$(call run,hold_func,(ECO_SDC=$(SDC) ECO_INPUT=$(BUILD)/eco.odb ECO_SPEF=$(BUILD)/hold_func.spef \
+	  ECO_OUTPUT=$(BUILD)/hold_func.odb ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW)/lib/hold_eco.tcl \
+	  || $(call eco_stopped,func,$(BUILD)/eco.odb,$(BUILD)/hold_func.odb)))
 	$(call run,hold_shift_extract,ECO_INPUT=$(BUILD)/hold_func.odb ECO_EXTRACT=$(BUILD)/hold_shift.spef \
 	  $(OPENROAD) $(FLOW)/lib/hold_eco.tcl)
-	$(call run,hold_shift,ECO_SDC=$(SHIFT_SDC) ECO_INPUT=$(BUILD)/hold_func.odb ECO_SPEF=$(BUILD)/hold_shift.spef \
-	  ECO_OUTPUT=$@ ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW)/lib/hold_eco.tcl)
+	$(call run,hold_shift,(ECO_SDC=$(SHIFT_SDC) ECO_INPUT=$(BUILD)/hold_func.odb ECO_SPEF=$(BUILD)/hold_shift.spef \
+	  ECO_OUTPUT=$@ ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW)/lib/hold_eco.tcl \
+	  || $(call eco_stopped,shift,$(BUILD)/hold_func.odb,$@)))
 	@cat $(BUILD)/hold.report.txt
 
 hold: $(BUILD)/hold.odb
