@@ -110,6 +110,26 @@ Overflow and DRC stay empty until routing is run.
      - 0 (router); routing check clean
      - 65,851
      - 9,953.0
+   * - tree-f
+     - release-4's placement, flow 3a88416
+     - clock tree (gate copies, scan chains ordered by leaf)
+     - -12.2 (tree estimate)
+     - -164.7
+     - -15.2 (before hold repair)
+     -
+     -
+     - 62,186
+     - not recorded
+   * - release-5
+     - RTL 475e193, flow 230e2bf, stages to placement from release-4
+     - clock tree, route, SLVT ECO, hold ECO stopped (DRT-1231)
+     - -17.6 (flow, SS, extracted)
+     - -115.4
+     - -28.0 (flow, FF, extracted)
+     - 0
+     - 0 (router)
+     - not recorded
+     - not recorded
    * - route-d28
      - place-d28 database, stand-in clock tree
      - detailed route, stopped in iteration 6
@@ -139,5 +159,9 @@ Records of the runs that decided something:
 - ``release-4.rst``: one clone from synthesis to the whole sign-off: clean route, hold repairs
   at global route and on the routed database, IR and DRC met; clock insertion, hold at FF on
   input ports and the clock-gate enable setup still missed.
+- ``tree-r4.rst``: clock tree trials tree-a to tree-f on release-4's placement: why the
+  insertion delay stayed over 350 ps, the clock gate copies and the scan order by leaf.
+- ``release-5.rst``: the SDC read after the parasitics in every repair, the threshold swaps
+  before the hold ECO, and a hold ECO whose detailed route stopped on DRT-1231.
 - ``route-d28.rst``: the global-route layer adjustments, the detailed router's failure to
   converge on the dense centre, and a lower placement density that halved its violations.
