@@ -95,6 +95,13 @@ foreach inst [$block getInsts] {
 # violations, so those repairs belong before routing.
 # The resizer is only asked which cells to swap here. The global router must
 # follow its swaps, or swapMaster stops in the router's callback.
+# Keep the hold buffers as they are. The resizer took an HB4xp67 on the
+# clock-gate enable path for a BUFx4 SLVT as its threshold twin (run release-6).
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $hold_cells} {
+    $inst setDoNotTouch 1
+  }
+}
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
   -skip_buffer_removal -skip_size_down -repair_tns 100 -skip_last_gasp -setup_margin $eco_setup_margin
