@@ -233,45 +233,24 @@ report_line [format "hold eco %s: %d cells added, %d resized, %d nets of them an
 
 # Route them in detail. The router can stop when a pin that the ECO did not
 # touch is left without an access point (DRT-1231): on release-2's database
-# after 655 buffers, and on release-5's after 336, each time on a register pin
-# beside the new cells. Take the wires off every net of that pin's cell too and
-# route again, up to three times. If the router still stops, the routed database
-# goes on unchanged, and the misses stay for sign-off to report.
+# after 655 buffers, on release-5's after 336 and on release-6's after 93. A
+# second detailed route in the same session, with that cell's nets taken off,
+# stayed at 636 violations for 38 iterations (run release-6), so the routed
+# database goes on unchanged instead, and the misses stay for sign-off.
 set_thread_count $::env(ROUTE_THREADS)
 set start [clock seconds]
-set routed 0
-for {set attempt 1} {$attempt <= 3 && !$routed} {incr attempt} {
-  utl::redirectStringBegin
-  set failed [catch {detailed_route -output_drc $out_dir/hold_$mode.drc.rpt -verbose 1 \
-    -droute_end_iter $route_end_iteration} message]
-  set log [utl::redirectStringEnd]
-  puts -nonewline $log
-  if {!$failed} {
-    set routed 1
-    break
+utl::redirectStringBegin
+set failed [catch {detailed_route -output_drc $out_dir/hold_$mode.drc.rpt -verbose 1 \
+  -droute_end_iter $route_end_iteration} message]
+set log [utl::redirectStringEnd]
+puts -nonewline $log
+if {$failed} {
+  set cause $message
+  regexp {Pin (\S+) does not have access point} $log -> pin_name
+  if {[info exists pin_name]} {
+    set cause "$pin_name has no access point"
   }
-  if {![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
-    report_line "hold eco $mode: the detailed route stopped ($message) in attempt $attempt"
-    break
-  }
-  report_line "hold eco $mode: the detailed route stopped in attempt $attempt, $pin_name has no access point"
-  set inst_name [join [lrange [split $pin_name /] 0 end-1] /]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    report_line "hold eco $mode: no cell $inst_name in the database"
-    break
-  }
-  global_route -start_incremental
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-}
-if {!$routed} {
-  report_line "hold eco $mode: the detailed route stopped after [expr {[clock seconds] - $start}] s;\
+  report_line "hold eco $mode: the detailed route stopped after [expr {[clock seconds] - $start}] s ($cause);\
  the routed database goes on without the [llength $added] new and [llength $resized] resized cells"
   utl::warn FLW 816 "hold eco: the detailed route stopped; $::env(ECO_INPUT) goes on unchanged"
   file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)

@@ -1,0 +1,65 @@
+Run release-6: clock gate copies, scan order by leaf and the sizing ECO
+======================================================================
+
+The run took release-4's synthesis, floorplan and placement (their stamps matched, so they were
+copied and not run again) through the clock tree, routing, the ECO stages, fill, GDS, the views
+and a whole ``make signoff THREADS=8 ROUTE_THREADS=10 SIGNOFF_ARGS=--record``, in its own clone.
+The clock tree ran at commit 3a88416, with four threads; routing at 70ff440. The threshold swap
+ECO then stopped on its own check (below), and the make was started again at e09ea7f, from
+which every later stage was built. No stage read an input that changed after it ran: the later
+commits touched only the ECO scripts and the documents.
+
+What changed since run release-4
+--------------------------------
+
+- The clock tree copies each clock gate per cluster of 72 registers within 60 um, so every
+  branch has one level of leaves, with BUFx16f leaves (``tree-r4.rst``).
+- The scan chains are ordered again leaf by leaf after the tree.
+- Every repair session reads the SDC after the parasitics (``release-5.rst``).
+- Shift mode times the channel outputs against the ``scan_clk`` pin.
+- The tree stage repairs slew to a 40% margin; the hold ECO buffers any load still over its
+  slew limit.
+- The threshold swaps run before the hold ECO, which also sizes up cells on the paths still
+  short of setup, and retries its detailed route after DRT-1231.
+
+Clock tree and routing
+----------------------
+
+::
+
+    clock: 779 branches taken off the clk_mem root, 690 behind clock gates (589 gate copies), 79 tiles
+    clock: pass 8, mean on time 327.7 ps, 87 of 779 branches off by more than 10 ps, worst 22.6 ps
+    scan: 62 runs ordered by clock leaf, hops between leaves 9251 before and 2206 after, 52 idle buffers removed
+    cts cells: 62186
+    cts hold buffers: 3308, 337.6 um2, 3.48 % of cell area
+    hold func: WNS after repair 7.9 ps, 377 cells added, setup WNS -12.1 ps
+    hold shift: WNS before repair -80.7 ps
+    hold shift: WNS after repair 8.0 ps, 78 cells added, setup WNS 3693.1 ps
+    global route usage: Total          6003118       1639078           27.30%             0 /  0 /  0
+    global route after hold repair slow setup WNS: -87.7 ps, TNS: -6043.0 ps, hold WNS: 12.1 ps
+    global route after hold repair fast setup WNS: 132.8 ps, TNS: 0.0 ps, hold WNS: 5.0 ps
+    detailed route time: 4293 s
+    detailed route violations: 0
+
+The tree's figures on the placement estimate equal those of trial tree-f, which ran on the same
+placement database. The detailed route took 27 iterations and 72 minutes, against 8 and 44 in
+release-4, but ended clean.
+
+ECO stages
+----------
+
+The first threshold swap plan stopped on the stage's own check::
+
+    [ERROR FLW-0802] eco: hold20185 changed from HB4xp67_ASAP7_75t_L 64422 158220 R0 to BUFx4_ASAP7_75t_SL 64422 158220 R0, not by a threshold swap
+
+The resizer took the hold buffer on the clock-gate enable path for a cell with an SLVT twin.
+The stage now marks the hold buffers untouchable before it plans (e09ea7f), and ran again::
+
+    eco func before slow: setup WNS -144.2 ps, TNS -3447.3 ps, hold WNS 12.1 ps, TNS 0.0 ps
+    eco func before fast: setup WNS 153.3 ps, TNS 0.0 ps, hold WNS -13.0 ps, TNS -202.5 ps
+    eco func: 238 cells swapped to another threshold, no cell moved
+    eco func after slow: setup WNS -24.0 ps, TNS -57.0 ps, hold WNS 12.1 ps, TNS 0.0 ps
+    hold eco func: 0 nets with load pins over their slew limit
+    hold eco func: 58 cells sized up
+    hold eco func: 93 cells added, 58 resized, 874 nets of them and 190 cells beside them routed again
+    hold eco func: the detailed route stopped in attempt 1, u_tracker.g_entry\[25\].socket_q\[2\]$_DFF_P_/D has no access point

@@ -72,13 +72,16 @@ on the placed database. It ends with a count of passed and failed steps.
 sign-off command on `signoff/lionfish_dcc.toml`, then the project's own checks: the floorplan
 script, `make scan-sim` (a shift through all 16 chains of the routed netlist), `make four-state`
 (no unknown control output after reset, in Icarus), `make check-cells` (instances, SLVT share,
-hold-buffer area), `make skew-report` (the skew schedule report for the top-level owner) and
-`make ir-columns` (the sign-off command's static IR drop split by SRAM column).
+hold-buffer area), `make skew-report` (the skew schedule report for the top-level owner),
+`make ir-columns` (the sign-off command's static IR drop split by SRAM column) and
+`make check-views` (Liberty arcs and the abstract against the block itself).
 It takes hours and runs outside CI. Its stages are synthesis, floorplan, placement, the
-clock tree with hold repair in each mode, routing (with a hold repair on global-route
-parasitics before the detailed route), a hold ECO on the routed database (hold buffers only,
-then the block routed again in detail), a timing ECO that swaps cells to SLVT in place, fill and
-extraction, GDS and views. The router stops after 40 iterations and leaves any violation to
-sign-off's routing check. `make tracker-loop` prints the tracker loop's setup slack on the
-routed database at SS. `make model` runs the Murphi models, also outside CI.
+clock tree (with clock gate copies, the scan chains ordered by clock leaf, and hold repair in
+each mode), routing (with a hold repair on global-route parasitics before the detailed route),
+a timing ECO that swaps cells to SLVT in place, a hold ECO on the routed database (slew
+buffers, setup sizing and hold buffers, legalized with every other cell locked, then their nets
+routed again in detail), fill and extraction, GDS and views. The router stops after 40
+iterations and leaves any violation to sign-off's routing check. `make hold-classes` breaks the
+hold buffers down by endpoint class, `make tracker-loop` prints the tracker loop's setup slack on
+the routed database at SS, and `make model` runs the Murphi models, all outside CI.
 The design is one flat level, so no flat-timing script across levels is needed.
