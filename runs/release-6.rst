@@ -63,3 +63,23 @@ The stage now marks the hold buffers untouchable before it plans (e09ea7f), and 
     hold eco func: 58 cells sized up
     hold eco func: 93 cells added, 58 resized, 874 nets of them and 190 cells beside them routed again
     hold eco func: the detailed route stopped in attempt 1, u_tracker.g_entry\[25\].socket_q\[2\]$_DFF_P_/D has no access point
+
+The retry of commit 6ee1a0d took that cell's nets off and called the detailed router again in
+the same session. That second route started from 636 violations and ended at 636 after its
+40th iteration, 3,337 s in all, so the retry does not work in one session; it was taken out
+again (6163b5f), and the stage now lets the routed database go on, as before. The make was
+stopped in the shift-mode hold ECO, which would have routed again, and the database with 636
+violations was not used.
+
+Final database
+--------------
+
+Fill, extraction, GDS, the views and the sign-off then ran in a second clone at e09ea7f on the
+threshold swap database in place of the hold ECO's (``make signoff -o
+build/lionfish_dcc/hold.odb`` with ``eco.odb`` copied to ``hold.odb``), which is what the
+stage of 6163b5f gives when its detailed route stops. So the routed database keeps the clean
+route, and the hold at FF and the setup at SS that the two ECOs had to mend stay open::
+
+    final fill: 61968 decap cells, 39409 filler cells
+    final slow setup WNS: -24.0 ps, TNS: -57.0 ps, hold WNS: 12.1 ps, TNS: 0.0 ps
+    final fast setup WNS: 153.3 ps, TNS: 0.0 ps, hold WNS: -13.0 ps, TNS: -202.5 ps
