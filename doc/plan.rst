@@ -687,6 +687,11 @@ count 14% and the routed count 37%. Of the 11,231 cells added after placement, 7
 buffers (``HB4xp67``), 1,776 split the scan paths, 1,588 make up the two clock trees and 59 come
 from timing repair. The clock gates themselves come from synthesis, and the tree only sizes them.
 
+In run release-6, on the same placement, the routed count is 62,683. The clock gate copies add
+589 gates and take away the second and third levels of leaves under the large gates, and the
+scan chains, ordered by clock leaf, need 3,805 hold buffers on the routed database in place of
+7,808.
+
 Floorplan
 ---------
 

@@ -110,6 +110,17 @@ Overflow and DRC stay empty until routing is run.
      - 0 (router); routing check clean
      - 65,851
      - 9,953.0
+   * - release-6
+     - RTL 475e193, flow 3a88416 to e09ea7f, stages to placement from release-4
+     - clock tree, route, SLVT ECO, hold ECO stopped (DRT-1231), final, GDS, views, whole
+       sign-off (SIGNOFF FAIL: ir and a stale pending row; slack and clocks open)
+     - -24.0 (sign-off, SS)
+     - -61.9
+     - -13.0 (FF, func and shift)
+     - 0
+     - 0 (router); routing check clean
+     - 62,683
+     - 9,744.5
    * - tree-f
      - release-4's placement, flow 3a88416
      - clock tree (gate copies, scan chains ordered by leaf)
@@ -163,5 +174,8 @@ Records of the runs that decided something:
   insertion delay stayed over 350 ps, the clock gate copies and the scan order by leaf.
 - ``release-5.rst``: the SDC read after the parasitics in every repair, the threshold swaps
   before the hold ECO, and a hold ECO whose detailed route stopped on DRT-1231.
+- ``release-6.rst``: clock gate copies and scan chains ordered by leaf through to the whole
+  sign-off: insertion and skew down, hold buffers halved, slew met; the hold ECO's route stopped
+  again, and IR drop at a clock repeater missed.
 - ``route-d28.rst``: the global-route layer adjustments, the detailed router's failure to
   converge on the dense centre, and a lower placement density that halved its violations.

@@ -83,3 +83,61 @@ route, and the hold at FF and the setup at SS that the two ECOs had to mend stay
     final fill: 61968 decap cells, 39409 filler cells
     final slow setup WNS: -24.0 ps, TNS: -57.0 ps, hold WNS: 12.1 ps, TNS: 0.0 ps
     final fast setup WNS: 153.3 ps, TNS: 0.0 ps, hold WNS: -13.0 ps, TNS: -202.5 ps
+
+Sign-off
+--------
+
+The command's verdict is SIGNOFF FAIL: 24 checks passed, 2 failed and 2 were open
+(``excerpts/release-6-signoff.txt``; ``runs/signoff.csv`` holds the figures):
+
+==============  ============================================================================
+check           result
+==============  ============================================================================
+electrical      fail only on the pending row of release-4: no slew, capacitance or fanout
+                miss is left (release-4 had 14 pins over the slew limit)
+ir              fail: VSS 3.40% at ``clk_mem_region16_repeater_1``, a BUFx24 feed repeater
+                of the clock tree; VDD passed
+slack           open: setup -24.0 ps at SS on the enable of ``u_channel_out.u_read_gate``
+                and -15.0 to -4.3 ps on four copies of the ``u_rsp_queue`` slot gates; hold
+                -13.0 ps at FF on 47 scan hops between tracker entries in func, 55 in shift
+clocks          open: clock-pin slew 64.47 ps at TT on 3 of 12,859 pins, on a leaf of a gate
+                copy whose registers spread up to 60 um
+==============  ============================================================================
+
+Every other check passed: routing, DRC, LVS, equivalence, gate simulation, crossings, bench,
+coverage, mutants, sdc (with the channel outputs against the ``scan_clk`` pin in shift mode),
+constrained, exceptions and the goals, the die area of 41,225 um2 among them. The mesh inputs'
+hold, -11.6 ps in release-4, no longer misses: the flow's repairs now count from sign-off's
+reference register, and the flow's own figures on the final database equal sign-off's (-24.0 ps
+setup at SS, -13.0 ps hold at FF).
+
+The routed skew schedule report (``excerpts/release-6-routed-skew.txt``)::
+
+    corner    sinks  mean ps  skew ps  insertion ps  max slew ps
+    slow      12021    331.9     57.6         365.9         75.2
+    fast      12021    230.2     51.2         259.5         60.0
+
+Against release-4 routed, the insertion delay fell from 381.4 to 365.9 ps and the skew from 77.3
+to 57.6 ps at SS; routing added 15.7 ps of insertion and 17.5 ps of skew to the estimate. The
+channel command group sits at -113.6 ps and the SRAMs at -85.5 ps, within 20 ps of plan, but the
+intake group at +27.9 ps is not.
+
+==================================  ============  ============
+figure                              release-4     release-6
+==================================  ============  ============
+routed cells (no fill, decap, tap)  65,851        62,683
+hold buffers routed                 7,808, 8.01%  3,805, 3.99%
+SLVT share                          5.65%         4.06%
+setup at SS (sign-off)              -19.6 ps      -24.0 ps
+hold at FF (sign-off)               -11.6 ps      -13.0 ps
+slew misses                         14 pins       none
+insertion delay routed, SS          381.4 ps      365.9 ps
+skew routed, SS                     77.3 ps       57.6 ps
+VSS IR drop                         2.64%         3.40%
+==================================  ============  ============
+
+Not run or not checked
+----------------------
+
+The hold ECO's repairs (58 cells sized up, 93 buffers) are not in the database, so the setup and
+hold misses above are those before it. ``make tracker-loop`` was not run on this database.
