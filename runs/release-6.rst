@@ -141,3 +141,19 @@ Not run or not checked
 
 The hold ECO's repairs (58 cells sized up, 93 buffers) are not in the database, so the setup and
 hold misses above are those before it. ``make tracker-loop`` was not run on this database.
+
+The project's checks after it, from ``make signoff``::
+
+    check-floorplan   pass, 7 of 7
+    scan-sim          pass: every one of the 16 chains shifts a pattern to scan_out (74 s)
+    four-state        pass
+    check-cells       pass: 62,683 cells, SLVT 4.06%, 3,805 hold buffers, 388.3 um2, 3.99%
+    skew-report       fail: insertion delay 365.9 ps at SS against 350 ps, intake offset
+                      +27.9/+23.8 ps against 0 within 20 ps
+    ir-columns        fail: VSS 3.40% in the rbuf pair 1 column, at clk_mem_region16_repeater_1;
+                      the other columns 0.80 to 1.39%, the rest of the core 2.06%
+    check-views       pass: every compared arc within 5 ps, the abstract as the database
+
+The skew report above is the one that ``make views`` wrote. The sign-off target's own call of
+``make skew-report`` was stopped by hand: in this second clone the stamps of the stages before
+the ECO were missing, so its prerequisites began to rebuild the clock tree.

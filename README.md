@@ -6,43 +6,51 @@ access, corrects the tag word (SEC-DED), decides hit, victim and snoops against 
 directory, and rewrites the tag word, at one line a cycle. It is built as one flat block,
 `lionfish_dcc`, in ASAP7 at 800 MHz with eight `fakeram7_64x256` SRAMs.
 
-![Layout of run release-4: the routed block with fill, the SRAM columns and the supply grid](runs/layout-release-4.png)
+![Layout of run release-6: the routed block with fill, the SRAM columns and the supply grid](runs/layout-release-6.png)
 
-The block is **not signed off**. Run release-4 (`runs/release-4.rst`) took the RTL of commit
-475e193 from synthesis to GDS, the hand-off views and a whole `make signoff` in one clone, every
-stage from the inputs of commit b701dba. The sign-off command's verdict was SIGNOFF FAIL: 22
-checks passed; clocks failed (one clock pin 0.008 ps over its slew limit), routing and ir
-failed only because their pending rows from run release-2 had nothing left to cover (both
-removed since); slack, electrical and sdc were open. Five of the project's six checks passed;
-the skew report failed on insertion delay. Each miss is in `signoff/pending` with its figure and
-cause. `runs/signoff.csv` holds that run's figures, written by `signoff run --record`. After
-the run the shift SDC went back to a `-min` of 0 on the functional outputs (9d6c555), which
-sign-off's sdc check requires; `signoff run --only sdc,slack` on the same database then passed
-sdc, and its slack shows the channel outputs' shift hold at FF (-14.0 ps).
+The block is **not signed off**. Release 1.0 is the routed database of run release-6
+(`runs/release-6.rst`): the frozen RTL of commit 475e193, placed as in run release-4, with the
+clock tree, routing and ECO stages of commits 3a88416 to e09ea7f, and the hand-off views built
+from it (`make views`). The hold ECO of that run stopped in its detailed route, so the release
+database is the routed one after the threshold swaps. The sign-off command's verdict on it was
+SIGNOFF FAIL: 24 checks passed, among them routing, DRC, LVS, equivalence, gate simulation, sdc, electrical and the die-area goal; ir failed (VSS 3.40% at a clock repeater), electrical failed only because its pending row from run release-4 had nothing left to cover (removed since), and slack and clocks were open. Of the project's own checks, the floorplan, scan shift, four-state, cell and view checks
+passed; the skew report (insertion delay, intake offset) and the IR drop by SRAM column failed.
+Each miss is in `signoff/pending` with its figure, cause and
+attempts, and `runs/signoff.csv` holds that run's figures (`signoff run --record`).
 
 **RTL freeze.** The RTL of commit 475e193 is frozen from run release-2 on. An RTL change now
 needs a reason from a report, a review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| line rate, sustained hits | 1.0 a cycle | 1.00 | release-4, bench `workload` |
-| tag-word updates | 1.0 a cycle | 1.00 | release-4, bench `workload` |
-| decision latency | at most 5 cycles | at most 5, checked on every transaction | release-4 (bench, 15 of 15 items) |
-| coverage, lines and branches | 90% | 100%, 100% | release-2 |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | function-d31, release-2 |
-| setup at SS | no violation | -19.6 ps (a clock-gate enable), -7.5 ps on 47 channel outputs, after routing and the SLVT ECO | release-4 |
-| hold at SS and FF | no violation | -11.6 ps at FF in func, -13.4 ps in shift, on mesh write-data inputs; TT -6.2 ps, SS -3.9 ps (shift) | release-4 |
-| clk_mem insertion delay | at most 350 ps | 361.0 ps after the tree, 381.4 ps routed, at SS | release-4 |
-| clk_mem skew outside offsets | at most 80 ps | 52.7 ps after the tree, 77.3 ps routed, at SS | release-4 |
-| scheduled offsets | at most 120 ps, routed within 20 ps of plan | routed: -84.3/-58.1, -87.3/-53.0 and 1.9/3.8 ps against -100/-60, -70/-42 and 0/0 at SS/FF | release-4 |
-| hold buffers | under 10% of cell area | 8.71% after the tree, 8.01% routed | release-4 |
-| SLVT share | at most 25% | 5.65% routed | release-4 |
-| static IR drop | 3% per rail | VDD 1.49%, VSS 2.64%; worst SRAM column 2.64% (`make ir-columns`) | release-4 |
-| outline and utilization | 1.5:1, 52% | 1.500:1, 52.06% at the floorplan, 56.78% routed | release-4 |
-| placed instances | about 48,000 | 54,620 placed, 65,851 routed (without fill, decap and tap) | release-4 |
-| detailed routing | no violation | none | release-4 |
-| scan chains | every flop but the listed exceptions | 16 chains of 802 or 803 flops, flushed by `make scan-sim` on the routed netlist | release-4 |
-| DRC, LVS, equivalence, gate simulation, crossings | pass | pass (DRC on 85 of the 425 windows that the command samples) | release-4 |
+| line rate, sustained hits | 1.0 a cycle | 1.00 | release-6, bench `workload` |
+| tag-word updates | 1.0 a cycle | 1.00 | release-6, bench `workload` |
+| decision latency | at most 5 cycles | at most 5, checked on every transaction | release-6 (bench, 15 of 15 items) |
+| coverage, lines and branches | 90% | pass (sign-off `coverage`, 3 of 3 items) | release-6 |
+| mutants caught | 26 of 30, 14 of 20 | pass (sign-off `mutants`, 2 of 2 items) | release-6 |
+| setup at SS | no violation | -24.0 ps on one clock-gate enable (5 endpoints) | release-6 |
+| hold at SS and FF | no violation | -13.0 ps at FF on scan hops between tracker entries (47 endpoints in func, 55 in shift) | release-6 |
+| clk_mem insertion delay | at most 350 ps | 350.2 ps after the tree, 365.9 ps routed, at SS | release-6 |
+| clk_mem skew outside offsets | at most 80 ps | 40.1 ps after the tree, 57.6 ps routed, at SS | release-6 |
+| scheduled offsets | at most 120 ps, routed within 20 ps of plan | routed: channel commands -113.6/-78.8, SRAMs -85.5/-53.8 and intake 27.9/23.8 ps against -100/-60, -70/-42 and 0/0 at SS/FF (intake missed) | release-6 |
+| hold buffers | under 10% of cell area | 3.48% after the tree, 3.99% routed | release-6 |
+| SLVT share | at most 25% | 4.06% routed | release-6 |
+| static IR drop | 3% per rail | VSS 3.40% at a clock repeater (missed) | release-6 |
+| outline and utilization | 1.5:1, 52%, die at most 41,300 um2 | 1.500:1, 52.06% at the floorplan, 41,224.5 um2, 56.25% routed | release-6 |
+| placed instances | about 48,000 | 54,620 placed, 62,683 routed (without fill, decap and tap) | release-6 |
+| detailed routing | no violation | none | release-6 |
+| slew, capacitance, fanout | no violation | none (sign-off `electrical`) | release-6 |
+| scan chains | every flop but the listed exceptions | 16 chains of 802 or 803 flops, ordered by clock leaf, flushed by `make scan-sim` on the routed netlist | release-6 |
+| DRC, LVS, equivalence, gate simulation, crossings | pass | pass (DRC on 85 of the 425 windows that the command samples) | release-6 |
+
+## Release 1.0
+
+Release 1.0 hands the top-level owner the views of run release-6's routed database: GDS with
+fill, the LEF abstract, Liberty at SS and FF, the power-aware netlist, SPEF, the SDC of both
+modes, the skew schedule report and the hold-buffer area figure (`doc/integration.rst`, Views).
+They are build products, made by `make views` from a clean checkout, and none is committed.
+The release is not signed off: its misses are the open rows of `signoff/pending`, and
+`make check-views` compared its models and abstract with the block (pass in run release-6).
 
 ## Documents
 
