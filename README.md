@@ -13,10 +13,16 @@ The block is **not signed off**. Release 1.0 is the routed database of run relea
 clock tree, routing and ECO stages of commits 3a88416 to e09ea7f, and the hand-off views built
 from it (`make views`). The hold ECO of that run stopped in its detailed route, so the release
 database is the routed one after the threshold swaps. The sign-off command's verdict on it was
-SIGNOFF FAIL: 24 checks passed, among them routing, DRC, LVS, equivalence, gate simulation, sdc, electrical and the die-area goal; ir failed (VSS 3.40% at a clock repeater), electrical failed only because its pending row from run release-4 had nothing left to cover (removed since), and slack and clocks were open. Of the project's own checks, the floorplan, scan shift, four-state, cell and view checks
-passed; the skew report (insertion delay, intake offset) and the IR drop by SRAM column failed.
-Each miss is in `signoff/pending` with its figure, cause and
-attempts, and `runs/signoff.csv` holds that run's figures (`signoff run --record`).
+SIGNOFF FAIL: 24 checks passed, among them routing, DRC, LVS, equivalence, gate simulation,
+sdc and the die-area goal. ir failed (VSS 3.40% at a clock repeater). electrical failed only
+because its pending row from run release-4 had nothing left to cover, since no slew miss is
+left (the row is removed). slack and clocks were open. Of the project's own checks, the
+floorplan, scan shift, four-state, cell and view checks passed, and the skew report (insertion
+delay, intake offset) and the IR drop by SRAM column failed. Each miss is in `signoff/pending`
+with its figure, cause and attempts, and `runs/signoff.csv` holds that run's figures (`signoff
+run --record`). The next work is the hold ECO's detailed route (DRT-1231 stopped it in runs
+release-5 and release-6), the read-gate enable, the clock repeater under the IR limit, and the
+leaf slew of the gate copies.
 
 **RTL freeze.** The RTL of commit 475e193 is frozen from run release-2 on. An RTL change now
 needs a reason from a report, a review or a failing test.
