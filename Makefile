@@ -181,18 +181,25 @@ $(BUILD)/hold.stamp: $(BUILD)/eco.odb FORCE
 eco_stopped = { echo "hold eco $(1): the session stopped, $(2) goes on unchanged" | tee -a $(BUILD)/hold.report.txt; \
   cp $(2) $(3); }
 
+# A hold ECO session that stops on DRT-1231 (code 3) names the pin, and up to
+# three retry sessions route the saved database again with that cell's wires
+# taken off too (hold_eco.tcl). Arguments: mode, SDC, input, SPEF, output.
+hold_session = rm -f $(BUILD)/hold_$(1).blocked; \
+  ECO_SDC=$(2) ECO_INPUT=$(3) ECO_SPEF=$(4) ECO_OUTPUT=$(5) ROUTE_THREADS=$(ROUTE_THREADS) \
+    $(OPENROAD) $(FLOW)/lib/hold_eco.tcl; code=$$?; retry=0; \
+  while [ $$code = 3 ] && [ $$retry -lt 3 ]; do retry=$$((retry + 1)); \
+    ECO_RETRY=$$retry ECO_SDC=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(5) ROUTE_THREADS=$(ROUTE_THREADS) \
+      $(OPENROAD) $(FLOW)/lib/hold_eco.tcl; code=$$?; done; \
+  [ $$code = 0 ] || $(call eco_stopped,$(1),$(3),$(5))
+
 $(BUILD)/hold.odb: $(BUILD)/hold.stamp
 	@rm -f $(BUILD)/hold.report.txt
 	$(call run,hold_func_extract,ECO_INPUT=$(BUILD)/eco.odb ECO_EXTRACT=$(BUILD)/hold_func.spef \
 	  $(OPENROAD) $(FLOW)/lib/hold_eco.tcl)
-	$(call run,hold_func,(ECO_SDC=$(SDC) ECO_INPUT=$(BUILD)/eco.odb ECO_SPEF=$(BUILD)/hold_func.spef \
-	  ECO_OUTPUT=$(BUILD)/hold_func.odb ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW)/lib/hold_eco.tcl \
-	  || $(call eco_stopped,func,$(BUILD)/eco.odb,$(BUILD)/hold_func.odb)))
+	$(call run,hold_func,($(call hold_session,func,$(SDC),$(BUILD)/eco.odb,$(BUILD)/hold_func.spef,$(BUILD)/hold_func.odb)))
 	$(call run,hold_shift_extract,ECO_INPUT=$(BUILD)/hold_func.odb ECO_EXTRACT=$(BUILD)/hold_shift.spef \
 	  $(OPENROAD) $(FLOW)/lib/hold_eco.tcl)
-	$(call run,hold_shift,(ECO_SDC=$(SHIFT_SDC) ECO_INPUT=$(BUILD)/hold_func.odb ECO_SPEF=$(BUILD)/hold_shift.spef \
-	  ECO_OUTPUT=$@ ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW)/lib/hold_eco.tcl \
-	  || $(call eco_stopped,shift,$(BUILD)/hold_func.odb,$@)))
+	$(call run,hold_shift,($(call hold_session,shift,$(SHIFT_SDC),$(BUILD)/hold_func.odb,$(BUILD)/hold_shift.spef,$@)))
 	@cat $(BUILD)/hold.report.txt
 
 hold: $(BUILD)/hold.odb

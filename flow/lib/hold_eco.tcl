@@ -12,6 +12,96 @@
 # again from 1.3 million markers (run release-2).
 
 source $::env(FLOW_DIR)/lib/open.tcl
+
+set report [open $out_dir/hold.report.txt a]
+proc report_line {text} {
+  upvar #0 report report
+  puts $text
+  puts $report $text
+  flush $report
+}
+proc report_slack {label} {
+  foreach corner $::kit_corners {
+    set scene [sta::find_scene $corner]
+    report_line [format "hold eco %s %s %s: setup WNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+      $::mode $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+# Detailed route of an ECO's nets, on DRT-1231 naming the pin in the report and
+# in hold_MODE.blocked and stopping with code 3, so that the Makefile can start
+# a retry session. Any other stop copies the input database on unchanged.
+proc route_eco {mode added resized} {
+  global out_dir route_end_iteration
+  set_thread_count $::env(ROUTE_THREADS)
+  set start [clock seconds]
+  utl::redirectStringBegin
+  set failed [catch {detailed_route -output_drc $out_dir/hold_$mode.drc.rpt -verbose 1 \
+    -droute_end_iter $route_end_iteration} message]
+  set log [utl::redirectStringEnd]
+  puts -nonewline $log
+  if {$failed} {
+    if {[regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
+      report_line "hold eco $mode: the detailed route stopped after [expr {[clock seconds] - $start}] s;\
+ $pin_name has no access point (DRT-1231)"
+      set blocked [open $out_dir/hold_$mode.blocked a]
+      puts $blocked $pin_name
+      close $blocked
+      close $::report
+      exit 3
+    }
+    report_line "hold eco $mode: the detailed route stopped after [expr {[clock seconds] - $start}] s ($message);\
+ the routed database goes on without the $added new and $resized resized cells"
+    utl::warn FLW 816 "hold eco: the detailed route stopped; $::env(ECO_INPUT) goes on unchanged"
+    file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+    close $::report
+    exit
+  }
+  set violations [drt::detailed_route_num_drvs]
+  set_thread_count $::env(THREADS)
+  report_line "hold eco $mode: detailed route $violations violations, [expr {[clock seconds] - $start}] s"
+  if {$violations > 0} {
+    utl::warn FLW 815 "hold eco: $violations routing violations left, see $out_dir/hold_$mode.drc.rpt"
+  }
+  write_db $::env(ECO_OUTPUT)
+  close $::report
+  exit
+}
+
+# A retry: the database saved ahead of the detailed route, with the wires
+# taken off every net of each cell whose pin had no access point, as the
+# router's own advice on DRT-1231 goes (the nets keep their guides)
+if {[info exists ::env(ECO_RETRY)]} {
+  set mode [file rootname [file tail $::env(ECO_SDC)]]
+  read_db $out_dir/hold_$mode.pre_route.odb
+  set block [ord::get_db_block]
+  set nets {}
+  set pins [split [string trim [read [set f [open $out_dir/hold_$mode.blocked]]]] "\n"]
+  close $f
+  foreach pin_name $pins {
+    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 818 "hold eco retry: no cell for $pin_name"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  report_line "hold eco $mode: retry [llength $pins], wires taken off [dict size $nets] more nets\
+ of the cells of [join $pins {, }]"
+  route_eco $mode - -
+}
+
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 
@@ -34,23 +124,6 @@ foreach corner $kit_corners {
 set ::clock_tree_built 1
 read_constraints $::env(ECO_SDC)
 
-set report [open $out_dir/hold.report.txt a]
-proc report_line {text} {
-  upvar #0 report report
-  puts $text
-  puts $report $text
-  flush $report
-}
-proc report_slack {label} {
-  foreach corner $::kit_corners {
-    set scene [sta::find_scene $corner]
-    report_line [format "hold eco %s %s %s: setup WNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
-      $::mode $label $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-  }
-}
 report_slack before
 
 # List the load pins over their slew limit at either corner, by net
@@ -235,33 +308,10 @@ report_line [format "hold eco %s: %d cells added, %d resized, %d nets of them an
 # touch is left without an access point (DRT-1231): on release-2's database
 # after 655 buffers, on release-5's after 336 and on release-6's after 93. A
 # second detailed route in the same session, with that cell's nets taken off,
-# stayed at 636 violations for 38 iterations (run release-6), so the routed
-# database goes on unchanged instead, and the misses stay for sign-off.
-set_thread_count $::env(ROUTE_THREADS)
-set start [clock seconds]
-utl::redirectStringBegin
-set failed [catch {detailed_route -output_drc $out_dir/hold_$mode.drc.rpt -verbose 1 \
-  -droute_end_iter $route_end_iteration} message]
-set log [utl::redirectStringEnd]
-puts -nonewline $log
-if {$failed} {
-  set cause $message
-  regexp {Pin (\S+) does not have access point} $log -> pin_name
-  if {[info exists pin_name]} {
-    set cause "$pin_name has no access point"
-  }
-  report_line "hold eco $mode: the detailed route stopped after [expr {[clock seconds] - $start}] s ($cause);\
- the routed database goes on without the [llength $added] new and [llength $resized] resized cells"
-  utl::warn FLW 816 "hold eco: the detailed route stopped; $::env(ECO_INPUT) goes on unchanged"
-  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
-  close $report
-  exit
-}
-set violations [drt::detailed_route_num_drvs]
-set_thread_count $::env(THREADS)
-report_line "hold eco $mode: detailed route $violations violations, [expr {[clock seconds] - $start}] s"
-if {$violations > 0} {
-  utl::warn FLW 815 "hold eco: $violations routing violations left, see $out_dir/hold_$mode.drc.rpt"
-}
-write_db $::env(ECO_OUTPUT)
-close $report
+# stayed at 636 violations for 38 iterations (run release-6). So the database
+# is saved here, ahead of the detailed route, and on DRT-1231 the session names
+# the pin and stops with code 3; the next session (ECO_RETRY) reads the saved
+# database, takes the wires off every net of each named cell too, and routes
+# again (see route_eco below).
+write_db $out_dir/hold_$mode.pre_route.odb
+route_eco $mode [llength $added] [llength $resized]
