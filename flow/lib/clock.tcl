@@ -284,7 +284,7 @@ foreach iterm [input_loads $root_nets(clk_mem)] {
     foreach item $copied {
       lassign $item gate root net size
       spread_loads $net clock_gate[incr gates] $clock_sink_cluster $clock_leaf_buffer \
-        $clock_branch_diameter $clock_branch_reach
+        $clock_branch_diameter $clock_gate_reach
       lappend branches [dict create name [$gate getName] group [lindex $groups 0] root $root size $size]
     }
   } elseif {[$master isBlock]} {
@@ -335,11 +335,15 @@ proc offset_of {branch} {
   return [expr {$group eq "" ? 0.0 : double([dict get $::schedule $group offset])}]
 }
 
-# Feed the branches from more root buffers beside the mux. One for each early
-# group, and one for the gates with more registers than one level of leaf
-# buffers serves, which are the slowest, hang on the mux itself. One for each
-# region of the other branches hangs on the clk_mem root buffer, so that the
-# mux drives four loads: with all sixteen it took 95 ps at SS. Each feed
+# Feed the branches from more root buffers beside the mux. One for each
+# scheduled group, and one for the gates with more registers than one level of leaf
+# buffers serves. The early groups' feeds and that one, which are the slowest,
+# hang on the mux itself. One for each region of the other branches, and the
+# feed of a group scheduled on time, hang on the clk_mem root buffer, so that
+# the mux drives four loads: with all sixteen it took 95 ps at SS. A group on
+# time has a feed of its own so that it is aligned apart from the regions: as
+# branches of the regional feeds, the intake group's registers came out 27.9 ps
+# late at SS routed (run release-6). Each feed
 # reaches a hub in the middle of its branches through repeaters, and the hub
 # feeds taps that each serve a few nearby ones. The repeaters keep the wire
 # delay from the west edge near linear in its length: an unbuffered 230 um feed
@@ -350,7 +354,7 @@ set feeds {}
 set regional {}
 for {set index 0} {$index < [llength $branches]} {incr index} {
   set branch [lindex $branches $index]
-  if {[offset_of $branch] != 0} {
+  if {[dict get $branch group] ne ""} {
     dict lappend feeds [dict get $branch group] $index
   } elseif {[dict get $branch size] > $clock_branch_fanout * $clock_sink_cluster} {
     dict lappend feeds wide $index
@@ -370,7 +374,8 @@ dict for {feed indices} $feeds {
   }
   set feed_net [add_net clk_mem_$feed]
   set feed_buffer [add_buffer clk_mem_${feed}_buffer $clock_root_buffer $mux_xy]
-  [$feed_buffer findITerm A] connect [expr {[string match region* $feed] ? $root_nets(clk_mem) : $mux_net}]
+  set on_mux [expr {$feed eq "wide" || ([dict exists $::schedule $feed] && [dict get $::schedule $feed offset] != 0)}]
+  [$feed_buffer findITerm A] connect [expr {$on_mux ? $mux_net : $root_nets(clk_mem)}]
   [$feed_buffer findITerm Y] connect $feed_net
   $feed_buffer setPlacementStatus FIRM
   lappend fixed $feed_buffer

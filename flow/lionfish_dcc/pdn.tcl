@@ -27,9 +27,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Join the SRAMs' M4 supply stripes to the M5 straps that cross them
+# Join the SRAMs' M4 supply stripes to the M5 straps that cross them. The core
+# grid leaves out every via that reaches into this halo. With the placement halo
+# here, the south halo edge fell on the VSS rail at the top of the last row of
+# cells below each SRAM column, which then had no via to M5 across the column
+# (43 um), and a row of buffers on it dropped 3.40% (run release-6). Half a row
+# less in y keeps those vias; no cell stands in the halo rows.
+set pdn_halo_y [expr {$macro_halo_y - 0.135}]
 define_pdn_grid -name sram -macro -cells $macro_master -voltage_domains CORE \
-  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+  -halo [list $macro_halo_x $pdn_halo_y $macro_halo_x $pdn_halo_y]
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

@@ -107,6 +107,10 @@ set clock_gate_master ICGx5_ASAP7_75t_SL
 # 361.0 to 350.2 ps and the skew from 52.7 to 40.1 ps at SS on the estimate.
 set clock_gate_registers 72
 set clock_gate_diameter 60
+# A gate drives its registers without a leaf only where they lie within 30 um
+# (width plus height). An ICGx5 copy that drove 9 registers over 60 um gave
+# 64.5 ps of clock-pin slew at TT against the 60 ps limit (run release-6).
+set clock_gate_reach 30
 # A BUFx12 leaf of 24 loads gave 60.008 ps of clock-pin slew at TT against
 # the 60 ps limit (run release-4), so the leaves are BUFx16f
 set clock_leaf_buffer BUFx16f_ASAP7_75t_SL
