@@ -518,10 +518,14 @@ patterns.
   registers number more than 72, or spread over more than 60 um of width plus height, is copied
   with the same enables, one copy for each cluster of its registers. Every branch then drives
   one level of leaf buffers of at most 24 registers each, and each SRAM gets a buffer of its
-  own.
+  own. A gate drives its registers with no leaf only where they are at most 12 and lie within
+  30 um: a copy that drove 9 registers over 60 um gave 64.5 ps of clock-pin slew at TT (run
+  release-6).
 - The branches on time are grouped by location into regions of at most 40 branches. Each region
-  and each early group has a feed: a root buffer beside the mux, a repeater every 120 um and a
-  hub in the middle of its branches, which drives them through taps.
+  and each scheduled group, the intake group too, has a feed: a root buffer beside the mux, a
+  repeater every 120 um and a hub in the middle of its branches, which drives them through taps.
+  A scheduled group thus is aligned apart from the regions; as branches of regional feeds, the
+  intake registers came out 27.9 ps late at SS routed (run release-6).
 - Alignment passes at SS delay each feed at the mux until its latest branch is on time, and then
   pad each early branch at its own root until it lies within 10 ps of its target. The fast
   corner follows from the same cells.
@@ -736,7 +740,10 @@ M1 and M2 rails follow the rows. M5, M6 and M7 straps run over the whole core at
 so every macro column is crossed by M7 straps, and the macros' M4 supply stripes join the M5
 straps that cross them. M8 and M9 straps (1.6 um wide, 10 um pitch) stand for the top-level grid.
 The M6 to M7 and M8 to M9 connections use spaced cut arrays, because the default arrays break the
-via spacing rules.
+via spacing rules. The grid generator leaves out every via that reaches into a macro grid's halo,
+so that halo is half a row shorter in y than the placement halo. With the two equal, the south
+halo edge fell on the VSS rail at the top of the last row of cells under each SRAM column, that
+rail had no via to M5 for 43 um, and a row of buffers on it dropped 3.40% (run release-6).
 
 For static IR analysis the supplies are fed by bumps of each rail on a 50 um checkerboard, each
 over a 16 um pad on M9, and every strap under a pad is a feed point (``scripts/bump_sources.py``
