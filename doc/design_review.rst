@@ -28,107 +28,108 @@ First review
      - Every pass reads the line back from ``rbuf``, and a victim goes from K1 straight into the
        ``msh_vic`` port register whenever it is free, even with older victims in ``vbuf``. ``vbuf``
        is written only when the port register is busy.
-     - bench ``dirty_miss`` (line rate with fills, then ``msh_vic`` stalled); run release-6, sign-off ``bench`` (every item passed)
+     - bench ``dirty_miss`` (line rate with fills, then ``msh_vic`` stalled); run release-7, sign-off ``bench`` (every item passed)
    * - DR-2
      - Writebacks alone need a ``wbuf`` write and a merge read each, so they run at one every
        two cycles.
      - serious
      - No fix within the required memories. The limit is specified, K0's read goes first and
        ``msh_wb_ready`` falls when the queue fills.
-     - bench ``writeback`` (rate measured against 0.5); run release-6, sign-off ``bench`` (every item passed)
+     - bench ``writeback`` (rate measured against 0.5); run release-7, sign-off ``bench`` (every item passed)
    * - DR-3
      - Responses released in order let a line waiting for acknowledgements delay later hits
        past 5 cycles.
      - serious
      - Responses leave in any order. A waiting line stays at its entry's ``rbuf`` address.
-     - bench ``snoop`` (hits behind an ownership read, latency checked on each); run release-6, sign-off ``bench`` (every item passed)
+     - bench ``snoop`` (hits behind an ownership read, latency checked on each); run release-7, sign-off ``bench`` (every item passed)
    * - DR-4
      - After a long ``msh_rsp`` stall every free slot is in the pair being read, so writes and
        reads alternate.
      - serious
      - Each entry owns address e of both pairs, and the line goes to the pair not read in
        that cycle, so a conflict cannot arise.
-     - bench ``rsp_stall`` (200-cycle stall at full input); run release-6, sign-off ``bench`` (every item passed)
+     - bench ``rsp_stall`` (200-cycle stall at full input); run release-7, sign-off ``bench`` (every item passed)
    * - DR-5
      - A read of a remote-owned line returned the stale HBM copy, because the recalled data
        reached only ``wbuf``.
      - serious
      - Every pass merges ``wbuf`` over ``rbuf``, so the response carries the owner's data, and the
        line write carries it to HBM.
-     - bench ``snoop`` (read of a remote-owned line); run release-6, sign-off ``bench`` (every item passed)
+     - bench ``snoop`` (read of a remote-owned line); run release-7, sign-off ``bench`` (every item passed)
    * - DR-6
      - An entry released before its tag-word write left let a second socket read the old
        word and lose the first sharer.
      - serious
      - An entry is held until its write is in the port register, and a request to the set
        waits for it. The controller returns written words to later reads.
-     - bench ``snoop`` (back-to-back reads from two sockets); ``model/pipeline.m``; bench in run release-6, sign-off ``bench`` (every item passed); models by ``make model`` at commit 17495ff (``model/README.rst``)
+     - bench ``snoop`` (back-to-back reads from two sockets); ``model/pipeline.m``; bench in run release-7, sign-off ``bench`` (every item passed); models by ``make model`` at commit 17495ff (``model/README.rst``)
    * - DR-7
      - Acknowledgements queued behind new requests on ``msh_req`` deadlock a full tracker.
      - serious
      - Every ``msh_wb`` message names its entry and has its slot, and writebacks obtain an
        entry through ``msh_req`` with RSP_WB_GO, so nothing on ``msh_wb`` waits for an entry.
-     - bench ``snoop`` (tracker full of entries awaiting acknowledgements); ``model/messages.m``; bench in run release-6, sign-off ``bench`` (every item passed); models by ``make model`` at commit 17495ff (``model/README.rst``)
+     - bench ``snoop`` (tracker full of entries awaiting acknowledgements); ``model/messages.m``; bench in run release-7, sign-off ``bench`` (every item passed); models by ``make model`` at commit 17495ff (``model/README.rst``)
    * - DR-8
      - An uncorrectable tag word treated as a miss erased a remote owner's record.
      - serious
      - An uncorrectable word is never treated as a miss. Reads get RSP_POISON, the set is
        recorded, and the word is replaced by a poison marker that keeps every later read of
        the set poisoned until the software scrub writes it invalid.
-     - bench ``poison``; run release-6, sign-off ``bench`` (every item passed)
+     - bench ``poison``; run release-7, sign-off ``bench`` (every item passed)
    * - DR-9
      - A reset of one side of a toggle handshake made a false transfer or replayed one.
      - serious
      - Both ends of each crossing are held in reset while either reset is asserted, the
        receiver reloads its last-seen toggle on release, and ring accesses during a
        ``clk_mem`` reset are refused and flagged.
-     - bench ``ring_reset``; run release-6, sign-off ``bench`` (every item passed)
+     - bench ``ring_reset``; run release-7, sign-off ``bench`` (every item passed)
    * - DR-10
      - A short ``rst_mem_n`` with reads in flight took beats during reset and left credits out
        of step.
      - serious
      - Beats are ignored in reset, both ends reset their credits with ``rst_mem_n``, and the
        reset lasts at least 64 cycles.
-     - bench ``mem_reset``; run release-6, sign-off ``bench`` (every item passed)
+     - bench ``mem_reset``; run release-7, sign-off ``bench`` (every item passed)
    * - DR-11
      - A synchronously cleared ready let a transfer complete on the edge where reset rises.
      - minor
      - Ready, credit and valid port registers clear asynchronously from the reset
        synchronizer and are not scan flops.
-     - bench ``mem_reset`` (reset asserted while a transfer is offered); run release-6, sign-off ``bench`` (every item passed)
+     - bench ``mem_reset`` (reset asserted while a transfer is offered); run release-7, sign-off ``bench`` (every item passed)
    * - DR-12
      - With one feed point a bump, a macro column's IR drop reaches about 4.1% against 3%.
      - serious
      - M7 straps over every macro column, each bump fed over its pad footprint on M9, and the
        whole 3% measured in this block's run, with the column hot spots checked on their own.
-     - run release-6, sign-off ``ir`` with each bump fed at three points on each M9 strap under
-       its 16 um pad: VSS 3.40% at ``clk_mem_region16_repeater_1``, a BUFx24 repeater of the
-       clock tree south of the SRAM columns, over the 3% limit (open, see ``signoff/pending``);
-       run release-4, on the tree before the gate copies: VDD 1.49%, VSS 2.64%
+     - run release-7, sign-off ``ir`` with each bump fed at three points on each M9 strap under
+       its 16 um pad: VDD 1.74%, VSS 2.00%; ``make ir-columns``: every SRAM column within
+       1.39%. Run release-6 had VSS 3.40% on a rail under an SRAM column that had lost its vias
+       to the halo of the SRAM grid (``runs/release-7.rst``)
    * - DR-13
      - Hold on about 2,100 SRAM input pins with the delay cells barred takes 9 to 11% of the
        cell area.
      - serious
      - The SRAM clocks are scheduled early, and the HB delay cells are allowed for hold repair.
-     - run release-6: 3,308 hold buffers after the tree (337.6 um2, 3.48%), and 3,805 (388.3
-       um2, 3.99%) counted by ``make check-cells`` on the routed database; ``make hold-classes``
+     - run release-7: 3,521 hold buffers after the tree (359.4 um2, 3.65%), and 4,106 (419.1
+       um2, 4.24%) counted by ``make check-cells`` on the routed database; ``make hold-classes``
        on run release-4's routed database counted 357 of its 7,808 on SRAM inputs
    * - DR-14
      - Offsets made of buffer delay shrink at the fast corner and miss a single planned value.
      - minor
      - The skew schedule gives each group an offset at SS and at FF, each checked at its own
        corner.
-     - run release-6 on the routed database (``make skew-report``): channel commands
-       -113.6/-78.8 ps against -100/-60, SRAMs -85.5/-53.8 ps against -70/-42, both within 20
-       ps; intake 27.9/23.8 ps against 0, outside (open, see ``signoff/pending``)
+     - run release-7 on the routed database (``make skew-report``): SRAMs -83.9/-52.1 ps
+       against -70/-42 and intake +0.1/+1.6 ps against 0, within 20 ps; channel commands
+       -116.6 ps at SS against -100, within, and -81.9 ps at FF against -60, outside (open, see
+       ``signoff/pending``)
    * - DR-15
      - An early C1 does not help the tracker loop, which starts and ends on the entries.
      - minor
      - The early candidate is the intake register that feeds the compare, SLVT is allowed on
        the compare cone, and ``TRACKER_DEPTH`` is chosen with the loop slack in view.
-     - run release-4 (not run on release-6), ``make tracker-loop`` on the routed database at SS, func mode, one
-       corner loaded: +33.1 ps into ``u_tracker.dep``, +393.4 ps on the paths from the
-       entry registers into it (run release-2: +0.9 ps into ``u_tracker.dep``)
+     - run release-7, ``make tracker-loop`` on the routed database at SS, func mode, one corner
+       loaded: +72.7 ps into ``u_tracker.dep``, +438.7 ps on the paths from the entry registers
+       into it (run release-4: +33.1 ps; run release-2: +0.9 ps)
 
 Second review
 -------------
@@ -148,7 +149,7 @@ Second review
      - serious
      - The tracker compares set indices, not whole addresses, and any request waits for every
        live entry of its set.
-     - bench ``set_conflict`` (two writebacks of one set); run release-6, sign-off ``bench`` (every item passed)
+     - bench ``set_conflict`` (two writebacks of one set); run release-7, sign-off ``bench`` (every item passed)
    * - SR-2
      - Replacing a line dropped its directory state while sockets still held it.
      - serious
@@ -156,26 +157,26 @@ Second review
        owner) and only then evicts it, with the owner's data if returned. The cache is
        inclusive of the sockets' copies.
      - bench ``set_conflict`` (replacement of shared and remote-owned lines);
-       ``model/messages.m``; bench in run release-6, sign-off ``bench`` (every item passed); models by ``make model`` at commit 17495ff (``model/README.rst``)
+       ``model/messages.m``; bench in run release-7, sign-off ``bench`` (every item passed); models by ``make model`` at commit 17495ff (``model/README.rst``)
    * - SR-3
      - A miss response overtook the same line's victim, so the requester read stale DDR5 data.
      - serious
      - The evicting entry is held until ``msh_vic`` accepts the victim, so a request for the
        victim line waits on its set. The mesh stop reads DDR5 after the victims it accepted.
-     - bench ``set_conflict`` (request behind a stalled victim); run release-6, sign-off ``bench`` (every item passed)
+     - bench ``set_conflict`` (request behind a stalled victim); run release-7, sign-off ``bench`` (every item passed)
    * - SR-4
      - A partial writeback that missed was merged with another line's bytes.
      - serious
      - A miss allocates with a DDR5 fill, so the cache is inclusive and an owner's writeback
        always hits. A writeback that misses, or whose writer is no longer the owner, carries
        stale data already delivered by a recall, and is dropped.
-     - bench ``set_conflict`` (writeback racing a recall); ``model/messages.m``; bench in run release-6, sign-off ``bench`` (every item passed); models by ``make model`` at commit 17495ff (``model/README.rst``)
+     - bench ``set_conflict`` (writeback racing a recall); ``model/messages.m``; bench in run release-7, sign-off ``bench`` (every item passed); models by ``make model`` at commit 17495ff (``model/README.rst``)
    * - SR-5
      - ``vbuf`` overflowed because nothing reserved its slots.
      - serious
      - A victim occupies its own entry's ``vbuf`` address, and a new victim takes the free port
        register even when ``vbuf`` is not empty.
-     - bench ``dirty_miss`` (victims with ``msh_vic`` stalled and released); run release-6, sign-off ``bench`` (every item passed)
+     - bench ``dirty_miss`` (victims with ``msh_vic`` stalled and released); run release-7, sign-off ``bench`` (every item passed)
    * - SR-6
      - After an uncorrectable tag word, later requests were answered as uncached misses with
        stale DDR5 data.
@@ -183,7 +184,7 @@ Second review
      - Every read of such a set is poisoned until the software scrub command rewrites its tag
        word as invalid. A poison marker written over the bad word keeps the record in HBM, so
        a transient channel error poisons the set as well.
-     - bench ``poison``; run release-6, sign-off ``bench`` (every item passed)
+     - bench ``poison``; run release-7, sign-off ``bench`` (every item passed)
 
 Review of the revised specification
 -----------------------------------
@@ -214,9 +215,11 @@ them, and then reading the RTL only to confirm a finding.
      - run release-2: placement times the channel outputs with the planned insertion delay and
        the offsets, and met them (+9.9 ps); on the routed database the channel group sits at
        -100.5 ps, and the worst channel output paths of the sign-off report at SS are
-       ``ch_cmd_wr_data`` outputs (-5.8 ps after the ECO), none on the read issue (open, see ``signoff/pending``); the schedule's reason still
-       names K1 only; run release-6: the worst setup path at SS is this read issue, from
-       ``scrub_turn`` into the enable of the read gate (-24.0 ps, open)
+       ``ch_cmd_wr_data`` outputs (-5.8 ps after the ECO), none on the read issue; the schedule's
+       reason still named K1 only; run release-6: the worst setup path at SS is this read issue, from
+       ``scrub_turn`` into the enable of the read gate (-24.0 ps); run release-7: the reason
+       names the allocation logic, the routed ECO sized the path up, and setup at SS is met
+       (+5.0 ps, on a ``u_wbuf`` gate copy's enable; the channel outputs +8.7 ps)
    * - RR-2
      - Under a stream of writebacks every second cycle, RSP_WB_GO won every parked choice, so a
        parked RSP_DATA waiting for WB_ACK never got a pass.
@@ -224,7 +227,7 @@ them, and then reading the RTL only to confirm a finding.
      - The go-ahead wins a choice only if it did not win the previous one while another action
        waited, so every ready action gets a pass within 2 x ``TRACKER_DEPTH`` - 1 choices.
      - bench ``writeback`` (rate with a parked writeback beside the stream); no bench case
-       starves a parked response; run release-6, sign-off ``bench`` (every item passed)
+       starves a parked response; run release-7, sign-off ``bench`` (every item passed)
    * - RR-3
      - After a transient channel error, the marker replaces a good tag word, and once the set is
        scrubbed a dirty line of the set is lost without any requester being told.
@@ -238,8 +241,8 @@ them, and then reading the RTL only to confirm a finding.
      - moderate
      - The SRAM offset is kept; the paths into the SRAM inputs are judged after the clock tree.
      - run release-2: the worst routed setup path at SS ends on a ``vbuf`` SRAM address pin
-       (-6.8 ps from ``msh_vic_ready``), as this finding expected (open, see
-       ``signoff/pending``); run release-6: no SRAM input among the five setup misses at SS, which end on clock-gate enables
+       (-6.8 ps from ``msh_vic_ready``), as this finding expected; run release-7: setup at SS
+       is met (+5.0 ps), the worst path ending on a clock-gate enable
    * - RR-5
      - After ``rst_ring_n`` of this block alone, with the ring still forwarding, the first data
        word after the reset was taken as a header and could write CHANNEL in the next node.
@@ -252,25 +255,25 @@ them, and then reading the RTL only to confirm a finding.
      - moderate
      - The specification gives the queue's depth, its reload in the cycle of acceptance and one
        reservation a cycle.
-     - bench ``workload`` (``line_rate`` 1.00); run release-6, sign-off ``bench`` (every item passed)
+     - bench ``workload`` (``line_rate`` 1.00); run release-7, sign-off ``bench`` (every item passed)
    * - RR-7
      - Two sentences on the dependency row of an entry allocated in a release cycle
        contradicted each other.
      - minor
      - The released entry still counts, and a write and a read of one set in the same cycle
        leave write first.
-     - bench ``set_conflict``; run release-6, sign-off ``bench`` (every item passed)
+     - bench ``set_conflict``; run release-7, sign-off ``bench`` (every item passed)
    * - RR-8
      - A credit pulse in the first cycle after the reset ended was dropped.
      - minor
      - The specification gives each port's last edge in reset, edge 3 for the credit inputs.
-     - bench ``mem_reset``; run release-6, sign-off ``bench`` (every item passed)
+     - bench ``mem_reset``; run release-7, sign-off ``bench`` (every item passed)
    * - RR-9
      - "Poisoned" was defined in two ways.
      - minor
      - One definition: an uncorrectable word or a word in state 3. A corrected marker read also
        counts in CE_COUNT.
-     - bench ``poison``; decision unit test (marker cases); bench in run release-6, sign-off ``bench`` (every item passed); unit test in CI (``ci-unit``)
+     - bench ``poison``; decision unit test (marker cases); bench in run release-7, sign-off ``bench`` (every item passed); unit test in CI (``ci-unit``)
    * - RR-10
      - A scrub dropped by ``rst_mem_n`` looked like a finished one.
      - minor

@@ -694,7 +694,9 @@ from timing repair. The clock gates themselves come from synthesis, and the tree
 In run release-6, on the same placement, the routed count is 62,683. The clock gate copies add
 589 gates and take away the second and third levels of leaves under the large gates, and the
 scan chains, ordered by clock leaf, need 3,805 hold buffers on the routed database in place of
-7,808.
+7,808. In run release-7 (placement run again on the new power grid, 54,620 cells) the routed
+count is 63,316: leaves under the gate copies whose registers spread over 30 um, and 4,106 hold
+buffers.
 
 Floorplan
 ---------

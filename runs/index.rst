@@ -110,6 +110,27 @@ Overflow and DRC stay empty until routing is run.
      - 0 (router); routing check clean
      - 65,851
      - 9,953.0
+   * - release-7
+     - RTL 475e193, flow 58e4f2e (sign-off at 01c4857), synthesis from release-4
+     - floorplan, placement, clock tree, route, SLVT ECO, hold ECO (one retry after
+       DRT-1231), final, GDS, views, whole sign-off (SIGNOFF PASS, 28 checks)
+     - +5.0 (sign-off, SS)
+     - 0.0
+     - +4.0 (sign-off, FF)
+     - 0
+     - 0 (router); routing check clean
+     - 63,316
+     - 9,892.3
+   * - hold-retry-r6
+     - release-6's database after the threshold swaps, flow 2163939
+     - hold ECO, func mode with one retry after DRT-1231; shift mode stopped by hand
+     - +2.1 (flow, SS, extracted)
+     - not recorded
+     - +3.8 (flow, FF, extracted)
+     -
+     - 0 (router)
+     - not recorded
+     - not recorded
    * - release-6
      - RTL 475e193, flow 3a88416 to e09ea7f, stages to placement from release-4
      - clock tree, route, SLVT ECO, hold ECO stopped (DRT-1231), final, GDS, views, whole
@@ -179,3 +200,6 @@ Records of the runs that decided something:
   again, and IR drop at a clock repeater missed.
 - ``route-d28.rst``: the global-route layer adjustments, the detailed router's failure to
   converge on the dense centre, and a lower placement density that halved its violations.
+- ``hold-retry-r6.rst``: the hold ECO's retry session after DRT-1231, on release-6's database
+- ``release-7.rst``: the power grid under the SRAM columns, the gate reach, the intake feed and
+  the ECO retry, through the whole sign-off (SIGNOFF PASS)

@@ -6,57 +6,61 @@ access, corrects the tag word (SEC-DED), decides hit, victim and snoops against 
 directory, and rewrites the tag word, at one line a cycle. It is built as one flat block,
 `lionfish_dcc`, in ASAP7 at 800 MHz with eight `fakeram7_64x256` SRAMs.
 
-![Layout of run release-6: the routed block with fill, the SRAM columns and the supply grid](runs/layout-release-6.png)
+![Layout of run release-7: the routed block with fill, the SRAM columns and the supply grid](runs/layout-release-7.png)
 
-The block is **not signed off**. Release 1.0 is the routed database of run release-6
-(`runs/release-6.rst`): the frozen RTL of commit 475e193, placed as in run release-4, with the
-clock tree, routing and ECO stages of commits 3a88416 to e09ea7f, and the hand-off views built
-from it (`make views`). The hold ECO of that run stopped in its detailed route, so the release
-database is the routed one after the threshold swaps. The sign-off command's verdict on it was
-SIGNOFF FAIL: 24 checks passed, among them routing, DRC, LVS, equivalence, gate simulation,
-sdc and the die-area goal. ir failed (VSS 3.40% at a clock repeater). electrical failed only
-because its pending row from run release-4 had nothing left to cover, since no slew miss is
-left (the row is removed). slack and clocks were open. Of the project's own checks, the
-floorplan, scan shift, four-state, cell and view checks passed, and the skew report (insertion
-delay, intake offset) and the IR drop by SRAM column failed. Each miss is in `signoff/pending`
-with its figure, cause and attempts, and `runs/signoff.csv` holds that run's figures (`signoff
-run --record`). The next work is the hold ECO's detailed route (DRT-1231 stopped it in runs
-release-5 and release-6), the read-gate enable, the clock repeater under the IR limit, and the
-leaf slew of the gate copies.
+The block is **signed off**: the sign-off command's verdict on the routed database of run
+release-7 (`runs/release-7.rst`) is SIGNOFF PASS, with 28 checks passed and frozen, antenna,
+rebuilt, levels, faults and record not applicable. Release 1.1 is that database: the frozen RTL
+of commit 475e193, with every stage from the floorplan on built by one `make signoff` at commit
+58e4f2e, the sign-off step itself at 01c4857 (which only removed the pending rows of the three
+checks that now pass). Of the project's own checks, seven pass and one fails: `make
+skew-report` misses the insertion delay (363.2 ps at SS against 350 ps) and the channel command
+group's offset at FF (-81.9 ps against -60 ps within 20). Both are listed in `signoff/pending`
+with their cause and attempts, as are the two figures of the specification that the design does
+not reach (`dr1_miss_rate`, `cell_count`). `runs/signoff.csv` holds that run's figures
+(`signoff run --record`).
+
+The routed clock feeds are the cause of the insertion delay miss: two 100 um feed segments to
+the latest sink take 21.4 ps more routed than the tree's estimate
+(`runs/excerpts/release-7-insertion-path.txt`). Commit a87bd2b routes them at double width and
+spacing; that flow is run release-8, which has not yet reached sign-off, so a clean checkout of
+this commit builds the release-7 flow plus that one routing rule.
 
 **RTL freeze.** The RTL of commit 475e193 is frozen from run release-2 on. An RTL change now
 needs a reason from a report, a review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| line rate, sustained hits | 1.0 a cycle | 1.00 | release-6, bench `workload` |
-| tag-word updates | 1.0 a cycle | 1.00 | release-6, bench `workload` |
-| decision latency | at most 5 cycles | at most 5, checked on every transaction | release-6 (bench, 15 of 15 items) |
-| coverage, lines and branches | 90% | pass (sign-off `coverage`, 3 of 3 items) | release-6 |
-| mutants caught | 26 of 30, 14 of 20 | pass (sign-off `mutants`, 2 of 2 items) | release-6 |
-| setup at SS | no violation | -24.0 ps on one clock-gate enable (5 endpoints) | release-6 |
-| hold at SS and FF | no violation | -13.0 ps at FF on scan hops between tracker entries (47 endpoints in func, 55 in shift) | release-6 |
-| clk_mem insertion delay | at most 350 ps | 350.2 ps after the tree, 365.9 ps routed, at SS | release-6 |
-| clk_mem skew outside offsets | at most 80 ps | 40.1 ps after the tree, 57.6 ps routed, at SS | release-6 |
-| scheduled offsets | at most 120 ps, routed within 20 ps of plan | routed: channel commands -113.6/-78.8, SRAMs -85.5/-53.8 and intake 27.9/23.8 ps against -100/-60, -70/-42 and 0/0 at SS/FF (intake missed) | release-6 |
-| hold buffers | under 10% of cell area | 3.48% after the tree, 3.99% routed | release-6 |
-| SLVT share | at most 25% | 4.06% routed | release-6 |
-| static IR drop | 3% per rail | VSS 3.40% at a clock repeater (missed) | release-6 |
-| outline and utilization | 1.5:1, 52%, die at most 41,300 um2 | 1.500:1, 52.06% at the floorplan, 41,224.5 um2, 56.25% routed | release-6 |
-| placed instances | about 48,000 | 54,620 placed, 62,683 routed (without fill, decap and tap) | release-6 |
-| detailed routing | no violation | none | release-6 |
-| slew, capacitance, fanout | no violation | none (sign-off `electrical`) | release-6 |
-| scan chains | every flop but the listed exceptions | 16 chains of 802 or 803 flops, ordered by clock leaf, flushed by `make scan-sim` on the routed netlist | release-6 |
-| DRC, LVS, equivalence, gate simulation, crossings | pass | pass (DRC on 85 of the 425 windows that the command samples) | release-6 |
+| line rate, sustained hits | 1.0 a cycle | 1.00 | release-7, bench `workload` |
+| tag-word updates | 1.0 a cycle | 1.00 | release-7, bench `workload` |
+| decision latency | at most 5 cycles | at most 5, checked on every transaction | release-7 (bench, 15 of 15 items) |
+| coverage, lines and branches | 90% | pass (sign-off `coverage`, 3 of 3 items) | release-7 |
+| mutants caught | 26 of 30, 14 of 20 | pass (sign-off `mutants`, 2 of 2 items) | release-7 |
+| setup at SS | no violation | +5.0 ps | release-7 |
+| hold at SS and FF | no violation | +4.0 ps at FF | release-7 |
+| clk_mem insertion delay | at most 350 ps | 347.7 ps after the tree, 363.2 ps routed, at SS (missed) | release-7 |
+| clk_mem skew outside offsets | at most 80 ps | 33.3 ps after the tree, 60.7 ps routed, at SS | release-7 |
+| scheduled offsets | at most 120 ps, routed within 20 ps of plan | routed: channel commands -116.6/-81.9, SRAMs -83.9/-52.1 and intake +0.1/+1.6 ps against -100/-60, -70/-42 and 0/0 at SS/FF (channel commands at FF missed by 1.9 ps) | release-7 |
+| clock-pin slew | at most 60 ps at TT | 58.9 ps | release-7 |
+| hold buffers | under 10% of cell area | 3.65% after the tree, 4.24% routed | release-7 |
+| SLVT share | at most 25% | 4.07% routed | release-7 |
+| static IR drop | 3% per rail | VDD 1.74%, VSS 2.00% | release-7 |
+| outline and utilization | 1.5:1, 52%, die at most 41,300 um2 | 1.500:1, 52.06% at the floorplan, 41,224.5 um2, 56.63% routed | release-7 |
+| placed instances | about 48,000 | 54,620 placed, 63,316 routed (without fill, decap and tap) | release-7 |
+| detailed routing | no violation | none | release-7 |
+| slew, capacitance, fanout | no violation | none (sign-off `electrical`) | release-7 |
+| scan chains | every flop but the listed exceptions | 16 chains of 802 or 803 flops, ordered by clock leaf, flushed by `make scan-sim` on the routed netlist | release-7 |
+| DRC, LVS, equivalence, gate simulation, crossings | pass | pass (DRC on 85 of the 425 windows that the command samples) | release-7 |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 hands the top-level owner the views of run release-6's routed database: GDS with
+Release 1.1 hands the top-level owner the views of run release-7's routed database: GDS with
 fill, the LEF abstract, Liberty at SS and FF, the power-aware netlist, SPEF, the SDC of both
 modes, the skew schedule report and the hold-buffer area figure (`doc/integration.rst`, Views).
 They are build products, made by `make views` from a clean checkout, and none is committed.
-The release is not signed off: its misses are the open rows of `signoff/pending`, and
-`make check-views` compared its models and abstract with the block (pass in run release-6).
+`make check-views` compared its models and abstract with the block (pass in run release-7). The
+skew schedule report in the views lists the two misses above. Release 1.0 (run release-6) is
+superseded.
 
 ## Documents
 
@@ -94,7 +98,8 @@ clock tree (with clock gate copies, the scan chains ordered by clock leaf, and h
 each mode), routing (with a hold repair on global-route parasitics before the detailed route),
 a timing ECO that swaps cells to SLVT in place, a hold ECO on the routed database (slew
 buffers, setup sizing and hold buffers, legalized with every other cell locked, then their nets
-routed again in detail), fill and extraction, GDS and views. The router stops after 40
+routed again in detail; when the router stops on a pin with no access point, DRT-1231, a new
+session routes the saved database again with that cell's wires taken off too), fill and extraction, GDS and views. The router stops after 40
 iterations and leaves any violation to sign-off's routing check. `make hold-classes` breaks the
 hold buffers down by endpoint class, `make tracker-loop` prints the tracker loop's setup slack on
 the routed database at SS, and `make model` runs the Murphi models, all outside CI.
