@@ -110,6 +110,16 @@ Overflow and DRC stay empty until routing is run.
      - 0 (router); routing check clean
      - 65,851
      - 9,953.0
+   * - release-8
+     - release-7's tree database, flow a87bd2b (feeds at double width and spacing)
+     - route, stopped by hand in iteration 19 of the detailed route
+     - -60.2 (global route)
+     - -2,394.6
+     - 8.3 (SS, global route)
+     - 0
+     - 536 (router, iteration 18), 279 Rect Only on the feed nets
+     - not recorded
+     - not recorded
    * - release-7
      - RTL 475e193, flow 58e4f2e (sign-off at 01c4857), synthesis from release-4
      - floorplan, placement, clock tree, route, SLVT ECO, hold ECO (one retry after
@@ -203,3 +213,5 @@ Records of the runs that decided something:
 - ``hold-retry-r6.rst``: the hold ECO's retry session after DRT-1231, on release-6's database
 - ``release-7.rst``: the power grid under the SRAM columns, the gate reach, the intake feed and
   the ECO retry, through the whole sign-off (SIGNOFF PASS)
+- ``release-8.rst``: trial of the clock feeds at double width and spacing, stopped in detailed
+  routing on widths that the kit's width tables do not allow

@@ -171,7 +171,8 @@ tree stage's estimate (placement, clock wires on M5), on the same database
 feed's last delay buffer to its repeater (66.0 against 53.5 ps), the segment from the repeater
 to the hub (62.0 against 53.1 ps), and the leaf wire (6.3 against 1.4 ps). Every other stage is
 within 1.5 ps. The two feed segments are about 100 um each, routed on M4 to M6. So the feeds, at
-the default width, are the cause; run release-8 routes them at double width and spacing.
+the default width, are the cause. Trial run release-8 routed them at double width and spacing,
+which the kit's width tables do not allow (``release-8.rst``).
 
 Not run or not checked
 ----------------------

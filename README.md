@@ -22,9 +22,10 @@ not reach (`dr1_miss_rate`, `cell_count`). `runs/signoff.csv` holds that run's f
 
 The routed clock feeds are the cause of the insertion delay miss: two 100 um feed segments to
 the latest sink take 21.4 ps more routed than the tree's estimate
-(`runs/excerpts/release-7-insertion-path.txt`). Commit a87bd2b routes them at double width and
-spacing; that flow is run release-8, which has not yet reached sign-off, so a clean checkout of
-this commit builds the release-7 flow plus that one routing rule.
+(`runs/excerpts/release-7-insertion-path.txt`). Trial run release-8 routed them at double width
+and spacing, which the kit's width tables do not allow, and was stopped in detailed routing
+(`runs/release-8.rst`); the rule was taken out again, so the flow of this commit is that of run
+release-7.
 
 **RTL freeze.** The RTL of commit 475e193 is frozen from run release-2 on. An RTL change now
 needs a reason from a report, a review or a failing test.
