@@ -110,6 +110,16 @@ Overflow and DRC stay empty until routing is run.
      - 0 (router); routing check clean
      - 65,851
      - 9,953.0
+   * - release-9
+     - release-7's tree database, flow 264f6ca (feeds at 0.12 / 0.16 um)
+     - route only; clock arrivals measured on its extraction
+     - -58.1 (global route)
+     - -5,763.0
+     - 25.4 (SS, global route)
+     - 0
+     - 1 (router, a short on M2 between signal nets)
+     - not recorded
+     - not recorded
    * - release-8
      - release-7's tree database, flow a87bd2b (feeds at double width and spacing)
      - route, stopped by hand in iteration 19 of the detailed route
@@ -215,3 +225,5 @@ Records of the runs that decided something:
   the ECO retry, through the whole sign-off (SIGNOFF PASS)
 - ``release-8.rst``: trial of the clock feeds at double width and spacing, stopped in detailed
   routing on widths that the kit's width tables do not allow
+- ``release-9.rst``: trial of the clock feeds at a legal wide width: routed insertion delay
+  348.4 ps and skew 51.9 ps at SS, every offset within plan, before the ECO stages

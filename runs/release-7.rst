@@ -170,9 +170,16 @@ tree stage's estimate (placement, clock wires on M5), on the same database
 (``excerpts/release-7-insertion-path.txt``), differs in three places: the segment from the
 feed's last delay buffer to its repeater (66.0 against 53.5 ps), the segment from the repeater
 to the hub (62.0 against 53.1 ps), and the leaf wire (6.3 against 1.4 ps). Every other stage is
-within 1.5 ps. The two feed segments are about 100 um each, routed on M4 to M6. So the feeds, at
+within 1.5 ps. The two feed segments are about 100 um each, routed on M4 to M6, without detour
+(106.4 and 103.2 um routed for 107.7 and 104 um between the pins). In ``final.spef`` (SS) they
+carry 20.5 and 22.8 fF and 2,118 and 1,751 ohm, where the estimate counts about 18 fF and 2,050
+ohm; the channel command group's feed, along the south edge over about the same length (96.8
+and 98.8 um), carries 9.3 and 14.4 fF and 1,897 and 1,613 ohm, and its two segments are 9.0 and
+6.0 ps faster routed than estimated. So the resistance is as estimated, and the excess is the
+coupling capacitance of the feeds that cross the dense centre. So the feeds, at
 the default width, are the cause. Trial run release-8 routed them at double width and spacing,
-which the kit's width tables do not allow (``release-8.rst``).
+which the kit's width tables do not allow (``release-8.rst``); trial run release-9, at the
+next legal width, measured 348.4 ps on its detailed route (``release-9.rst``).
 
 Not run or not checked
 ----------------------

@@ -24,8 +24,12 @@ The routed clock feeds are the cause of the insertion delay miss: two 100 um fee
 the latest sink take 21.4 ps more routed than the tree's estimate
 (`runs/excerpts/release-7-insertion-path.txt`). Trial run release-8 routed them at double width
 and spacing, which the kit's width tables do not allow, and was stopped in detailed routing
-(`runs/release-8.rst`); the rule was taken out again, so the flow of this commit is that of run
-release-7.
+(`runs/release-8.rst`). Trial run release-9 routed them at the next width of the tables (0.12
+um on M4 and M5, 0.16 um on M6 and M7): on its detailed route the insertion delay is 348.4 ps,
+the skew 51.9 ps and every group within 20 ps of its plan at SS and FF (`runs/release-9.rst`).
+It was not taken through the ECO stages and sign-off in time, so the rule is out of the flow
+again, and the flow of this commit is that of run release-7. The next work is that run to
+sign-off.
 
 **RTL freeze.** The RTL of commit 475e193 is frozen from run release-2 on. An RTL change now
 needs a reason from a report, a review or a failing test.
