@@ -52,7 +52,7 @@ Not run
 -------
 
 The ECO stages, fill, the views and the sign-off were not run on this database: the session
-had no time left for them. The rule was taken out of the flow again (commit after 264f6ca), so
+had no time left for them. The rule was taken out of the flow again (commit cb0c875), so
 that the flow of the landed commit stays the signed-off flow of run release-7; the next work
 puts it back and runs this database through the ECO stages and sign-off (its build folder,
 ``route.odb`` at 264f6ca, can be reused while the stamps match).
