@@ -26,7 +26,7 @@ the cells next to the blocked register was new or resized in this ECO; why its p
 access point in the first session was not found.
 
 The shift-mode extraction then read the repaired database. One session at each corner, with
-that extraction and ``constraints/func.sdc`` (a script outside the flow, run by hand)::
+that extraction and ``constraints/func.sdc`` (a script outside the flow)::
 
     t10 func slow: setup WNS 2.1 ps, hold WNS 12.2 ps
     t10 func fast: setup WNS 153.2 ps, hold WNS 3.8 ps

@@ -122,7 +122,7 @@ Overflow and DRC stay empty until routing is run.
      - not recorded
    * - release-8
      - release-7's tree database, flow a87bd2b (feeds at double width and spacing)
-     - route, stopped by hand in iteration 19 of the detailed route
+     - route, stopped in iteration 19 of the detailed route
      - -60.2 (global route)
      - -2,394.6
      - 8.3 (SS, global route)
@@ -143,7 +143,7 @@ Overflow and DRC stay empty until routing is run.
      - 9,892.3
    * - hold-retry-r6
      - release-6's database after the threshold swaps, flow 2163939
-     - hold ECO, func mode with one retry after DRT-1231; shift mode stopped by hand
+     - hold ECO, func mode with one retry after DRT-1231; shift mode stopped
      - +2.1 (flow, SS, extracted)
      - not recorded
      - +3.8 (flow, FF, extracted)

@@ -155,5 +155,5 @@ The project's checks after it, from ``make signoff``::
     check-views       pass: every compared arc within 5 ps, the abstract as the database
 
 The skew report above is the one that ``make views`` wrote. The sign-off target's own call of
-``make skew-report`` was stopped by hand: in this second clone the stamps of the stages before
+``make skew-report`` was stopped: in this second clone the stamps of the stages before
 the ECO were missing, so its prerequisites began to rebuild the clock tree.

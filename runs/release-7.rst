@@ -4,7 +4,7 @@ Run release-7: the power grid under the SRAM columns, gate reach, intake feed an
 The run took the synthesis of run release-4 (the frozen RTL of 475e193; its stamp matched, so
 it was copied and not run again) through every later stage in its own clone at commit 58e4f2e:
 ``make signoff THREADS=8 ROUTE_THREADS=10 SIGNOFF_ARGS=--record``. From the floorplan to the
-views it took 2 h 16 min. The sign-off step was stopped by hand 90 s after it began, the
+views it took 2 h 16 min. The sign-off step was stopped 90 s after it began, the
 pending rows of the three checks that the flow's own figures showed met were removed (commit
 01c4857, which changes only ``signoff/pending``), and ``make signoff`` was started again with
 the same arguments; it found every stage up to date and ran the sign-off command and the
@@ -48,7 +48,7 @@ placement). From ``build/lionfish_dcc/cts.log`` and ``cts.report.txt``::
     hold shift: WNS after repair 7.8 ps, 89 cells added, setup WNS 3615.1 ps
 
 The skew schedule report on the tree database with placement parasitics (``scripts/clock_arrivals.tcl``
-and ``scripts/check_skew.py`` run by hand on ``cts.odb``, one corner a session)::
+and ``scripts/check_skew.py`` run outside the flow on ``cts.odb``, one corner a session)::
 
     corner    sinks  mean ps  skew ps  insertion ps  max slew ps
     slow      12021    328.1     33.3         347.7         38.7

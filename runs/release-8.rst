@@ -32,7 +32,7 @@ rose to 536 in the 18th (release-7: 43,804 to 0 in 20). Of the 282 markers writt
 rule (``clk_mem_region1_hub_net`` and the like). The kit's technology file allows only the
 widths of each layer's width table: 0.024, 0.12, 0.216 um and up on M4 and M5, 0.032, 0.16 um
 and up on M6 and M7. Double width (0.048 and 0.064 um) is in neither, and the router cannot
-clear the markers. The run was stopped by hand in the 19th iteration, 65 minutes into the
+clear the markers. The run was stopped in the 19th iteration, 65 minutes into the
 detailed route; nothing after it ran, and commit 46fa9c4 took the rule out again.
 
 Next

@@ -7,7 +7,7 @@ stages after the clock tree. The clock tree was a stand-in: plain ``clock_tree_s
 with BUFx4 to BUFx12 and one ``repair_timing -hold`` capped at 15% more buffers, which
 stopped at the cap (RSZ-0060, 8,759 hold buffers) with hold at -90 ps and setup at -398 ps.
 Its timing therefore says nothing about the design. The stages ran ``flow/lib/route.tcl``,
-``finish.tcl``, ``views.tcl`` and ``scripts/write_gds.py`` by hand on copies of the
+``finish.tcl``, ``views.tcl`` and ``scripts/write_gds.py`` outside the make on copies of the
 databases, with ``THREADS=4`` and ``ROUTE_THREADS=8``, on a machine shared with other jobs.
 
 Global-route settings
