@@ -31,6 +31,11 @@ It was not taken through the ECO stages and sign-off in time, so the rule is out
 again, and the flow of this commit is that of run release-7. The next work is that run to
 sign-off.
 
+Weaknesses seen in release-7 and not yet mended: the worst clock-pin slew at TT, 58.9 ps against
+60, is on the `clk_ring` tree, which the stock tree builder makes and which nothing in the flow
+checks before sign-off; and the first detailed route of the hold ECO stops on DRT-1231 at a pin
+that the ECO did not touch, for a cause not found (the retry session routes it clean).
+
 **RTL freeze.** The RTL of commit 475e193 is frozen from run release-2 on. An RTL change now
 needs a reason from a report, a review or a failing test.
 
