@@ -30,6 +30,26 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Give the clock feeds a rule of wide metal (setup.tcl): every net driven by a
+# feed's buffer, delay buffers, repeaters and hub
+create_ndr -name clock_feed -width $route_feed_width -spacing $route_feed_spacing
+set feed_nets 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(?:clk_mem|clock)_(.+)_(?:buffer|delay_[0-9]+|repeater_[0-9]+|hub)$} \
+    [$inst getName] -> feed]} continue
+  if {$feed in $route_feed_default_rule || $feed in {root ring}} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      assign_ndr -ndr clock_feed -net [[$iterm getNet] getName]
+      incr feed_nets
+    }
+  }
+}
+if {!$feed_nets} {
+  utl::error FLW 504 "route: no clock feed net for the double-width rule"
+}
+report_line "route: $feed_nets clock feed nets at widths {$route_feed_width}"
+
 # Route globally. Keep going through congestion so that the report and the
 # picture show where it lies; the overflow check below stops the stage.
 set start [clock seconds]
