@@ -181,15 +181,23 @@ $(BUILD)/hold.stamp: $(BUILD)/eco.odb FORCE
 eco_stopped = { echo "hold eco $(1): the session stopped, $(2) goes on unchanged" | tee -a $(BUILD)/hold.report.txt; \
   cp $(2) $(3); }
 
-# A hold ECO session that stops on DRT-1231 (code 3) names the pin, and up to
-# three retry sessions route the saved database again with that cell's wires
-# taken off too (hold_eco.tcl). Arguments: mode, SDC, input, SPEF, output.
-hold_session = rm -f $(BUILD)/hold_$(1).blocked; \
+# A hold ECO session that stops on DRT-1231 (code 3) names the pin. One that
+# stops on DRT-0206 (code 4) has left a net open, which the router names only on
+# standard output, so the net is read from the session's log. Up to three retry
+# sessions route the saved database again with the wires of those cells and
+# nets taken off too (hold_eco.tcl). Arguments: mode, SDC, input, SPEF, output.
+hold_session = rm -f $(BUILD)/hold_$(1).blocked $(BUILD)/hold_$(1).open; \
   ECO_SDC=$(2) ECO_INPUT=$(3) ECO_SPEF=$(4) ECO_OUTPUT=$(5) ROUTE_THREADS=$(ROUTE_THREADS) \
-    $(OPENROAD) $(FLOW)/lib/hold_eco.tcl; code=$$?; retry=0; \
-  while [ $$code = 3 ] && [ $$retry -lt 3 ]; do retry=$$((retry + 1)); \
+    $(OPENROAD) $(FLOW)/lib/hold_eco.tcl > $(BUILD)/hold_$(1).session.log 2>&1; code=$$?; \
+  cat $(BUILD)/hold_$(1).session.log; retry=0; \
+  while { [ $$code = 3 ] || [ $$code = 4 ]; } && [ $$retry -lt 3 ]; do retry=$$((retry + 1)); \
+    if [ $$code = 4 ]; then \
+      sed -n 's/^Error: checkConnectivity break, net //p' $(BUILD)/hold_$(1).session.log >> $(BUILD)/hold_$(1).open; \
+      grep -q . $(BUILD)/hold_$(1).open || { echo "hold eco $(1): DRT-0206 named no net"; break; }; \
+    fi; \
     ECO_RETRY=$$retry ECO_SDC=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(5) ROUTE_THREADS=$(ROUTE_THREADS) \
-      $(OPENROAD) $(FLOW)/lib/hold_eco.tcl; code=$$?; done; \
+      $(OPENROAD) $(FLOW)/lib/hold_eco.tcl > $(BUILD)/hold_$(1).session.log 2>&1; code=$$?; \
+    cat $(BUILD)/hold_$(1).session.log; done; \
   [ $$code = 0 ] || $(call eco_stopped,$(1),$(3),$(5))
 
 $(BUILD)/hold.odb: $(BUILD)/hold.stamp

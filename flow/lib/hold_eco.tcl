@@ -31,8 +31,9 @@ proc report_slack {label} {
   }
 }
 # Detailed route of an ECO's nets, on DRT-1231 naming the pin in the report and
-# in hold_MODE.blocked and stopping with code 3, so that the Makefile can start
-# a retry session. Any other stop copies the input database on unchanged.
+# in hold_MODE.blocked and stopping with code 3, and on DRT-0206 stopping with
+# code 4, so that the Makefile can start a retry session. Any other stop copies
+# the input database on unchanged.
 proc route_eco {mode added resized} {
   global out_dir route_end_iteration
   set_thread_count $::env(ROUTE_THREADS)
@@ -51,6 +52,12 @@ proc route_eco {mode added resized} {
       close $blocked
       close $::report
       exit 3
+    }
+    if {[string match {*DRT-0206*} "$log $message"]} {
+      report_line "hold eco $mode: the detailed route stopped after [expr {[clock seconds] - $start}] s;\
+ a net was left open (DRT-0206)"
+      close $::report
+      exit 4
     }
     report_line "hold eco $mode: the detailed route stopped after [expr {[clock seconds] - $start}] s ($message);\
  the routed database goes on without the $added new and $resized resized cells"
@@ -72,14 +79,23 @@ proc route_eco {mode added resized} {
 
 # A retry: the database saved ahead of the detailed route, with the wires
 # taken off every net of each cell whose pin had no access point, as the
-# router's own advice on DRT-1231 goes (the nets keep their guides)
+# router's own advice on DRT-1231 goes, and off each net that an earlier
+# session left open (the nets keep their guides)
 if {[info exists ::env(ECO_RETRY)]} {
   set mode [file rootname [file tail $::env(ECO_SDC)]]
   read_db $out_dir/hold_$mode.pre_route.odb
   set block [ord::get_db_block]
+  proc read_names {path} {
+    if {![file exists $path]} {
+      return {}
+    }
+    set f [open $path]
+    set names [split [string trim [read $f]] "\n"]
+    close $f
+    return [lsort -unique $names]
+  }
   set nets {}
-  set pins [split [string trim [read [set f [open $out_dir/hold_$mode.blocked]]]] "\n"]
-  close $f
+  set pins [read_names $out_dir/hold_$mode.blocked]
   foreach pin_name $pins {
     set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
     if {$inst eq "NULL"} {
@@ -92,13 +108,21 @@ if {[info exists ::env(ECO_RETRY)]} {
       }
     }
   }
+  set open_nets [read_names $out_dir/hold_$mode.open]
+  foreach net_name $open_nets {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      utl::error FLW 819 "hold eco retry: no net $net_name"
+    }
+    dict set nets $net_name $net
+  }
   foreach net [dict values $nets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  report_line "hold eco $mode: retry [llength $pins], wires taken off [dict size $nets] more nets\
- of the cells of [join $pins {, }]"
+  report_line "hold eco $mode: retry $::env(ECO_RETRY), wires taken off [dict size $nets] more nets\
+ of the cells of {[join $pins {, }]} and the open nets {[join $open_nets {, }]}"
   route_eco $mode - -
 }
 
@@ -312,6 +336,9 @@ report_line [format "hold eco %s: %d cells added, %d resized, %d nets of them an
 # is saved here, ahead of the detailed route, and on DRT-1231 the session names
 # the pin and stops with code 3; the next session (ECO_RETRY) reads the saved
 # database, takes the wires off every net of each named cell too, and routes
-# again (see route_eco below).
+# again (see route_eco below). A session can also stop on DRT-0206, a net left
+# open at the end: in run release-10 a clock feed net, whose pin stack the
+# router had cut from the rest of its wires. Its retry takes that net's wires
+# off too.
 write_db $out_dir/hold_$mode.pre_route.odb
 route_eco $mode [llength $added] [llength $resized]
