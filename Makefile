@@ -200,14 +200,32 @@ hold_session = rm -f $(BUILD)/hold_$(1).blocked $(BUILD)/hold_$(1).open; \
     cat $(BUILD)/hold_$(1).session.log; done; \
   [ $$code = 0 ] || $(call eco_stopped,$(1),$(3),$(5))
 
+# Extract a hold ECO's output and look for open nets, which its detailed route
+# can leave without an error. Up to three repair sessions route each open net
+# again (hold_eco.tcl); the step fails if one is still open after them.
+# Arguments: mode, SDC, output.
+hold_repair = for round in 1 2 3 4; do \
+    ECO_INPUT=$(3) ECO_EXTRACT=$(BUILD)/hold_$(1).check.spef $(OPENROAD) $(FLOW)/lib/hold_eco.tcl \
+      > $(BUILD)/hold_$(1).check.log 2>&1 || { cat $(BUILD)/hold_$(1).check.log; exit 1; }; \
+    $(PYTHON) scripts/check_opens.py $(BUILD)/hold_$(1).check.spef --nets-out $(BUILD)/hold_$(1).open \
+      | tee -a $(BUILD)/hold.report.txt; code=$$?; \
+    [ $$code = 0 ] && break; \
+    [ $$code = 1 ] && [ $$round -lt 4 ] || exit 1; \
+    mv $(3) $(BUILD)/hold_$(1).unrepaired.odb; \
+    ECO_REPAIR=$$round ECO_SDC=$(2) ECO_INPUT=$(BUILD)/hold_$(1).unrepaired.odb ECO_OUTPUT=$(3) \
+      ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW)/lib/hold_eco.tcl || exit 1; \
+  done
+
 $(BUILD)/hold.odb: $(BUILD)/hold.stamp
 	@rm -f $(BUILD)/hold.report.txt
 	$(call run,hold_func_extract,ECO_INPUT=$(BUILD)/eco.odb ECO_EXTRACT=$(BUILD)/hold_func.spef \
 	  $(OPENROAD) $(FLOW)/lib/hold_eco.tcl)
 	$(call run,hold_func,($(call hold_session,func,$(SDC),$(BUILD)/eco.odb,$(BUILD)/hold_func.spef,$(BUILD)/hold_func.odb)))
+	$(call run,hold_func_opens,($(call hold_repair,func,$(SDC),$(BUILD)/hold_func.odb)))
 	$(call run,hold_shift_extract,ECO_INPUT=$(BUILD)/hold_func.odb ECO_EXTRACT=$(BUILD)/hold_shift.spef \
 	  $(OPENROAD) $(FLOW)/lib/hold_eco.tcl)
 	$(call run,hold_shift,($(call hold_session,shift,$(SHIFT_SDC),$(BUILD)/hold_func.odb,$(BUILD)/hold_shift.spef,$@)))
+	$(call run,hold_shift_opens,($(call hold_repair,shift,$(SHIFT_SDC),$@)))
 	@cat $(BUILD)/hold.report.txt
 
 hold: $(BUILD)/hold.odb

@@ -77,6 +77,16 @@ proc route_eco {mode added resized} {
   exit
 }
 
+proc read_names {path} {
+  if {![file exists $path]} {
+    return {}
+  }
+  set f [open $path]
+  set names [split [string trim [read $f]] "\n"]
+  close $f
+  return [lsort -unique $names]
+}
+
 # A retry: the database saved ahead of the detailed route, with the wires
 # taken off every net of each cell whose pin had no access point, as the
 # router's own advice on DRT-1231 goes, and off each net that an earlier
@@ -85,15 +95,6 @@ if {[info exists ::env(ECO_RETRY)]} {
   set mode [file rootname [file tail $::env(ECO_SDC)]]
   read_db $out_dir/hold_$mode.pre_route.odb
   set block [ord::get_db_block]
-  proc read_names {path} {
-    if {![file exists $path]} {
-      return {}
-    }
-    set f [open $path]
-    set names [split [string trim [read $f]] "\n"]
-    close $f
-    return [lsort -unique $names]
-  }
   set nets {}
   set pins [read_names $out_dir/hold_$mode.blocked]
   foreach pin_name $pins {
@@ -123,6 +124,27 @@ if {[info exists ::env(ECO_RETRY)]} {
   }
   report_line "hold eco $mode: retry $::env(ECO_RETRY), wires taken off [dict size $nets] more nets\
  of the cells of {[join $pins {, }]} and the open nets {[join $open_nets {, }]}"
+  route_eco $mode - -
+}
+
+# A repair: the routed database with the wires taken off each net that its
+# extraction found open, routed again. The detailed route of an ECO has left
+# clock feed nets of the wide rule open without an error (run release-10).
+if {[info exists ::env(ECO_REPAIR)]} {
+  set mode [file rootname [file tail $::env(ECO_SDC)]]
+  read_db $::env(ECO_INPUT)
+  set block [ord::get_db_block]
+  set open_nets [read_names $out_dir/hold_$mode.open]
+  foreach net_name $open_nets {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      utl::error FLW 820 "hold eco repair: no net $net_name"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  report_line "hold eco $mode: repair $::env(ECO_REPAIR), wires taken off the open nets {[join $open_nets {, }]}"
   route_eco $mode - -
 }
 
