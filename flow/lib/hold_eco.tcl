@@ -36,6 +36,15 @@ proc report_slack {label} {
 # the input database on unchanged.
 proc route_eco {mode added resized} {
   global out_dir route_end_iteration
+
+  # Take the clock feeds' rule off. The detailed route of an ECO left nets of a
+  # non-default rule open without an error (run release-10); the feeds' wires
+  # are of default width, so the default rule holds them.
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
   set_thread_count $::env(ROUTE_THREADS)
   set start [clock seconds]
   utl::redirectStringBegin

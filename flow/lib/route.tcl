@@ -30,8 +30,8 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Give the clock feeds a rule of wide metal (setup.tcl): every net driven by a
-# feed's buffer, delay buffers, repeaters and hub
+# Give the clock feeds a rule of double spacing (setup.tcl): every net driven by
+# a feed's buffer, delay buffers, repeaters and hub
 create_ndr -name clock_feed -width $route_feed_width -spacing $route_feed_spacing
 set feed_nets 0
 foreach inst [$block getInsts] {
@@ -46,9 +46,9 @@ foreach inst [$block getInsts] {
   }
 }
 if {!$feed_nets} {
-  utl::error FLW 504 "route: no clock feed net for the double-width rule"
+  utl::error FLW 504 "route: no clock feed net for the feed rule"
 }
-report_line "route: $feed_nets clock feed nets at widths {$route_feed_width}"
+report_line "route: $feed_nets clock feed nets at spacings {$route_feed_spacing}"
 
 # Route globally. Keep going through congestion so that the report and the
 # picture show where it lies; the overflow check below stops the stage.

@@ -72,6 +72,19 @@ set route_bottom_layer M2
 # regions grew slower than planned: insertion 346.0 to 386.7 ps and skew 33.4 to
 # 66.6 ps at SS, which cost up to 21 ps of hold at FF (run release-2).
 set route_clock_layers {M4 M7}
+# Route the feeds of the regions and of the intake group, from the buffer beside
+# the mux through the repeaters and the hub, at double spacing. At the default
+# rule the two 100 um feed segments to the latest sink carried 20.5 and 22.8 fF
+# against about 18 fF on the tree's estimate, at the estimated resistance, and
+# took 21.4 ps more than estimated (run release-7). Wider feeds are not usable:
+# double width is not in the width tables (run release-8), and at the next
+# width of the tables the router left signal wires at minimum spacing beside
+# them, which the wide-metal rule forbids (run release-10). The early groups'
+# feeds keep the default rule, since they already come out earlier than
+# planned (the channel commands at -116.6 ps against -100 at SS).
+set route_feed_width {M4 0.024 M5 0.024 M6 0.032 M7 0.032}
+set route_feed_spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+set route_feed_default_rule {channel_commands srams}
 # Route the feeds of the regions, of the intake group and of the wide gates,
 # from the buffer beside the mux through the repeaters and the hub, at the next
 # width of each layer's width table and with wide-metal spacing. At the default
