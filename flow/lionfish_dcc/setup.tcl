@@ -85,18 +85,6 @@ set route_clock_layers {M4 M7}
 set route_feed_width {M4 0.024 M5 0.024 M6 0.032 M7 0.032}
 set route_feed_spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 set route_feed_default_rule {channel_commands srams}
-# Route the feeds of the regions, of the intake group and of the wide gates,
-# from the buffer beside the mux through the repeaters and the hub, at the next
-# width of each layer's width table and with wide-metal spacing. At the default
-# rule the two 100 um feed segments to the latest sink took 21.4 ps more than
-# the tree's estimate on M5, most of the 25.5 ps by which routing delayed that
-# sink (run release-7). Double width is not in the width tables, and left 279
-# Rect Only markers (run release-8). The early groups' feeds keep the default
-# rule: they already came out earlier than planned (the channel commands at
-# -116.6 ps against -100 at SS).
-set route_feed_width {M4 0.12 M5 0.12 M6 0.16 M7 0.16}
-set route_feed_spacing {M4 0.072 M5 0.072 M6 0.064 M7 0.064}
-set route_feed_default_rule {channel_commands srams}
 # Stop the detailed router after 40 iterations. At density 0.50 it reached 164
 # violations by iteration 24 and then wandered (run route-d28).
 set route_end_iteration 40
