@@ -110,6 +110,17 @@ Overflow and DRC stay empty until routing is run.
      - 0 (router); routing check clean
      - 65,851
      - 9,953.0
+   * - release-10
+     - release-9's route database, flow 8c164f4 (feeds at 0.12 / 0.16 um)
+     - SLVT ECO, hold ECO (two retries after DRT-1231; shift session stopped on DRT-0206), final,
+       GDS, views, whole sign-off (SIGNOFF FAIL: routing, lvs, parasitics, slack)
+     - +1.0 (flow, SS, final)
+     - 0.0
+     - -1.1 (flow, FF, final)
+     - 0
+     - 43 spacing markers beside the wide feeds and 2 open feed nets (sign-off routing)
+     - 63,378
+     - 9,898.6
    * - release-9
      - release-7's tree database, flow 264f6ca (feeds at 0.12 / 0.16 um)
      - route only; clock arrivals measured on its extraction
@@ -227,3 +238,5 @@ Records of the runs that decided something:
   routing on widths that the kit's width tables do not allow
 - ``release-9.rst``: trial of the clock feeds at a legal wide width: routed insertion delay
   348.4 ps and skew 51.9 ps at SS, every offset within plan, before the ECO stages
+- ``release-10.rst``: release-9's route through the ECO stages and sign-off: the ECO's detailed
+  route left feed nets of the wide rule open and signal wires at minimum spacing beside them
