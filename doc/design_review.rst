@@ -118,10 +118,10 @@ First review
      - minor
      - The skew schedule gives each group an offset at SS and at FF, each checked at its own
        corner.
-     - run release-7 on the routed database (``make skew-report``): SRAMs -83.9/-52.1 ps
-       against -70/-42 and intake +0.1/+1.6 ps against 0, within 20 ps; channel commands
-       -116.6 ps at SS against -100, within, and -81.9 ps at FF against -60, outside (open, see
-       ``signoff/pending``)
+     - run release-11 on the routed database (``make skew-report``): channel commands
+       -102.5/-71.1 ps against -100/-60, SRAMs -72.7/-43.2 ps against -70/-42 and intake
+       +2.7/+3.2 ps against 0, each within 20 ps. Run release-7 had the channel commands at
+       -81.9 ps at FF, outside, before the feeds were routed at double spacing
    * - DR-15
      - An early C1 does not help the tracker loop, which starts and ends on the entries.
      - minor

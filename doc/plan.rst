@@ -529,6 +529,13 @@ patterns.
 - Alignment passes at SS delay each feed at the mux until its latest branch is on time, and then
   pad each early branch at its own root until it lies within 10 ps of its target. The fast
   corner follows from the same cells.
+- The feeds of the regions and of the intake group are routed at double spacing and default
+  width, so that their capacitance stays near the tree's estimate on M5. At the default rule,
+  feeds that cross the dense centre carried 20.5 to 22.8 fF where about 18 fF was estimated, and
+  routing added 15.5 ps to the insertion delay (run release-7). At double spacing the same
+  segments carry 11.9 to 15.0 fF (run release-11). Wider feeds do not work with this router.
+  Its ECO route left nets of a wide rule open and placed signal wires at minimum spacing beside
+  them (run release-10). The early groups' feeds keep the default rule.
 
 ``clk_ring`` gets its tree from ``clock_tree_synthesis``. Every clock cell except the pads and
 one ``clk_ring`` dummy load is SLVT. The latest branches set the insertion delay, so the tree
@@ -696,7 +703,8 @@ In run release-6, on the same placement, the routed count is 62,683. The clock g
 scan chains, ordered by clock leaf, need 3,805 hold buffers on the routed database in place of
 7,808. In run release-7 (placement run again on the new power grid, 54,620 cells) the routed
 count is 63,316: leaves under the gate copies whose registers spread over 30 um, and 4,106 hold
-buffers.
+buffers. Run release-11, routed on release-7's tree with the feeds at double spacing, has 63,296
+and 4,086 hold buffers.
 
 Floorplan
 ---------

@@ -110,6 +110,17 @@ Overflow and DRC stay empty until routing is run.
      - 0 (router); routing check clean
      - 65,851
      - 9,953.0
+   * - release-11
+     - release-7's tree database, flow 5fa28db (feeds at double spacing)
+     - route, SLVT ECO, hold ECO, final, GDS, views, whole sign-off (SIGNOFF PASS, 28 checks;
+       the project's 8 checks pass)
+     - +4.8 (sign-off, SS)
+     - 0.0
+     - +4.0 (sign-off, FF)
+     - 0
+     - 0 (router); routing check clean
+     - 63,296
+     - 9,889.7
    * - release-10
      - release-9's route database, flow 8c164f4 (feeds at 0.12 / 0.16 um)
      - SLVT ECO, hold ECO (two retries after DRT-1231; shift session stopped on DRT-0206), final,
@@ -240,3 +251,5 @@ Records of the runs that decided something:
   348.4 ps and skew 51.9 ps at SS, every offset within plan, before the ECO stages
 - ``release-10.rst``: release-9's route through the ECO stages and sign-off: the ECO's detailed
   route left feed nets of the wide rule open and signal wires at minimum spacing beside them
+- ``release-11.rst``: the clock feeds at double spacing, through the whole sign-off (SIGNOFF
+  PASS, every project check passed): insertion delay 341.5 ps and skew 45.2 ps routed at SS

@@ -110,7 +110,7 @@ stopped before it ended, to leave memory for run release-11's detailed route.
 What followed
 -------------
 
-- The wide feed rule is out of the flow (commit 209ae30). Trial run release-11 gives the same
+- The wide feed rule is out of the flow (commits 209ae30 and 5fa28db). Run release-11 gives the same
   feeds double spacing at default width. It aims at the measured cause, the coupling capacitance,
   and keeps every wire in the width and spacing tables.
 - The hold ECO takes every non-default rule off before its detailed route.

@@ -8,16 +8,16 @@ lionfish_dcc,bench_rsp_stall_rate,1
 lionfish_dcc,bench_update_rate,1
 lionfish_dcc,bench_writeback_rate,0.5
 lionfish_dcc,bench_writeback_rate_parked,0.5
-lionfish_dcc,cell_area_um2,9892.34
+lionfish_dcc,cell_area_um2,9889.75
 lionfish_dcc,core_area_um2,39452.8
 lionfish_dcc,die_area_um2,41224.5
 lionfish_dcc,excepted_endpoints,14116
 lionfish_dcc,exceptions,9
-lionfish_dcc,hold_slack_ns,0.004033
+lionfish_dcc,hold_slack_ns,0.003997
 lionfish_dcc,max_delays_ns,6.25
 lionfish_dcc,period_ns,1.25
-lionfish_dcc,power_mw,84.1399
-lionfish_dcc,setup_slack_ns,0.00499
+lionfish_dcc,power_mw,83.9814
+lionfish_dcc,setup_slack_ns,0.00477
 lionfish_dcc,synth_cells,49146
 lionfish_dcc,timed_endpoints,87692
-lionfish_dcc,wire_length_um,964334
+lionfish_dcc,wire_length_um,964865

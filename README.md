@@ -6,71 +6,67 @@ access, corrects the tag word (SEC-DED), decides hit, victim and snoops against 
 directory, and rewrites the tag word, at one line a cycle. It is built as one flat block,
 `lionfish_dcc`, in ASAP7 at 800 MHz with eight `fakeram7_64x256` SRAMs.
 
-![Layout of run release-7: the routed block with fill, the SRAM columns and the supply grid](runs/layout-release-7.png)
+![Layout of run release-11: the routed block with fill, the SRAM columns and the supply grid](runs/layout-release-11.png)
 
 The block is **signed off**: the sign-off command's verdict on the routed database of run
-release-7 (`runs/release-7.rst`) is SIGNOFF PASS, with 28 checks passed and frozen, antenna,
-rebuilt, levels, faults and record not applicable. Release 1.1 is that database: the frozen RTL
-of commit 475e193, with every stage from the floorplan on built by one `make signoff` at commit
-58e4f2e, the sign-off step itself at 01c4857 (which only removed the pending rows of the three
-checks that now pass). Of the project's own checks, seven pass and one fails: `make
-skew-report` misses the insertion delay (363.2 ps at SS against 350 ps) and the channel command
-group's offset at FF (-81.9 ps against -60 ps within 20). Both are listed in `signoff/pending`
-with their cause and attempts, as are the two figures of the specification that the design does
-not reach (`dr1_miss_rate`, `cell_count`). `runs/signoff.csv` holds that run's figures
+release-11 (`runs/release-11.rst`) is SIGNOFF PASS, with 28 checks passed and frozen, antenna,
+rebuilt, levels, faults and record not applicable, and all eight of the project's own checks
+pass in the same `make signoff`. Release 1.2 is that database: the frozen RTL of commit
+475e193, with the stages up to the clock tree from run release-7 (commit 58e4f2e, copied with
+matching stamps) and every stage from routing on built at commit 5fa28db. Two figures of the
+specification that the design does not reach stay listed in `signoff/pending` with their cause
+(`dr1_miss_rate`, `cell_count`). `runs/signoff.csv` holds that run's figures
 (`signoff run --record`).
 
-The routed clock feeds are the cause of the insertion delay miss: two 100 um feed segments to
-the latest sink take 21.4 ps more routed than the tree's estimate
-(`runs/excerpts/release-7-insertion-path.txt`). Trial run release-8 routed them at double width
-and spacing, which the kit's width tables do not allow, and was stopped in detailed routing
-(`runs/release-8.rst`). Trial run release-9 routed them at the next width of the tables (0.12
-um on M4 and M5, 0.16 um on M6 and M7): on its detailed route the insertion delay is 348.4 ps,
-the skew 51.9 ps and every group within 20 ps of its plan at SS and FF (`runs/release-9.rst`).
-It was not taken through the ECO stages and sign-off in time, so the rule is out of the flow
-again, and the flow of this commit is that of run release-7. The next work is that run to
-sign-off.
+The clock feeds of the regions and of the intake group are routed at double spacing. At the
+default rule their coupling through the dense centre made routing add 15.5 ps of insertion
+delay, and run release-7 missed 350 ps (363.2 ps). Feeds of a wider rule met it on the detailed
+route (run release-9), but the ECO's detailed route left two of them open and put signal wires
+at minimum spacing beside them, and sign-off failed (run release-10). At double spacing and
+default width the routed insertion delay is 341.5 ps, with 45.2 ps of skew and every group
+within its window.
 
-Weaknesses seen in release-7 and not yet mended: the worst clock-pin slew at TT, 58.9 ps against
-60, is on the `clk_ring` tree, which the stock tree builder makes and which nothing in the flow
-checks before sign-off; and the first detailed route of the hold ECO stops on DRT-1231 at a pin
-that the ECO did not touch, for a cause not found (the retry session routes it clean).
+Weaknesses seen and not yet mended: the first detailed route of a hold ECO has stopped on
+DRT-1231 at a pin that the ECO did not touch (releases 5 to 7 and 10, not in release-11), for a
+cause not found, and a retry session routes it again; in an ECO route the router neither kept
+the spacing beside wires of a non-default rule nor, at times, their connection (run
+release-10), so the hold ECO takes the feeds' rule off, a feed that an ECO routes again keeps
+only the default spacing, and an extraction after each hold session looks for open nets.
 
 **RTL freeze.** The RTL of commit 475e193 is frozen from run release-2 on. An RTL change now
 needs a reason from a report, a review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| line rate, sustained hits | 1.0 a cycle | 1.00 | release-7, bench `workload` |
-| tag-word updates | 1.0 a cycle | 1.00 | release-7, bench `workload` |
-| decision latency | at most 5 cycles | at most 5, checked on every transaction | release-7 (bench, 15 of 15 items) |
-| coverage, lines and branches | 90% | pass (sign-off `coverage`, 3 of 3 items) | release-7 |
-| mutants caught | 26 of 30, 14 of 20 | pass (sign-off `mutants`, 2 of 2 items) | release-7 |
-| setup at SS | no violation | +5.0 ps | release-7 |
-| hold at SS and FF | no violation | +4.0 ps at FF | release-7 |
-| clk_mem insertion delay | at most 350 ps | 347.7 ps after the tree, 363.2 ps routed, at SS (missed) | release-7 |
-| clk_mem skew outside offsets | at most 80 ps | 33.3 ps after the tree, 60.7 ps routed, at SS | release-7 |
-| scheduled offsets | at most 120 ps, routed within 20 ps of plan | routed: channel commands -116.6/-81.9, SRAMs -83.9/-52.1 and intake +0.1/+1.6 ps against -100/-60, -70/-42 and 0/0 at SS/FF (channel commands at FF missed by 1.9 ps) | release-7 |
-| clock-pin slew | at most 60 ps at TT | 58.9 ps | release-7 |
-| hold buffers | under 10% of cell area | 3.65% after the tree, 4.24% routed | release-7 |
-| SLVT share | at most 25% | 4.07% routed | release-7 |
-| static IR drop | 3% per rail | VDD 1.74%, VSS 2.00% | release-7 |
-| outline and utilization | 1.5:1, 52%, die at most 41,300 um2 | 1.500:1, 52.06% at the floorplan, 41,224.5 um2, 56.63% routed | release-7 |
-| placed instances | about 48,000 | 54,620 placed, 63,316 routed (without fill, decap and tap) | release-7 |
-| detailed routing | no violation | none | release-7 |
-| slew, capacitance, fanout | no violation | none (sign-off `electrical`) | release-7 |
-| scan chains | every flop but the listed exceptions | 16 chains of 802 or 803 flops, ordered by clock leaf, flushed by `make scan-sim` on the routed netlist | release-7 |
-| DRC, LVS, equivalence, gate simulation, crossings | pass | pass (DRC on 85 of the 425 windows that the command samples) | release-7 |
+| line rate, sustained hits | 1.0 a cycle | 1.00 | release-11, bench `workload` |
+| tag-word updates | 1.0 a cycle | 1.00 | release-11, bench `workload` |
+| decision latency | at most 5 cycles | at most 5, checked on every transaction | release-11 (bench, 15 of 15 items) |
+| coverage, lines and branches | 90% | pass (sign-off `coverage`, 3 of 3 items) | release-11 |
+| mutants caught | 26 of 30, 14 of 20 | pass (sign-off `mutants`, 2 of 2 items) | release-11 |
+| setup at SS | no violation | +4.8 ps | release-11 |
+| hold at SS and FF | no violation | +4.0 ps at FF | release-11 |
+| clk_mem insertion delay | at most 350 ps | 347.7 ps after the tree, 341.5 ps routed, at SS | release-11 (tree of release-7) |
+| clk_mem skew outside offsets | at most 80 ps | 33.3 ps after the tree, 45.2 ps routed, at SS | release-11 (tree of release-7) |
+| scheduled offsets | at most 120 ps, routed within 20 ps of plan | routed: channel commands -102.5/-71.1, SRAMs -72.7/-43.2 and intake +2.7/+3.2 ps against -100/-60, -70/-42 and 0/0 at SS/FF | release-11 |
+| clock-pin slew | at most 60 ps at TT | 54.5 ps | release-11 |
+| hold buffers | under 10% of cell area | 3.65% after the tree, 4.22% routed | release-11 (tree of release-7) |
+| SLVT share | at most 25% | 4.09% routed | release-11 |
+| static IR drop | 3% per rail | VDD 1.61%, VSS 1.99% | release-11 |
+| outline and utilization | 1.5:1, 52%, die at most 41,300 um2 | 1.500:1, 52.06% at the floorplan, 41,224.5 um2, 56.62% routed | release-11 (floorplan of release-7) |
+| placed instances | about 48,000 | 54,620 placed, 63,296 routed (without fill, decap and tap) | release-11 (placement of release-7) |
+| detailed routing | no violation | none | release-11 |
+| slew, capacitance, fanout | no violation | none (sign-off `electrical`) | release-11 |
+| scan chains | every flop but the listed exceptions | 16 chains of 802 or 803 flops, ordered by clock leaf, flushed by `make scan-sim` on the routed netlist | release-11 |
+| DRC, LVS, equivalence, gate simulation, crossings | pass | pass (DRC on 85 of the 425 windows that the command samples) | release-11 |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 hands the top-level owner the views of run release-7's routed database: GDS with
+Release 1.2 hands the top-level owner the views of run release-11's routed database: GDS with
 fill, the LEF abstract, Liberty at SS and FF, the power-aware netlist, SPEF, the SDC of both
 modes, the skew schedule report and the hold-buffer area figure (`doc/integration.rst`, Views).
 They are build products, made by `make views` from a clean checkout, and none is committed.
-`make check-views` compared its models and abstract with the block (pass in run release-7). The
-skew schedule report in the views lists the two misses above. Release 1.0 (run release-6) is
-superseded.
+`make check-views` compared its models and abstract with the block (pass in run release-11).
+Release 1.1 (run release-7) is superseded; it missed the insertion delay and one offset.
 
 ## Documents
 
@@ -108,8 +104,10 @@ clock tree (with clock gate copies, the scan chains ordered by clock leaf, and h
 each mode), routing (with a hold repair on global-route parasitics before the detailed route),
 a timing ECO that swaps cells to SLVT in place, a hold ECO on the routed database (slew
 buffers, setup sizing and hold buffers, legalized with every other cell locked, then their nets
-routed again in detail; when the router stops on a pin with no access point, DRT-1231, a new
-session routes the saved database again with that cell's wires taken off too), fill and extraction, GDS and views. The router stops after 40
+routed again in detail; when the router stops on a pin with no access point, DRT-1231, or on an
+open net, DRT-0206, a new session routes the saved database again with that cell's or net's
+wires taken off too; each mode's output is extracted, `scripts/check_opens.py` names any open
+net, and a repair session routes it again), fill and extraction, GDS and views. The router stops after 40
 iterations and leaves any violation to sign-off's routing check. `make hold-classes` breaks the
 hold buffers down by endpoint class, `make tracker-loop` prints the tracker loop's setup slack on
 the routed database at SS, and `make model` runs the Murphi models, all outside CI.
