@@ -113,7 +113,7 @@ Overflow and DRC stay empty until routing is run.
    * - release-11
      - release-7's tree database, flow 5fa28db (feeds at double spacing)
      - route, SLVT ECO, hold ECO, final, GDS, views, whole sign-off (SIGNOFF PASS, 28 checks;
-       the project's 8 checks pass)
+       the project's 7 checks pass)
      - +4.8 (sign-off, SS)
      - 0.0
      - +4.0 (sign-off, FF)

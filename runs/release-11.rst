@@ -97,7 +97,8 @@ intake offset, SS/FF                    +0.1/+1.6 ps              +2.7/+3.2 ps
 power (sign-off ``power``)              84.1 mW                   84.0 mW
 ======================================  ========================  ========================
 
-The project's checks after it, from ``make signoff`` (8 passed, 0 failed)::
+The project's seven checks after it, from ``make signoff``, which counts 8 passed (the
+sign-off command and these) and 0 failed::
 
     check-floorplan   pass, 7 of 7
     scan-sim          pass: every one of the 16 chains shifts a pattern to scan_out (71.7 s)

@@ -10,8 +10,8 @@ directory, and rewrites the tag word, at one line a cycle. It is built as one fl
 
 The block is **signed off**: the sign-off command's verdict on the routed database of run
 release-11 (`runs/release-11.rst`) is SIGNOFF PASS, with 28 checks passed and frozen, antenna,
-rebuilt, levels, faults and record not applicable, and all eight of the project's own checks
-pass in the same `make signoff`. Release 1.2 is that database: the frozen RTL of commit
+rebuilt, levels, faults and record not applicable, and the project's seven own checks pass in
+the same `make signoff`, which ends with 8 passed and 0 failed. Release 1.2 is that database: the frozen RTL of commit
 475e193, with the stages up to the clock tree from run release-7 (commit 58e4f2e, copied with
 matching stamps) and every stage from routing on built at commit 5fa28db. Two figures of the
 specification that the design does not reach stay listed in `signoff/pending` with their cause
