@@ -435,9 +435,11 @@ reached HBM or DDR5 with the recall.
 Uncorrectable tag words
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A poisoned read is a tag-word read whose word is uncorrectable or decodes, after any
-correction, to state 3. A set is poisoned from the read that returns an uncorrectable tag word
-for it until its scrub. The record is kept in HBM itself. After the uncorrectable read the
+An uncorrectable word is read twice before the block acts on it, because a transient error on
+the channel link makes a good word read as uncorrectable (`Read retry`_). A poisoned read is the
+tag-word read that decides a request and whose word is uncorrectable, or a read whose word
+decodes, after any correction, to state 3. A set is poisoned from the poisoned read that returns
+an uncorrectable tag word for it until its scrub. The record is kept in HBM itself. After the uncorrectable read the
 block writes the poison marker to the set: a tag-word write (``ch_cmd_wr_line`` at 0) of the payload with state 3 and
 every other bit 0, which is 64'h0C00_0000_000C_0000 with its check byte. A later read that
 returns the marker, with or without a corrected bit error, finds the set poisoned as well. The
@@ -491,6 +493,44 @@ while MEM_RESET was 0, before the reset. Rule 9 applies to the repeated scrub as
 A ``rst_mem_n`` that falls between an uncorrectable read and its marker write leaves the set as
 HBM holds it, because the reset clears the entry that owed the write.
 
+Read retry
+~~~~~~~~~~
+
+A first read is the first tag-word read of a tracker entry. When a first read returns an
+uncorrectable word, it decides nothing. Its beat is dropped as it enters the decision stage:
+nothing leaves on ``msh_rsp``, ``msh_snp``, ``msh_vic`` or the write slot for it, nothing is
+reported as a poisoned read, and RETRY_COUNT in the register ring counts it. The entry stays
+live with its place in the order of its set, and it sends its read once more on the read slot,
+under the same arbitration and credit rules as any read. The second read always decides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - first read
+     - second read
+     - outcome
+   * - correct or corrected
+     - none
+     - served from the first read
+   * - uncorrectable
+     - correct or corrected
+     - served from the second read as if it were the first, with no marker write and no UE
+   * - uncorrectable
+     - uncorrectable
+     - a poisoned read, served as in the table above (RSP_POISON or a dropped WB, and the marker write)
+   * - the marker
+     - none
+     - a poisoned read; the marker is a correct word and is not read again
+
+A corrected word counts in CE_COUNT whichever read returns it. A WB whose first read is
+uncorrectable still gets its RSP_WB_GO as soon as no older entry of its set is live, and its
+WB_DATA is kept in ``wbuf`` until the second read decides whether it merges. The retry of an
+entry is cleared when the entry is taken again, so every request gets one retry. Release 1.2
+has no retry, and there every uncorrectable read is a poisoned read.
+
+The decision latency of a request with a retry is an exception, given under `Latency and
+throughput`_.
+
 Latency and throughput
 ----------------------
 
@@ -499,6 +539,18 @@ nothing ahead of it, the decision is at the mesh port in cycle 4: the response o
 needs no snoop at ``msh_rsp``, or the first snoop at ``msh_snp``. This is within the required 5
 cycles. The victim of a miss without snoops is at ``msh_vic`` in cycle 4, and the tag-word
 write of a hit, or the marker write after an uncorrectable word, at ``ch_cmd`` in cycle 4.
+
+Exception: a tag word that a retry replaces (`Read retry`_) decides nothing, so the 5-cycle bound
+is counted from the tag word that decides, the second one. Counted from the first tag word, the
+decision of a retried request comes after the second read's round trip: 5 cycles to the read
+command (C0, the arbiter's grant and the candidate register), the 24-cycle read latency and the
+4 cycles above, 33 cycles in all with the read slot free. The block can't tell a link error from
+a stored one without reading again, and deciding on the first read would overwrite a good
+directory record with the marker.
+
+A retry holds its entry for one more read round trip, about 28 cycles, and takes one more read
+slot. In a stream of hits at one line a cycle each retry therefore delays the stream by about one
+cycle, as measured by the bench test ``retry_stream``.
 
 An entry is held from the request until its snoops are answered, its victim and its response
 have been accepted on ``msh_vic`` and ``msh_rsp``, and a pass has taken its tag-word write, which
@@ -541,6 +593,14 @@ Ordering and races
      - in the order they took their entries; a scrub behind an uncorrectable read writes after that read's marker
    * - WB_DATA before or after the tag word returns
      - either order gives the same result
+   * - a later request to the set of an entry whose first read was uncorrectable
+     - it waits behind that entry as behind any earlier entry of the set, and reads the set only after the entry is released, so it finds the marker if the second read was uncorrectable and the entry's own tag-word write otherwise
+   * - a request to another set while an entry waits for its second read
+     - served as usual; the retry read takes one read slot like any read
+   * - a scrub of a set while an entry of the set waits for its second read
+     - the scrub waits behind that entry, and writes after the entry's marker write if the second read was uncorrectable, or after its tag-word write otherwise
+   * - ``rst_mem_n`` while an entry waits for its second read
+     - the reset clears the entry and its retry, and the channel controller drops the outstanding read with its link state, so nothing is written to the set and no response is sent; the set stays as HBM holds it, and a request after the reset starts with a first read
 
 Resets
 ------
@@ -553,7 +613,7 @@ Resets
      - effect
    * - ``rst_mem_n``
      - 64 ``clk_mem`` cycles
-     - clears the tracker, the buffers' state, all credit counters, the response, victim and snoop queues and UE, UE_MORE, CE, CE_COUNT and SCRUB_BUSY. CHANNEL keeps its value. At assertion ``msh_req_ready``, ``msh_wb_ready``, ``ch_rd_credit`` and every valid output fall at once (asynchronously). ``ch_rd`` beats are ignored. The ring keeps working, STATUS.MEM_RESET is 1, and ring accesses are refused as the register ring specification states under Refusal.
+     - clears the tracker, the buffers' state, all credit counters, the response, victim and snoop queues and UE, UE_MORE, CE, CE_COUNT, RETRY_COUNT and SCRUB_BUSY. CHANNEL keeps its value. At assertion ``msh_req_ready``, ``msh_wb_ready``, ``ch_rd_credit`` and every valid output fall at once (asynchronously). ``ch_rd`` beats are ignored. The ring keeps working, STATUS.MEM_RESET is 1, and ring accesses are refused as the register ring specification states under Refusal.
    * - ``rst_ring_n``
      - 8 ``clk_ring`` cycles
      - clears the ring node, SCRUB_SET, REFUSED and the ring side's mirror of the status. The clk_mem side keeps serving traffic, and CHANNEL keeps its value. The node follows the header and data framing of ``ring_in`` through the reset, so the data word of a transaction already under way upstream is never taken as a header, and it is dropped when its header was dropped.

@@ -249,6 +249,9 @@ Entry fields
    * - ``wdata``
      - 1
      - WB_DATA, WB_RECALL or a WB_FILL written to ``wbuf``
+   * - ``retried``
+     - 1
+     - C0: an uncorrectable first read (release 1.3); cleared at allocation
 
 Every field is a flip-flop, and every event on an entry is a read-modify-write of these
 fields completed in one cycle. Events on one entry in one cycle touch different fields, and an
@@ -293,6 +296,26 @@ uncorrectable word the decision also sets ``wr_todo`` with the marker in ``new_w
 tag-word write that goes through the completion passes like the write of a hit, so the set's
 next entry reads the marker. A WB entry carries its line only when it merges (``wr_line``),
 so a poisoned WB whose data is already in ``wbuf`` writes the marker alone and drops the data.
+
+Read retry
+~~~~~~~~~~
+
+From release 1.3 the beat of an uncorrectable first read is dropped before it reaches the
+decision. In C0 the decoder's ``uncorrectable`` flag is combined with the C0 entry's
+``retried`` bit. When the word is uncorrectable and the entry has not been retried, the beat
+is a retry (``c0_retry``): ``c1_valid`` and the entry's ``c1_select`` bit are not loaded, the
+entry's ``issued`` is cleared and its ``retried`` is set. The line that C0 wrote to ``rbuf`` is
+overwritten by the second read. With no C1 beat there is no decision, no fresh pass, no snoop,
+no UE event and no release, since the fresh-pass release needs the entry in C1 and every other
+release needs ``decided``. The entry keeps its ``dep`` row, asks the read arbiter again and
+reads under the rules of `Read issue`_. Its second beat finds ``retried`` set and decides as in
+`Decision`_. ``c0_retry`` is registered once more (``retry_seen``) and sent to the ring as
+``mem_retry_valid``, which counts RETRY_COUNT in ``lf_ring_status``.
+
+The drop is made in C0 and not in C1 so that only the loads of registers change. Dropping in
+C1 would gate ``decide_select``, the fresh pass and the release rule, which the decision cycle
+of the tracker loop carries. The decision clock gates are not changed: for a dropped beat their
+enable stays low, since it is ``c1_select``.
 
 Entry release
 ~~~~~~~~~~~~~

@@ -118,6 +118,11 @@ done.
      - write only, reads 0
      - 0
      - bit 0 SCRUB, bit 1 CLEAR, bit 2 CLEAR_REFUSED
+   * - 0x09
+     - RETRY_COUNT
+     - read only
+     - 0
+     - bits 7:0, the number of uncorrectable first reads that were read again (interface specification, Read retry), saturating at 0xFF
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +162,11 @@ of STATUS read 0. UE_SET keeps the first poisoned set until a later poisoned rea
 so CLEAR does not change it. A CLEAR in the same ``clk_mem`` cycle as an error report clears first and then records the report. Setting
 COMMAND bits 0 and 1 together scrubs and clears in one transfer.
 
+RETRY_COUNT is cleared by CLEAR and by ``rst_mem_n``, and a CLEAR in the cycle of a retry
+leaves it at 1, as CE_COUNT does. Unlike UE_SET_LO, UE_SET_HI and CE_COUNT, a read of
+RETRY_COUNT is never refused, and while MEM_RESET is 1 it reads 0. Release 1.2 has no
+RETRY_COUNT, and address 0x09 reads 0 there.
+
 Crossings
 ---------
 
@@ -169,11 +179,12 @@ the held bits in one ``clk_mem`` cycle. It drives CHANNEL on ``mem_channel``, cl
 UE_MORE, CE and CE_COUNT for CLEAR, and raises ``mem_scrub_valid`` with ``mem_scrub_set`` for
 SCRUB.
 
-The status crosses from ``clk_mem`` to ``clk_ring`` as 45 bits, {command toggle last taken,
-UE, UE_MORE, CE, SCRUB_BUSY, UE_SET[23:0], CE_COUNT[15:0]}, also held with a toggle. The
+The status crosses from ``clk_mem`` to ``clk_ring`` as 53 bits, {RETRY_COUNT[7:0], command
+toggle last taken, UE, UE_MORE, CE, SCRUB_BUSY, UE_SET[23:0], CE_COUNT[15:0]}, also held with a
+toggle (45 bits without RETRY_COUNT in release 1.2). The
 ``clk_mem`` side sends a new snapshot as soon as the previous one is acknowledged through a
 synchronizer, so the mirror is refreshed all the time. Reads of STATUS bits 3:0, UE_SET_LO,
-UE_SET_HI and CE_COUNT return the mirror.
+UE_SET_HI, CE_COUNT and RETRY_COUNT return the mirror.
 
 The command toggle returns to the node inside the status snapshot, and a command transfer
 closes when a snapshot arrives that carries its toggle. The ``clk_mem`` side takes a command
@@ -191,7 +202,7 @@ at 100 MHz.
    * - command transfer open, from the data word of the write
      - at most 10 ``clk_ring`` cycles
      - 8 cycles, including one access
-   * - a ``clk_mem`` error report reaching STATUS, UE_SET and CE_COUNT
+   * - a ``clk_mem`` error report reaching STATUS, UE_SET, CE_COUNT and RETRY_COUNT
      - at most 10 ``clk_ring`` cycles
      - 8 cycles, including one access
    * - CHANNEL and COMMAND writes accepted again after a reset
@@ -216,7 +227,7 @@ bit either. Software retries a refused access.
      - also while SCRUB_BUSY reads 1
    * - read of UE_SET_LO, UE_SET_HI or CE_COUNT
      - MEM_RESET is 1
-   * - every other access, including STATUS reads and a COMMAND write of CLEAR_REFUSED alone
+   * - every other access, including reads of STATUS and RETRY_COUNT and a COMMAND write of CLEAR_REFUSED alone
      - never
 
 Because a second command is refused while one is open, commands reach ``clk_mem`` in the order
@@ -253,6 +264,9 @@ value.
    * - ``mem_ce_valid``
      - in
      - one-cycle pulse for each corrected tag word
+   * - ``mem_retry_valid``
+     - in
+     - one-cycle pulse for each uncorrectable first read that is read again (release 1.3)
 
 Resets
 ------
@@ -265,7 +279,7 @@ Resets
    * - ``rst_ring_n``
      - the ring pipeline, SCRUB_SET, REFUSED and the mirror
    * - ``rst_mem_n``
-     - UE, UE_MORE, CE, UE_SET, CE_COUNT, SCRUB_BUSY and ``mem_scrub_valid``
+     - UE, UE_MORE, CE, UE_SET, CE_COUNT, RETRY_COUNT, SCRUB_BUSY and ``mem_scrub_valid``
 
 Both ends of each crossing are held in reset while either reset pin is asserted. Each side
 sees the other side's reset through a copy synchronized into its own clock. While in reset,
