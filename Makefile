@@ -372,3 +372,4 @@ ir-columns:
 clean:
 	rm -rf $(BUILD)
 -include model/model.mk
+-include eco/eco.mk

@@ -1,0 +1,96 @@
+{
+  "top": "lionfish_dcc",
+  "files": [
+    "build/eco1/src/rtl/lf_pkg.sv",
+    "build/eco1/src/rtl/lf_sync.sv",
+    "build/eco1/src/rtl/lf_reset_sync.sv",
+    "build/eco1/src/rtl/lf_clock_mux.sv",
+    "build/eco1/src/rtl/lf_clock_gate.sv",
+    "build/eco1/src/rtl/lf_sram_64x256.sv",
+    "build/eco1/src/rtl/lf_arbiter.sv",
+    "build/eco1/src/rtl/lf_secded_encode.sv",
+    "build/eco1/src/rtl/lf_secded_decode.sv",
+    "build/eco1/src/rtl/lf_ring_node.sv",
+    "build/eco1/src/rtl/lf_ring_status.sv",
+    "build/eco1/src/rtl/lf_ring.sv",
+    "build/eco1/src/rtl/lf_req_intake.sv",
+    "build/eco1/src/rtl/lf_wb_intake.sv",
+    "build/eco1/src/rtl/lf_tag_decoder.sv",
+    "build/eco1/src/rtl/lf_dir_update.sv",
+    "build/eco1/src/rtl/lf_tracker.sv",
+    "build/eco1/src/rtl/lf_completion.sv",
+    "build/eco1/src/rtl/lf_snoop_issuer.sv",
+    "build/eco1/src/rtl/lf_return_buffer.sv",
+    "build/eco1/src/rtl/lf_write_buffer.sv",
+    "build/eco1/src/rtl/lf_line_merge.sv",
+    "build/eco1/src/rtl/lf_victim_buffer.sv",
+    "build/eco1/src/rtl/lf_rsp_queue.sv",
+    "build/eco1/src/rtl/lf_channel_out.sv",
+    "build/eco1/src/rtl/lionfish_dcc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_mem",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_mem_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lionfish_dcc_tb",
+    "files": [
+      "build/eco1/src/tb/lf_ref_model.sv",
+      "build/eco1/src/tb/lf_tb_env.sv",
+      "build/eco1/src/tb/lionfish_dcc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=dirty_miss +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=writeback +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=snoop +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=rsp_stall +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=poison +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=set_conflict +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=mem_reset +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=ring_reset +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=random +seed=3 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=random +seed=8 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=go_ahead +verilator+rand+reset+2 +verilator+seed+12"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/eco1/src/tb/lf_ref_model.sv",
+  "macros": [
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lionfish_dcc/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
