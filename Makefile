@@ -295,9 +295,9 @@ check-views:
 	$(PYTHON) scripts/check_views.py $(BUILD)/final.odb $(BUILD)/final.spef $(VIEWS) --block $(BLOCK) \
 	  --threads $(THREADS) $(CHECK_VIEWS_ARGS)
 
-# whole sign-off: every stage to GDS and the views, the sign-off command, then
-# the project's own checks. Each step runs even after a failure, and the last
-# line counts them.
+# whole sign-off: every stage to GDS and the views of release 1.2 and of its
+# ECO 1 (release 1.3), then for each the sign-off command and the project's own
+# checks. Each step runs even after a failure, and the last line counts them.
 .PHONY: signoff
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_OUT := build/signoff/$(BLOCK)
@@ -305,26 +305,33 @@ OWN_CHECKS := check-floorplan scan-sim four-state check-cells skew-report ir-col
 # Add SIGNOFF_ARGS=--record to write the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-signoff: views
-	@mkdir -p $(SIGNOFF_OUT)
-	@passed=0; failed=0; \
-	echo "signoff: signoff run $(SIGNOFF_CONFIG)"; \
-	if signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff.log 2>&1 \
-	  && grep -q '^SIGNOFF PASS' build/signoff.log; then \
+# Sign off one level. Arguments: configuration, log name, own checks, make
+# variables for the checks.
+define signoff_level
+	echo "signoff: signoff run $(1)"; \
+	if signoff run $(1) -j $(THREADS) $(SIGNOFF_ARGS) > build/$(2).log 2>&1 \
+	  && grep -q '^SIGNOFF PASS' build/$(2).log; then \
 	  passed=$$((passed + 1)); \
 	else \
 	  failed=$$((failed + 1)); \
 	fi; \
-	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' build/signoff.log; \
-	for check in $(OWN_CHECKS); do \
+	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' build/$(2).log; \
+	for check in $(3); do \
 	  echo "signoff: $$check"; \
-	  if $(MAKE) --no-print-directory $$check SKEW_DB=$(BUILD)/final.odb SKEW_SPEF=$(BUILD)/final.spef \
-	    > build/signoff-$$check.log 2>&1; then \
-	    passed=$$((passed + 1)); tail -2 build/signoff-$$check.log; echo "signoff: $$check passed"; \
+	  if $(MAKE) --no-print-directory $$check $(4) > build/$(2)-$$check.log 2>&1; then \
+	    passed=$$((passed + 1)); tail -2 build/$(2)-$$check.log; echo "signoff: $$check passed"; \
 	  else \
-	    failed=$$((failed + 1)); tail -15 build/signoff-$$check.log; echo "signoff: $$check failed"; \
+	    failed=$$((failed + 1)); tail -15 build/$(2)-$$check.log; echo "signoff: $$check failed"; \
 	  fi; \
-	done; \
+	done;
+endef
+
+signoff: views eco1-views
+	@mkdir -p $(SIGNOFF_OUT)
+	@passed=0; failed=0; \
+	$(call signoff_level,$(SIGNOFF_CONFIG),signoff,$(OWN_CHECKS),\
+	  SKEW_DB=$(BUILD)/final.odb SKEW_SPEF=$(BUILD)/final.spef) \
+	$(call signoff_level,$(ECO1_CONFIG),signoff-eco1,$(ECO1_CHECKS),$(ECO1_CHECK_VARS)) \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -1,9 +1,11 @@
 # ECO 1: read retry on the routed database of release 1.2
 
 ECO1_SRC := build/eco1/src
+ECO1_BUILD := build/eco1/$(BLOCK)
 ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
+ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 
-.PHONY: eco1-src
+.PHONY: eco1-src eco1-synth eco1-route eco1-views
 
 # Copy the release's RTL, models and testbench and apply the ECO's patches
 eco1-src:
@@ -13,3 +15,63 @@ eco1-src:
 	  echo "eco1: applying $$patch"; \
 	  patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; \
 	done
+
+# The patched RTL's synthesis, which equivalence compares the ECO's layout with
+$(ECO1_BUILD)/synth.stamp: eco1-src FORCE
+	$(call stamp,$(ECO1_RTL) $(FLOW)/lib/synth.tcl $(LIBRARY),$(EARLY_SETTINGS) $(BLOCK) $(shell yosys -V))
+
+$(ECO1_BUILD)/synth.v: $(ECO1_BUILD)/synth.stamp
+	@echo "flow: eco1 synth"
+	@OUT_DIR=$(CURDIR)/$(ECO1_BUILD) RTL_FILES="$(ECO1_RTL)" TMPDIR=$(CURDIR)/$(ECO1_BUILD)/tmp \
+	  yosys -q -l $(ECO1_BUILD)/synth.log -c $(FLOW)/lib/synth.tcl > $(ECO1_BUILD)/synth.out 2>&1 \
+	  || { tail -20 $(ECO1_BUILD)/synth.out; exit 1; }
+	@grep -E "cells$$|Chip area" $(ECO1_BUILD)/synth_stat.txt | sed 's/^ */eco1 synth: /'
+
+eco1-synth: $(ECO1_BUILD)/synth.v
+
+# The ECO's own logic, mapped with the release's library, and patched into the
+# release's final database, placed and routed with every old cell where it stands
+$(ECO1_BUILD)/eco1.stamp: $(BUILD)/final.odb FORCE
+	$(call stamp,$(BUILD)/final.odb eco/eco1_delta.sv eco/eco1_synth.tcl eco/eco1.tcl $(SDC) $(SCHEDULE) \
+	  $(FLOW)/lib/schedule.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version) $(shell yosys -V))
+
+$(ECO1_BUILD)/route.odb: $(ECO1_BUILD)/eco1.stamp
+	@echo "flow: eco1 logic"
+	@mkdir -p $(ECO1_BUILD)/delta
+	@ECO1_DIR=$(ECO1_BUILD)/delta ECO1_DELTA=eco/eco1_delta.sv RELEASE_DIR=$(BUILD) \
+	  yosys -q -l $(ECO1_BUILD)/delta/synth.log -c eco/eco1_synth.tcl > $(ECO1_BUILD)/delta/synth.out 2>&1 \
+	  || { tail -20 $(ECO1_BUILD)/delta/synth.out; exit 1; }
+	@grep -E "cells$$" $(ECO1_BUILD)/delta/eco1_delta_stat.txt | sed 's/^ */eco1 logic: /'
+	@echo "flow: eco1 patch, place and route"
+	@OUT_DIR=$(CURDIR)/$(ECO1_BUILD) ECO1_START=$(BUILD)/final.odb ECO1_DELTA_NETLIST=$(ECO1_BUILD)/delta/eco1_delta.v \
+	  ECO1_OUTPUT=$@ ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) eco/eco1.tcl > $(ECO1_BUILD)/eco1.log 2>&1 \
+	  || { tail -40 $(ECO1_BUILD)/eco1.log; echo "flow: eco1 failed, see $(ECO1_BUILD)/eco1.log"; exit 1; }
+	@grep -v "^eco1 \(clock\|scan\):" $(ECO1_BUILD)/eco1.report.txt
+
+eco1-route: $(ECO1_BUILD)/route.odb
+
+# Repair timing on the patched database with the release's stages: threshold
+# swaps, then hold buffers. Then put back the release's fill where it still
+# fits, and finish with the release's fill, views and reports.
+eco1-views: $(ECO1_BUILD)/route.odb eco1-synth
+	$(MAKE) --no-print-directory BUILD=$(ECO1_BUILD) -o $(ECO1_BUILD)/route.odb $(ECO1_BUILD)/hold.odb
+	@echo "flow: eco1 refill"
+	@OUT_DIR=$(CURDIR)/$(ECO1_BUILD) $(OPENROAD) eco/eco1_refill.tcl > $(ECO1_BUILD)/eco1_refill.log 2>&1 \
+	  || { tail -20 $(ECO1_BUILD)/eco1_refill.log; exit 1; }
+	@grep '^eco1 refill' $(ECO1_BUILD)/eco1_refill.log
+	$(MAKE) --no-print-directory BUILD=$(ECO1_BUILD) -o $(ECO1_BUILD)/route.odb -o $(ECO1_BUILD)/hold.odb views
+
+# Sign-off of the ECO, and the project's checks on its database
+ECO1_CONFIG := signoff/$(BLOCK)_eco1.toml
+ECO1_CHECKS := scan-sim four-state check-cells skew-report ir-columns check-views feed-wires
+ECO1_CHECK_VARS := BUILD=$(ECO1_BUILD) SIGNOFF_OUT=build/signoff/$(BLOCK)_eco1 RTL_FILES="$(ECO1_RTL)" \
+  FOUR_STATE_DIR=build/eco1/four_state SKEW_DB=$(ECO1_BUILD)/final.odb SKEW_SPEF=$(ECO1_BUILD)/final.spef \
+  RELEASE_BUILD=$(BUILD)
+
+# Compare the clock feeds' wires of the ECO's final database with the release's
+RELEASE_BUILD ?= $(BUILD)
+.PHONY: feed-wires
+feed-wires:
+	DATABASE=$(RELEASE_BUILD)/final.odb FEED_WIRES=$(BUILD)/feeds.start.txt $(OPENROAD) scripts/feed_wires.tcl
+	DATABASE=$(BUILD)/final.odb FEED_WIRES=$(BUILD)/feeds.final.txt $(OPENROAD) scripts/feed_wires.tcl
+	$(PYTHON) scripts/compare_feeds.py $(BUILD)/feeds.start.txt $(BUILD)/feeds.final.txt

@@ -1,0 +1,699 @@
+# ECO 1: read retry, patched into release 1.2's final database
+
+source $::env(FLOW_DIR)/lib/open.tcl
+source $::env(FLOW_DIR)/lib/schedule.tcl
+read_schedule $::env(SCHEDULE)
+read_db $::env(ECO1_START)
+source $kit_dir/setRC.tcl
+set_dont_use $kit_dont_use
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+
+set report [open $out_dir/eco1.report.txt w]
+proc report_line {text} {
+  upvar #0 report report
+  puts $text
+  puts $report $text
+  flush $report
+}
+
+# Names in the database escape the brackets of bus bits
+proc bit {name index} {
+  return "$name\\\[$index\\\]"
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 901 "eco1: no cell $name"
+  }
+  return $inst
+}
+
+proc pin_net {name pin} {
+  set net [[[find_inst $name] findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 902 "eco1: $name/$pin is not connected"
+  }
+  return $net
+}
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 903 "eco1: no port $name"
+  }
+  return [$bterm getNet]
+}
+
+proc named_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 904 "eco1: no net $name"
+  }
+  return $net
+}
+
+# Read the mapped ECO logic: its ports, and its cells with their connections
+proc read_delta {path} {
+  set ports {}
+  set cells {}
+  set stream [open $path]
+  set cell ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+);} $line -> direction msb lsb name]} {
+      dict set ports $name [list $direction [expr {$msb eq "" ? -1 : $msb}]]
+    } elseif {[regexp {^\s*assign\s} $line]} {
+      utl::error FLW 905 "eco1: $path has an assign, which this script does not map: $line"
+    } elseif {[regexp {^\s+(\w+)\s+\\?(\S+)\s*\($} $line -> master name]} {
+      set cell [list $master $name]
+      set pins {}
+    } elseif {$cell ne "" && [regexp {^\s+\.(\w+)\((.*)\),?$} $line -> pin expression]} {
+      set expression [string trim [string trimleft [string trim $expression] "\\"]]
+      if {[string match "*'*" $expression]} {
+        utl::error FLW 918 "eco1: $path ties $name/$pin to a constant, which this script does not map"
+      }
+      dict set pins $pin $expression
+    } elseif {$cell ne "" && [regexp {^\s+\);$} $line]} {
+      lappend cells [list {*}$cell $pins]
+      set cell ""
+    }
+  }
+  close $stream
+  return [list $ports $cells]
+}
+lassign [read_delta $::env(ECO1_DELTA_NETLIST)] delta_ports delta_cells
+
+# Nets of release 1.2 that the ECO logic reads. A register's D pin carries its
+# next state, and its QN pin the inverse of its state.
+set taps {}
+dict set taps mem_rst_n [named_net mem_rst_n]
+dict set taps ring_rst_n [named_net ring_rst_n]
+dict set taps rst_mem_pin_n [port_net rst_mem_n]
+dict set taps rst_ring_pin_n [port_net rst_ring_n]
+dict set taps scan_mode [port_net scan_mode]
+dict set taps uncorrectable [pin_net {c1_uncorrectable$_DFF_P_} D]
+dict set taps c1_valid_d [pin_net {c1_valid$_DFF_P_} D]
+for {set entry 0} {$entry < 30} {incr entry} {
+  dict set taps "c1_select_d\[$entry\]" [pin_net "u_tracker.[bit g_entry $entry].u_decision_gate.enable\$_DFF_P_" D]
+  dict set taps "issued_d\[$entry\]" [pin_net "u_tracker.[bit issued $entry]\$_DFF_P_" D]
+  dict set taps "alloc_select\[$entry\]" [pin_net "u_tracker.[bit g_entry $entry].u_static_gate.u_cell" ENA]
+}
+dict set taps command_toggle_sync_qn [pin_net {u_ring.command_toggle_sync$_DFFSR_PNN_} QN]
+dict set taps command_seen_qn [pin_net {u_ring.u_status.command_seen$_DFF_P_} QN]
+dict set taps command_clear_qn [pin_net "u_ring.[bit command_data 30]\$_DFF_P_" QN]
+dict set taps status_toggle_qn [pin_net {u_ring.status_toggle$_DFF_P_} QN]
+dict set taps status_ack_sync_qn [pin_net {u_ring.status_ack_sync$_DFFSR_PNN_} QN]
+dict set taps ring_reset_last_qn [pin_net {u_ring.u_ring_reset_sync.stage_last$_DFFSR_PNN_} QN]
+dict set taps status_toggle_sync_qn [pin_net {u_ring.status_toggle_sync$_DFFSR_PNN_} QN]
+dict set taps status_ack_qn [pin_net {u_ring.status_ack$_DFF_P_} QN]
+dict set taps mem_reset_last_qn [pin_net {u_ring.u_mem_reset_sync.stage_last$_DFFSR_PNN_} QN]
+dict set taps access_valid_qn [pin_net {u_ring.u_node.access_valid$_DFF_P_} QN]
+dict set taps access_write_qn [pin_net {u_ring.u_node.access_write$_DFF_P_} QN]
+for {set index 0} {$index < 7} {incr index} {
+  dict set taps "access_address_qn\[$index\]" [pin_net "u_ring.u_node.[bit access_address $index]\$_DFF_P_" QN]
+}
+for {set index 0} {$index < 8} {incr index} {
+  dict set taps "ring_out_data_d\[$index\]" [pin_net "[bit ring_out_data $index]\$_DFF_P_" D]
+}
+
+# Register D pins that the ECO logic drives instead
+set edits {}
+dict set edits c1_valid_d_eco [find_inst {c1_valid$_DFF_P_}]
+for {set entry 0} {$entry < 30} {incr entry} {
+  dict set edits "c1_select_d_eco\[$entry\]" [find_inst "u_tracker.[bit g_entry $entry].u_decision_gate.enable\$_DFF_P_"]
+  dict set edits "issued_d_eco\[$entry\]" [find_inst "u_tracker.[bit issued $entry]\$_DFF_P_"]
+}
+for {set index 0} {$index < 8} {incr index} {
+  dict set edits "ring_out_data_d_eco\[$index\]" [find_inst "[bit ring_out_data $index]\$_DFF_P_"]
+}
+
+# Names of the added registers, as the patched RTL's synthesis gives them
+proc register_name {name} {
+  if {[regexp {^retried\[(\d+)\]\$_DFF_P_$} $name -> index]} {
+    return "u_tracker.[bit retried $index]\$_DFF_P_"
+  }
+  if {[regexp {^retry_count\[(\d+)\]\$_DFF_P_$} $name -> index]} {
+    return "u_ring.u_status.[bit retry_count $index]\$_DFF_P_"
+  }
+  if {[regexp {^status_count\[(\d+)\]\$_DFF_P_$} $name -> index]} {
+    return "u_ring.[bit status_data [expr {45 + $index}]]\$_DFF_P_"
+  }
+  if {[regexp {^mirror_count\[(\d+)\]\$_DFF_P_$} $name -> index]} {
+    return "u_ring.u_node.[bit mirror_retry_count $index]\$_DFF_P_"
+  }
+  if {$name eq {retry_seen$_DFF_P_}} {
+    return {mem_retry_valid$_DFF_P_}
+  }
+  utl::error FLW 906 "eco1: no register name for $name"
+}
+
+# Check that every port of the ECO logic is accounted for
+dict for {port entry} $delta_ports {
+  lassign $entry direction msb
+  set names {}
+  if {$msb < 0} {
+    set names [list $port]
+  } else {
+    for {set index 0} {$index <= $msb} {incr index} {
+      lappend names "$port\[$index\]"
+    }
+  }
+  foreach name $names {
+    if {$port in {mem_clk ring_clk}} continue
+    if {$direction eq "input" && ![dict exists $taps $name]} {
+      utl::error FLW 907 "eco1: input $name of the ECO logic has no net"
+    }
+    if {$direction eq "output" && ![dict exists $edits $name]} {
+      utl::error FLW 908 "eco1: output $name of the ECO logic drives no register"
+    }
+  }
+}
+
+# Take the fill off, and keep a list of it to put back later where it still fits
+set fill_list [open $out_dir/eco1.fill.txt w]
+set removed_fill 0
+foreach inst [$block getInsts] {
+  if {![string match FILLER* [[$inst getMaster] getName]] && ![string match DECAP* [[$inst getMaster] getName]]} continue
+  puts $fill_list [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  odb::dbInst_destroy $inst
+  incr removed_fill
+}
+close $fill_list
+report_line "eco1: $removed_fill fill cells taken off, listed in eco1.fill.txt"
+
+# Remember each cell's master, place and status
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+    [$inst getOrient] [$inst getPlacementStatus]]
+}
+
+# Record the wires of the clock feeds, which must not be routed again. Every net
+# driven by a feed's buffer, delay buffers, repeaters and hub (route.tcl).
+proc feed_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(?:clk_mem|clock)_(.+)_(?:buffer|delay_[0-9]+|repeater_[0-9]+|hub)$} \
+      [$inst getName] -> feed]} continue
+    if {$feed in $::route_feed_default_rule || $feed in {root ring}} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return $nets
+}
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  return [lsort [lmap shape [$wire getShapes] {
+    set box [$shape getBox]
+    list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]]
+}
+set feeds [feed_nets]
+set feed_before {}
+foreach net $feeds {
+  dict set feed_before [$net getName] [wire_shapes $net]
+}
+report_line "eco1: [llength $feeds] clock feed nets held"
+
+global_route -start_incremental
+
+# Create the ECO logic's nets and cells. Its registers become scan flops of
+# the same drive, like every register of the release (scan_replace.tcl).
+set new_nets {}
+set new_cells {}
+set new_flops {}
+set is_new {}
+set clock_of {}
+proc delta_net {expression} {
+  upvar #0 taps taps new_nets new_nets block block
+  if {[dict exists $taps $expression]} {
+    return [dict get $taps $expression]
+  }
+  if {![dict exists $new_nets $expression]} {
+    set name "eco1_net_[regsub -all {[^A-Za-z0-9_]} $expression _]"
+    dict set new_nets $expression [odb::dbNet_create $block $name]
+  }
+  return [dict get $new_nets $expression]
+}
+foreach cell $delta_cells {
+  lassign $cell master name pins
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} $master -> drive flavour]} {
+    set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] [register_name $name]]
+    lappend new_flops $inst
+  } else {
+    set inst [odb::dbInst_create $block [$db findMaster $master] "eco1_[regsub -all {[^A-Za-z0-9_]} $name _]"]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 909 "eco1: could not create $name ($master)"
+  }
+  lappend new_cells $inst
+  dict set is_new $inst 1
+  dict for {pin expression} $pins {
+    if {$expression in {mem_clk ring_clk}} {
+      dict set clock_of $inst $expression
+    } else {
+      [$inst findITerm $pin] connect [delta_net $expression]
+    }
+  }
+}
+
+# Move each edited register's D pin to the ECO logic
+dict for {output flop} $edits {
+  if {![dict exists $new_nets $output]} {
+    utl::error FLW 910 "eco1: nothing drives $output"
+  }
+  set d [$flop findITerm D]
+  $d disconnect
+  $d connect [dict get $new_nets $output]
+}
+report_line "eco1: [llength $new_cells] cells added, [llength $new_flops] of them registers,\
+ [dict size $edits] register D pins moved"
+
+# Start each new cell at the mean place of the old cells on its nets, then
+# average over all its neighbours, new ones too
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set neighbours {}
+foreach inst $new_cells {
+  set list {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend list [$other getInst]
+      }
+    }
+  }
+  dict set neighbours $inst $list
+}
+set location {}
+for {set round 0} {$round < 12} {incr round} {
+  foreach inst $new_cells {
+    set sx 0
+    set sy 0
+    set count 0
+    foreach other [dict get $neighbours $inst] {
+      if {[dict exists $is_new $other]} {
+        if {![dict exists $location $other]} continue
+        lassign [dict get $location $other] x y
+      } else {
+        lassign [cell_centre $other] x y
+      }
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      incr count
+    }
+    if {$count} {
+      dict set location $inst [list [expr {$sx / $count}] [expr {$sy / $count}]]
+    }
+  }
+}
+foreach inst $new_cells {
+  if {![dict exists $location $inst]} {
+    utl::error FLW 911 "eco1: [$inst getName] has no placed neighbour"
+  }
+  $inst setLocation {*}[dict get $location $inst]
+  $inst setPlacementStatus PLACED
+}
+
+# Find the nets of a buffer tree below a root net, with the place of each driver
+proc tree_nets {root} {
+  set nets [list $root]
+  set pending [list $root]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+proc driver_centre {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [cell_centre [$iterm getInst]]
+    }
+  }
+  return {}
+}
+proc nearest_net {nets xy} {
+  lassign $xy x y
+  set best ""
+  set best_distance 1e18
+  foreach net $nets {
+    set driver [driver_centre $net]
+    if {$driver eq {}} continue
+    lassign $driver dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Take the synchronous resets from the nearest net of their buffer trees
+foreach tap {mem_rst_n ring_rst_n} {
+  set root [dict get $taps $tap]
+  set tree [tree_nets $root]
+  set moved 0
+  foreach iterm [$root getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $is_new $inst]} continue
+    set net [nearest_net $tree [cell_centre $inst]]
+    if {$net ne $root} {
+      $iterm disconnect
+      $iterm connect $net
+      incr moved
+    }
+  }
+  report_line "eco1: $tap tree of [llength $tree] nets, $moved new loads moved off its root"
+}
+
+# Clock each new register from the nearest leaf of its own clock: a leaf net
+# that reaches its root through buffers alone, not through a clock gate, whose
+# registers all sit in no group of the skew schedule, with room for one more
+# register within 24
+proc clock_root {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[$net getName] in {mem_clk ring_clk}} {
+      return [$net getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return ""
+}
+set leaves {}
+foreach net [$block getNets] {
+  set sinks 0
+  set driver ""
+  set eligible 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDFH* $master] || [group_of [$inst getName]] ne ""} {
+      set eligible 0
+      break
+    }
+    incr sinks
+  }
+  if {!$eligible || !$sinks || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set root [clock_root $net]
+  if {$root eq ""} continue
+  dict set leaves [$net getName] [list $net $root $sinks [cell_centre $driver]]
+}
+report_line "eco1: [dict size $leaves] ungated leaves in no schedule group, all of scan registers"
+
+set leaf_of {}
+foreach flop $new_flops {
+  set root [dict get $clock_of $flop]
+  lassign [cell_centre $flop] fx fy
+  set best ""
+  set best_distance 1e18
+  dict for {name leaf} $leaves {
+    lassign $leaf net leaf_root sinks xy
+    if {$leaf_root ne $root || $sinks >= 24} continue
+    lassign $xy x y
+    set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+    if {$distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 912 "eco1: no leaf of $root for [$flop getName]"
+  }
+  lassign [dict get $leaves $best] net leaf_root sinks xy
+  [$flop findITerm CLK] connect $net
+  dict set leaves $best [list $net $leaf_root [expr {$sinks + 1}] $xy]
+  dict set leaf_of $flop $best
+  report_line [format "eco1 clock: %s on %s (%s), %.1f um from its buffer, %d registers" [$flop getName] \
+    $best $root [expr {double($best_distance) / $dbu}] [expr {$sinks + 1}]]
+}
+
+# Stitch the new registers into the scan chains: each run of new registers
+# after the last old register of their leaf in chain order, so that a chain
+# keeps its order by leaf and its domains. A scan output's successor is found
+# through the buffers and hold buffers on the way to an SI pin, a lockup
+# latch or a scan_out port. Each new register takes its scan enable from the
+# net of the register it follows.
+proc scan_next {net} {
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return [list port $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+      return [list flop $iterm]
+    }
+    if {$pin eq "D" && [string match scan_lockup_* [$inst getName]]} {
+      return [list lockup $iterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        set after [scan_next [$out getNet]]
+        if {[llength $after]} {
+          return [list buffer $iterm $after]
+        }
+      }
+    }
+  }
+  return {}
+}
+proc scan_register {next} {
+  while {[lindex $next 0] eq "buffer"} {
+    set next [lindex $next 2]
+  }
+  return [expr {[lindex $next 0] eq "flop" ? [[lindex $next 1] getInst] : ""}]
+}
+set by_leaf {}
+dict for {flop leaf} $leaf_of {
+  dict lappend by_leaf $leaf $flop
+}
+set stitched 0
+dict for {leaf flops} $by_leaf {
+  set net [lindex [dict get $leaves $leaf] 0]
+  set anchor ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [dict exists $is_new $inst]} continue
+    set next [scan_next [[$inst findITerm QN] getNet]]
+    if {![llength $next]} continue
+    set after [scan_register $next]
+    if {$after eq "" || [[$after findITerm CLK] getNet] ne $net} {
+      set anchor $inst
+      break
+    }
+  }
+  if {$anchor eq ""} {
+    utl::error FLW 913 "eco1: no scan anchor on leaf $leaf"
+  }
+  set exit [lindex [scan_next [[$anchor findITerm QN] getNet]] 1]
+  set previous [[$anchor findITerm QN] getNet]
+  set enable [[$anchor findITerm SE] getNet]
+  foreach flop $flops {
+    [$flop findITerm SI] connect $previous
+    [$flop findITerm SE] connect $enable
+    set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_[regsub -all {[^A-Za-z0-9_]} [$flop getName] _]_qn"]
+      [$flop findITerm QN] connect $previous
+    }
+    incr stitched
+  }
+  $exit disconnect
+  $exit connect $previous
+  report_line "eco1 scan: [llength $flops] registers after [$anchor getName] on $leaf"
+}
+report_line "eco1: $stitched new registers stitched into the scan chains"
+
+# Legalize the new cells alone, every other cell locked where it stands, with
+# two sites free beside each, as the hold ECO does (hold_eco.tcl)
+proc legalize {cells} {
+  set names [lmap inst $cells {$inst getName}]
+  set_placement_padding -instances $names -left 2 -right 2
+  detailed_placement
+  set_placement_padding -instances $names -left 0 -right 0
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_new $inst]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_connect
+legalize $new_cells
+
+# Buffer and size the new nets and the nets that they load more. Every old
+# cell and every other old net is kept as it is.
+set repaired {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set repaired [[$iterm getNet] getName] 1
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new $inst]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $repaired [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+    $net setDoNotTouch 1
+  }
+}
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+set buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && ![dict exists $is_new $inst]} {
+    lappend buffers $inst
+    dict set is_new $inst 1
+    $inst setPlacementStatus PLACED
+  }
+}
+report_line "eco1: [llength $buffers] buffers added by repair_design on those nets"
+set all_new [concat $new_cells $buffers]
+legalize $all_new
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Stop if an old cell moved, changed or went
+dict for {name old} $before {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 914 "eco1: $name was removed"
+  }
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  if {$now ne $old} {
+    utl::error FLW 915 "eco1: $name changed from $old to $now"
+  }
+}
+
+# Take the wires off every net of a new cell, and off the signal nets of the
+# cells in its row within 0.5 um of it, whose pin access the new cell may
+# change, but never off a clock feed
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE"} {
+    dict lappend rows [[$inst getBBox] yMin] $inst
+  }
+}
+set reach [expr {round(0.5 * $dbu)}]
+set feed_names {}
+foreach net $feeds {
+  dict set feed_names [$net getName] 1
+}
+set rerouted {}
+set beside 0
+foreach inst $all_new {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+  set box [$inst getBBox]
+  foreach near [dict get $rows [$box yMin]] {
+    set other [$near getBBox]
+    if {[dict exists $is_new $near] || [$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach} continue
+    incr beside
+    foreach iterm [$near getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $feed_names [$net getName]]} {
+        dict set rerouted [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [dict values $rerouted] {
+  if {[dict exists $feed_names [$net getName]]} {
+    utl::error FLW 917 "eco1: feed [$net getName] is on a new cell"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+report_line "eco1: [dict size $rerouted] nets routed again, of [llength $all_new] new cells and $beside cells beside them"
+write_db $out_dir/eco1.pre_route.odb
+
+# Route in detail
+set_thread_count $::env(ROUTE_THREADS)
+set start [clock seconds]
+detailed_route -output_drc $out_dir/eco1.drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
+set violations [drt::detailed_route_num_drvs]
+set_thread_count $::env(THREADS)
+report_line "eco1: detailed route $violations violations, [expr {[clock seconds] - $start}] s"
+
+# Count the feeds that the router moved
+set moved_feeds {}
+foreach net $feeds {
+  if {[wire_shapes $net] ne [dict get $feed_before [$net getName]]} {
+    lappend moved_feeds [$net getName]
+  }
+}
+report_line "eco1: [llength $moved_feeds] clock feed nets routed again {[join $moved_feeds {, }]}"
+write_db $::env(ECO1_OUTPUT)
+close $report
+if {$violations > 0} {
+  utl::error FLW 916 "eco1: $violations routing violations left, see eco1.drc.rpt"
+}
