@@ -253,6 +253,14 @@ $(BUILD)/final.gds: $(BUILD)/gds.stamp
 
 gds: $(BUILD)/final.gds
 
+# unit pictures of a placed or routed DEF
+DEF ?= $(BUILD)/place.def
+.PHONY: pictures
+
+pictures:
+	$(PYTHON_EXE) scripts/unit_picture.py $(DEF) $(BUILD)/units.png
+	$(PYTHON_EXE) scripts/unit_picture.py --small $(DEF) $(BUILD)/layout-units.png
+
 # hand-off views, one corner and one mode a session
 VIEWS := $(BUILD)/views
 

@@ -743,6 +743,22 @@ the south edge, under ``wbuf``, which supplies the merged line, and the channel 
 over the whole edge. North, the response pins sit over the ``rbuf`` columns and the victim pins
 over ``vbuf``.
 
+``runs/units-release-1.2.png`` shows the placed cells of run release-12, the rebuild of release
+1.2, coloured by unit (``scripts/unit_picture.py`` on its placed DEF). Registers take their unit
+from their instance names, and the numbered logic cells of synthesis take that of the registers
+they feed. You can see that the SRAM columns, the pins and most units sit where the floorplan
+puts them. The intake queues, the response queue and the response, victim and snoop port
+registers run along the north edge, the writeback merger fills the channel between ``wbuf`` and
+``vbuf``, and the channel band holds the command registers, the tag decoder's C1 stage and the
+``wbuf`` byte masks. Three groups do not. The ring sits mostly in the west channel beside the
+lower macro of ``rbuf`` pair 0, and the west strip holds only the clock muxes, the reset
+synchronizers and about a fifth of the ring's registers. The tag decoder's C0 data registers
+share that channel, next to the ``rbuf`` inputs that they drive, instead of the channel band.
+The tracker fills the centre but reaches into both bands, with its dependency matrix
+(``u_tracker.dep``) in the north band above ``rbuf`` pair 0 and about a fifth of its registers
+in the south band. The directory updater has no registers, so only the few cells that drive its
+named outputs show its colour, at the foot of the centre column.
+
 Power grid
 ~~~~~~~~~~
 

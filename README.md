@@ -6,7 +6,7 @@ access, corrects the tag word (SEC-DED), decides hit, victim and snoops against 
 directory, and rewrites the tag word, at one line a cycle. It is built as one flat block,
 `lionfish_dcc`, in ASAP7 at 800 MHz with eight `fakeram7_64x256` SRAMs.
 
-![Layout of run release-11: the routed block with fill, the SRAM columns and the supply grid](runs/layout-release-11.png)
+![Placed units of run release-12, the release 1.2 rebuild, with the SRAM macros and the M8 and M9 straps](runs/layout-release-1.2.png)
 
 The block is **signed off**: the sign-off command's verdict on the routed database of run
 release-11 (`runs/release-11.rst`) is SIGNOFF PASS, with 28 checks passed and frozen, antenna,
