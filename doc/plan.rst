@@ -251,7 +251,7 @@ Entry fields
      - WB_DATA, WB_RECALL or a WB_FILL written to ``wbuf``
    * - ``retried``
      - 1
-     - C0: an uncorrectable first read (release 1.3); cleared at allocation
+     - C0: an uncorrectable first read (release 1.3); held clear while the entry is free
 
 Every field is a flip-flop, and every event on an entry is a read-modify-write of these
 fields completed in one cycle. Events on one entry in one cycle touch different fields, and an

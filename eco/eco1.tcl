@@ -47,14 +47,6 @@ proc port_net {name} {
   return [$bterm getNet]
 }
 
-proc named_net {name} {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net eq "NULL"} {
-    utl::error FLW 904 "eco1: no net $name"
-  }
-  return $net
-}
-
 # Read the mapped ECO logic: its ports, and its cells with their connections
 proc read_delta {path} {
   set ports {}
@@ -88,27 +80,31 @@ lassign [read_delta $::env(ECO1_DELTA_NETLIST)] delta_ports delta_cells
 # Nets of release 1.2 that the ECO logic reads. A register's D pin carries its
 # next state, and its QN pin the inverse of its state.
 set taps {}
-dict set taps mem_rst_n [named_net mem_rst_n]
-dict set taps ring_rst_n [named_net ring_rst_n]
 dict set taps rst_mem_pin_n [port_net rst_mem_n]
 dict set taps rst_ring_pin_n [port_net rst_ring_n]
 dict set taps scan_mode [port_net scan_mode]
+dict set taps mem_sync_qn [pin_net {u_mem_reset_sync.stage_last$_DFFSR_PNN_} QN]
+dict set taps ring_sync_qn [pin_net {u_ring_reset_sync.stage_last$_DFFSR_PNN_} QN]
 dict set taps uncorrectable [pin_net {c1_uncorrectable$_DFF_P_} D]
 dict set taps c1_valid_d [pin_net {c1_valid$_DFF_P_} D]
+dict set taps c0_valid_qn [pin_net {c0_valid$_DFF_P_} QN]
+for {set index 0} {$index < 6} {incr index} {
+  dict set taps "c0_entry_qn\[$index\]" [pin_net "[bit c0_entry $index]\$_DFF_P_" QN]
+}
 for {set entry 0} {$entry < 30} {incr entry} {
   dict set taps "c1_select_d\[$entry\]" [pin_net "u_tracker.[bit g_entry $entry].u_decision_gate.enable\$_DFF_P_" D]
   dict set taps "issued_d\[$entry\]" [pin_net "u_tracker.[bit issued $entry]\$_DFF_P_" D]
-  dict set taps "alloc_select\[$entry\]" [pin_net "u_tracker.[bit g_entry $entry].u_static_gate.u_cell" ENA]
+  dict set taps "valid_qn\[$entry\]" [pin_net "u_tracker.[bit valid $entry]\$_DFF_P_" QN]
 }
 dict set taps command_toggle_sync_qn [pin_net {u_ring.command_toggle_sync$_DFFSR_PNN_} QN]
 dict set taps command_seen_qn [pin_net {u_ring.u_status.command_seen$_DFF_P_} QN]
 dict set taps command_clear_qn [pin_net "u_ring.[bit command_data 30]\$_DFF_P_" QN]
 dict set taps status_toggle_qn [pin_net {u_ring.status_toggle$_DFF_P_} QN]
 dict set taps status_ack_sync_qn [pin_net {u_ring.status_ack_sync$_DFFSR_PNN_} QN]
-dict set taps ring_reset_last_qn [pin_net {u_ring.u_ring_reset_sync.stage_last$_DFFSR_PNN_} QN]
+dict set taps ring_at_mem_qn [pin_net {u_ring.u_ring_reset_sync.stage_last$_DFFSR_PNN_} QN]
 dict set taps status_toggle_sync_qn [pin_net {u_ring.status_toggle_sync$_DFFSR_PNN_} QN]
 dict set taps status_ack_qn [pin_net {u_ring.status_ack$_DFF_P_} QN]
-dict set taps mem_reset_last_qn [pin_net {u_ring.u_mem_reset_sync.stage_last$_DFFSR_PNN_} QN]
+dict set taps mem_at_ring_qn [pin_net {u_ring.u_mem_reset_sync.stage_last$_DFFSR_PNN_} QN]
 dict set taps access_valid_qn [pin_net {u_ring.u_node.access_valid$_DFF_P_} QN]
 dict set taps access_write_qn [pin_net {u_ring.u_node.access_write$_DFF_P_} QN]
 for {set index 0} {$index < 7} {incr index} {
@@ -319,74 +315,50 @@ for {set round 0} {$round < 12} {incr round} {
     }
   }
 }
+# A gate that drives an edited register's D pin goes beside that register, and
+# a gate whose one load is such a gate goes there too. The tap buffer goes
+# beside the driver of the net that it reads.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set pinned {}
+dict for {output flop} $edits {
+  set gate [driver_of [dict get $new_nets $output]]
+  dict set location $gate [cell_centre $flop]
+  dict set pinned $gate 1
+}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set loads [lsearch -all -inline -not [lmap load [[$iterm getNet] getITerms] {$load getInst}] $inst]
+    if {[llength $loads] == 1 && [dict exists $pinned [lindex $loads 0]]} {
+      dict set location $inst [dict get $location [lindex $loads 0]]
+    }
+  }
+  if {[string match *u_tap_buffer* [$inst getName]]} {
+    set driver [driver_of [[$inst findITerm A] getNet]]
+    dict set location $inst [cell_centre $driver]
+  }
+}
+# A new register goes beside the gate that drives its D pin, which carries
+# its late input
+foreach flop $new_flops {
+  set gate [driver_of [[$flop findITerm D] getNet]]
+  if {[dict exists $is_new $gate] && [dict exists $location $gate]} {
+    dict set location $flop [dict get $location $gate]
+  }
+}
 foreach inst $new_cells {
   if {![dict exists $location $inst]} {
     utl::error FLW 911 "eco1: [$inst getName] has no placed neighbour"
   }
   $inst setLocation {*}[dict get $location $inst]
   $inst setPlacementStatus PLACED
-}
-
-# Find the nets of a buffer tree below a root net, with the place of each driver
-proc tree_nets {root} {
-  set nets [list $root]
-  set pending [list $root]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend nets [$out getNet]
-          lappend pending [$out getNet]
-        }
-      }
-    }
-  }
-  return $nets
-}
-proc driver_centre {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [cell_centre [$iterm getInst]]
-    }
-  }
-  return {}
-}
-proc nearest_net {nets xy} {
-  lassign $xy x y
-  set best ""
-  set best_distance 1e18
-  foreach net $nets {
-    set driver [driver_centre $net]
-    if {$driver eq {}} continue
-    lassign $driver dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
-# Take the synchronous resets from the nearest net of their buffer trees
-foreach tap {mem_rst_n ring_rst_n} {
-  set root [dict get $taps $tap]
-  set tree [tree_nets $root]
-  set moved 0
-  foreach iterm [$root getITerms] {
-    set inst [$iterm getInst]
-    if {![dict exists $is_new $inst]} continue
-    set net [nearest_net $tree [cell_centre $inst]]
-    if {$net ne $root} {
-      $iterm disconnect
-      $iterm connect $net
-      incr moved
-    }
-  }
-  report_line "eco1: $tap tree of [llength $tree] nets, $moved new loads moved off its root"
 }
 
 # Clock each new register from the nearest leaf of its own clock: a leaf net
@@ -553,27 +525,42 @@ dict for {leaf flops} $by_leaf {
 report_line "eco1: $stitched new registers stitched into the scan chains"
 
 # Legalize the new cells alone, every other cell locked where it stands, with
-# two sites free beside each, as the hold ECO does (hold_eco.tcl)
+# two sites free beside each, as the hold ECO does (hold_eco.tcl). The padding
+# is set on the cells themselves, since the registers' names hold brackets.
 proc legalize {cells} {
-  set names [lmap inst $cells {$inst getName}]
-  set_placement_padding -instances $names -left 2 -right 2
+  foreach inst $cells {
+    dpl::set_padding_inst $inst 2 2
+  }
   detailed_placement
-  set_placement_padding -instances $names -left 0 -right 0
+  foreach inst $cells {
+    dpl::set_padding_inst $inst 0 0
+  }
 }
+set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_new $inst]} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 global_connect
 legalize $new_cells
 
-# Buffer and size the new nets and the nets that they load more. Every old
-# cell and every other old net is kept as it is.
+# Buffer and size the nets that the new cells drive to new cells alone. Every
+# old cell and old net is kept as it is, and so is a new net with an old load
+# (a D pin, or the scan path after a new register), since the resizer can't
+# put a buffer ahead of an old pin; the hold ECO mends their slew.
 set repaired {}
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set old_loads 0
+    foreach load [[$iterm getNet] getITerms] {
+      if {![dict exists $is_new [$load getInst]]} {
+        incr old_loads
+      }
+    }
+    if {!$old_loads && ![llength [[$iterm getNet] getBTerms]]} {
       dict set repaired [[$iterm getNet] getName] 1
     }
   }
@@ -609,10 +596,8 @@ foreach inst [$block getInsts] {
 report_line "eco1: [llength $buffers] buffers added by repair_design on those nets"
 set all_new [concat $new_cells $buffers]
 legalize $all_new
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
