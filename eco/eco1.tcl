@@ -470,7 +470,8 @@ proc scan_next {net} {
       if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
         set after [scan_next [$out getNet]]
         if {[llength $after]} {
-          return [list buffer $iterm $after]
+          set loads [expr {[llength [[$out getNet] getITerms]] - 1 + [llength [[$out getNet] getBTerms]]}]
+          return [list buffer $iterm $after [expr {$loads == 1}]]
         }
       }
     }
@@ -482,6 +483,19 @@ proc scan_register {next} {
     set next [lindex $next 2]
   }
   return [expr {[lindex $next 0] eq "flop" ? [[lindex $next 1] getInst] : ""}]
+}
+
+# The pin to move onto a new register's output: the first one on the way when
+# the buffers after it serve the scan path alone, else the successor's own pin,
+# since a buffer shared with functional loads must keep its input
+proc scan_exit {next} {
+  set first [lindex $next 1]
+  set exclusive 1
+  while {[lindex $next 0] eq "buffer"} {
+    set exclusive [expr {$exclusive && [lindex $next 3]}]
+    set next [lindex $next 2]
+  }
+  return [expr {$exclusive ? $first : [lindex $next 1]}]
 }
 set by_leaf {}
 dict for {flop leaf} $leaf_of {
@@ -505,7 +519,7 @@ dict for {leaf flops} $by_leaf {
   if {$anchor eq ""} {
     utl::error FLW 913 "eco1: no scan anchor on leaf $leaf"
   }
-  set exit [lindex [scan_next [[$anchor findITerm QN] getNet]] 1]
+  set exit [scan_exit [scan_next [[$anchor findITerm QN] getNet]]]
   set previous [[$anchor findITerm QN] getNet]
   set enable [[$anchor findITerm SE] getNet]
   foreach flop $flops {
