@@ -3,16 +3,26 @@
 MODEL_THREADS ?= 2
 MODEL_TIME_LIMIT ?= 300
 MODEL_BUILD := build/model
-MODEL_NAMES := messages pipeline
+MODEL_SOURCES := messages pipeline
+MODEL_NAMES := $(MODEL_SOURCES) pipeline_release12
 
 .PHONY: model $(MODEL_NAMES:%=model-%)
 
 model: $(MODEL_NAMES:%=model-%)
 	@echo "model: every model passed"
 
-# Generate and compile each verifier
-$(MODEL_NAMES:%=$(MODEL_BUILD)/%.c): $(MODEL_BUILD)/%.c: model/%.m
+# Derive the release 1.2 pipeline, without the read retry and its covers
+$(MODEL_BUILD)/pipeline_release12.m: model/pipeline.m
 	@mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  READ_TRIES: 2;/  READ_TRIES: 1;/' -e '/^-- Retry scenarios/,$$d' $< > $@
+	grep -q "^  READ_TRIES: 1;" $@
+
+# Generate and compile each verifier
+$(MODEL_SOURCES:%=$(MODEL_BUILD)/%.c): $(MODEL_BUILD)/%.c: model/%.m
+	@mkdir -p $(MODEL_BUILD)
+	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --pack-state off --output $@ $<
+
+$(MODEL_BUILD)/pipeline_release12.c: $(MODEL_BUILD)/pipeline_release12.m
 	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --pack-state off --output $@ $<
 
 $(MODEL_NAMES:%=$(MODEL_BUILD)/%.verifier): $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c

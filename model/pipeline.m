@@ -11,7 +11,9 @@ const
   STALL_LIMIT: 16;
   REQUEST_OPTIONS: 13;
   WB_OPTIONS: 11;
-  CHOICE_MAX: 256;
+  CHOICE_MAX: 512;
+  -- Reads an entry may take before an uncorrectable word decides, 1 for release 1.2
+  READ_TRIES: 2;
 
 type
   entry_t: 0..ENTRY_COUNT - 1;
@@ -26,11 +28,12 @@ type
   budget_t: 0..REQUEST_BUDGET;
 
   op_t: enum { RD_S, RD_X, WB, SCRUB };
-  directory_t: enum { DIR_I, DIR_S, DIR_R };
+  directory_t: enum { DIR_I, DIR_S, DIR_R, DIR_P };
   snoop_t: enum { SNOOP_NONE, SNP_INV, SNP_RECALL };
   wb_kind_t: enum { WB_DATA, WB_ACK, WB_RECALL, WB_FILL };
   status_t: enum { RSP_DATA, RSP_FILL, RSP_WB_GO, RSP_POISON };
   slot_t: enum { SLOT_EMPTY, SLOT_DATA, SLOT_RECALL, SLOT_FILL };
+  reads_t: enum { READS_NONE, READS_BROKEN, READS_GOOD, READS_POISON };
 
   tag_word_t: record
     valid: boolean;
@@ -66,6 +69,7 @@ type
     tag: tag_t;
     dep: array[entry_t] of boolean;
     issued: boolean;
+    retry: boolean;
     decided: boolean;
     hit: boolean;
     new_word: tag_word_t;
@@ -165,6 +169,7 @@ type
     drain_entry: entry_t;
 
     owed: array[entry_t] of owed_t;
+    reads: array[entry_t] of reads_t;
     choices: choice_count_t;
     budget: budget_t;
     draining: boolean;
@@ -195,6 +200,12 @@ begin
   end;
 end;
 
+procedure set_marker(var word: tag_word_t);
+begin
+  clear_word(word);
+  word.state := DIR_P;
+end;
+
 procedure clear_entry(var this: entry_state_t);
 begin
   this.valid := false;
@@ -206,6 +217,7 @@ begin
     this.dep[d] := false;
   end;
   this.issued := false;
+  this.retry := false;
   this.decided := false;
   undefine this.hit;
   undefine this.new_word;
@@ -449,13 +461,20 @@ begin
   return count;
 end;
 
+-- Return an uncorrectable word of a poisoned set only to a first read, to keep the states
+-- few. A second one there acts like an uncorrectable read of a clean set.
+function may_break(e: entry_t): boolean;
+begin
+  return !p.poisoned | (READ_TRIES > 1 & !p.entry[e].retry);
+end;
+
 function beat_options(): 0..2 * ENTRY_COUNT + 1;
 var
   count: 0..2 * ENTRY_COUNT + 1;
 begin
   count := 1;
   for e: entry_t do
-    if p.in_flight[e] & !p.poisoned then
+    if p.in_flight[e] & may_break(e) then
       count := count + 2;
     elsif p.in_flight[e] then
       count := count + 1;
@@ -645,7 +664,7 @@ begin
     end;
   end;
 
-  -- Beat on ch_rd, with an uncorrectable tag word as a second choice until one is found
+  -- Beat on ch_rd, with an uncorrectable tag word as a second choice
   digit := rest % beat_options();
   rest := rest / beat_options();
   input.beat := digit > 0;
@@ -658,7 +677,7 @@ begin
       if index = digit then
         input.beat_entry := e;
       end;
-      if !p.poisoned then
+      if may_break(e) then
         index := index + 1;
         if index = digit then
           input.beat_entry := e;
@@ -723,7 +742,11 @@ ruleset valid: boolean; tag: tag_t; dirty: boolean; state: directory_t; holder: 
 startstate "reset"
 begin
   clear_word(p.hbm);
-  if valid then
+  p.poisoned := false;
+  if state = DIR_P then
+    set_marker(p.hbm);
+    p.poisoned := true;
+  elsif valid then
     p.hbm.valid := true;
     p.hbm.tag := tag;
     p.hbm.dirty := dirty;
@@ -756,6 +779,7 @@ begin
     end;
     p.owed[e].data := false;
     p.owed[e].fill := false;
+    p.reads[e] := READS_NONE;
   end;
   p.read_port_valid := false;
   undefine p.read_port_entry;
@@ -770,7 +794,6 @@ begin
   undefine p.c1_entry;
   undefine p.c1_word;
   p.c1_broken := false;
-  p.poisoned := false;
   p.scrub_pending := false;
   clear_pass(p.k1);
   p.response_count := 0;
@@ -808,6 +831,8 @@ var
   message: wb_message_t;
   rank: rank_t;
   moved: boolean;
+  dropped: boolean;
+  poisons: boolean;
 begin
   n := p;
 
@@ -821,11 +846,14 @@ begin
     if p.write_port_valid then
       error "a read of the set left in the same cycle as a write to it";
     end;
+    if p.in_flight[p.read_port_entry] then
+      error "a second read of an entry left while its first was out";
+    end;
+    if p.poisoned & p.hbm.state != DIR_P then
+      error "a read of a poisoned set left ahead of its marker write";
+    end;
     n.in_flight[p.read_port_entry] := true;
     n.returned_word[p.read_port_entry] := p.hbm;
-    if p.poisoned then
-      clear_word(n.returned_word[p.read_port_entry]);
-    end;
     n.read_port_valid := false;
     undefine n.read_port_entry;
   end;
@@ -920,6 +948,22 @@ begin
 
   -- Take a ch_rd beat into C0
   if input.beat then
+    alias
+      this: p.entry[input.beat_entry];
+      reads: n.reads[input.beat_entry]
+    do
+      if !this.valid | !this.issued | this.decided
+         | reads = READS_GOOD | reads = READS_POISON then
+        error "a read returned for an entry that was not waiting for it";
+      end;
+      if !input.beat_broken then
+        reads := READS_GOOD;
+      elsif reads = READS_NONE & READ_TRIES > 1 then
+        reads := READS_BROKEN;
+      else
+        reads := READS_POISON;
+      end;
+    end;
     n.c0_valid := true;
     n.c0_entry := input.beat_entry;
     n.c0_word := p.returned_word[input.beat_entry];
@@ -933,16 +977,27 @@ begin
     n.c0_broken := false;
   end;
 
+  -- Drop an uncorrectable first read and send the read again
+  dropped := p.c0_valid & p.c0_broken & READ_TRIES > 1 & !p.entry[p.c0_entry].retry;
+  if dropped then
+    if !p.entry[p.c0_entry].valid | !p.entry[p.c0_entry].issued then
+      error "a dropped read belongs to an entry that was not waiting for it";
+    end;
+    n.entry[p.c0_entry].retry := true;
+    n.entry[p.c0_entry].issued := false;
+  end;
+
   -- Correct the tag word into C1
-  n.c1_valid := p.c0_valid;
-  if p.c0_valid then
+  n.c1_valid := p.c0_valid & !dropped;
+  if n.c1_valid then
     n.c1_entry := p.c0_entry;
     n.c1_word := p.c0_word;
+    n.c1_broken := p.c0_broken;
   else
     undefine n.c1_entry;
     undefine n.c1_word;
+    n.c1_broken := false;
   end;
-  n.c1_broken := p.c0_broken;
 
   -- Reserve response space and a write credit for K0
   space := p.response_count + p.response_reserved < RESPONSE_DEPTH;
@@ -958,19 +1013,34 @@ begin
        | p.entry[fresh_entry].decided then
       error "a tag word returned for an entry that was not waiting for it";
     end;
-    -- Clear the stored word once it is poisoned, because nothing reads it until the scrub
-    -- rewrites it, and a single value keeps the states few.
-    if p.c1_broken | p.poisoned then
+    poisons := p.c1_broken | p.c1_word.state = DIR_P;
+    if poisons != (p.reads[fresh_entry] = READS_POISON
+                   | (!p.c1_broken & p.c1_word.state = DIR_P)) then
+      error "a read decided other than its uncorrectable reads and the marker ask";
+    end;
+    -- Clear the stored word of a newly poisoned set, because nothing reads it before the
+    -- marker write, and a single value keeps the states few.
+    if poisons then
+      if !p.poisoned then
+        clear_word(n.hbm);
+      end;
       n.poisoned := true;
-      clear_word(n.hbm);
       n.entry[fresh_entry].decided := true;
       if p.entry[fresh_entry].op != WB then
         n.entry[fresh_entry].rsp_todo := true;
         n.entry[fresh_entry].rsp_status := RSP_POISON;
       end;
+      if p.c1_broken then
+        n.entry[fresh_entry].wr_todo := true;
+        n.entry[fresh_entry].wr_line := false;
+        set_marker(n.entry[fresh_entry].new_word);
+      end;
     else
       decide(n.entry[fresh_entry], p.c1_word);
     end;
+    -- Clear the retry flag at the decision, which the RTL keeps until allocation, because
+    -- no beat of the entry follows and the flag would only split states.
+    n.entry[fresh_entry].retry := false;
     decided := n.entry[fresh_entry];
     if pass_ready(decided, space, credit_free > 0) then
       take_pass(fresh_entry, decided, n.entry[fresh_entry], pass, space, credit_free > 0);
@@ -1017,7 +1087,11 @@ begin
       n.response_reserved := n.response_reserved - 1;
     end;
     if p.k1.write then
-      if p.poisoned & p.entry[p.k1.entry].op != SCRUB then
+      if p.k1.word.state = DIR_P then
+        if p.reads[p.k1.entry] != READS_POISON then
+          error "the marker was written without a deciding uncorrectable read";
+        end;
+      elsif p.poisoned & p.entry[p.k1.entry].op != SCRUB then
         error "a poisoned set was rewritten";
       end;
       check_write_order(p.k1.entry);
@@ -1171,6 +1245,12 @@ begin
          | exists i: 0..QUEUE_DEPTH - 1 do i < n.wb_count & n.wb_queue[i].entry = e end then
         error "an entry was released with a message still owed to it";
       end;
+      if p.entry[e].op != SCRUB
+         & (p.reads[e] = READS_NONE | p.reads[e] = READS_BROKEN
+            | (p.c0_valid & p.c0_entry = e) | (p.c1_valid & p.c1_entry = e)) then
+        error "an entry was released before its deciding read";
+      end;
+      n.reads[e] := READS_NONE;
       rank := p.entry[e].rank;
       if p.entry[e].op = SCRUB then
         n.poisoned := false;
@@ -1334,3 +1414,32 @@ cover "a fill goes to wbuf because the write slot is taken"
 
 cover "the pipeline drains from a full tracker"
   p.draining & forall e: entry_t do p.entry[e].valid end;
+
+-- Retry scenarios
+
+cover "a retry read returns a correct word and decides"
+  p.c1_valid & p.entry[p.c1_entry].retry & !p.c1_broken & p.c1_word.state != DIR_P;
+
+cover "a retry read returns an uncorrectable word and poisons the set"
+  p.c1_valid & p.entry[p.c1_entry].retry & p.c1_broken;
+
+cover "a retry read returns the marker"
+  p.c1_valid & p.entry[p.c1_entry].retry & !p.c1_broken & p.c1_word.state = DIR_P;
+
+cover "a request of the set waits behind a retrying entry"
+  exists e: entry_t do exists d: entry_t do
+    p.entry[e].retry & !p.entry[e].decided & p.entry[d].valid & p.entry[d].op != SCRUB
+    & p.entry[d].dep[e]
+  end end;
+
+cover "a scrub waits behind a retrying entry"
+  exists e: entry_t do exists d: entry_t do
+    p.entry[e].retry & !p.entry[e].decided & p.entry[d].valid & p.entry[d].op = SCRUB
+    & p.entry[d].dep[e]
+  end end;
+
+cover "a WB retries after RSP_WB_GO has left and its data is in wbuf"
+  exists e: entry_t do
+    p.entry[e].valid & p.entry[e].op = WB & p.entry[e].retry & !p.entry[e].decided
+    & p.wbuf[e] = SLOT_DATA & !p.entry[e].rsp_todo & !p.entry[e].rsp_pend
+  end;
