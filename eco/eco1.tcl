@@ -412,39 +412,8 @@ foreach net [$block getNets] {
 }
 report_line "eco1: [dict size $leaves] ungated leaves in no schedule group, all of scan registers"
 
-set leaf_of {}
-foreach flop $new_flops {
-  set root [dict get $clock_of $flop]
-  lassign [cell_centre $flop] fx fy
-  set best ""
-  set best_distance 1e18
-  dict for {name leaf} $leaves {
-    lassign $leaf net leaf_root sinks xy
-    if {$leaf_root ne $root || $sinks >= 24} continue
-    lassign $xy x y
-    set distance [expr {abs($x - $fx) + abs($y - $fy)}]
-    if {$distance < $best_distance} {
-      set best $name
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 912 "eco1: no leaf of $root for [$flop getName]"
-  }
-  lassign [dict get $leaves $best] net leaf_root sinks xy
-  [$flop findITerm CLK] connect $net
-  dict set leaves $best [list $net $leaf_root [expr {$sinks + 1}] $xy]
-  dict set leaf_of $flop $best
-  report_line [format "eco1 clock: %s on %s (%s), %.1f um from its buffer, %d registers" [$flop getName] \
-    $best $root [expr {double($best_distance) / $dbu}] [expr {$sinks + 1}]]
-}
-
-# Stitch the new registers into the scan chains: each run of new registers
-# after the last old register of their leaf in chain order, so that a chain
-# keeps its order by leaf and its domains. A scan output's successor is found
-# through the buffers and hold buffers on the way to an SI pin, a lockup
-# latch or a scan_out port. Each new register takes its scan enable from the
-# net of the register it follows.
+# Walk the chains from scan_in, through buffers, hold buffers and lockup
+# latches, to learn each register's chain and each chain's length
 proc scan_next {net} {
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
@@ -478,12 +447,6 @@ proc scan_next {net} {
   }
   return {}
 }
-proc scan_register {next} {
-  while {[lindex $next 0] eq "buffer"} {
-    set next [lindex $next 2]
-  }
-  return [expr {[lindex $next 0] eq "flop" ? [[lindex $next 1] getInst] : ""}]
-}
 
 # The pin to move onto a new register's output: the first one on the way when
 # the buffers after it serve the scan path alone, else the successor's own pin,
@@ -497,46 +460,183 @@ proc scan_exit {next} {
   }
   return [expr {$exclusive ? $first : [lindex $next 1]}]
 }
-set by_leaf {}
-dict for {flop leaf} $leaf_of {
-  dict lappend by_leaf $leaf $flop
+proc scan_end {next} {
+  while {[lindex $next 0] eq "buffer"} {
+    set next [lindex $next 2]
+  }
+  return $next
 }
-set stitched 0
-dict for {leaf flops} $by_leaf {
-  set net [lindex [dict get $leaves $leaf] 0]
-  set anchor ""
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || [dict exists $is_new $inst]} continue
-    set next [scan_next [[$inst findITerm QN] getNet]]
-    if {![llength $next]} continue
-    set after [scan_register $next]
-    if {$after eq "" || [[$after findITerm CLK] getNet] ne $net} {
-      set anchor $inst
-      break
+
+set chain_of {}
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set net [port_net "scan_in\[$chain\]"]
+  set length 0
+  while {1} {
+    set next [scan_end [scan_next $net]]
+    lassign $next kind object
+    if {$kind eq "port" || $kind eq ""} break
+    set inst [$object getInst]
+    if {$kind eq "flop"} {
+      dict set chain_of $inst $chain
+      incr length
+      set net [[$inst findITerm QN] getNet]
+    } else {
+      set net [[$inst findITerm Q] getNet]
+    }
+    if {$length > 100000} {
+      utl::error FLW 919 "eco1: chain $chain does not end"
     }
   }
-  if {$anchor eq ""} {
-    utl::error FLW 913 "eco1: no scan anchor on leaf $leaf"
+  if {$kind ne "port"} {
+    utl::error FLW 920 "eco1: chain $chain ends without reaching scan_out"
   }
-  set exit [scan_exit [scan_next [[$anchor findITerm QN] getNet]]]
-  set previous [[$anchor findITerm QN] getNet]
-  set enable [[$anchor findITerm SE] getNet]
+  lappend lengths $length
+}
+set total [expr [join $lengths +] + [llength $new_flops]]
+set longest [expr {($total + $scan_chains - 1) / $scan_chains}]
+report_line "eco1: chains of [join $lengths { }] registers; with the new ones each may hold $longest"
+
+# Clock each new register from a leaf of its own clock near it (one of the
+# eight nearest within 60 um), and stitch it after a register of that leaf,
+# so that its chain keeps its order by leaf and its domains. Of those leaves,
+# take the one whose chain has the most room left, then the nearest, so that
+# the chains stay within one register of each other. The clk_ring registers
+# come first, since few leaves can take them.
+set reach_leaf [expr {60 * $dbu}]
+set anchors {}
+dict for {name leaf} $leaves {
+  lassign $leaf net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![dict exists $chain_of $inst]} continue
+    dict lappend anchors $name $inst
+  }
+}
+set order [concat [lmap flop $new_flops {expr {[dict get $clock_of $flop] eq "ring_clk" ? $flop : [continue]}}] \
+  [lmap flop $new_flops {expr {[dict get $clock_of $flop] eq "mem_clk" ? $flop : [continue]}}]]
+set leaf_of {}
+set after {}
+set chain_starts {}
+foreach flop $order {
+  set root [dict get $clock_of $flop]
+  lassign [cell_centre $flop] fx fy
+  set near {}
+  dict for {name leaf} $leaves {
+    lassign $leaf net leaf_root sinks xy
+    if {$leaf_root ne $root || $sinks >= 24 || ![dict exists $anchors $name]} continue
+    lassign $xy x y
+    set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+    if {$distance <= $reach_leaf} {
+      lappend near [list $distance $name]
+    }
+  }
+  set best {}
+  foreach candidate [lrange [lsort -real -index 0 $near] 0 7] {
+    lassign $candidate distance name
+    foreach anchor [dict get $anchors $name] {
+      set chain [dict get $chain_of $anchor]
+      set room [expr {$longest - [lindex $lengths $chain]}]
+      set key [list $room [expr {-$distance}]]
+      if {$best eq {} || [lindex $key 0] > [lindex $best 0 0] ||
+          ([lindex $key 0] == [lindex $best 0 0] && [lindex $key 1] > [lindex $best 0 1])} {
+        set best [list $key $name $anchor $chain]
+      }
+    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 912 "eco1: no leaf of $root within 60 um of [$flop getName]"
+  }
+  lassign $best key name anchor chain
+  if {[lindex $key 0] <= 0 && $root eq "ring_clk"} {
+    # Start a chain with room instead, ahead of a lockup latch into its
+    # clk_mem registers, as scan_stitch.tcl puts one where domains meet
+    set chain ""
+    foreach index [dict keys $chain_starts] {
+      if {$longest - [lindex $lengths $index] > 0} {
+        set chain $index
+      }
+    }
+    if {$chain eq ""} {
+      set most -1
+      for {set index 0} {$index < $scan_chains} {incr index} {
+        set room [expr {$longest - [lindex $lengths $index]}]
+        if {$room > $most && ![dict exists $chain_starts $index]} {
+          set most $room
+          set chain $index
+        }
+      }
+    }
+    dict lappend chain_starts $chain $flop
+    set anchor ""
+  } else {
+    dict lappend after $anchor $flop
+  }
+  [$flop findITerm CLK] connect [lindex [dict get $leaves $name] 0]
+  lassign [dict get $leaves $name] net leaf_root sinks xy
+  dict set leaves $name [list $net $leaf_root [expr {$sinks + 1}] $xy]
+  dict set leaf_of $flop $name
+  lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
+  report_line [format "eco1 clock: %s on %s (%s), %d registers; scan chain %d after %s" [$flop getName] \
+    $name $root [expr {$sinks + 1}] $chain [expr {$anchor eq "" ? "scan_in" : [$anchor getName]}]]
+}
+
+# Put each run of new registers between its anchor and the anchor's successor.
+# Each new register takes its scan enable from the net of its anchor.
+proc stitch {previous enable flops exit} {
   foreach flop $flops {
     [$flop findITerm SI] connect $previous
     [$flop findITerm SE] connect $enable
     set previous [[$flop findITerm QN] getNet]
     if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_[regsub -all {[^A-Za-z0-9_]} [$flop getName] _]_qn"]
+      set previous [odb::dbNet_create [ord::get_db_block] "scan_[regsub -all {[^A-Za-z0-9_]} [$flop getName] _]_qn"]
       [$flop findITerm QN] connect $previous
     }
-    incr stitched
   }
   $exit disconnect
   $exit connect $previous
-  report_line "eco1 scan: [llength $flops] registers after [$anchor getName] on $leaf"
 }
-report_line "eco1: $stitched new registers stitched into the scan chains"
+dict for {anchor flops} $after {
+  stitch [[$anchor findITerm QN] getNet] [[$anchor findITerm SE] getNet] $flops \
+    [scan_exit [scan_next [[$anchor findITerm QN] getNet]]]
+}
+
+# A run of clk_ring registers at the start of a chain reaches its clk_mem
+# registers through a lockup latch clocked by the last of them. The run starts
+# after the scan_in port's own buffer.
+set lockups 0
+dict for {chain flops} $chain_starts {
+  set entry [port_net "scan_in\[$chain\]"]
+  set start [scan_next $entry]
+  if {[lindex $start 0] eq "buffer"} {
+    set buffer [[lindex $start 1] getInst]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set entry [$iterm getNet]
+      }
+    }
+    set start [scan_next $entry]
+  }
+  set first [scan_end $start]
+  if {[lindex $first 0] ne "flop"} {
+    utl::error FLW 921 "eco1: chain $chain does not start on a register"
+  }
+  set exit [scan_exit $start]
+  set latch [odb::dbInst_create $block [$db findMaster $kit_lockup_latch] scan_lockup_eco1_$chain]
+  set latch_out [odb::dbNet_create $block scan_lockup_eco1_${chain}_q]
+  [$latch findITerm Q] connect $latch_out
+  [$latch findITerm CLK] connect [[[lindex $flops end] findITerm CLK] getNet]
+  $exit disconnect
+  $exit connect $latch_out
+  stitch $entry [[[[lindex $first 1] getInst] findITerm SE] getNet] $flops [$latch findITerm D]
+  $latch setLocation {*}[cell_centre [lindex $flops end]]
+  $latch setPlacementStatus PLACED
+  lappend new_cells $latch
+  dict set is_new $latch 1
+  incr lockups
+}
+report_line "eco1: [llength $new_flops] new registers stitched into the scan chains, now of\
+ [join $lengths { }] registers, with $lockups new lockup latches"
 
 # Legalize the new cells alone, every other cell locked where it stands, with
 # two sites free beside each, as the hold ECO does (hold_eco.tcl). The padding

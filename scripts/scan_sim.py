@@ -117,7 +117,7 @@ def kind_of(master):
     return None
 
 
-def trace_chains(instances):
+def trace_chains(instances, spread):
     """Follow each chain from scan_in to scan_out through buffers, inverters and latches."""
     loads = {}
     for name, (master, pins) in instances.items():
@@ -184,14 +184,14 @@ def trace_chains(instances):
                 raise ScanError(f"{where}: {target} has no output connection")
         chains.append({"flops": flops, "latches": latches, "inverted": parity})
 
-    # Every scan flop must sit on exactly one chain, and the lengths differ by one at most
+    # Every scan flop must sit on exactly one chain, and the lengths differ by the spread at most
     scan_flops = [name for name, (master, _) in instances.items() if kind_of(master) == "flop"]
     left_out = [name for name in scan_flops if name not in on_chain]
     if left_out:
         raise ScanError(f"{len(left_out)} scan flops are on no chain, for example {left_out[0]}")
     lengths = [len(chain["flops"]) for chain in chains]
-    if max(lengths) - min(lengths) > 1:
-        raise ScanError(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than one")
+    if max(lengths) - min(lengths) > spread:
+        raise ScanError(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than {spread}")
     return chains
 
 
@@ -226,6 +226,8 @@ def main():
     parser.add_argument("--break-chain", type=int, metavar="CHAIN", choices=range(CHAINS),
                         help="simulate a copy of the netlist in which one flop of CHAIN is "
                         "skipped, against the chains traced in the database")
+    parser.add_argument("--spread", type=int, default=1,
+                        help="how far the chain lengths may differ (1 for a stitched release)")
     parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator",
                         help="Icarus keeps four states but takes about twice as long")
     arguments = parser.parse_args()
@@ -247,7 +249,7 @@ def main():
     instances = read_netlist(netlist)
     masters = {master for master, _ in instances.values()}
     say(f"{len(instances)} instances of {len(masters)} masters, tracing {CHAINS} chains")
-    chains = trace_chains(instances)
+    chains = trace_chains(instances, arguments.spread)
     for index, chain in enumerate(chains):
         say(f"chain {index:2d}: {len(chain['flops'])} flops, "
             f"{len(chain['latches'])} lockup latches, "
