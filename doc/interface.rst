@@ -438,7 +438,7 @@ Uncorrectable tag words
 An uncorrectable word is read twice before the block acts on it, because a transient error on
 the channel link makes a good word read as uncorrectable (`Read retry`_). A poisoned read is the
 tag-word read that decides a request and whose word is uncorrectable, or a read whose word
-decodes, after any correction, to state 3. A set is poisoned from the poisoned read that returns
+decodes, after any correction, to state 3. A set is poisoned from the deciding read that returns
 an uncorrectable tag word for it until its scrub. The record is kept in HBM itself. After the uncorrectable read the
 block writes the poison marker to the set: a tag-word write (``ch_cmd_wr_line`` at 0) of the payload with state 3 and
 every other bit 0, which is 64'h0C00_0000_000C_0000 with its check byte. A later read that
@@ -518,6 +518,9 @@ under the same arbitration and credit rules as any read. The second read always 
    * - uncorrectable
      - uncorrectable
      - a poisoned read, served as in the table above (RSP_POISON or a dropped WB, and the marker write)
+   * - uncorrectable
+     - the marker
+     - a poisoned read, served as in the table above with nothing written (a link error on the first read of a set that was poisoned already)
    * - the marker
      - none
      - a poisoned read; the marker is a correct word and is not read again
