@@ -8,12 +8,13 @@ odb = "build/eco1/lionfish_dcc/final.odb"
 gds = "build/eco1/lionfish_dcc/final.gds"
 
 # Release 1.2's final database, as make rebuilds it, is the start. The ECO adds
-# cells and moves none, and its 55 registers join leaves of the clock tree.
+# cells and moves none, and its 55 registers and its lockup latches join leaves
+# of the clock tree.
 [frozen]
 start = "build/lionfish_dcc/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_tracker.retried*", "mem_retry_valid*", "u_ring.u_status.retry_count*", "u_ring.status_data*4[5-9]*", "u_ring.status_data*5[0-2]*", "u_ring.u_node.mirror_retry_count*"]
-reason = "the ECO's 55 registers (30 retry flags, the retry pulse, RETRY_COUNT, its 8 snapshot bits and its 8 mirror bits) are new sinks of ungated clk_mem and clk_ring leaves"
+except = ["u_tracker.retried*", "mem_retry_valid*", "u_ring.u_status.retry_count*", "u_ring.status_data*4[5-9]*", "u_ring.status_data*5[0-2]*", "u_ring.u_node.mirror_retry_count*", "scan_lockup_eco1_*"]
+reason = "the ECO's 55 registers (30 retry flags, the retry pulse, RETRY_COUNT, its 8 snapshot bits and its 8 mirror bits) are new sinks of ungated clk_mem and clk_ring leaves, and so is each lockup latch that takes clk_ring registers at the start of a chain into its clk_mem registers"
 
 # Bounds from the patch's estimate. The ECO's logic maps to 417 cells and 2
 # lockup latches (eco/eco1_synth.tcl), and its placed repair added 39 to 43
