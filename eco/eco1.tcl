@@ -202,15 +202,17 @@ proc feed_nets {} {
   }
   return $nets
 }
+# A net's wire as the database encodes it, one opcode and datum a step
 proc wire_shapes {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return {}
   }
-  return [lsort [lmap shape [$wire getShapes] {
-    set box [$shape getBox]
-    list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }]]
+  set encoding {}
+  for {set index 0} {$index < [$wire count]} {incr index} {
+    lappend encoding [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $encoding
 }
 set feeds [feed_nets]
 set feed_before {}

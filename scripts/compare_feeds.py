@@ -1,19 +1,18 @@
-"""Clock feed wires of two databases, compared net by net."""
+"""Clock feed wires of two databases, compared net by net from their encodings."""
 
 import argparse
-import collections
 import sys
 
 
 def read(path):
-    nets = collections.defaultdict(list)
+    nets = {}
     with open(path) as stream:
         for line in stream:
-            name, _, shape = line.strip().partition(" ")
-            if not name or not shape:
-                raise SystemExit(f"compare feeds: unreadable line in {path}: {line!r}")
-            nets[name].append(shape)
-    return {name: sorted(shapes) for name, shapes in nets.items()}
+            name, _, encoding = line.strip().partition(" ")
+            if not name or not encoding or name in nets:
+                raise SystemExit(f"compare feeds: unreadable line in {path}: {line[:80]!r}")
+            nets[name] = encoding
+    return nets
 
 
 def main():

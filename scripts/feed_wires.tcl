@@ -1,4 +1,4 @@
-# Wires of the clock feeds, one line a shape
+# Wires of the clock feeds, one line a net as the database encodes it
 
 source $::env(FLOW_DIR)/lib/kit.tcl
 source $::env(FLOW_DIR)/$::env(BLOCK)/setup.tcl
@@ -25,10 +25,11 @@ foreach inst [$block getInsts] {
       puts $out "[$net getName] none"
       continue
     }
-    foreach shape [$wire getShapes] {
-      set box [$shape getBox]
-      puts $out [list [$net getName] [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set encoding {}
+    for {set index 0} {$index < [$wire count]} {incr index} {
+      lappend encoding [$wire getOpcode $index] [$wire getData $index]
     }
+    puts $out "[$net getName] $encoding"
   }
 }
 close $out
