@@ -729,39 +729,21 @@ dict for {name old} $before {
   }
 }
 
-# Take the wires off every net of a new cell, and off the signal nets of the
-# cells in its row within 0.5 um of it, whose pin access the new cell may
-# change, but never off a clock feed
-set rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE"} {
-    dict lappend rows [[$inst getBBox] yMin] $inst
-  }
-}
-set reach [expr {round(0.5 * $dbu)}]
+# Take the wires off every net of a new cell. The two free sites beside each
+# new cell keep its neighbours' pin access, so their nets keep their wires:
+# with the signal nets of the cells within 0.5 um taken off too, as the hold
+# ECO does, 1,734 nets were routed again and the first pass of the detailed
+# route left 8,790 violations on release 1.2's routed database.
 set feed_names {}
 foreach net $feeds {
   dict set feed_names [$net getName] 1
 }
 set rerouted {}
-set beside 0
 foreach inst $all_new {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set rerouted [$net getName] $net
-    }
-  }
-  set box [$inst getBBox]
-  foreach near [dict get $rows [$box yMin]] {
-    set other [$near getBBox]
-    if {[dict exists $is_new $near] || [$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach} continue
-    incr beside
-    foreach iterm [$near getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $feed_names [$net getName]]} {
-        dict set rerouted [$net getName] $net
-      }
     }
   }
 }
@@ -774,7 +756,7 @@ foreach net [dict values $rerouted] {
   }
 }
 global_route -end_incremental
-report_line "eco1: [dict size $rerouted] nets routed again, of [llength $all_new] new cells and $beside cells beside them"
+report_line "eco1: [dict size $rerouted] nets of [llength $all_new] new cells routed again"
 write_db $out_dir/eco1.pre_route.odb
 
 # Route in detail
