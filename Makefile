@@ -49,8 +49,14 @@ endef
 $(BUILD)/synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) $(FLOW)/lib/synth.tcl $(LIBRARY),$(EARLY_SETTINGS) $(BLOCK) $(shell yosys -V))
 
+# ABC's line editor echoes each command that yosys pipes to it. With TERM unset
+# or dumb it scrolls a line of 79 columns or more sideways, and yosys then misses
+# the end of the ABC script and waits for good (run ci-stall). Give ABC a dumb
+# terminal 4096 columns wide, whatever the caller's TERM and build path.
+SYNTH_ENV := TMPDIR=$(CURDIR)/$(BUILD)/tmp TERM=dumb COLUMNS=4096
+
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
-	$(call run,synth,TMPDIR=$(CURDIR)/$(BUILD)/tmp yosys -q -l $(BUILD)/synth.log -c $(FLOW)/lib/synth.tcl)
+	$(call run,synth,$(SYNTH_ENV) yosys -q -l $(BUILD)/synth.log -c $(FLOW)/lib/synth.tcl)
 	@grep -E "cells$$|Chip area" $(BUILD)/synth_stat.txt | sed 's/^ */synth: /'
 
 synth: $(BUILD)/synth.v
