@@ -42,7 +42,9 @@ endef
 # Run a stage, keeping its log and showing its summary
 define run
 	@echo "flow: $(1)"
-	@$(2) > $(BUILD)/$(1).log 2>&1 || { tail -40 $(BUILD)/$(1).log; echo "flow: $(1) failed, see $(BUILD)/$(1).log"; exit 1; }
+	@$(2) > $(BUILD)/$(1).log 2>&1 || { status=$$?; tail -40 $(BUILD)/$(1).log; \
+	  test $$status -ne 124 || echo "flow: $(1) ran past its time limit and was stopped"; \
+	  echo "flow: $(1) failed, see $(BUILD)/$(1).log"; exit 1; }
 endef
 
 # synthesis
@@ -55,8 +57,11 @@ $(BUILD)/synth.stamp: FORCE
 # terminal 4096 columns wide, whatever the caller's TERM and build path.
 SYNTH_ENV := TMPDIR=$(CURDIR)/$(BUILD)/tmp TERM=dumb COLUMNS=4096
 
+# Stop synthesis after SYNTH_TIME_LIMIT seconds when it is set (CI sets it)
+SYNTH_TIMEOUT = $(if $(SYNTH_TIME_LIMIT),timeout --kill-after=30 $(SYNTH_TIME_LIMIT))
+
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
-	$(call run,synth,$(SYNTH_ENV) yosys -q -l $(BUILD)/synth.log -c $(FLOW)/lib/synth.tcl)
+	$(call run,synth,$(SYNTH_ENV) $(SYNTH_TIMEOUT) yosys -q -l $(BUILD)/synth.log -c $(FLOW)/lib/synth.tcl)
 	@grep -E "cells$$|Chip area" $(BUILD)/synth_stat.txt | sed 's/^ */synth: /'
 
 synth: $(BUILD)/synth.v

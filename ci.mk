@@ -18,6 +18,10 @@ ci-function:
 ci-early: $(BUILD)/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/global_place.odb --out $(CI_DIR)/early
 
+# Fail a synthesis that hangs after 20 minutes (about 1 minute is normal) rather
+# than hold the run until CI's own limit
+ci-flow ci-early: SYNTH_TIME_LIMIT ?= 1200
+
 # Run every step, even after a failure, and close with one count line
 ci:
 	@mkdir -p $(CI_DIR)
