@@ -253,3 +253,5 @@ Records of the runs that decided something:
   route left feed nets of the wide rule open and signal wires at minimum spacing beside them
 - ``release-11.rst``: the clock feeds at double spacing, through the whole sign-off (SIGNOFF
   PASS, every project check passed): insertion delay 341.5 ps and skew 45.2 ps routed at SS
+- ``ci-stall.rst``: the synthesis hang in a CI run without ``TERM``, its cause in ABC's line
+  editor, the fixed terminal setting and the time-out of synthesis in CI

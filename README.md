@@ -31,11 +31,12 @@ DRT-1231 at a pin that the ECO did not touch (releases 5 to 7 and 10, not in rel
 cause not found, and a retry session routes it again; in an ECO route the router neither kept
 the spacing beside wires of a non-default rule nor, at times, their connection (run
 release-10), so the hold ECO takes the feeds' rule off, a feed that an ECO routes again keeps
-only the default spacing, and an extraction after each hold session looks for open nets. One
-CI run started with a stripped environment (`env -i`, only the path, HOME and the kit's
-variables) stalled in synthesis, with yosys and yosys-abc waiting on each other for 57 minutes;
-the same commit passed `.ci/run` with the normal environment and an empty HOME. The cause was
-not looked into.
+only the default spacing, and an extraction after each hold session looks for open nets.
+
+A CI run started with a stripped environment (`env -i`) once hung in synthesis for 57 minutes.
+Without TERM, ABC's line editor cut the echo of the script command once the build path was long
+enough, and yosys waited on ABC for good. Synthesis now runs with a fixed terminal setting, and
+CI fails a synthesis that runs past 20 minutes (`runs/ci-stall.rst`).
 
 **RTL freeze.** The RTL of commit 475e193 is frozen from run release-2 on. An RTL change now
 needs a reason from a report, a review or a failing test.
