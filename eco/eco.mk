@@ -22,7 +22,8 @@ $(ECO1_BUILD)/synth.stamp: eco1-src FORCE
 
 $(ECO1_BUILD)/synth.v: $(ECO1_BUILD)/synth.stamp
 	@echo "flow: eco1 synth"
-	@OUT_DIR=$(CURDIR)/$(ECO1_BUILD) RTL_FILES="$(ECO1_RTL)" TMPDIR=$(CURDIR)/$(ECO1_BUILD)/tmp \
+	@mkdir -p $(ECO1_BUILD)/tmp
+	@OUT_DIR=$(CURDIR)/$(ECO1_BUILD) RTL_FILES="$(ECO1_RTL)" TMPDIR=$(CURDIR)/$(ECO1_BUILD)/tmp TERM=dumb COLUMNS=4096 \
 	  yosys -q -l $(ECO1_BUILD)/synth.log -c $(FLOW)/lib/synth.tcl > $(ECO1_BUILD)/synth.out 2>&1 \
 	  || { tail -20 $(ECO1_BUILD)/synth.out; exit 1; }
 	@grep -E "cells$$|Chip area" $(ECO1_BUILD)/synth_stat.txt | sed 's/^ */eco1 synth: /'
@@ -38,7 +39,7 @@ $(ECO1_BUILD)/eco1.stamp: $(BUILD)/final.odb FORCE
 $(ECO1_BUILD)/route.odb: $(ECO1_BUILD)/eco1.stamp
 	@echo "flow: eco1 logic"
 	@mkdir -p $(ECO1_BUILD)/delta
-	@ECO1_DIR=$(ECO1_BUILD)/delta ECO1_DELTA=eco/eco1_delta.sv RELEASE_DIR=$(BUILD) \
+	@ECO1_DIR=$(ECO1_BUILD)/delta ECO1_DELTA=eco/eco1_delta.sv RELEASE_DIR=$(BUILD) TERM=dumb COLUMNS=4096 \
 	  yosys -q -l $(ECO1_BUILD)/delta/synth.log -c eco/eco1_synth.tcl > $(ECO1_BUILD)/delta/synth.out 2>&1 \
 	  || { tail -20 $(ECO1_BUILD)/delta/synth.out; exit 1; }
 	@grep -E "cells$$" $(ECO1_BUILD)/delta/eco1_delta_stat.txt | sed 's/^ */eco1 logic: /'
