@@ -18,6 +18,7 @@ eco1-src:
 
 # The patched RTL's synthesis, which equivalence compares the ECO's layout with
 $(ECO1_BUILD)/synth.stamp: eco1-src FORCE
+	@mkdir -p $(ECO1_BUILD)/tmp
 	$(call stamp,$(ECO1_RTL) $(FLOW)/lib/synth.tcl $(LIBRARY),$(EARLY_SETTINGS) $(BLOCK) $(shell yosys -V))
 
 $(ECO1_BUILD)/synth.v: $(ECO1_BUILD)/synth.stamp
@@ -33,6 +34,7 @@ eco1-synth: $(ECO1_BUILD)/synth.v
 # The ECO's own logic, mapped with the release's library, and patched into the
 # release's final database, placed and routed with every old cell where it stands
 $(ECO1_BUILD)/eco1.stamp: $(BUILD)/final.odb FORCE
+	@mkdir -p $(ECO1_BUILD)/tmp
 	$(call stamp,$(BUILD)/final.odb eco/eco1_delta.sv eco/eco1_synth.tcl eco/eco1.tcl $(SDC) $(SCHEDULE) \
 	  $(FLOW)/lib/schedule.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version) $(shell yosys -V))
 
