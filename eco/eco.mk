@@ -46,7 +46,8 @@ $(ECO1_BUILD)/route.odb: $(ECO1_BUILD)/eco1.stamp
 	  || { tail -20 $(ECO1_BUILD)/delta/synth.out; exit 1; }
 	@grep -E "cells$$" $(ECO1_BUILD)/delta/eco1_delta_stat.txt | sed 's/^ */eco1 logic: /'
 	@echo "flow: eco1 patch, place and route"
-	@OUT_DIR=$(CURDIR)/$(ECO1_BUILD) ECO1_START=$(BUILD)/final.odb ECO1_DELTA_NETLIST=$(ECO1_BUILD)/delta/eco1_delta.v \
+	@OUT_DIR=$(CURDIR)/$(ECO1_BUILD) SCHEDULE=$(SCHEDULE) ECO1_START=$(BUILD)/final.odb \
+	  ECO1_DELTA_NETLIST=$(ECO1_BUILD)/delta/eco1_delta.v \
 	  ECO1_OUTPUT=$@ ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) eco/eco1.tcl > $(ECO1_BUILD)/eco1.log 2>&1 \
 	  || { tail -40 $(ECO1_BUILD)/eco1.log; echo "flow: eco1 failed, see $(ECO1_BUILD)/eco1.log"; exit 1; }
 	@grep -v "^eco1 \(clock\|scan\):" $(ECO1_BUILD)/eco1.report.txt
