@@ -8,9 +8,10 @@ BENCH_THREADS ?= 4
 BENCH_RTL := rtl/lf_pkg.sv $(filter-out rtl/lf_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard models/*.sv)
 BENCH_TB := tb/lf_ref_model.sv tb/lf_tb_env.sv tb/lionfish_dcc_tb.sv
 BENCH_PERIOD := +period_ns=1.25
+BENCH_DESIGN ?= design.json
 
-# Take the runs from design.json, one line of plusargs each
-bench_runs = $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+# Take the runs from the design file, one line of plusargs each
+bench_runs = $(PYTHON) -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))'
 
 .PHONY: bench bench-build bench-one bench-seeds
 
