@@ -82,3 +82,18 @@ feed-wires:
 	DATABASE=$(RELEASE_BUILD)/final.odb FEED_WIRES=$(BUILD)/feeds.start.txt $(OPENROAD) scripts/feed_wires.tcl
 	DATABASE=$(BUILD)/final.odb FEED_WIRES=$(BUILD)/feeds.final.txt $(OPENROAD) scripts/feed_wires.tcl
 	$(PYTHON) scripts/compare_feeds.py $(BUILD)/feeds.start.txt $(BUILD)/feeds.final.txt
+
+ECO1_BENCH_BUILD := build/eco1/bench
+ECO1_BENCH_VARS = BENCH_BUILD=$(ECO1_BENCH_BUILD) BENCH_DESIGN=eco/design.json \
+  BENCH_RTL="$(ECO1_RTL) $(addprefix $(ECO1_SRC)/,$(wildcard models/*.sv))" \
+  BENCH_TB="$(addprefix $(ECO1_SRC)/tb/,lf_ref_model.sv lf_tb_env.sv lionfish_dcc_tb.sv)"
+
+.PHONY: eco1-bench eco1-bench-one
+
+# Run the bench runs of eco/design.json on the patched sources
+eco1-bench: eco1-src
+	$(MAKE) -f tests/bench.mk bench $(ECO1_BENCH_VARS)
+
+# Run one test of the patched bench, for example make eco1-bench-one ARGS="+test=retry_wb +trace"
+eco1-bench-one: eco1-src
+	$(MAKE) -f tests/bench.mk bench-one $(ECO1_BENCH_VARS)
