@@ -232,9 +232,12 @@ them, and then reading the RTL only to confirm a finding.
      - After a transient channel error, the marker replaces a good tag word, and once the set is
        scrubbed a dirty line of the set is lost without any requester being told.
      - serious
-     - The specification states that a scrub discards every line of the set and that software
-       treats them as lost. A retry of the read before writing the marker is not built.
-     - none; still open as a weakness
+     - Release 1.3 (ECO 1) reads an uncorrectable tag word again before it writes the marker
+       (interface specification, Read retry). Release 1.2 has no retry: there the scrub discards
+       every line of the set and software treats them as lost.
+     - pipeline model with the retry (``make model``); bench ``retry_transient``,
+       ``retry_persistent``, ``retry_wb``, ``retry_stream``, ``retry_same_set``,
+       ``retry_scrub`` and ``retry_reset`` on the patched RTL; run release-13 (ECO 1)
    * - RR-4
      - Clocking the SRAMs 70 ps early costs the paths into their inputs the same time, and the
        ``vbuf`` drain search into the address pins had no slack at placement.
@@ -279,3 +282,60 @@ them, and then reading the RTL only to confirm a finding.
      - minor
      - Software repeats any scrub whose completion it did not see before a ``rst_mem_n``.
      - none (a rule for software)
+
+ECO 1 review
+------------
+
+The plan for ECO 1 (the read retry of RR-3) was reviewed by reading alone, against the
+requirements, the interface specification and this plan as they stood in release 1.2, before
+the patch was written. Its fixes are in the specification and in the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1-1
+     - An entry whose first read is uncorrectable asks for no action, so the fresh-pass release
+       frees it at the end of the decision cycle. Its read is never sent again and the
+       requester hangs, or another set takes the entry and gets this set's beat. A WB with its
+       data in ``wbuf`` and RSP_WB_GO gone loses the owner's data with no marker and no UE.
+     - serious
+     - The beat is dropped before C1 (``c1_valid`` and ``c1_select`` are not loaded), so no
+       decision, pass or release sees it. The drop sets the entry's retry flag and clears
+       ``issued``, and the entry keeps its ``dep`` row.
+     - pipeline model (no release before the deciding read; a beat only for a live entry
+       waiting for it); bench ``retry_stream`` and ``retry_wb``
+   * - E1-2
+     - The first uncorrectable read still counts as a poisoned read, so UE and UE_SET name a
+       set that the retry then reads correctly, and software scrubs a healthy set.
+     - serious
+     - A poisoned read is the read that decides. Only it sets UE and UE_SET. First reads count
+       in RETRY_COUNT (ring address 0x09).
+     - bench ``retry_transient`` (UE 0, RETRY_COUNT 1)
+   * - E1-3
+     - A copy of the fan-in cones of the changed registers duplicates the allocation compare and
+       the read arbiter, 1,500 to 2,500 cells in the tracker centre.
+     - serious
+     - The ECO adds its own logic only (``eco/eco1_delta.sv``, 417 cells mapped): one AND gate
+       ahead of each changed D pin, the retry decision, the flags and the counter, proved by
+       equivalence with the patched RTL's synthesis.
+     - run release-13: cells added against the goal, sign-off ``equiv``
+   * - E1-4
+     - The ECO's detailed route takes the feeds' double spacing off, and one rerouted feed cost
+       8.1 ps of the 8.5 ps left under the insertion limit (run release-10).
+     - serious
+     - The ECO never takes the wires off a feed net and counts the feeds that the router moved;
+       ``make feed-wires`` compares every feed's wires with release 1.2's.
+     - run release-13: feed wires and the skew report before and after
+   * - E1-5
+     - Most tracker registers sit behind per-entry clock gates. A retry flag on the allocation
+       gate's leaf never records a retry, and on the decision gate's leaf the clear is lost.
+     - serious
+     - Each new register goes on a leaf of its own clock as the patched netlist gives it, an
+       ungated ``clk_mem`` or ``clk_ring`` leaf in no schedule group, with at most 24 registers.
+     - sign-off ``equiv`` (clocks); bench ``retry_persistent``

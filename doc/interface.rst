@@ -545,15 +545,20 @@ write of a hit, or the marker write after an uncorrectable word, at ``ch_cmd`` i
 
 Exception: a tag word that a retry replaces (`Read retry`_) decides nothing, so the 5-cycle bound
 is counted from the tag word that decides, the second one. Counted from the first tag word, the
-decision of a retried request comes after the second read's round trip: 5 cycles to the read
-command (C0, the arbiter's grant and the candidate register), the 24-cycle read latency and the
-4 cycles above, 33 cycles in all with the read slot free. The block can't tell a link error from
+decision of a retried request comes after the second read's round trip. With the read slot free,
+the retry read is at ``ch_cmd`` in cycle 4 (C0 in cycle 1, the arbiter's grant in cycle 2, the
+candidate register in cycle 3), its tag word at ``ch_rd`` in cycle 28 and the decision at the
+mesh port in cycle 32. The block can't tell a link error from
 a stored one without reading again, and deciding on the first read would overwrite a good
 directory record with the marker.
 
-A retry holds its entry for one more read round trip, about 28 cycles, and takes one more read
-slot. In a stream of hits at one line a cycle each retry therefore delays the stream by about one
-cycle, as measured by the bench test ``retry_stream``.
+A retry holds its entry for one more read round trip and takes one more read slot. In a stream
+of hits at one line a cycle, the request allocated in the cycle of the retry read can't read at
+once, and from then on each request reads through the read arbiter, two cycles after its
+allocation, because a request reads at once only when no older entry waits to read. Each entry
+is then held 32 cycles, and the 30 entries carry 30/32 = 0.94 lines a cycle until the stream
+pauses for two cycles. This misses the rate of one line a cycle that a stream of hits needs,
+and it is listed as a miss of release 1.3 (``signoff/pending``, ``eco1_stream_rate``).
 
 An entry is held from the request until its snoops are answered, its victim and its response
 have been accepted on ``msh_vic`` and ``msh_rsp``, and a pass has taken its tag-word write, which
@@ -597,11 +602,11 @@ Ordering and races
    * - WB_DATA before or after the tag word returns
      - either order gives the same result
    * - a later request to the set of an entry whose first read was uncorrectable
-     - it waits behind that entry as behind any earlier entry of the set, and reads the set only after the entry is released, so it finds the marker if the second read was uncorrectable and the entry's own tag-word write otherwise
+     - it waits behind that entry as behind any earlier entry of the set, and reads the set only after the entry is released, so it finds the word as the second read left it: the marker after an uncorrectable or a marker read, otherwise the entry's tag-word write, or the word as it was where the entry wrote none (a stale WB)
    * - a request to another set while an entry waits for its second read
      - served as usual; the retry read takes one read slot like any read
    * - a scrub of a set while an entry of the set waits for its second read
-     - the scrub waits behind that entry, and writes after the entry's marker write if the second read was uncorrectable, or after its tag-word write otherwise
+     - the scrub waits behind that entry as behind any earlier entry of the set, so it writes after every write that the second read's outcome makes (the marker, the tag-word write, or a miss's line write after WB_FILL)
    * - ``rst_mem_n`` while an entry waits for its second read
      - the reset clears the entry and its retry, and the channel controller drops the outstanding read with its link state, so nothing is written to the set and no response is sent; the set stays as HBM holds it, and a request after the reset starts with a first read
 

@@ -162,8 +162,9 @@ of STATUS read 0. UE_SET keeps the first poisoned set until a later poisoned rea
 so CLEAR does not change it. A CLEAR in the same ``clk_mem`` cycle as an error report clears first and then records the report. Setting
 COMMAND bits 0 and 1 together scrubs and clears in one transfer.
 
-RETRY_COUNT is cleared by CLEAR and by ``rst_mem_n``, and a CLEAR in the cycle of a retry
-leaves it at 1, as CE_COUNT does. Unlike UE_SET_LO, UE_SET_HI and CE_COUNT, a read of
+RETRY_COUNT is cleared by CLEAR and by ``rst_mem_n``. It counts each ``mem_retry_valid`` pulse,
+and a CLEAR taken in the cycle of a pulse leaves it at 1, as CE_COUNT does. It travels in the
+same status snapshot as CE_COUNT, so the bound below for an error report holds for it too. Unlike UE_SET_LO, UE_SET_HI and CE_COUNT, a read of
 RETRY_COUNT is never refused, and while MEM_RESET is 1 it reads 0. Release 1.2 has no
 RETRY_COUNT, and address 0x09 reads 0 there.
 
@@ -202,7 +203,7 @@ at 100 MHz.
    * - command transfer open, from the data word of the write
      - at most 10 ``clk_ring`` cycles
      - 8 cycles, including one access
-   * - a ``clk_mem`` error report reaching STATUS, UE_SET, CE_COUNT and RETRY_COUNT
+   * - a ``clk_mem`` error report reaching STATUS, UE_SET and CE_COUNT
      - at most 10 ``clk_ring`` cycles
      - 8 cycles, including one access
    * - CHANNEL and COMMAND writes accepted again after a reset
