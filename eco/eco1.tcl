@@ -598,9 +598,25 @@ proc stitch {previous enable flops exit} {
   $exit disconnect
   $exit connect $previous
 }
+# The run goes in just ahead of the successor's scan pin, on the net that fed
+# it, so that the buffers after the anchor stay where they are: a port
+# register's scan path leaves through a buffer of its own (hold_keep.tcl), and
+# a new register on the port's net made the hold ECO split that net again
+# under a name that was taken. Only a run that ends a chain goes ahead of the
+# scan_out port's own buffer.
+proc insertion {next} {
+  set final [scan_end $next]
+  if {[lindex $final 0] eq "port"} {
+    return [list "" [scan_exit $next]]
+  }
+  return [list [[lindex $final 1] getNet] [lindex $final 1]]
+}
 dict for {anchor flops} $after {
-  stitch [[$anchor findITerm QN] getNet] [[$anchor findITerm SE] getNet] $flops \
-    [scan_exit [scan_next [[$anchor findITerm QN] getNet]]]
+  lassign [insertion [scan_next [[$anchor findITerm QN] getNet]]] entry exit
+  if {$entry eq ""} {
+    set entry [[$anchor findITerm QN] getNet]
+  }
+  stitch $entry [[$anchor findITerm SE] getNet] $flops $exit
 }
 
 # A run of clk_ring registers at the start of a chain reaches its clk_mem
@@ -623,7 +639,10 @@ dict for {chain flops} $chain_starts {
   if {[lindex $first 0] ne "flop"} {
     utl::error FLW 921 "eco1: chain $chain does not start on a register"
   }
-  set exit [scan_exit $start]
+  lassign [insertion $start] into exit
+  if {$into ne ""} {
+    set entry $into
+  }
   set latch [odb::dbInst_create $block [$db findMaster $kit_lockup_latch] scan_lockup_eco1_$chain]
   set latch_out [odb::dbNet_create $block scan_lockup_eco1_${chain}_q]
   [$latch findITerm Q] connect $latch_out
