@@ -110,6 +110,16 @@ Overflow and DRC stay empty until routing is run.
      - 0 (router); routing check clean
      - 65,851
      - 9,953.0
+   * - release-12
+     - 921f591, clean clone, every stage built (release 1.2 rebuilt)
+     - synthesis to views, whole sign-off (SIGNOFF PASS, 29 checks; the project's 7 checks pass)
+     - +4.8 (sign-off, SS)
+     - 0.0
+     - +4.0 (sign-off, FF)
+     - 0
+     - 0 (router); routing check clean
+     - 63,296
+     - 9,889.7
    * - release-11
      - release-7's tree database, flow 5fa28db (feeds at double spacing)
      - route, SLVT ECO, hold ECO, final, GDS, views, whole sign-off (SIGNOFF PASS, 28 checks;
@@ -253,5 +263,8 @@ Records of the runs that decided something:
   route left feed nets of the wide rule open and signal wires at minimum spacing beside them
 - ``release-11.rst``: the clock feeds at double spacing, through the whole sign-off (SIGNOFF
   PASS, every project check passed): insertion delay 341.5 ps and skew 45.2 ps routed at SS
+- ``release-12.rst``: release 1.2 rebuilt whole from a clean clone by one ``make signoff``
+  (SIGNOFF PASS, every project check passed, every figure equal to release-11's), and its
+  release verdict
 - ``ci-stall.rst``: the synthesis hang in a CI run without ``TERM``, its cause in ABC's line
   editor, the fixed terminal setting and the time-out of synthesis in CI
