@@ -339,3 +339,53 @@ the patch was written. Its fixes are in the specification and in the ECO.
      - Each new register goes on a leaf of its own clock as the patched netlist gives it, an
        ungated ``clk_mem`` or ``clk_ring`` leaf in no schedule group, with at most 24 registers.
      - sign-off ``equiv`` (clocks); bench ``retry_persistent``
+
+Once the patch was written, it was read against the specification in one more independent pass,
+by reading and with an abstract cycle model of allocation and read issue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1-6
+     - The patched RTL ran against release 1.2's testbench, whose ``poison`` and ``mem_reset``
+       tests expect the first uncorrectable read to poison the set.
+     - serious
+     - The ECO's testbench patch (``eco/eco1_tb.patch``) gives the reference model the retry
+       and RETRY_COUNT, adapts ``poison`` and adds the seven retry tests.
+     - bench on the patched RTL (``make eco1-bench``); CI step ``ci-eco1``
+   * - E1-7
+     - In a stream of hits at one line a cycle, a retry read takes a read slot, the request
+       allocated then reads through the arbiter, and every later one too, because a request
+       reads at allocation only when no older entry waits. Each entry is held 32 cycles, and
+       the stream runs at 30/32 until it pauses for two cycles. Release 1.2 does the same after a
+       request that waits for its set.
+     - moderate
+     - None in ECO 1. Reading at allocation whenever the candidate register is empty ends it,
+       but that changes the allocation loop and needs its set compare, which this patch does not
+       reach. The specification states the rate, and it is listed as a miss
+       (``eco1_stream_rate``).
+     - ``make eco1-stream-rate`` (fails: 0.937 after the retries stop); bench ``retry_stream``
+       prints the rates
+   * - E1-8
+     - The specification put a retried decision at 33 cycles after its first tag word; the
+       patch gives 32.
+     - minor
+     - The specification gives cycle 32 with the read slot free.
+     - bench (``bench_retry_latency`` 32)
+   * - E1-9
+     - The ordering table said a later request finds "the entry's own tag-word write", which
+       a marker read, a stale WB or a miss does not make.
+     - minor
+     - The rows name what the second read leaves.
+     - bench ``retry_same_set``, ``retry_scrub``
+   * - E1-10
+     - The design review still said that the retry was not built.
+     - minor
+     - RR-3 names the ECO, and this section holds its review.
+     - this table
