@@ -97,3 +97,29 @@ eco1-bench: eco1-src
 # Run one test of the patched bench, for example make eco1-bench-one ARGS="+test=retry_wb +trace"
 eco1-bench-one: eco1-src
 	$(MAKE) -f tests/bench.mk bench-one $(ECO1_BENCH_VARS)
+
+# Check the hit stream's rate with retries: retry_stream after its retries stop, and the
+# workload with link errors, each at 0.995 lines a cycle. Release 1.3 misses this rate
+# (eco1_stream_rate), so these runs stay out of eco/design.json, because a failing run in
+# the sign-off bench would stop its coverage, mutant and gate-level checks.
+ECO1_RATE_RUNS := "+test=retry_stream +check_stream_rate +verilator+rand+reset+2 +verilator+seed+14" \
+  "+test=workload +link_errors +verilator+rand+reset+2 +verilator+seed+1"
+
+.PHONY: eco1-stream-rate
+eco1-stream-rate: eco1-src
+	$(MAKE) -f tests/bench.mk bench-build $(ECO1_BENCH_VARS)
+	@passed=0; failed=0; \
+	for args in $(ECO1_RATE_RUNS); do \
+	  name=$$(echo "$$args" | sed 's/ +verilator.*//; s/^+//; s/ +/,/g'); \
+	  log=$(ECO1_BENCH_BUILD)/rate-$$(echo "$$name" | tr '=,+' '-_-').log; \
+	  echo "eco1 stream rate: running $$name"; \
+	  $(ECO1_BENCH_BUILD)/lionfish_dcc_tb $$args +period_ns=1.25 +verilator+quiet > $$log 2>&1; \
+	  grep -E '^FIGURE (stream|line|update|served)_rate' $$log | sed 's/^FIGURE /eco1 stream rate:   /'; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); echo "eco1 stream rate: $$name passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "eco1 stream rate: $$name failed: $$(grep -m1 '^BENCH FAIL' $$log || tail -n 1 $$log)"; \
+	  fi; \
+	done; \
+	echo "eco1 stream rate: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
