@@ -67,7 +67,7 @@ eco1-views: $(ECO1_BUILD)/route.odb eco1-synth
 
 # Sign-off of the ECO, and the project's checks on its database
 ECO1_CONFIG := signoff/$(BLOCK)_eco1.toml
-ECO1_CHECKS := scan-sim four-state check-cells skew-report ir-columns check-views feed-wires
+ECO1_CHECKS := scan-sim four-state check-cells skew-report ir-columns check-views feed-wires eco1-stream-rate
 # The ECO's registers join the chains at their own leaves, and the chains
 # under the tracker take most of them, so the chain lengths may differ by 16
 ECO1_CHECK_VARS := BUILD=$(ECO1_BUILD) SIGNOFF_OUT=build/signoff/$(BLOCK)_eco1 RTL_FILES="$(ECO1_RTL)" \
