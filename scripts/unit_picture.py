@@ -48,6 +48,8 @@ parser.add_argument("png_path")
 parser.add_argument("--small", action="store_true")
 parser.add_argument("--rtl", default="rtl")
 parser.add_argument("--top", default="lionfish_dcc")
+parser.add_argument("--new-since", metavar="DEF",
+                    help="an earlier DEF: the cells that it lacks are drawn on top, enlarged, in black")
 arguments = parser.parse_args()
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + \
@@ -313,8 +315,30 @@ scale = (pixel_width - west - east) / (die[2] - die[0])
 pixel = 1 / scale
 tick = int(8 * pixel)
 
-# Draw every placed cell as a box on the layer of its unit
+# Find the cells that an earlier database lacks
+new_cells = set()
+if arguments.new_since:
+    print("unit_picture: reading", arguments.new_since)
+    earlier = set()
+    with open(arguments.new_since) as handle:
+        in_components = False
+        for text in handle:
+            if text.startswith("COMPONENTS"):
+                in_components = True
+            elif text.startswith("END COMPONENTS"):
+                break
+            elif in_components and text.lstrip().startswith("- "):
+                earlier.add(text.split()[1])
+    new_cells = {name for name, master in masters.items() if name not in earlier and drawn(name, master)}
+    print("unit_picture: %d cells are new since %s" % (len(new_cells), arguments.new_since))
+
+# Draw every placed cell as a box on the layer of its unit, faintly when the
+# new cells are shown over them
 light_share = 0.0 if arguments.small else 0.55
+if new_cells:
+    light_share = 0.8
+    UNITS = [(label, blend(colour, 0.6), instances) for label, colour, instances in UNITS]
+    ADDED_COLOUR = blend(ADDED_COLOUR, 0.5)
 added_layer = add_layer(300, ADDED_COLOUR)
 unit_layers = [(add_layer(310 + 2 * unit, blend(colour, light_share)), add_layer(311 + 2 * unit, colour))
                for unit, (label, colour, instances) in enumerate(UNITS)]
@@ -332,6 +356,13 @@ for instance in top.each_inst():
         top.shapes(added_layer).insert(instance.bbox())
     else:
         top.shapes(unit_layers[unit_of[name]][name in by_name]).insert(instance.bbox())
+
+# Draw each new cell 0.6 um larger on every side, so that one cell shows
+new_layer = add_layer(345, 0x000000)
+grow = int(0.6 / layout.dbu)
+for instance in top.each_inst():
+    if instance.property("name") in new_cells:
+        top.shapes(new_layer).insert(instance.bbox().enlarged(grow, grow))
 
 # Lay the top straps of the grid over the cells as thin pale lines
 if arguments.small:
@@ -412,6 +443,8 @@ entries = [(unit_layers[unit][1], label if arguments.small else
 grey = "added by the flow" + (", or of no unit" if untraced else "")
 entries.append((added_layer, grey if arguments.small else "%s (%d)" % (grey, len(flow_cells) + untraced)))
 entries.append((sram_layer, "SRAM macro"))
+if new_cells:
+    entries.append((new_layer, "new since the earlier database (%d), drawn larger" % len(new_cells)))
 columns = 3
 left = die[0] - (west - 10) * pixel
 column_width = (pixel_width - 20) * pixel / columns
