@@ -499,12 +499,14 @@ set total [expr [join $lengths +] + [llength $new_flops]]
 set longest [expr {($total + $scan_chains - 1) / $scan_chains}]
 report_line "eco1: chains of [join $lengths { }] registers; with the new ones each may hold $longest"
 
-# Clock each new register from a leaf of its own clock near it (one of the
-# eight nearest within 60 um), and stitch it after a register of that leaf,
-# so that its chain keeps its order by leaf and its domains. Of those leaves,
-# take the one whose chain has the most room left, then the nearest, so that
-# the chains stay within one register of each other. The clk_ring registers
-# come first, since few leaves can take them.
+# Clock each new register from the nearest leaf of its own clock (within
+# 60 um), and stitch it after a register of that leaf, so that its chain keeps
+# its order by leaf and its domains. Of that leaf's registers, take one in the
+# chain with the most room left. Taking the leaf whose chain had the most room
+# first put new registers up to 60 um from their leaf's buffer, and the
+# routed insertion delay rose to 361.8 ps with 100.5 ps of clock slew (run
+# release-13). The clk_ring registers come first, since few leaves can take
+# them.
 set reach_leaf [expr {60 * $dbu}]
 set anchors {}
 dict for {name leaf} $leaves {
@@ -539,7 +541,7 @@ foreach flop $order {
     foreach anchor [dict get $anchors $name] {
       set chain [dict get $chain_of $anchor]
       set room [expr {$longest - [lindex $lengths $chain]}]
-      set key [list $room [expr {-$distance}]]
+      set key [list [expr {-$distance}] $room]
       if {$best eq {} || [lindex $key 0] > [lindex $best 0 0] ||
           ([lindex $key 0] == [lindex $best 0 0] && [lindex $key 1] > [lindex $best 0 1])} {
         set best [list $key $name $anchor $chain]
