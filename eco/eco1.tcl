@@ -552,7 +552,7 @@ foreach flop $order {
     utl::error FLW 912 "eco1: no leaf of $root within 60 um of [$flop getName]"
   }
   lassign $best key name anchor chain
-  if {[lindex $key 0] <= 0 && $root eq "ring_clk"} {
+  if {[lindex $key 1] <= 0 && $root eq "ring_clk"} {
     # Start a chain with room instead, ahead of a lockup latch into its
     # clk_mem registers, as scan_stitch.tcl puts one where domains meet
     set chain ""
