@@ -328,7 +328,7 @@ if arguments.new_since:
             elif text.startswith("END COMPONENTS"):
                 break
             elif in_components and text.lstrip().startswith("- "):
-                earlier.add(text.split()[1])
+                earlier.add(text.split()[1].replace("\\", ""))
     new_cells = {name for name, master in masters.items() if name not in earlier and drawn(name, master)}
     print("unit_picture: %d cells are new since %s" % (len(new_cells), arguments.new_since))
 
