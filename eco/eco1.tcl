@@ -47,6 +47,24 @@ proc port_net {name} {
   return [$bterm getNet]
 }
 
+# An input port's signal after the port's own buffer, so that no new load
+# stands on the port's net. Run release-13 read rst_ring_n from the port's net,
+# and sign-off found the port meeting logic with no buffer.
+proc port_signal {name} {
+  set net [port_net $name]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          return [$out getNet]
+        }
+      }
+    }
+  }
+  utl::error FLW 922 "eco1: port $name has no buffer of its own"
+}
+
 # Read the mapped ECO logic: its ports, and its cells with their connections
 proc read_delta {path} {
   set ports {}
@@ -80,9 +98,9 @@ lassign [read_delta $::env(ECO1_DELTA_NETLIST)] delta_ports delta_cells
 # Nets of release 1.2 that the ECO logic reads. A register's D pin carries its
 # next state, and its QN pin the inverse of its state.
 set taps {}
-dict set taps rst_mem_pin_n [port_net rst_mem_n]
-dict set taps rst_ring_pin_n [port_net rst_ring_n]
-dict set taps scan_mode [port_net scan_mode]
+dict set taps rst_mem_pin_n [port_signal rst_mem_n]
+dict set taps rst_ring_pin_n [port_signal rst_ring_n]
+dict set taps scan_mode [port_signal scan_mode]
 dict set taps mem_sync_qn [pin_net {u_mem_reset_sync.stage_last$_DFFSR_PNN_} QN]
 dict set taps ring_sync_qn [pin_net {u_ring_reset_sync.stage_last$_DFFSR_PNN_} QN]
 dict set taps uncorrectable [pin_net {c1_uncorrectable$_DFF_P_} D]

@@ -13,7 +13,7 @@ gds = "build/eco1/lionfish_dcc/final.gds"
 [frozen]
 start = "build/lionfish_dcc/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_tracker.retried*", "mem_retry_valid*", "u_ring.u_status.retry_count*", "u_ring.status_data*4[5-9]*", "u_ring.status_data*5[0-2]*", "u_ring.u_node.mirror_retry_count*", "scan_lockup_eco1_*"]
+except = ["u_tracker.retried*", "mem_retry_valid*", "u_ring.u_status.retry_count*", "u_ring.status_data[45]$_DFF_P_", "u_ring.status_data[46]$_DFF_P_", "u_ring.status_data[47]$_DFF_P_", "u_ring.status_data[48]$_DFF_P_", "u_ring.status_data[49]$_DFF_P_", "u_ring.status_data[50]$_DFF_P_", "u_ring.status_data[51]$_DFF_P_", "u_ring.status_data[52]$_DFF_P_", "u_ring.u_node.mirror_retry_count*", "scan_lockup_eco1_*"]
 reason = "the ECO's 55 registers (30 retry flags, the retry pulse, RETRY_COUNT, its 8 snapshot bits and its 8 mirror bits) are new sinks of ungated clk_mem and clk_ring leaves, and so is each lockup latch that takes clk_ring registers at the start of a chain into its clk_mem registers"
 
 # Bounds from the patch's estimate. The ECO's logic maps to 417 cells and 2
