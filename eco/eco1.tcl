@@ -47,14 +47,14 @@ proc port_net {name} {
   return [$bterm getNet]
 }
 
-# An input port's signal after the port's own buffer, so that no new load
-# stands on the port's net. Run release-13 read rst_ring_n from the port's net,
+# An input port's signal after the port's own buffer (a hold buffer on the
+# resets), so that no new load stands on the port's net. Run release-13 read rst_ring_n from the port's net,
 # and sign-off found the port meeting logic with no buffer.
 proc port_signal {name} {
   set net [port_net $name]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           return [$out getNet]
