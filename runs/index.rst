@@ -110,6 +110,17 @@ Overflow and DRC stay empty until routing is run.
      - 0 (router); routing check clean
      - 65,851
      - 9,953.0
+   * - release-13
+     - release-12's final database, ECO 1 at 69184e9 to c8b4ed4
+     - ECO patch, place, route, SLVT ECO, hold ECO, fill, views, sign-off (SIGNOFF FAIL: frozen,
+       clocks, electrical, goals, record, and the function checks on stale patched sources)
+     - +3.7 (flow, SS, final)
+     - 0.0
+     - +4.2 (flow, FF, final)
+     - 0
+     - 0 (router); routing check clean
+     - 63,837
+     - 9,954.5
    * - release-12
      - 921f591, clean clone, every stage built (release 1.2 rebuilt)
      - synthesis to views, whole sign-off (SIGNOFF PASS, 29 checks; the project's 7 checks pass)
@@ -266,5 +277,7 @@ Records of the runs that decided something:
 - ``release-12.rst``: release 1.2 rebuilt whole from a clean clone by one ``make signoff``
   (SIGNOFF PASS, every project check passed, every figure equal to release-11's), and its
   release verdict
+- ``release-13.rst``: ECO 1 (the read retry) on release 1.2's final database: the patch, its
+  equivalence, the long clock wires of its first leaf choice, the moved feeds and its sign-off
 - ``ci-stall.rst``: the synthesis hang in a CI run without ``TERM``, its cause in ABC's line
   editor, the fixed terminal setting and the time-out of synthesis in CI

@@ -67,4 +67,11 @@ committed files, and signed off.
 Release verdict
 ---------------
 
-RELEASE_VERDICT
+``signoff run signoff/lionfish_dcc.toml --release`` ran once on the same database, with its own
+output folder (``excerpts/release-12-release-verdict.txt``). Its verdict is SIGNOFF PASS, with
+29 checks passed and the same five not applicable. The release bars allow nothing open, and no
+check of the command is open: the two rows of ``signoff/pending`` that release 1.2 leaves,
+``dr1_miss_rate`` and ``cell_count``, are the project's own keys, figures of the specification
+that the command does not measure, so its release verdict does not see them. They stay unmet:
+a stream of misses runs at 0.832 lines a cycle against the design review's 1.0, and the block
+has 63,296 standard cells against the estimate of about 48,000.

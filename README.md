@@ -82,6 +82,38 @@ modes, the skew schedule report and the hold-buffer area figure (`doc/integratio
 They are build products, made by `make views` from a clean checkout, and none is committed.
 `make check-views` compared its models and abstract with the block (pass in run release-11).
 Release 1.1 (run release-7) is superseded; it missed the insertion delay and one offset.
+The sign-off command's release verdict (`signoff run --release`) on run release-12's database is
+SIGNOFF PASS. The two rows that stay in `signoff/pending` are the project's own figures, which
+the command does not judge, so that verdict does not cover them (`runs/release-12.rst`).
+
+## Release 1.3
+
+Release 1.3 is ECO 1 on release 1.2's routed database: an uncorrectable tag word read as a
+set's first read decides nothing and is read once more, and only the second read poisons the
+set, so a transient error on the channel link no longer writes the poison marker over a good
+directory record (interface specification, Read retry; design review RR-3 and E1-1 to E1-10).
+Every first read that is retried counts in RETRY_COUNT at ring address 0x09, and only the
+deciding read sets UE and UE_SET. The status snapshot grows to 53 bits. A retried request
+decides 32 cycles after its first tag word, an exception to the 5-cycle bound, which still
+holds from the deciding read. One retry in a saturated stream of hits leaves the stream at
+0.937 lines a cycle until the requests pause (`eco1_stream_rate`, listed as a miss).
+
+Release 1.3 is **not signed off**. Run release-13 (`runs/release-13.rst`) patched release-12's
+final database with 417 cells of its own logic, 55 of them registers, placed every new cell with
+every old one locked, routed the patch with no violation, and met setup (+3.7 ps at SS) and
+hold (+4.2 ps at FF) in the flow; sign-off `equiv` proved it against the patched RTL. It missed:
+the routed insertion delay (361.8 ps against 350, 100.5 ps of clock slew), because new registers
+took leaves up to 60 um away; five of the 133 clock feeds, which the detailed route moved (design
+review E1-4); one cell moved by the hold ECO's sizing; and `rst_ring_n`, which met the ECO's
+logic without a buffer. The ECO now takes the nearest leaf and reads the ports after their
+buffers, and run release-14 with those fixes had not finished when this was written. Its frozen
+figures were 541 cells added, none removed, 1 moved, 82 resized and 1,636 nets routed again.
+The misses stand in `signoff/pending`.
+
+Release 1.2 stays as it is: `make` rebuilds its database exactly from the frozen RTL and the
+release's flow, and `make signoff` signs off both releases. The RTL and testbench changes are
+patches in `eco/`, which `make eco1-src` applies to a copy in `build/eco1/src`, and the ECO's
+sign-off configuration is `signoff/lionfish_dcc_eco1.toml`, with the same locked limits.
 
 ## Documents
 
