@@ -135,7 +135,8 @@ read from `$FLOW_HOME/platforms/asap7`.
 
     make ci
 
-runs what CI runs: the unit and smoke tests, `signoff run --only lock,design,bench,mutants,coverage`,
+runs what CI runs: the unit and smoke tests, `signoff run --only lock,design,bench,mutants,coverage`
+on release 1.2 and on ECO 1's patched RTL and testbench,
 the flow through global placement with its floorplan and scan checks, and `signoff run --early`
 on the placed database. It ends with a count of passed and failed steps.
 
@@ -146,7 +147,11 @@ script, `make scan-sim` (a shift through all 16 chains of the routed netlist), `
 hold-buffer area), `make skew-report` (the skew schedule report for the top-level owner),
 `make ir-columns` (the sign-off command's static IR drop split by SRAM column) and
 `make check-views` (Liberty arcs and the abstract against the block itself).
-It takes hours and runs outside CI. Its stages are synthesis, floorplan, placement, the
+It then builds ECO 1 on that database (`make eco1-views`: the ECO's logic, patch, place and
+route, then the release's timing, hold, fill and view stages), runs the sign-off command on
+`signoff/lionfish_dcc_eco1.toml` and the same checks on the ECO's database, with `make
+feed-wires` (the clock feeds' wires against release 1.2's) and `make eco1-stream-rate` (the
+listed stream-rate miss) added. It takes hours and runs outside CI. Its stages are synthesis, floorplan, placement, the
 clock tree (with clock gate copies, the scan chains ordered by clock leaf, and hold repair in
 each mode), routing (with a hold repair on global-route parasitics before the detailed route),
 a timing ECO that swaps cells to SLVT in place, a hold ECO on the routed database (slew
