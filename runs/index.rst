@@ -110,6 +110,17 @@ Overflow and DRC stay empty until routing is run.
      - 0 (router); routing check clean
      - 65,851
      - 9,953.0
+   * - release-14
+     - release-12's final database, ECO 1 at d4d7406 (nearest leaf, ports after buffers)
+     - ECO patch to views; sign-off of frozen, goals, equiv, structure, crossings only (FAIL:
+       frozen placement, one cell moved; goals)
+     - -1.3 (flow, SS, final)
+     - -1.3
+     - +4.4 (flow, FF, final)
+     - 0
+     - 0 (router)
+     - 63,848
+     -
    * - release-13
      - release-12's final database, ECO 1 at 69184e9 to c8b4ed4
      - ECO patch, place, route, SLVT ECO, hold ECO, fill, views, sign-off (SIGNOFF FAIL: frozen,
@@ -277,7 +288,8 @@ Records of the runs that decided something:
 - ``release-12.rst``: release 1.2 rebuilt whole from a clean clone by one ``make signoff``
   (SIGNOFF PASS, every project check passed, every figure equal to release-11's), and its
   release verdict
-- ``release-13.rst``: ECO 1 (the read retry) on release 1.2's final database: the patch, its
-  equivalence, the long clock wires of its first leaf choice, the moved feeds and its sign-off
+- ``release-13.rst``: ECO 1 (the read retry) on release 1.2's final database in runs release-13
+  and release-14: the patch, its equivalence, the long clock wires of the first leaf choice, the
+  moved feeds, the sign-off of release-13 and the partial sign-off of release-14
 - ``ci-stall.rst``: the synthesis hang in a CI run without ``TERM``, its cause in ABC's line
   editor, the fixed terminal setting and the time-out of synthesis in CI

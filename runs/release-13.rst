@@ -1,5 +1,5 @@
-Run release-13: ECO 1, the read retry, on release 1.2
-====================================================
+Runs release-13 and release-14: ECO 1, the read retry, on release 1.2
+====================================================================
 
 Release 1.3 reads an uncorrectable tag word again before it writes the poison marker (design
 review RR-3, interface specification, Read retry). The RTL change is ``eco/eco1_rtl.patch``, the
@@ -128,9 +128,69 @@ crossings, structure and placement) and these failed:
   20, with release 1.2's five survivors).
 - record: ``runs/signoff.csv`` has no row for the ECO yet.
 
-Run release-14 took the fixes (nearest leaf, ports after their buffers). Its first start stopped
-at once, since the reset ports' own buffers are hold buffers, and its second was routing the
-patch (648 nets of 472 new cells, chains of 802 to 823 registers) when this record was written.
+Run release-14
+--------------
+
+Run release-14 took the fixes, at commit d4d7406 in a third clone on the same release build
+folder: each new register on the nearest leaf of its clock, the ports read after their own
+buffers (hold buffers on the two resets, as its first start found when it stopped at once), and
+the snapshot registers named in the except list::
+
+    eco1: 55 new registers stitched into the scan chains, now of 806 803 803 803 808 823 805 814
+          812 802 802 802 802 802 802 802 registers, with 2 new lockup latches
+    eco1: 53 buffers added by repair_design on those nets
+    eco1: 648 nets of 472 new cells routed again
+    eco1: detailed route 0 violations, 687 s
+    eco1: 3 clock feed nets routed again {clk_mem_region6_hub_net, clock_region12_delay_1_net,
+          clock_region20_delay_1_net}
+    eco func: 55 cells swapped to another threshold, no cell moved
+    eco func after slow: setup WNS 0.9 ps, TNS 0.0 ps, hold WNS 15.0 ps, TNS 0.0 ps
+    hold eco func: 42 cells added, 2 resized, 296 nets of them and 80 cells beside them routed again
+    hold eco shift: 38 cells added, 0 resized, 223 nets of them and 62 cells beside them routed again
+    final slow setup WNS: -1.3 ps, TNS: -1.3 ps, hold WNS: 14.9 ps, TNS: 0.0 ps
+    final fast setup WNS: 153.5 ps, TNS: 0.0 ps, hold WNS: 4.4 ps, TNS: 0.0 ps
+
+The clock came close to release 1.2's (``excerpts/release-14-routed-skew.txt``)::
+
+    corner    sinks  mean ps  skew ps  insertion ps  max slew ps
+    slow      12068    321.3     52.7         352.3         65.8
+    fast      12068    223.3     50.1         253.2         57.0
+    MISS insertion delay 352.3 ps at slow exceeds 350 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (release-12)
+     - release-13
+     - release-14
+   * - setup at SS, final report
+     - +4.8 ps
+     - +3.7 ps
+     - -1.3 ps
+   * - insertion delay, skew, clock slew at SS
+     - 341.5, 45.2, 41.0 ps
+     - 361.8, 62.2, 100.5 ps
+     - 352.3, 52.7, 65.8 ps
+   * - feeds routed again, at the end
+     - 0
+     - 5
+     - 4 (one more by the hold ECO's route)
+   * - standard cells, SLVT share, hold-buffer share
+     - 63,296, 4.09%, 4.22%
+     - 63,837, 4.20%, 4.25%
+     - 63,848, 4.17%, 4.25%
+   * - cells added, removed, moved, resized, nets routed again
+     - 
+     - 541, 0, 1, 82, 1,636
+     - 552, 0, 1, 56, 1,566
+
+Release-14 still misses the insertion delay by 2.3 ps and setup at SS by 1.3 ps, four feeds
+moved (make feed-wires), and the hold ECO again sized ``_66256_`` up, moving it one site, because
+setup stood under the ECO's 5 ps margin. Only part of its sign-off was run before this landing
+(``excerpts/release-14-partial-signoff.txt``): equiv, structure and crossings pass; frozen keeps
+the clock tree but fails placement on that one cell; goals fail on cells moved 1. Holding the
+feeds as fixed wires, and setup repair that moves nothing, are the next work.
 
 What was not done
 -----------------

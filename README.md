@@ -106,9 +106,11 @@ the routed insertion delay (361.8 ps against 350, 100.5 ps of clock slew), becau
 took leaves up to 60 um away; five of the 133 clock feeds, which the detailed route moved (design
 review E1-4); one cell moved by the hold ECO's sizing; and `rst_ring_n`, which met the ECO's
 logic without a buffer. The ECO now takes the nearest leaf and reads the ports after their
-buffers, and run release-14 with those fixes had not finished when this was written. Its frozen
-figures were 541 cells added, none removed, 1 moved, 82 resized and 1,636 nets routed again.
-The misses stand in `signoff/pending`.
+buffers. Run release-14 with those fixes came to 352.3 ps of insertion delay and 65.8 ps of
+clock slew, but missed setup at SS by 1.3 ps, moved four feeds, and its hold ECO again moved one
+cell by sizing it up; equiv, structure and crossings passed, and the rest of its sign-off was
+not run before this landing. Its frozen figures: 552 cells added, none removed, 1 moved, 56
+resized and 1,566 nets routed again. The misses stand in `signoff/pending`.
 
 Release 1.2 stays as it is: `make` rebuilds its database exactly from the frozen RTL and the
 release's flow, and `make signoff` signs off both releases. The RTL and testbench changes are
