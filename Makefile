@@ -183,8 +183,11 @@ eco: $(BUILD)/eco.odb
 # hold ECO on the routed database, functional mode then shift mode, each
 # extracted in one session and repaired and routed again in another
 .PHONY: hold
+# An ECO may run the sessions through a script of its own (eco/eco1_hold.tcl)
+HOLD_ECO_SCRIPT ?= $(FLOW)/lib/hold_eco.tcl
+HOLD_ECO_INPUTS ?=
 $(BUILD)/hold.stamp: $(BUILD)/eco.odb FORCE
-	$(call stamp,$(BUILD)/eco.odb $(SDC) $(SHIFT_SDC) $(FLOW)/lib/hold_eco.tcl $(FLOW)/lib/hold_keep.tcl \
+	$(call stamp,$(BUILD)/eco.odb $(SDC) $(SHIFT_SDC) $(FLOW)/lib/hold_eco.tcl $(FLOW)/lib/hold_keep.tcl $(HOLD_ECO_INPUTS) \
 	  $(LIBRARY) $(SETTINGS),$(shell openroad -version))
 
 # If a hold ECO session itself stops, say so in the report and let the routed
@@ -199,7 +202,7 @@ eco_stopped = { echo "hold eco $(1): the session stopped, $(2) goes on unchanged
 # nets taken off too (hold_eco.tcl). Arguments: mode, SDC, input, SPEF, output.
 hold_session = rm -f $(BUILD)/hold_$(1).blocked $(BUILD)/hold_$(1).open; \
   ECO_SDC=$(2) ECO_INPUT=$(3) ECO_SPEF=$(4) ECO_OUTPUT=$(5) ROUTE_THREADS=$(ROUTE_THREADS) \
-    $(OPENROAD) $(FLOW)/lib/hold_eco.tcl > $(BUILD)/hold_$(1).session.log 2>&1; code=$$?; \
+    $(OPENROAD) $(HOLD_ECO_SCRIPT) > $(BUILD)/hold_$(1).session.log 2>&1; code=$$?; \
   cat $(BUILD)/hold_$(1).session.log; retry=0; \
   while { [ $$code = 3 ] || [ $$code = 4 ]; } && [ $$retry -lt 3 ]; do retry=$$((retry + 1)); \
     if [ $$code = 4 ]; then \
@@ -207,7 +210,7 @@ hold_session = rm -f $(BUILD)/hold_$(1).blocked $(BUILD)/hold_$(1).open; \
       grep -q . $(BUILD)/hold_$(1).open || { echo "hold eco $(1): DRT-0206 named no net"; break; }; \
     fi; \
     ECO_RETRY=$$retry ECO_SDC=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(5) ROUTE_THREADS=$(ROUTE_THREADS) \
-      $(OPENROAD) $(FLOW)/lib/hold_eco.tcl > $(BUILD)/hold_$(1).session.log 2>&1; code=$$?; \
+      $(OPENROAD) $(HOLD_ECO_SCRIPT) > $(BUILD)/hold_$(1).session.log 2>&1; code=$$?; \
     cat $(BUILD)/hold_$(1).session.log; done; \
   [ $$code = 0 ] || $(call eco_stopped,$(1),$(3),$(5))
 
@@ -216,7 +219,7 @@ hold_session = rm -f $(BUILD)/hold_$(1).blocked $(BUILD)/hold_$(1).open; \
 # again (hold_eco.tcl); the step fails if one is still open after them.
 # Arguments: mode, SDC, output.
 hold_repair = for round in 1 2 3 4; do \
-    ECO_INPUT=$(3) ECO_EXTRACT=$(BUILD)/hold_$(1).check.spef $(OPENROAD) $(FLOW)/lib/hold_eco.tcl \
+    ECO_INPUT=$(3) ECO_EXTRACT=$(BUILD)/hold_$(1).check.spef $(OPENROAD) $(HOLD_ECO_SCRIPT) \
       > $(BUILD)/hold_$(1).check.log 2>&1 || { cat $(BUILD)/hold_$(1).check.log; exit 1; }; \
     $(PYTHON) scripts/check_opens.py $(BUILD)/hold_$(1).check.spef --nets-out $(BUILD)/hold_$(1).open \
       | tee -a $(BUILD)/hold.report.txt; code=$$?; \
@@ -224,17 +227,17 @@ hold_repair = for round in 1 2 3 4; do \
     [ $$code = 1 ] && [ $$round -lt 4 ] || exit 1; \
     mv $(3) $(BUILD)/hold_$(1).unrepaired.odb; \
     ECO_REPAIR=$$round ECO_SDC=$(2) ECO_INPUT=$(BUILD)/hold_$(1).unrepaired.odb ECO_OUTPUT=$(3) \
-      ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW)/lib/hold_eco.tcl || exit 1; \
+      ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) $(HOLD_ECO_SCRIPT) || exit 1; \
   done
 
 $(BUILD)/hold.odb: $(BUILD)/hold.stamp
 	@rm -f $(BUILD)/hold.report.txt
 	$(call run,hold_func_extract,ECO_INPUT=$(BUILD)/eco.odb ECO_EXTRACT=$(BUILD)/hold_func.spef \
-	  $(OPENROAD) $(FLOW)/lib/hold_eco.tcl)
+	  $(OPENROAD) $(HOLD_ECO_SCRIPT))
 	$(call run,hold_func,($(call hold_session,func,$(SDC),$(BUILD)/eco.odb,$(BUILD)/hold_func.spef,$(BUILD)/hold_func.odb)))
 	$(call run,hold_func_opens,($(call hold_repair,func,$(SDC),$(BUILD)/hold_func.odb)))
 	$(call run,hold_shift_extract,ECO_INPUT=$(BUILD)/hold_func.odb ECO_EXTRACT=$(BUILD)/hold_shift.spef \
-	  $(OPENROAD) $(FLOW)/lib/hold_eco.tcl)
+	  $(OPENROAD) $(HOLD_ECO_SCRIPT))
 	$(call run,hold_shift,($(call hold_session,shift,$(SHIFT_SDC),$(BUILD)/hold_func.odb,$(BUILD)/hold_shift.spef,$@)))
 	$(call run,hold_shift_opens,($(call hold_repair,shift,$(SHIFT_SDC),$@)))
 	@cat $(BUILD)/hold.report.txt

@@ -35,7 +35,7 @@ eco1-synth: $(ECO1_BUILD)/synth.v
 # release's final database, placed and routed with every old cell where it stands
 $(ECO1_BUILD)/eco1.stamp: $(BUILD)/final.odb FORCE
 	@mkdir -p $(ECO1_BUILD)/tmp
-	$(call stamp,$(BUILD)/final.odb eco/eco1_delta.sv eco/eco1_synth.tcl eco/eco1.tcl $(SDC) $(SCHEDULE) \
+	$(call stamp,$(BUILD)/final.odb eco/eco1_delta.sv eco/eco1_synth.tcl eco/eco1.tcl eco/feeds.tcl $(SDC) $(SCHEDULE) \
 	  $(FLOW)/lib/schedule.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version) $(shell yosys -V))
 
 $(ECO1_BUILD)/route.odb: $(ECO1_BUILD)/eco1.stamp
@@ -57,8 +57,16 @@ eco1-route: $(ECO1_BUILD)/route.odb
 # Repair timing on the patched database with the release's stages: threshold
 # swaps, then hold buffers. Then put back the release's fill where it still
 # fits, and finish with the release's fill, views and reports.
+# The hold ECO holds the clock feeds' wires while it routes
+$(ECO1_BUILD)/hold.stamp $(ECO1_BUILD)/hold.odb: HOLD_ECO_SCRIPT := eco/eco1_hold.tcl
+$(ECO1_BUILD)/hold.stamp $(ECO1_BUILD)/hold.odb: HOLD_ECO_INPUTS := eco/eco1_hold.tcl eco/feeds.tcl
+
 eco1-views: $(ECO1_BUILD)/route.odb eco1-synth
 	$(MAKE) --no-print-directory BUILD=$(ECO1_BUILD) -o $(ECO1_BUILD)/route.odb $(ECO1_BUILD)/hold.odb
+	@echo "flow: eco1 skew report before fill"
+	-$(MAKE) --no-print-directory BUILD=$(ECO1_BUILD) -o $(ECO1_BUILD)/hold.odb skew-report \
+	  SKEW_DB=$(ECO1_BUILD)/hold.odb SKEW_SPEF=$(ECO1_BUILD)/hold_shift.check.spef
+	@cp $(ECO1_BUILD)/skew_schedule.txt $(ECO1_BUILD)/skew_schedule.before_fill.txt
 	@echo "flow: eco1 refill"
 	@OUT_DIR=$(CURDIR)/$(ECO1_BUILD) $(OPENROAD) eco/eco1_refill.tcl > $(ECO1_BUILD)/eco1_refill.log 2>&1 \
 	  || { tail -20 $(ECO1_BUILD)/eco1_refill.log; exit 1; }
@@ -123,4 +131,13 @@ eco1-stream-rate: eco1-src
 	  fi; \
 	done; \
 	echo "eco1 stream rate: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Sign off the ECO alone, with the project's checks on its database
+.PHONY: signoff-eco1
+signoff-eco1: eco1-views
+	@mkdir -p $(SIGNOFF_OUT)
+	@passed=0; failed=0; \
+	$(call signoff_level,$(ECO1_CONFIG),signoff-eco1,$(ECO1_CHECKS),$(ECO1_CHECK_VARS)) \
+	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

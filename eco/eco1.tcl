@@ -204,40 +204,14 @@ foreach inst [$block getInsts] {
     [$inst getOrient] [$inst getPlacementStatus]]
 }
 
-# Record the wires of the clock feeds, which must not be routed again. Every net
-# driven by a feed's buffer, delay buffers, repeaters and hub (route.tcl).
-proc feed_nets {} {
-  set nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^(?:clk_mem|clock)_(.+)_(?:buffer|delay_[0-9]+|repeater_[0-9]+|hub)$} \
-      [$inst getName] -> feed]} continue
-    if {$feed in $::route_feed_default_rule || $feed in {root ring}} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend nets [$iterm getNet]
-      }
-    }
-  }
-  return $nets
-}
-# A net's wire as the database encodes it, one opcode and datum a step
-proc wire_shapes {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
-  }
-  set encoding {}
-  for {set index 0} {$index < [$wire count]} {incr index} {
-    lappend encoding [$wire getOpcode $index] [$wire getData $index]
-  }
-  return $encoding
-}
+# Record the wires of the clock feeds, which must not be routed again
+source [file join [file dirname [info script]] feeds.tcl]
 set feeds [feed_nets]
 set feed_before {}
 foreach net $feeds {
   dict set feed_before [$net getName] [wire_shapes $net]
 }
-report_line "eco1: [llength $feeds] clock feed nets held"
+report_line "eco1: [llength $feeds] clock feed nets recorded"
 
 global_route -start_incremental
 
@@ -798,12 +772,21 @@ global_route -end_incremental
 report_line "eco1: [dict size $rerouted] nets of [llength $all_new] new cells routed again"
 write_db $out_dir/eco1.pre_route.odb
 
-# Route in detail
+# Route in detail, with the feeds held as fixed wires. The router moved 5
+# feeds in run release-13 and 3 in release-14, one of them the hub of region 6,
+# whose 1,099 registers then arrived 11 ps later.
+set held [hold_feed_wires $feeds]
+set shapes 0
+dict for {name entry} $held {
+  incr shapes [lindex $entry 3]
+}
+report_line "eco1: [dict size $held] clock feed nets held as $shapes fixed shapes for the detailed route"
 set_thread_count $::env(ROUTE_THREADS)
 set start [clock seconds]
 detailed_route -output_drc $out_dir/eco1.drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
 set violations [drt::detailed_route_num_drvs]
 set_thread_count $::env(THREADS)
+release_feed_wires $held
 report_line "eco1: detailed route $violations violations, [expr {[clock seconds] - $start}] s"
 
 # Count the feeds that the router moved

@@ -1,0 +1,92 @@
+# Clock feeds held as fixed wires
+
+# Every net driven by a feed's buffer, delay buffers, repeaters and hub
+# (route.tcl), of the feeds that route.tcl routes with their own rule
+proc feed_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(?:clk_mem|clock)_(.+)_(?:buffer|delay_[0-9]+|repeater_[0-9]+|hub)$} \
+      [$inst getName] -> feed]} continue
+    if {$feed in $::route_feed_default_rule || $feed in {root ring}} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# A net's wire as the database encodes it, one opcode and datum a step
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set encoding {}
+  for {set index 0} {$index < [$wire count]} {incr index} {
+    lappend encoding [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $encoding
+}
+
+# Turn each feed net into a special net whose special wires copy its routed
+# shapes, and keep its own wire aside. The detailed router treats special
+# wires as fixed, so it routes the other nets around the feeds and never
+# rips a feed up. Marking a feed's wire FIXED or the net dont_touch does not
+# stop the router from routing it again. A held net keeps no route guides,
+# since the router stopped on a special net with guides (DRT-0053).
+proc hold_feed_wires {nets} {
+  set held {}
+  set path [odb::new_dbWirePath]
+  set shape [odb::new_dbWirePathShape]
+  set iterator [odb::new_dbWirePathItr]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      utl::error FLW 930 "feeds: [$net getName] has no wire to hold"
+    }
+    set special [odb::dbSWire_create $net ROUTED]
+    odb::dbWirePathItr_begin $iterator $wire
+    set count 0
+    while {[odb::dbWirePathItr_getNextPath $iterator $path]} {
+      while {[odb::dbWirePathItr_getNextShape $iterator $shape]} {
+        set box [odb::dbWirePathShape_shape_get $shape]
+        set point [odb::dbWirePathShape_point_get $shape]
+        if {[odb::dbShape_isVia $box]} {
+          set via [odb::dbShape_getTechVia $box]
+          if {$via eq "NULL"} {
+            set via [odb::dbShape_getVia $box]
+          }
+          odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
+        } else {
+          odb::dbSBox_create $special [odb::dbShape_getTechLayer $box] [odb::dbShape_xMin $box] \
+            [odb::dbShape_yMin $box] [odb::dbShape_xMax $box] [odb::dbShape_yMax $box] NONE
+        }
+        incr count
+      }
+    }
+    $wire detach
+    $net clearGuides
+    $net setSpecial
+    dict set held [$net getName] [list $net $wire $special $count]
+  }
+  odb::delete_dbWirePathItr $iterator
+  odb::delete_dbWirePathShape $shape
+  odb::delete_dbWirePath $path
+  return $held
+}
+
+# Give each held feed its own wire back, and stop if the router added or
+# changed a wire of its own on a feed
+proc release_feed_wires {held} {
+  dict for {name entry} $held {
+    lassign $entry net wire special
+    if {[$net getWire] ne "NULL"} {
+      utl::error FLW 931 "feeds: the router gave held feed $name a wire"
+    }
+    odb::dbSWire_destroy $special
+    $net clearSpecial
+    $wire attach $net
+  }
+}
