@@ -12,4 +12,49 @@ proc detailed_route {args} {
   release_feed_wires $held
   return -options $options $message
 }
+
+# Keep a setup sizing only where the larger cell fits in its own place. In
+# run release-14 one sized cell (_66256_) overlapped its neighbour, and
+# legalization moved it one site, which the ECO's frozen placement forbids.
+rename repair_timing release_repair_timing
+proc repair_timing {args} {
+  if {[lsearch -exact $args sizeup] < 0} {
+    return [release_repair_timing {*}$args]
+  }
+  set block [ord::get_db_block]
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters $inst [$inst getMaster]
+  }
+  release_repair_timing {*}$args
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE"} {
+      dict lappend rows [[$inst getBBox] yMin] $inst
+    }
+  }
+  set kept 0
+  set undone 0
+  dict for {inst master} $masters {
+    if {[$inst getMaster] eq $master} continue
+    set box [$inst getBBox]
+    set fits 1
+    foreach other [dict get $rows [$box yMin]] {
+      if {$other eq $inst} continue
+      set near [$other getBBox]
+      if {[$near xMin] < [$box xMax] && [$near xMax] > [$box xMin]} {
+        set fits 0
+        break
+      }
+    }
+    if {$fits} {
+      incr kept
+    } else {
+      $inst swapMaster $master
+      incr undone
+    }
+  }
+  puts "eco1 hold: $kept setup sizings fit in place, $undone undone"
+}
+
 source $::env(FLOW_DIR)/lib/hold_eco.tcl
