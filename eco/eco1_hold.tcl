@@ -29,7 +29,7 @@ proc repair_timing {args} {
   release_repair_timing {*}$args
   set rows {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE"} {
+    if {[string match CORE* [[$inst getMaster] getType]]} {
       dict lappend rows [[$inst getBBox] yMin] $inst
     }
   }
