@@ -293,3 +293,5 @@ Records of the runs that decided something:
   moved feeds, the sign-off of release-13 and the partial sign-off of release-14
 - ``ci-stall.rst``: the synthesis hang in a CI run without ``TERM``, its cause in ABC's line
   editor, the fixed terminal setting and the time-out of synthesis in CI
+- ``mutants-tests.rst``: the five surviving mutants read against the specification, none of them
+  tied to a stated behaviour, and the port timing that mutants 2 and 104 change under load

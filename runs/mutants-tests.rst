@@ -1,0 +1,92 @@
+Run mutants-tests: the surviving mutants against the specification
+===================================================================
+
+The function checks were run on commit daa3425 with four jobs::
+
+    signoff run signoff/lionfish_dcc.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff-mut
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 8 s
+    PASS  bench        15 of 15 items passed, 114 s
+    PASS  coverage     3 of 3 items passed, 119 s
+    PASS  mutants      2 of 2 items passed, 352 s
+            note: survivor 2 (all): rtl/lf_arbiter.sv:55: u_snoop_issuer.u_arbiter.last[5] stuck at 1 in 'last <= grant[WIDTH-2:0];'
+            note: survivor 9 (all): rtl/lf_channel_out.sv:138: bit 3 of a constant inverted in 'if (!rst_n) begin', in the logic of u_channel_out.read_id
+            note: survivor 18 (all): rtl/lf_return_buffer.sv:35: '!read_pair' stuck at 1, in the logic of u_rbuf.enable_0
+            note: survivor 97 (control): rtl/lf_channel_out.sv:132: '!rst_n' inverted, in the logic of u_channel_out.u_read_gate.enable
+            note: survivor 104 (control): rtl/lf_dir_update.sv:110: 'word_dirty || owned' stuck at 1, in the logic of u_completion.dir_victim_todo
+
+The draw is the same as in function-d30 and function-d31. Mutant 29, the go-ahead round robin,
+is caught by the bench run ``go_ahead``, and mutant 11 is judged equivalent by the tool. The
+five survivors were read against the interface specification, the design plan and the register
+ring specification. None of them changes a behaviour that these documents state, so no bench
+run was added, and the figures stay as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no test can tell it from the RTL
+   * - 2
+     - snoop issuer round robin, ``last[5]`` set in every cycle without a grant
+     - The interface specification fixes the first snoop of a decision at cycle 4 and the order
+       of a snoop behind a response to the same socket, but states no order and no bound among
+       the snoops of different entries (Victims and snoops, Ordering and races).
+   * - 9
+     - ``ch_cmd_rd_id`` resets to 8
+     - The field differs only while ``ch_cmd_rd_valid`` is 0, and the interface specification
+       defines it for a read command only (Channel controller link).
+   * - 97
+     - the read command register loads in every cycle outside reset and not in reset
+     - As for 9, ``ch_cmd_rd_set`` and ``ch_cmd_rd_id`` differ only while ``ch_cmd_rd_valid`` is
+       0, and the reset table of the interface specification names only the ready, credit and
+       valid outputs (Resets).
+   * - 18
+     - ``rbuf`` pair 0 enabled in every read of pair 1
+     - The read data follows the pair of the last read that K0 asked for, so no port value
+       changes, and neither the ports nor the ring registers show SRAM accesses.
+   * - 104
+     - a clean victim that no socket owns gets ``vic_todo``
+     - No victim leaves for such a line, as the interface specification asks (Reads that miss).
+       The flag clears in the pass that carries the response, and only while the response queue
+       is full does it take a parked pass of its own. The design plan bounds the wait of a
+       parked action (2 x ``TRACKER_DEPTH`` - 1 choices) but does not fix the order of passes.
+
+Mutants 2 and 104 do change port timing under load, which the bench runs do not reach. This was
+measured with a stress test in a copy of ``tb/`` in the build folder, not kept in the
+repository, on the RTL and on copies of it that each carry one mutant's change. The test first
+sends ownership reads of lines that all eight sockets share, with ``msh_snp`` ready in 70% of
+the cycles, for 3,000 cycles. It then sends read misses whose victims are clean and shared by
+two sockets, with ``msh_rsp`` ready in 40% of the cycles, for 3,000 cycles. Every run passed
+its checks.
+
+===========================================  ========  ==========  ============
+figure                                       RTL       mutant 2    mutant 104
+===========================================  ========  ==========  ============
+snoops sent                                  2,317     2,317       2,317
+longest wait, tag word to first snoop        349       3,303       349
+misses finished in the second phase          979       979         980
+===========================================  ========  ==========  ============
+
+With mutant 2 the round robin keeps entries 6 to 29 ahead of the lower ones, so entry 5 sent
+its first snoop only after the stream had stopped (the last request was taken in cycle 3,512
+and the snoop left in cycle 3,816). On the RTL the longest wait was that of entry 29. With
+mutant 104 the port trace first differs in the second phase, in the cycles in which responses
+and snoops leave, and the rate is the same. The bench run ``dirty_miss`` with mutant 104
+(``+signoff_mutant=104`` on the tool's mutant build) gives the same port trace as the RTL in all
+4,451 cycles with a transfer, and 0.832 lines a cycle for clean misses whose victims no socket holds,
+because their fresh pass clears the flag.
+
+=============================  ================  ================
+figure                         function-d31      mutants-tests
+=============================  ================  ================
+bench runs passing             12 of 12          12 of 12
+mutants caught, all            27 of 30          27 of 30
+mutants caught, control        18 of 20          18 of 20
+coverage, lines                100% (760)        100% (760)
+coverage, branches             100% (290)        100% (290)
+=============================  ================  ================
+
+Not run: ``make eco1-bench``, since neither ``tb/`` nor the ECO patches changed. ``make
+eco1-src`` applied both patches cleanly. Gate-level simulation and the other sign-off checks
+were left out by ``--only``.
