@@ -272,6 +272,14 @@ Victims and snoops
 ``msh_vic`` carries a dirty line evicted from HBM, with its full 46-bit line address (channel bits
 from CHANNEL). Victims leave in any order.
 
+The snoops of one decision leave in consecutive sends on ``msh_snp``, lowest socket first, with
+no snoop of another entry between them. They start in cycle 4 (`Latency and throughput`_) when
+no other decision's snoops are going out and the port is free. Otherwise the decision waits,
+and a decision that can start at once goes ahead of the waiting ones. Waiting decisions are
+taken in round robin of their entries: between the cycle in which a decision starts to wait and
+its first snoop, each other entry starts the snoops of at most one waiting decision. The order
+among entries is free within that bound.
+
 .. list-table:: ``msh_snp_data``
    :header-rows: 1
 
