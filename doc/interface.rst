@@ -273,12 +273,14 @@ Victims and snoops
 from CHANNEL). Victims leave in any order.
 
 The snoops of one decision leave in consecutive sends on ``msh_snp``, lowest socket first, with
-no snoop of another entry between them. They start in cycle 4 (`Latency and throughput`_) when
-no other decision's snoops are going out and the port is free. Otherwise the decision waits,
-and a decision that can start at once goes ahead of the waiting ones. Waiting decisions are
-taken in round robin of their entries: between the cycle in which a decision starts to wait and
-its first snoop, each other entry starts the snoops of at most one waiting decision. The order
-among entries is free within that bound.
+no snoop of another entry between them. A decision starts at once when, in its cycle 4
+(`Latency and throughput`_), every snoop of the decisions that started before it has been at the
+port. Its first snoop is then at ``msh_snp`` in cycle 4, or, while the port still holds an
+earlier snoop that is not taken, in the cycle after that snoop is taken. Otherwise the decision
+waits, and a decision that starts at once goes ahead of the waiting ones. Waiting decisions are
+taken in round robin of their entries: between a decision's cycle 4 and its first snoop, each
+other entry starts the snoops of at most one waiting decision. The order among entries is free
+within that bound.
 
 .. list-table:: ``msh_snp_data``
    :header-rows: 1
