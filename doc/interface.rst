@@ -275,8 +275,8 @@ from CHANNEL). Victims leave in any order.
 The snoops of one decision leave in consecutive sends on ``msh_snp``, lowest socket first, with
 no snoop of another entry between them. A decision starts at once when, in its cycle 4
 (`Latency and throughput`_), every snoop of the decisions that started before it has been at the
-port. Its first snoop is then at ``msh_snp`` in cycle 4, or, while the port still holds an
-earlier snoop that is not taken, in the cycle after that snoop is taken. Otherwise the decision
+port. Its first snoop is then at ``msh_snp`` in cycle 4, or, if the port holds an earlier snoop
+in cycle 4, in the cycle after that snoop is taken. Otherwise the decision
 waits, and a decision that starts at once goes ahead of the waiting ones. Waiting decisions are
 taken in round robin of their entries: between a decision's cycle 4 and its first snoop, each
 other entry starts the snoops of at most one waiting decision. The order among entries is free
