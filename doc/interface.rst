@@ -273,14 +273,15 @@ Victims and snoops
 from CHANNEL). Victims leave in any order.
 
 The snoops of one decision leave in consecutive sends on ``msh_snp``, lowest socket first, with
-no snoop of another entry between them. A decision starts at once when, in its cycle 4
-(`Latency and throughput`_), every snoop of the decisions that started before it has been at the
-port. Its first snoop is then at ``msh_snp`` in cycle 4, or, if the port holds an earlier snoop
-in cycle 4, in the cycle after that snoop is taken. Otherwise the decision
-waits, and a decision that starts at once goes ahead of the waiting ones. Waiting decisions are
-taken in round robin of their entries: between a decision's cycle 4 and its first snoop, each
-other entry starts the snoops of at most one waiting decision. The order among entries is free
-within that bound.
+no snoop of another entry between them. The next decision to send is picked in the cycle in
+which the last snoop of the decision before it is first at the port. It is the decision whose
+cycle 4 (`Latency and throughput`_) is the next cycle, if there is one, and otherwise one of the
+decisions that wait, in round robin of their entries. Its first snoop is at ``msh_snp`` in the
+cycle after that last snoop is taken. A decision whose cycle 4 comes while no decision is sending
+or waiting starts at once, with its first snoop at ``msh_snp`` in cycle 4, or in the cycle after
+a snoop that the port still holds in cycle 4 is taken. Every other decision waits. Between a
+decision's cycle 4 and its first snoop, each other entry starts the snoops of at most one
+waiting decision. The order among entries is free within these rules.
 
 .. list-table:: ``msh_snp_data``
    :header-rows: 1
