@@ -277,8 +277,9 @@ no snoop of another entry between them. The next decision to send is picked in t
 which the last snoop of the decision before it is first at the port. It is the decision whose
 cycle 4 (`Latency and throughput`_) is the next cycle, if there is one, and otherwise one of the
 decisions that wait, in round robin of their entries. Its first snoop is at ``msh_snp`` in the
-cycle after that last snoop is taken. A decision whose cycle 4 comes while no decision is sending
-or waiting starts at once, with its first snoop at ``msh_snp`` in cycle 4, or in the cycle after
+cycle after that last snoop is taken. A decision counts as sending from the cycle in which it is
+picked or starts until the cycle in which its last snoop is first at the port, both included. A
+decision whose cycle 4 comes while no decision is sending or waiting starts at once, with its first snoop at ``msh_snp`` in cycle 4, or in the cycle after
 a snoop that the port still holds in cycle 4 is taken. Every other decision waits. Between a
 decision's cycle 4 and its first snoop, each other entry starts the snoops of at most one
 waiting decision. The order among entries is free within these rules.
