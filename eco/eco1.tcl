@@ -573,8 +573,20 @@ foreach flop $order {
   dict set leaves $name [list $net $leaf_root [expr {$sinks + 1}] $xy]
   dict set leaf_of $flop $name
   lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
-  report_line [format "eco1 clock: %s on %s (%s), %d registers; scan chain %d after %s" [$flop getName] \
-    $name $root [expr {$sinks + 1}] $chain [expr {$anchor eq "" ? "scan_in" : [$anchor getName]}]]
+
+  # Pull a register that stands far from its leaf's buffer to within 30 um of
+  # it, along the line between them. A register 55 um from its leaf's buffer
+  # took 65.7 ps of clock slew and 352.3 ps of insertion delay (run release-15).
+  lassign $xy leaf_x leaf_y
+  set distance [expr {abs($leaf_x - $fx) + abs($leaf_y - $fy)}]
+  set reach_register [expr {30 * $dbu}]
+  if {$distance > $reach_register} {
+    set share [expr {double($reach_register) / $distance}]
+    $flop setLocation [expr {round($leaf_x + ($fx - $leaf_x) * $share)}] [expr {round($leaf_y + ($fy - $leaf_y) * $share)}]
+  }
+  report_line [format "eco1 clock: %s on %s (%s), %d registers, %.1f um from its buffer; scan chain %d after %s" \
+    [$flop getName] $name $root [expr {$sinks + 1}] [expr {double(min($distance, $reach_register)) / $dbu}] \
+    $chain [expr {$anchor eq "" ? "scan_in" : [$anchor getName]}]]
 }
 
 # Put each run of new registers between its anchor and the anchor's successor.

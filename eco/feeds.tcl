@@ -30,12 +30,27 @@ proc wire_shapes {net} {
   return $encoding
 }
 
+# The margin that keeps other wires at the feeds' own spacing (route.tcl) on
+# a layer of the feed rule, beyond the layer's minimum spacing
+proc feed_halo {layer} {
+  set index [lsearch -exact $::route_feed_spacing [$layer getName]]
+  if {$index < 0} {
+    return 0
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set spacing [expr {round([lindex $::route_feed_spacing [expr {$index + 1}]] * $dbu)}]
+  return [expr {max(0, $spacing - [$layer getSpacing])}]
+}
+
 # Turn each feed net into a special net whose special wires copy its routed
 # shapes, and keep its own wire aside. The detailed router treats special
 # wires as fixed, so it routes the other nets around the feeds and never
 # rips a feed up. Marking a feed's wire FIXED or the net dont_touch does not
 # stop the router from routing it again. A held net keeps no route guides,
-# since the router stopped on a special net with guides (DRT-0053).
+# since the router stopped on a special net with guides (DRT-0053). The
+# special wires are wider than the feed's own by the margin above, so that new
+# wires keep the feed rule's spacing: at the minimum spacing, new wires beside
+# the feeds put up to 12 ps on their delay (run release-15).
 proc hold_feed_wires {nets} {
   set held {}
   set path [odb::new_dbWirePath]
@@ -60,8 +75,11 @@ proc hold_feed_wires {nets} {
           }
           odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
         } else {
-          odb::dbSBox_create $special [odb::dbShape_getTechLayer $box] [odb::dbShape_xMin $box] \
-            [odb::dbShape_yMin $box] [odb::dbShape_xMax $box] [odb::dbShape_yMax $box] NONE
+          set layer [odb::dbShape_getTechLayer $box]
+          set halo [feed_halo $layer]
+          odb::dbSBox_create $special $layer [expr {[odb::dbShape_xMin $box] - $halo}] \
+            [expr {[odb::dbShape_yMin $box] - $halo}] [expr {[odb::dbShape_xMax $box] + $halo}] \
+            [expr {[odb::dbShape_yMax $box] + $halo}] NONE
         }
         incr count
       }
