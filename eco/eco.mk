@@ -35,7 +35,7 @@ eco1-synth: $(ECO1_BUILD)/synth.v
 # release's final database, placed and routed with every old cell where it stands
 $(ECO1_BUILD)/eco1.stamp: $(BUILD)/final.odb FORCE
 	@mkdir -p $(ECO1_BUILD)/tmp
-	$(call stamp,$(BUILD)/final.odb eco/eco1_delta.sv eco/eco1_synth.tcl eco/eco1.tcl eco/feeds.tcl $(SDC) $(SCHEDULE) \
+	$(call stamp,$(BUILD)/final.odb eco/eco1_delta.sv eco/eco1_synth.tcl eco/eco1.tcl eco/eco1_route.tcl eco/feeds.tcl $(SDC) $(SCHEDULE) \
 	  $(FLOW)/lib/schedule.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version) $(shell yosys -V))
 
 $(ECO1_BUILD)/route.odb: $(ECO1_BUILD)/eco1.stamp
@@ -45,11 +45,19 @@ $(ECO1_BUILD)/route.odb: $(ECO1_BUILD)/eco1.stamp
 	  yosys -q -l $(ECO1_BUILD)/delta/synth.log -c eco/eco1_synth.tcl > $(ECO1_BUILD)/delta/synth.out 2>&1 \
 	  || { tail -20 $(ECO1_BUILD)/delta/synth.out; exit 1; }
 	@grep -E "cells$$" $(ECO1_BUILD)/delta/eco1_delta_stat.txt | sed 's/^ */eco1 logic: /'
-	@echo "flow: eco1 patch, place and route"
+	@echo "flow: eco1 patch and place"
 	@OUT_DIR=$(CURDIR)/$(ECO1_BUILD) SCHEDULE=$(SCHEDULE) ECO1_START=$(BUILD)/final.odb \
-	  ECO1_DELTA_NETLIST=$(ECO1_BUILD)/delta/eco1_delta.v \
-	  ECO1_OUTPUT=$@ ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) eco/eco1.tcl > $(ECO1_BUILD)/eco1.log 2>&1 \
+	  ECO1_DELTA_NETLIST=$(ECO1_BUILD)/delta/eco1_delta.v $(OPENROAD) eco/eco1.tcl > $(ECO1_BUILD)/eco1.log 2>&1 \
 	  || { tail -40 $(ECO1_BUILD)/eco1.log; echo "flow: eco1 failed, see $(ECO1_BUILD)/eco1.log"; exit 1; }
+	@echo "flow: eco1 route"
+	@rm -f $(ECO1_BUILD)/eco1.blocked; retry=0; \
+	while true; do \
+	  OUT_DIR=$(CURDIR)/$(ECO1_BUILD) ECO1_RETRY=$$retry ECO1_OUTPUT=$@ ROUTE_THREADS=$(ROUTE_THREADS) \
+	    $(OPENROAD) eco/eco1_route.tcl > $(ECO1_BUILD)/eco1_route.log 2>&1; code=$$?; \
+	  [ $$code = 3 ] && [ $$retry -lt 3 ] || break; \
+	  cp $(ECO1_BUILD)/eco1_route.log $(ECO1_BUILD)/eco1_route.$$retry.log; retry=$$((retry + 1)); \
+	done; \
+	[ $$code = 0 ] || { tail -40 $(ECO1_BUILD)/eco1_route.log; echo "flow: eco1 route failed, see $(ECO1_BUILD)/eco1_route.log"; exit 1; }
 	@grep -v "^eco1 \(clock\|scan\):" $(ECO1_BUILD)/eco1.report.txt
 
 eco1-route: $(ECO1_BUILD)/route.odb

@@ -204,13 +204,9 @@ foreach inst [$block getInsts] {
     [$inst getOrient] [$inst getPlacementStatus]]
 }
 
-# Record the wires of the clock feeds, which must not be routed again
+# Find the clock feeds, which must not be routed again
 source [file join [file dirname [info script]] feeds.tcl]
 set feeds [feed_nets]
-set feed_before {}
-foreach net $feeds {
-  dict set feed_before [$net getName] [wire_shapes $net]
-}
 report_line "eco1: [llength $feeds] clock feed nets recorded"
 
 global_route -start_incremental
@@ -783,34 +779,4 @@ foreach net [dict values $rerouted] {
 global_route -end_incremental
 report_line "eco1: [dict size $rerouted] nets of [llength $all_new] new cells routed again"
 write_db $out_dir/eco1.pre_route.odb
-
-# Route in detail, with the feeds held as fixed wires. The router moved 5
-# feeds in run release-13 and 3 in release-14, one of them the hub of region 6,
-# whose 1,099 registers then arrived 11 ps later.
-set held [hold_feed_wires $feeds]
-set shapes 0
-dict for {name entry} $held {
-  incr shapes [lindex $entry 3]
-}
-report_line "eco1: [dict size $held] clock feed nets held as $shapes fixed shapes for the detailed route"
-set_thread_count $::env(ROUTE_THREADS)
-set start [clock seconds]
-detailed_route -output_drc $out_dir/eco1.drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
-set violations [drt::detailed_route_num_drvs]
-set_thread_count $::env(THREADS)
-release_feed_wires $held
-report_line "eco1: detailed route $violations violations, [expr {[clock seconds] - $start}] s"
-
-# Count the feeds that the router moved
-set moved_feeds {}
-foreach net $feeds {
-  if {[wire_shapes $net] ne [dict get $feed_before [$net getName]]} {
-    lappend moved_feeds [$net getName]
-  }
-}
-report_line "eco1: [llength $moved_feeds] clock feed nets routed again {[join $moved_feeds {, }]}"
-write_db $::env(ECO1_OUTPUT)
 close $report
-if {$violations > 0} {
-  utl::error FLW 916 "eco1: $violations routing violations left, see eco1.drc.rpt"
-}

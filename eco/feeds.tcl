@@ -31,14 +31,20 @@ proc wire_shapes {net} {
 }
 
 # The margin that keeps other wires at the feeds' own spacing (route.tcl) on
-# a layer of the feed rule, beyond the layer's minimum spacing
+# a layer of the feed rule, beyond the layer's minimum spacing. On M2 and M3,
+# where the feeds only reach their buffers' pins, the margin covers the
+# end-to-end spacing of 0.031 um over the minimum of 0.018 um. The router
+# judges end-of-line and corner rules against special wires loosely: sign-off
+# found a feed of run release-15 closer than they allow to new wires on M3 and M4.
+set feed_pin_layer_spacing {M2 0.031 M3 0.031}
 proc feed_halo {layer} {
-  set index [lsearch -exact $::route_feed_spacing [$layer getName]]
+  set spacings [concat $::route_feed_spacing $::feed_pin_layer_spacing]
+  set index [lsearch -exact $spacings [$layer getName]]
   if {$index < 0} {
     return 0
   }
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set spacing [expr {round([lindex $::route_feed_spacing [expr {$index + 1}]] * $dbu)}]
+  set spacing [expr {round([lindex $spacings [expr {$index + 1}]] * $dbu)}]
   return [expr {max(0, $spacing - [$layer getSpacing])}]
 }
 

@@ -1,0 +1,92 @@
+# ECO 1: detailed route of the patch
+
+source $::env(FLOW_DIR)/lib/open.tcl
+source [file join [file dirname [info script]] feeds.tcl]
+read_db $out_dir/eco1.pre_route.odb
+set block [ord::get_db_block]
+
+set report [open $out_dir/eco1.report.txt a]
+proc report_line {text} {
+  upvar #0 report report
+  puts $text
+  puts $report $text
+  flush $report
+}
+
+# Take the wires off every net of the cells whose pins the router found with
+# no access point in earlier sessions (DRT-1231), as the hold ECO's retries do
+set blocked_path $out_dir/eco1.blocked
+if {[file exists $blocked_path]} {
+  set stream [open $blocked_path]
+  set cleared 0
+  while {[gets $stream pin_name] >= 0} {
+    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 932 "eco1 route: no cell for the blocked pin $pin_name"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  close $stream
+  report_line "eco1 route: retry $::env(ECO1_RETRY), wires taken off $cleared nets of the cells in eco1.blocked"
+}
+
+# Route in detail, with the feeds held as fixed wires. The router moved 5
+# feeds in run release-13 and 3 in release-14, one of them the hub of region 6,
+# whose 1,099 registers then arrived 11 ps later.
+set feeds [feed_nets]
+set feed_before {}
+foreach net $feeds {
+  dict set feed_before [$net getName] [wire_shapes $net]
+}
+set held [hold_feed_wires $feeds]
+set shapes 0
+dict for {name entry} $held {
+  incr shapes [lindex $entry 3]
+}
+report_line "eco1: [dict size $held] clock feed nets held as $shapes fixed shapes for the detailed route"
+
+# A route that stops on DRT-1231 names the pin and stops with code 3, so that
+# the Makefile starts a retry session
+set_thread_count $::env(ROUTE_THREADS)
+set start [clock seconds]
+utl::redirectStringBegin
+set failed [catch {detailed_route -output_drc $out_dir/eco1.drc.rpt -verbose 1 \
+  -droute_end_iter $route_end_iteration} message]
+set log [utl::redirectStringEnd]
+puts -nonewline $log
+if {$failed} {
+  if {[regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
+    report_line "eco1: the detailed route stopped after [expr {[clock seconds] - $start}] s;\
+ $pin_name has no access point (DRT-1231)"
+    set blocked [open $blocked_path a]
+    puts $blocked $pin_name
+    close $blocked
+    close $report
+    exit 3
+  }
+  utl::error FLW 933 "eco1: the detailed route stopped: $message"
+}
+set violations [drt::detailed_route_num_drvs]
+set_thread_count $::env(THREADS)
+release_feed_wires $held
+report_line "eco1: detailed route $violations violations, [expr {[clock seconds] - $start}] s"
+
+# Count the feeds that the router moved
+set moved_feeds {}
+foreach net $feeds {
+  if {[wire_shapes $net] ne [dict get $feed_before [$net getName]]} {
+    lappend moved_feeds [$net getName]
+  }
+}
+report_line "eco1: [llength $moved_feeds] clock feed nets routed again {[join $moved_feeds {, }]}"
+write_db $::env(ECO1_OUTPUT)
+close $report
+if {$violations > 0} {
+  utl::error FLW 916 "eco1: $violations routing violations left, see eco1.drc.rpt"
+}
