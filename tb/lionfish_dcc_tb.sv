@@ -2260,6 +2260,53 @@ module lionfish_dcc_tb;
     sb.fail("never saw msh_req and msh_wb offered together");
   endtask
 
+  // Split +test into its comma-separated tests, which run one after another
+  string tests [$];
+  bit ring_reset_run;
+
+  function automatic void split_tests(string list, ref string names [$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > start) begin
+          names.push_back(list.substr(start, i - 1));
+        end
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic longint test_cycles(string name);
+    case (name)
+      "workload": return 6000;
+      "dirty_miss": return 9000;
+      "random": return 12000;
+      "ring_reset": return 60000;
+      "set_conflict": return 20000;
+      "poison": return 16000;
+      "go_ahead": return 100000;
+      default: return 8000;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": run_workload();
+      "dirty_miss": run_dirty_miss();
+      "writeback": run_writeback();
+      "snoop": run_snoop();
+      "rsp_stall": run_rsp_stall();
+      "set_conflict": run_set_conflict();
+      "mem_reset": run_mem_reset();
+      "random": run_random();
+      "poison": run_poison();
+      "ring_reset": run_ring_reset();
+      "go_ahead": run_go_ahead();
+      default: sb.fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // Reset both domains and start the run
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2289,16 +2336,6 @@ module lionfish_dcc_tb;
     void'($value$plusargs("credits=%d", chan.initial_credits));
     $display("test %s, seed %0d, clk_mem period %0.3f ns, %0d command credits", test_name, seed, period_ns,
              chan.initial_credits);
-    case (test_name)
-      "workload": max_cycles = 6000;
-      "dirty_miss": max_cycles = 9000;
-      "random": max_cycles = 12000;
-      "ring_reset": max_cycles = 60000;
-      "set_conflict": max_cycles = 20000;
-      "poison": max_cycles = 16000;
-      "go_ahead": max_cycles = 100000;
-      default: max_cycles = 8000;
-    endcase
 
     // Reset both domains together, each for its minimum length. With +verilator+rand+reset+2
     // every register starts from a random value.
@@ -2321,26 +2358,28 @@ module lionfish_dcc_tb;
       end
     join
     $display("both resets released after %0.2f ns", $realtime - 2.0);
+
+    // Set the watchdog after the reset. A coverage build of Verilator 5.046 splits a long process
+    // ahead of its first fork and then loses the fork.
+    split_tests(test_name, tests);
+    max_cycles = 0;
+    foreach (tests[i]) begin
+      max_cycles += test_cycles(tests[i]);
+    end
     ring_tick(20);
     ring_expect(REG_ID, 16'h4C46, "ID");
     set_channel(6'(1 + rng.below(63)));
     ring_expect(REG_STATUS, 16'h0000, "STATUS after reset");
 
-    case (test_name)
-      "workload": run_workload();
-      "dirty_miss": run_dirty_miss();
-      "writeback": run_writeback();
-      "snoop": run_snoop();
-      "rsp_stall": run_rsp_stall();
-      "set_conflict": run_set_conflict();
-      "mem_reset": run_mem_reset();
-      "random": run_random();
-      "poison": run_poison();
-      "ring_reset": run_ring_reset();
-      "go_ahead": run_go_ahead();
-      default: sb.fail($sformatf("unknown test %s", test_name));
-    endcase
-    if (test_name != "ring_reset") begin
+    ring_reset_run = 0;
+    foreach (tests[i]) begin
+      if (tests.size() > 1) begin
+        $display("cycle %0d: test %s", cycle, tests[i]);
+      end
+      run_test(tests[i]);
+      ring_reset_run |= tests[i] == "ring_reset";
+    end
+    if (!ring_reset_run) begin
       check_status("at the end");
     end
     tick(10);
