@@ -120,6 +120,39 @@ package lf_tb_env;
     int port;
   endclass
 
+  // A decision with snoops, until every snoop of it has been at msh_snp
+  class lf_snoop_decision;
+    lf_txn t;
+    longint due;
+    bit sending;
+    bit waits;
+    bit at_once;
+    longint first_shown;
+    longint last_shown;
+    logic [7:0] shown;
+    int starts [64];
+    longint first_start [64];
+
+    function new(lf_txn t, longint due);
+      this.t = t;
+      this.due = due;
+      sending = 0;
+      waits = 0;
+      at_once = 0;
+      first_shown = -1;
+      last_shown = -1;
+      shown = '0;
+      for (int k = 0; k < 64; k++) begin
+        starts[k] = 0;
+        first_start[k] = -1;
+      end
+    endfunction
+
+    function bit waiting();
+      return waits && first_shown < 0;
+    endfunction
+  endclass
+
   // Matches every port event to the transaction the model expects it from
   class lf_scoreboard;
     lf_model model;
@@ -139,6 +172,15 @@ package lf_tb_env;
     // sets whose scrub a reset may have dropped, written at most once
     bit optional_scrubs [int];
     int optional_scrubs_done = 0;
+
+    // snoop order on msh_snp
+    lf_snoop_decision snoop_open [$];
+    lf_snoop_decision snoop_picked = null;
+    lf_snoop_decision snoop_candidates [$];
+    bit snoop_expected = 0;
+    longint snoop_expected_cycle = -1;
+    string snoop_expected_why = "";
+    lf_txn snoop_current = null;
 
     // port state of the current cycle for the latency check
     longint unready_last [4];
@@ -170,6 +212,14 @@ package lf_tb_env;
     longint wb_go_count = 0;
     longint wb_go_total = 0;
     longint wb_go_worst = 0;
+    longint snoop_decisions = 0;
+    longint snoop_at_once = 0;
+    longint snoop_behind_port = 0;
+    longint snoop_next_cycle = 0;
+    longint snoop_waited = 0;
+    longint snoop_wait_worst = 0;
+    int snoop_waiting_most = 0;
+    int snoop_starts_most = 0;
     bit entry_used [64];
 
     function new(lf_model model);
@@ -359,6 +409,7 @@ package lf_tb_env;
     // ch_rd beat, with the bits that the channel model flipped
     function void on_beat(logic [7:0] id, word_t flip);
       lf_txn t;
+      lf_snoop_decision snoop_decision;
       int code;
       beats++;
       t = by_entry[int'(id[5:0])];
@@ -392,6 +443,9 @@ package lf_tb_env;
           end
         end else begin
           oblige(t, PORT_SNP);
+          snoop_decision = new(t, cycle + DECISION_CYCLES);
+          snoop_open.push_back(snoop_decision);
+          snoop_decisions++;
         end
       end
       try_complete(t);
@@ -541,12 +595,230 @@ package lf_tb_env;
       end
     endfunction
 
+    // Check the start of every decision with snoops at msh_snp, once a cycle. The next decision
+    // is picked in the cycle in which the last snoop of the one before is first at the port, and
+    // its first snoop must follow in the cycle after that snoop is taken.
+    function void on_snoop_port(bit valid, logic [79:0] snoop, bit ready);
+      lf_snoop_decision shown_decision;
+      lf_txn t;
+
+      // Start or hold back the decision of this cycle 4
+      foreach (snoop_open[i]) begin
+        if (snoop_open[i].due == cycle && !snoop_open[i].sending) begin
+          classify_start(snoop_open[i], valid, snoop);
+        end
+      end
+
+      // Find the decision of the snoop at the port
+      shown_decision = null;
+      if (valid) begin
+        t = by_entry[int'(snoop[10:5])];
+        foreach (snoop_open[i]) begin
+          if (t != null && snoop_open[i].t == t) begin
+            shown_decision = snoop_open[i];
+          end
+        end
+      end
+      if (shown_decision != null && shown_decision.first_shown < 0) begin
+        check_first_snoop(shown_decision);
+      end
+
+      // Report an expected first snoop that is not at the port
+      if (snoop_expected && snoop_expected_cycle == cycle) begin
+        fail($sformatf("no first snoop of %s at msh_snp in cycle %0d (%s)", snoop_expected_why, cycle,
+                       port_snoop_text(valid, snoop)));
+        drop_expected();
+      end
+
+      // Pick the next decision when the last snoop of this one is first at the port
+      if (shown_decision != null) begin
+        shown_decision.shown[int'(snoop[4:2])] = 1'b1;
+        if (shown_decision.last_shown < 0
+            && (shown_decision.shown & shown_decision.t.snoop_targets) == shown_decision.t.snoop_targets) begin
+          shown_decision.last_shown = cycle;
+          pick_next(shown_decision);
+        end
+      end
+
+      // Expect the picked decision in the cycle after the port takes the snoop it holds
+      if (snoop_expected && snoop_expected_cycle < 0 && valid && ready) begin
+        snoop_expected_cycle = cycle + 1;
+      end
+
+      // Drop the decisions whose snoops have all been at the port
+      for (int i = snoop_open.size() - 1; i >= 0; i--) begin
+        if (snoop_open[i].last_shown >= 0) begin
+          snoop_open.delete(i);
+        end
+      end
+    endfunction
+
+    // A decision starts at once only while no decision is sending or waiting
+    function void classify_start(lf_snoop_decision decision, bit valid, logic [79:0] snoop);
+      foreach (snoop_open[i]) begin
+        if (snoop_open[i] != decision
+            && ((snoop_open[i].sending && snoop_open[i].last_shown < 0) || snoop_open[i].waiting())) begin
+          decision.waits = 1;
+          return;
+        end
+      end
+      decision.sending = 1;
+      decision.at_once = 1;
+      snoop_at_once++;
+      snoop_picked = decision;
+      snoop_candidates.delete();
+      snoop_expected = 1;
+
+      // Wait for a snoop that the port still holds in cycle 4
+      if (valid && by_entry[int'(snoop[10:5])] != decision.t) begin
+        snoop_behind_port++;
+        snoop_expected_cycle = -1;
+        snoop_expected_why = $sformatf("%s, which starts at once in cycle %0d (tag word at ch_rd in cycle %0d) behind a snoop held at the port, in the cycle after that snoop was taken",
+                                       decision.t.name(), cycle, decision.t.beat_cycle);
+      end else begin
+        snoop_expected_cycle = cycle;
+        snoop_expected_why = $sformatf("%s, which starts at once in its cycle 4 (tag word at ch_rd in cycle %0d) with the port empty",
+                                       decision.t.name(), decision.t.beat_cycle);
+      end
+    endfunction
+
+    // Pick the decision whose cycle 4 is the next cycle, or else one of those that wait
+    function void pick_next(lf_snoop_decision finished);
+      string entries;
+      foreach (snoop_open[i]) begin
+        if (snoop_open[i].due == cycle + 1 && !snoop_open[i].sending) begin
+          snoop_open[i].sending = 1;
+          snoop_next_cycle++;
+          snoop_picked = snoop_open[i];
+          snoop_candidates.delete();
+          snoop_expected = 1;
+          snoop_expected_cycle = -1;
+          snoop_expected_why = $sformatf("%s, picked for its cycle 4 in cycle %0d, when the last snoop of %s was first at the port, in the cycle after that snoop was taken",
+                                         snoop_open[i].t.name(), cycle + 1, finished.t.name());
+          return;
+        end
+      end
+
+      snoop_picked = null;
+      snoop_candidates.delete();
+      entries = "";
+      foreach (snoop_open[i]) begin
+        if (snoop_open[i].waiting()) begin
+          snoop_candidates.push_back(snoop_open[i]);
+          entries = {entries, $sformatf(" %0d", snoop_open[i].t.entry)};
+        end
+      end
+      if (snoop_candidates.size() == 0) begin
+        snoop_expected = 0;
+        return;
+      end
+      if (snoop_candidates.size() > snoop_waiting_most) begin
+        snoop_waiting_most = snoop_candidates.size();
+      end
+      snoop_expected = 1;
+      snoop_expected_cycle = -1;
+      snoop_expected_why = $sformatf("one of the %0d decisions that wait in cycle %0d (entries%s), when the last snoop of %s was first at the port, in the cycle after that snoop was taken",
+                                     snoop_candidates.size(), cycle, entries, finished.t.name());
+    endfunction
+
+    // Match a first snoop with the decision that is expected to start
+    function void check_first_snoop(lf_snoop_decision decision);
+      bit expected;
+      decision.first_shown = cycle;
+      expected = 0;
+      if (snoop_expected && snoop_expected_cycle == cycle) begin
+        expected = decision == snoop_picked;
+        foreach (snoop_candidates[i]) begin
+          expected |= decision == snoop_candidates[i];
+        end
+      end
+      if (cycle < decision.due) begin
+        fail($sformatf("first snoop of %s at msh_snp in cycle %0d, ahead of its cycle 4 (tag word at ch_rd in cycle %0d)",
+                       decision.t.name(), cycle, decision.t.beat_cycle));
+        drop_expected();
+      end else if (!expected) begin
+        fail($sformatf("first snoop of %s at msh_snp in cycle %0d (tag word at ch_rd in cycle %0d), %s",
+                       decision.t.name(), cycle, decision.t.beat_cycle, expected_text()));
+        drop_expected();
+      end
+      snoop_expected = 0;
+      snoop_picked = null;
+      snoop_candidates.delete();
+      decision.sending = 1;
+
+      // Count a waiting decision's start against every other waiting decision
+      if (decision.waits) begin
+        snoop_waited++;
+        if (cycle - decision.due > snoop_wait_worst) begin
+          snoop_wait_worst = cycle - decision.due;
+        end
+        foreach (snoop_open[i]) begin
+          if (snoop_open[i].waiting() && snoop_open[i].due <= cycle && snoop_open[i].t.entry != decision.t.entry) begin
+            count_start(snoop_open[i], decision.t);
+          end
+        end
+      end
+    endfunction
+
+    function string expected_text();
+      if (!snoop_expected) begin
+        return "while no decision was picked or due to start at once";
+      end
+      if (snoop_expected_cycle < 0) begin
+        return $sformatf("while the port still holds the snoop ahead of %s", snoop_expected_why);
+      end
+      return $sformatf("in place of %s", snoop_expected_why);
+    endfunction
+
+    // Return a picked decision that did not start to the waiting ones, so that one fault is
+    // reported once
+    function void drop_expected();
+      if (snoop_picked != null && snoop_picked.first_shown < 0) begin
+        snoop_picked.sending = 0;
+        snoop_picked.waits = 1;
+      end
+      snoop_expected = 0;
+      snoop_picked = null;
+      snoop_candidates.delete();
+    endfunction
+
+    function string port_snoop_text(bit valid, logic [79:0] snoop);
+      if (!valid) begin
+        return "the port is empty";
+      end
+      return $sformatf("the port holds a snoop to socket %0d for entry %0d", int'(snoop[4:2]), int'(snoop[10:5]));
+    endfunction
+
+    function void count_start(lf_snoop_decision decision, lf_txn t);
+      decision.starts[t.entry]++;
+      if (decision.starts[t.entry] == 1) begin
+        decision.first_start[t.entry] = cycle;
+      end
+      if (decision.starts[t.entry] > snoop_starts_most) begin
+        snoop_starts_most = decision.starts[t.entry];
+      end
+      if (decision.starts[t.entry] == 2) begin
+        fail($sformatf("snoops of %s wait from cycle %0d (tag word at ch_rd in cycle %0d), and entry %0d starts the snoops of a second waiting decision meanwhile (%s, after one in cycle %0d)",
+                       decision.t.name(), decision.due, decision.t.beat_cycle, t.entry, t.name(), decision.first_start[t.entry]));
+      end
+    endfunction
+
+    function int lowest_socket(logic [7:0] sockets);
+      for (int k = 0; k < 8; k++) begin
+        if (sockets[k]) begin
+          return k;
+        end
+      end
+      return -1;
+    endfunction
+
     // msh_snp transfer
     function void on_snoop(logic [79:0] snoop);
       lf_txn t;
       int kind;
       int target;
       int entry;
+      int lowest;
       addr_t address;
       snoops++;
       kind = int'(snoop[1:0]);
@@ -571,7 +843,19 @@ package lf_tb_env;
         fail($sformatf("snoop for %s names line %012h, expected %012h", t.name(), address,
                        t.snoop_addr));
       end
+
+      // Send a decision's snoops back to back, lowest socket first
+      if (snoop_current != null && snoop_current != t) begin
+        fail($sformatf("snoop to socket %0d for %s between the snoops of %s (sent %02h of %02h)", target, t.name(),
+                       snoop_current.name(), snoop_current.snoops_sent, snoop_current.snoop_targets));
+      end
+      lowest = lowest_socket(t.snoop_targets & ~t.snoops_sent);
+      if (target != lowest) begin
+        fail($sformatf("snoop to socket %0d for %s ahead of socket %0d (targets %02h, sent %02h)", target, t.name(),
+                       lowest, t.snoop_targets, t.snoops_sent));
+      end
       t.snoops_sent[target] = 1'b1;
+      snoop_current = t.snoops_sent == t.snoop_targets ? null : t;
       if (t.first_snoop_cycle < 0) begin
         t.first_snoop_cycle = cycle;
       end
@@ -844,6 +1128,11 @@ package lf_tb_env;
       by_request.delete();
       sets.delete();
       obligations.delete();
+      snoop_open.delete();
+      snoop_picked = null;
+      snoop_candidates.delete();
+      snoop_expected = 0;
+      snoop_current = null;
       open_count = 0;
       for (int p = 0; p < 4; p++) begin
         unready_last[p] = -1;

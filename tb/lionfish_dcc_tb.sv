@@ -475,6 +475,7 @@ module lionfish_dcc_tb;
     if (o.snp_valid) begin
       sb.check_snoop_order(o.snp_data);
     end
+    sb.on_snoop_port(o.snp_valid, o.snp_data, drive_now.snp_ready);
 
     // Take the outputs of this cycle. The read comes last, because it may name an entry that
     // the block released in this cycle. ch_cmd counts as ready while the block holds a write
@@ -682,6 +683,11 @@ module lionfish_dcc_tb;
     end
     if (mesh.spurious_sent > 0) begin
       $display("summary: %0d answers from sockets that were not snooped, dropped", mesh.spurious_sent);
+    end
+    if (sb.snoop_decisions > 0) begin
+      $display("summary: %0d decisions with snoops, %0d started at once (%0d behind a held snoop), %0d picked for their cycle 4, %0d waited, longest wait %0d cycles, at most %0d waiting together, at most %0d starts of one other entry during a wait",
+               sb.snoop_decisions, sb.snoop_at_once, sb.snoop_behind_port, sb.snoop_next_cycle, sb.snoop_waited,
+               sb.snoop_wait_worst, sb.snoop_waiting_most, sb.snoop_starts_most);
     end
     if (sb.errors == 0) begin
       $display("BENCH PASS");
@@ -1242,6 +1248,115 @@ module lionfish_dcc_tb;
     end
     mesh.answer_delay_min = 1;
     mesh.answer_delay_max = 1;
+  endtask
+
+  // snoop_order: ownership reads and misses of lines that many sockets share, with msh_snp ready
+  // in 70% of the cycles, so that most decisions wait for the port
+  logic [23:0] order_set = 24'h0e0000;
+
+  // Preload a fresh set and request it so that the decision snoops one to eight sockets
+  function automatic void order_request(int kind);
+    int socket;
+    int owner;
+    logic [7:0] sharers;
+    longint key;
+    socket = rng.below(8);
+    key = line_key(16'h0e00, order_set);
+    case (kind)
+      0: begin
+        preload(order_set, 16'h0e00, rng.chance(50), DIR_S, 8'hFF, rng.line());
+        mesh.request(socket, OP_RD_X, key);
+      end
+      1: begin
+        preload(order_set, 16'h0e00, rng.chance(50), DIR_S, 8'hFF, rng.line());
+        mesh.request(socket, OP_RD_S, line_key(16'h0e01, order_set));
+      end
+      2: begin
+        owner = (socket + 1 + rng.below(7)) % 8;
+        preload(order_set, 16'h0e00, rng.chance(50), DIR_R, socket_bit(owner), rng.line());
+        if (rng.chance(50)) begin
+          mesh.modify(owner, key, rng.next());
+        end
+        mesh.request(socket, OP_RD_X, key);
+      end
+      default: begin
+        sharers = 8'(rng.next()) | socket_bit((socket + 1 + rng.below(7)) % 8);
+        preload(order_set, 16'h0e00, rng.chance(50), DIR_S, sharers, rng.line());
+        mesh.request(socket, OP_RD_X, key);
+      end
+    endcase
+    order_set++;
+  endfunction
+
+  // Keep requests queued for a number of cycles, of one kind or (with -1) of all
+  task automatic order_traffic(int cycles, int kind = -1);
+    for (int c = 0; c < cycles; c++) begin
+      while (mesh.requests.size() < 2) begin
+        if (kind >= 0) begin
+          order_request(kind);
+        end else begin
+          order_request(rng.below(8) < 4 ? 0 : rng.below(4));
+        end
+      end
+      tick();
+    end
+  endtask
+
+  task automatic run_snoop_order();
+    longint decisions_start;
+    longint at_once_start;
+    longint behind_start;
+    longint next_cycle_start;
+    longint waited_start;
+    longint at_once;
+    longint behind;
+    longint next_cycle;
+    longint waited;
+    mesh.snp_ready_percent = 70;
+    mesh.answer_delay_min = 1;
+    mesh.answer_delay_max = 12;
+    mesh.fill_latency_min = 4;
+    mesh.fill_latency_max = 12;
+    decisions_start = sb.snoop_decisions;
+    at_once_start = sb.snoop_at_once;
+    behind_start = sb.snoop_behind_port;
+    next_cycle_start = sb.snoop_next_cycle;
+    waited_start = sb.snoop_waited;
+
+    // Fill the tracker with decisions that snoop
+    order_traffic(1500);
+    drain("snoop order under load", 3000);
+    $display("cycle %0d: %0d decisions with snoops, %0d waited, longest wait %0d cycles, at most %0d waiting together",
+             cycle, sb.snoop_decisions - decisions_start, sb.snoop_waited - waited_start, sb.snoop_wait_worst,
+             sb.snoop_waiting_most);
+
+    // Space the requests out, so that decisions start at once or meet the last snoop of another
+    mesh.req_gap_percent = 96;
+    order_traffic(1000);
+    mesh.req_gap_percent = 92;
+    order_traffic(1000);
+
+    // Hold msh_snp off longer on single snoops, so that a decision's cycle 4 often finds the
+    // last snoop of another still held
+    mesh.snp_ready_percent = 30;
+    mesh.req_gap_percent = 90;
+    order_traffic(1000, 2);
+    mesh.req_gap_percent = 0;
+    drain("snoop order with gaps", 3000);
+    at_once = sb.snoop_at_once - at_once_start;
+    behind = sb.snoop_behind_port - behind_start;
+    next_cycle = sb.snoop_next_cycle - next_cycle_start;
+    waited = sb.snoop_waited - waited_start;
+    $display("cycle %0d: %0d decisions with snoops, %0d started at once (%0d behind a held snoop), %0d picked for their cycle 4, %0d waited",
+             cycle, sb.snoop_decisions - decisions_start, at_once, behind, next_cycle, waited);
+    if (waited < 100 || sb.snoop_waiting_most < 16 || at_once < 20 || behind < 5 || next_cycle < 20) begin
+      sb.fail("snoop order: too few decisions of some kind (waiting, at once, behind a held snoop, picked for their cycle 4) to test the order");
+    end
+    mesh.snp_ready_percent = 100;
+    mesh.answer_delay_min = 1;
+    mesh.answer_delay_max = 1;
+    mesh.fill_latency_min = 4;
+    mesh.fill_latency_max = 4;
   endtask
 
   // rsp_stall: msh_rsp held off for 200 cycles under a full stream of hits
@@ -2296,6 +2411,7 @@ module lionfish_dcc_tb;
       "dirty_miss": run_dirty_miss();
       "writeback": run_writeback();
       "snoop": run_snoop();
+      "snoop_order": run_snoop_order();
       "rsp_stall": run_rsp_stall();
       "set_conflict": run_set_conflict();
       "mem_reset": run_mem_reset();
