@@ -62,7 +62,7 @@
       "+test=workload +verilator+rand+reset+2 +verilator+seed+1",
       "+test=dirty_miss +verilator+rand+reset+2 +verilator+seed+2",
       "+test=writeback +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=snoop +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=snoop,snoop_order +verilator+rand+reset+2 +verilator+seed+4",
       "+test=rsp_stall +verilator+rand+reset+2 +verilator+seed+5",
       "+test=poison +verilator+rand+reset+2 +verilator+seed+6",
       "+test=set_conflict +verilator+rand+reset+2 +verilator+seed+7",
