@@ -1338,9 +1338,9 @@ module lionfish_dcc_tb;
 
     // Hold msh_snp off longer on single snoops, so that a decision's cycle 4 often finds the
     // last snoop of another still held
-    mesh.snp_ready_percent = 30;
+    mesh.snp_ready_percent = 20;
     mesh.req_gap_percent = 90;
-    order_traffic(1000, 2);
+    order_traffic(2000, 2);
     mesh.req_gap_percent = 0;
     drain("snoop order with gaps", 3000);
     at_once = sb.snoop_at_once - at_once_start;
@@ -2401,6 +2401,7 @@ module lionfish_dcc_tb;
       "set_conflict": return 20000;
       "poison": return 16000;
       "go_ahead": return 100000;
+      "snoop_order": return 12000;
       default: return 8000;
     endcase
   endfunction
