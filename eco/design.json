@@ -60,7 +60,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=dirty_miss,snoop +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=dirty_miss,snoop,snoop_order +verilator+rand+reset+2 +verilator+seed+2",
       "+test=writeback,rsp_stall +verilator+rand+reset+2 +verilator+seed+3",
       "+test=poison +verilator+rand+reset+2 +verilator+seed+6",
       "+test=set_conflict +verilator+rand+reset+2 +verilator+seed+7",
