@@ -294,4 +294,6 @@ Records of the runs that decided something:
 - ``ci-stall.rst``: the synthesis hang in a CI run without ``TERM``, its cause in ABC's line
   editor, the fixed terminal setting and the time-out of synthesis in CI
 - ``mutants-tests.rst``: the five surviving mutants read against the specification, none of them
-  tied to a stated behaviour, and the port timing that mutants 2 and 104 change under load
+  tied to a stated behaviour, and the port timing that mutants 2 and 104 change under load, and
+  run snoop-order: the bench's check of the snoop order on ``msh_snp``, which now catches mutant 2
+  (28 of 30, 18 of 20)

@@ -90,3 +90,88 @@ coverage, branches             100% (290)        100% (290)
 Not run: ``make eco1-bench``, since neither ``tb/`` nor the ECO patches changed. ``make
 eco1-src`` applied both patches cleanly. Gate-level simulation and the other sign-off checks
 were left out by ``--only``.
+
+Snoop order check (run snoop-order)
+-----------------------------------
+
+The bench now checks the order of snoops on ``msh_snp`` as the interface specification states it
+(Victims and snoops). The scoreboard takes each decision with snoops from the reference model at
+its tag word and follows it at the port, once a cycle. It checks that a decision's snoops leave
+back to back, lowest socket first, and that every first snoop is the one the rule allows. When
+the last snoop of a decision is first at the port, the decision whose cycle 4 is the next cycle
+is expected in the cycle after that snoop is taken, or else one of the decisions that wait in
+that cycle. A decision whose cycle 4 finds none sending or waiting is expected in cycle 4, or in
+the cycle after a snoop held at the port is taken. For each waiting decision, the starts of other
+waiting decisions are counted by entry from its cycle 4 to its first snoop, and a second start of
+one entry is an error.
+
+The bench run ``snoop_order`` follows ``snoop`` in the seed 4 entry. It sends ownership reads and
+misses of lines that up to eight sockets share, with ``msh_snp`` ready in 70% of the cycles, until
+26 decisions wait together. It then spaces the requests out, and ends with single snoops while
+the port is ready in 20% of the cycles, so that a cycle 4 often meets a held snoop. The run
+fails when any kind of decision is too rare to test the rule (fewer than 100 waiting, 20 at once,
+5 behind a held snoop or 20 picked for their cycle 4, or fewer than 16 waiting together). On the
+RTL it prints::
+
+    cycle 7254: 508 decisions with snoops, 200 started at once (35 behind a held snoop), 42 picked for their cycle 4, 266 waited
+    summary: 579 decisions with snoops, 217 started at once (35 behind a held snoop), 72 picked for their cycle 4, 290 waited, longest wait 284 cycles, at most 26 waiting together, at most 1 starts of one other entry during a wait
+    BENCH PASS
+
+Mutant 2 keeps ``last[5]`` of the round robin set, so entries above 5 are granted ahead of the
+lower ones again and again. The sign-off's mutant run catches it in this run::
+
+    ERROR cycle 1535: snoops of #152 RD_X set 0e0001 tag 0e00 socket 4 txn 36fe27 entry 1 wait from cycle 1450 (tag word at ch_rd in cycle 1446), and entry 6 starts the snoops of a second waiting decision meanwhile (#186 RD_X set 0e0023 tag 0e00 socket 4 txn 36fe2c entry 6, after one in cycle 1486)
+    summary: 598 decisions with snoops, 198 started at once (26 behind a held snoop), 79 picked for their cycle 4, 321 waited, longest wait 1735 cycles, at most 26 waiting together, at most 26 starts of one other entry during a wait
+    BENCH FAIL 294 errors, first at cycle 1535: ...
+
+Two earlier wordings of the rule were wrong against the RTL, and the check found both on a
+contended run. The specification was corrected each time, and the RTL was not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wording
+     - false reports on the RTL
+     - cause
+   * - snoops start in cycle 4 when no other decision sends and the port is free
+     - 91, first at cycle 650
+     - A decision whose cycle 4 finds only a held snoop at the port starts at once in the RTL.
+       The check counted it as waiting, so an entry seemed to start two waiting decisions.
+   * - a decision starts at once when every snoop of the decisions that started before it has
+       been at the port
+     - 392, first at cycle 522
+     - Entry 9's cycle 4 (cycle 521) met the last snoop of entry 0 at the port. The RTL picked
+       in that cycle the decision whose cycle 4 was the next cycle (entry 10), and entry 9 waited.
+       The check expected entry 9 at once in cycle 522 and found entry 10's first snoop.
+
+The rule now stated, in which a decision counts as sending from the cycle in which it is picked
+or starts, gives no report on any of the 12 bench runs, on eight more bench seeds of ``snoop`` and
+``snoop_order`` and on four more seeds of ``random``. A single-snoop phase of 1,000 cycles with the port ready in 30%
+of the cycles gave only 4 decisions behind a held snoop in the coverage build, against the 5
+required, so the phase was lengthened and the port slowed as above. Eight bench seeds then gave
+19 to 38.
+
+The function checks were run on the branch with four jobs::
+
+    signoff run signoff/lionfish_dcc.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff-snp
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  bench        15 of 15 items passed, 135 s
+    PASS  coverage     3 of 3 items passed, 136 s
+    PASS  mutants      2 of 2 items passed, 375 s
+
+=============================  ================  ================
+figure                         mutants-tests     snoop-order
+=============================  ================  ================
+bench runs passing             12 of 12          12 of 12
+mutants caught, all            27 of 30          28 of 30
+mutants caught, control        18 of 20          18 of 20
+coverage, lines                100% (760)        100% (760)
+coverage, branches             100% (290)        100% (290)
+=============================  ================  ================
+
+Survivors 9, 18, 97 and 104 stay as read above. The ECO's bench patch was regenerated on top of
+the new ``tb/``, and ``eco/design.json`` runs ``snoop_order`` after ``dirty_miss`` and ``snoop``.
+``make eco1-src`` applied both patches cleanly, and ``make eco1-bench THREADS=4`` passed 12 of 12
+runs. Not run: gate-level simulation and the other sign-off checks, which ``--only`` left out, and
+the ECO's own sign-off.
