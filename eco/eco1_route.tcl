@@ -73,9 +73,40 @@ if {$failed} {
   utl::error FLW 933 "eco1: the detailed route stopped: $message"
 }
 set violations [drt::detailed_route_num_drvs]
-set_thread_count $::env(THREADS)
 release_feed_wires $held
 report_line "eco1: detailed route $violations violations, [expr {[clock seconds] - $start}] s"
+
+# Check each place that the router left in violation again, with the feeds'
+# own wires back in place. The router judged the wider special wires, so a
+# wire that keeps the minimum spacing but not the margin to a feed counts as a
+# violation there (three of them on M2 in run release-16).
+if {$violations > 0} {
+  set dbu [$block getDefUnits]
+  set stream [open $out_dir/eco1.drc.rpt]
+  set boxes {}
+  while {[gets $stream line] >= 0} {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [list [expr {round(($x1 - 1) * $dbu)}] [expr {round(($y1 - 1) * $dbu)}] \
+        [expr {round(($x2 + 1) * $dbu)}] [expr {round(($y2 + 1) * $dbu)}]]
+    }
+  }
+  close $stream
+  if {[llength $boxes] != $violations} {
+    utl::error FLW 934 "eco1: [llength $boxes] places read from eco1.drc.rpt for $violations violations"
+  }
+  set violations 0
+  set index 0
+  foreach box $boxes {
+    set path $out_dir/eco1.check_[incr index].rpt
+    drt::check_drc -box $box -output_file $path
+    set stream [open $path]
+    set found [regexp -all {violation type:} [read $stream]]
+    close $stream
+    incr violations $found
+  }
+  report_line "eco1: $violations violations at those [llength $boxes] places with the feeds' own wires (check_drc)"
+}
+set_thread_count $::env(THREADS)
 
 # Count the feeds that the router moved
 set moved_feeds {}

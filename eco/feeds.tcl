@@ -31,12 +31,14 @@ proc wire_shapes {net} {
 }
 
 # The margin that keeps other wires at the feeds' own spacing (route.tcl) on
-# a layer of the feed rule, beyond the layer's minimum spacing. On M2 and M3,
-# where the feeds only reach their buffers' pins, the margin covers the
-# end-to-end spacing of 0.031 um over the minimum of 0.018 um. The router
-# judges end-of-line and corner rules against special wires loosely: sign-off
-# found a feed of run release-15 closer than they allow to new wires on M3 and M4.
-set feed_pin_layer_spacing {M2 0.031 M3 0.031}
+# a layer of the feed rule, beyond the layer's minimum spacing. On M3, where
+# the feeds only reach their buffers' pins, the margin covers the end-to-end
+# spacing of 0.031 um over the minimum of 0.018 um. The router judges
+# end-of-line and corner rules against special wires loosely: sign-off found a
+# feed of run release-15 closer than they allow to new wires on M3 and M4. A
+# margin on M2 as well, among the cells' pins, took the route of run
+# release-16 through 40 iterations to 3 violations.
+set feed_pin_layer_spacing {M3 0.031}
 proc feed_halo {layer} {
   set spacings [concat $::route_feed_spacing $::feed_pin_layer_spacing]
   set index [lsearch -exact $spacings [$layer getName]]
