@@ -76,35 +76,60 @@ set violations [drt::detailed_route_num_drvs]
 release_feed_wires $held
 report_line "eco1: detailed route $violations violations, [expr {[clock seconds] - $start}] s"
 
-# Check each place that the router left in violation again, with the feeds'
-# own wires back in place. The router judged the wider special wires, so a
-# wire that keeps the minimum spacing but not the margin to a feed counts as a
-# violation there (three of them on M2 in run release-16).
+# Check each place where the router left a violation beside a feed again,
+# with the feeds' own wires back in place. The router judged the wider special
+# wires, so a wire that keeps the minimum spacing but not the margin to a feed
+# counts as a violation there (three of them on M2 in a trial of run
+# release-16). Other violations count as they are.
+proc names_feed {sources} {
+  upvar #0 held held
+  foreach source $sources {
+    if {[dict exists $held [string range $source 4 end]]} {
+      return 1
+    }
+  }
+  return 0
+}
 if {$violations > 0} {
   set dbu [$block getDefUnits]
   set stream [open $out_dir/eco1.drc.rpt]
-  set boxes {}
+  set places 0
+  set beside {}
+  set sources {}
   while {[gets $stream line] >= 0} {
+    regexp {^\s*srcs:(.*)$} $line -> sources
     if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
-      lappend boxes [list [expr {round(($x1 - 1) * $dbu)}] [expr {round(($y1 - 1) * $dbu)}] \
-        [expr {round(($x2 + 1) * $dbu)}] [expr {round(($y2 + 1) * $dbu)}]]
+      incr places
+      if {[names_feed $sources]} {
+        lappend beside [list [expr {round(($x1 - 1) * $dbu)}] [expr {round(($y1 - 1) * $dbu)}] \
+          [expr {round(($x2 + 1) * $dbu)}] [expr {round(($y2 + 1) * $dbu)}]]
+      }
     }
   }
   close $stream
-  if {[llength $boxes] != $violations} {
-    utl::error FLW 934 "eco1: [llength $boxes] places read from eco1.drc.rpt for $violations violations"
+  if {$places != $violations} {
+    utl::error FLW 934 "eco1: $places places read from eco1.drc.rpt for $violations violations"
   }
-  set violations 0
+
+  # Count the violations there that name a feed. The check also reports
+  # markers of release 1.2's own wires that sign-off does not count (431 over
+  # the whole die of run release-15), so those are left to sign-off.
+  set found 0
   set index 0
-  foreach box $boxes {
+  foreach box $beside {
     set path $out_dir/eco1.check_[incr index].rpt
     drt::check_drc -box $box -output_file $path
-    set stream [open $path]
-    set found [regexp -all {violation type:} [read $stream]]
-    close $stream
-    incr violations $found
+    set check [open $path]
+    foreach line [split [read $check] "\n"] {
+      if {[regexp {^\s*srcs:(.*)$} $line -> sources] && [names_feed $sources]} {
+        incr found
+      }
+    }
+    close $check
   }
-  report_line "eco1: $violations violations at those [llength $boxes] places with the feeds' own wires (check_drc)"
+  set violations [expr {$violations - [llength $beside] + $found}]
+  report_line "eco1: [llength $beside] of them beside a feed, $found violations there with the feeds' own wires\
+ (check_drc), $violations in all"
 }
 set_thread_count $::env(THREADS)
 
