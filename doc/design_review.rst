@@ -329,9 +329,12 @@ the patch was written. Its fixes are in the specification and in the ECO.
      - The ECO's detailed route takes the feeds' double spacing off, and one rerouted feed cost
        8.1 ps of the 8.5 ps left under the insertion limit (run release-10).
      - serious
-     - The ECO never takes the wires off a feed net and counts the feeds that the router moved;
-       ``make feed-wires`` compares every feed's wires with release 1.2's.
-     - run release-13: feed wires and the skew report before and after
+     - Every detailed route of the ECO holds the 133 feeds as fixed special wires, wider than
+       the feeds by their rule's extra spacing on M3 to M7, and gives each feed its own wire back
+       afterwards (``eco/feeds.tcl``). ``make feed-wires`` compares every feed's wires with
+       release 1.2's, and the skew report runs before fill.
+     - run release-13 (5 feeds moved), release-15 (none moved, but new wires at minimum spacing
+       beside them: 352.3 ps), release-16
    * - E1-5
      - Most tracker registers sit behind per-entry clock gates. A retry flag on the allocation
        gate's leaf never records a retry, and on the decision gate's leaf the clear is lost.

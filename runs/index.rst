@@ -110,6 +110,17 @@ Overflow and DRC stay empty until routing is run.
      - 0 (router); routing check clean
      - 65,851
      - 9,953.0
+   * - release-15
+     - release-12's final database, ECO 1 at daa3425 (feeds held as special wires)
+     - ECO patch to views, whole sign-off (SIGNOFF FAIL: slack, routing, drc; frozen and goals
+       pass, 0 cells moved, 0 feeds moved)
+     - -1.5 (sign-off, SS)
+     - -1.5
+     - +4.2 (sign-off, FF)
+     - 0
+     - 0 (router); routing check 4 places beside feeds, drc M4.S.2 2
+     - 63,837
+     - 9,954.2
    * - release-14
      - release-12's final database, ECO 1 at d4d7406 (nearest leaf, ports after buffers)
      - ECO patch to views; sign-off of frozen, goals, equiv, structure, crossings only (FAIL:
@@ -291,6 +302,9 @@ Records of the runs that decided something:
 - ``release-13.rst``: ECO 1 (the read retry) on release 1.2's final database in runs release-13
   and release-14: the patch, its equivalence, the long clock wires of the first leaf choice, the
   moved feeds, the sign-off of release-13 and the partial sign-off of release-14
+- ``release-15.rst``: ECO 1 with the clock feeds held as special wires in every detailed route
+  (runs release-15 and release-16): no feed moved, the coupling of new wires at minimum spacing
+  beside the feeds, the margins, and the sign-off of release-15
 - ``ci-stall.rst``: the synthesis hang in a CI run without ``TERM``, its cause in ABC's line
   editor, the fixed terminal setting and the time-out of synthesis in CI
 - ``mutants-tests.rst``: the five surviving mutants read against the specification, none of them

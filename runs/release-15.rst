@@ -1,0 +1,84 @@
+Runs release-15 and release-16: ECO 1 with the clock feeds held
+=================================================================
+
+Runs release-13 and release-14 (``runs/release-13.rst``) left ECO 1 short of sign-off: the
+patch's detailed routes moved three to five of the 133 clock feeds, and the block missed the
+insertion delay and setup at SS. These two runs hold the feeds as fixed wires in every detailed
+route of the ECO. Both started from run release-12's final database (release 1.2), copied into
+the run's own build folder, in a clone of the commit named below, with ``make signoff-eco1
+THREADS=8 ROUTE_THREADS=12 SIGNOFF_ARGS=--record`` (release-15) and ``make eco1-views
+THREADS=4 ROUTE_THREADS=10`` followed by ``make signoff-eco1`` (release-16).
+
+Holding the feeds
+-----------------
+
+The router rips up any net that it finds in a violation, a FIXED wire or a dont_touch net
+included. ``eco/feeds.tcl`` therefore turns each feed into a special net for the length of a
+detailed route: its routed shapes are copied into special wires, its own wire is detached and
+kept, and its route guides are cleared. The router treats special wires as fixed, routes the
+other nets around them, and afterwards the feed gets its own wire back. With guides left on a
+special net the router stopped on DRT-0053, and with none it routed. A trial on run release-14's
+patched database, before release-15, routed with 0 violations and left every feed's wire
+exactly as it was. The patch's route (``eco/eco1_route.tcl``) and each hold ECO session
+(``eco/eco1_hold.tcl``, around the release's ``hold_eco.tcl``) route this way.
+
+Run release-15
+--------------
+
+Commit daa3425. The patch routed with 0 violations in 856 s and no feed moved, nor did the two
+hold ECO routes (``make feed-wires``: 0 of 133 differ)::
+
+    eco1: 133 clock feed nets held as 2853 fixed shapes for the detailed route
+    eco1: detailed route 0 violations, 856 s
+    eco1: 0 clock feed nets routed again {}
+    eco func after slow: setup WNS 1.3 ps, TNS 0.0 ps, hold WNS 15.4 ps, TNS 0.0 ps
+    eco1 hold: 1 setup sizings fit in place, 1 undone
+    final slow setup WNS: -1.5 ps, TNS: -1.5 ps, hold WNS: 15.7 ps, TNS: 0.0 ps
+
+The hold ECO now keeps a setup sizing only where the larger cell fits in its own place, and it
+undid the one that had moved ``_66256_`` in release-14, so no start cell moved. The insertion
+delay still missed, at 352.3 ps, and the mean arrival of all 12,068 sinks was still 3.8 ps
+later than in release 1.2. The feeds' wires were unchanged, so the cause lay beside them. The
+extracted parasitics of the feed of region 9 show it: the net from its repeater to its hub
+carried 11.6 fF in release 1.2 and 17.5 fF after the patch's route, all of it coupling to new
+nets (3.7 fF to one of them), because the router kept new wires only at the minimum spacing
+from a special wire, where release 1.2 had routed beside the feeds at their rule's double
+spacing. The hub of region 11 arrived 12.4 ps later for the same reason. The worst sink,
+``u_tracker.retried[14]``, also stood 55 um from the buffer of its leaf, with 65.7 ps of clock
+slew::
+
+    corner    sinks  mean ps  skew ps  insertion ps  max slew ps
+    slow      12068    321.5     52.7         352.3         65.7
+
+Sign-off (``signoff run signoff/lionfish_dcc_eco1.toml -j 8 --record``) gave SIGNOFF FAIL with 26
+checks passed, frozen and goals among them (541 cells added, 0 removed, 0 moved, 59 resized,
+1,488 nets routed again), clocks, equiv, lvs, bench, gatesim, coverage, mutants, power and ir.
+It failed:
+
+- slack: setup at SS -1.5 ps, ``u_rbuf.last_pair`` to ``ch_cmd_wr_data[198]``, whose launch
+  clock comes through the hub of region 6;
+- routing and drc: a new or rerouted wire too close to a feed at four places, end-of-line and
+  corner rules on M4 and a corner rule on M3, which the router had not applied against the
+  special wires (drc ``M4.S.2``, 2 markers at 65.63, 89.48 um).
+
+Of the project's checks, scan-sim, four-state, check-cells, ir-columns, check-views and
+feed-wires passed, and skew-report (352.3 ps) and eco1-stream-rate (listed) failed.
+
+Run release-16
+--------------
+
+Commit 413e8aa makes three changes. The special wires of a held feed are wider than its own by
+the feed rule's extra spacing on M4 to M7 (24 nm on M4 and M5, 32 nm on M6 and M7), so that new
+wires keep the feeds' double spacing, and by 13 nm on M3, which covers the end-to-end rule. A
+new register more than 30 um from its leaf's buffer is pulled to 30 um along the line between
+them (28 registers). The patch's route is a session of its own, which names a pin left with no
+access point (DRT-1231) and is retried with that cell's nets taken off, as the hold ECO's
+sessions are.
+
+Two trials of this change failed before the run. With the margins on M4 to M7 only, the route
+stopped at its third iteration on DRT-1231 at ``u_wbuf.g_row[7].row[49]``'s scan input, which
+no new cell stands near. With a margin of 13 nm on M2 as well, it stopped there again, and the
+retry session routed through all 40 iterations in 3,810 s to 3 violations, each between a
+signal wire on M2 and the margin of a feed, against 6,956 at the first iteration. So the M2
+margin was dropped, and a violation that the route leaves beside a feed is checked again with
+``drt::check_drc`` once the feed's own wire is back.
