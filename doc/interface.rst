@@ -146,6 +146,11 @@ word ``ch_cmd_wr_tag`` to set ``ch_cmd_wr_set``, and with ``ch_cmd_wr_line`` at 
 ``ch_cmd_wr_data``. With ``ch_cmd_wr_line`` at 0 the data bus carries no meaning. The block sends
 each tag word with a correct check byte.
 
+Between commands the fields of each slot hold the values of the slot's last command, so that
+they do not toggle while the slot is idle. After ``rst_mem_n`` the fields of both slots are 0
+until the slot's first command, except ``ch_cmd_wr_data``, which changes only with a command
+whose ``ch_cmd_wr_line`` is 1 and has no value before the first one.
+
 The controller must perform commands to one set in the order they leave the block: a read
 sent in a later cycle than a write to the same set, or in the same cycle, returns the written
 tag word and line. Within one cycle the write slot goes first.

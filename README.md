@@ -98,19 +98,19 @@ decides 32 cycles after its first tag word, an exception to the 5-cycle bound, w
 holds from the deciding read. One retry in a saturated stream of hits leaves the stream at
 0.937 lines a cycle until the requests pause (`eco1_stream_rate`, listed as a miss).
 
-Release 1.3 is **not signed off**. Run release-13 (`runs/release-13.rst`) patched release-12's
-final database with 417 cells of its own logic, 55 of them registers, placed every new cell with
-every old one locked, routed the patch with no violation, and met setup (+3.7 ps at SS) and
-hold (+4.2 ps at FF) in the flow; sign-off `equiv` proved it against the patched RTL. It missed:
-the routed insertion delay (361.8 ps against 350, 100.5 ps of clock slew), because new registers
-took leaves up to 60 um away; five of the 133 clock feeds, which the detailed route moved (design
-review E1-4); one cell moved by the hold ECO's sizing; and `rst_ring_n`, which met the ECO's
-logic without a buffer. The ECO now takes the nearest leaf and reads the ports after their
-buffers. Run release-14 with those fixes came to 352.3 ps of insertion delay and 65.8 ps of
-clock slew, but missed setup at SS by 1.3 ps, moved four feeds, and its hold ECO again moved one
-cell by sizing it up; equiv, structure and crossings passed, and the rest of its sign-off was
-not run before this landing. Its frozen figures: 552 cells added, none removed, 1 moved, 56
-resized and 1,566 nets routed again. The misses stand in `signoff/pending`.
+Release 1.3 is **not signed off**. The ECO adds 417 cells of its own logic, 55 of them
+registers, to release-12's final database with every old cell locked, and its detailed routes
+hold the 133 clock feeds as fixed wires (`eco/feeds.tcl`). Run release-15 (commit daa3425,
+`runs/release-15.rst`) moved no cell and no feed, and its sign-off passed 26 checks, frozen,
+goals, equiv, bench, gatesim, coverage and mutants among them, with these frozen figures: 541
+cells added, 0 removed, 0 moved, 59 resized and 1,488 nets routed again. It failed on setup at
+SS (-1.5 ps) and on four places where a new wire stands too close to a feed (routing, drc), and
+the project's skew report read 352.3 ps of insertion delay against 350. The router had kept new
+wires only at the minimum spacing beside the held feeds, and their coupling made the feed hubs
+up to 12.4 ps later. Earlier runs release-13 and release-14 (`runs/release-13.rst`) moved
+feeds and one cell. Run release-16 widens the held feeds by their rule's extra spacing and
+pulls a new register that stands far from its leaf's buffer to 30 um. The misses stand in
+`signoff/pending`.
 
 Release 1.2 stays as it is: `make` rebuilds its database exactly from the frozen RTL and the
 release's flow, and `make signoff` signs off both releases. The RTL and testbench changes are
