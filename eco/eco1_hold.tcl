@@ -5,7 +5,35 @@
 # release-14.
 source [file join [file dirname [info script]] feeds.tcl]
 rename detailed_route release_detailed_route
+
+# Take the wires off every net of the cells whose pins the patch's route found
+# with no access point (eco1.blocked), since the same pin stopped the route
+# again in each session of run release-16 until its nets were routed afresh
+proc take_off_blocked {} {
+  set path $::out_dir/eco1.blocked
+  if {![file exists $path]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set stream [open $path]
+  set nets 0
+  while {[gets $stream pin_name] >= 0} {
+    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr nets
+      }
+    }
+  }
+  close $stream
+  puts "eco1 hold: wires taken off $nets nets of the cells in eco1.blocked"
+}
+
 proc detailed_route {args} {
+  take_off_blocked
   set held [hold_feed_wires [feed_nets]]
   puts "eco1 hold: [dict size $held] clock feed nets held as fixed wires for the detailed route"
   set failed [catch {release_detailed_route {*}$args} message options]
