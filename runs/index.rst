@@ -110,6 +110,17 @@ Overflow and DRC stay empty until routing is run.
      - 0 (router); routing check clean
      - 65,851
      - 9,953.0
+   * - release-16
+     - release-12's final database, ECO 1 at 413e8aa (route) and 88463a5 (timing, hold)
+     - ECO patch to the skew report before fill (every limit met: insertion 346.9 ps); final,
+       views and sign-off running at this landing
+     - +1.8 (flow, SS, after the swaps)
+     - 0.0
+     - +3.2 (flow, FF, before the hold ECO)
+     - 0
+     - 0 (router)
+     -
+     -
    * - release-15
      - release-12's final database, ECO 1 at daa3425 (feeds held as special wires)
      - ECO patch to views, whole sign-off (SIGNOFF FAIL: slack, routing, drc; frozen and goals

@@ -82,3 +82,35 @@ retry session routed through all 40 iterations in 3,810 s to 3 violations, each 
 signal wire on M2 and the margin of a feed, against 6,956 at the first iteration. So the M2
 margin was dropped, and a violation that the route leaves beside a feed is checked again with
 ``drt::check_drc`` once the feed's own wire is back.
+
+Run release-16 ran the patch's route at commit 413e8aa and the timing and hold stages at commit
+88463a5, whose hold ECO sessions also take the wires off the nets of the cell named in
+``eco1.blocked`` ahead of their routes. The first route session stopped on DRT-1231 at the same
+pin after 807 s, and the retry, with that cell's four nets taken off, routed with no violation
+and moved no feed::
+
+    eco1: 21 buffers added by repair_design on those nets
+    eco1: 616 nets of 440 new cells routed again
+    eco1: detailed route 0 violations, 3920 s
+    eco1: 0 clock feed nets routed again {}
+    eco func before slow: setup WNS -33.0 ps, TNS -276.2 ps, hold WNS 9.2 ps, TNS 0.0 ps
+    eco func: 74 cells swapped to another threshold, no cell moved
+    eco func after slow: setup WNS 1.8 ps, TNS 0.0 ps, hold WNS 9.2 ps, TNS 0.0 ps
+    hold eco func: 21 cells added, 1 resized, 123 nets of them and 30 cells beside them routed again
+    hold eco func: detailed route 0 violations, 1010 s
+    hold eco shift: 11 cells added, 0 resized, 87 nets of them and 24 cells beside them routed again
+    hold eco shift: detailed route 0 violations, 859 s
+
+With the margins the feeds kept their release 1.2 timing: after the patch's route the mean
+arrival of all sinks was 312.6 ps at SS against 312.9 ps in release 1.2 (midpoints of early and
+late arrival, estimated parasitics of the timing stage), and no feed node was more than 5.6 ps
+later. The skew report before fill, on the hold ECO's output and its extraction, meets every
+limit::
+
+    corner    sinks  mean ps  skew ps  insertion ps  max slew ps
+    slow      12068    317.5     52.9         346.9         72.0
+    fast      12068    220.0     40.1         241.6         64.7
+    PASS every limit met
+
+The latest sink is still ``u_tracker.retried[14]``, 30 um from its leaf's buffer after the pull,
+with 72.0 ps of clock slew at SS.

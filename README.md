@@ -109,8 +109,10 @@ the project's skew report read 352.3 ps of insertion delay against 350. The rout
 wires only at the minimum spacing beside the held feeds, and their coupling made the feed hubs
 up to 12.4 ps later. Earlier runs release-13 and release-14 (`runs/release-13.rst`) moved
 feeds and one cell. Run release-16 widens the held feeds by their rule's extra spacing and
-pulls a new register that stands far from its leaf's buffer to 30 um. The misses stand in
-`signoff/pending`.
+pulls a new register that stands far from its leaf's buffer to 30 um: it routed with no
+violation, moved no feed, and its skew report before fill met every limit (346.9 ps of
+insertion delay at SS). Its final stages and sign-off were still running at this landing. The
+misses stand in `signoff/pending`.
 
 Release 1.2 stays as it is: `make` rebuilds its database exactly from the frozen RTL and the
 release's flow, and `make signoff` signs off both releases. The RTL and testbench changes are
