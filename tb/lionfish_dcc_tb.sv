@@ -147,6 +147,23 @@ module lionfish_dcc_tb;
   logic ready_last_snp = 1'b0;
   logic wr_pulse_last = 1'b0;
 
+  // last command of each slot, for the hold check
+  logic [23:0] hold_rd_set = '0;
+  logic [7:0] hold_rd_id = '0;
+  logic hold_wr_line = 1'b0;
+  logic [23:0] hold_wr_set = '0;
+  logic [63:0] hold_wr_tag = '0;
+  logic [511:0] hold_wr_data = '0;
+  bit hold_data_seen = 0;
+  bit hold_in_reset = 0;
+  bit rd_since_reset = 0;
+  bit wr_since_reset = 0;
+  longint rd_last_cycle = 0;
+  longint wr_last_cycle = 0;
+  longint hold_idle_cycles = 0;
+  longint rd_zero_cycles = 0;
+  longint wr_zero_cycles = 0;
+
   // run statistics for the coverage summary
   longint req_blocked_cycles = 0;
   longint wb_during_block = 0;
@@ -462,6 +479,83 @@ module lionfish_dcc_tb;
     end
   endfunction
 
+  // Check that the fields of each command slot hold between commands. rst_mem_n clears them
+  // only at its first clk_mem edge, so the first cycle of a reset can still show a command that
+  // the reset cut. The fields are checked outside reset, and ch_cmd_wr_data, which no reset
+  // touches, in every cycle from the end of the first reset.
+  function automatic void check_command_hold(dut_out_t o, bit in_reset);
+    string wrong;
+    sb.cycle = cycle;
+
+    // Compare the line data with the cycle before
+    if (hold_data_seen && o.wr_data != hold_wr_data && !(o.wr_valid && o.wr_line)
+        && !(in_reset && !hold_in_reset && o.wr_line)) begin
+      sb.fail($sformatf("ch_cmd_wr_data changed with ch_cmd_wr_valid %0d and ch_cmd_wr_line %0d (%0d bits, bits 63:0 %016h to %016h)",
+                        o.wr_valid, o.wr_line, $countones(o.wr_data ^ hold_wr_data), hold_wr_data[63:0],
+                        o.wr_data[63:0]));
+    end
+    hold_wr_data = o.wr_data;
+    hold_data_seen |= !in_reset;
+
+    // Clear the expected fields in reset
+    if (in_reset) begin
+      hold_rd_set = '0;
+      hold_rd_id = '0;
+      hold_wr_line = 1'b0;
+      hold_wr_set = '0;
+      hold_wr_tag = '0;
+      rd_since_reset = 0;
+      wr_since_reset = 0;
+      hold_in_reset = 1;
+      return;
+    end
+    hold_in_reset = 0;
+
+    // Check the read slot
+    if (o.rd_valid) begin
+      hold_rd_set = o.rd_set;
+      hold_rd_id = o.rd_id;
+      rd_since_reset = 1;
+      rd_last_cycle = cycle;
+    end else begin
+      wrong = "";
+      if (o.rd_set != hold_rd_set) wrong = {wrong, $sformatf(" ch_cmd_rd_set %06h, expected %06h", o.rd_set, hold_rd_set)};
+      if (o.rd_id != hold_rd_id) wrong = {wrong, $sformatf(" ch_cmd_rd_id %02h, expected %02h", o.rd_id, hold_rd_id)};
+      if (wrong != "") begin
+        sb.fail($sformatf("read slot idle:%s (%s)", wrong,
+                          rd_since_reset ? $sformatf("last read command in cycle %0d", rd_last_cycle)
+                                         : "no read command since rst_mem_n"));
+      end
+      hold_idle_cycles++;
+      if (!rd_since_reset) begin
+        rd_zero_cycles++;
+      end
+    end
+
+    // Check the write slot
+    if (o.wr_valid) begin
+      hold_wr_line = o.wr_line;
+      hold_wr_set = o.wr_set;
+      hold_wr_tag = o.wr_tag;
+      wr_since_reset = 1;
+      wr_last_cycle = cycle;
+    end else begin
+      wrong = "";
+      if (o.wr_line != hold_wr_line) wrong = {wrong, $sformatf(" ch_cmd_wr_line %0d, expected %0d", o.wr_line, hold_wr_line)};
+      if (o.wr_set != hold_wr_set) wrong = {wrong, $sformatf(" ch_cmd_wr_set %06h, expected %06h", o.wr_set, hold_wr_set)};
+      if (o.wr_tag != hold_wr_tag) wrong = {wrong, $sformatf(" ch_cmd_wr_tag %016h, expected %016h", o.wr_tag, hold_wr_tag)};
+      if (wrong != "") begin
+        sb.fail($sformatf("write slot idle:%s (%s)", wrong,
+                          wr_since_reset ? $sformatf("last write command in cycle %0d", wr_last_cycle)
+                                         : "no write command since rst_mem_n"));
+      end
+      hold_idle_cycles++;
+      if (!wr_since_reset) begin
+        wr_zero_cycles++;
+      end
+    end
+  endfunction
+
   // Process one clk_mem cycle of traffic
   function automatic void clock_env();
     dut_out_t o;
@@ -594,6 +688,7 @@ module lionfish_dcc_tb;
   always @(posedge clk_mem) begin
     if (started && !finished) begin
       cycle = cycle + 1;
+      check_command_hold(sample(), mem_in_reset && !(release_pending && rst_mem_n));
       if (release_pending && rst_mem_n) begin
         release_pending = 0;
         check_reset_outputs("in the cycle where rst_mem_n rose");
@@ -677,6 +772,11 @@ module lionfish_dcc_tb;
              sb.hits, sb.misses, sb.poisoned, sb.corrected, sb.stale_dropped, sb.recalls_with_data);
     $display("summary: latency checked on %0d outputs, worst %0d cycles, %0d excused; %0d data deliveries checked; %0d entries used",
              sb.latency_checked, sb.latency_worst, sb.latency_excused, mesh.data_checked, sb.entries_seen);
+    $display("summary: command fields checked in %0d idle slot cycles, %0d read and %0d write at 0 after rst_mem_n",
+             hold_idle_cycles, rd_zero_cycles, wr_zero_cycles);
+    if (rd_zero_cycles == 0 || wr_zero_cycles == 0) begin
+      sb.fail("bench error: no idle cycle checked a slot's fields between rst_mem_n and its first command");
+    end
     if (sb.wb_go_count > 0) begin
       $display("summary: RSP_WB_GO %0.1f cycles after the WB on average, at most %0d", real'(sb.wb_go_total) / real'(sb.wb_go_count),
                sb.wb_go_worst);
