@@ -156,6 +156,8 @@ module lionfish_dcc_tb;
   logic [511:0] hold_wr_data = '0;
   bit hold_data_seen = 0;
   bit hold_in_reset = 0;
+  bit hold_reset_edge = 0;
+  bit reset_data_changed = 0;
   bit rd_since_reset = 0;
   bit wr_since_reset = 0;
   longint rd_last_cycle = 0;
@@ -163,6 +165,7 @@ module lionfish_dcc_tb;
   longint hold_idle_cycles = 0;
   longint rd_zero_cycles = 0;
   longint wr_zero_cycles = 0;
+  longint reset_data_changes = 0;
 
   // run statistics for the coverage summary
   longint req_blocked_cycles = 0;
@@ -482,20 +485,36 @@ module lionfish_dcc_tb;
   // Check that the fields of each command slot hold between commands. rst_mem_n clears them
   // only at its first clk_mem edge, so the first cycle of a reset can still show a command that
   // the reset cut. The fields are checked outside reset, and ch_cmd_wr_data, which no reset
-  // touches, in every cycle from the end of the first reset.
-  function automatic void check_command_hold(dut_out_t o, bit in_reset);
+  // touches, in every cycle from the end of the first reset. A line write that the reset cuts
+  // off can still load ch_cmd_wr_data, so one change without a command is accepted at the
+  // clk_mem edges of each reset (reset_at_edge is rst_mem_n low at the edge that ends the cycle).
+  function automatic void check_command_hold(dut_out_t o, bit in_reset, bit reset_at_edge);
     string wrong;
     sb.cycle = cycle;
 
     // Compare the line data with the cycle before
     if (hold_data_seen && o.wr_data != hold_wr_data && !(o.wr_valid && o.wr_line)
         && !(in_reset && !hold_in_reset && o.wr_line)) begin
-      sb.fail($sformatf("ch_cmd_wr_data changed with ch_cmd_wr_valid %0d and ch_cmd_wr_line %0d (%0d bits, bits 63:0 %016h to %016h)",
-                        o.wr_valid, o.wr_line, $countones(o.wr_data ^ hold_wr_data), hold_wr_data[63:0],
-                        o.wr_data[63:0]));
+      if (hold_reset_edge && !reset_data_changed) begin
+        reset_data_changed = 1;
+        reset_data_changes++;
+        $display("cycle %0d: ch_cmd_wr_data changed without a command during rst_mem_n (%0d bits), the one change allowed",
+                 cycle, $countones(o.wr_data ^ hold_wr_data));
+      end else begin
+        sb.fail($sformatf("ch_cmd_wr_data changed with ch_cmd_wr_valid %0d and ch_cmd_wr_line %0d%s (%0d bits, bits 63:0 %016h to %016h)",
+                          o.wr_valid, o.wr_line,
+                          hold_reset_edge ? ", a second time without a command during rst_mem_n" : "",
+                          $countones(o.wr_data ^ hold_wr_data), hold_wr_data[63:0], o.wr_data[63:0]));
+      end
     end
     hold_wr_data = o.wr_data;
     hold_data_seen |= !in_reset;
+
+    // Start the count of changes again outside reset
+    if (!reset_at_edge) begin
+      reset_data_changed = 0;
+    end
+    hold_reset_edge = reset_at_edge;
 
     // Clear the expected fields in reset
     if (in_reset) begin
@@ -688,7 +707,7 @@ module lionfish_dcc_tb;
   always @(posedge clk_mem) begin
     if (started && !finished) begin
       cycle = cycle + 1;
-      check_command_hold(sample(), mem_in_reset && !(release_pending && rst_mem_n));
+      check_command_hold(sample(), mem_in_reset && !(release_pending && rst_mem_n), !rst_mem_n);
       if (release_pending && rst_mem_n) begin
         release_pending = 0;
         check_reset_outputs("in the cycle where rst_mem_n rose");
@@ -772,8 +791,8 @@ module lionfish_dcc_tb;
              sb.hits, sb.misses, sb.poisoned, sb.corrected, sb.stale_dropped, sb.recalls_with_data);
     $display("summary: latency checked on %0d outputs, worst %0d cycles, %0d excused; %0d data deliveries checked; %0d entries used",
              sb.latency_checked, sb.latency_worst, sb.latency_excused, mesh.data_checked, sb.entries_seen);
-    $display("summary: command fields checked in %0d idle slot cycles, %0d read and %0d write at 0 after rst_mem_n",
-             hold_idle_cycles, rd_zero_cycles, wr_zero_cycles);
+    $display("summary: command fields checked in %0d idle slot cycles, %0d read and %0d write at 0 after rst_mem_n, %0d resets loaded ch_cmd_wr_data without a command",
+             hold_idle_cycles, rd_zero_cycles, wr_zero_cycles, reset_data_changes);
     if (rd_zero_cycles == 0 || wr_zero_cycles == 0) begin
       sb.fail("bench error: no idle cycle checked a slot's fields between rst_mem_n and its first command");
     end
