@@ -311,5 +311,6 @@ Records of the runs that decided something:
   tied to a stated behaviour, and the port timing that mutants 2 and 104 change under load, and
   run snoop-order: the bench's check of the snoop order on ``msh_snp``, which now catches mutant 2
   (28 of 30, 18 of 20), and run command-hold: the check that the ``ch_cmd`` fields hold between
-  commands, which catches mutants 9 and 97 (29 of 30, 19 of 20) but fails the coverage build's
-  ``ring_reset`` run, where ``ch_cmd_wr_data`` changes at the first edge of ``rst_mem_n``
+  commands, which catches mutants 9 and 97 (29 of 30, 19 of 20), the coverage build's
+  ``ring_reset`` run where ``ch_cmd_wr_data`` changed at the first edge of ``rst_mem_n``, and
+  the check after the specification allowed that one change (coverage 100% of lines and branches)

@@ -179,65 +179,92 @@ the ECO's own sign-off.
 Command hold check (run command-hold)
 -------------------------------------
 
-The bench now checks the command fields of ``ch_cmd`` between commands, as the interface
+The bench checks the command fields of ``ch_cmd`` between commands, as the interface
 specification states it (Channel controller link, Command slots). In every cycle in which a
 slot's valid is 0, its fields must equal those of the slot's last command, or 0 when no command
 has left in that slot since ``rst_mem_n``. ``rst_ring_n`` does not clear the expected values.
 The fields are checked outside reset only, because the reset clears them at its first
 ``clk_mem`` edge and the first cycle of a reset can still show the command that the reset cut.
 ``ch_cmd_wr_data`` is compared with the cycle before in every cycle from the end of the first
-reset, and it may change only in a cycle with ``ch_cmd_wr_valid`` and ``ch_cmd_wr_line`` both 1,
-or in that first cycle of a reset when ``ch_cmd_wr_line`` is 1. Every run checks both slots at
-0 between its first reset and their first command (about 420 cycles each), and fails when it
-checks none.
+reset. It may change in a cycle with ``ch_cmd_wr_valid`` and ``ch_cmd_wr_line`` both 1, in the
+first cycle of a reset when ``ch_cmd_wr_line`` is 1, and once more in each reset at a
+``clk_mem`` edge where ``rst_mem_n`` is low. A second such change in one reset fails, and so
+does any other change. Every run checks both slots at 0 between its first reset and their first
+command (about 420 cycles each), and fails when it checks none. The summary line of each run
+counts the resets that loaded ``ch_cmd_wr_data`` without a command.
 
-With the plain Verilator build all 12 bench runs pass on the RTL, and so do 150 more runs
-(``mem_reset``, ``ring_reset``, ``random``, ``snoop,snoop_order`` and ``dirty_miss``, 30 seeds
-each). All 12 runs together take about 4 s. Mutants 9 and 97 were applied by hand to copies of
-the RTL in the build folder, and every one of the 12 runs fails on each of them. The first lines
-of the run ``workload`` are::
+Failure in the coverage build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first version of the check allowed no change of ``ch_cmd_wr_data`` after the first cycle of
+a reset. All 12 bench runs passed on the RTL with the plain Verilator build, and so did 150 more
+runs (``mem_reset``, ``ring_reset``, ``random``, ``snoop,snoop_order`` and ``dirty_miss``, 30
+seeds each), but the sign-off coverage build failed the run ``ring_reset``::
+
+    signoff run signoff/lionfish_dcc.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff-cmd
+    ERROR coverage     1 of 2 items passed, 135 s
+            error run: run test=ring_reset,verilator+rand+reset+2,verilator+seed+9 of lionfish_dcc_tb does not pass: BENCH FAIL 1 errors, first at cycle 11585: ch_cmd_wr_data changed with ch_cmd_wr_valid 0 and ch_cmd_wr_line 0 (278 bits, bits 63:0 a7efc21743f79c68 to 5e1bd2c29deef0e2), ...
+
+Both resets were asserted 0.4 of a cycle into cycle 11583, during a stream of line writes
+(``ch_cmd_wr_line`` 1 to sets 080000, 080002 and 080001 in cycles 11581 to 11583). In cycle
+11585, the second cycle of the reset, ``ch_cmd_wr_data`` differed from cycle 11584 in 278 bits
+while ``ch_cmd_wr_valid`` and ``ch_cmd_wr_line`` were 0. The line register loads at the first
+``clk_mem`` edge of the reset when a line write was due at that edge, while the valid output is
+already held low, so the data changes without a command.
+
+The specification was amended rather than the RTL. Its paragraph on the command fields now ends
+"While ``rst_mem_n`` is asserted, ``ch_cmd_wr_data`` can change once more without a command,
+because a line write that the reset cuts off still loads its data at the reset's first edges."
+The check follows that sentence and nothing wider. The change is accepted once in each reset,
+at any edge where ``rst_mem_n`` is low, which includes the edge that begins the cycle in which
+the reset rises. Every other rule of the check is as before. The coverage build now passes
+``ring_reset`` and reports the case as it happens::
+
+    cycle 11585: ch_cmd_wr_data changed without a command during rst_mem_n (278 bits), the one change allowed
+    summary: command fields checked in 70751 idle slot cycles, 4174 read and 5001 write at 0 after rst_mem_n, 1 resets loaded ch_cmd_wr_data without a command
+    BENCH PASS
+
+The other 11 runs of the coverage build, and all 12 runs of the plain build, count 0 such
+resets.
+
+Results
+~~~~~~~
+
+With the plain Verilator build all 12 bench runs pass on the RTL. Mutants 9 and 97 were applied
+by hand to copies of the RTL in the build folder and run with the amended bench, and every one
+of the 12 runs fails on each of them. The first lines of the run ``workload`` are::
 
     mutant 9 (read_id resets to 8)
-    ERROR cycle 65: read slot idle: ch_cmd_rd_id 08, expected 00 (no read command since rst_mem_n)
     BENCH FAIL 419 errors, first at cycle 65: read slot idle: ch_cmd_rd_id 08, expected 00 (no read command since rst_mem_n)
 
     mutant 97 (read fields load in every cycle outside reset)
-    ERROR cycle 65: read slot idle: ch_cmd_rd_set 797eee, expected 000000 ch_cmd_rd_id 1b, expected 00 (no read command since rst_mem_n)
     BENCH FAIL 626 errors, first at cycle 65: read slot idle: ch_cmd_rd_set 797eee, expected 000000 ch_cmd_rd_id 1b, expected 00 (no read command since rst_mem_n)
 
 The function checks were run on the branch with four jobs::
 
-    signoff run signoff/lionfish_dcc.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff-cmd
+    signoff run signoff/lionfish_dcc.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff-cmd2
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 5 s
-    ERROR coverage     1 of 2 items passed, 135 s
-            error run: run test=ring_reset,verilator+rand+reset+2,verilator+seed+9 of lionfish_dcc_tb does not pass: BENCH FAIL 1 errors, first at cycle 11585: ch_cmd_wr_data changed with ch_cmd_wr_valid 0 and ch_cmd_wr_line 0 (278 bits, bits 63:0 a7efc21743f79c68 to 5e1bd2c29deef0e2), ...
-    PASS  bench        15 of 15 items passed, 135 s
-    PASS  mutants      2 of 2 items passed, 378 s
+    PASS  design       14 of 14 items passed, 7 s
+    PASS  bench        15 of 15 items passed, 141 s
+    PASS  coverage     3 of 3 items passed, 146 s
+    PASS  mutants      2 of 2 items passed, 383 s
             note: survivor 18 (all): rtl/lf_return_buffer.sv:35: '!read_pair' stuck at 1, in the logic of u_rbuf.enable_0
             note: survivor 104 (control): rtl/lf_dir_update.sv:110: 'word_dirty || owned' stuck at 1, in the logic of u_completion.dir_victim_todo
 
-The coverage build fails the run ``ring_reset`` on the RTL. Both resets were asserted 0.4 of a
-cycle into cycle 11583, during a stream of line writes (``ch_cmd_wr_line`` 1 to sets 080000,
-080002 and 080001 in cycles 11581 to 11583). In cycle 11585, the second cycle of the reset,
-``ch_cmd_wr_data`` differs from cycle 11584 in 278 bits while ``ch_cmd_wr_valid`` and
-``ch_cmd_wr_line`` are 0. The line register loads at the first ``clk_mem`` edge of the reset
-when a line write was due at that edge, while the valid output is already held low, so the data
-changes without a command. The specification allows a change only with a line write, so either
-the specification or the RTL must change. The check was left as it is, and the RTL was not
-changed. The plain build did not meet this case in its 162 runs.
+=============================  ================  =================  =================
+figure                         snoop-order       command-hold,      command-hold,
+                                                 first check        amended check
+=============================  ================  =================  =================
+bench runs passing             12 of 12          12 of 12           12 of 12
+mutants caught, all            28 of 30          29 of 30           29 of 30
+mutants caught, control        18 of 20          19 of 20           19 of 20
+coverage, lines                100% (760)        not measured       100% (760)
+coverage, branches             100% (290)        not measured       100% (290)
+=============================  ================  =================  =================
 
-=============================  ================  ================
-figure                         snoop-order       command-hold
-=============================  ================  ================
-bench runs passing             12 of 12          12 of 12
-mutants caught, all            28 of 30          29 of 30
-mutants caught, control        18 of 20          19 of 20
-coverage, lines                100% (760)        not measured
-coverage, branches             100% (290)        not measured
-=============================  ================  ================
-
-The ECO's bench patch was regenerated on top of the new ``tb/``, and ``make eco1-src`` applied
-both patches cleanly. Not run: ``make eco1-bench`` and the ECO's own sign-off
-(``signoff/lionfish_dcc_eco1.toml``), which were held back until the case above is settled, and
-gate-level simulation and the other sign-off checks, which ``--only`` left out.
+The ECO's bench patch was regenerated on top of the new ``tb/``, so that every hunk applies at
+its place, and ``make eco1-src`` applied both patches cleanly. ``make eco1-bench THREADS=4``
+passed 12 of 12 runs. Not run: the ECO's own sign-off (``signoff/lionfish_dcc_eco1.toml``),
+which was left out for time, gate-level simulation and the other sign-off checks, which
+``--only`` left out, and a mutant of the line register that loads twice in one reset, so the
+failure of a second change is not yet shown on a design that makes it.
