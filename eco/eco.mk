@@ -141,9 +141,11 @@ eco1-stream-rate: eco1-src
 	echo "eco1 stream rate: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign off the ECO alone, with the project's checks on its database
+# Sign off the ECO's database that make eco1-views built, with the project's
+# checks on it. It does not remake the ECO's stages, since eco1-views puts the
+# release's fill back into hold.odb in place.
 .PHONY: signoff-eco1
-signoff-eco1: eco1-views
+signoff-eco1: eco1-src
 	@mkdir -p $(SIGNOFF_OUT)
 	@passed=0; failed=0; \
 	$(call signoff_level,$(ECO1_CONFIG),signoff-eco1,$(ECO1_CHECKS),$(ECO1_CHECK_VARS)) \
