@@ -57,7 +57,7 @@ within 2% of release-11's, and its timing, skew report and cell table are equal.
 | tag-word updates | 1.0 a cycle | 1.00 | release-11, bench `workload` |
 | decision latency | at most 5 cycles | at most 5, checked on every transaction | release-11 (bench, 15 of 15 items) |
 | coverage, lines and branches | 90% | pass (sign-off `coverage`, 3 of 3 items) | release-11 |
-| mutants caught | 26 of 30, 14 of 20 | pass (sign-off `mutants`, 2 of 2 items) | release-11 |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 (sign-off `mutants`), with the snoop order and command hold checks | command-hold (this bench on the frozen RTL) |
 | setup at SS | no violation | +4.8 ps | release-11 |
 | hold at SS and FF | no violation | +4.0 ps at FF | release-11 |
 | clk_mem insertion delay | at most 350 ps | 347.7 ps after the tree, 341.5 ps routed, at SS | release-11 (tree of release-7) |
