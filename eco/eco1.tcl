@@ -570,12 +570,12 @@ foreach flop $order {
   dict set leaf_of $flop $name
   lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
 
-  # Pull a register that stands far from its leaf's buffer to within 30 um of
+  # Pull a register that stands far from its leaf's buffer to within 20 um of
   # it, along the line between them. A register 55 um from its leaf's buffer
-  # took 65.7 ps of clock slew and 352.3 ps of insertion delay (run release-15).
-  lassign $xy leaf_x leaf_y
-  set distance [expr {abs($leaf_x - $fx) + abs($leaf_y - $fy)}]
-  set reach_register [expr {30 * $dbu}]
+  # took 65.7 ps of clock slew and 352.3 ps of insertion delay (run release-15),
+  # and pulled to 30 um it still had 66.7 ps at TT, over the 60 ps limit, on a
+  # leaf of 24 registers (run release-16).
+  set reach_register [expr {20 * $dbu}]
   if {$distance > $reach_register} {
     set share [expr {double($reach_register) / $distance}]
     $flop setLocation [expr {round($leaf_x + ($fx - $leaf_x) * $share)}] [expr {round($leaf_y + ($fy - $leaf_y) * $share)}]
