@@ -575,6 +575,8 @@ foreach flop $order {
   # took 65.7 ps of clock slew and 352.3 ps of insertion delay (run release-15),
   # and pulled to 30 um it still had 66.7 ps at TT, over the 60 ps limit, on a
   # leaf of 24 registers (run release-16).
+  lassign $xy leaf_x leaf_y
+  set distance [expr {abs($leaf_x - $fx) + abs($leaf_y - $fy)}]
   set reach_register [expr {20 * $dbu}]
   if {$distance > $reach_register} {
     set share [expr {double($reach_register) / $distance}]
