@@ -110,17 +110,28 @@ Overflow and DRC stay empty until routing is run.
      - 0 (router); routing check clean
      - 65,851
      - 9,953.0
+   * - release-17
+     - release-16's hold ECO output, second threshold swaps at db34ad8
+     - threshold swaps after the hold ECO, final, views, whole sign-off (SIGNOFF FAIL: clocks,
+       clock-pin slew 66.7 ps at TT against 60)
+     - +1.3 (flow, SS, after the swaps)
+     - 0.0
+     - +4.4 (flow, FF, final)
+     - 0
+     - 0 (router); routing and drc checks pass
+     - 63,768
+     - 9,947.4
    * - release-16
      - release-12's final database, ECO 1 at 413e8aa (route) and 88463a5 (timing, hold)
-     - ECO patch to the skew report before fill (every limit met: insertion 346.9 ps); final,
-       views and sign-off running at this landing
-     - +1.8 (flow, SS, after the swaps)
-     - 0.0
-     - +3.2 (flow, FF, before the hold ECO)
+     - ECO patch to views, whole sign-off (SIGNOFF FAIL: slack -4.4 ps, clocks); skew report
+       meets every limit (insertion 346.9 ps)
+     - -4.4 (sign-off, SS)
+     - -4.4
+     - +3.9 (sign-off, FF)
      - 0
-     - 0 (router)
-     -
-     -
+     - 0 (router); routing and drc checks pass
+     - 63,768
+     - 9,947.4
    * - release-15
      - release-12's final database, ECO 1 at daa3425 (feeds held as special wires)
      - ECO patch to views, whole sign-off (SIGNOFF FAIL: slack, routing, drc; frozen and goals
@@ -314,8 +325,8 @@ Records of the runs that decided something:
   and release-14: the patch, its equivalence, the long clock wires of the first leaf choice, the
   moved feeds, the sign-off of release-13 and the partial sign-off of release-14
 - ``release-15.rst``: ECO 1 with the clock feeds held as special wires in every detailed route
-  (runs release-15 and release-16): no feed moved, the coupling of new wires at minimum spacing
-  beside the feeds, the margins, and the sign-off of release-15
+  (runs release-15 to release-17): no feed moved, the coupling of new wires at minimum spacing
+  beside the feeds, the margins, the second threshold swaps, and the sign-off of each run
 - ``ci-stall.rst``: the synthesis hang in a CI run without ``TERM``, its cause in ABC's line
   editor, the fixed terminal setting and the time-out of synthesis in CI
 - ``mutants-tests.rst``: the five surviving mutants read against the specification, none of them

@@ -114,3 +114,39 @@ limit::
 
 The latest sink is still ``u_tracker.retried[14]``, 30 um from its leaf's buffer after the pull,
 with 72.0 ps of clock slew at SS.
+
+Its final report read -4.4 ps of setup at SS, on the same path as release-15's. Sign-off
+(``make signoff-eco1 THREADS=8 SIGNOFF_ARGS=--record``, with the sources of commit e6567a9,
+whose bench adds the snoop order and command hold checks) gave SIGNOFF FAIL with 27 checks
+passed. Routing and drc now pass, so the margins keep new wires clear of the feeds' rules, and
+frozen and goals pass with 472 cells added, 0 removed, 0 moved, 71 resized and 4,829 nets
+routed again (the margins made the route take up the release's wires beside the feeds). It
+failed:
+
+- slack: setup at SS -4.4 ps, ``u_rbuf.last_pair`` to ``ch_cmd_wr_data[198]``. The threshold
+  swaps had run on the patch's route, where this path had margin, and the hold ECO's routes and
+  extraction took it below;
+- clocks: 66.7 ps of clock-pin slew at TT on ``u_tracker.retried[14]`` against 60, and four more
+  pins of its leaf, which now carries 24 registers with the new one 30 um from its buffer.
+
+Its project checks were stopped after the sign-off run, to leave the machine to run
+release-17, so they were not run. The new cells of release-16 are drawn in
+``runs/eco1-cells-release-16.png``: the retry flags and their gates along the tracker and the
+decoder between the SRAM columns, the ring's counter and snapshot on the west side.
+
+Run release-17
+--------------
+
+Commit db34ad8 adds a second pass of threshold swaps on the hold ECO's output, ahead of the
+refill. Release-17 took release-16's build folder as it stood after its hold ECO (``hold.odb``
+with the release's fill already put back, which the refill then leaves as it is) and ran ``make
+-o build/eco1/lionfish_dcc/route.odb eco1-views`` and ``make signoff-eco1 THREADS=12
+SIGNOFF_ARGS=--record``::
+
+    eco1 after hold before slow: setup WNS -4.4 ps, TNS -4.4 ps, hold WNS 22.6 ps, TNS 0.0 ps
+    eco1 after hold: 2 cells swapped to another threshold, no cell moved
+    eco1 after hold after slow: setup WNS 1.3 ps, TNS 0.0 ps, hold WNS 22.6 ps, TNS 0.0 ps
+    eco1 after hold after fast: setup WNS 153.0 ps, TNS 0.0 ps, hold WNS 4.4 ps, TNS 0.0 ps
+
+The clock tree and every wire are release-16's, so release-17 keeps its clock slew miss. Commit
+c3bf0b9 pulls a far register to 20 um of its leaf's buffer instead of 30, which has not been run.

@@ -99,20 +99,20 @@ holds from the deciding read. One retry in a saturated stream of hits leaves the
 0.937 lines a cycle until the requests pause (`eco1_stream_rate`, listed as a miss).
 
 Release 1.3 is **not signed off**. The ECO adds 417 cells of its own logic, 55 of them
-registers, to release-12's final database with every old cell locked, and its detailed routes
-hold the 133 clock feeds as fixed wires (`eco/feeds.tcl`). Run release-15 (commit daa3425,
-`runs/release-15.rst`) moved no cell and no feed, and its sign-off passed 26 checks, frozen,
-goals, equiv, bench, gatesim, coverage and mutants among them, with these frozen figures: 541
-cells added, 0 removed, 0 moved, 59 resized and 1,488 nets routed again. It failed on setup at
-SS (-1.5 ps) and on four places where a new wire stands too close to a feed (routing, drc), and
-the project's skew report read 352.3 ps of insertion delay against 350. The router had kept new
-wires only at the minimum spacing beside the held feeds, and their coupling made the feed hubs
-up to 12.4 ps later. Earlier runs release-13 and release-14 (`runs/release-13.rst`) moved
-feeds and one cell. Run release-16 widens the held feeds by their rule's extra spacing and
-pulls a new register that stands far from its leaf's buffer to 30 um: it routed with no
-violation, moved no feed, and its skew report before fill met every limit (346.9 ps of
-insertion delay at SS). Its final stages and sign-off were still running at this landing. The
-misses stand in `signoff/pending`.
+registers, to release-12's final database with every old cell locked, and every detailed route
+of the ECO holds the 133 clock feeds as fixed wires, wider than the feeds by their rule's extra
+spacing (`eco/feeds.tcl`). Run release-17 (`runs/release-15.rst`) is run release-16's database,
+routed at commit 413e8aa, with a second pass of threshold swaps after the hold ECO (commit
+db34ad8). Its sign-off passed slack, routing, drc, lvs, equiv, frozen, goals, bench, gatesim,
+coverage and mutants, and failed clocks on 66.7 ps of clock-pin slew at TT against 60 at one
+new register, `u_tracker.retried[14]`, and four other pins of its leaf. Its frozen figures
+(release-16's with two more threshold swaps): 472 cells added, 0 removed, 0 moved, 73 resized
+and 4,829 nets routed again. No feed moved, and the skew report meets every limit (346.9 ps of
+insertion delay at SS). The flow now pulls such a register closer to its leaf (commit c3bf0b9),
+which has not been run, and release 1.3 has not yet been built in one `make signoff` from a
+clean clone. Runs release-13 to release-15 (`runs/release-13.rst`, `runs/release-15.rst`) moved
+feeds, or routed new wires at minimum spacing beside them, and missed the insertion delay and
+setup. The misses stand in `signoff/pending`.
 
 Release 1.2 stays as it is: `make` rebuilds its database exactly from the frozen RTL and the
 release's flow, and `make signoff` signs off both releases. The RTL and testbench changes are
