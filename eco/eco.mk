@@ -96,10 +96,13 @@ eco1-views: $(ECO1_BUILD)/route.odb eco1-synth
 # Sign-off of the ECO, and the project's checks on its database
 ECO1_CONFIG := signoff/$(BLOCK)_eco1.toml
 ECO1_CHECKS := scan-sim four-state check-cells skew-report ir-columns check-views feed-wires eco1-stream-rate
+# The checks read the ECO's final database as built: skew-report otherwise
+# walked back through the stages with the patched sources and stopped in
+# synthesis (runs release-15 and release-17).
 # The ECO's registers join the chains at their own leaves, and the chains
 # under the tracker take most of them (20 more on one in run release-14), so
 # the chain lengths may differ by 24
-ECO1_CHECK_VARS := BUILD=$(ECO1_BUILD) SIGNOFF_OUT=build/signoff/$(BLOCK)_eco1 RTL_FILES="$(ECO1_RTL)" \
+ECO1_CHECK_VARS := -o $(ECO1_BUILD)/final.odb BUILD=$(ECO1_BUILD) SIGNOFF_OUT=build/signoff/$(BLOCK)_eco1 RTL_FILES="$(ECO1_RTL)" \
   SCAN_ARGS="--spread 24" \
   FOUR_STATE_DIR=build/eco1/four_state SKEW_DB=$(ECO1_BUILD)/final.odb SKEW_SPEF=$(ECO1_BUILD)/final.spef \
   RELEASE_BUILD=$(BUILD)

@@ -150,3 +150,35 @@ SIGNOFF_ARGS=--record``::
 
 The clock tree and every wire are release-16's, so release-17 keeps its clock slew miss. Commit
 c3bf0b9 pulls a far register to 20 um of its leaf's buffer instead of 30, which has not been run.
+
+Its sign-off gave SIGNOFF FAIL with 28 checks passed and one failed, clocks, on the clock-pin
+slew of release-16 (66.7 ps at TT on ``u_tracker.retried[14]``, 5 of 12,916 pins over 60 ps).
+Slack passes at every mode and corner (setup +1.3 ps at SS, hold +3.9 ps), as do routing, drc,
+lvs, equiv, electrical, frozen, goals, bench, gatesim, coverage and mutants (29 of 30 and 19 of
+20). The frozen figures are 472 cells added, 0 removed, 0 moved, 73 resized and 4,829 nets routed
+again. Of the project's checks, scan-sim, four-state, check-cells, ir-columns, check-views and
+feed-wires (0 of 133 feeds differ) passed, and eco1-stream-rate failed, as listed.
+skew-report failed without measuring anything: called with the ECO's build folder, it walked
+back through the stages and stopped in the patched sources' synthesis. Run by hand on the same
+database with its final database held (``make -o build/eco1/lionfish_dcc/final.odb skew-report
+BUILD=build/eco1/lionfish_dcc SKEW_DB=... SKEW_SPEF=...``) it passed every limit, at 346.9 ps of
+insertion delay, 52.9 ps of skew and every group within its window. The ECO's checks now hold
+the final database this way. The same fault may have failed release-15's skew-report as well,
+whose insertion delay missed in any case.
+
+=============================  ==============  ===========  ===========  ===========
+figure                         release 1.2     release-15   release-16   release-17
+=============================  ==============  ===========  ===========  ===========
+setup at SS (sign-off)         +4.8 ps         -1.5 ps      -4.4 ps      +1.3 ps
+hold at FF (sign-off)          +4.0 ps         +4.2 ps      +3.9 ps      +3.9 ps
+insertion delay at SS          341.5 ps        352.3 ps     346.9 ps     346.9 ps
+skew at SS                     45.2 ps         52.7 ps      52.9 ps      52.9 ps
+clock-pin slew at TT           54.5 ps         under 60     66.7 ps      66.7 ps
+feeds routed again             (start)         0            0            0
+cells added / moved            (start)         541 / 0      472 / 0      472 / 0
+nets routed again              (start)         1,488        4,829        4,829
+sign-off                       PASS            FAIL (3)     FAIL (2)     FAIL (1)
+=============================  ==============  ===========  ===========  ===========
+
+Not run: the 20 um pull of commit c3bf0b9, and release 1.3 in one ``make signoff`` from a
+clean clone.
