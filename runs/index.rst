@@ -112,11 +112,11 @@ Overflow and DRC stay empty until routing is run.
      - 9,953.0
    * - release-17
      - release-16's hold ECO output, second threshold swaps at db34ad8
-     - threshold swaps after the hold ECO, final, views, whole sign-off (SIGNOFF FAIL: clocks,
-       clock-pin slew 66.7 ps at TT against 60)
-     - +1.3 (flow, SS, after the swaps)
+     - threshold swaps after the hold ECO, final, views, whole sign-off (SIGNOFF FAIL: clocks
+       alone, clock-pin slew 66.7 ps at TT against 60)
+     - +1.3 (sign-off, SS)
      - 0.0
-     - +4.4 (flow, FF, final)
+     - +3.9 (sign-off, FF)
      - 0
      - 0 (router); routing and drc checks pass
      - 63,768
