@@ -320,7 +320,11 @@ check-views:
 # whole sign-off: every stage to GDS and the views of release 1.2 and of its
 # ECO 1 (release 1.3), then for each the sign-off command and the project's own
 # checks. Each step runs even after a failure, and the last line counts them.
-.PHONY: signoff
+# The release's sign-off runs beside the ECO's stages, which need only its
+# final database; its lines are shown when both have ended. The ECO's make
+# takes the release's final database as built (-o), so that only one make
+# checks the release's stamps at a time.
+.PHONY: signoff signoff-release
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_OUT := build/signoff/$(BLOCK)
 OWN_CHECKS := check-floorplan scan-sim four-state check-cells skew-report ir-columns check-views
@@ -328,7 +332,7 @@ OWN_CHECKS := check-floorplan scan-sim four-state check-cells skew-report ir-col
 SIGNOFF_ARGS ?=
 
 # Sign off one level. Arguments: configuration, log name, own checks, make
-# variables for the checks.
+# variables for the checks. Writes the counts to build/NAME.count.
 define signoff_level
 	echo "signoff: signoff run $(1)"; \
 	if signoff run $(1) -j $(THREADS) $(SIGNOFF_ARGS) > build/$(2).log 2>&1 \
@@ -345,15 +349,35 @@ define signoff_level
 	  else \
 	    failed=$$((failed + 1)); tail -15 build/$(2)-$$check.log; echo "signoff: $$check failed"; \
 	  fi; \
-	done;
+	done; \
+	echo "$$passed $$failed" > build/$(2).count;
 endef
 
-signoff: views eco1-views
+signoff: views
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f build/signoff.count build/signoff-eco1.count
+	@$(MAKE) --no-print-directory signoff-release > build/signoff-release.out 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory -o $(BUILD)/final.odb eco1-views \
+	  && $(MAKE) --no-print-directory signoff-eco1; \
+	wait $$release; \
+	echo "signoff: release 1.2 (build/signoff-release.out)"; cat build/signoff-release.out; \
+	passed=0; failed=0; \
+	for level in signoff signoff-eco1; do \
+	  if [ -f build/$$level.count ]; then \
+	    read p f < build/$$level.count; passed=$$((passed + p)); failed=$$((failed + f)); \
+	  else \
+	    echo "signoff: $$level did not run"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Sign off release 1.2's database as built, with the project's checks on it
+signoff-release:
 	@mkdir -p $(SIGNOFF_OUT)
 	@passed=0; failed=0; \
 	$(call signoff_level,$(SIGNOFF_CONFIG),signoff,$(OWN_CHECKS),\
 	  SKEW_DB=$(BUILD)/final.odb SKEW_SPEF=$(BUILD)/final.spef) \
-	$(call signoff_level,$(ECO1_CONFIG),signoff-eco1,$(ECO1_CHECKS),$(ECO1_CHECK_VARS)) \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

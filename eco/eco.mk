@@ -58,7 +58,7 @@ $(ECO1_BUILD)/route.odb: $(ECO1_BUILD)/eco1.stamp
 	  cp $(ECO1_BUILD)/eco1_route.log $(ECO1_BUILD)/eco1_route.$$retry.log; retry=$$((retry + 1)); \
 	done; \
 	[ $$code = 0 ] || { tail -40 $(ECO1_BUILD)/eco1_route.log; echo "flow: eco1 route failed, see $(ECO1_BUILD)/eco1_route.log"; exit 1; }
-	@grep -v "^eco1 \(clock\|scan\):" $(ECO1_BUILD)/eco1.report.txt
+	@grep -v "^eco1 \(clock\|clock placed\|scan\):" $(ECO1_BUILD)/eco1.report.txt
 
 eco1-route: $(ECO1_BUILD)/route.odb
 

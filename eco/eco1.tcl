@@ -305,6 +305,12 @@ for {set round 0} {$round < 12} {incr round} {
     }
   }
 }
+# The centre of a cell's placed box
+proc cell_box_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # A gate that drives an edited register's D pin goes beside that register, and
 # a gate whose one load is such a gate goes there too. The tap buffer goes
 # beside the driver of the net that it reads.
@@ -572,9 +578,12 @@ foreach flop $order {
 
   # Pull a register that stands far from its leaf's buffer to within 20 um of
   # it, along the line between them. A register 55 um from its leaf's buffer
-  # took 65.7 ps of clock slew and 352.3 ps of insertion delay (run release-15),
-  # and pulled to 30 um it still had 66.7 ps at TT, over the 60 ps limit, on a
-  # leaf of 24 registers (run release-16).
+  # took 65.7 ps of clock slew and 352.3 ps of insertion delay (run release-15).
+  # Pulled to 30 um, u_tracker.retried[14] found no free sites there, and
+  # legalization put it 49 um from its buffer, with 66.7 ps at TT, over the
+  # 60 ps limit, on a leaf of 24 registers (run release-16). Pulled to 20 um it
+  # lands 6.5 um from its buffer; the check after legalization below bounds
+  # every new register's distance.
   lassign $xy leaf_x leaf_y
   set distance [expr {abs($leaf_x - $fx) + abs($leaf_y - $fy)}]
   set reach_register [expr {20 * $dbu}]
@@ -739,6 +748,33 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Report where legalization left each new register against its leaf's buffer,
+# and stop if one lies farther than 30 um from it, since a register that the
+# legalizer put 49 um away took more clock slew than the limit allows
+set reach_placed [expr {30 * $dbu}]
+set farthest 0
+dict for {flop name} $leaf_of {
+  set net [lindex [dict get $leaves $name] 0]
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq ""} {
+    utl::error FLW 924 "eco1: leaf $name has no driver"
+  }
+  lassign [cell_box_centre $buffer] bx by
+  lassign [cell_box_centre $flop] fx fy
+  set distance [expr {abs($bx - $fx) + abs($by - $fy)}]
+  set farthest [expr {max($farthest, $distance)}]
+  report_line [format "eco1 clock placed: %s %.1f um from its leaf's buffer" [$flop getName] [expr {double($distance) / $dbu}]]
+  if {$distance > $reach_placed} {
+    utl::error FLW 925 "eco1: [$flop getName] legalized [expr {double($distance) / $dbu}] um from its leaf's buffer, over 30 um"
+  }
+}
+report_line [format "eco1: farthest new register %.1f um from its leaf's buffer" [expr {double($farthest) / $dbu}]]
 
 # Stop if an old cell moved, changed or went
 dict for {name old} $before {
