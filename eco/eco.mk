@@ -65,9 +65,10 @@ eco1-route: $(ECO1_BUILD)/route.odb
 # Repair timing on the patched database with the release's stages: threshold
 # swaps, then hold buffers. Then swap thresholds once more on the hold ECO's
 # output, since the final extraction of run release-16 put a path of release
-# 1.2 at -4.4 ps that the first swaps had seen at +1.8 ps or better. Then put
-# back the release's fill where it still fits, and finish with the release's
-# fill, views and reports.
+# 1.2 at -4.4 ps that the first swaps had seen at +1.8 ps or better. Then swap
+# to SLVT the drivers of nets within 5% of the slew limit (eco1_slew.tcl; run
+# release-18 left 8 pins over it). Then put back the release's fill where it
+# still fits, and finish with the release's fill, views and reports.
 # The hold ECO holds the clock feeds' wires while it routes
 $(ECO1_BUILD)/hold.stamp $(ECO1_BUILD)/hold.odb: HOLD_ECO_SCRIPT := eco/eco1_hold.tcl
 $(ECO1_BUILD)/hold.stamp $(ECO1_BUILD)/hold.odb: HOLD_ECO_INPUTS := eco/eco1_hold.tcl eco/feeds.tcl
@@ -87,6 +88,11 @@ eco1-views: $(ECO1_BUILD)/route.odb eco1-synth
 	  $(OPENROAD) $(FLOW)/lib/eco.tcl > $(ECO1_BUILD)/eco1_after_hold.log 2>&1 \
 	  || { tail -20 $(ECO1_BUILD)/eco1_after_hold.log; exit 1; }
 	@grep "^eco func" $(ECO1_BUILD)/eco1_after_hold_plan.log $(ECO1_BUILD)/eco1_after_hold.log | sed 's/^[^:]*://; s/^eco func/eco1 after hold/'
+	@echo "flow: eco1 slew swaps"
+	@OUT_DIR=$(CURDIR)/$(ECO1_BUILD) ECO_SDC=$(SDC) ECO_INPUT=$(ECO1_BUILD)/hold.odb ECO_OUTPUT=$(ECO1_BUILD)/hold.odb \
+	  $(OPENROAD) eco/eco1_slew.tcl > $(ECO1_BUILD)/eco1_slew.log 2>&1 \
+	  || { tail -20 $(ECO1_BUILD)/eco1_slew.log; exit 1; }
+	@grep '^eco1 slew: [0-9]' $(ECO1_BUILD)/eco1_slew.log
 	@echo "flow: eco1 refill"
 	@OUT_DIR=$(CURDIR)/$(ECO1_BUILD) $(OPENROAD) eco/eco1_refill.tcl > $(ECO1_BUILD)/eco1_refill.log 2>&1 \
 	  || { tail -20 $(ECO1_BUILD)/eco1_refill.log; exit 1; }

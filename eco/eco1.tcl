@@ -672,6 +672,47 @@ dict for {chain flops} $chain_starts {
 report_line "eco1: [llength $new_flops] new registers stitched into the scan chains, now of\
  [join $lengths { }] registers, with $lockups new lockup latches"
 
+# A net of a new cell that also reaches an old pin (a scan successor's SI, an
+# edited register's D pin) or a port stays out of the repair below, since the
+# resizer can't put a buffer ahead of an old pin. Its new loads get a buffer of
+# their own beside the driver, whose net the repair then sizes and buffers. In
+# run release-18, u_tracker.retried[4], pulled to its leaf, drove its scan
+# successor and two new gates 84 and 98 um away on one net, and sign-off found
+# 343 ps of slew at SS on their inputs against 320 (8 such pins).
+set load_buffers {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set old_loads [llength [$net getBTerms]]
+    set new_loads {}
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      if {[dict exists $is_new [$load getInst]]} {
+        lappend new_loads $load
+      } else {
+        incr old_loads
+      }
+    }
+    if {!$old_loads || ![llength $new_loads]} continue
+    set index [llength $load_buffers]
+    set buffer [odb::dbInst_create $block [$db findMaster $slew_buffer] eco1_load_buffer_$index]
+    set output [odb::dbNet_create $block eco1_load_net_$index]
+    foreach load $new_loads {
+      $load disconnect
+      $load connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    dict set is_new $buffer 1
+    lappend load_buffers $buffer
+  }
+}
+set new_cells [concat $new_cells $load_buffers]
+report_line "eco1: [llength $load_buffers] buffers give the new loads of nets with old loads their own net"
+
 # Legalize the new cells alone, every other cell locked where it stands, with
 # two sites free beside each, as the hold ECO does (hold_eco.tcl). The padding
 # is set on the cells themselves, since the registers' names hold brackets.

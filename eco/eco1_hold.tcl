@@ -83,6 +83,23 @@ proc repair_timing {args} {
     }
   }
   puts "eco1 hold: $kept setup sizings fit in place, $undone undone"
+
+  # Where the sizings that fit leave setup short, split the loads of the
+  # paths' drivers with added buffers, which are legalized and routed with the
+  # hold buffers. In run release-18 the sizing that did not fit was undone, and
+  # the patched database ended 0.5 ps short at SS on the path from
+  # u_tracker.scrub_turn, through an OAI21x1 with 11 loads, to the read gate's
+  # enable; load splitting on that database took it to +5.0 ps with two
+  # buffers (estimated parasitics for the new nets).
+  set margin [lindex $args [expr {[lsearch -exact $args -setup_margin] + 1}]]
+  set before_split [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  if {$before_split < $margin} {
+    set count [llength [$block getInsts]]
+    release_repair_timing -setup -sequence split -skip_pin_swap -skip_gate_cloning \
+      -skip_buffer_removal -skip_last_gasp -repair_tns 100 -setup_margin $margin
+    puts [format "eco1 hold: load splitting added %d buffers, setup WNS %.1f ps before, %.1f ps after" \
+      [expr {[llength [$block getInsts]] - $count}] $before_split [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  }
 }
 
 source $::env(FLOW_DIR)/lib/hold_eco.tcl
