@@ -237,7 +237,9 @@ them, and then reading the RTL only to confirm a finding.
        every line of the set and software treats them as lost.
      - pipeline model with the retry (``make model``); bench ``retry_transient``,
        ``retry_persistent``, ``retry_wb``, ``retry_stream``, ``retry_same_set``,
-       ``retry_scrub`` and ``retry_reset`` on the patched RTL; run release-13 (ECO 1)
+       ``retry_scrub`` and ``retry_reset`` on the patched RTL; runs release-13 to release-18
+       (ECO 1; release-18 from a clean clone, sign-off ``bench`` passed, the ECO not yet signed
+       off)
    * - RR-4
      - Clocking the SRAMs 70 ps early costs the paths into their inputs the same time, and the
        ``vbuf`` drain search into the address pins had no slack at placement.
@@ -334,7 +336,8 @@ the patch was written. Its fixes are in the specification and in the ECO.
        afterwards (``eco/feeds.tcl``). ``make feed-wires`` compares every feed's wires with
        release 1.2's, and the skew report runs before fill.
      - run release-13 (5 feeds moved), release-15 (none moved, but new wires at minimum spacing
-       beside them: 352.3 ps), release-16
+       beside them: 352.3 ps), release-16, release-18 (none moved, ``make feed-wires``; 340.8 ps
+       before fill)
    * - E1-5
      - Most tracker registers sit behind per-entry clock gates. A retry flag on the allocation
        gate's leaf never records a retry, and on the decision gate's leaf the clear is lost.

@@ -3,7 +3,10 @@
 ECO1_SRC := build/eco1/src
 ECO1_BUILD := build/eco1/$(BLOCK)
 ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
-ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+# The ECO's checks run with RTL_FILES set to these copies, so a name that has
+# the prefix already keeps it: taken twice, it stopped eco1-stream-rate's bench
+# build in runs release-15 to release-18 before any run
+ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(patsubst $(ECO1_SRC)/%,%,$(RTL_FILES)))
 
 .PHONY: eco1-src eco1-synth eco1-route eco1-views
 

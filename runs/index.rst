@@ -110,6 +110,18 @@ Overflow and DRC stay empty until routing is run.
      - 0 (router); routing check clean
      - 65,851
      - 9,953.0
+   * - release-18
+     - e10aa6f, one clean clone
+     - make signoff of both releases: release 1.2 equal to release-12 (SIGNOFF PASS, own checks
+       pass); ECO 1 with the 20 um pull (SIGNOFF FAIL: slack -0.5 ps, electrical 8 slew pins at
+       SS, clocks on a stale pending row; clock-pin slew 54.9 ps, insertion 340.8 ps)
+     - -0.5 (sign-off, SS)
+     - -0.5
+     - +3.3 (sign-off, FF)
+     - 0
+     - 0 (router); routing and drc checks pass
+     - 63,764
+     - 9,947.0
    * - release-17
      - release-16's hold ECO output, second threshold swaps at db34ad8
      - threshold swaps after the hold ECO, final, views, whole sign-off (SIGNOFF FAIL: clocks
@@ -327,6 +339,10 @@ Records of the runs that decided something:
 - ``release-15.rst``: ECO 1 with the clock feeds held as special wires in every detailed route
   (runs release-15 to release-17): no feed moved, the coupling of new wires at minimum spacing
   beside the feeds, the margins, the second threshold swaps, and the sign-off of each run
+- ``release-18.rst``: both releases in one ``make signoff`` from a clean clone: release 1.2
+  rebuilt equal and signed off again, ECO 1 with the new registers near their leaves (clock
+  slew met) failing setup by 0.5 ps and slew at 8 pins, the causes, the changes after it, and
+  the fault that had kept eco1-stream-rate from running
 - ``ci-stall.rst``: the synthesis hang in a CI run without ``TERM``, its cause in ABC's line
   editor, the fixed terminal setting and the time-out of synthesis in CI
 - ``mutants-tests.rst``: the five surviving mutants read against the specification, none of them

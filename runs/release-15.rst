@@ -157,7 +157,10 @@ Slack passes at every mode and corner (setup +1.3 ps at SS, hold +3.9 ps), as do
 lvs, equiv, electrical, frozen, goals, bench, gatesim, coverage and mutants (29 of 30 and 19 of
 20). The frozen figures are 472 cells added, 0 removed, 0 moved, 73 resized and 4,829 nets routed
 again. Of the project's checks, scan-sim, four-state, check-cells, ir-columns, check-views and
-feed-wires (0 of 133 feeds differ) passed, and eco1-stream-rate failed, as listed.
+feed-wires (0 of 133 feeds differ) passed, and eco1-stream-rate failed, as listed. (Correction
+from run release-18: eco1-stream-rate stopped in its bench build here, on a fault of
+``eco/eco.mk`` that doubled the sources' folder, and measured nothing; the same holds for
+release-15 above. See ``runs/release-18.rst``.)
 skew-report failed without measuring anything: called with the ECO's build folder, it walked
 back through the stages and stopped in the patched sources' synthesis. Run by hand on the same
 database with its final database held (``make -o build/eco1/lionfish_dcc/final.odb skew-report

@@ -98,21 +98,28 @@ decides 32 cycles after its first tag word, an exception to the 5-cycle bound, w
 holds from the deciding read. One retry in a saturated stream of hits leaves the stream at
 0.937 lines a cycle until the requests pause (`eco1_stream_rate`, listed as a miss).
 
-Release 1.3 is **not signed off**. The ECO adds 417 cells of its own logic, 55 of them
-registers, to release-12's final database with every old cell locked, and every detailed route
-of the ECO holds the 133 clock feeds as fixed wires, wider than the feeds by their rule's extra
-spacing (`eco/feeds.tcl`). Run release-17 (`runs/release-15.rst`) is run release-16's database,
-routed at commit 413e8aa, with a second pass of threshold swaps after the hold ECO (commit
-db34ad8). Its sign-off passed slack, routing, drc, lvs, equiv, frozen, goals, bench, gatesim,
-coverage and mutants, and failed clocks on 66.7 ps of clock-pin slew at TT against 60 at one
-new register, `u_tracker.retried[14]`, and four other pins of its leaf. Its frozen figures
-(release-16's with two more threshold swaps): 472 cells added, 0 removed, 0 moved, 73 resized
-and 4,829 nets routed again. No feed moved, and the skew report meets every limit (346.9 ps of
-insertion delay at SS). The flow now pulls such a register closer to its leaf (commit c3bf0b9),
-which has not been run, and release 1.3 has not yet been built in one `make signoff` from a
-clean clone. Runs release-13 to release-15 (`runs/release-13.rst`, `runs/release-15.rst`) moved
-feeds, or routed new wires at minimum spacing beside them, and missed the insertion delay and
-setup. The misses stand in `signoff/pending`.
+Release 1.3 is **not signed off**. Run release-18 (`runs/release-18.rst`) built both releases in
+one `make signoff` from a clean clone of commit e10aa6f. Release 1.2 came out equal to run
+release-12 and signed off again (SIGNOFF PASS, its seven own checks passed). The ECO adds 417
+cells of its own logic, 55 of them registers, to that database with every old cell locked, and
+every detailed route of the ECO holds the 133 clock feeds as fixed wires, wider than the feeds by
+their rule's extra spacing (`eco/feeds.tcl`). Its frozen figures: 468 cells added, 0 removed, 0
+moved, 96 resized (threshold swaps and one sizing in place) and 4,812 nets routed again; no feed
+moved, and the clock tree changed only by the listed new sinks. With each new register within
+23.1 um of its leaf's buffer, the clock-pin slew at TT is 54.9 ps (60 allowed) and the routed
+insertion delay 340.8 ps at SS (350 allowed). The ECO's sign-off failed on slack, -0.5 ps of setup
+at SS on a release path that had +9.9 ps in release 1.2 (its launch clock 3.2 ps later, the
+rest spread along its wires), and on
+electrical, 8 pins over the 320 ps slew limit at SS (343.2 ps at worst, on two new gates far from
+a pulled register); clocks failed only on a stale row of `signoff/pending` for the slew that the
+run met. The project's checks on the ECO's database passed, but for eco1-stream-rate, which a
+fault of `eco/eco.mk` had kept from running since run release-15 (fixed since; run by hand it
+measures the listed miss). Commit c514315 changes the ECO for these three causes (load splitting in the hold ECO,
+a buffer for the new loads of nets with old loads, SLVT drivers near the slew limit), each tried
+on run release-18's databases but not yet through a whole ECO run. Runs release-13 to release-17
+(`runs/release-13.rst`, `runs/release-15.rst`) moved feeds or routed new wires at minimum spacing
+beside them, and missed the insertion delay, setup or the clock slew. The misses stand in
+`signoff/pending`.
 
 Release 1.2 stays as it is: `make` rebuilds its database exactly from the frozen RTL and the
 release's flow, and `make signoff` signs off both releases. The RTL and testbench changes are
@@ -151,11 +158,13 @@ script, `make scan-sim` (a shift through all 16 chains of the routed netlist), `
 hold-buffer area), `make skew-report` (the skew schedule report for the top-level owner),
 `make ir-columns` (the sign-off command's static IR drop split by SRAM column) and
 `make check-views` (Liberty arcs and the abstract against the block itself).
-It then builds ECO 1 on that database (`make eco1-views`: the ECO's logic, patch, place and
-route, then the release's timing, hold, fill and view stages), runs the sign-off command on
+Beside the release's sign-off it builds ECO 1 on that database (`make eco1-views`: the ECO's
+logic, patch, place and route, then the release's timing, hold, fill and view stages, with the
+ECO's slew swaps), runs the sign-off command on
 `signoff/lionfish_dcc_eco1.toml` and the same checks on the ECO's database, with `make
 feed-wires` (the clock feeds' wires against release 1.2's) and `make eco1-stream-rate` (the
-listed stream-rate miss) added. It takes hours and runs outside CI. Its stages are synthesis, floorplan, placement, the
+listed stream-rate miss) added, and shows the release's lines when both have ended. It takes
+about five and a half hours on this machine at THREADS=8 (run release-18) and runs outside CI. Its stages are synthesis, floorplan, placement, the
 clock tree (with clock gate copies, the scan chains ordered by clock leaf, and hold repair in
 each mode), routing (with a hold repair on global-route parasitics before the detailed route),
 a timing ECO that swaps cells to SLVT in place, a hold ECO on the routed database (slew
