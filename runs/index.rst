@@ -110,6 +110,18 @@ Overflow and DRC stay empty until routing is run.
      - 0 (router); routing check clean
      - 65,851
      - 9,953.0
+   * - release-20
+     - c58bc66, one clean clone
+     - make signoff of both releases, stopped in the ECO's sign-off: release 1.2 equal to
+       release-12 (SIGNOFF PASS, own checks pass); ECO 1 final with load buffers and load
+       splitting (flow: setup +5.0 ps, 0 slew pins; clock-pin slew 61.3 ps at TT by probe)
+     - +5.0 (flow, SS)
+     - 0.0
+     - +4.4 (flow, FF)
+     - 0
+     - 0 (router)
+     - not counted
+     - not counted
    * - release-18
      - e10aa6f, one clean clone
      - make signoff of both releases: release 1.2 equal to release-12 (SIGNOFF PASS, own checks
@@ -343,6 +355,9 @@ Records of the runs that decided something:
   rebuilt equal and signed off again, ECO 1 with the new registers near their leaves (clock
   slew met) failing setup by 0.5 ps and slew at 8 pins, the causes, the changes after it, and
   the fault that had kept eco1-stream-rate from running
+- ``release-20.rst``: ``make signoff`` from a clean clone of c58bc66, stopped in the ECO's
+  sign-off: release 1.2 signed off again, ECO 1 meeting setup and slew in the flow's reports, and
+  the clock-pin slew of one leaf that the ECO routes again over the limit
 - ``ci-stall.rst``: the synthesis hang in a CI run without ``TERM``, its cause in ABC's line
   editor, the fixed terminal setting and the time-out of synthesis in CI
 - ``mutants-tests.rst``: the five surviving mutants read against the specification, none of them

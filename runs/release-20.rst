@@ -1,0 +1,103 @@
+Run release-20: make signoff from a clean clone of c58bc66, stopped before the ECO's sign-off
+=============================================================================================
+
+Run release-20 is ``make signoff THREADS=8 ROUTE_THREADS=10 SIGNOFF_ARGS=--record`` in a fresh
+clone of commit c58bc66 with an empty build folder. It is the first whole run of the ECO changes
+of commit c514315 (load buffers in ``eco/eco1.tcl``, load splitting in ``eco/eco1_hold.tcl``
+and ``eco/eco1_slew.tcl``). It started at 15:56. Every stage ran about a quarter slower than in
+run release-18 on this machine, so the run had only just started the ECO's sign-off when it was
+stopped for a landing at about 21:50, a few minutes into the ECO's sign-off. Release 1.3 is not signed off by it.
+
+Release 1.2
+-----------
+
+The release's ``final.def`` has the same MD5 sum as those of runs release-12 and release-18
+(4ee921b7...), and every reported figure is theirs. The release's views were written at 18:55.
+Its sign-off gave SIGNOFF PASS with 28 checks passed (frozen, antenna, rebuilt, levels, faults
+and record not applicable; record wrote 22 figures, equal to those in ``runs/signoff.csv``), and
+the project's seven own checks passed: 8 of 8. The two surviving mutants are 18 and 104, as in
+``runs/mutants-tests.rst``.
+
+ECO 1 stages
+------------
+
+The patch was placed exactly as in the trial on release-18's database (``runs/release-18.rst``):
+16 buffers give the new loads of nets with old loads their own net, repair_design added 17, and
+the farthest new register stands 23.1 um from its leaf's buffer. The first route session
+stopped on DRT-1231 at the same pin as in every earlier ECO run, and the retry routed clean::
+
+    eco1: 628 nets of 452 new cells routed again
+    eco1: the detailed route stopped after 1126 s; u_wbuf.g_row\[7\].row\[49\]$_DFF_P_/SI has no access point (DRT-1231)
+    eco1: detailed route 0 violations, 4096 s
+    eco1: 0 clock feed nets routed again {}
+    eco func before slow: setup WNS -31.2 ps, TNS -302.2 ps, hold WNS 9.0 ps, TNS 0.0 ps
+    eco func: 117 cells swapped to another threshold, no cell moved
+    eco func after slow: setup WNS -1.1 ps, TNS -1.1 ps, hold WNS 9.0 ps, TNS 0.0 ps
+    eco1 hold: 1 setup sizings fit in place, 2 undone
+    eco1 hold: load splitting added 3 buffers, setup WNS -0.3 ps before, 5.0 ps after
+    hold eco func: 24 cells added, 1 resized, 155 nets of them and 39 cells beside them routed again
+    hold eco func: detailed route 0 violations, 1117 s
+    hold eco shift: 9 cells added, 0 resized, 64 nets of them and 16 cells beside them routed again
+    hold eco shift: detailed route 0 violations, 790 s
+    eco1 after hold: 1 cells swapped to another threshold, no cell moved
+    eco1 after hold after slow: setup WNS 5.0 ps, TNS 0.0 ps, hold WNS 22.6 ps, TNS 0.0 ps
+    eco1 slew: 8 load pins within 5% of the 320 ps slew limit, on nets of 3 drivers
+    eco1 slew: 3 drivers swapped to SLVT, 0 left as they were; hold WNS 4.4 ps before, 4.4 ps after
+    eco1 slew: 0 pins over the limit after the swaps
+    eco1 refill: 100057 fill cells of the release in place, 566 left out where new cells stand
+    final slow setup WNS: 5.0 ps, TNS: 0.0 ps, hold WNS: 22.6 ps, TNS: 0.0 ps
+    final fast setup WNS: 153.0 ps, TNS: 0.0 ps, hold WNS: 4.4 ps, TNS: 0.0 ps
+
+The worst path after the first threshold swaps is again the enable of
+``u_channel_out.u_read_gate`` (-1.1 ps at SS, -0.5 ps in release-18 after the same swaps). The
+new load splitting of ``eco/eco1_hold.tcl`` ran for it and put it at +5.0 ps on the session's
+estimated wires, ahead of the route.
+
+The route after the split held that margin: the final database has +5.0 ps of setup at SS and
++4.4 ps of hold at FF, and its flow slew report (``final.electrical.txt``) is empty, against
+-0.5 ps and 8 pins over the limit in release-18. These are the flow's own figures on its final
+extraction; in release-18 the flow and the sign-off gave the same setup figure.
+
+The skew report on the final database meets every limit (insertion 341.1 ps, skew 47.0 ps at SS),
+but its largest clock-pin slew grew from 57.5 ps in release-18 to 63.9 ps at SS::
+
+    corner    sinks  mean ps  skew ps  insertion ps  max slew ps
+    slow      12068    317.4     47.0         341.1         63.9
+    fast      12068    219.9     38.3         239.9         62.0
+
+The pins are those of ``u_tracker.candidate_select[6, 7, 10, 14, 16, 25]`` on the leaf
+``clock_tile_42_1_1_net``, which the ECO routes again because the new register
+``u_tracker.retried[14]`` joins it. A timing probe at TT on the final database and its SPEF
+(OpenROAD, the kit's TT libraries, not kept in the repository) gives 61.3 ps at
+``candidate_select[14]/CLK``, against 54.5 ps on release-18's final database, where sign-off
+measured 54.9 ps. The limit at TT is 60 ps. Both databases have the same loads, cell places
+and wire capacitance on that net (18.1 and 18.0 fF) and a faster driver edge in release-20
+(17.4 against 19.0 ps), so the change lies in the route of the 18 um branch to those registers;
+which layers it takes was not yet read. The clocks check of the ECO's sign-off is expected to
+fail on it, and ``signoff/pending`` lists it.
+
+=================================  ==============  ==============  ==============
+figure                             release 1.2     release-18      release-20
+=================================  ==============  ==============  ==============
+setup at SS                        +4.8 ps         -0.5 ps         +5.0 ps (flow)
+hold at FF                         +4.0 ps         +3.3 ps         +4.4 ps (flow)
+slew pins over 320 ps at SS        0               8               0 (flow)
+clock-pin slew, SS (skew report)   41.0 ps         57.5 ps         63.9 ps
+clock-pin slew, TT (sign-off)      54.5 ps         54.9 ps         61.3 ps (probe)
+insertion delay at SS              341.5 ps        340.8 ps        341.1 ps
+sign-off                           PASS            FAIL (3)        not run
+=================================  ==============  ==============  ==============
+
+The release 1.2 column is release-11's sign-off, as in ``runs/release-18.rst``; its SS clock-pin
+slew is the figure of release-20's own release skew report.
+
+Not run
+-------
+
+The ECO's sign-off (``signoff run signoff/lionfish_dcc_eco1.toml``) and the project's checks on
+the ECO's database did not run, because the run was stopped first. The build folder keeps every
+stage that ended. The ECO's post-hold steps change ``hold.odb`` in place, so a restart of
+``eco1-views`` after them would apply the swaps a second time. To finish this run, restart only
+the stages after the refill and the ECO's sign-off (``make BUILD=build/eco1/lionfish_dcc -o
+build/eco1/lionfish_dcc/route.odb -o build/eco1/lionfish_dcc/hold.odb views``, then ``make
+signoff-eco1``).

@@ -98,7 +98,13 @@ decides 32 cycles after its first tag word, an exception to the 5-cycle bound, w
 holds from the deciding read. One retry in a saturated stream of hits leaves the stream at
 0.937 lines a cycle until the requests pause (`eco1_stream_rate`, listed as a miss).
 
-Release 1.3 is **not signed off**. Run release-18 (`runs/release-18.rst`) built both releases in
+Release 1.3 is **not signed off**. The latest run, release-20 (`runs/release-20.rst`), is `make
+signoff` from a clean clone of commit c58bc66. It signed off release 1.2 again (8 of 8) and built
+the ECO's final database with setup +5.0 ps at SS, hold +4.4 ps at FF and no pin over the slew
+limit (flow reports), but a leaf that the ECO routes again has 61.3 ps of clock-pin slew at TT
+(60 allowed, measured by a timing probe), and the run was stopped before the ECO's sign-off
+finished, so no sign-off verdict of release 1.3 stands for it. The run before it, release-18
+(`runs/release-18.rst`), built both releases in
 one `make signoff` from a clean clone of commit e10aa6f. Release 1.2 came out equal to run
 release-12 and signed off again (SIGNOFF PASS, its seven own checks passed). The ECO adds 417
 cells of its own logic, 55 of them registers, to that database with every old cell locked, and
@@ -116,7 +122,7 @@ run met. The project's checks on the ECO's database passed, but for eco1-stream-
 fault of `eco/eco.mk` had kept from running since run release-15 (fixed since; run by hand it
 measures the listed miss). Commit c514315 changes the ECO for these three causes (load splitting in the hold ECO,
 a buffer for the new loads of nets with old loads, SLVT drivers near the slew limit), each tried
-on run release-18's databases but not yet through a whole ECO run. Runs release-13 to release-17
+on run release-18's databases and then run whole in release-20. Runs release-13 to release-17
 (`runs/release-13.rst`, `runs/release-15.rst`) moved feeds or routed new wires at minimum spacing
 beside them, and missed the insertion delay, setup or the clock slew. The misses stand in
 `signoff/pending`.
