@@ -72,8 +72,12 @@ The pins are those of ``u_tracker.candidate_select[6, 7, 10, 14, 16, 25]`` on th
 ``candidate_select[14]/CLK``, against 54.5 ps on release-18's final database, where sign-off
 measured 54.9 ps. The limit at TT is 60 ps. Both databases have the same loads, cell places
 and wire capacitance on that net (18.1 and 18.0 fF) and a faster driver edge in release-20
-(17.4 against 19.0 ps), so the change lies in the route of the 18 um branch to those registers;
-which layers it takes was not yet read. The clocks check of the ECO's sign-off is expected to
+(17.4 against 19.0 ps), so the change lies in the route of the 18 um branch to those registers.
+In the DEF files the net's route has 24 wire segments in release-20 (9 on M2, 8 on M3, 5 on M4,
+1 on M1 and M6), against about 300 in release-18 and 179 in release 1.2, whose own route of this
+leaf lies mostly on M2 and M3 as well. The ECO's scripts do not set the routing layers that the
+release's route sets (``set_routing_layers``, signal M2 to M7, clock M4 to M7); whether that is
+the cause was not tested. The clocks check of the ECO's sign-off is expected to
 fail on it, and ``signoff/pending`` lists it.
 
 =================================  ==============  ==============  ==============
