@@ -114,7 +114,8 @@ Overflow and DRC stay empty until routing is run.
      - c58bc66, one clean clone
      - make signoff of both releases, stopped in the ECO's sign-off: release 1.2 equal to
        release-12 (SIGNOFF PASS, own checks pass); ECO 1 final with load buffers and load
-       splitting (flow: setup +5.0 ps, 0 slew pins; clock-pin slew 61.3 ps at TT by probe)
+       splitting (setup +5.0 ps and 0 slew pins, met in sign-off; lvs failed on 13 M2 wires
+       missing from the GDS; clock-pin slew 61.3 ps at TT by probe)
      - +5.0 (flow, SS)
      - 0.0
      - +4.4 (flow, FF)

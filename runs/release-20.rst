@@ -6,7 +6,7 @@ clone of commit c58bc66 with an empty build folder. It is the first whole run of
 of commit c514315 (load buffers in ``eco/eco1.tcl``, load splitting in ``eco/eco1_hold.tcl``
 and ``eco/eco1_slew.tcl``). It started at 15:56. Every stage ran about a quarter slower than in
 run release-18 on this machine, so the run had only just started the ECO's sign-off when it was
-stopped for a landing at about 21:50, a few minutes into the ECO's sign-off. Release 1.3 is not signed off by it.
+stopped for a landing at about 21:50, ten minutes into the ECO's sign-off. Release 1.3 is not signed off by it.
 
 Release 1.2
 -----------
@@ -89,17 +89,40 @@ slew pins over 320 ps at SS        0               8               0 (flow)
 clock-pin slew, SS (skew report)   41.0 ps         57.5 ps         63.9 ps
 clock-pin slew, TT (sign-off)      54.5 ps         54.9 ps         61.3 ps (probe)
 insertion delay at SS              341.5 ps        340.8 ps        341.1 ps
-sign-off                           PASS            FAIL (3)        not run
+sign-off                           PASS            FAIL (3)        stopped (lvs failed)
 =================================  ==============  ==============  ==============
 
 The release 1.2 column is release-11's sign-off, as in ``runs/release-18.rst``; its SS clock-pin
 slew is the figure of release-20's own release skew report.
 
+Sign-off of ECO 1, partial
+--------------------------
+
+The ECO's sign-off (``signoff run signoff/lionfish_dcc_eco1.toml -j 8 --record``) started at
+21:40 and was stopped about eight minutes later. By then it had reported these checks (log
+``signoff-eco1.log`` of the build folder)::
+
+    PASS  frozen       7 of 7 items passed, 232 s
+    FAIL  electrical   13 of 14 items passed, 334 s
+            fail pending/*: nothing fails under the pending row lionfish_dcc_eco1:electrical: remove the row
+    FAIL  slack        48 of 49 items passed, 340 s
+            fail pending/*: nothing fails under the pending row lionfish_dcc_eco1:slack: remove the row
+    FAIL  lvs          6 of 7 items passed, 411 s
+            fail gds/wires: 13 wires, vias or pins of the database are missing from the GDS: on M2 at 132.816 12.537 um, ...
+
+So the sign-off confirms that setup and slew are met: those two checks failed only on their
+rows in ``signoff/pending``, which c58bc66 still had, and which are now removed. lock, placement,
+size, structure, grid, design, macros, coverage, parasitics, corners and crossings passed as well.
+The lvs check found 13 wires of the final database missing from its GDS, all on M2, which
+release-18's ECO and every release 1.2 run passed; the cause was not read, and
+``signoff/pending`` lists it. The clocks check had not reported when the run was stopped.
+
 Not run
 -------
 
-The ECO's sign-off (``signoff run signoff/lionfish_dcc_eco1.toml``) and the project's checks on
-the ECO's database did not run, because the run was stopped first. The build folder keeps every
+The rest of the ECO's sign-off (clocks, bench, gatesim, mutants, equiv, routing, drc, power, ir,
+rtl, sdc, constrained, exceptions, goals, record and the others) and the project's checks on the
+ECO's database did not finish, because the run was stopped first. The build folder keeps every
 stage that ended. The ECO's post-hold steps change ``hold.odb`` in place, so a restart of
 ``eco1-views`` after them would apply the swaps a second time. To finish this run, restart only
 the stages after the refill and the ECO's sign-off (``make BUILD=build/eco1/lionfish_dcc -o

@@ -102,8 +102,9 @@ Release 1.3 is **not signed off**. The latest run, release-20 (`runs/release-20.
 signoff` from a clean clone of commit c58bc66. It signed off release 1.2 again (8 of 8) and built
 the ECO's final database with setup +5.0 ps at SS, hold +4.4 ps at FF and no pin over the slew
 limit (flow reports), but a leaf that the ECO routes again has 61.3 ps of clock-pin slew at TT
-(60 allowed, measured by a timing probe), and the run was stopped before the ECO's sign-off
-finished, so no sign-off verdict of release 1.3 stands for it. The run before it, release-18
+(60 allowed, measured by a timing probe). The run was stopped ten minutes into the ECO's
+sign-off, which by then had confirmed setup and slew and failed lvs on 13 M2 wires of the database
+that are missing from the GDS, so no sign-off verdict of release 1.3 stands for it. The run before it, release-18
 (`runs/release-18.rst`), built both releases in
 one `make signoff` from a clean clone of commit e10aa6f. Release 1.2 came out equal to run
 release-12 and signed off again (SIGNOFF PASS, its seven own checks passed). The ECO adds 417
