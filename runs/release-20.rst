@@ -112,7 +112,8 @@ The ECO's sign-off (``signoff run signoff/lionfish_dcc_eco1.toml -j 8 --record``
 
 So the sign-off confirms that setup and slew are met: those two checks failed only on their
 rows in ``signoff/pending``, which c58bc66 still had, and which are now removed. lock, placement,
-size, structure, grid, design, macros, coverage, parasitics, corners and crossings passed as well.
+size, structure, grid, design, macros, coverage, parasitics, corners, crossings, equiv and bench passed
+as well.
 The lvs check found 13 wires of the final database missing from its GDS, all on M2, which
 release-18's ECO and every release 1.2 run passed; the cause was not read, and
 ``signoff/pending`` lists it. The clocks check had not reported when the run was stopped.
@@ -120,7 +121,7 @@ release-18's ECO and every release 1.2 run passed; the cause was not read, and
 Not run
 -------
 
-The rest of the ECO's sign-off (clocks, bench, gatesim, mutants, equiv, routing, drc, power, ir,
+The rest of the ECO's sign-off (clocks, gatesim, mutants, routing, drc, power, ir,
 rtl, sdc, constrained, exceptions, goals, record and the others) and the project's checks on the
 ECO's database did not finish, because the run was stopped first. The build folder keeps every
 stage that ended. The ECO's post-hold steps change ``hold.odb`` in place, so a restart of
