@@ -38,7 +38,7 @@ eco1-synth: $(ECO1_BUILD)/synth.v
 # release's final database, placed and routed with every old cell where it stands
 $(ECO1_BUILD)/eco1.stamp: $(BUILD)/final.odb FORCE
 	@mkdir -p $(ECO1_BUILD)/tmp
-	$(call stamp,$(BUILD)/final.odb eco/eco1_delta.sv eco/eco1_synth.tcl eco/eco1.tcl eco/eco1_route.tcl eco/feeds.tcl $(SDC) $(SCHEDULE) \
+	$(call stamp,$(BUILD)/final.odb eco/eco1_delta.sv eco/eco1_synth.tcl eco/eco1.tcl eco/eco1_route.tcl eco/eco1_blocked.txt eco/feeds.tcl $(SDC) $(SCHEDULE) \
 	  $(FLOW)/lib/schedule.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version) $(shell yosys -V))
 
 $(ECO1_BUILD)/route.odb: $(ECO1_BUILD)/eco1.stamp
@@ -53,7 +53,11 @@ $(ECO1_BUILD)/route.odb: $(ECO1_BUILD)/eco1.stamp
 	  ECO1_DELTA_NETLIST=$(ECO1_BUILD)/delta/eco1_delta.v $(OPENROAD) eco/eco1.tcl > $(ECO1_BUILD)/eco1.log 2>&1 \
 	  || { tail -40 $(ECO1_BUILD)/eco1.log; echo "flow: eco1 failed, see $(ECO1_BUILD)/eco1.log"; exit 1; }
 	@echo "flow: eco1 route"
-	@rm -f $(ECO1_BUILD)/eco1.blocked; retry=0; \
+	@# The first route of runs release-18, release-19 and release-20 stopped
+	@# after about 19 minutes with DRT-1231 on the pin in eco1_blocked.txt, and
+	@# the retry without its cell's wires routed clean: the first session takes
+	@# those wires off already
+	@cp eco/eco1_blocked.txt $(ECO1_BUILD)/eco1.blocked; retry=0; \
 	while true; do \
 	  OUT_DIR=$(CURDIR)/$(ECO1_BUILD) ECO1_RETRY=$$retry ECO1_OUTPUT=$@ ROUTE_THREADS=$(ROUTE_THREADS) \
 	    $(OPENROAD) eco/eco1_route.tcl > $(ECO1_BUILD)/eco1_route.log 2>&1; code=$$?; \
@@ -70,7 +74,8 @@ eco1-route: $(ECO1_BUILD)/route.odb
 # output, since the final extraction of run release-16 put a path of release
 # 1.2 at -4.4 ps that the first swaps had seen at +1.8 ps or better. Then swap
 # to SLVT the drivers of nets within 5% of the slew limit (eco1_slew.tcl; run
-# release-18 left 8 pins over it). Then put back the release's fill where it
+# release-18 left 8 pins over it), applied in a session of their own without
+# extraction. Then put back the release's fill where it
 # still fits, and finish with the release's fill, views and reports.
 # The hold ECO holds the clock feeds' wires while it routes
 $(ECO1_BUILD)/hold.stamp $(ECO1_BUILD)/hold.odb: HOLD_ECO_SCRIPT := eco/eco1_hold.tcl
@@ -92,10 +97,15 @@ eco1-views: $(ECO1_BUILD)/route.odb eco1-synth
 	  || { tail -20 $(ECO1_BUILD)/eco1_after_hold.log; exit 1; }
 	@grep "^eco func" $(ECO1_BUILD)/eco1_after_hold_plan.log $(ECO1_BUILD)/eco1_after_hold.log | sed 's/^[^:]*://; s/^eco func/eco1 after hold/'
 	@echo "flow: eco1 slew swaps"
-	@OUT_DIR=$(CURDIR)/$(ECO1_BUILD) ECO_SDC=$(SDC) ECO_INPUT=$(ECO1_BUILD)/hold.odb ECO_OUTPUT=$(ECO1_BUILD)/hold.odb \
+	@OUT_DIR=$(CURDIR)/$(ECO1_BUILD) ECO_SDC=$(SDC) ECO_INPUT=$(ECO1_BUILD)/hold.odb ECO_SWAPS=$(ECO1_BUILD)/eco1_slew.swaps \
 	  $(OPENROAD) eco/eco1_slew.tcl > $(ECO1_BUILD)/eco1_slew.log 2>&1 \
 	  || { tail -20 $(ECO1_BUILD)/eco1_slew.log; exit 1; }
 	@grep '^eco1 slew: [0-9]' $(ECO1_BUILD)/eco1_slew.log
+	@OUT_DIR=$(CURDIR)/$(ECO1_BUILD) ECO_SDC=$(SDC) ECO_INPUT=$(ECO1_BUILD)/hold.odb \
+	  ECO_SWAPS=$(ECO1_BUILD)/eco1_slew.swaps ECO_APPLY=1 ECO_OUTPUT=$(ECO1_BUILD)/hold.odb \
+	  $(OPENROAD) $(FLOW)/lib/eco.tcl > $(ECO1_BUILD)/eco1_slew_apply.log 2>&1 \
+	  || { tail -20 $(ECO1_BUILD)/eco1_slew_apply.log; exit 1; }
+	@grep "^eco func" $(ECO1_BUILD)/eco1_slew_apply.log | sed 's/^eco func/eco1 slew/'
 	@echo "flow: eco1 refill"
 	@OUT_DIR=$(CURDIR)/$(ECO1_BUILD) $(OPENROAD) eco/eco1_refill.tcl > $(ECO1_BUILD)/eco1_refill.log 2>&1 \
 	  || { tail -20 $(ECO1_BUILD)/eco1_refill.log; exit 1; }

@@ -383,11 +383,24 @@ proc clock_root {net} {
   }
   return ""
 }
+# A leaf whose registers lie far from its buffer in sum takes no new register,
+# because the new register's pin makes the router lay the whole leaf again.
+# clock_tile_42_1_1_net, whose 23 registers lie 372.9 um from its buffer in
+# sum (16.2 um on average), had 39.0 ps of clock slew at SS on release 1.2's
+# route, and 57.5 ps (run release-18) and 63.9 ps (run release-20) when routed
+# again for u_tracker.retried[14]: its farthest registers were then 1.8 and
+# 2.1 kohm from the buffer, against 1.2 on the release's route. The 13 other
+# leaves that took new registers in run release-20 have at most 148.3 um in
+# sum on release 1.2's database, and no clock pin outside that leaf came over
+# 41.1 ps at SS.
+set leaf_spread_limit [expr {200 * $dbu}]
 set leaves {}
+set spread_leaves {}
 foreach net [$block getNets] {
   set sinks 0
   set driver ""
   set eligible 1
+  set sink_points {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
@@ -400,13 +413,27 @@ foreach net [$block getNets] {
       break
     }
     incr sinks
+    lappend sink_points [cell_centre $inst]
   }
   if {!$eligible || !$sinks || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
   set root [clock_root $net]
   if {$root eq ""} continue
+  lassign [cell_centre $driver] driver_x driver_y
+  set spread 0
+  foreach point $sink_points {
+    incr spread [expr {abs([lindex $point 0] - $driver_x) + abs([lindex $point 1] - $driver_y)}]
+  }
+  if {$spread > $leaf_spread_limit} {
+    dict set spread_leaves [$net getName] $spread
+    continue
+  }
   dict set leaves [$net getName] [list $net $root $sinks [cell_centre $driver]]
 }
 report_line "eco1: [dict size $leaves] ungated leaves in no schedule group, all of scan registers"
+dict for {name spread} $spread_leaves {
+  report_line [format "eco1: leaf %s left out, its registers lie %.1f um from its buffer in sum, over %.0f" \
+    $name [expr {double($spread) / $dbu}] [expr {double($leaf_spread_limit) / $dbu}]]
+}
 
 # Walk the chains from scan_in, through buffers, hold buffers and lockup
 # latches, to learn each register's chain and each chain's length

@@ -9,8 +9,13 @@
 # valid, and no cell moves. A swap that would leave any of the cell's pins with
 # a hold miss is not made.
 #
-# Inputs: ECO_INPUT (database), ECO_SDC, ECO_OUTPUT; the database is written
-# to ECO_OUTPUT, with or without swaps.
+# Inputs: ECO_INPUT (database), ECO_SDC, ECO_SWAPS. The swaps are written to
+# ECO_SWAPS, one "cell old_master new_master" a line, and the Makefile applies
+# them to the database in a session of its own (flow/lib/eco.tcl, ECO_APPLY).
+# This session extracts, and extraction puts every wire of the database in a
+# new order and drops the router's patches: with the database written here,
+# 13 M2 patches were missing from the GDS of run release-20 (sign-off's lvs,
+# gds/wires).
 
 source $::env(FLOW_DIR)/lib/open.tcl
 read_db $::env(ECO_INPUT)
@@ -66,6 +71,7 @@ puts [format "eco1 slew: %d load pins within %.0f%% of the %.0f ps slew limit, o
 # Swap each LVT driver to its SLVT twin, and undo the swap if the cell then
 # has a hold miss at either corner
 set hold_before [worst_hold]
+set swaps {}
 set swapped 0
 set kept_lvt 0
 dict for {inst why} $drivers {
@@ -97,6 +103,7 @@ dict for {inst why} $drivers {
   }
   lassign $why pin corner slew
   puts [format "eco1 slew: %s %s to SLVT for %s (%s ps at %s)" [$inst getName] $master $pin $slew $corner]
+  lappend swaps [list [$inst getName] $master ${base}_ASAP7_75t_SL]
   incr swapped
 }
 puts [format "eco1 slew: %d drivers swapped to SLVT, %d left as they were; hold WNS %.1f ps before, %.1f ps after" \
@@ -117,4 +124,8 @@ foreach corner $kit_corners {
 }
 puts "eco1 slew: $over pins over the limit after the swaps"
 
-write_db $::env(ECO_OUTPUT)
+set stream [open $::env(ECO_SWAPS) w]
+foreach swap $swaps {
+  puts $stream $swap
+}
+close $stream
