@@ -237,9 +237,9 @@ them, and then reading the RTL only to confirm a finding.
        every line of the set and software treats them as lost.
      - pipeline model with the retry (``make model``); bench ``retry_transient``,
        ``retry_persistent``, ``retry_wb``, ``retry_stream``, ``retry_same_set``,
-       ``retry_scrub`` and ``retry_reset`` on the patched RTL; runs release-13 to release-18
-       (ECO 1; release-18 from a clean clone, sign-off ``bench`` passed, the ECO not yet signed
-       off)
+       ``retry_scrub`` and ``retry_reset`` on the patched RTL; runs release-13 to release-21
+       (ECO 1; release-21's ECO sign-off met every item, its verdict failing only on two pending
+       rows since removed; not yet signed off from one clean clone)
    * - RR-4
      - Clocking the SRAMs 70 ps early costs the paths into their inputs the same time, and the
        ``vbuf`` drain search into the address pins had no slack at placement.
@@ -337,14 +337,17 @@ the patch was written. Its fixes are in the specification and in the ECO.
        release 1.2's, and the skew report runs before fill.
      - run release-13 (5 feeds moved), release-15 (none moved, but new wires at minimum spacing
        beside them: 352.3 ps), release-16, release-18 (none moved, ``make feed-wires``; 340.8 ps
-       before fill)
+       before fill), release-21 (none moved, ``make feed-wires`` passed; 341.0 ps before fill)
    * - E1-5
      - Most tracker registers sit behind per-entry clock gates. A retry flag on the allocation
        gate's leaf never records a retry, and on the decision gate's leaf the clear is lost.
      - serious
      - Each new register goes on a leaf of its own clock as the patched netlist gives it, an
-       ungated ``clk_mem`` or ``clk_ring`` leaf in no schedule group, with at most 24 registers.
-     - sign-off ``equiv`` (clocks); bench ``retry_persistent``
+       ungated ``clk_mem`` or ``clk_ring`` leaf in no schedule group, with at most 24 registers,
+       and not on a leaf whose registers lie more than 200 um from its buffer in sum (run
+       release-20: such a leaf, laid again, had 61.3 ps of clock-pin slew at TT).
+     - sign-off ``equiv`` (clocks); bench ``retry_persistent``; run release-21 (sign-off
+       ``clocks``: 55.1 ps at TT)
 
 Once the patch was written, it was read against the specification in one more independent pass,
 by reading and with an abstract cycle model of allocation and read issue.

@@ -114,8 +114,9 @@ Overflow and DRC stay empty until routing is run.
      - c58bc66, one clean clone
      - make signoff of both releases, stopped in the ECO's sign-off: release 1.2 equal to
        release-12 (SIGNOFF PASS, own checks pass); ECO 1 final with load buffers and load
-       splitting (setup +5.0 ps and 0 slew pins, met in sign-off; lvs failed on 13 M2 wires
-       missing from the GDS; clock-pin slew 61.3 ps at TT by probe)
+       splitting (setup +5.0 ps and 0 slew pins, met in sign-off); the ECO's sign-off, finished
+       in a later session, failed routing, drc, goals, lvs and clocks (wires written after
+       extraction; clock-pin slew 61.3 ps at TT)
      - +5.0 (flow, SS)
      - 0.0
      - +4.4 (flow, FF)
@@ -123,6 +124,19 @@ Overflow and DRC stay empty until routing is run.
      - 0 (router)
      - not counted
      - not counted
+   * - release-21
+     - cf50497, clone with release-20's release 1.2 stages
+     - make signoff of both releases: release 1.2 equal to release-12 (SIGNOFF PASS, own checks
+       pass); ECO 1 with the sprawling leaves left out and the slew swaps applied without
+       extraction: every sign-off item met, the verdict failed only on the two stale pending rows
+       (lvs, clocks), which were then removed
+     - +6.3 (sign-off, SS)
+     - 0.0
+     - +4.4 (sign-off, FF)
+     - 0
+     - 0 (router, sign-off)
+     - not counted
+     - 9,948.8
    * - release-18
      - e10aa6f, one clean clone
      - make signoff of both releases: release 1.2 equal to release-12 (SIGNOFF PASS, own checks
@@ -359,6 +373,9 @@ Records of the runs that decided something:
 - ``release-20.rst``: ``make signoff`` from a clean clone of c58bc66, stopped in the ECO's
   sign-off: release 1.2 signed off again, ECO 1 meeting setup and slew in the flow's reports, and
   the clock-pin slew of one leaf that the ECO routes again over the limit
+- ``release-21.rst``: ECO 1 of cf50497 on release-20's release 1.2 database and both sign-offs:
+  release 1.2 signed off again, and the ECO's sign-off meeting every item, with a verdict that
+  failed only on two pending rows of release-20's misses
 - ``ci-stall.rst``: the synthesis hang in a CI run without ``TERM``, its cause in ABC's line
   editor, the fixed terminal setting and the time-out of synthesis in CI
 - ``mutants-tests.rst``: the five surviving mutants read against the specification, none of them

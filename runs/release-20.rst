@@ -75,7 +75,8 @@ and wire capacitance on that net (18.1 and 18.0 fF) and a faster driver edge in 
 (17.4 against 19.0 ps), so the change lies in the route of the 18 um branch to those registers.
 In the DEF files the net's route has 24 wire segments in release-20 (9 on M2, 8 on M3, 5 on M4,
 1 on M1 and M6), against about 300 in release-18 and 179 in release 1.2, whose own route of this
-leaf lies mostly on M2 and M3 as well. The ECO's scripts do not set the routing layers that the
+leaf lies mostly on M2 and M3 as well (these counts compare two DEF encodings; the section on the
+second session below corrects them). The ECO's scripts do not set the routing layers that the
 release's route sets (``set_routing_layers``, signal M2 to M7, clock M4 to M7); whether that is
 the cause was not tested. The clocks check of the ECO's sign-off is expected to
 fail on it, and ``signoff/pending`` lists it.
@@ -118,13 +119,67 @@ The lvs check found 13 wires of the final database missing from its GDS, all on 
 release-18's ECO and every release 1.2 run passed; the cause was not read, and
 ``signoff/pending`` lists it. The clocks check had not reported when the run was stopped.
 
+Sign-off of ECO 1, finished in a second session
+-----------------------------------------------
+
+The rest of the ECO's sign-off ran in a later session on the same build folder, without any
+stage made again: ``make signoff-eco1 SIGNOFF_ARGS=--record`` in the clone, moved to commit
+d0d92f4 (which changes only ``runs/``, the README and ``signoff/pending`` against c58bc66). It
+started at 22:17 and ended at 23:48. Its verdict::
+
+    SIGNOFF FAIL lionfish_dcc_eco1 (not signed off): 24 passed; failed: routing, drc, goals; open: lvs, clocks; not applicable: antenna, rebuilt, levels, faults, record
+    FAIL  routing      4 of 20 items passed
+            fail rules/Min_Area/M2: 17973 ...
+            fail rules/Corner_Spacing/M3: 7330 ...   (and M2 1273, M4 3572, M5 370, M6 16, M7 1)
+    FAIL  drc          2 of 9 items passed
+            fail rule/V1.M2.EN.2: 16107 of 'enclosure of V1 by M2 on one side : 5nm' ...
+            fail rule/M3.S.6: 2647 ...   rule/M2.S.6: 575 ...   rule/M4.S.2: 4   rule/M2.S.2: 1
+    FAIL  goals        7 of 8 items passed
+            fail nets_rerouted: 42799 (at most 6000)
+    OPEN  lvs          6 of 7 items passed
+            fail gds/wires: 13 wires, vias or pins of the database are missing from the GDS ... [open]
+    OPEN  clocks       11 of 13 items passed
+            fail slew/func/TT: 61.343 ps (at most 60), u_tracker.candidate_select[14]$_DFF_P_/CLK; 7 of 12916 pins over [open]
+            fail slew/shift/TT: 61.343 ps (at most 60), the same pin [open]
+
+bench, coverage, mutants, gatesim, equiv, frozen, slack, electrical, power, ir, sdc,
+constrained and exceptions passed. Of the project's checks, scan-sim, four-state, check-cells,
+skew-report, ir-columns and check-views passed; feed-wires failed (the feed nets of regions 6 to
+9 differ from the release's), and eco1-stream-rate failed as listed (0.937 lines a cycle after
+the retries, 0.938 in the workload with link errors). 6 passed, 3 failed.
+
+**Cause of lvs, routing, drc, goals and feed-wires.** ``eco/eco1_slew.tcl``, new in c514315,
+extracted the database and then wrote ``hold.odb`` in the same session. Extraction puts every
+wire of the database in a new order and drops the router's patches, which ``flow/lib/finish.tcl``
+and ``flow/lib/eco.tcl`` avoid by writing before they extract. Run release-18 had no such step and
+passed all five. Read on the databases: release-20's ECO ``final.def`` has 13,115 wire points
+with a zero extension, against 5,930 in release 1.2's and 5,932 in release-18's ECO; release-18's
+ECO database, extracted and written again in one session as a probe, has 13,123. The GDS writer
+of run release-20's ECO warned 14 times that it joined M2 paths with short edges, and wrote
+none such for the release or release-18. The missing M2 patches explain the Min_Area and via
+enclosure counts; the new order of every wire explains nets_rerouted (42,799 nets compared as
+changed) and the feed wires found to differ. Commit cf50497 writes the swaps as a list and
+applies them in a session of its own without extraction.
+
+**The leaf's route.** The segment counts given above compared two DEF encodings: the ECO's final
+database was written in the extractor's order. Expanded to wire segments, the leaf
+``clock_tile_42_1_1_net`` has nearly the same length on each layer in release-18 and release-20
+(M2 12.4 and 10.5 um, M3 31.7 and 32.9, M4 22.6 and 22.5, M5 11.7 and 11.8, M6 2.1 and 4.4, M7 9.7
+and 9.9), and release 1.2's route of it lies on M2 (30.5 um), M3 (47.6) and M4 (5.0). The
+resistance from the leaf's buffer to ``candidate_select[14]/CLK`` in the final SPEF is 1.2 kohm
+in release 1.2, 1.8 in release-18 and 2.1 in release-20, over 23, about 45 and 51 resistors. The
+probe gave 54.5 ps again on release-18's database after it was extracted and written again, so
+the wire order is not the cause of the slew; the leaf's new route is. Its 23 registers lie 372.9
+um from its buffer in sum (16.2 um on average); the 13 other leaves that took new registers have
+at most 148.3 um, and no clock pin outside that leaf came over 41.1 ps at SS. Commit cf50497 gives
+no new register to a leaf over 200 um in sum.
+
 Not run
 -------
 
-The rest of the ECO's sign-off (clocks, gatesim, mutants, routing, drc, power, ir,
-rtl, sdc, constrained, exceptions, goals, record and the others) and the project's checks on the
-ECO's database did not finish, because the run was stopped first. The build folder keeps every
-stage that ended. The ECO's post-hold steps change ``hold.odb`` in place, so a restart of
+In the first session, the rest of the ECO's sign-off and the project's checks on the ECO's
+database did not finish, because the run was stopped first; the section above gives them from
+the second session. The build folder keeps every stage that ended. The ECO's post-hold steps change ``hold.odb`` in place, so a restart of
 ``eco1-views`` after them would apply the swaps a second time. To finish this run, restart only
 the stages after the refill and the ECO's sign-off (``make BUILD=build/eco1/lionfish_dcc -o
 build/eco1/lionfish_dcc/route.odb -o build/eco1/lionfish_dcc/hold.odb views``, then ``make

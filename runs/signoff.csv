@@ -36,16 +36,16 @@ lionfish_dcc_eco1,bench_stream_rate_with_retries,0.919
 lionfish_dcc_eco1,bench_update_rate,1
 lionfish_dcc_eco1,bench_writeback_rate,0.5
 lionfish_dcc_eco1,bench_writeback_rate_parked,0.5
-lionfish_dcc_eco1,cell_area_um2,9946.97
+lionfish_dcc_eco1,cell_area_um2,9948.82
 lionfish_dcc_eco1,core_area_um2,39452.8
 lionfish_dcc_eco1,die_area_um2,41224.5
 lionfish_dcc_eco1,excepted_endpoints,14231
 lionfish_dcc_eco1,exceptions,9
-lionfish_dcc_eco1,hold_slack_ns,0.00327
+lionfish_dcc_eco1,hold_slack_ns,0.004416
 lionfish_dcc_eco1,max_delays_ns,6.25
 lionfish_dcc_eco1,period_ns,1.25
-lionfish_dcc_eco1,power_mw,84.0124
-lionfish_dcc_eco1,setup_slack_ns,-0.000524
+lionfish_dcc_eco1,power_mw,84.0087
+lionfish_dcc_eco1,setup_slack_ns,0.006316
 lionfish_dcc_eco1,synth_cells,49213
 lionfish_dcc_eco1,timed_endpoints,88028
-lionfish_dcc_eco1,wire_length_um,983764
+lionfish_dcc_eco1,wire_length_um,983868

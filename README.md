@@ -98,35 +98,34 @@ decides 32 cycles after its first tag word, an exception to the 5-cycle bound, w
 holds from the deciding read. One retry in a saturated stream of hits leaves the stream at
 0.937 lines a cycle until the requests pause (`eco1_stream_rate`, listed as a miss).
 
-Release 1.3 is **not signed off**. The latest run, release-20 (`runs/release-20.rst`), is `make
-signoff` from a clean clone of commit c58bc66. It signed off release 1.2 again (8 of 8) and built
-the ECO's final database with setup +5.0 ps at SS, hold +4.4 ps at FF and no pin over the slew
-limit (flow reports), but a leaf that the ECO routes again has 61.3 ps of clock-pin slew at TT
-(60 allowed, measured by a timing probe). The run was stopped ten minutes into the ECO's
-sign-off, which by then had confirmed setup and slew and failed lvs on 13 M2 wires of the database
-that are missing from the GDS, so no sign-off verdict of release 1.3 stands for it. The run before it, release-18
-(`runs/release-18.rst`), built both releases in
-one `make signoff` from a clean clone of commit e10aa6f. Release 1.2 came out equal to run
-release-12 and signed off again (SIGNOFF PASS, its seven own checks passed). The ECO adds 417
-cells of its own logic, 55 of them registers, to that database with every old cell locked, and
-every detailed route of the ECO holds the 133 clock feeds as fixed wires, wider than the feeds by
-their rule's extra spacing (`eco/feeds.tcl`). Its frozen figures: 468 cells added, 0 removed, 0
-moved, 96 resized (threshold swaps and one sizing in place) and 4,812 nets routed again; no feed
-moved, and the clock tree changed only by the listed new sinks. With each new register within
-23.1 um of its leaf's buffer, the clock-pin slew at TT is 54.9 ps (60 allowed) and the routed
-insertion delay 340.8 ps at SS (350 allowed). The ECO's sign-off failed on slack, -0.5 ps of setup
-at SS on a release path that had +9.9 ps in release 1.2 (its launch clock 3.2 ps later, the
-rest spread along its wires), and on
-electrical, 8 pins over the 320 ps slew limit at SS (343.2 ps at worst, on two new gates far from
-a pulled register); clocks failed only on a stale row of `signoff/pending` for the slew that the
-run met. The project's checks on the ECO's database passed, but for eco1-stream-rate, which a
-fault of `eco/eco.mk` had kept from running since run release-15 (fixed since; run by hand it
-measures the listed miss). Commit c514315 changes the ECO for these three causes (load splitting in the hold ECO,
-a buffer for the new loads of nets with old loads, SLVT drivers near the slew limit), each tried
-on run release-18's databases and then run whole in release-20. Runs release-13 to release-17
-(`runs/release-13.rst`, `runs/release-15.rst`) moved feeds or routed new wires at minimum spacing
-beside them, and missed the insertion delay, setup or the clock slew. The misses stand in
-`signoff/pending`.
+Release 1.3 is **not yet signed off by one `make signoff` from a clean clone**. The latest run,
+release-21 (`runs/release-21.rst`), is `make signoff` in a clone of commit cf50497 whose build
+folder held release-20's release 1.2 stages; their inputs are unchanged since c58bc66, so make
+remade none of them, and built every stage of the ECO. Release 1.2 signed off again (SIGNOFF
+PASS, its seven own checks passed). The ECO's sign-off met every item of every check, and its
+verdict failed only on the two rows of `signoff/pending` that listed release-20's lvs and clock
+slew misses, which are now removed; lvs and clocks were run again with them removed (see the run
+record). The ECO adds 417 cells of its own logic, 55 of them registers, to release 1.2's
+database with every old cell locked, and every detailed route of the ECO holds the 133 clock
+feeds as fixed wires, wider than the feeds by their rule's extra spacing (`eco/feeds.tcl`). Its
+frozen figures: 481 cells added, 0 removed, 0 moved, 101 resized (threshold swaps and one sizing
+in place) and 4,715 nets routed again; no feed moved, and the clock tree changed only by the
+listed new sinks. Sign-off gives setup +6.3 ps at SS and hold +4.4 ps at FF (release 1.2: +4.8
+and +4.0), a largest clock-pin slew of 55.1 ps at TT (60 allowed), and the skew report 341.0 ps
+of insertion delay at SS (350 allowed) with 47.1 ps of skew. The project's checks on the ECO's
+database passed, but for eco1-stream-rate, which measures the listed miss.
+
+Commit cf50497 made three changes after run release-20 (`runs/release-20.rst`), whose ECO
+sign-off failed routing, drc, goals, lvs and clocks. Its slew step extracted and wrote the
+database in one session, which put every wire in the extractor's order and dropped the router's
+patches; the swaps are now applied in a session without extraction. A new register on a leaf
+whose registers lie far from its buffer (372.9 um in sum) made the router lay that leaf again
+with 2.1 kohm to its farthest registers, 61.3 ps of clock slew at TT; such leaves now take no new
+register. The first ECO route no longer stops on the pin that stopped it in three runs. Runs
+release-13 to release-18 (`runs/release-13.rst`, `runs/release-15.rst`, `runs/release-18.rst`)
+moved feeds, routed new wires at minimum spacing beside them, or missed insertion delay, setup,
+clock slew or the slew limit. Run release-22, `make signoff` from a clean clone of cf50497, had
+not ended when this was written. The open items stand in `signoff/pending`.
 
 Release 1.2 stays as it is: `make` rebuilds its database exactly from the frozen RTL and the
 release's flow, and `make signoff` signs off both releases. The RTL and testbench changes are
