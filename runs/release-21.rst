@@ -127,6 +127,13 @@ So every check of the ECO's sign-off has passed on this database, but in two run
 run gave SIGNOFF PASS for release 1.3. That verdict is left to run release-22, a whole ``make
 signoff`` from a clean clone of cf50497 with an empty build folder, started at 23:40 (the
 stages up to the clock tree first, then held until this run's detailed routes had ended, so
-that only one ran at a time). It had routed release 1.2 and was in its timing ECO when this was
-written; it does not fit in the rest of this session, and is to be stopped at the boundary
-before the ECO's post-hold steps and resumed from its build folder.
+that only one ran at a time). Its release 1.2 ``final.def`` has the same MD5 sum (4ee921b7...).
+It was stopped at 04:01 in its first views session, for a landing, and its partial views were
+removed; the ECO stages and both sign-offs are still to run, from its build folder.
+
+A whole ECO sign-off of this database with the new ``signoff/pending`` (``signoff run
+signoff/lionfish_dcc_eco1.toml -j 8 --out /var/cache/lionfish/r21-full2``, from 03:21) was
+stopped at 04:01 for the same landing. It had passed 24 checks with no failure by then (lock,
+placement, size, structure, grid, crossings, design, frozen, parasitics, electrical, lvs,
+corners, slack, coverage, macros, equiv, bench, power, rtl, routing, ir, gatesim, drc, mutants);
+clocks, sdc, constrained, exceptions, goals and record had not reported, and it gave no verdict.
