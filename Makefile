@@ -317,68 +317,65 @@ check-views:
 	$(PYTHON) scripts/check_views.py $(BUILD)/final.odb $(BUILD)/final.spef $(VIEWS) --block $(BLOCK) \
 	  --threads $(THREADS) $(CHECK_VIEWS_ARGS)
 
-# whole sign-off: every stage to GDS and the views of release 1.2 and of its
-# ECO 1 (release 1.3), then for each the sign-off command and the project's own
-# checks. Each step runs even after a failure, and the last line counts them.
-# The release's sign-off runs beside the ECO's stages, which need only its
-# final database; its lines are shown when both have ended. The ECO's make
-# takes the release's final database as built (-o), so that only one make
-# checks the release's stamps at a time.
-.PHONY: signoff signoff-release
+# whole sign-off: every stage to GDS and the views, then the sign-off command and
+# the project's own checks. Each step runs even after a failure, and the last
+# line counts them.
+.PHONY: signoff
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_OUT := build/signoff/$(BLOCK)
-OWN_CHECKS := check-floorplan scan-sim four-state check-cells skew-report ir-columns check-views
+OWN_CHECKS := check-floorplan scan-sim four-state check-cells skew-report ir-columns check-views stream-rate
 # Add SIGNOFF_ARGS=--record to write the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-# Sign off one level. Arguments: configuration, log name, own checks, make
-# variables for the checks. Writes the counts to build/NAME.count.
-define signoff_level
-	echo "signoff: signoff run $(1)"; \
-	if signoff run $(1) -j $(THREADS) $(SIGNOFF_ARGS) > build/$(2).log 2>&1 \
-	  && grep -q '^SIGNOFF PASS' build/$(2).log; then \
+signoff: views
+	@mkdir -p $(SIGNOFF_OUT)
+	@passed=0; failed=0; \
+	echo "signoff: signoff run $(SIGNOFF_CONFIG)"; \
+	if signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff.log 2>&1 \
+	  && grep -q '^SIGNOFF PASS' build/signoff.log; then \
 	  passed=$$((passed + 1)); \
 	else \
 	  failed=$$((failed + 1)); \
 	fi; \
-	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' build/$(2).log; \
-	for check in $(3); do \
+	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' build/signoff.log; \
+	for check in $(OWN_CHECKS); do \
 	  echo "signoff: $$check"; \
-	  if $(MAKE) --no-print-directory $$check $(4) > build/$(2)-$$check.log 2>&1; then \
-	    passed=$$((passed + 1)); tail -2 build/$(2)-$$check.log; echo "signoff: $$check passed"; \
+	  if $(MAKE) --no-print-directory $$check SKEW_DB=$(BUILD)/final.odb SKEW_SPEF=$(BUILD)/final.spef \
+	    > build/signoff-$$check.log 2>&1; then \
+	    passed=$$((passed + 1)); tail -2 build/signoff-$$check.log; echo "signoff: $$check passed"; \
 	  else \
-	    failed=$$((failed + 1)); tail -15 build/$(2)-$$check.log; echo "signoff: $$check failed"; \
-	  fi; \
-	done; \
-	echo "$$passed $$failed" > build/$(2).count;
-endef
-
-signoff: views
-	@mkdir -p $(SIGNOFF_OUT)
-	@rm -f build/signoff.count build/signoff-eco1.count
-	@$(MAKE) --no-print-directory signoff-release > build/signoff-release.out 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory -o $(BUILD)/final.odb eco1-views \
-	  && $(MAKE) --no-print-directory signoff-eco1; \
-	wait $$release; \
-	echo "signoff: release 1.2 (build/signoff-release.out)"; cat build/signoff-release.out; \
-	passed=0; failed=0; \
-	for level in signoff signoff-eco1; do \
-	  if [ -f build/$$level.count ]; then \
-	    read p f < build/$$level.count; passed=$$((passed + p)); failed=$$((failed + f)); \
-	  else \
-	    echo "signoff: $$level did not run"; failed=$$((failed + 1)); \
+	    failed=$$((failed + 1)); tail -15 build/signoff-$$check.log; echo "signoff: $$check failed"; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign off release 1.2's database as built, with the project's checks on it
-signoff-release:
-	@mkdir -p $(SIGNOFF_OUT)
+# Check the hit stream's rate with retries: retry_stream after its retries stop,
+# and the workload with link errors, each at 0.995 lines a cycle. The design
+# misses this rate (stream_rate in signoff/pending), so these runs stay out of
+# design.json, because a failing run in the sign-off bench would stop its
+# coverage, mutant and gate-level checks.
+RATE_RUNS := "+test=retry_stream +check_stream_rate +verilator+rand+reset+2 +verilator+seed+14" \
+  "+test=workload +link_errors +verilator+rand+reset+2 +verilator+seed+1"
+RATE_BUILD := build/bench
+
+.PHONY: stream-rate
+stream-rate:
+	$(MAKE) -f tests/bench.mk bench-build BENCH_BUILD=$(RATE_BUILD)
 	@passed=0; failed=0; \
-	$(call signoff_level,$(SIGNOFF_CONFIG),signoff,$(OWN_CHECKS),\
-	  SKEW_DB=$(BUILD)/final.odb SKEW_SPEF=$(BUILD)/final.spef) \
-	echo "$$passed passed, $$failed failed"; \
+	for args in $(RATE_RUNS); do \
+	  name=$$(echo "$$args" | sed 's/ +verilator.*//; s/^+//; s/ +/,/g'); \
+	  log=$(RATE_BUILD)/rate-$$(echo "$$name" | tr '=,+' '-_-').log; \
+	  echo "stream rate: running $$name"; \
+	  $(RATE_BUILD)/lionfish_dcc_tb $$args +period_ns=1.25 +verilator+quiet > $$log 2>&1; \
+	  grep -E '^FIGURE (stream|line|update|served)_rate' $$log | sed 's/^FIGURE /stream rate:   /'; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); echo "stream rate: $$name passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "stream rate: $$name failed: $$(grep -m1 '^BENCH FAIL' $$log || tail -n 1 $$log)"; \
+	  fi; \
+	done; \
+	echo "stream rate: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # scan shift, four-state reset and cell checks
@@ -425,4 +422,3 @@ ir-columns:
 clean:
 	rm -rf $(BUILD)
 -include model/model.mk
--include eco/eco.mk

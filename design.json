@@ -60,17 +60,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=dirty_miss +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=writeback +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=snoop,snoop_order +verilator+rand+reset+2 +verilator+seed+4",
-      "+test=rsp_stall +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=dirty_miss,snoop,snoop_order +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=writeback,rsp_stall +verilator+rand+reset+2 +verilator+seed+3",
       "+test=poison +verilator+rand+reset+2 +verilator+seed+6",
       "+test=set_conflict +verilator+rand+reset+2 +verilator+seed+7",
       "+test=mem_reset +verilator+rand+reset+2 +verilator+seed+8",
       "+test=ring_reset +verilator+rand+reset+2 +verilator+seed+9",
       "+test=random +seed=3 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=random +seed=8 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=go_ahead +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=go_ahead +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=retry_transient,retry_persistent,retry_wb,retry_same_set,retry_scrub +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=retry_stream,retry_reset +verilator+rand+reset+2 +verilator+seed+14"
     ]
   },
   "spec": "doc/plan.rst",

@@ -27,6 +27,11 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
+# Take the SRAMs' setup and hold times 10% larger too. A check's late factor
+# scales setup and its early factor scales hold, so both are above one.
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
+
 source /opt/signoff/sdc.tcl
 set scan_mean [at_mean_arrival scan_clk]
 

@@ -24,7 +24,8 @@ module lf_ring (
   input  logic        mem_scrub_done,
   input  logic        mem_ue_valid,
   input  logic [23:0] mem_ue_set,
-  input  logic        mem_ce_valid
+  input  logic        mem_ce_valid,
+  input  logic        mem_retry_valid
 );
 
   // Copy each reset into the other clock
@@ -58,7 +59,7 @@ module lf_ring (
   logic [31:0] command_data;
   logic        status_toggle;
   logic        status_toggle_sync;
-  logic [44:0] status_data;
+  logic [52:0] status_data;
   logic        status_ack;
   logic        status_ack_sync;
 
@@ -116,7 +117,8 @@ module lf_ring (
     .mem_scrub_done(mem_scrub_done),
     .mem_ue_valid(mem_ue_valid),
     .mem_ue_set(mem_ue_set),
-    .mem_ce_valid(mem_ce_valid)
+    .mem_ce_valid(mem_ce_valid),
+    .mem_retry_valid(mem_retry_valid)
   );
 
 endmodule

@@ -17,7 +17,7 @@ module lf_ring_node (
 
   // status crossing from clk_mem
   input  logic        status_toggle_sync,
-  input  logic [44:0] status_data,
+  input  logic [52:0] status_data,
   output logic        status_ack
 );
 
@@ -38,6 +38,7 @@ module lf_ring_node (
   localparam logic [6:0] ADDRESS_SCRUB_SET_LO = 7'h06;
   localparam logic [6:0] ADDRESS_SCRUB_SET_HI = 7'h07;
   localparam logic [6:0] ADDRESS_COMMAND = 7'h08;
+  localparam logic [6:0] ADDRESS_RETRY_COUNT = 7'h09;
 
   localparam logic [15:0] ID_VALUE = 16'h4C46;
 
@@ -76,6 +77,7 @@ module lf_ring_node (
   logic        mirror_scrub_busy;
   logic [23:0] mirror_ue_set;
   logic [15:0] mirror_ce_count;
+  logic [7:0]  mirror_retry_count;
 
   assign status_change = status_toggle_sync != status_ack;
 
@@ -85,10 +87,12 @@ module lf_ring_node (
       status_ack <= status_toggle_sync;
       mirror_valid <= 1'b0;
       {mirror_command_ack, mirror_ue, mirror_ue_more, mirror_ce, mirror_scrub_busy, mirror_ue_set, mirror_ce_count} <= '0;
+      mirror_retry_count <= '0;
     end else if (status_change) begin
       status_ack <= status_toggle_sync;
       mirror_valid <= 1'b1;
-      {mirror_command_ack, mirror_ue, mirror_ue_more, mirror_ce, mirror_scrub_busy, mirror_ue_set, mirror_ce_count} <= status_data;
+      {mirror_command_ack, mirror_ue, mirror_ue_more, mirror_ce, mirror_scrub_busy, mirror_ue_set, mirror_ce_count} <= status_data[44:0];
+      mirror_retry_count <= status_data[52:45];
     end
   end
 
@@ -237,6 +241,7 @@ module lf_ring_node (
       ADDRESS_CE_COUNT: read_value = mirror_ce_count;
       ADDRESS_SCRUB_SET_LO: read_value = scrub_set[15:0];
       ADDRESS_SCRUB_SET_HI: read_value[7:0] = scrub_set[23:16];
+      ADDRESS_RETRY_COUNT: read_value[7:0] = mirror_retry_count;
       default: read_value = '0;
     endcase
   end

@@ -11,7 +11,7 @@ module lf_ring_status (
 
   // status crossing to clk_ring
   output logic        status_toggle,
-  output logic [44:0] status_data,
+  output logic [52:0] status_data,
   input  logic        status_ack_sync,
 
   // core
@@ -22,7 +22,8 @@ module lf_ring_status (
   input  logic        mem_scrub_done,
   input  logic        mem_ue_valid,
   input  logic [23:0] mem_ue_set,
-  input  logic        mem_ce_valid
+  input  logic        mem_ce_valid,
+  input  logic        mem_retry_valid
 );
 
   // Take commands
@@ -78,6 +79,7 @@ module lf_ring_status (
   logic        ce;
   logic [23:0] ue_set;
   logic [15:0] ce_count;
+  logic [7:0]  retry_count;
   logic        ue_kept;
   logic        ue_more_kept;
   logic        ce_kept;
@@ -94,6 +96,7 @@ module lf_ring_status (
       ce <= 1'b0;
       ue_set <= '0;
       ce_count <= '0;
+      retry_count <= '0;
     end else begin
       ue <= ue_kept || mem_ue_valid;
       ue_more <= ue_more_kept || (mem_ue_valid && ue_kept && mem_ue_set != ue_set);
@@ -105,6 +108,11 @@ module lf_ring_status (
         ce_count <= {15'd0, mem_ce_valid};
       end else if (mem_ce_valid && ce_count != 16'hFFFF) begin
         ce_count <= ce_count + 16'd1;
+      end
+      if (take_clear) begin
+        retry_count <= {7'd0, mem_retry_valid};
+      end else if (mem_retry_valid && retry_count != 8'hFF) begin
+        retry_count <= retry_count + 8'd1;
       end
     end
   end
@@ -125,7 +133,7 @@ module lf_ring_status (
   // Leave the held word without reset, so that a reset here never changes it under a sampling receiver
   always_ff @(posedge clk_mem) begin
     if (status_idle) begin
-      status_data <= {command_seen, ue, ue_more, ce, scrub_busy, ue_set, ce_count};
+      status_data <= {retry_count, command_seen, ue, ue_more, ce, scrub_busy, ue_set, ce_count};
     end
   end
 

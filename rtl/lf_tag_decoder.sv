@@ -19,6 +19,8 @@ module lf_tag_decoder
   output logic                       c0_valid,
   output logic [ENTRY_BITS-1:0]      c0_entry,
   output logic [LINE_BITS-1:0]       c0_data,
+  output logic                       c0_uncorrectable,
+  input  logic                       c0_retry,
 
   // C1 register
   output logic                       c1_valid,
@@ -56,11 +58,14 @@ module lf_tag_decoder
     .uncorrectable(uncorrectable)
   );
 
+  assign c0_uncorrectable = uncorrectable;
+
+  // Drop the beat of a first read that is read again
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c1_valid <= 1'b0;
     end else begin
-      c1_valid <= c0_valid;
+      c1_valid <= c0_valid && !c0_retry;
     end
   end
 

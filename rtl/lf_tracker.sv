@@ -33,6 +33,9 @@ module lf_tracker
   // tag decoder
   input  logic                       c0_valid,
   input  logic [5:0]                 c0_entry,
+  input  logic                       c0_uncorrectable,
+  output logic                       c0_retry,
+  output logic                       retry_seen,
   input  logic                       rbuf_write_pair,
   output logic [TRACKER_DEPTH-1:0]   c1_select,
   output logic [1:0]                 c1_op,
@@ -131,6 +134,7 @@ module lf_tracker
   logic [E-1:0]        victim_todo;
   logic [E-1:0]        victim_pend;
   logic [E-1:0]        wdata;
+  logic [E-1:0]        retried;
 
   // static fields, written at allocation
   logic [E-1:0][1:0]   op;
@@ -379,6 +383,21 @@ module lf_tracker
   assign entry_wdata = wdata_next;
 
   // Update the dynamic fields
+  // An uncorrectable first read decides nothing. Its beat never reaches C1, so
+  // no decision, pass or release sees it, and the entry reads once more. The
+  // retry flag is held clear while the entry is free, so each request gets one.
+  assign c0_retry = c0_uncorrectable && |(c0_select & ~retried);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retried <= '0;
+      retry_seen <= 1'b0;
+    end else begin
+      retried <= valid & (retried | (c0_select & {E{c0_retry}}));
+      retry_seen <= c0_retry;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
@@ -453,6 +472,11 @@ module lf_tracker
           victim_pend[e] <= (victim_pend[e] || (pass_select[e] && pass_victim_sent))
             && !accept_select[e];
           wdata[e] <= wdata_next[e];
+        end
+
+        // Send the read again after a retry, over either branch above
+        if (c0_select[e] && c0_retry) begin
+          issued[e] <= 1'b0;
         end
       end
     end
@@ -543,7 +567,7 @@ module lf_tracker
     if (!rst_n) begin
       c1_select <= '0;
     end else begin
-      c1_select <= c0_select;
+      c1_select <= c0_select & ~{E{c0_retry}};
     end
   end
 

@@ -134,6 +134,7 @@ module lionfish_dcc
   logic        mem_ue_valid;
   logic [23:0] mem_ue_set;
   logic        mem_ce_valid;
+  logic        mem_retry_valid;
 
   lf_ring u_ring (
     .clk_ring(ring_clk),
@@ -154,7 +155,8 @@ module lionfish_dcc
     .mem_scrub_done(mem_scrub_done),
     .mem_ue_valid(mem_ue_valid),
     .mem_ue_set(mem_ue_set),
-    .mem_ce_valid(mem_ce_valid)
+    .mem_ce_valid(mem_ce_valid),
+    .mem_retry_valid(mem_retry_valid)
   );
 
   // request intake
@@ -223,6 +225,8 @@ module lionfish_dcc
   logic [55:0]  c1_payload;
   logic         c1_corrected;
   logic         c1_uncorrectable;
+  logic         c0_uncorrectable;
+  logic         c0_retry;
 
   lf_tag_decoder u_tag_decoder (
     .clk(mem_clk),
@@ -234,6 +238,8 @@ module lionfish_dcc
     .c0_valid(c0_valid),
     .c0_entry(c0_entry),
     .c0_data(c0_data),
+    .c0_uncorrectable(c0_uncorrectable),
+    .c0_retry(c0_retry),
     .c1_valid(c1_valid),
     .c1_entry(c1_entry),
     .c1_payload(c1_payload),
@@ -354,6 +360,9 @@ module lionfish_dcc
     .read_entry(read_entry),
     .c0_valid(c0_valid),
     .c0_entry(c0_entry),
+    .c0_uncorrectable(c0_uncorrectable),
+    .c0_retry(c0_retry),
+    .retry_seen(mem_retry_valid),
     .rbuf_write_pair(rbuf_write_pair),
     .c1_select(c1_select),
     .c1_wdata(c1_wdata),

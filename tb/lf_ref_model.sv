@@ -185,6 +185,9 @@ package lf_ref_model;
     longint read_cycle = -1;
     bit beat_done = 0;
     longint beat_cycle = -1;
+    bit retried = 0;
+    longint first_beat_cycle = -1;
+    longint retry_read_cycle = -1;
     word_t model_word;
     line_t model_line;
 
@@ -258,6 +261,7 @@ package lf_ref_model;
     logic [23:0] ue_set = 24'd0;
     bit ce = 0;
     int ce_count = 0;
+    int retry_count = 0;
     bit poisoned_sets [int];
 
     // Give every untouched DDR5 line a value of its own
@@ -306,12 +310,18 @@ package lf_ref_model;
       return '0;
     endfunction
 
-    // Decide a request from the tag word and line that its read returned
+    // Decide a request from the tag word and line that its read returned. An uncorrectable
+    // first read decides nothing and leaves the request undecided for its second read.
     function int decide(lf_txn t, word_t word, line_t line);
       payload_t payload;
       int code;
       logic [7:0] mine;
       code = decode_word(word, payload);
+      if (code == CODE_UNCORRECTABLE && !t.retried) begin
+        t.retried = 1;
+        note_retry();
+        return code;
+      end
       t.decided = 1;
       t.stored = payload;
       t.stored_line = line;
@@ -498,6 +508,21 @@ package lf_ref_model;
     function void note_corrected();
       ce = 1;
       ce_count++;
+    endfunction
+
+    function void note_retry();
+      if (retry_count < 255) begin
+        retry_count++;
+      end
+    endfunction
+
+    // Clear the error status, as COMMAND.CLEAR does
+    function void clear_status();
+      ue = 0;
+      ue_more = 0;
+      ce = 0;
+      ce_count = 0;
+      retry_count = 0;
     endfunction
 
     function bit set_poisoned(logic [23:0] set);

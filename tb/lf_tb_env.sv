@@ -166,6 +166,7 @@ package lf_tb_env;
     lf_txn by_entry [64];
     lf_txn last_holder [64];
     lf_txn by_request [longint];
+    lf_txn accepted [longint];
     lf_set_queue sets [int];
     lf_obligation obligations [$];
 
@@ -205,6 +206,14 @@ package lf_tb_env;
     longint misses = 0;
     longint recalls_with_data = 0;
     longint corrected = 0;
+    longint retries = 0;
+    longint retried_served = 0;
+    longint retried_poisoned = 0;
+    longint marker_reads = 0;
+    longint retry_latency_count = 0;
+    longint retry_latency_total = 0;
+    longint retry_latency_best = -1;
+    longint retry_latency_worst = 0;
     longint entries_seen = 0;
     longint op_count [5];
     longint fill_gap_count = 0;
@@ -330,6 +339,7 @@ package lf_tb_env;
         fail($sformatf("bench reused socket %0d txn %06h", socket, txn));
       end
       by_request[key] = t;
+      accepted[key] = t;
       q = set_queue(t.set);
       q.items.push_back(t);
       open_count++;
@@ -399,9 +409,12 @@ package lf_tb_env;
         return;
       end
       void'(earlier_freed(t, "read"));
-      claim_entry(t, int'(id[5:0]), $sformatf("read of %s", t.name()));
+      claim_entry(t, int'(id[5:0]), $sformatf("%sread of %s", t.retried ? "second " : "", t.name()));
       t.read_done = 1;
       t.read_cycle = cycle;
+      if (t.retried) begin
+        t.retry_read_cycle = cycle;
+      end
       t.model_word = model.word_of(set);
       t.model_line = model.line_of(set);
     endfunction
@@ -419,9 +432,30 @@ package lf_tb_env;
       end
       t.beat_done = 1;
       t.beat_cycle = cycle;
+      if (t.first_beat_cycle < 0) begin
+        t.first_beat_cycle = cycle;
+      end
       code = model.decide(t, t.model_word ^ flip, t.model_line);
+
+      // Expect the entry to read its set once more after an uncorrectable first read
+      if (!t.decided) begin
+        retries++;
+        t.read_done = 0;
+        t.beat_done = 0;
+        return;
+      end
       if (code == CODE_PAYLOAD || code == CODE_CHECK) begin
         corrected++;
+      end
+      if (t.retried) begin
+        if (t.poisoned) begin
+          retried_poisoned++;
+        end else begin
+          retried_served++;
+        end
+      end
+      if (t.poisoned && !t.marker) begin
+        marker_reads++;
       end
       if (t.poisoned) begin
         poisoned++;
@@ -487,6 +521,9 @@ package lf_tb_env;
           if (when - o.start > latency_worst) begin
             latency_worst = when - o.start;
           end
+          if (o.t.retried && (o.port == PORT_RSP || o.port == PORT_SNP)) begin
+            note_retry_latency(when - o.t.first_beat_cycle);
+          end
         end else if (unready_last[o.port] >= o.start) begin
           latency_excused++;
         end else if (carried[o.port] && carried_cause[o.port] <= o.start) begin
@@ -502,6 +539,18 @@ package lf_tb_env;
                          port_name, o.t.name(), o.start, o.start + DECISION_CYCLES,
                          carried[o.port] ? $sformatf(" (the port carried an output caused in cycle %0d)", carried_cause[o.port]) : ""));
         end
+      end
+    endfunction
+
+    // Count the decision latency of a retried request from its first tag word
+    function void note_retry_latency(longint cycles);
+      retry_latency_count++;
+      retry_latency_total += cycles;
+      if (retry_latency_best < 0 || cycles < retry_latency_best) begin
+        retry_latency_best = cycles;
+      end
+      if (cycles > retry_latency_worst) begin
+        retry_latency_worst = cycles;
       end
     endfunction
 
@@ -533,7 +582,7 @@ package lf_tb_env;
         fail($sformatf("second response %s for %s", status_name(status), t.name()));
         return;
       end
-      if (!t.decided && status == RSP_POISON && t.is_read() && model.ue && model.ue_set == t.set
+      if (!t.decided && !t.retried && status == RSP_POISON && t.is_read() && model.ue && model.ue_set == t.set
           && model.set_poisoned(t.set)) begin
         void'(earlier_freed(t, "poisoned response"));
         t.decided = 1;
@@ -1149,14 +1198,20 @@ package lf_tb_env;
         foreach (q.items[i]) begin
           if (!q.items[i].complete && shown < 8) begin
             t = q.items[i];
-            $display("  open %s: read %0d beat %0d rsp %0d snoops %02h/%02h answers %02h vic %0d wr %0d fill %0d wb data %0d",
-                     t.name(), t.read_done, t.beat_done, t.rsp_done, t.snoops_sent, t.snoop_targets,
+            $display("  open %s: retried %0d read %0d beat %0d rsp %0d snoops %02h/%02h answers %02h vic %0d wr %0d fill %0d wb data %0d",
+                     t.name(), t.retried, t.read_done, t.beat_done, t.rsp_done, t.snoops_sent, t.snoop_targets,
                      t.answers_in, t.vic_done, t.wr_done, t.fill_done, t.wb_data_done);
             shown++;
           end
         end
       end
     endfunction
+  endclass
+
+  // Tag-word flips and holds planned for the next reads of one set, oldest first
+  class lf_read_plan;
+    word_t flips [$];
+    bit holds [$];
   endclass
 
   // Channel controller with HBM behind it
@@ -1196,6 +1251,15 @@ package lf_tb_env;
 
     // sets whose next read returns only when released
     bit hold_set [int];
+
+    // Link errors: planned ones, and random ones per 1000 reads. A transient error makes one
+    // read uncorrectable, a persistent one that read and the set's next read too.
+    lf_read_plan plans [int];
+    int transient_rate = 0;
+    int persistent_rate = 0;
+    longint transient_injected = 0;
+    longint persistent_injected = 0;
+    int writes_to [int];
 
     function new(lf_model model, lf_scoreboard sb, lf_random rng);
       this.model = model;
@@ -1258,21 +1322,67 @@ package lf_tb_env;
       start_link(first_cycle);
     endfunction
 
+    // Flip two different bits, which no SEC-DED code corrects
+    function word_t double_flip();
+      int first;
+      int second;
+      first = rng.below(64);
+      second = (first + 1 + rng.below(63)) % 64;
+      return (word_t'(1) << first) | (word_t'(1) << second);
+    endfunction
+
+    // Queue the flip and hold of a later read of a set
+    function void plan_read(logic [23:0] set, word_t flip, bit hold);
+      if (!plans.exists(int'(set))) begin
+        plans[int'(set)] = new();
+      end
+      plans[int'(set)].flips.push_back(flip);
+      plans[int'(set)].holds.push_back(hold);
+    endfunction
+
+    function void forget_plans(logic [23:0] set);
+      if (plans.exists(int'(set))) begin
+        plans.delete(int'(set));
+      end
+    endfunction
+
+    function int writes_of(logic [23:0] set);
+      return writes_to.exists(int'(set)) ? writes_to[int'(set)] : 0;
+    endfunction
+
     function void on_read(logic [23:0] set, logic [7:0] id);
       longint due;
       word_t flip;
+      bit hold;
+      int draw;
       if (block_rd_credits <= 0) begin
         sb.fail($sformatf("read of set %06h sent without a read-slot credit", set));
       end
       block_rd_credits--;
       flip = '0;
-      if (flip_next.exists(int'(set))) begin
+      hold = 0;
+      if (plans.exists(int'(set)) && plans[int'(set)].flips.size() > 0) begin
+        flip = plans[int'(set)].flips.pop_front();
+        hold = plans[int'(set)].holds.pop_front();
+      end else if (flip_next.exists(int'(set))) begin
         flip = flip_next[int'(set)];
         flip_next.delete(int'(set));
+      end else if (transient_rate + persistent_rate > 0) begin
+        draw = rng.below(1000);
+        if (draw < transient_rate) begin
+          flip = double_flip();
+          transient_injected++;
+        end else if (draw < transient_rate + persistent_rate) begin
+          flip = double_flip();
+          plan_read(set, double_flip(), 0);
+          persistent_injected++;
+        end
       end
       due = cycle + rng.range(latency_min, latency_max);
-      if (hold_set.exists(int'(set))) begin
-        hold_set.delete(int'(set));
+      if (hold_set.exists(int'(set)) || hold) begin
+        if (hold_set.exists(int'(set))) begin
+          hold_set.delete(int'(set));
+        end
         due = HELD;
       end
       return_due.push_back(due);
@@ -1297,6 +1407,7 @@ package lf_tb_env;
         sb.fail($sformatf("write to set %06h sent without a write-slot credit", set));
       end
       block_wr_credits--;
+      writes_to[int'(set)] = writes_of(set) + 1;
       store_word[int'(set)] = word;
       if (with_line) begin
         store_line[int'(set)] = data;

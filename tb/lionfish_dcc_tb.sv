@@ -183,6 +183,7 @@ module lionfish_dcc_tb;
   localparam int REG_SCRUB_SET_LO = 8'h06;
   localparam int REG_SCRUB_SET_HI = 8'h07;
   localparam int REG_COMMAND = 8'h08;
+  localparam int REG_RETRY_COUNT = 8'h09;
 
   // ring header fields
   localparam int RING_READ = 1;
@@ -369,7 +370,13 @@ module lionfish_dcc_tb;
     ring_write(REG_CE_COUNT, 16'(ring_rng.next()));
     ring_expect(REG_CE_COUNT, 16'(model.ce_count), "CE_COUNT after a write");
     ring_write(address, 16'(ring_rng.next()));
-    ring_expect(address, 16'h0000, $sformatf("unlisted register %02h", address));
+    if (address == REG_RETRY_COUNT) begin
+      ring_expect(address, 16'(model.retry_count), "RETRY_COUNT after a write");
+    end else begin
+      ring_expect(address, 16'h0000, $sformatf("unlisted register %02h", address));
+    end
+    ring_write(REG_RETRY_COUNT, 16'(ring_rng.next()));
+    ring_expect(REG_RETRY_COUNT, 16'(model.retry_count), "RETRY_COUNT after a write");
     ring_write(REG_COMMAND, 16'h0000);
     ring_expect(REG_COMMAND, 16'h0000, "COMMAND");
   endtask
@@ -808,6 +815,15 @@ module lionfish_dcc_tb;
                sb.snoop_decisions, sb.snoop_at_once, sb.snoop_behind_port, sb.snoop_next_cycle, sb.snoop_waited,
                sb.snoop_wait_worst, sb.snoop_waiting_most, sb.snoop_starts_most);
     end
+    if (sb.retries > 0) begin
+      $display("summary: %0d retries (%0d served, %0d poisoned), %0d transient and %0d persistent link errors drawn",
+               sb.retries, sb.retried_served, sb.retried_poisoned, chan.transient_injected, chan.persistent_injected);
+    end
+    if (sb.retry_latency_count > 0) begin
+      $display("summary: %0d retried reads decided %0d to %0d cycles after their first tag word, %0.1f on average",
+               sb.retry_latency_count, sb.retry_latency_best, sb.retry_latency_worst,
+               real'(sb.retry_latency_total) / real'(sb.retry_latency_count));
+    end
     if (sb.errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -903,10 +919,7 @@ module lionfish_dcc_tb;
         model.unchecked[line_key(payload.tag, 24'(set))] = 1;
       end
     end
-    model.ue = 0;
-    model.ue_more = 0;
-    model.ce = 0;
-    model.ce_count = 0;
+    model.clear_status();
     for (int s = 0; s < 8; s++) begin
       mesh.sockets[s].state.delete();
       mesh.sockets[s].data.delete();
@@ -1008,6 +1021,10 @@ module lionfish_dcc_tb;
   task automatic run_workload();
     longint beats_start;
     longint writes_start;
+    longint responses_start;
+    longint retries_start;
+    longint markers_start;
+    longint slack;
     longint window;
     stream_base = 24'h010000;
     stream_sets = 1024;
@@ -1018,16 +1035,27 @@ module lionfish_dcc_tb;
     tick(400);
     beats_start = sb.beats;
     writes_start = sb.writes;
+    responses_start = sb.responses;
+    retries_start = sb.retries;
+    markers_start = sb.marker_reads;
     window = 2400;
     $display("cycle %0d: measuring %0d cycles", cycle, window);
     for (int k = 0; k < 4; k++) begin
       tick(int'(window / 4));
-      $display("cycle %0d: %0d beats, %0d writes so far", cycle, sb.beats - beats_start, sb.writes - writes_start);
+      $display("cycle %0d: %0d beats, %0d writes, %0d retries so far", cycle, sb.beats - beats_start,
+               sb.writes - writes_start, sb.retries - retries_start);
     end
     print_rate("line_rate", sb.beats - beats_start, window);
     print_rate("update_rate", sb.writes - writes_start, window);
+    print_rate("served_rate", sb.responses - responses_start, window);
     void'(rate_at_least("line rate", sb.beats - beats_start, window, 0.995));
-    void'(rate_at_least("update rate", sb.writes - writes_start, window, 0.995));
+
+    // Allow the update rate two cycles for each retry and one for each read of a poison marker,
+    // which writes nothing
+    slack = 2 * (sb.retries - retries_start) + sb.marker_reads - markers_start;
+    $display("cycle %0d: %0d retries and %0d marker reads in the window", cycle, sb.retries - retries_start,
+             sb.marker_reads - markers_start);
+    void'(rate_at_least("update rate", sb.writes - writes_start, window, 0.995 - real'(slack) / real'(window)));
     stream_on = 0;
     drain("workload", 2000);
     if (sb.latency_excused != 0) begin
@@ -1698,6 +1726,7 @@ module lionfish_dcc_tb;
     ring_tick(12);
     ring_expect(REG_STATUS, expected, $sformatf("STATUS %s", when));
     ring_expect(REG_CE_COUNT, 16'(model.ce_count > 16'hFFFF ? 16'hFFFF : model.ce_count), $sformatf("CE_COUNT %s", when));
+    ring_expect(REG_RETRY_COUNT, 16'(model.retry_count), $sformatf("RETRY_COUNT %s", when));
     if (model.ue) begin
       ring_expect(REG_UE_SET_LO, model.ue_set[15:0], $sformatf("UE_SET_LO %s", when));
       ring_expect(REG_UE_SET_HI, {8'd0, model.ue_set[23:16]}, $sformatf("UE_SET_HI %s", when));
@@ -1707,7 +1736,6 @@ module lionfish_dcc_tb;
   // Scrub a set through the ring and wait for SCRUB_BUSY to fall
   task automatic scrub(logic [23:0] set, bit clear);
     logic [15:0] status;
-    longint key;
     ring_write(REG_SCRUB_SET_LO, set[15:0]);
     ring_write(REG_SCRUB_SET_HI, {8'd0, set[23:16]});
     ring_expect(REG_SCRUB_SET_LO, set[15:0], "SCRUB_SET_LO");
@@ -1715,10 +1743,7 @@ module lionfish_dcc_tb;
     void'(sb.accept_scrub(set));
     ring_write(REG_COMMAND, clear ? 16'h0003 : 16'h0001);
     if (clear) begin
-      model.ue = 0;
-      model.ue_more = 0;
-      model.ce = 0;
-      model.ce_count = 0;
+      model.clear_status();
     end
     for (int k = 0; k < 20; k++) begin
       ring_read(REG_STATUS, status);
@@ -1729,8 +1754,13 @@ module lionfish_dcc_tb;
     if (status[STATUS_SCRUB_BUSY]) begin
       sb.fail($sformatf("SCRUB_BUSY still 1 long after the scrub of set %06h", set));
     end
+    forget_set(set);
+    $display("cycle %0d: set %06h scrubbed", cycle, set);
+  endtask
 
-    // Forget the lost lines of the set, as software does after it has dealt with the loss
+  // Forget the lost lines of a scrubbed set, as software does after it has dealt with the loss
+  function automatic void forget_set(logic [23:0] set);
+    longint key;
     foreach (model.lost[k]) begin
       if (24'(k) == set) begin
         key = k;
@@ -1751,8 +1781,7 @@ module lionfish_dcc_tb;
         end
       end
     end
-    $display("cycle %0d: set %06h scrubbed", cycle, set);
-  endtask
+  endfunction
 
   // Flip bits of a set's stored tag word, in HBM and in the model
   function automatic void corrupt(logic [23:0] set, word_t bits);
@@ -1892,12 +1921,14 @@ module lionfish_dcc_tb;
     ring_forwarding();
     ring_plain_registers();
 
-    // Flip two bits of one read only: the set stays poisoned although later reads are clean
+    // Flip two bits of both reads of one request on the link: the set stays poisoned although
+    // later reads are clean
     transient = 24'h0a0002;
     preload(transient, 16'h0a13, 1, DIR_R, socket_bit(6), rng.line());
     line_c = line_key(16'h0a13, transient);
     mesh.modify(6, line_c, rng.next());
-    chan.flip_next[int'(transient)] = (64'(1) << 3) | (64'(1) << 17);
+    chan.plan_read(transient, (64'(1) << 3) | (64'(1) << 17), 0);
+    chan.plan_read(transient, (64'(1) << 22) | (64'(1) << 60), 0);
     poisoned_start = sb.poisoned;
     mesh.request(1, OP_RD_S, line_c);
     drain("read with a double-bit error on the link", 500);
@@ -2494,6 +2525,690 @@ module lionfish_dcc_tb;
     sb.fail("never saw msh_req and msh_wb offered together");
   endtask
 
+  // Retried reads. The 33 cycles from a first tag word in cycle 0 to the decision, with the read
+  // slot free, end in cycle 32, as the 5 cycles of DECISION_CYCLES end in cycle 4.
+  localparam int RETRY_DECISION_CYCLES = 32;
+  localparam int STEP_FIRST_BEAT = 0;
+  localparam int STEP_SECOND_READ = 1;
+  localparam int STEP_DONE = 2;
+
+  // Send a request and return the key under which the scoreboard keeps it once accepted
+  function automatic longint send(int socket, int op, longint key, longint due = 0);
+    longint handle;
+    handle = sb.request_key(socket, mesh.sockets[socket].next_txn);
+    mesh.request(socket, op, key, due);
+    return handle;
+  endfunction
+
+  function automatic lf_txn txn_of(longint handle);
+    if (sb.accepted.exists(handle)) begin
+      return sb.accepted[handle];
+    end
+    return null;
+  endfunction
+
+  // Make the next read of a set uncorrectable on the link and plan its second read, which the
+  // channel holds until release_held when asked
+  function automatic void plan_retry(logic [23:0] set, word_t second, bit hold_second = 0);
+    chan.plan_read(set, chan.double_flip(), 0);
+    chan.plan_read(set, second, hold_second);
+  endfunction
+
+  function automatic bit holds_marker(logic [23:0] set);
+    payload_t payload;
+    return decode_word(chan.word_of(set), payload) != CODE_UNCORRECTABLE && payload.state == 2'(DIR_POISONED);
+  endfunction
+
+  // Wait until a request has had its first tag word, sent its second read or finished
+  task automatic wait_step(longint handle, int step, int limit, string what);
+    lf_txn t;
+    longint start;
+    start = cycle;
+    while (1) begin
+      t = txn_of(handle);
+      if (t != null && ((step == STEP_FIRST_BEAT && t.first_beat_cycle >= 0)
+                        || (step == STEP_SECOND_READ && t.retry_read_cycle >= 0)
+                        || (step == STEP_DONE && t.complete))) begin
+        return;
+      end
+      if (cycle - start > limit) begin
+        sb.fail($sformatf("%s: not reached within %0d cycles", what, limit));
+        return;
+      end
+      tick();
+    end
+  endtask
+
+  // Check that a finished request was or was not retried and poisoned
+  function automatic lf_txn expect_outcome(longint handle, string what, bit retried, bit poisoned);
+    lf_txn t;
+    t = txn_of(handle);
+    if (t == null || !t.complete) begin
+      sb.fail($sformatf("%s: request not finished", what));
+      return null;
+    end
+    if (t.retried != retried || !t.decided || t.poisoned != poisoned) begin
+      sb.fail($sformatf("%s: %s retried %0d poisoned %0d, expected retried %0d poisoned %0d", what, t.name(),
+                        t.retried, t.poisoned, retried, poisoned));
+      return null;
+    end
+    return t;
+  endfunction
+
+  // Print where the cycles of a retried decision went, and check the total with the slot free
+  function automatic longint retry_latency(lf_txn t, string what);
+    longint decision;
+    decision = t.snoop_targets != 0 ? t.first_snoop_cycle : t.rsp_cycle;
+    $display("cycle %0d: %s: second read command %0d cycles after the first tag word, second tag word at %0d, decision at %0d",
+             cycle, what, t.retry_read_cycle - t.first_beat_cycle, t.beat_cycle - t.first_beat_cycle,
+             decision - t.first_beat_cycle);
+    if (decision - t.first_beat_cycle > RETRY_DECISION_CYCLES) begin
+      sb.fail($sformatf("%s decided %0d cycles after its first tag word with the read slot free, later than cycle %0d", t.name(),
+                        decision - t.first_beat_cycle, RETRY_DECISION_CYCLES));
+    end
+    return decision - t.first_beat_cycle;
+  endfunction
+
+  // Clear the error status and RETRY_COUNT with COMMAND.CLEAR
+  task automatic clear_status();
+    ring_write(REG_COMMAND, 16'h0002);
+    model.clear_status();
+    ring_tick(12);
+  endtask
+
+  // retry_transient: a bad first read and a good second read serve a request as if the second
+  // read were its first, with no marker and no UE
+  task automatic run_retry_transient();
+    logic [23:0] set;
+    longint handle;
+    longint latency;
+    lf_txn t;
+    int writes_before;
+    int entries [$];
+
+    clear_status();
+
+    // Read a shared line whose first tag word is bad on the link
+    set = 24'h0d0000;
+    preload(set, 16'h0e01, 0, DIR_S, socket_bit(2), rng.line());
+    plan_retry(set, '0);
+    writes_before = chan.writes_of(set);
+    handle = send(1, OP_RD_S, line_key(16'h0e01, set));
+    drain("read hit with a transient error", 500);
+    t = expect_outcome(handle, "read hit with a transient error", 1, 0);
+    if (t != null) begin
+      latency = retry_latency(t, "read hit with a transient error");
+      $display("FIGURE retry_latency %0d", latency);
+    end
+    if (holds_marker(set) || chan.writes_of(set) != writes_before + 1) begin
+      sb.fail($sformatf("set %06h written %0d times after a transient error, marker %0d", set,
+                        chan.writes_of(set) - writes_before, holds_marker(set)));
+    end
+    check_status("after one transient error");
+
+    // Take ownership of a line that two other sockets share: the snoops follow the second read
+    set = 24'h0d0001;
+    preload(set, 16'h0e02, 1, DIR_S, 8'b0010_0100, rng.line());
+    plan_retry(set, '0);
+    handle = send(3, OP_RD_X, line_key(16'h0e02, set));
+    drain("ownership read with a transient error", 500);
+    t = expect_outcome(handle, "ownership read with a transient error", 1, 0);
+    if (t != null) begin
+      void'(retry_latency(t, "ownership read with a transient error"));
+      if (t.snoop_targets != 8'b0010_0100 || t.snoops_sent != t.snoop_targets) begin
+        sb.fail($sformatf("%s snooped %02h, expected %02h", t.name(), t.snoops_sent, 8'b0010_0100));
+      end
+    end
+
+    // Miss on a dirty line: the victim and RSP_FILL follow the second read
+    set = 24'h0d0002;
+    preload(set, 16'h0e03, 1, DIR_I, 8'h00, rng.line());
+    plan_retry(set, '0);
+    handle = send(4, OP_RD_S, line_key(16'h0e04, set));
+    drain("dirty miss with a transient error", 500);
+    t = expect_outcome(handle, "dirty miss with a transient error", 1, 0);
+    if (t != null && (t.hit || !t.vic_done || !t.fill_done)) begin
+      sb.fail($sformatf("%s: hit %0d victim %0d fill %0d, expected a miss with its victim", t.name(), t.hit, t.vic_done,
+                        t.fill_done));
+    end
+
+    // Correct a single-bit error in the second read, which counts in CE_COUNT
+    set = 24'h0d0003;
+    preload(set, 16'h0e05, 0, DIR_I, 8'h00, rng.line());
+    plan_retry(set, 64'(1) << rng.below(64));
+    handle = send(5, OP_RD_X, line_key(16'h0e05, set));
+    drain("retry with a corrected second read", 500);
+    void'(expect_outcome(handle, "retry with a corrected second read", 1, 0));
+    check_status("after a corrected second read");
+
+    // Retry one request after another on the idle block, each with one retry of its own
+    for (int i = 0; i < 4; i++) begin
+      set = 24'h0d0010 + 24'(i);
+      preload(set, 16'h0e10, 0, DIR_S, socket_bit(7), rng.line());
+      plan_retry(set, '0);
+      handle = send(i, i % 2 == 0 ? OP_RD_S : OP_RD_X, line_key(16'h0e10, set));
+      drain($sformatf("retry %0d of a sequence", i + 1), 500);
+      t = expect_outcome(handle, $sformatf("retry %0d of a sequence", i + 1), 1, 0);
+      if (t != null) begin
+        entries.push_back(t.entry);
+      end
+    end
+    $display("cycle %0d: the sequence of retries took entries %p", cycle, entries);
+    check_status("after the transient errors");
+  endtask
+
+  // retry_persistent: both reads uncorrectable give a poisoned read as in release 1.2
+  task automatic run_retry_persistent();
+    logic [23:0] stored;
+    logic [23:0] link;
+    longint handle;
+    lf_txn t;
+    int writes_before;
+    word_t marker;
+
+    clear_status();
+    marker = encode_word(make_payload(16'd0, 1'b0, 1'b0, DIR_POISONED, 8'h00));
+
+    // Read a set whose stored word has two bits flipped
+    stored = 24'h0d1000;
+    preload(stored, 16'h0f01, 1, DIR_R, socket_bit(3), rng.line());
+    mesh.modify(3, line_key(16'h0f01, stored), rng.next());
+    corrupt(stored, chan.double_flip());
+    handle = send(1, OP_RD_S, line_key(16'h0f01, stored));
+    drain("read of a stored uncorrectable word", 500);
+    t = expect_outcome(handle, "read of a stored uncorrectable word", 1, 1);
+    if (t != null && (!t.marker || !t.wr_done || chan.word_of(stored) != marker)) begin
+      sb.fail($sformatf("%s: marker write %0d, set holds %016h", t.name(), t.wr_done, chan.word_of(stored)));
+    end
+    if (!model.ue || model.ue_set != stored || model.retry_count != 1) begin
+      sb.fail("bench error: the model missed the first poisoned read");
+    end
+    check_status("after a stored uncorrectable word");
+
+    // Flip two bits of both reads on the link: the marker overwrites the sound stored word
+    link = 24'h0d1001;
+    preload(link, 16'h0f02, 0, DIR_S, 8'b0000_0011, rng.line());
+    plan_retry(link, chan.double_flip());
+    handle = send(2, OP_RD_X, line_key(16'h0f02, link));
+    drain("read with both tag words bad on the link", 500);
+    t = expect_outcome(handle, "read with both tag words bad on the link", 1, 1);
+    if (t != null && (!t.marker || t.snoops_sent != 0 || chan.word_of(link) != marker)) begin
+      sb.fail($sformatf("%s: %02h snooped, set holds %016h", t.name(), t.snoops_sent, chan.word_of(link)));
+    end
+    check_status("after both reads bad on the link");
+
+    // Read the marker cleanly: poisoned at once, with no retry and nothing written
+    writes_before = chan.writes_of(link);
+    handle = send(4, OP_RD_S, line_key(16'h0f02, link));
+    drain("clean read of the marker", 500);
+    t = expect_outcome(handle, "clean read of the marker", 0, 1);
+
+    // Read the marker with a bad first tag word: the second read finds the marker
+    plan_retry(link, '0);
+    handle = send(5, OP_RD_X, line_key(16'h0f03, link));
+    drain("marker read after a retry", 500);
+    t = expect_outcome(handle, "marker read after a retry", 1, 1);
+    if (t != null && t.marker) begin
+      sb.fail($sformatf("%s: a marker read asked for a marker write", t.name()));
+    end
+    if (chan.writes_of(link) != writes_before) begin
+      sb.fail($sformatf("a poisoned set was written %0d times by reads of its marker", chan.writes_of(link) - writes_before));
+    end
+    check_status("after reads of the marker");
+
+    // Scrub both sets and read them again
+    scrub(stored, 0);
+    scrub(link, 1);
+    handle = send(6, OP_RD_S, line_key(16'h0f01, stored));
+    void'(send(7, OP_RD_X, line_key(16'h0f02, link)));
+    drain("reads after the scrubs", 500);
+    void'(expect_outcome(handle, "read after the scrub", 0, 0));
+    check_status("after the scrubs");
+  endtask
+
+  // retry_wb: a WB whose RSP_WB_GO has left and whose first read is uncorrectable
+  task automatic run_retry_wb();
+    logic [23:0] set;
+    logic [15:0] tag;
+    longint key;
+    longint handle;
+    lf_txn t;
+    int owner;
+    int data_delay;
+    bit persistent;
+    string what;
+
+    clear_status();
+    for (int variant = 0; variant < 5; variant++) begin
+      set = 24'h0d2000 + 24'(variant);
+      tag = 16'h1000 + 16'(variant);
+      key = line_key(tag, set);
+      owner = 2 + variant;
+      persistent = variant == 1 || variant == 3;
+      case (variant)
+        0, 1: data_delay = 1;
+        2, 3: data_delay = 40;
+        default: data_delay = 90;
+      endcase
+      what = $sformatf("%s error on a WB with WB_DATA %s", persistent ? "persistent" : "transient",
+                       data_delay == 1 ? "before the first tag word" : data_delay == 40 ? "between the reads" : "after the second read");
+      preload(set, tag, rng.chance(50), DIR_R, socket_bit(owner), rng.line());
+      mesh.modify(owner, key, variant == 4 ? 64'hFFFF_FFFF_FFFF_FFFF : rng.next());
+      if (variant == 3) begin
+        corrupt(set, chan.double_flip());
+      end else begin
+        plan_retry(set, persistent ? chan.double_flip() : '0);
+      end
+      mesh.wb_delay_min = data_delay;
+      mesh.wb_delay_max = data_delay;
+      handle = send(owner, OP_WB, key);
+      drain(what, 600);
+      mesh.wb_delay_min = 1;
+      mesh.wb_delay_max = 1;
+      t = expect_outcome(handle, what, 1, persistent);
+      if (t == null) begin
+        continue;
+      end
+      $display("cycle %0d: %s: RSP_WB_GO at %0d, WB_DATA at %0d, tag words at %0d and %0d, write at %0d", cycle, what,
+               t.rsp_cycle - t.accept_cycle, t.wb_data_cycle - t.accept_cycle, t.first_beat_cycle - t.accept_cycle,
+               t.beat_cycle - t.accept_cycle, t.wr_cycle - t.accept_cycle);
+
+      // Check that the bench met the case it names
+      if (t.rsp_cycle >= t.first_beat_cycle || (data_delay == 1 && t.wb_data_cycle >= t.first_beat_cycle)
+          || (data_delay == 40 && (t.wb_data_cycle <= t.first_beat_cycle || t.wb_data_cycle >= t.beat_cycle))
+          || (data_delay == 90 && t.wb_data_cycle <= t.beat_cycle)) begin
+        sb.fail($sformatf("bench error: %s did not happen in that order", what));
+      end
+      if (persistent != t.drop || !t.wr_done || persistent != holds_marker(set)) begin
+        sb.fail($sformatf("%s: data dropped %0d, write %0d, marker %0d", what, t.drop, t.wr_done, holds_marker(set)));
+      end
+
+      // Read the line back: the merged data, or RSP_POISON
+      handle = send(1, OP_RD_S, key);
+      drain($sformatf("read after a %s", what), 500);
+      void'(expect_outcome(handle, $sformatf("read after a %s", what), 0, persistent));
+    end
+    check_status("after the WB retries");
+  endtask
+
+  // retry_stream: retries inside a stream of hits that keeps every entry busy
+  task automatic run_retry_stream();
+    longint responses_start;
+    longint retries_start;
+    longint served_start;
+    longint poisoned_start;
+    longint retries;
+    real plain_rate;
+    real retry_rate;
+    real after_rate;
+    real cost;
+    int window;
+    int spacing;
+
+    stream_base = 24'h0d4000;
+    stream_sets = 1024;
+    preload_stream(stream_base, stream_sets, 0, DIR_S, 1);
+    stream_op = OP_RD_S;
+    stream_next = 0;
+    stream_on = 1;
+    window = 1500;
+    spacing = 50;
+    retries_start = sb.retries;
+    served_start = sb.retried_served;
+    poisoned_start = sb.poisoned;
+
+    // Measure the stream without retries
+    tick(400);
+    responses_start = sb.responses;
+    tick(window);
+    plain_rate = real'(sb.responses - responses_start) / real'(window);
+    $display("cycle %0d: %0.3f lines a cycle without retries, %0d entries used", cycle, plain_rate, sb.entries_seen);
+    if (plain_rate < 0.995) begin
+      sb.fail($sformatf("the hit stream runs at %0.3f lines a cycle without retries", plain_rate));
+    end
+
+    // Make the first read of one request uncorrectable every 50 cycles, about 40 requests ahead
+    for (int c = 0; c < 200 + window; c++) begin
+      if (c == 200) begin
+        responses_start = sb.responses;
+        retries = sb.retries;
+      end
+      if (c % spacing == 0) begin
+        chan.plan_read(stream_base + 24'((stream_next + 40) % stream_sets), chan.double_flip(), 0);
+      end
+      tick();
+    end
+    retries = sb.retries - retries;
+    retry_rate = real'(sb.responses - responses_start) / real'(window);
+    cost = retries > 0 ? (plain_rate - retry_rate) * real'(window) / real'(retries) : 0.0;
+    $display("cycle %0d: %0.3f lines a cycle with %0d retries in %0d cycles, %0.2f cycles a retry", cycle, retry_rate,
+             retries, window, cost);
+    $display("FIGURE stream_rate_before %0.3f", plain_rate);
+    $display("FIGURE stream_rate_with_retries %0.3f", retry_rate);
+    $display("FIGURE retry_stream_cost %0.2f", cost);
+    if (retries < window / spacing - 2) begin
+      sb.fail($sformatf("bench error: %0d retries in the window, %0d planned", retries, window / spacing));
+    end
+
+    // Check that the stream returns to one line a cycle once the retries stop
+    tick(200);
+    responses_start = sb.responses;
+    tick(window);
+    after_rate = real'(sb.responses - responses_start) / real'(window);
+    $display("cycle %0d: %0.3f lines a cycle after the retries", cycle, after_rate);
+    $display("FIGURE stream_rate_after %0.3f", after_rate);
+
+    // Check the rate after the retries only with +check_stream_rate. The miss is listed as
+    // stream_rate, and a failing run would stop the sign-off checks that follow the bench.
+    if ($test$plusargs("check_stream_rate")) begin
+      if (after_rate < 0.995) begin
+        sb.fail($sformatf("the hit stream runs at %0.3f lines a cycle after the retries stopped", after_rate));
+      end
+    end else if (after_rate < 0.995) begin
+      $display("note: the hit stream runs at %0.3f lines a cycle after the retries stopped, not checked without +check_stream_rate",
+               after_rate);
+    end
+    stream_on = 0;
+    drain("hit stream with retries", 2000);
+    if (sb.retried_served - served_start != sb.retries - retries_start || sb.poisoned != poisoned_start) begin
+      sb.fail($sformatf("%0d of %0d retried requests served, %0d poisoned", sb.retried_served - served_start,
+                        sb.retries - retries_start, sb.poisoned - poisoned_start));
+    end
+  endtask
+
+  // retry_same_set: later requests to the set of a retrying entry and to another set
+  task automatic run_retry_same_set();
+    logic [23:0] set;
+    logic [23:0] other;
+    longint first;
+    longint later;
+    longint another;
+    lf_txn t1;
+    lf_txn t2;
+    lf_txn t3;
+
+    clear_status();
+
+    // Hold the second read while a request to the same line and one to another set arrive
+    set = 24'h0d8000;
+    other = 24'h0d8100;
+    preload(set, 16'h1101, 0, DIR_S, socket_bit(2), rng.line());
+    preload(other, 16'h1102, 0, DIR_S, socket_bit(6), rng.line());
+    plan_retry(set, '0, 1);
+    first = send(1, OP_RD_S, line_key(16'h1101, set));
+    wait_step(first, STEP_SECOND_READ, 200, "second read of the first request");
+    later = send(4, OP_RD_X, line_key(16'h1101, set));
+    another = send(5, OP_RD_S, line_key(16'h1102, other));
+    wait_step(another, STEP_DONE, 200, "request to another set beside a retry");
+    tick(40);
+    t1 = txn_of(first);
+    t2 = txn_of(later);
+    if (t1 == null || t1.decided || t2 == null || t2.read_done) begin
+      sb.fail("while the second read was held, the retried request decided or the later request read its set");
+    end
+    chan.release_held();
+    drain("requests beside a held second read", 500);
+    t1 = expect_outcome(first, "retried request ahead of the same line", 1, 0);
+    t2 = expect_outcome(later, "later request to the line of a retried one", 0, 0);
+    t3 = expect_outcome(another, "request to another set beside a retry", 0, 0);
+    if (t1 != null && t2 != null && t3 != null) begin
+      if (t2.read_cycle < t1.free_after || t2.snoop_targets != 8'b0000_0110 || t3.rsp_cycle >= t1.beat_cycle) begin
+        sb.fail($sformatf("order: first released after %0d, later read at %0d snooping %02h, other set served at %0d",
+                          t1.free_after, t2.read_cycle, t2.snoop_targets, t3.rsp_cycle));
+      end
+    end
+
+    // Retry with both reads bad while requests to another line of the set and to another set arrive
+    set = 24'h0d8001;
+    other = 24'h0d8101;
+    preload(set, 16'h1103, 1, DIR_R, socket_bit(3), rng.line());
+    mesh.modify(3, line_key(16'h1103, set), rng.next());
+    preload(other, 16'h1104, 0, DIR_I, 8'h00, rng.line());
+    plan_retry(set, chan.double_flip());
+    first = send(1, OP_RD_S, line_key(16'h1103, set));
+    wait_step(first, STEP_FIRST_BEAT, 200, "first tag word of a persistent error");
+    later = send(2, OP_RD_S, line_key(16'h1105, set));
+    another = send(5, OP_RD_X, line_key(16'h1104, other));
+    drain("requests beside a persistent error", 500);
+    t1 = expect_outcome(first, "retried request with both reads bad", 1, 1);
+    t2 = expect_outcome(later, "later request to a set that a retry poisoned", 0, 1);
+    t3 = expect_outcome(another, "request to another set beside a persistent error", 0, 0);
+    if (t1 != null && t2 != null && t3 != null) begin
+      if (!t1.marker || t2.marker || t2.wr_done || t3.read_cycle >= t1.beat_cycle) begin
+        sb.fail($sformatf("marker written %0d, later write %0d, other set read at %0d against the second tag word at %0d",
+                          t1.marker, t2.wr_done, t3.read_cycle, t1.beat_cycle));
+      end
+    end
+    check_status("after a persistent error beside other requests");
+    scrub(set, 0);
+
+    // Send a WB of a line whose recall the retried read will ask for
+    set = 24'h0d8002;
+    preload(set, 16'h1106, 1, DIR_R, socket_bit(6), rng.line());
+    mesh.modify(6, line_key(16'h1106, set), rng.next());
+    plan_retry(set, '0);
+    first = send(1, OP_RD_S, line_key(16'h1106, set));
+    wait_step(first, STEP_FIRST_BEAT, 200, "first tag word ahead of a WB");
+    later = send(6, OP_WB, line_key(16'h1106, set));
+    drain("WB behind a retried read", 500);
+    t1 = expect_outcome(first, "retried read ahead of a WB", 1, 0);
+    t2 = expect_outcome(later, "WB behind a retried read", 0, 0);
+    if (t1 != null && t2 != null && (!t1.recalled || !t2.drop || t2.rsp_cycle <= t1.beat_cycle)) begin
+      sb.fail($sformatf("recall with data %0d, WB dropped %0d, RSP_WB_GO at %0d against the second tag word at %0d",
+                        t1.recalled, t2.drop, t2.rsp_cycle, t1.beat_cycle));
+    end
+    check_status("after the same-set retries");
+  endtask
+
+  // Scrub a set while an entry waits for its held second read
+  task automatic scrub_during_retry(logic [23:0] set, word_t second, bit poisoned, string what);
+    longint handle;
+    lf_txn t;
+    lf_txn scrubber;
+    logic [15:0] status;
+    int writes_before;
+
+    preload(set, 16'h1201, 0, DIR_I, 8'h00, rng.line());
+    plan_retry(set, second, 1);
+    handle = send(2, OP_RD_S, line_key(16'h1201, set));
+    wait_step(handle, STEP_SECOND_READ, 200, $sformatf("second read before the scrub, %s", what));
+    writes_before = chan.writes_of(set);
+
+    // Write COMMAND.SCRUB and let the scrub reach the tracker
+    ring_write(REG_SCRUB_SET_LO, set[15:0]);
+    ring_write(REG_SCRUB_SET_HI, {8'd0, set[23:16]});
+    scrubber = sb.accept_scrub(set);
+    ring_write(REG_COMMAND, 16'h0001);
+    ring_tick(20);
+    ring_read(REG_STATUS, status);
+    t = txn_of(handle);
+    if (!status[STATUS_SCRUB_BUSY] || chan.writes_of(set) != writes_before || t.decided) begin
+      sb.fail($sformatf("%s: SCRUB_BUSY %0d and %0d writes while the second read is held", what,
+                        status[STATUS_SCRUB_BUSY], chan.writes_of(set) - writes_before));
+    end
+
+    // Release the second read and wait for the scrub
+    chan.release_held();
+    for (int k = 0; k < 20; k++) begin
+      ring_read(REG_STATUS, status);
+      if (!status[STATUS_SCRUB_BUSY]) begin
+        break;
+      end
+    end
+    if (status[STATUS_SCRUB_BUSY]) begin
+      sb.fail($sformatf("%s: SCRUB_BUSY still 1", what));
+    end
+
+    // Drop the copy that the request gave socket 2 before the scrub cleared the directory
+    forget_set(set);
+    drain(what, 500);
+    t = expect_outcome(handle, what, 1, poisoned);
+    if (t != null && (!scrubber.wr_done || !t.wr_done || scrubber.wr_cycle <= t.wr_cycle || t.marker != poisoned)) begin
+      sb.fail($sformatf("%s: the request wrote %0d at %0d (marker %0d), the scrub %0d at %0d", what, t.wr_done,
+                        t.wr_cycle, t.marker, scrubber.wr_done, scrubber.wr_cycle));
+    end
+    if (chan.word_of(set) != encode_word('0) || chan.writes_of(set) != writes_before + 2) begin
+      sb.fail($sformatf("%s: set holds %016h after %0d writes", what, chan.word_of(set), chan.writes_of(set) - writes_before));
+    end
+
+    // Read the cleared set
+    handle = send(3, OP_RD_S, line_key(16'h1202, set));
+    drain($sformatf("read after the %s", what), 500);
+    t = expect_outcome(handle, $sformatf("read after the %s", what), 0, 0);
+    if (t != null && t.hit) begin
+      sb.fail($sformatf("%s hit a scrubbed set", t.name()));
+    end
+  endtask
+
+  // retry_scrub: a scrub of a set whose entry waits for its second read writes after the entry
+  task automatic run_retry_scrub();
+    clear_status();
+    scrub_during_retry(24'h0d9000, '0, 0, "scrub during a transient retry");
+    scrub_during_retry(24'h0d9001, chan.double_flip(), 1, "scrub during a persistent retry");
+    check_status("after the scrubs during retries");
+  endtask
+
+  // Read RETRY_COUNT and STATUS while rst_mem_n is asserted, which read 0 apart from MEM_RESET
+  task automatic retry_count_in_reset();
+    int status;
+    logic [15:0] value;
+    ring_tick(1);
+    ring_access(RING_READ, REG_RETRY_COUNT, 16'(ring_rng.next()), status, value);
+    if (status != RING_DONE || value != 16'h0000) begin
+      sb.fail($sformatf("RETRY_COUNT during rst_mem_n gave status %0d value %04h, expected done with 0", status, value));
+    end
+    ring_access(RING_READ, REG_STATUS, 16'(ring_rng.next()), status, value);
+    if (status != RING_DONE || value != 16'h0020) begin
+      sb.fail($sformatf("STATUS during rst_mem_n gave status %0d value %04h, expected done with 0020", status, value));
+    end
+  endtask
+
+  // Offer a request to a set from the cycle after the release edge of rst_mem_n, so that it is
+  // taken at the first edge that counts, with an uncorrectable first read
+  task automatic request_after_reset(logic [23:0] set, longint key, output longint handle, output int transfers_before);
+    while (release_pending) begin
+      tick();
+    end
+    chan.forget_plans(set);
+    plan_retry(set, '0);
+    transfers_before = first_cycle_transfers;
+    handle = send(2, OP_RD_S, key);
+  endtask
+
+  // Check that the request after a reset came at the first edge that counts, started with a
+  // first read and found the set as it was before the reset
+  function automatic void check_after_reset(longint handle, int transfers_before, logic [23:0] set,
+                                            word_t word_before, int writes_before, string what);
+    lf_txn t;
+    t = expect_outcome(handle, what, 1, 0);
+    if (t == null) begin
+      return;
+    end
+    if (first_cycle_transfers != transfers_before + 1 || t.accept_cycle != release_cycle + 3) begin
+      sb.fail($sformatf("%s: %s taken %0d cycles after the release edge, expected 3", what, t.name(),
+                        t.accept_cycle - release_cycle));
+    end
+    if (t.model_word != word_before || chan.writes_of(set) != writes_before + 1) begin
+      sb.fail($sformatf("%s: set %06h read as %016h, was %016h, %0d writes", what, set, t.model_word, word_before,
+                        chan.writes_of(set) - writes_before));
+    end
+  endfunction
+
+  // retry_reset: resets at their minimum length while an entry waits for its second read
+  task automatic run_retry_reset();
+    int offsets [$] = '{0, 1, 2, 3, 5, 12, 27, 60};
+    logic [23:0] set;
+    longint key;
+    longint first;
+    longint second;
+    word_t word_before;
+    int writes_before;
+    int transfers_before;
+
+    clear_status();
+
+    // Assert rst_mem_n a number of cycles after the first tag word. The second read is held in
+    // the last case, so that the reset finds it outstanding.
+    foreach (offsets[i]) begin
+      set = 24'h0da000 + 24'(i);
+      key = line_key(16'h1301, set);
+      preload(set, 16'h1301, 0, DIR_S, socket_bit(3), rng.line());
+      word_before = chan.word_of(set);
+      writes_before = chan.writes_of(set);
+      plan_retry(set, '0, offsets[i] > 30);
+      first = send(1, OP_RD_X, key);
+      wait_step(first, STEP_FIRST_BEAT, 200, "first tag word before rst_mem_n");
+      tick(offsets[i]);
+      @(posedge clk_mem);
+      #(period_ns * 0.4);
+      $display("cycle %0d: rst_mem_n %0d cycles after the first tag word of %s", cycle,
+               cycle - txn_of(first).first_beat_cycle, txn_of(first).name());
+      mem_reset_begin(64);
+      fork
+        begin
+          #(64 * period_ns - 0.01);
+          mem_reset_end();
+          request_after_reset(set, key, second, transfers_before);
+        end
+        begin
+          if (i == 0) begin
+            retry_count_in_reset();
+          end
+        end
+      join
+      drain("request after rst_mem_n during a retry", 600);
+      check_after_reset(second, transfers_before, set, word_before, writes_before, "request after rst_mem_n during a retry");
+      check_status("after rst_mem_n during a retry");
+    end
+
+    // Reset the ring alone while the second read is held: the retry is served and counted
+    set = 24'h0da010;
+    key = line_key(16'h1302, set);
+    preload(set, 16'h1302, 0, DIR_S, socket_bit(3), rng.line());
+    plan_retry(set, '0, 1);
+    first = send(1, OP_RD_X, key);
+    wait_step(first, STEP_SECOND_READ, 200, "second read before rst_ring_n");
+    $display("cycle %0d: rst_ring_n while the second read is held", cycle);
+    ring_reset_pulse(1);
+    chan.release_held();
+    drain("retry across rst_ring_n", 600);
+    void'(expect_outcome(first, "retry across rst_ring_n", 1, 0));
+    check_status("after rst_ring_n during a retry");
+
+    // Reset both domains while the second read is held
+    set = 24'h0da011;
+    key = line_key(16'h1303, set);
+    preload(set, 16'h1303, 0, DIR_S, socket_bit(3), rng.line());
+    word_before = chan.word_of(set);
+    writes_before = chan.writes_of(set);
+    plan_retry(set, '0, 1);
+    first = send(1, OP_RD_X, key);
+    wait_step(first, STEP_SECOND_READ, 200, "second read before both resets");
+    @(posedge clk_mem);
+    #(period_ns * 0.4);
+    $display("cycle %0d: both resets while the second read is held", cycle);
+    rst_ring_n = 1'b0;
+    mem_reset_begin(64);
+    fork
+      begin
+        #(64 * period_ns - 0.01);
+        mem_reset_end();
+        request_after_reset(set, key, second, transfers_before);
+      end
+      begin
+        #(8 * ring_period_ns - 0.01);
+        @(negedge clk_ring);
+        #(0.5);
+        rst_ring_n = 1'b1;
+        expect_refused = 0;
+        ring_first_access("both resets");
+      end
+    join
+    drain("request after both resets during a retry", 600);
+    check_after_reset(second, transfers_before, set, word_before, writes_before, "request after both resets during a retry");
+    check_status("after both resets during a retry");
+  endtask
+
   // Split +test into its comma-separated tests, which run one after another
   string tests [$];
   bit ring_reset_run;
@@ -2518,8 +3233,9 @@ module lionfish_dcc_tb;
       "random": return 12000;
       "ring_reset": return 60000;
       "set_conflict": return 20000;
-      "poison": return 16000;
+      "poison": return 24000;
       "go_ahead": return 100000;
+      "retry_stream": return 12000;
       "snoop_order": return 12000;
       default: return 8000;
     endcase
@@ -2539,6 +3255,13 @@ module lionfish_dcc_tb;
       "poison": run_poison();
       "ring_reset": run_ring_reset();
       "go_ahead": run_go_ahead();
+      "retry_transient": run_retry_transient();
+      "retry_persistent": run_retry_persistent();
+      "retry_wb": run_retry_wb();
+      "retry_stream": run_retry_stream();
+      "retry_same_set": run_retry_same_set();
+      "retry_scrub": run_retry_scrub();
+      "retry_reset": run_retry_reset();
       default: sb.fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2595,12 +3318,29 @@ module lionfish_dcc_tb;
     join
     $display("both resets released after %0.2f ns", $realtime - 2.0);
 
-    // Set the watchdog after the reset. A coverage build of Verilator 5.046 splits a long process
-    // ahead of its first fork and then loses the fork.
+    // Set the watchdog and the link error rates of the tests after the reset. A coverage build
+    // of Verilator 5.046 splits a long process ahead of its first fork and then loses the fork.
     split_tests(test_name, tests);
     max_cycles = 0;
     foreach (tests[i]) begin
       max_cycles += test_cycles(tests[i]);
+    end
+    if (test_name == "random") begin
+      chan.transient_rate = 10;
+      chan.persistent_rate = 2;
+    end
+
+    // Keep link errors out of the workload unless +link_errors asks for them, because a retry in a
+    // saturated hit stream leaves it below one line a cycle (stream_rate, make stream-rate)
+    if (test_name == "workload" && $test$plusargs("link_errors")) begin
+      chan.transient_rate = 2;
+      chan.persistent_rate = 1;
+    end
+    void'($value$plusargs("transient_errors=%d", chan.transient_rate));
+    void'($value$plusargs("persistent_errors=%d", chan.persistent_rate));
+    if (chan.transient_rate + chan.persistent_rate > 0) begin
+      $display("link errors in %0d of 1000 reads transient, in %0d of 1000 persistent", chan.transient_rate,
+               chan.persistent_rate);
     end
     ring_tick(20);
     ring_expect(REG_ID, 16'h4C46, "ID");
