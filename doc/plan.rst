@@ -403,7 +403,8 @@ Memories
 Eight ``fakeram7_64x256`` macros (64 words of 256 bits, 33.25 x 46.8 um, single port, pins on one
 46.8 um edge on M4) are used in pairs, the low and high 256 bits of a line at the same
 address. They read in 218 ps and need 50 ps of setup and hold. Their view is typical only, so
-timing derates them by 10%.
+timing takes their delays 10% longer and their setup and hold times 10% larger (55 ps) in
+every mode and corner, and the SRAM-path figures are estimates.
 
 .. list-table::
    :header-rows: 1
