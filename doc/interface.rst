@@ -123,8 +123,9 @@ The tag word is 56 payload bits protected by 8 check bits of a Hsiao SEC-DED cod
 The code column of payload bit i is the i-th 8-bit value of weight three in increasing numeric
 order (bit 0 has 8'b0000_0111, bit 55 has 8'b1110_0000). Check bit k has the column with only
 bit k set. On a read the syndrome (recomputed check XOR received check) is decoded: zero is
-clean, a payload column flips that payload bit, a single set bit is a check-bit error, and any
-other syndrome is uncorrectable. A corrected word counts in CE_COUNT. An uncorrectable word
+clean, a payload column flips that payload bit, a single set bit is a check-bit error and counts
+as a corrected word, and any other syndrome is uncorrectable. A corrected word counts in
+CE_COUNT. An uncorrectable word
 is handled as in `Uncorrectable tag words`_.
 
 Channel controller link
@@ -150,8 +151,9 @@ Between commands the fields of each slot hold the values of the slot's last comm
 they do not toggle while the slot is idle. After ``rst_mem_n`` the fields of both slots are 0
 until the slot's first command, except ``ch_cmd_wr_data``, which changes only with a command
 whose ``ch_cmd_wr_line`` is 1 and has no value before the first one. While ``rst_mem_n`` is
-asserted, ``ch_cmd_wr_data`` can change once more without a command, because a line write that
-the reset cuts off still loads its data at the reset's first edges.
+asserted, ``ch_cmd_wr_data`` can change without a command at the edge before the assertion and
+at the first edge in reset, because a line write that the reset cuts off still loads its data at
+the reset's first edges.
 
 The controller must perform commands to one set in the order they leave the block: a read
 sent in a later cycle than a write to the same set, or in the same cycle, returns the written
@@ -165,7 +167,8 @@ Bits 7:6 of ``ch_rd_id`` are ignored. The block returns one ``ch_rd`` credit, by
 ``ch_rd_credit`` for one cycle, in the same cycle as each read command leaves, because the
 return slot of a read is reserved with its tracker entry. The controller needs a credit to send
 a beat and holds none after reset. The controller returns each read exactly once, in any
-order. Beats offered while ``rst_mem_n`` is asserted are ignored.
+order. A read may return in any cycle after its command. Beats offered while ``rst_mem_n`` is
+asserted are ignored.
 
 Mesh links
 ----------
@@ -239,7 +242,9 @@ entry and never waits behind ``msh_req``.
 
 A message that names an entry not waiting for that kind of message (a free entry, an
 acknowledgement from a socket that was not snooped, a second WB_DATA or WB_FILL) is accepted
-and dropped. ``msh_wb`` accepts one message a cycle while the write buffer's single port is free. A stream of
+and dropped. The block judges this when it takes the message from its queue, so such a message
+can act on the entry's next request. ``msh_wb`` accepts one message a cycle while the write
+buffer's single port is free. A stream of
 writebacks alone runs at one every two cycles, because each needs a write buffer write and a
 merge read on one single-port memory pair. ``msh_wb_ready`` is low in the cycles that this takes.
 
@@ -353,8 +358,10 @@ Transactions
 
 The outcome of each request depends on the tag word read from HBM. Let s be the requesting
 socket, A the requested line and V the line that the set holds. The tables below apply to a
-correct or corrected word whose state is 0, 1 or 2. A request whose set is poisoned is served
-as `Uncorrectable tag words`_ gives instead.
+correct or corrected word whose state is 0, 1 or 2. A word that the block never writes, such as
+remote-owned with other than one vector bit, comes only from an error beyond the code, and its
+outcome is free. A request whose set is poisoned is served as `Uncorrectable tag words`_ gives
+instead.
 
 Reads that hit
 ~~~~~~~~~~~~~~
@@ -575,8 +582,9 @@ A retry holds its entry for one more read round trip and takes one more read slo
 of hits at one line a cycle, the request allocated in the cycle of the retry read can't read at
 once, and from then on each request reads through the read arbiter, two cycles after its
 allocation, because a request reads at once only when no older entry waits to read. Each entry
-is then held 32 cycles, and the 30 entries carry 30/32 = 0.94 lines a cycle until the stream
-pauses for two cycles. This misses the rate of one line a cycle that a stream of hits needs,
+is then held 32 cycles, and the 30 entries carry 30/32 = 0.94 lines a cycle until no request
+takes an entry for two consecutive cycles. This misses the rate of one line a cycle that a
+stream of hits needs,
 and it is listed as a miss of release 1.3 (``signoff/pending``, ``eco1_stream_rate``).
 
 An entry is held from the request until its snoops are answered, its victim and its response
@@ -611,7 +619,7 @@ Ordering and races
    * - two snoop answers for one entry in consecutive cycles
      - each updates the entry's directory state in one cycle, and the second sees the first's update
    * - tracker full
-     - ``msh_req_ready`` is low until an entry frees; ``msh_wb`` is not affected
+     - ``msh_req`` takes up to two requests into its intake queue, then ``msh_req_ready`` is low until an entry frees; ``msh_wb`` is not affected
    * - ``msh_rsp``, ``msh_vic`` or ``msh_snp`` stalled
      - the affected entries wait with their data in the buffers; nothing is lost, and decoding stops only when the tracker is full
    * - return buffer bank conflict
@@ -640,7 +648,7 @@ Resets
      - effect
    * - ``rst_mem_n``
      - 64 ``clk_mem`` cycles
-     - clears the tracker, the buffers' state, all credit counters, the response, victim and snoop queues and UE, UE_MORE, CE, CE_COUNT, RETRY_COUNT and SCRUB_BUSY. CHANNEL keeps its value. At assertion ``msh_req_ready``, ``msh_wb_ready``, ``ch_rd_credit`` and every valid output fall at once (asynchronously). ``ch_rd`` beats are ignored. The ring keeps working, STATUS.MEM_RESET is 1, and ring accesses are refused as the register ring specification states under Refusal.
+     - clears the tracker, the buffers' state, all credit counters, the response, victim and snoop queues and UE, UE_MORE, CE, UE_SET, CE_COUNT, RETRY_COUNT and SCRUB_BUSY. CHANNEL keeps its value. At assertion ``msh_req_ready``, ``msh_wb_ready``, ``ch_rd_credit`` and every valid output fall at once (asynchronously). ``ch_rd`` beats are ignored. The ring keeps working, STATUS.MEM_RESET is 1, and ring accesses are refused as the register ring specification states under Refusal.
    * - ``rst_ring_n``
      - 8 ``clk_ring`` cycles
      - clears the ring node, SCRUB_SET, REFUSED and the ring side's mirror of the status. The clk_mem side keeps serving traffic, and CHANNEL keeps its value. The node follows the header and data framing of ``ring_in`` through the reset, so the data word of a transaction already under way upstream is never taken as a header, and it is dropped when its header was dropped.

@@ -213,7 +213,8 @@ at 100 MHz.
 Refusal
 -------
 
-A refused access leaves with status refused and sets REFUSED. Nothing else changes, and the
+A refused access leaves with status refused and sets REFUSED, which the next access reads.
+Nothing else changes, and the
 data word passes unchanged. A COMMAND write that is refused does not apply its CLEAR_REFUSED
 bit either. Software retries a refused access.
 
@@ -298,8 +299,9 @@ the pipeline.
 
 After ``rst_mem_n`` alone, the ``clk_mem`` status is 0 and ``mem_channel`` keeps its value, which
 the automatic transfer sends again. A scrub request is dropped. The node's
-registers are kept, and MEM_RESET reads 1 from the start of the reset until the first snapshot
-after it. A command accepted just before the reset reached the node can be lost, and CHANNEL
+registers are kept, and MEM_RESET reads 1 from the first ``clk_ring`` edge after ``rst_mem_n``
+falls until the first snapshot after the reset, and a write accepted at that edge opens no
+transfer. A command accepted just before the reset reached the node can be lost, and CHANNEL
 is sent again by the automatic transfer.
 
 Ring words that arrive while ``rst_ring_n`` is asserted are dropped, and ``ring_out_valid`` falls

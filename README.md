@@ -35,7 +35,8 @@ only the default spacing, and an extraction after each hold session looks for op
 saturated stream of hits runs at one line a cycle only while every request reads at its
 allocation: after one request that waits for an earlier entry of its set, each later request
 reads through the read arbiter two cycles after allocation, and the stream stays at 30/32 = 0.94
-lines a cycle until the requests pause for two cycles (a throwaway bench run on release 1.2; the
+lines a cycle until no request takes an entry for two consecutive cycles (a throwaway bench run
+on release 1.2; the
 release's bench has no such stream, and `signoff/pending` lists it as `eco1_stream_rate`, since
 every retry of release 1.3 sets it off).
 
@@ -96,7 +97,8 @@ Every first read that is retried counts in RETRY_COUNT at ring address 0x09, and
 deciding read sets UE and UE_SET. The status snapshot grows to 53 bits. A retried request
 decides 32 cycles after its first tag word, an exception to the 5-cycle bound, which still
 holds from the deciding read. One retry in a saturated stream of hits leaves the stream at
-0.937 lines a cycle until the requests pause (`eco1_stream_rate`, listed as a miss).
+0.937 lines a cycle until no request takes an entry for two consecutive cycles
+(`eco1_stream_rate`, listed as a miss).
 
 Release 1.3 is **not yet signed off by one `make signoff` from a clean clone**. The latest run,
 release-21 (`runs/release-21.rst`), is `make signoff` in a clone of commit cf50497 whose build
