@@ -150,8 +150,8 @@ each tag word with a correct check byte.
 Between commands the fields of each slot hold the values of the slot's last command, so that
 they do not toggle while the slot is idle. After ``rst_mem_n`` the fields of both slots are 0
 until the slot's first command, except ``ch_cmd_wr_data``, which changes only with a command
-whose ``ch_cmd_wr_line`` is 1 and has no value before the first one. While ``rst_mem_n`` is
-asserted, ``ch_cmd_wr_data`` can change without a command at the edge before the assertion and
+whose ``ch_cmd_wr_line`` is 1 and has no value before the first one. Around a ``rst_mem_n``
+assertion, ``ch_cmd_wr_data`` can change without a command at the edge before the assertion and
 at the first edge in reset, because a line write that the reset cuts off still loads its data at
 the reset's first edges.
 
