@@ -84,10 +84,16 @@ set_output_delay {*}$mem_mean -min 0 $scan_outputs
 set_max_delay -ignore_clock_latency 5000 -from [get_ports scan_en]
 
 # resets
-set_input_delay -clock clk_mem 0 [get_ports {rst_mem_n rst_ring_n}]
 
-# Bound the raw resets to one clk_mem cycle and drop their hold checks,
-# because each is asserted asynchronously and released through a reset synchronizer.
+# Time rst_mem_n to clk_mem, so that the edges after its release count exactly.
+# rst_ring_n gets no input delay, because it is asynchronous to both clocks.
+set_input_delay -clock clk_mem 0 [get_ports rst_mem_n]
+
+# Bound the raw resets to one clk_mem cycle and drop their hold checks. Their
+# only loads are the clear and set pins of the reset synchronizers, which
+# resolve the release, and the copies that assert at once reach only the
+# asynchronous clears of the port registers, so no logic samples an assertion.
+# Toward clk_ring, rst_mem_n is asynchronous too and has only this bound.
 set_max_delay -ignore_clock_latency 1250 -from [get_ports {rst_mem_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_mem_n rst_ring_n}]
 

@@ -440,9 +440,9 @@ Module interfaces
 -----------------
 
 Signals named here connect the units in ``rtl/lionfish_dcc.sv``. E is ``TRACKER_DEPTH``. Every
-clk_mem module takes ``clk`` and ``rst_n`` (the synchronized ``clk_mem`` reset, used
-synchronously). Modules with port registers that clear asynchronously also take
-``rst_async_n`` (the same synchronized reset, used as an asynchronous clear).
+clk_mem module takes ``clk`` and ``rst_n`` (the synchronized ``clk_mem`` reset asserted on an
+edge, used synchronously). Modules with port registers that clear asynchronously also take
+``rst_async_n`` (the copy of that reset asserted at once, used as an asynchronous clear).
 
 ``lf_req_intake``: ``msh_req_*`` ports; ``head_valid``, ``head_op[2:0]``, ``head_socket[2:0]``,
 ``head_txn[23:0]``, ``head_set[23:0]``, ``head_tag[15:0]`` out; ``pop`` in. Two entries; the ready
@@ -504,15 +504,20 @@ Clocks and resets
 
 ``clk_mem`` and ``clk_ring`` each enter through ``lf_clock_mux``, which selects ``scan_clk`` when
 ``scan_mode`` is 1. Each reset passes ``lf_reset_sync`` in its own domain, and the ring crossings
-use synchronized copies of the other domain's reset. Every register is reset synchronously
-from the synchronized reset, except the synchronizer stages, the reset synchronizers, and the
-port registers that must fall at once when reset is asserted: ``msh_req_ready``,
-``msh_wb_ready``, ``ch_rd_credit``, ``msh_rsp_valid``, ``msh_vic_valid``, ``msh_snp_valid``,
-``ch_cmd_rd_valid``, ``ch_cmd_wr_valid`` and ``ring_out_valid``. Those clear asynchronously from
-the synchronizer's output, so no transfer completes on the edge where reset is asserted
-(DR-11). They are not scan flops. The ``ch_cmd`` credit capture registers stay in reset for one
-cycle longer than the rest, so that the first credit pulse, like the first ``msh_req`` and
-``msh_wb`` transfer, is taken at the fourth ``clk_mem`` edge after ``rst_mem_n`` rises.
+take the other domain's reset through an ``lf_reset_sync`` of their own. ``lf_reset_sync`` gives
+two copies from two chains of two flops, both released on the second edge after the pin rises. One
+is asserted at once. The other comes from a chain whose last flop has no asynchronous reset, so it
+is asserted on the first edge after the pin falls, or on the second when the fall is within the
+setup time of the first. Every register is reset synchronously from the copy asserted on an edge,
+so that no load decision sees an assertion inside a cycle, except the synchronizer stages, the
+reset synchronizers, and the port registers that must fall at once when reset is asserted:
+``msh_req_ready``, ``msh_wb_ready``, ``ch_rd_credit``, ``msh_rsp_valid``, ``msh_vic_valid``,
+``msh_snp_valid``, ``ch_cmd_rd_valid``, ``ch_cmd_wr_valid`` and ``ring_out_valid``. Those clear
+asynchronously from the copy asserted at once, which reaches nothing else, so no transfer
+completes on the edge where reset is asserted (DR-11). They are not scan flops. The ``ch_cmd``
+credit capture registers stay in reset for one cycle longer than the rest, so that the first
+credit pulse, like the first ``msh_req`` and ``msh_wb`` transfer, is taken at the fourth
+``clk_mem`` edge after ``rst_mem_n`` rises.
 
 Skew schedule
 ~~~~~~~~~~~~~

@@ -282,11 +282,14 @@ Resets
    * - ``rst_mem_n``
      - UE, UE_MORE, CE, UE_SET, CE_COUNT, RETRY_COUNT, SCRUB_BUSY and ``mem_scrub_valid``
 
-Both ends of each crossing are held in reset while either reset pin is asserted. Each side
-sees the other side's reset through a copy synchronized into its own clock. While in reset,
-each receiver follows the synchronized toggle, so a release never looks like a transfer. The
-held words have no reset, so a reset never changes them while the other side may be taking
-them. Held bits are taken only on a synchronized toggle change.
+Both ends of each crossing are held in reset while either reset pin is asserted. Each side sees
+both resets through copies that change only on edges of its own clock. A copy is asserted on the
+first edge after its pin falls, or on the second when the pin falls within the setup time of the
+first, and released on the second edge after its pin rises. Every register that a take or a send
+loads therefore sees one decision per edge, and a reset never lands inside a take. While in reset,
+each receiver follows the synchronized toggle, so a release never looks like a transfer. The held
+words have no reset, so a reset never changes them while the other side may be taking them. Held
+bits are taken only on a synchronized toggle change.
 
 After ``rst_ring_n`` alone, SCRUB_SET and REFUSED read 0, and MEM_RESET reads 1 until the first
 snapshot arrives. CHANNEL keeps its value in both domains, so the automatic transfer gives the
@@ -297,15 +300,19 @@ either been taken once or is dropped, and its answer on the ring can be lost wit
 the pipeline.
 
 After ``rst_mem_n`` alone, the ``clk_mem`` status is 0 and ``mem_channel`` keeps its value, which
-the automatic transfer sends again. A scrub request is dropped. The node's
-registers are kept, and MEM_RESET reads 1 from the start of the reset until the first snapshot
-after it. A command accepted just before the reset reached the node can be lost, and CHANNEL
-is sent again by the automatic transfer.
+the automatic transfer sends again. A scrub request is dropped. The node's registers are kept, and
+MEM_RESET reads 1 in every answer from the fourth ``clk_ring`` edge after the pin falls until the
+first snapshot after the reset. A command accepted just before the reset reached the node can be
+lost, and CHANNEL is sent again by the automatic transfer.
 
-Ring words that arrive while ``rst_ring_n`` is asserted are dropped, and ``ring_out_valid`` falls
-as soon as it is asserted. The pin passes a two-flop reset synchronizer, so the node stays in
-reset up to and including the second ``clk_ring`` edge after ``rst_ring_n`` rises, and the ring
-reset ends there. Words at those two edges are dropped as well.
+``ring_out_valid`` falls as soon as ``rst_ring_n`` is asserted, so no word leaves the node after
+that. The rest of the node is reset from the copy described above, an edge later. A write whose
+header arrived before the pin fell can therefore still be carried out by its data word at the
+first edge after the fall, and its answer is lost. A header at that edge or later is dropped (at
+the second edge or later when the fall is within the setup time of the first). The pin passes a
+two-flop reset synchronizer, so the node stays in reset up to and including the second
+``clk_ring`` edge after ``rst_ring_n`` rises, and the ring reset ends there. Words at those two
+edges are dropped as well.
 
 The upstream nodes may keep forwarding while this node alone is reset, so the first word after
 the reset can be the data word of a transaction already under way. The node therefore follows
@@ -338,12 +345,12 @@ copy in the other clock stays asserted for at least one cycle of that clock afte
      - at 800 and 100 MHz
      - the specification requires
    * - ``rst_ring_n``
-     - 2 T\ :sub:`ring` to clear the toggle, plus 3 T\ :sub:`mem` to pass the ``clk_mem`` synchronizer and be followed
-     - 3 ``clk_ring`` cycles
+     - 3 T\ :sub:`ring` to clear the ``clk_ring`` toggle, plus 3 T\ :sub:`mem` to pass the ``clk_mem`` synchronizer and be followed
+     - 4 ``clk_ring`` cycles
      - 8 ``clk_ring`` cycles
    * - ``rst_mem_n``
-     - 2 T\ :sub:`mem` to clear the toggle, plus 3 T\ :sub:`ring` to pass the ``clk_ring`` synchronizer and be followed
-     - 32 ``clk_mem`` cycles
+     - 3 T\ :sub:`ring` to clear the ``clk_ring`` toggle, plus 3 T\ :sub:`mem` to pass the ``clk_mem`` synchronizer and be followed
+     - 27 ``clk_mem`` cycles
      - 64 ``clk_mem`` cycles
 
 Clock-domain crossings
@@ -381,8 +388,9 @@ below. The instances are inside ``lf_ring``.
      - ``clk_mem``
 
 The synchronizer flops are named ``stage_first`` and ``stage_last`` in ``lf_sync`` and
-``lf_reset_sync``. They are not scan flops, and neither is ``ring_out_valid``, which is cleared
-asynchronously by ``rst_ring_n``.
+``lf_reset_sync``, and ``stage_first_sync`` and ``stage_last_sync`` for the copy of
+``lf_reset_sync`` that is asserted on an edge. They are not scan flops, and neither is
+``ring_out_valid``, which is cleared asynchronously by ``rst_ring_n``.
 
 Unit testbenches
 ----------------
@@ -398,4 +406,4 @@ progress and ends with a count of passed and failed checks.
    * - ``lf_secded_tb``
      - the 56 payload columns against the table built from bit triples, 2,000 clean words, every single-bit error over 64 words, and all 2,016 double-bit errors over 6 words
    * - ``lf_ring_tb``
-     - every register, refusal, scrub, error status and CE_COUNT saturation, framing and forwarding among traffic for other nodes, the bounds above, and resets of ``clk_ring``, ``clk_mem`` and both at their specified length in each of 112 ``clk_mem`` cycles of a transfer, for a CHANNEL write, a CLEAR, a SCRUB and no command, from a random start state, with an access in the first cycle after each reset
+     - every register, refusal, scrub, error status and CE_COUNT saturation, framing and forwarding among traffic for other nodes, the bounds above, and resets of ``clk_ring``, ``clk_mem`` and both at their specified length in each of 112 ``clk_mem`` cycles of a transfer, for a CHANNEL write, a CLEAR, a SCRUB and no command, from a random start state, with an access in the first cycle after each reset, and that the resets and the take and send enables of each side change only on an edge of its own clock

@@ -5,6 +5,7 @@ module lf_ring (
   input  logic        clk_ring,
   input  logic        clk_mem,
   input  logic        rst_ring_n,
+  input  logic        rst_ring_async_n,
   input  logic        rst_mem_n,
   input  logic        rst_ring_raw_n,
   input  logic        rst_mem_raw_n,
@@ -28,7 +29,8 @@ module lf_ring (
   input  logic        mem_retry_valid
 );
 
-  // Copy each reset into the other clock
+  // Copy each reset into the other clock. Only the copies that assert on
+  // an edge are used, so that every register loaded by a take sees one decision.
   logic mem_rst_at_ring_n;
   logic ring_rst_at_mem_n;
 
@@ -36,14 +38,16 @@ module lf_ring (
     .clk(clk_ring),
     .rst_n_in(rst_mem_raw_n),
     .scan_mode(scan_mode),
-    .rst_n_out(mem_rst_at_ring_n)
+    .rst_n_out(),
+    .rst_n_sync_out(mem_rst_at_ring_n)
   );
 
   lf_reset_sync u_ring_reset_sync (
     .clk(clk_mem),
     .rst_n_in(rst_ring_raw_n),
     .scan_mode(scan_mode),
-    .rst_n_out(ring_rst_at_mem_n)
+    .rst_n_out(),
+    .rst_n_sync_out(ring_rst_at_mem_n)
   );
 
   // Hold both ends of each crossing while either side is in reset
@@ -88,6 +92,7 @@ module lf_ring (
   lf_ring_node u_node (
     .clk_ring(clk_ring),
     .rst_ring_n(rst_ring_n),
+    .rst_ring_async_n(rst_ring_async_n),
     .crossing_rst_n(ring_crossing_rst_n),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),

@@ -3,6 +3,7 @@
 module lf_ring_node (
   input  logic        clk_ring,
   input  logic        rst_ring_n,
+  input  logic        rst_ring_async_n,
   input  logic        crossing_rst_n,
 
   // ring
@@ -264,8 +265,8 @@ module lf_ring_node (
 
   // Clear the valid port register at once, so that no word leaves on the edge where reset is asserted.
   // Drop a data word whose header did not leave, or the next node would take it as a header.
-  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
-    if (!rst_ring_n) begin
+  always_ff @(posedge clk_ring or negedge rst_ring_async_n) begin
+    if (!rst_ring_async_n) begin
       ring_out_valid <= 1'b0;
     end else begin
       ring_out_valid <= in_valid && (!in_is_data || ring_out_valid);

@@ -101,25 +101,31 @@ module lionfish_dcc
     .clk_out(ring_clk)
   );
 
-  // Each synchronized reset clears the port valids and readies
-  // asynchronously and every scan flop synchronously
+  // Each reset synchronizer gives a copy that asserts at once and one that
+  // asserts on a clock edge, both released on the same edge. The first only
+  // clears the port valids and readies asynchronously. Every other register
+  // takes the second, so that no load decision sees an assertion mid-cycle.
   /* verilator lint_off SYNCASYNCNET */
   logic mem_rst_n;
+  logic mem_rst_sync_n;
   logic ring_rst_n;
+  logic ring_rst_sync_n;
   /* verilator lint_on SYNCASYNCNET */
 
   lf_reset_sync u_mem_reset_sync (
     .clk(mem_clk),
     .rst_n_in(rst_mem_n),
     .scan_mode(scan_mode),
-    .rst_n_out(mem_rst_n)
+    .rst_n_out(mem_rst_n),
+    .rst_n_sync_out(mem_rst_sync_n)
   );
 
   lf_reset_sync u_ring_reset_sync (
     .clk(ring_clk),
     .rst_n_in(rst_ring_n),
     .scan_mode(scan_mode),
-    .rst_n_out(ring_rst_n)
+    .rst_n_out(ring_rst_n),
+    .rst_n_sync_out(ring_rst_sync_n)
   );
 
   // The flow stitches the chains, so the RTL leaves them open
@@ -139,8 +145,9 @@ module lionfish_dcc
   lf_ring u_ring (
     .clk_ring(ring_clk),
     .clk_mem(mem_clk),
-    .rst_ring_n(ring_rst_n),
-    .rst_mem_n(mem_rst_n),
+    .rst_ring_n(ring_rst_sync_n),
+    .rst_ring_async_n(ring_rst_n),
+    .rst_mem_n(mem_rst_sync_n),
     .rst_ring_raw_n(rst_ring_n),
     .rst_mem_raw_n(rst_mem_n),
     .scan_mode(scan_mode),
@@ -170,7 +177,7 @@ module lionfish_dcc
 
   lf_req_intake u_req_intake (
     .clk(mem_clk),
-    .rst_n(mem_rst_n),
+    .rst_n(mem_rst_sync_n),
     .rst_async_n(mem_rst_n),
     .scan_en(scan_en),
     .msh_req_valid(msh_req_valid),
@@ -197,7 +204,7 @@ module lionfish_dcc
 
   lf_wb_intake u_wb_intake (
     .clk(mem_clk),
-    .rst_n(mem_rst_n),
+    .rst_n(mem_rst_sync_n),
     .rst_async_n(mem_rst_n),
     .scan_en(scan_en),
     .msh_wb_valid(msh_wb_valid),
@@ -230,7 +237,7 @@ module lionfish_dcc
 
   lf_tag_decoder u_tag_decoder (
     .clk(mem_clk),
-    .rst_n(mem_rst_n),
+    .rst_n(mem_rst_sync_n),
     .ch_rd_valid(ch_rd_valid),
     .ch_rd_data(ch_rd_data),
     .ch_rd_tag(ch_rd_tag),
@@ -341,7 +348,7 @@ module lionfish_dcc
     .TRACKER_DEPTH(TRACKER_DEPTH)
   ) u_tracker (
     .clk(mem_clk),
-    .rst_n(mem_rst_n),
+    .rst_n(mem_rst_sync_n),
     .scan_en(scan_en),
     .req_head_valid(req_head_valid),
     .req_head_op(req_head_op),
@@ -467,7 +474,7 @@ module lionfish_dcc
     .TRACKER_DEPTH(TRACKER_DEPTH)
   ) u_completion (
     .clk(mem_clk),
-    .rst_n(mem_rst_n),
+    .rst_n(mem_rst_sync_n),
     .c0_valid(c0_valid),
     .c1_valid(c1_valid),
     .c1_entry(c1_entry),
@@ -563,7 +570,7 @@ module lionfish_dcc
     .TRACKER_DEPTH(TRACKER_DEPTH)
   ) u_snoop_issuer (
     .clk(mem_clk),
-    .rst_n(mem_rst_n),
+    .rst_n(mem_rst_sync_n),
     .rst_async_n(mem_rst_n),
     .c1_valid(c1_valid),
     .c1_entry(c1_entry),
@@ -585,7 +592,7 @@ module lionfish_dcc
   // return buffer, rbuf pairs 0 and 1
   lf_return_buffer u_rbuf (
     .clk(mem_clk),
-    .rst_n(mem_rst_n),
+    .rst_n(mem_rst_sync_n),
     .write_enable(c0_valid),
     .write_pair(rbuf_write_pair),
     .write_address(c0_entry),
@@ -627,7 +634,7 @@ module lionfish_dcc
     .TRACKER_DEPTH(TRACKER_DEPTH)
   ) u_vbuf (
     .clk(mem_clk),
-    .rst_n(mem_rst_n),
+    .rst_n(mem_rst_sync_n),
     .rst_async_n(mem_rst_n),
     .scan_en(scan_en),
     .push_valid(vic_push_valid),
@@ -647,7 +654,7 @@ module lionfish_dcc
   // response queue and msh_rsp
   lf_rsp_queue u_rsp_queue (
     .clk(mem_clk),
-    .rst_n(mem_rst_n),
+    .rst_n(mem_rst_sync_n),
     .rst_async_n(mem_rst_n),
     .scan_en(scan_en),
     .reserve(rsp_reserve),
@@ -672,7 +679,7 @@ module lionfish_dcc
   // channel command slots
   lf_channel_out u_channel_out (
     .clk(mem_clk),
-    .rst_n(mem_rst_n),
+    .rst_n(mem_rst_sync_n),
     .rst_async_n(mem_rst_n),
     .scan_en(scan_en),
     .read_credit(read_credit),

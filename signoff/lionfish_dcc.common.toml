@@ -77,8 +77,9 @@ reason = "data held stable while its handshake is open, sampled only on a change
 [[crossing]]
 scheme = "reset"
 from = ["rst_mem_n", "rst_ring_n"]
+to = ["u_mem_reset_sync.stage_first", "u_mem_reset_sync.stage_last", "u_mem_reset_sync.stage_first_sync", "u_ring_reset_sync.stage_first", "u_ring_reset_sync.stage_last", "u_ring_reset_sync.stage_first_sync", "u_ring.u_mem_reset_sync.stage_first_sync", "u_ring.u_ring_reset_sync.stage_first_sync"]
 modes = ["func"]
-reason = "raw resets, asserted asynchronously and released through lf_reset_sync in each domain"
+reason = "raw resets, each only into the clear and set pins of lf_reset_sync stages, which release it two edges later in each clock"
 
 [[crossing]]
 scheme = "other"

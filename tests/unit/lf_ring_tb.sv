@@ -53,19 +53,23 @@ module lf_ring_tb;
   logic scan_mode = 1'b0;
   logic rst_ring_n;
   logic rst_mem_n;
+  logic rst_ring_sync_n;
+  logic rst_mem_sync_n;
 
   lf_reset_sync u_ring_reset (
     .clk(clk_ring),
     .rst_n_in(rst_ring_raw_n),
     .scan_mode(scan_mode),
-    .rst_n_out(rst_ring_n)
+    .rst_n_out(rst_ring_n),
+    .rst_n_sync_out(rst_ring_sync_n)
   );
 
   lf_reset_sync u_mem_reset (
     .clk(clk_mem),
     .rst_n_in(rst_mem_raw_n),
     .scan_mode(scan_mode),
-    .rst_n_out(rst_mem_n)
+    .rst_n_out(rst_mem_n),
+    .rst_n_sync_out(rst_mem_sync_n)
   );
 
   // device under test
@@ -85,8 +89,9 @@ module lf_ring_tb;
   lf_ring u_ring (
     .clk_ring(clk_ring),
     .clk_mem(clk_mem),
-    .rst_ring_n(rst_ring_n),
-    .rst_mem_n(rst_mem_n),
+    .rst_ring_n(rst_ring_sync_n),
+    .rst_ring_async_n(rst_ring_n),
+    .rst_mem_n(rst_mem_sync_n),
     .rst_ring_raw_n(rst_ring_raw_n),
     .rst_mem_raw_n(rst_mem_raw_n),
     .scan_mode(scan_mode),
@@ -486,6 +491,37 @@ module lf_ring_tb;
     last_scrub_valid = mem_scrub_valid;
     last_scrub_set = mem_scrub_set;
   end
+
+  // Check that the resets and take enables that the logic reads change only on
+  // a rising edge of their own clock, so that a reset never lands inside a take
+  realtime mem_edge_time = 0.0;
+  realtime ring_edge_time = 0.0;
+
+  always @(posedge clk_mem) begin
+    mem_edge_time = $realtime;
+  end
+
+  always @(posedge clk_ring) begin
+    ring_edge_time = $realtime;
+  end
+
+  task automatic check_on_edge(input bit mem_side, input string what);
+    if ($realtime > 0.0 && mem_side) begin
+      check($realtime == mem_edge_time, $sformatf("%s changed between clk_mem edges", what));
+    end
+    if ($realtime > 0.0 && !mem_side) begin
+      check($realtime == ring_edge_time, $sformatf("%s changed between clk_ring edges", what));
+    end
+  endtask
+
+  always @(u_ring.u_status.rst_mem_n) check_on_edge(1'b1, "clk_mem status reset");
+  always @(u_ring.u_status.crossing_rst_n) check_on_edge(1'b1, "clk_mem crossing reset");
+  always @(u_ring.u_status.command_take) check_on_edge(1'b1, "command take");
+  always @(u_ring.u_status.status_idle) check_on_edge(1'b1, "status send");
+  always @(u_ring.u_node.rst_ring_n) check_on_edge(1'b0, "ring node reset");
+  always @(u_ring.u_node.crossing_rst_n) check_on_edge(1'b0, "clk_ring crossing reset");
+  always @(u_ring.u_node.command_open) check_on_edge(1'b0, "command send");
+  always @(u_ring.u_node.status_change) check_on_edge(1'b0, "status take");
 
   // Allow only channel values that software has written, or 0 after a reset
   bit allowed_channel[logic [5:0]];
