@@ -323,7 +323,7 @@ check-views:
 .PHONY: signoff
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_OUT := build/signoff/$(BLOCK)
-OWN_CHECKS := check-floorplan scan-sim four-state check-cells skew-report ir-columns check-views stream-rate
+OWN_CHECKS := check-floorplan scan-sim four-state check-resets check-cells skew-report ir-columns check-views stream-rate
 # Add SIGNOFF_ARGS=--record to write the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
@@ -378,8 +378,8 @@ stream-rate:
 	echo "stream rate: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# scan shift, four-state reset and cell checks
-.PHONY: scan-sim four-state check-cells
+# scan shift, four-state reset, reset reach and cell checks
+.PHONY: scan-sim four-state check-resets check-cells
 ODB ?= $(BUILD)/final.odb
 SCAN_DIR ?= $(BUILD)/scan_sim
 FOUR_STATE_DIR ?= build/four_state
@@ -395,6 +395,12 @@ four-state:
 	  $(wildcard models/*.sv) tests/fourstate/fourstate_tb.sv
 	vvp -n $(FOUR_STATE_DIR)/fourstate.vvp $(FOUR_STATE_ARGS) | tee $(FOUR_STATE_DIR)/fourstate.log
 	grep -q '^FOUR-STATE PASS$$' $(FOUR_STATE_DIR)/fourstate.log
+
+# Hold the test-mode inputs at their functional values. Add
+# RESET_CHECK_ARGS="--rtl-root DIR" to check the rtl/ of another checkout.
+RESET_CHECK_DIR ?= build/reset_check
+check-resets:
+	$(PYTHON) scripts/check_resets.py --out $(RESET_CHECK_DIR) --tie scan_mode=0 --tie scan_en=0 $(RESET_CHECK_ARGS)
 
 check-cells:
 	$(PYTHON) scripts/check_cells.py $(ODB) --threads $(THREADS)

@@ -26,7 +26,7 @@ ci-flow ci-early: SYNTH_TIME_LIMIT ?= 1200
 ci:
 	@mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \
-	for step in ci-unit ci-smoke ci-function ci-flow ci-early; do \
+	for step in ci-unit ci-smoke check-resets ci-function ci-flow ci-early; do \
 	  echo "ci: $$step"; \
 	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
 	    passed=$$((passed + 1)); tail -3 $(CI_DIR)/$$step.log; echo "ci: $$step passed"; \
