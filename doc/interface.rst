@@ -279,17 +279,13 @@ Victims and snoops
 ``msh_vic`` carries a dirty line evicted from HBM, with its full 46-bit line address (channel bits
 from CHANNEL). Victims leave in any order.
 
-The snoops of one decision leave in consecutive sends on ``msh_snp``, lowest socket first, with
-no snoop of another entry between them. The next decision to send is picked in the cycle in
-which the last snoop of the decision before it is first at the port. It is the decision whose
-cycle 4 (`Latency and throughput`_) is the next cycle, if there is one, and otherwise one of the
-decisions that wait, in round robin of their entries. Its first snoop is at ``msh_snp`` in the
-cycle after that last snoop is taken. A decision counts as sending from the cycle in which it is
-picked or starts until the cycle in which its last snoop is first at the port, both included. A
-decision whose cycle 4 comes while no decision is sending or waiting starts at once, with its first snoop at ``msh_snp`` in cycle 4, or in the cycle after
-a snoop that the port still holds in cycle 4 is taken. Every other decision waits. Between a
-decision's cycle 4 and its first snoop, each other entry starts the snoops of at most one
-waiting decision. The order among entries is free within these rules.
+The snoops of one decision leave in consecutive sends, one a cycle while ``msh_snp_ready`` is
+high, lowest socket first, with no snoop of another entry between them. Decisions send their
+snoops in the order of their cycle 4 (`Latency and throughput`_), which is the order of the tag
+words that decide them. The first snoop of a decision is at ``msh_snp`` in its cycle 4 or in the
+cycle after the last snoop of the decision before it is taken, whichever is later. A decision
+therefore waits only for snoops of earlier decisions, at most 8 x (TRACKER_DEPTH - 1) of them,
+because only the other entries can owe snoops and each owes at most 8.
 
 .. list-table:: ``msh_snp_data``
    :header-rows: 1
@@ -561,6 +557,13 @@ nothing ahead of it, the decision is at the mesh port in cycle 4: the response o
 needs no snoop at ``msh_rsp``, or the first snoop at ``msh_snp``. This is within the required 5
 cycles. The victim of a miss without snoops is at ``msh_vic`` in cycle 4, and the tag-word
 write of a hit, or the marker write after an uncorrectable word, at ``ch_cmd`` in cycle 4.
+
+Exception: a first snoop waits for the snoops of earlier decisions that ``msh_snp`` still owes,
+because the port sends one snoop a cycle and keeps the decisions in the order of their tag words
+(`Victims and snoops`_). With ``msh_snp_ready`` high from cycle 4 on, it is at ``msh_snp`` in
+cycle 4 + n, where n counts the snoops of earlier decisions that are at ``msh_snp`` in cycle 4
+or later. With n bounded as given there, the first snoop is at ``msh_snp`` by cycle
+4 + 8 x (TRACKER_DEPTH - 1), which is cycle 236 at TRACKER_DEPTH 30.
 
 Exception: a tag word that a retry replaces (`Read retry`_) decides nothing, so the 5-cycle bound
 is counted from the tag word that decides, the second one. Counted from the first tag word, the

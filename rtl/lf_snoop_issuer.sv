@@ -76,53 +76,73 @@ module lf_snoop_issuer
   assign snoop_sent = send;
   assign snoop_sent_bits = current_first;
 
-  // Pick the next entry, a fresh decision first
-  logic [E-1:0] request;
-  logic [E-1:0] grant;
-  logic         grant_valid;
-  logic [5:0]   grant_entry;
-  logic [7:0]   grant_bits;
-  logic         load_grant;
+  // Queue the decisions that wait, oldest first. At most TRACKER_DEPTH - 1
+  // can wait, because the current entry is live as well, so equal pointers
+  // always mean an empty queue.
+  localparam int INDEX_BITS = $clog2(E);
+
+  logic [INDEX_BITS-1:0] queue_entry [E];
+  logic [INDEX_BITS-1:0] queue_head;
+  logic [INDEX_BITS-1:0] queue_tail;
+  logic                  waiting;
+  logic [INDEX_BITS-1:0] head_entry;
+  logic [E-1:0]          head_select;
+  logic [7:0]            head_bits;
+
+  assign waiting = queue_head != queue_tail;
+  assign head_entry = queue_entry[queue_head];
 
   always_comb begin
+    head_bits = '0;
     for (int e = 0; e < E; e++) begin
-      request[e] = snoop_todo[8*e +: 8] != '0 && !current_select[e];
+      head_select[e] = head_entry == INDEX_BITS'(e);
+      head_bits = head_bits | (snoop_todo[8*e +: 8] & {8{head_select[e]}});
     end
   end
 
-  lf_arbiter #(
-    .WIDTH(E)
-  ) u_arbiter (
-    .clk(clk),
-    .rst_n(rst_n),
-    .request(request),
-    .advance(load_grant),
-    .grant(grant),
-    .valid(grant_valid)
-  );
-
-  always_comb begin
-    grant_entry = '0;
-    grant_bits = '0;
-    for (int e = 0; e < E; e++) begin
-      grant_entry = grant_entry | (grant[e] ? 6'(e) : 6'd0);
-      grant_bits = grant_bits | (snoop_todo[8*e +: 8] & {8{grant[e]}});
-    end
-  end
-
-  // Choose the next entry without msh_snp_ready, which then only selects the load
+  // Choose the next entry without msh_snp_ready, which then only selects the
+  // load. A waiting decision goes first, so a fresh one starts at once only
+  // when none waits.
   logic         fresh_wanted;
   logic         next_valid;
   logic [E-1:0] next_select;
   logic [5:0]   next_entry;
   logic [7:0]   next_bits;
+  logic         push;
+  logic         pop;
 
   assign fresh_wanted = c1_valid && dir_snoop != '0;
-  assign next_valid = fresh_wanted || grant_valid;
-  assign next_select = fresh_wanted ? c1_select : grant;
-  assign next_entry = fresh_wanted ? c1_entry : grant_entry;
-  assign next_bits = fresh_wanted ? dir_snoop : grant_bits;
-  assign load_grant = current_done && !fresh_wanted && grant_valid;
+  assign next_valid = waiting || fresh_wanted;
+  assign next_select = waiting ? head_select : c1_select;
+  assign next_entry = waiting ? 6'(head_entry) : c1_entry;
+  assign next_bits = waiting ? head_bits : dir_snoop;
+  assign pop = current_done && waiting;
+  assign push = fresh_wanted && (waiting || !current_done);
+
+  // Step the queue pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+    end else begin
+      if (pop) begin
+        queue_head <= queue_head == INDEX_BITS'(E - 1) ? '0 : queue_head + 1'b1;
+      end
+      if (push) begin
+        queue_tail <= queue_tail == INDEX_BITS'(E - 1) ? '0 : queue_tail + 1'b1;
+      end
+    end
+  end
+
+  // Write every decision at the tail, which only a push keeps. The slot
+  // enables then leave out dir_snoop and msh_snp_ready, which arrive late.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < E; slot++) begin
+      if (c1_valid && queue_tail == INDEX_BITS'(slot)) begin
+        queue_entry[slot] <= INDEX_BITS'(c1_entry);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
