@@ -385,11 +385,21 @@ choice is made in a cycle whose C0 register holds a beat, since K0 then runs a f
 the round robin would skip a chosen entry. Fresh passes come first because they carry the
 5-cycle latency.
 
-A parked action that stays ready gets its pass within 2 x TRACKER_DEPTH - 1 choices (59 at
-TRACKER_DEPTH 30), because at most TRACKER_DEPTH - 1 others of its round robin go before it
-and its round robin wins at least every second choice. Choices are made only in cycles whose
-C0 register is empty, so parked passes can starve only while the decoder takes a beat every
-cycle, and beats stop once the tracker is full and every read it has issued has returned.
+A parked action that stays ready gets its pass within 2 x TRACKER_DEPTH - 1 choices, because
+at most TRACKER_DEPTH - 1 others of its round robin go before it and its round robin wins at
+least every second choice. Choices are made only in cycles whose C0 register is empty, and a
+stream of one line a cycle leaves none, so the tracker makes them. In a cycle whose C0 register
+holds a beat, while an entry other than the one in K0 has a write, a victim or a decided
+response ready, it leaves the next cycle without a read and without an allocation, unless a
+slot left empty earlier has not yet been followed by a cycle with an empty C0 register. At a
+24-cycle read latency the empty slot reaches C0 26 cycles later, so while an action waits a
+choice is made at least every 28 cycles. A parked action therefore gets its pass within
+28 x (2 x TRACKER_DEPTH - 1) cycles of becoming ready (1,652 at TRACKER_DEPTH 30 and 2,660 at
+48), and one that waits alone gets it 28 cycles after. Each empty slot costs the stream one
+line. Under a stream with no other empty cycle every slot serves a parked pass, so the cost is
+one cycle for each parked pass, and a stream of hits that parks nothing keeps one line a cycle.
+A WB's RSP_WB_GO leaves no slot empty before the WB is decided, because the fresh pass of its
+own beat carries it.
 
 A WB_FILL at the head of ``lf_wb_intake`` is written straight to the write slot of
 ``lf_channel_out`` (the fill bypass) in a cycle where K1 carries no write and a credit is left

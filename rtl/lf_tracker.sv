@@ -218,6 +218,33 @@ module lf_tracker
 
   assign free_first = free & ~free_below;
 
+  // Leave one read and allocation slot empty for a waiting parked action
+  // A beat in C0 every cycle keeps K0 on fresh passes. The empty slot comes
+  // back as a cycle without a beat, in which a parked pass is chosen, and only
+  // one is on its way at a time. A go-ahead rides on its WB's beat until decided.
+  logic [E-1:0] park_waiting;
+  logic         read_hold;
+  logic         hold_pending;
+  logic         read_open;
+
+  always_comb begin
+    for (int e = 0; e < E; e++) begin
+      park_waiting[e] = ((ready_rsp[e] && decided[e]) || ready_write[e] || ready_victim[e]) && !pass_select[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_hold <= 1'b0;
+      hold_pending <= 1'b0;
+    end else begin
+      read_hold <= c0_valid && |park_waiting && !read_hold && !hold_pending;
+      hold_pending <= read_hold || (hold_pending && c0_valid);
+    end
+  end
+
+  assign read_open = read_credit && !read_hold;
+
   // Take a scrub ahead of the request at the head
   logic        scrub_turn;
   logic        alloc_scrub;
@@ -229,7 +256,7 @@ module lf_tracker
   logic [5:0]  alloc_index;
 
   assign alloc_scrub = scrub_turn && any_free;
-  assign alloc_request = !scrub_turn && req_head_valid && any_free;
+  assign alloc_request = !scrub_turn && req_head_valid && any_free && !read_hold;
   assign alloc_select = (alloc_scrub || alloc_request) ? free_first : '0;
   assign alloc_set = scrub_turn ? mem_scrub_set : req_head_set;
   assign req_pop = alloc_request;
@@ -312,11 +339,11 @@ module lf_tracker
   end
 
   // Let the request being allocated read at once when nothing older waits
-  assign candidate_free = !candidate_valid || read_credit;
+  assign candidate_free = !candidate_valid || read_open;
   assign load_grant = candidate_free && read_grant_valid;
   assign issue_alloc = !candidate_valid && !read_grant_valid && read_credit && alloc_request
     && dep_new == '0;
-  assign read_issue = (candidate_valid && read_credit) || issue_alloc;
+  assign read_issue = (candidate_valid && read_open) || issue_alloc;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
