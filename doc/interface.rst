@@ -427,9 +427,13 @@ directory record.
      - SNP_RECALL to o
      - V with the owner's data if o sent WB_RECALL, else with HBM's data when V is dirty, else none
 
-After every answer is in, the victim (if any) and the response RSP_FILL leave. When WB_FILL
-arrives, the block writes the line with tag word {A, valid, clean, shared {s}} for RD_S or
-{A, valid, clean, remote-owned by s} for RD_X.
+After every answer is in, the victim (if any) and the response RSP_FILL leave. A victim with the
+owner's data is also written to HBM as V, with tag word {V, valid, dirty, invalid state, empty
+vector}. That line write is at ``ch_cmd`` no later than the cycle in which the victim is first at
+``msh_vic``. When WB_FILL arrives, the block writes the line with tag word {A, valid, clean,
+shared {s}} for RD_S or {A, valid, clean, remote-owned by s} for RD_X. This fill write leaves
+only after ``msh_vic`` has accepted the victim, so a miss with a victim waits for both WB_FILL
+and that acceptance. A miss whose victim carries the owner's data makes two writes to the set.
 
 Writebacks
 ~~~~~~~~~~
@@ -653,7 +657,23 @@ restart credit counts together and no transfer is open across a reset. Because t
 cleared, ``rst_mem_n`` alone must only be used when the mesh stop has also dropped every snoop
 answer, WB_DATA and WB_FILL still on its way to the block, and when the sockets' copies of this
 channel's lines are discarded too: otherwise the tag words in HBM no longer describe the
-sockets' copies.
+sockets' copies. The channel controller must still perform every command that left the block
+before the reset, and the mesh stop must still write to DDR5 every victim that it accepted.
+
+Data that HBM or DDR5 holds is kept through ``rst_mem_n``, and after the reset each line reads one
+value until it is written. A miss keeps this wherever the reset falls, because HBM gives up a line
+only once DDR5 has its data, and never marks a line present whose data is older than DDR5's:
+
+- A line that HBM holds clean has the same data in DDR5, so the fill write can replace it at
+  any time.
+- A dirty victim stays valid and dirty in HBM until the fill write, which leaves only after
+  ``msh_vic`` has accepted the victim.
+- A victim with the owner's data is written to HBM, dirty, no later than it is first at
+  ``msh_vic``, so HBM has that data before DDR5 can have it.
+
+Data that was only in a socket or in the block's buffers when the reset fell (WB_DATA or
+WB_RECALL data not yet written to HBM) is lost with the sockets' copies, and the line keeps the
+value that HBM or DDR5 held.
 
 CHANNEL is a register of the ``clk_mem`` domain without a reset. Software writes it once after
 power-up, before the first request, and neither reset changes it.

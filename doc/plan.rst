@@ -148,7 +148,8 @@ of WB_FILL on ``msh_wb``.
 
 A stream of misses therefore runs at min(1, TRACKER_DEPTH / (32 + F)) lines a cycle, which is
 30 / (32 + F) with 30 entries. A dirty victim goes to the ``msh_vic`` port register in cycle 4
-beside the response and does not lengthen the loop, so clean and dirty misses run at the same
+beside the response and is accepted there, before WB_FILL can arrive, so the fill bypass does
+not wait for it, and clean and dirty misses run at the same
 rate. The rate assumes that ``msh_rsp``, ``msh_vic`` and ``msh_wb`` do not stall, and that the
 channel controller has a read credit for each allocation and a write credit for each fill
 bypass. Misses stay under one line a cycle at any fill latency,
@@ -233,7 +234,8 @@ Entry fields
      - allocation (RSP_WB_GO for WB), decision; cleared by the pass that sends it
    * - ``wr_todo``, ``wr_line``
      - 1, 1
-     - decision or WB_FILL; cleared by the pass or the fill bypass that sends it
+     - decision or WB_FILL; cleared by the pass or the fill bypass that sends it, but not by
+       the line write of a recalled victim
    * - ``fill_wait``
      - 1
      - decision (miss); cleared by WB_FILL
@@ -288,7 +290,8 @@ address the old line, ``new_word`` (with the dirty bit read), the response statu
 (tag word, merged line, or line on fill), the victim and its dirty bit, and UE or CE events for
 the ring. A WB_RECALL that arrives for a read that hit sets ``wr_line`` and the dirty bit of
 ``new_word``, so the owner's data is written to HBM. For a miss it does not, since the recalled
-data belongs to the victim and the fill is written clean.
+data belongs to the victim and the fill is written clean. The victim's pass writes that data to
+HBM under ``vtag`` instead (see `Completion passes`_).
 
 An uncorrectable word, or a word whose state is 3 (the poison marker), gives RSP_POISON for a
 read and a drop for a WB, with no snoop or victim, and a UE event for the ring. After an
@@ -361,14 +364,23 @@ A pass carries each action whose conditions hold in K0:
      - ``rsp_todo`` and space reserved in ``lf_rsp_queue``; for RSP_WB_GO an empty ``dep`` row;
        otherwise decided, no ``snp_todo`` or ``snp_wait``, and no ``vic_todo`` left after this pass
    * - write
-     - ``wr_todo``, decided, no ``snp_todo`` or ``snp_wait``, no ``fill_wait``, ``wdata`` if it is a
-       line write, empty ``dep`` row, and a write credit reserved
+     - ``wr_todo``, decided, no ``snp_todo`` or ``snp_wait``, no ``fill_wait`` or ``vic_pend``,
+       ``wdata`` if it is a line write, empty ``dep`` row, and a write credit reserved
    * - victim
      - ``vic_todo``, decided, no ``snp_todo`` or ``snp_wait``; the victim is sent when
-       ``vic_dirty`` or ``wdata`` (recalled data), otherwise only the flag clears
+       ``vic_dirty`` or ``wdata`` (recalled data), otherwise only the flag clears; with
+       ``wdata``, also a write credit reserved
 
 RSP_FILL never leaves ahead of its victim, because WB_FILL overwrites ``wbuf`` address e, which
 may hold the recalled data of the victim.
+
+A pass that sends a victim with recalled data also writes that line to HBM as the victim's own,
+with tag word {``vtag``, valid, dirty, invalid state, empty vector}. The write and the victim
+come from the same merged line in K1, so the write is at ``ch_cmd`` no later than the victim is
+at ``msh_vic``. Without a write credit in K0 the pass carries neither the victim nor the
+response. The write leaves ``wr_todo`` set, because the fill write is still owed. HBM thus holds
+the recalled data until the fill write, and a ``rst_mem_n`` after DDR5 has taken the victim
+leaves HBM and DDR5 with the same data for that line.
 
 Each cycle K0 takes the fresh pass of the entry in C1, if there is one. Its actions come from
 the decision made in the same cycle and need no snoop. What it cannot carry (for want of a
@@ -392,10 +404,12 @@ C0 register is empty, so parked passes can starve only while the decoder takes a
 cycle, and beats stop once the tracker is full and every read it has issued has returned.
 
 A WB_FILL at the head of ``lf_wb_intake`` is written straight to the write slot of
-``lf_channel_out`` (the fill bypass) in a cycle where K1 carries no write and a credit is left
-after K0's reservation. Otherwise it is written to ``wbuf`` and the entry gets ``wr_todo``, so a
-later pass writes it. A bypassed fill costs no ``wbuf`` access, so a stream of misses is limited
-only by the time that each entry waits for its fill (see `Sustained rate`_).
+``lf_channel_out`` (the fill bypass) in a cycle where K1 carries no write, a credit is left
+after K0's reservation, and the entry has no ``vic_pend``. Otherwise it is written to ``wbuf``,
+and a later pass writes it. A bypassed fill costs no ``wbuf`` access, so a stream of misses is
+limited only by the time that each entry waits for its fill (see `Sustained rate`_). The fill
+write waits for ``msh_vic`` to accept the victim because ``rst_mem_n`` clears ``vbuf`` and the
+``msh_vic`` register. A fill written earlier would leave the victim's only copy in the block.
 
 Memories
 --------

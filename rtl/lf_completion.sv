@@ -47,6 +47,7 @@ module lf_completion
   input  logic                     pass_rsp_ready,
   input  logic                     pass_write_ready,
   input  logic                     pass_victim_ready,
+  input  logic                     pass_victim_write,
   input  logic [TRACKER_DEPTH-1:0] ready_rsp,
   input  logic [TRACKER_DEPTH-1:0] ready_go,
   input  logic [TRACKER_DEPTH-1:0] ready_write,
@@ -63,6 +64,7 @@ module lf_completion
   input  logic [511:0]             fill_data,
   output logic                     wb_pop,
   output logic                     fill_bypass,
+  input  logic                     fill_ready,
   input  logic [27:0]              fill_word,
   input  logic [23:0]              fill_set,
 
@@ -187,10 +189,16 @@ module lf_completion
     && (!dir_write_line || k0_wdata);
   assign fresh_victim = fresh && dir_victim_todo && no_snoop;
 
+  // Hold a victim with recalled data, and the RSP_FILL that must not pass it,
+  // until a write credit is free for its line write to HBM
+  logic victim_held;
+
+  assign victim_held = pass_victim_write && !write_credit;
+
   // Reserve queue space and a write credit for K1
-  assign pass_carry_rsp = k0_valid && (pass_rsp_ready || fresh_rsp) && rsp_space;
-  assign pass_carry_write = k0_valid && (pass_write_ready || fresh_write) && write_credit;
-  assign pass_carry_victim = k0_valid && (pass_victim_ready || fresh_victim);
+  assign pass_carry_rsp = k0_valid && (pass_rsp_ready || fresh_rsp) && rsp_space && !victim_held;
+  assign pass_carry_write = k0_valid && (pass_write_ready || fresh_write || pass_victim_write) && write_credit;
+  assign pass_carry_victim = k0_valid && (pass_victim_ready || fresh_victim) && !victim_held;
   assign pass_victim_sent = pass_carry_victim
     && (fresh_victim ? (dir_victim_dirty || k0_wdata) : pass_victim_send);
   assign rsp_reserve = pass_carry_rsp;
@@ -259,7 +267,7 @@ module lf_completion
 
   // Count K0 as reserving whenever it runs a pass, which keeps the credit check off the decision path
   assign bypass_allowed = !k1_write && (write_spare || (write_credit && !k0_valid));
-  assign fill_bypass = wb_head_valid && wb_head_live && wb_is_fill && bypass_allowed;
+  assign fill_bypass = wb_head_valid && wb_is_fill && fill_ready && bypass_allowed;
 
   // Pop an acknowledgement or an unexpected message without the wbuf port
   assign wb_drop = wb_head_valid && (wb_is_ack || !wb_head_live);

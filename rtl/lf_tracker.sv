@@ -75,6 +75,7 @@ module lf_tracker
   output logic                       pass_rsp_ready,
   output logic                       pass_write_ready,
   output logic                       pass_victim_ready,
+  output logic                       pass_victim_write,
   output logic [TRACKER_DEPTH-1:0]   ready_rsp,
   output logic [TRACKER_DEPTH-1:0]   ready_go,
   output logic [TRACKER_DEPTH-1:0]   ready_write,
@@ -89,6 +90,7 @@ module lf_tracker
   input  logic [2:0]                 wb_head_socket,
   output logic                       wb_head_live,
   input  logic                       fill_bypass,
+  output logic                       fill_ready,
   output logic [27:0]                fill_word,
   output logic [23:0]                fill_set,
 
@@ -462,8 +464,10 @@ module lf_tracker
             && !(pass_select[e] && pass_carry_rsp);
           rsp_pend[e] <= (rsp_pend[e] || (pass_select[e] && pass_carry_rsp))
             && !rsp_accept_select[e];
+          // A write carried while the victim is still to do is the victim's
+          // own line write, and the fill write stays owed
           write_todo[e] <= (write_todo[e] || (decide_select[e] && dir_write_todo))
-            && !(pass_select[e] && pass_carry_write)
+            && !(pass_select[e] && pass_carry_write && !victim_todo[e])
             && !(wb_select[e] && wb_is_fill && fill_bypass);
           fill_wait[e] <= (fill_wait[e] || (decide_select[e] && dir_fill_wait))
             && !(wb_select[e] && wb_is_fill);
@@ -585,7 +589,7 @@ module lf_tracker
     for (int e = 0; e < E; e++) begin
       ready_rsp[e] = rsp_todo[e] && (is_writeback[e] ? valid[e] && dep_empty[e] : settled[e]);
       ready_go[e] = rsp_todo[e] && is_writeback[e] && valid[e] && dep_empty[e];
-      ready_write[e] = write_todo[e] && settled[e] && !fill_wait[e]
+      ready_write[e] = write_todo[e] && settled[e] && !fill_wait[e] && !victim_pend[e]
         && (!write_line[e] || wdata[e]) && dep_empty[e];
       ready_victim[e] = victim_todo[e] && settled[e];
     end
@@ -628,6 +632,7 @@ module lf_tracker
     pass_rsp_ready = 1'b0;
     pass_write_ready = 1'b0;
     pass_victim_ready = 1'b0;
+    pass_victim_write = 1'b0;
     for (int e = 0; e < E; e++) begin
       pass_scrub = pass_scrub | (pass_select[e] & is_scrub[e]);
       pass_writeback = pass_writeback | (pass_select[e] & is_writeback[e]);
@@ -643,19 +648,32 @@ module lf_tracker
       pass_rsp_ready = pass_rsp_ready | (pass_select[e] & ready_rsp[e]);
       pass_write_ready = pass_write_ready | (pass_select[e] & ready_write[e]);
       pass_victim_ready = pass_victim_ready | (pass_select[e] & ready_victim[e]);
+      pass_victim_write = pass_victim_write | (pass_select[e] & ready_victim[e] & wdata[e]);
     end
   end
 
-  // Write recalled data back dirty, and a scrub as an all-zero word
-  assign pass_word = pass_scrub ? '0 : (pass_new_word | (28'(pass_recalled) << TW_DIRTY));
+  // Write recalled data back dirty, and a scrub as an all-zero word. A victim
+  // with recalled data is also written to HBM as its own line, dirty and held
+  // by no socket, because a reset after DDR5 takes the victim would otherwise
+  // leave the older HBM copy marked valid.
+  logic [27:0] victim_word;
+
+  assign victim_word = {8'd0, 2'(DIR_I), 1'b1, 1'b1, pass_victim_tag};
+  assign pass_word = pass_scrub ? '0
+    : pass_victim_write ? victim_word
+    : (pass_new_word | (28'(pass_recalled) << TW_DIRTY));
 
   assign pass_rsp_status = pass_writeback ? 2'(RSP_WB_GO) : pass_status;
 
-  // Look up the entry of the fill at the writeback head
+  // Look up the entry of the fill at the writeback head. Its line write waits
+  // until msh_vic has taken the entry's victim, since a reset in between would
+  // clear the victim's only copy.
   always_comb begin
+    fill_ready = 1'b0;
     fill_word = '0;
     fill_set = '0;
     for (int e = 0; e < E; e++) begin
+      fill_ready = fill_ready | (fill_select[e] & valid[e] & fill_wait[e] & !victim_pend[e]);
       fill_word = fill_word | (new_word[e] & {28{fill_select[e]}});
       fill_set = fill_set | (set[e] & {24{fill_select[e]}});
     end

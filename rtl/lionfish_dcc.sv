@@ -315,12 +315,14 @@ module lionfish_dcc
   logic                         pass_rsp_ready;
   logic                         pass_write_ready;
   logic                         pass_victim_ready;
+  logic                         pass_victim_write;
   logic [TRACKER_DEPTH-1:0]     ready_rsp;
   logic [TRACKER_DEPTH-1:0]     ready_go;
   logic [TRACKER_DEPTH-1:0]     ready_write;
   logic [TRACKER_DEPTH-1:0]     ready_victim;
   logic [TRACKER_DEPTH-1:0]     entry_pair;
   logic                         fill_bypass;
+  logic                         fill_ready;
   logic [27:0]                  fill_word;
   logic [23:0]                  fill_set;
   logic [8*TRACKER_DEPTH-1:0]   snoop_todo;
@@ -398,6 +400,7 @@ module lionfish_dcc
     .pass_rsp_ready(pass_rsp_ready),
     .pass_write_ready(pass_write_ready),
     .pass_victim_ready(pass_victim_ready),
+    .pass_victim_write(pass_victim_write),
     .ready_rsp(ready_rsp),
     .ready_go(ready_go),
     .ready_write(ready_write),
@@ -410,6 +413,7 @@ module lionfish_dcc
     .wb_head_live(wb_head_live),
     .wb_head_socket(wb_head_socket),
     .fill_bypass(fill_bypass),
+    .fill_ready(fill_ready),
     .fill_word(fill_word),
     .fill_set(fill_set),
     .snoop_todo(snoop_todo),
@@ -502,6 +506,7 @@ module lionfish_dcc
     .pass_rsp_ready(pass_rsp_ready),
     .pass_write_ready(pass_write_ready),
     .pass_victim_ready(pass_victim_ready),
+    .pass_victim_write(pass_victim_write),
     .ready_rsp(ready_rsp),
     .ready_go(ready_go),
     .ready_write(ready_write),
@@ -516,6 +521,7 @@ module lionfish_dcc
     .fill_data(wb_head_data),
     .wb_pop(wb_pop),
     .fill_bypass(fill_bypass),
+    .fill_ready(fill_ready),
     .fill_word(fill_word),
     .fill_set(fill_set),
     .rbuf_read_enable(rbuf_read_enable),
