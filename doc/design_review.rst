@@ -372,14 +372,15 @@ by reading and with an abstract cycle model of allocation and read issue.
      - In a stream of hits at one line a cycle, a retry read takes a read slot, the request
        allocated then reads through the arbiter, and every later one too, because a request
        reads at allocation only when no older entry waits. Each entry is held 32 cycles, and
-       the stream runs at 30/32 until it pauses for two cycles. Release 1.2 does the same after a
+       the stream runs at 30/32 until no request takes an entry for two consecutive cycles.
+       Release 1.2 does the same after a
        request that waits for its set.
      - moderate
      - None in ECO 1. Reading at allocation whenever the candidate register is empty ends it,
        but that changes the allocation loop and needs its set compare, which this patch does not
        reach. The specification states the rate, and it is listed as a miss
-       (``eco1_stream_rate``).
-     - ``make eco1-stream-rate`` (fails: 0.937 after the retries stop); bench ``retry_stream``
+       (``stream_rate``).
+     - ``make stream-rate`` (fails: 0.937 after the retries stop); bench ``retry_stream``
        prints the rates
    * - E1-8
      - The specification put a retried decision at 33 cycles after its first tag word; the
@@ -398,3 +399,89 @@ by reading and with an abstract cycle model of allocation and read issue.
      - minor
      - RR-3 names the ECO, and this section holds its review.
      - this table
+
+Faults found in release 1.3
+---------------------------
+
+Verification of release 1.3 (the RTL with the read retry, at TRACKER_DEPTH 30 and 48) found the
+faults below. Each changes the RTL or the constraints, so release 2.0 is laid out again from
+synthesis. Each bench test and check named below fails on the RTL before its mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V3-1
+     - Three tag words in consecutive cycles, the first deciding two SNP_INV and the next two
+       one SNP_RECALL each: the third decision, fresh in C1, took ``msh_snp`` ahead of the
+       second, which waited, and its recall came 6 cycles after its tag word. A stream of
+       two-snoop decisions every second cycle kept a waiting recall off the port for as long as
+       it ran (523 cycles in 300 requests), since the round robin counted waiting decisions only.
+     - serious
+     - Decisions send their snoops in the order of their tag words, from a queue of entry
+       numbers. A first snoop waits only for earlier decisions' snoops, at most
+       8 x (TRACKER_DEPTH - 1), and is at ``msh_snp`` in cycle 4 + n behind n of them.
+     - bench ``snoop_latency``, ``snoop_wait`` and the snoop order check of every run
+   * - V3-2
+     - Above 30 entries a stream of hits at one line a cycle never fills the tracker, so C0
+       holds a beat in every cycle and no parked pass is chosen. A read's response after a
+       recall, a miss's fill write and a WB's line write were held for the whole stream (6,078
+       cycles at 48 entries).
+     - serious
+     - While another entry has a write, a victim or a decided response ready, the tracker leaves
+       one read slot and allocation empty, at most once in 28 cycles, and the parked choice
+       takes the empty C0 cycle. A parked action gets its pass within
+       28 x (2 x TRACKER_DEPTH - 1) cycles, and each empty slot costs a stream one line.
+     - bench ``parked_pass`` at 48 entries (``make -f tests/bench.mk bench-deep``)
+   * - V3-3
+     - A miss's fill write could leave while its dirty victim still waited for ``msh_vic``. A
+       ``rst_mem_n`` then cleared the victim queue, and the victim's only copy was lost.
+     - serious
+     - The fill bypass and a parked write wait until the entry's victim has been accepted. With
+       ``msh_vic`` ready the victim is accepted in cycle 4, before WB_FILL can come, so a stream
+       of misses keeps its rate.
+     - bench ``reset_victim``
+   * - V3-4
+     - A miss whose victim carries recalled data left the victim's tag word valid in HBM, with
+       the data from before the owner's writes, until the fill write. A ``rst_mem_n`` after the
+       victim's transfer left HBM marking a stale copy present, and the line changed value
+       without a write.
+     - serious
+     - The pass that sends such a victim also writes the recalled line to HBM, dirty and with
+       no sharer, no later than the victim is at ``msh_vic``. A recalled miss makes two writes
+       to its set.
+     - bench ``reset_recall``; the bench checks at each reset that every line reads what
+       memory last took for it
+   * - V3-5
+     - The copy of ``rst_ring_n`` in ``clk_mem``, cleared at once by the pin, gated the load
+       enables of the scrub request, the channel and the error status. An assertion inside the
+       setup and hold window of the take's edge could load some bits and not others, so a scrub
+       could write over a set that nobody named. The copy of ``rst_mem_n`` in ``clk_ring``, the
+       node's own reset and the crossing synchronizers' clears had the same cause. Timing held
+       ``rst_ring_n`` to a ``clk_mem`` cycle, so it reported the path as met.
+     - serious
+     - Each reset synchronizer gives a second copy that asserts on a clock edge. The copies that
+       assert at once drive only asynchronous clears (port valids and readies), and all logic
+       uses the edge copies. ``rst_ring_n`` is asynchronous to both clocks in the constraints,
+       and the reset crossing waiver names the synchronizer stages only.
+     - ``make check-resets`` (fails on the RTL before the mend); unit test ``lf_ring_tb``
+   * - V3-6
+     - The SRAMs' typical-only view was derated on cell delays only, so their 50 ps setup and
+       hold times were timed as the view gives them.
+     - moderate
+     - The constraints take the SRAMs' setup and hold times 10% larger (55 ps) in both modes.
+       SRAM-path figures stay estimates.
+     - both modes' SDC; layout timing of release 2.0
+   * - V3-7
+     - The bench's decision-latency check excused an obligation for good when its port carried
+       an earlier output in its cycle 4, however late its own output came.
+     - moderate
+     - The check keeps the obligation while the port carries outputs with an earlier cause and
+       counts the cycles against 5. A first snoop behind earlier decisions' snoops is the
+       specification's stated exception, checked at cycle 4 + n exactly and counted.
+     - every bench run (``decision_latency`` and ``decision_latency_exceptions`` figures)

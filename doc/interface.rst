@@ -591,8 +591,7 @@ once, and from then on each request reads through the read arbiter, two cycles a
 allocation, because a request reads at once only when no older entry waits to read. Each entry
 is then held 32 cycles, and the 30 entries carry 30/32 = 0.94 lines a cycle until no request
 takes an entry for two consecutive cycles. This misses the rate of one line a cycle that a
-stream of hits needs,
-and it is listed as a miss of release 1.3 (``signoff/pending``, ``eco1_stream_rate``).
+stream of hits needs, and it is listed as a miss (``signoff/pending``, ``stream_rate``).
 
 An entry is held from the request until its snoops are answered, its victim and its response
 have been accepted on ``msh_vic`` and ``msh_rsp``, and a pass has taken its tag-word write, which

@@ -253,7 +253,7 @@ Entry fields
      - WB_DATA, WB_RECALL or a WB_FILL written to ``wbuf``
    * - ``retried``
      - 1
-     - C0: an uncorrectable first read (release 1.3); held clear while the entry is free
+     - C0: an uncorrectable first read; held clear while the entry is free
 
 Every field is a flip-flop, and every event on an entry is a read-modify-write of these
 fields completed in one cycle. Events on one entry in one cycle touch different fields, and an
@@ -303,7 +303,7 @@ so a poisoned WB whose data is already in ``wbuf`` writes the marker alone and d
 Read retry
 ~~~~~~~~~~
 
-From release 1.3 the beat of an uncorrectable first read is dropped before it reaches the
+The beat of an uncorrectable first read is dropped before it reaches the
 decision. In C0 the decoder's ``uncorrectable`` flag is combined with the C0 entry's
 ``retried`` bit. When the word is uncorrectable and the entry has not been retried, the beat
 is a retry (``c0_retry``): ``c1_valid`` and the entry's ``c1_select`` bit are not loaded, the

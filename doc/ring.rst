@@ -268,7 +268,7 @@ value.
      - one-cycle pulse for each corrected tag word
    * - ``mem_retry_valid``
      - in
-     - one-cycle pulse for each uncorrectable first read that is read again (release 1.3)
+     - one-cycle pulse for each uncorrectable first read that is read again
 
 Resets
 ------
