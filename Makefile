@@ -323,7 +323,7 @@ check-views:
 .PHONY: signoff
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_OUT := build/signoff/$(BLOCK)
-OWN_CHECKS := check-floorplan scan-sim four-state check-resets check-cells skew-report ir-columns check-views stream-rate
+OWN_CHECKS := check-floorplan sram-checks scan-sim four-state check-resets check-cells skew-report ir-columns check-views stream-rate
 # Add SIGNOFF_ARGS=--record to write the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
@@ -341,6 +341,7 @@ signoff: views
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff: $$check"; \
 	  if $(MAKE) --no-print-directory $$check SKEW_DB=$(BUILD)/final.odb SKEW_SPEF=$(BUILD)/final.spef \
+	    SRAM_CHECKS_DB=$(BUILD)/final.odb \
 	    > build/signoff-$$check.log 2>&1; then \
 	    passed=$$((passed + 1)); tail -2 build/signoff-$$check.log; echo "signoff: $$check passed"; \
 	  else \
@@ -401,6 +402,17 @@ four-state:
 RESET_CHECK_DIR ?= build/reset_check
 check-resets:
 	$(PYTHON) scripts/check_resets.py --out $(RESET_CHECK_DIR) --tie scan_mode=0 --tie scan_en=0 $(RESET_CHECK_ARGS)
+
+# SRAM setup and hold times in each mode and corner, 10% over the typical view
+SRAM_CHECKS_DB ?= $(BUILD)/global_place.odb
+.PHONY: sram-checks
+sram-checks:
+	@for corner in slow fast; do \
+	  for sdc in $(SDC) $(SHIFT_SDC); do \
+	    DATABASE=$(SRAM_CHECKS_DB) MODE_SDC=$$sdc CORNER=$$corner $(OPENROAD) scripts/sram_checks.tcl \
+	      | grep -E '^(sram checks: [^u]|SRAM CHECKS)' || exit 1; \
+	  done; \
+	done
 
 check-cells:
 	$(PYTHON) scripts/check_cells.py $(ODB) --threads $(THREADS)

@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/lionfish_dcc.toml
 CI_DIR := build/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-unit ci-smoke ci-function ci-early
+.PHONY: ci ci-unit ci-smoke ci-function ci-sram ci-early
 
 ci-unit:
 	$(MAKE) -C tests/unit BUILD=$(CURDIR)/$(CI_DIR)/unit
@@ -14,6 +14,9 @@ ci-smoke:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function
+
+ci-sram: $(BUILD)/global_place.odb
+	$(MAKE) --no-print-directory sram-checks
 
 ci-early: $(BUILD)/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/global_place.odb --out $(CI_DIR)/early
@@ -26,7 +29,7 @@ ci-flow ci-early: SYNTH_TIME_LIMIT ?= 1200
 ci:
 	@mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \
-	for step in ci-unit ci-smoke check-resets ci-function ci-flow ci-early; do \
+	for step in ci-unit ci-smoke check-resets ci-function ci-flow ci-sram ci-early; do \
 	  echo "ci: $$step"; \
 	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
 	    passed=$$((passed + 1)); tail -3 $(CI_DIR)/$$step.log; echo "ci: $$step passed"; \
