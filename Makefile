@@ -323,7 +323,7 @@ check-views:
 .PHONY: signoff
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_OUT := build/signoff/$(BLOCK)
-OWN_CHECKS := check-floorplan sram-checks scan-sim four-state check-resets check-cells skew-report ir-columns check-views stream-rate
+OWN_CHECKS := check-floorplan sram-checks scan-sim four-state check-resets check-cells skew-report ir-columns check-views stream-rate bench-deep
 # Add SIGNOFF_ARGS=--record to write the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
@@ -402,6 +402,13 @@ four-state:
 RESET_CHECK_DIR ?= build/reset_check
 check-resets:
 	$(PYTHON) scripts/check_resets.py --out $(RESET_CHECK_DIR) --tie scan_mode=0 --tie scan_en=0 $(RESET_CHECK_ARGS)
+
+# The bench's parked_pass run at 48 entries, where a stream of hits no longer
+# fills the tracker. It needs a bench build of its own, so it runs in make
+# signoff and not in CI.
+.PHONY: bench-deep
+bench-deep:
+	$(MAKE) -f tests/bench.mk bench-deep BUILD=build/bench BENCH_THREADS=$(THREADS)
 
 # SRAM setup and hold times in each mode and corner, 10% over the typical view
 SRAM_CHECKS_DB ?= $(BUILD)/global_place.odb

@@ -8,15 +8,25 @@ directory, and rewrites the tag word, at one line a cycle. It is built as one fl
 
 ![Placed units of run release-12 (release 1.2) by colour, with the SRAM macros and the M8 and M9 straps](runs/layout-release-1.2.png)
 
-Release 1.2 is **signed off**: the sign-off command's verdict on the routed database of run
-release-12 (`runs/release-12.rst`) is SIGNOFF PASS, with 29 checks passed and frozen, antenna,
-rebuilt, levels and faults not applicable, and the project's seven own checks pass in the same
-`make signoff`, which ends with 8 passed and 0 failed. Run release-12 built release 1.2 whole from
-a clean clone of commit 921f591, the frozen RTL of commit 475e193 with the flow of the release,
-and every figure equals that of run release-11, the assembled run that first signed it off. Two
-figures of the specification that the design does not reach stay listed in `signoff/pending`
-with their cause (`dr1_miss_rate`, `cell_count`). `runs/signoff.csv` holds the figures
-(`signoff run --record`).
+The RTL of this commit is release 2.0's, and release 2.0 is **not signed off**: no
+`make signoff` of it has run. It puts release 1.3's read retry into the RTL itself, with the
+mends of the faults that verification found in release 1.3 (`doc/design_review.rst`, Faults
+found in release 1.3). The snoop issuer sends decisions in the order of their tag words, the
+tracker leaves a read slot empty for a waiting parked pass, a miss writes its fill only after its
+victim is accepted and writes a recalled victim line to HBM before the victim leaves, every reset
+copy that asserts at once reaches only asynchronous clears, and the constraints take the SRAMs'
+setup and hold times 10% larger. Release 2.0 is laid out from synthesis with the release's flow.
+Run trial-r2 (`runs/trial-r2.rst`) laid it out to the clock tree and beyond, and is the only
+layout of this RTL so far. The physical rows of the table below are release 1.2's, whose RTL
+predates these changes, and the functional rows are this commit's.
+
+Release 1.2 was **signed off** at commit 921f591: the sign-off command's verdict on the routed
+database of run release-12 (`runs/release-12.rst`) is SIGNOFF PASS, with 29 checks passed, and
+the project's seven own checks passed in the same `make signoff`. Its setup and hold margins
+rest on paths into the SRAMs, whose view is typical only and whose setup and hold times were not
+derated then, so they and that verdict are **estimates**. `runs/signoff.csv` holds its figures
+(`signoff run --record`). Figures of the specification that the design does not reach stay
+listed in `signoff/pending` with their cause.
 
 The clock feeds of the regions and of the intake group are routed at double spacing. At the
 default rule their coupling through the dense centre made routing add 15.5 ps of insertion
@@ -35,18 +45,20 @@ only the default spacing, and an extraction after each hold session looks for op
 saturated stream of hits runs at one line a cycle only while every request reads at its
 allocation: after one request that waits for an earlier entry of its set, each later request
 reads through the read arbiter two cycles after allocation, and the stream stays at 30/32 = 0.94
-lines a cycle until no request takes an entry for two consecutive cycles (a throwaway bench run
-on release 1.2; the
-release's bench has no such stream, and `signoff/pending` lists it as `eco1_stream_rate`, since
-every retry of release 1.3 sets it off).
+lines a cycle until no request takes an entry for two consecutive cycles (`make stream-rate`,
+listed as `stream_rate` in `signoff/pending`, since every retry sets it off). The Murphi models
+(`make model`) follow release 1.3's pipeline and do not include release 2.0's mends, which only
+the bench checks. At 48 entries the bench's `rsp_stall` run measures 0.985 lines a cycle after
+the stall against its 0.995, since the parked responses now take empty read slots inside the
+measured window; the sign-off bench runs at the block's 30 entries, where it passes.
 
 A CI run started with a stripped environment (`env -i`) once hung in synthesis for 57 minutes.
 Without TERM, ABC's line editor cut the echo of the script command once the build path was long
 enough, and yosys waited on ABC for good. Synthesis now runs with a fixed terminal setting, and
 CI fails a synthesis that runs past 20 minutes (`runs/ci-stall.rst`).
 
-**RTL freeze.** The RTL of commit 475e193 is frozen from run release-2 on. An RTL change now
-needs a reason from a report, a review or a failing test.
+**RTL freeze.** The RTL is frozen. An RTL change needs a reason from a report, a review or a
+failing test, and each change of release 2.0 answers a test that fails on release 1.3's RTL.
 
 The table gives release 1.2's figures as run release-11 measured them. Run release-12 rebuilt
 the same database from a clean clone: its sign-off record check found all 24 recorded figures
@@ -75,64 +87,20 @@ within 2% of release-11's, and its timing, skew report and cell table are equal.
 | scan chains | every flop but the listed exceptions | 16 chains of 802 or 803 flops, ordered by clock leaf, flushed by `make scan-sim` on the routed netlist | release-11 |
 | DRC, LVS, equivalence, gate simulation, crossings | pass | pass (DRC on 85 of the 425 windows that the command samples) | release-11 |
 
-## Release 1.2
+## Releases
 
-Release 1.2 hands the top-level owner the views of run release-11's routed database: GDS with
+Release 1.2 handed the top-level owner the views of run release-11's routed database: GDS with
 fill, the LEF abstract, Liberty at SS and FF, the power-aware netlist, SPEF, the SDC of both
 modes, the skew schedule report and the hold-buffer area figure (`doc/integration.rst`, Views).
-They are build products, made by `make views` from a clean checkout, and none is committed.
-`make check-views` compared its models and abstract with the block (pass in run release-11).
-Release 1.1 (run release-7) is superseded; it missed the insertion delay and one offset.
-The sign-off command's release verdict (`signoff run --release`) on run release-12's database is
-SIGNOFF PASS. The two rows that stay in `signoff/pending` are the project's own figures, which
-the command does not judge, so that verdict does not cover them (`runs/release-12.rst`).
+`make views` builds them, and none is committed. Release 1.1 (run release-7) is superseded.
 
-## Release 1.3
-
-Release 1.3 is ECO 1 on release 1.2's routed database: an uncorrectable tag word read as a
-set's first read decides nothing and is read once more, and only the second read poisons the
-set, so a transient error on the channel link no longer writes the poison marker over a good
-directory record (interface specification, Read retry; design review RR-3 and E1-1 to E1-10).
-Every first read that is retried counts in RETRY_COUNT at ring address 0x09, and only the
-deciding read sets UE and UE_SET. The status snapshot grows to 53 bits. A retried request
-decides 32 cycles after its first tag word, an exception to the 5-cycle bound, which still
-holds from the deciding read. One retry in a saturated stream of hits leaves the stream at
-0.937 lines a cycle until no request takes an entry for two consecutive cycles
-(`eco1_stream_rate`, listed as a miss).
-
-Release 1.3 is **not yet signed off by one `make signoff` from a clean clone**. The latest run,
-release-21 (`runs/release-21.rst`), is `make signoff` in a clone of commit cf50497 whose build
-folder held release-20's release 1.2 stages; their inputs are unchanged since c58bc66, so make
-remade none of them, and built every stage of the ECO. Release 1.2 signed off again (SIGNOFF
-PASS, its seven own checks passed). The ECO's sign-off met every item of every check, and its
-verdict failed only on the two rows of `signoff/pending` that listed release-20's lvs and clock
-slew misses, which are now removed; lvs and clocks were run again with them removed (see the run
-record). The ECO adds 417 cells of its own logic, 55 of them registers, to release 1.2's
-database with every old cell locked, and every detailed route of the ECO holds the 133 clock
-feeds as fixed wires, wider than the feeds by their rule's extra spacing (`eco/feeds.tcl`). Its
-frozen figures: 481 cells added, 0 removed, 0 moved, 101 resized (threshold swaps and one sizing
-in place) and 4,715 nets routed again; no feed moved, and the clock tree changed only by the
-listed new sinks. Sign-off gives setup +6.3 ps at SS and hold +4.4 ps at FF (release 1.2: +4.8
-and +4.0), a largest clock-pin slew of 55.1 ps at TT (60 allowed), and the skew report 341.0 ps
-of insertion delay at SS (350 allowed) with 47.1 ps of skew. The project's checks on the ECO's
-database passed, but for eco1-stream-rate, which measures the listed miss.
-
-Commit cf50497 made three changes after run release-20 (`runs/release-20.rst`), whose ECO
-sign-off failed routing, drc, goals, lvs and clocks. Its slew step extracted and wrote the
-database in one session, which put every wire in the extractor's order and dropped the router's
-patches; the swaps are now applied in a session without extraction. A new register on a leaf
-whose registers lie far from its buffer (372.9 um in sum) made the router lay that leaf again
-with 2.1 kohm to its farthest registers, 61.3 ps of clock slew at TT; such leaves now take no new
-register. The first ECO route no longer stops on the pin that stopped it in three runs. Runs
-release-13 to release-18 (`runs/release-13.rst`, `runs/release-15.rst`, `runs/release-18.rst`)
-moved feeds, routed new wires at minimum spacing beside them, or missed insertion delay, setup,
-clock slew or the slew limit. Run release-22, `make signoff` from a clean clone of cf50497, had
-not ended when this was written. The open items stand in `signoff/pending`.
-
-Release 1.2 stays as it is: `make` rebuilds its database exactly from the frozen RTL and the
-release's flow, and `make signoff` signs off both releases. The RTL and testbench changes are
-patches in `eco/`, which `make eco1-src` applies to a copy in `build/eco1/src`, and the ECO's
-sign-off configuration is `signoff/lionfish_dcc_eco1.toml`, with the same locked limits.
+Release 1.3 was ECO 1 on release 1.2's routed database: the read retry, with its RTL and
+testbench as patches and its own sign-off configuration. Its scripts, patches and configuration
+stay in `eco/`, outside the build and CI, and they run at commit df39d83, where `make signoff`
+builds release 1.2 and the ECO. Its last run, release-21 (`runs/release-21.rst`), met every
+item of the ECO's sign-off (setup +6.3 ps at SS, hold +4.4 ps at FF, 55.1 ps of clock-pin slew
+at TT), but no single `make signoff` gave it SIGNOFF PASS. Release 2.0 supersedes it, because
+the faults found in release 1.3 change the RTL and the constraints.
 
 ## Documents
 
@@ -154,10 +122,11 @@ read from `$FLOW_HOME/platforms/asap7`.
 
     make ci
 
-runs what CI runs: the unit and smoke tests, `signoff run --only lock,design,bench,mutants,coverage`
-on release 1.2 and on ECO 1's patched RTL and testbench,
-the flow through global placement with its floorplan and scan checks, and `signoff run --early`
-on the placed database. It ends with a count of passed and failed steps.
+runs what CI runs: the unit and smoke tests, `make check-resets` (every reset copy that asserts
+at once reaches only asynchronous clears, in the elaborated RTL), `signoff run --only
+lock,design,bench,mutants,coverage`, the flow through global placement with its floorplan and scan
+checks, `make sram-checks` (the SRAMs' setup and hold times, 55 ps in each mode and corner) and
+`signoff run --early` on the placed database. It ends with a count of passed and failed steps.
 
 `make signoff` builds every stage to GDS and the hand-off views (`make views`), runs the
 sign-off command on `signoff/lionfish_dcc.toml`, then the project's own checks: the floorplan
@@ -165,14 +134,12 @@ script, `make scan-sim` (a shift through all 16 chains of the routed netlist), `
 (no unknown control output after reset, in Icarus), `make check-cells` (instances, SLVT share,
 hold-buffer area), `make skew-report` (the skew schedule report for the top-level owner),
 `make ir-columns` (the sign-off command's static IR drop split by SRAM column) and
-`make check-views` (Liberty arcs and the abstract against the block itself).
-Beside the release's sign-off it builds ECO 1 on that database (`make eco1-views`: the ECO's
-logic, patch, place and route, then the release's timing, hold, fill and view stages, with the
-ECO's slew swaps), runs the sign-off command on
-`signoff/lionfish_dcc_eco1.toml` and the same checks on the ECO's database, with `make
-feed-wires` (the clock feeds' wires against release 1.2's) and `make eco1-stream-rate` (the
-listed stream-rate miss) added, and shows the release's lines when both have ended. It takes
-about five and a half hours on this machine at THREADS=8 (run release-18) and runs outside CI. Its stages are synthesis, floorplan, placement, the
+`make check-views` (Liberty arcs and the abstract against the block itself), with
+`make sram-checks`, `make check-resets`, `make stream-rate` (the listed stream-rate miss) and
+`make bench-deep` (the bench's `parked_pass` run at 48 entries, which needs a bench build of its
+own and is left out of CI for its time).
+Release 1.2's reached the views in 2 hours 51 minutes on this machine at THREADS=8 (run
+release-12), before the sign-off command's run, and it runs outside CI. Its stages are synthesis, floorplan, placement, the
 clock tree (with clock gate copies, the scan chains ordered by clock leaf, and hold repair in
 each mode), routing (with a hold repair on global-route parasitics before the detailed route),
 a timing ECO that swaps cells to SLVT in place, a hold ECO on the routed database (slew
