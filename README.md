@@ -60,19 +60,24 @@ CI fails a synthesis that runs past 20 minutes (`runs/ci-stall.rst`).
 **RTL freeze.** The RTL is frozen. An RTL change needs a reason from a report, a review or a
 failing test, and each change of release 2.0 answers a test that fails on release 1.3's RTL.
 
-The table gives release 1.2's figures as run release-11 measured them. Run release-12 rebuilt
-the same database from a clean clone: its sign-off record check found all 24 recorded figures
-within 2% of release-11's, and its timing, skew report and cell table are equal.
+The functional rows are this commit's bench (run function-r2, `runs/function-r2.rst`). The
+physical rows give release 1.2's figures as run release-11 measured them, on the RTL before
+release 2.0's changes; run release-12 rebuilt that database from a clean clone with all 24
+recorded figures within 2%. Figures that rest on paths into the SRAMs, whose view is typical
+only, are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| line rate, sustained hits | 1.0 a cycle | 1.00 | release-11, bench `workload` |
-| tag-word updates | 1.0 a cycle | 1.00 | release-11, bench `workload` |
-| decision latency | at most 5 cycles | at most 5, checked on every transaction | release-11 (bench, 15 of 15 items) |
+| line rate, sustained hits | 1.0 a cycle | 1.00 | function-r2, bench `workload` |
+| tag-word updates | 1.0 a cycle | 1.00 | function-r2, bench `workload` |
+| line rate, stream of misses | 1.0 a cycle | 0.83 with a 4-cycle DDR5 fill, 0.68 with 12 (missed, `dr1_miss_rate`) | function-r2, bench `dirty_miss` |
+| line rate, writebacks alone | 1.0 a cycle | 0.50 (missed, `wb_rate`) | function-r2, bench `writeback` |
+| line rate, hits after a retry | 1.0 a cycle | 0.937 (missed, `stream_rate`) | function-r2, bench `retry_stream` |
+| decision latency | at most 5 cycles | at most 5 from the deciding tag word, checked on every transaction, except a first snoop that waits for earlier decisions' snoops, checked at cycle 4 + n exactly: 44 such, the largest at 33 cycles (missed, `snoop_latency`); a retried request decides 32 cycles after its first tag word (the specification's retry exception) | function-r2, every bench run |
 | coverage, lines and branches | 90% | pass (sign-off `coverage`, 3 of 3 items) | release-11 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 (sign-off `mutants`), with the snoop order and command hold checks | command-hold (this bench on the frozen RTL) |
-| setup at SS | no violation | +4.8 ps | release-11 |
-| hold at SS and FF | no violation | +4.0 ps at FF | release-11 |
+| setup at SS | no violation | +4.8 ps (estimate, SRAM paths without the check derate) | release-11 |
+| hold at SS and FF | no violation | +4.0 ps at FF (estimate, SRAM paths without the check derate) | release-11 |
 | clk_mem insertion delay | at most 350 ps | 347.7 ps after the tree, 341.5 ps routed, at SS | release-11 (tree of release-7) |
 | clk_mem skew outside offsets | at most 80 ps | 33.3 ps after the tree, 45.2 ps routed, at SS | release-11 (tree of release-7) |
 | scheduled offsets | at most 120 ps, routed within 20 ps of plan | routed: channel commands -102.5/-71.1, SRAMs -72.7/-43.2 and intake +2.7/+3.2 ps against -100/-60, -70/-42 and 0/0 at SS/FF | release-11 |
