@@ -60,10 +60,10 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=dirty_miss,snoop,snoop_order +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=writeback,rsp_stall +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=dirty_miss,snoop,snoop_order,snoop_latency,snoop_wait +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=writeback,rsp_stall,parked_pass +verilator+rand+reset+2 +verilator+seed+3",
       "+test=poison +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=set_conflict +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=set_conflict,reset_victim,reset_recall +verilator+rand+reset+2 +verilator+seed+7",
       "+test=mem_reset +verilator+rand+reset+2 +verilator+seed+8",
       "+test=ring_reset +verilator+rand+reset+2 +verilator+seed+9",
       "+test=random +seed=3 +verilator+rand+reset+2 +verilator+seed+10",

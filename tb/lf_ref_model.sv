@@ -214,6 +214,9 @@ package lf_ref_model;
     longint rsp_cycle = -1;
     bit vic_done = 0;
     longint vic_cycle = -1;
+    longint vic_shown_cycle = -1;
+    bit vic_write_done = 0;
+    longint vic_write_cycle = -1;
     bit wr_done = 0;
     longint wr_cycle = -1;
 
@@ -252,8 +255,9 @@ package lf_ref_model;
     line_t ddr [longint];
     line_t golden [longint];
     bit lost [longint];
-    bit unchecked [longint];
-    bit golden_adopt = 0;
+
+    // latest data of each line that HBM or DDR5 took, which rst_mem_n keeps
+    line_t stored [longint];
 
     logic [5:0] channel = 6'd0;
     bit ue = 0;
@@ -287,6 +291,29 @@ package lf_ref_model;
 
     function void ddr_write(longint key, line_t line);
       ddr[key] = line;
+      stored[key] = line;
+    endfunction
+
+    // Give every line the value that memory holds for it, as after rst_mem_n, which discards
+    // the sockets' copies
+    function void keep_stored();
+      golden.delete();
+      foreach (stored[key]) begin
+        golden[key] = stored[key];
+      end
+    endfunction
+
+    // Forget the stored data of a set's lines, which a scrub discards
+    function void drop_stored(logic [23:0] set);
+      longint keys [$];
+      foreach (stored[key]) begin
+        if (24'(key) == set) begin
+          keys.push_back(key);
+        end
+      end
+      foreach (keys[i]) begin
+        stored.delete(keys[i]);
+      end
     endfunction
 
     function line_t golden_read(longint key);
@@ -425,6 +452,17 @@ package lf_ref_model;
       return victim_ready(t, address, data);
     endfunction
 
+    // A victim with the owner's data is also written to HBM as the victim line, dirty
+    function bit victim_write_wanted(lf_txn t);
+      return t.is_read() && t.decided && !t.poisoned && !t.hit && t.recalled;
+    endfunction
+
+    function bit victim_write_ready(lf_txn t, output word_t word, output line_t data);
+      word = encode_word(make_payload(t.stored.tag, 1'b1, 1'b1, DIR_I, 8'h00));
+      data = t.recall_data;
+      return victim_write_wanted(t) && t.answers_complete();
+    endfunction
+
     // Expected write, once it may leave
     function bit write_ready(lf_txn t, output bit with_line, output word_t word, output line_t data);
       payload_t next;
@@ -531,9 +569,13 @@ package lf_ref_model;
 
     // Apply a write that matched its expectation
     function void apply_write(logic [23:0] set, bit with_line, word_t word, line_t data);
+      payload_t payload;
       hbm_word[int'(set)] = word;
       if (with_line) begin
         hbm_line[int'(set)] = data;
+        if (decode_word(word, payload) != CODE_UNCORRECTABLE && payload.valid) begin
+          stored[line_key(payload.tag, set)] = data;
+        end
       end
     endfunction
 
@@ -541,6 +583,7 @@ package lf_ref_model;
       if (poisoned_sets.exists(int'(set))) begin
         poisoned_sets.delete(int'(set));
       end
+      drop_stored(set);
     endfunction
   endclass
 

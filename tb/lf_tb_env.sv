@@ -10,8 +10,10 @@ package lf_tb_env;
   localparam int PORT_VIC = 2;
   localparam int PORT_WR = 3;
 
-  // cycles from the tag word at ch_rd to the decision at the mesh port
+  // cycle of the decision at the mesh port, from the tag word at ch_rd in cycle 0, with nothing
+  // ahead of it, and the latest cycle allowed
   localparam int DECISION_CYCLES = 4;
+  localparam int DECISION_LIMIT = 5;
 
   // due cycle of a request held until released
   localparam longint HELD = 64'h7FFF_FFFF_FFFF;
@@ -130,8 +132,6 @@ package lf_tb_env;
     longint first_shown;
     longint last_shown;
     logic [7:0] shown;
-    int starts [64];
-    longint first_start [64];
 
     function new(lf_txn t, longint due);
       this.t = t;
@@ -142,10 +142,6 @@ package lf_tb_env;
       first_shown = -1;
       last_shown = -1;
       shown = '0;
-      for (int k = 0; k < 64; k++) begin
-        starts[k] = 0;
-        first_start[k] = -1;
-      end
     endfunction
 
     function bit waiting();
@@ -177,7 +173,6 @@ package lf_tb_env;
     // snoop order on msh_snp
     lf_snoop_decision snoop_open [$];
     lf_snoop_decision snoop_picked = null;
-    lf_snoop_decision snoop_candidates [$];
     bit snoop_expected = 0;
     longint snoop_expected_cycle = -1;
     string snoop_expected_why = "";
@@ -198,8 +193,10 @@ package lf_tb_env;
     longint snoops = 0;
     longint completed = 0;
     longint latency_checked = 0;
-    longint latency_excused = 0;
+    longint latency_stalled = 0;
     longint latency_worst = 0;
+    longint latency_behind = 0;
+    longint latency_excepted = 0;
     longint stale_dropped = 0;
     longint poisoned = 0;
     longint hits = 0;
@@ -228,7 +225,6 @@ package lf_tb_env;
     longint snoop_waited = 0;
     longint snoop_wait_worst = 0;
     int snoop_waiting_most = 0;
-    int snoop_starts_most = 0;
     bit entry_used [64];
 
     function new(lf_model model);
@@ -494,51 +490,76 @@ package lf_tb_env;
       obligations.push_back(o);
     endfunction
 
-    function bit obligation_met(lf_obligation o, output longint when);
+    function longint obligation_cycle(lf_obligation o);
       case (o.port)
-        PORT_RSP: when = o.t.rsp_done ? o.t.rsp_cycle : -1;
-        PORT_SNP: when = o.t.first_snoop_cycle;
-        PORT_VIC: when = o.t.vic_done ? o.t.vic_cycle : -1;
-        default: when = o.t.wr_done ? o.t.wr_cycle : -1;
+        PORT_RSP: return o.t.rsp_done ? o.t.rsp_cycle : -1;
+        PORT_SNP: return o.t.first_snoop_cycle;
+        PORT_VIC: return o.t.vic_done ? o.t.vic_cycle : -1;
+        default: return o.t.wr_done ? o.t.wr_cycle : -1;
       endcase
-      return when >= 0 && when <= o.start + DECISION_CYCLES;
     endfunction
 
-    // Check the decision latency once its cycle has passed.
+    function string port_text(int port);
+      case (port)
+        PORT_RSP: return "response at msh_rsp";
+        PORT_SNP: return "first snoop at msh_snp";
+        PORT_VIC: return "victim at msh_vic";
+        default: return "tag-word write at ch_cmd";
+      endcase
+    endfunction
+
+    // Check the decision latency of every output due by now.
     // An output is ahead of the checked one when its cause came no later than the checked tag
     // word: its own tag word at ch_rd, the last snoop answer that released it, its WB request,
-    // its WB_DATA or its WB_FILL. A checked output must be at its port in cycle 4 when the port
-    // was ready in every cycle from 0 to 4 (for ch_cmd, five write credits held throughout) and
-    // the port did not carry an output ahead of it in cycle 4.
+    // its WB_DATA or its WB_FILL. With the port ready in every cycle from 0 on (for ch_cmd, five
+    // write credits held throughout), a checked output must be at its port in cycle 4, or else in
+    // the first later cycle in which the port carries no output ahead of it. Only a first snoop
+    // may come later than the 5 cycles of the requirement, in cycle 4 + n, where n counts the
+    // snoops of earlier decisions at msh_snp from cycle 4 on, and n is at most 8 for each other
+    // entry.
     function void check_latency();
       lf_obligation o;
       longint when;
-      string port_name;
-      while (obligations.size() > 0 && obligations[0].start + DECISION_CYCLES <= cycle) begin
-        o = obligations.pop_front();
-        if (obligation_met(o, when)) begin
+      longint cycles;
+      for (int i = 0; i < obligations.size(); i++) begin
+        o = obligations[i];
+        if (o.start + DECISION_CYCLES > cycle) begin
+          continue;
+        end
+        when = obligation_cycle(o);
+        if (when >= 0) begin
+          cycles = when - o.start;
           latency_checked++;
-          if (when - o.start > latency_worst) begin
-            latency_worst = when - o.start;
+          if (cycles > latency_worst) begin
+            latency_worst = cycles;
+          end
+          if (cycles > DECISION_CYCLES) begin
+            latency_behind++;
+          end
+          if (cycles > DECISION_LIMIT && o.port != PORT_SNP) begin
+            fail($sformatf("%s of %s in cycle %0d, %0d cycles after its tag word, more than %0d, behind earlier outputs",
+                           port_text(o.port), o.t.name(), when, cycles, DECISION_LIMIT));
+          end else if (cycles > DECISION_LIMIT) begin
+            latency_excepted++;
+            if (cycles - DECISION_CYCLES > 8 * (entries_seen - 1)) begin
+              fail($sformatf("%s of %s in cycle %0d, %0d cycles after its tag word, behind more than 8 snoops of each of the %0d other entries used",
+                             port_text(o.port), o.t.name(), when, cycles, entries_seen - 1));
+            end
           end
           if (o.t.retried && (o.port == PORT_RSP || o.port == PORT_SNP)) begin
             note_retry_latency(when - o.t.first_beat_cycle);
           end
         end else if (unready_last[o.port] >= o.start) begin
-          latency_excused++;
+          latency_stalled++;
         end else if (carried[o.port] && carried_cause[o.port] <= o.start) begin
-          latency_excused++;
+          continue;
         end else begin
-          case (o.port)
-            PORT_RSP: port_name = "response at msh_rsp";
-            PORT_SNP: port_name = "first snoop at msh_snp";
-            PORT_VIC: port_name = "victim at msh_vic";
-            default: port_name = "tag-word write at ch_cmd";
-          endcase
           fail($sformatf("%s of %s (tag word at ch_rd in cycle %0d) not there in cycle %0d with the port ready and nothing ahead%s",
-                         port_name, o.t.name(), o.start, o.start + DECISION_CYCLES,
+                         port_text(o.port), o.t.name(), o.start, cycle,
                          carried[o.port] ? $sformatf(" (the port carried an output caused in cycle %0d)", carried_cause[o.port]) : ""));
         end
+        obligations.delete(i);
+        i--;
       end
     endfunction
 
@@ -644,9 +665,10 @@ package lf_tb_env;
       end
     endfunction
 
-    // Check the start of every decision with snoops at msh_snp, once a cycle. The next decision
-    // is picked in the cycle in which the last snoop of the one before is first at the port, and
-    // its first snoop must follow in the cycle after that snoop is taken.
+    // Check the start of every decision with snoops at msh_snp, once a cycle. Decisions start in
+    // the order of their tag words. The next one is picked in the cycle in which the last snoop
+    // of the one before is first at the port, and its first snoop must follow in the cycle after
+    // that snoop is taken.
     function void on_snoop_port(bit valid, logic [79:0] snoop, bit ready);
       lf_snoop_decision shown_decision;
       lf_txn t;
@@ -715,7 +737,6 @@ package lf_tb_env;
       decision.at_once = 1;
       snoop_at_once++;
       snoop_picked = decision;
-      snoop_candidates.delete();
       snoop_expected = 1;
 
       // Wait for a snoop that the port still holds in cycle 4
@@ -731,80 +752,58 @@ package lf_tb_env;
       end
     endfunction
 
-    // Pick the decision whose cycle 4 is the next cycle, or else one of those that wait
+    // Pick the decision with the earliest tag word among those whose cycle 4 has passed or is
+    // the next cycle
     function void pick_next(lf_snoop_decision finished);
-      string entries;
+      lf_snoop_decision next;
+      int count;
+      next = null;
+      count = 0;
       foreach (snoop_open[i]) begin
-        if (snoop_open[i].due == cycle + 1 && !snoop_open[i].sending) begin
-          snoop_open[i].sending = 1;
-          snoop_next_cycle++;
-          snoop_picked = snoop_open[i];
-          snoop_candidates.delete();
-          snoop_expected = 1;
-          snoop_expected_cycle = -1;
-          snoop_expected_why = $sformatf("%s, picked for its cycle 4 in cycle %0d, when the last snoop of %s was first at the port, in the cycle after that snoop was taken",
-                                         snoop_open[i].t.name(), cycle + 1, finished.t.name());
-          return;
+        if (!snoop_open[i].sending && snoop_open[i].first_shown < 0 && snoop_open[i].due <= cycle + 1) begin
+          count++;
+          if (next == null || snoop_open[i].due < next.due) begin
+            next = snoop_open[i];
+          end
         end
       end
-
-      snoop_picked = null;
-      snoop_candidates.delete();
-      entries = "";
-      foreach (snoop_open[i]) begin
-        if (snoop_open[i].waiting()) begin
-          snoop_candidates.push_back(snoop_open[i]);
-          entries = {entries, $sformatf(" %0d", snoop_open[i].t.entry)};
-        end
-      end
-      if (snoop_candidates.size() == 0) begin
+      snoop_picked = next;
+      if (next == null) begin
         snoop_expected = 0;
         return;
       end
-      if (snoop_candidates.size() > snoop_waiting_most) begin
-        snoop_waiting_most = snoop_candidates.size();
+      if (count > snoop_waiting_most) begin
+        snoop_waiting_most = count;
+      end
+      next.sending = 1;
+      if (next.due == cycle + 1) begin
+        snoop_next_cycle++;
       end
       snoop_expected = 1;
       snoop_expected_cycle = -1;
-      snoop_expected_why = $sformatf("one of the %0d decisions that wait in cycle %0d (entries%s), when the last snoop of %s was first at the port, in the cycle after that snoop was taken",
-                                     snoop_candidates.size(), cycle, entries, finished.t.name());
+      snoop_expected_why = $sformatf("%s (tag word at ch_rd in cycle %0d, the earliest of %0d decisions due), picked in cycle %0d, when the last snoop of %s was first at the port, in the cycle after that snoop was taken",
+                                     next.t.name(), next.t.beat_cycle, count, cycle, finished.t.name());
     endfunction
 
     // Match a first snoop with the decision that is expected to start
     function void check_first_snoop(lf_snoop_decision decision);
-      bit expected;
       decision.first_shown = cycle;
-      expected = 0;
-      if (snoop_expected && snoop_expected_cycle == cycle) begin
-        expected = decision == snoop_picked;
-        foreach (snoop_candidates[i]) begin
-          expected |= decision == snoop_candidates[i];
-        end
-      end
       if (cycle < decision.due) begin
         fail($sformatf("first snoop of %s at msh_snp in cycle %0d, ahead of its cycle 4 (tag word at ch_rd in cycle %0d)",
                        decision.t.name(), cycle, decision.t.beat_cycle));
         drop_expected();
-      end else if (!expected) begin
+      end else if (!(snoop_expected && snoop_expected_cycle == cycle && decision == snoop_picked)) begin
         fail($sformatf("first snoop of %s at msh_snp in cycle %0d (tag word at ch_rd in cycle %0d), %s",
                        decision.t.name(), cycle, decision.t.beat_cycle, expected_text()));
         drop_expected();
       end
       snoop_expected = 0;
       snoop_picked = null;
-      snoop_candidates.delete();
       decision.sending = 1;
-
-      // Count a waiting decision's start against every other waiting decision
       if (decision.waits) begin
         snoop_waited++;
         if (cycle - decision.due > snoop_wait_worst) begin
           snoop_wait_worst = cycle - decision.due;
-        end
-        foreach (snoop_open[i]) begin
-          if (snoop_open[i].waiting() && snoop_open[i].due <= cycle && snoop_open[i].t.entry != decision.t.entry) begin
-            count_start(snoop_open[i], decision.t);
-          end
         end
       end
     endfunction
@@ -828,7 +827,6 @@ package lf_tb_env;
       end
       snoop_expected = 0;
       snoop_picked = null;
-      snoop_candidates.delete();
     endfunction
 
     function string port_snoop_text(bit valid, logic [79:0] snoop);
@@ -836,20 +834,6 @@ package lf_tb_env;
         return "the port is empty";
       end
       return $sformatf("the port holds a snoop to socket %0d for entry %0d", int'(snoop[4:2]), int'(snoop[10:5]));
-    endfunction
-
-    function void count_start(lf_snoop_decision decision, lf_txn t);
-      decision.starts[t.entry]++;
-      if (decision.starts[t.entry] == 1) begin
-        decision.first_start[t.entry] = cycle;
-      end
-      if (decision.starts[t.entry] > snoop_starts_most) begin
-        snoop_starts_most = decision.starts[t.entry];
-      end
-      if (decision.starts[t.entry] == 2) begin
-        fail($sformatf("snoops of %s wait from cycle %0d (tag word at ch_rd in cycle %0d), and entry %0d starts the snoops of a second waiting decision meanwhile (%s, after one in cycle %0d)",
-                       decision.t.name(), decision.due, decision.t.beat_cycle, t.entry, t.name(), decision.first_start[t.entry]));
-      end
     endfunction
 
     function int lowest_socket(logic [7:0] sockets);
@@ -944,6 +928,19 @@ package lf_tb_env;
         end
       endcase
       try_complete(t);
+    endfunction
+
+    // Victim first at msh_vic: the line write of a recalled victim must have left by now
+    function void on_victim_shown(addr_t address);
+      lf_txn t;
+      t = active(address[29:6]);
+      if (t == null || !t.decided) begin
+        return;
+      end
+      t.vic_shown_cycle = cycle;
+      if (model.victim_write_wanted(t) && !t.vic_write_done) begin
+        fail($sformatf("victim %012h of %s at msh_vic before the line write of its recalled data", address, t.name()));
+      end
     endfunction
 
     // msh_vic transfer
@@ -1043,6 +1040,24 @@ package lf_tb_env;
         fail($sformatf("second write of tag word %016h for %s", word, t.name()));
         return;
       end
+
+      // Expect the line write of a recalled victim ahead of the fill write
+      if (t.op != OP_SCRUB && model.victim_write_wanted(t) && !t.vic_write_done) begin
+        if (!model.victim_write_ready(t, expected_word, expected_data)) begin
+          fail($sformatf("write of tag word %016h for %s before its recalled victim's answers are in", word, t.name()));
+          return;
+        end
+        if (!with_line || word != expected_word || data != expected_data) begin
+          fail($sformatf("write for %s has line %0d and tag word %016h, expected the recalled victim's line write with %016h%s",
+                         t.name(), with_line, word, expected_word, with_line && data != expected_data ? ", and other data" : ""));
+        end
+        model.apply_write(set, 1'b1, expected_word, expected_data);
+        t.vic_write_done = 1;
+        t.vic_write_cycle = cycle;
+        carry(PORT_WR, t.last_answer_cycle);
+        try_complete(t);
+        return;
+      end
       if (!model.write_ready(t, expected_line, expected_word, expected_data)) begin
         fail($sformatf("write of tag word %016h for %s not expected now (drop %0d poison %0d fill %0d wb data %0d)",
                        word, t.name(), t.drop, t.poisoned, t.fill_done, t.wb_data_done));
@@ -1051,6 +1066,11 @@ package lf_tb_env;
       if (with_line != expected_line) begin
         fail($sformatf("write for %s has ch_cmd_wr_line %0d, expected %0d", t.name(), with_line,
                        expected_line));
+      end
+
+      // A fill write leaves only after msh_vic has accepted the miss's victim
+      if (t.is_read() && !t.hit && !t.poisoned && model.victim_wanted(t) && !(t.vic_done && t.vic_cycle < cycle)) begin
+        fail($sformatf("fill write for %s before msh_vic accepted its victim", t.name()));
       end
       if (word != expected_word) begin
         fail($sformatf("write for %s has tag word %016h, expected %016h", t.name(), word, expected_word));
@@ -1099,6 +1119,9 @@ package lf_tb_env;
           return;
         end
         if (model.write_wanted(t) && !t.wr_done) begin
+          return;
+        end
+        if (model.victim_write_wanted(t) && !t.vic_write_done) begin
           return;
         end
         if (t.op == OP_WB && !(t.wb_data_done && t.rsp_done)) begin
@@ -1179,7 +1202,6 @@ package lf_tb_env;
       obligations.delete();
       snoop_open.delete();
       snoop_picked = null;
-      snoop_candidates.delete();
       snoop_expected = 0;
       snoop_current = null;
       open_count = 0;
@@ -1635,11 +1657,7 @@ package lf_tb_env;
     // Compare what a socket receives with the line's current value
     function void check_golden(int socket, longint key, line_t data, string what);
       data_checked++;
-      if (model.lost.exists(key) || model.unchecked.exists(key)) begin
-        return;
-      end
-      if (model.golden_adopt && !model.golden.exists(key)) begin
-        model.golden[key] = data;
+      if (model.lost.exists(key)) begin
         return;
       end
       if (data != model.golden_read(key)) begin

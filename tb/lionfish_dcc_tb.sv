@@ -612,6 +612,9 @@ module lionfish_dcc_tb;
       mesh.on_response(int'(o.rsp_status), int'(o.rsp_socket), o.rsp_txn, int'(o.rsp_entry), o.rsp_data);
     end
     sb.port_ready(PORT_VIC, drive_now.vic_ready);
+    if (o.vic_valid && !(out_last.vic_valid && !ready_last_vic)) begin
+      sb.on_victim_shown(o.vic_addr);
+    end
     if (o.vic_valid && drive_now.vic_ready) begin
       sb.on_victim(o.vic_addr, o.vic_data);
       mesh.on_victim(o.vic_addr, o.vic_data);
@@ -796,8 +799,11 @@ module lionfish_dcc_tb;
              sb.snoops);
     $display("summary: %0d hits, %0d misses, %0d poisoned, %0d corrected, %0d stale WB dropped, %0d recalls with data",
              sb.hits, sb.misses, sb.poisoned, sb.corrected, sb.stale_dropped, sb.recalls_with_data);
-    $display("summary: latency checked on %0d outputs, worst %0d cycles, %0d excused; %0d data deliveries checked; %0d entries used",
-             sb.latency_checked, sb.latency_worst, sb.latency_excused, mesh.data_checked, sb.entries_seen);
+    $display("summary: latency checked on %0d outputs, worst %0d cycles, %0d after cycle %0d behind earlier outputs, %0d first snoops after cycle %0d behind earlier decisions' snoops, %0d with the port stalled; %0d data deliveries checked; %0d entries used",
+             sb.latency_checked, sb.latency_worst, sb.latency_behind, DECISION_CYCLES, sb.latency_excepted, DECISION_LIMIT,
+             sb.latency_stalled, mesh.data_checked, sb.entries_seen);
+    $display("FIGURE decision_latency %0d", sb.latency_worst);
+    $display("FIGURE decision_latency_exceptions %0d", sb.latency_excepted);
     $display("summary: command fields checked in %0d idle slot cycles, %0d read and %0d write at 0 after rst_mem_n, %0d resets loaded ch_cmd_wr_data without a command",
              hold_idle_cycles, rd_zero_cycles, wr_zero_cycles, reset_data_changes);
     if (rd_zero_cycles == 0 || wr_zero_cycles == 0) begin
@@ -811,9 +817,9 @@ module lionfish_dcc_tb;
       $display("summary: %0d answers from sockets that were not snooped, dropped", mesh.spurious_sent);
     end
     if (sb.snoop_decisions > 0) begin
-      $display("summary: %0d decisions with snoops, %0d started at once (%0d behind a held snoop), %0d picked for their cycle 4, %0d waited, longest wait %0d cycles, at most %0d waiting together, at most %0d starts of one other entry during a wait",
+      $display("summary: %0d decisions with snoops, %0d started at once (%0d behind a held snoop), %0d picked for their cycle 4, %0d waited, longest wait %0d cycles, at most %0d due together",
                sb.snoop_decisions, sb.snoop_at_once, sb.snoop_behind_port, sb.snoop_next_cycle, sb.snoop_waited,
-               sb.snoop_wait_worst, sb.snoop_waiting_most, sb.snoop_starts_most);
+               sb.snoop_wait_worst, sb.snoop_waiting_most);
     end
     if (sb.retries > 0) begin
       $display("summary: %0d retries (%0d served, %0d poisoned), %0d transient and %0d persistent link errors drawn",
@@ -877,17 +883,47 @@ module lionfish_dcc_tb;
     end
   endfunction
 
+  // Check that each line reads the data that memory last took for it: from HBM where its tag
+  // word marks it present, else from DDR5. Poisoned sets hold no line.
+  function automatic void check_stored(string when);
+    payload_t payload;
+    logic [23:0] set;
+    bit present;
+    foreach (model.stored[key]) begin
+      set = key[23:0];
+      if (model.set_poisoned(set) || decode_word(chan.word_of(set), payload) == CODE_UNCORRECTABLE
+          || payload.state == 2'(DIR_POISONED)) begin
+        continue;
+      end
+      present = payload.valid && payload.tag == key[39:24];
+      if (present && chan.line_of(set) != model.stored[key]) begin
+        sb.fail($sformatf("%s HBM marks line %010h present (%s) with older data than memory last took for it",
+                          when, key, payload.dirty ? "dirty" : "clean"));
+      end else if (!present && model.ddr_read(key) != model.stored[key]) begin
+        sb.fail($sformatf("%s line %010h is not in HBM, and DDR5 holds older data than memory last took for it",
+                          when, key));
+      end
+    end
+  endfunction
+
   // Load a line into a set as if an earlier run had left it
   function automatic void preload(logic [23:0] set, logic [15:0] tag, bit dirty, int state,
                                   logic [7:0] vector, line_t line);
     word_t word;
     longint key;
+    payload_t previous;
+
+    // Drop the data of a dirty line that the set held, which the new line replaces unseen
+    if (decode_word(chan.word_of(set), previous) != CODE_UNCORRECTABLE && previous.valid && previous.dirty) begin
+      model.stored.delete(line_key(previous.tag, set));
+    end
     word = encode_word(make_payload(tag, 1'b1, dirty, state, vector));
     chan.preload(set, word, line);
     model.hbm_word[int'(set)] = word;
     model.hbm_line[int'(set)] = line;
     key = line_key(tag, set);
     model.golden[key] = line;
+    model.stored[key] = line;
     if (!dirty) begin
       model.ddr_write(key, line);
     end
@@ -901,24 +937,13 @@ module lionfish_dcc_tb;
   endfunction
 
   // Restart the bench's view after rst_mem_n. The sockets discard their copies of this
-  // channel's lines, as the specification requires, and since a reset in mid-traffic leaves HBM
-  // and DDR5 as they happened to be, each line's value is taken from its first delivery after it.
+  // channel's lines, as the specification requires, and every line keeps the data that HBM or
+  // DDR5 last took for it.
   function automatic void resync_after_reset();
-    payload_t payload;
     model.hbm_word = chan.store_word;
     model.hbm_line = chan.store_line;
-    model.golden.delete();
-    model.lost.delete();
-    model.golden_adopt = 1;
-
-    // Stop comparing the data of a line that HBM marks clean while DDR5 holds other data, which
-    // a reset between a victim and the next tag-word write can leave. It has no single value.
-    foreach (chan.store_word[set]) begin
-      if (decode_word(chan.store_word[set], payload) != CODE_UNCORRECTABLE && payload.valid && !payload.dirty
-          && chan.line_of(24'(set)) != model.ddr_read(line_key(payload.tag, 24'(set)))) begin
-        model.unchecked[line_key(payload.tag, 24'(set))] = 1;
-      end
-    end
+    check_stored("after rst_mem_n");
+    model.keep_stored();
     model.clear_status();
     for (int s = 0; s < 8; s++) begin
       mesh.sockets[s].state.delete();
@@ -1058,8 +1083,9 @@ module lionfish_dcc_tb;
     void'(rate_at_least("update rate", sb.writes - writes_start, window, 0.995 - real'(slack) / real'(window)));
     stream_on = 0;
     drain("workload", 2000);
-    if (sb.latency_excused != 0) begin
-      sb.fail($sformatf("%0d decision latencies excused in a run with the mesh always ready", sb.latency_excused));
+    if (sb.latency_stalled != 0 || sb.latency_behind != 0) begin
+      sb.fail($sformatf("%0d decision latencies with the port stalled and %0d after cycle %0d in a run with the mesh always ready",
+                        sb.latency_stalled, sb.latency_behind, DECISION_CYCLES));
     end
     $display("FIGURE cycles %0d", cycle);
   endtask
@@ -1272,7 +1298,7 @@ module lionfish_dcc_tb;
   // snoop: ownership reads, recalls, same-line races and a full tracker
   task automatic run_snoop();
     longint key;
-    longint excused_start;
+    longint late_start;
     longint checked_start;
     logic [23:0] set;
     longint blocked_start;
@@ -1292,7 +1318,7 @@ module lionfish_dcc_tb;
     mesh.answer_delay_max = 80;
     mesh.request(3, OP_RD_X, key);
     tick(3);
-    excused_start = sb.latency_excused;
+    late_start = sb.latency_stalled + sb.latency_behind;
     checked_start = sb.latency_checked;
     stream_op = OP_RD_S;
     stream_next = 0;
@@ -1300,9 +1326,9 @@ module lionfish_dcc_tb;
     tick(60);
     stream_on = 0;
     drain("ownership read behind acknowledgements", 1000);
-    $display("cycle %0d: %0d hits checked behind the ownership read, %0d excused", cycle,
-             sb.latency_checked - checked_start, sb.latency_excused - excused_start);
-    if (sb.latency_excused != excused_start || sb.latency_checked - checked_start < 60) begin
+    $display("cycle %0d: %0d hits checked behind the ownership read, %0d stalled or late", cycle,
+             sb.latency_checked - checked_start, sb.latency_stalled + sb.latency_behind - late_start);
+    if (sb.latency_stalled + sb.latency_behind != late_start || sb.latency_checked - checked_start < 60) begin
       sb.fail("hits behind an ownership read were not all checked at the decision latency");
     end
     mesh.answer_delay_min = 1;
@@ -1490,6 +1516,21 @@ module lionfish_dcc_tb;
     order_traffic(2000, 2);
     mesh.req_gap_percent = 0;
     drain("snoop order with gaps", 3000);
+
+    // Send pairs whose second tag word follows the first by as many cycles as the first decision
+    // has snoops, so that the second is picked for its cycle 4 with nothing waiting
+    mesh.snp_ready_percent = 100;
+    mesh.answer_delay_max = 1;
+    for (int k = 0; k < 24; k++) begin
+      int count;
+      count = 1 + k % 4;
+      preload(order_set, 16'h0e00, rng.chance(50), DIR_S, 8'((1 << count) - 1) << 1, rng.line());
+      preload(order_set + 1, 16'h0e00, rng.chance(50), DIR_R, socket_bit(7), rng.line());
+      mesh.request(0, OP_RD_X, line_key(16'h0e00, order_set), cycle + 2);
+      mesh.request(6, OP_RD_S, line_key(16'h0e00, order_set + 1), cycle + 2 + count);
+      order_set += 2;
+      drain("pair of decisions, the second picked for its cycle 4", 500);
+    end
     at_once = sb.snoop_at_once - at_once_start;
     behind = sb.snoop_behind_port - behind_start;
     next_cycle = sb.snoop_next_cycle - next_cycle_start;
@@ -3209,6 +3250,434 @@ module lionfish_dcc_tb;
     check_status("after both resets during a retry");
   endtask
 
+  // Check that a decision's first snoop came at most 5 cycles after its tag word
+  function automatic void snoop_within_limit(lf_txn t, string what);
+    if (t == null || t.first_snoop_cycle < 0) begin
+      sb.fail($sformatf("%s: no snoop sent", what));
+    end else if (t.first_snoop_cycle - t.beat_cycle > DECISION_LIMIT) begin
+      sb.fail($sformatf("%s: first snoop of %s at msh_snp in cycle %0d, %0d cycles after its tag word (cycle %0d), more than %0d",
+                        what, t.name(), t.first_snoop_cycle, t.first_snoop_cycle - t.beat_cycle, t.beat_cycle,
+                        DECISION_LIMIT));
+    end
+  endfunction
+
+  // snoop_latency: three tag words in consecutive cycles, the first decision with two SNP_INV
+  // and the other two with one SNP_RECALL each, msh_snp always ready
+  task automatic run_snoop_latency();
+    logic [23:0] set;
+    longint handles [3];
+    lf_txn t [3];
+    string names [3] = '{"RD_X of a line shared by sockets 1 and 2", "RD_S of a line owned by socket 4",
+                         "RD_S of a line owned by socket 6"};
+    for (int round = 0; round < 4; round++) begin
+      set = 24'h110000 + 24'(4 * round);
+      preload(set, 16'h1401, rng.chance(50), DIR_S, 8'b0000_0110, rng.line());
+      preload(set + 1, 16'h1402, rng.chance(50), DIR_R, socket_bit(4), rng.line());
+      preload(set + 2, 16'h1403, rng.chance(50), DIR_R, socket_bit(6), rng.line());
+      if (round % 2 == 1) begin
+        mesh.modify(4, line_key(16'h1402, set + 1), rng.next());
+        mesh.modify(6, line_key(16'h1403, set + 2), rng.next());
+      end
+      handles[0] = send(0, OP_RD_X, line_key(16'h1401, set));
+      handles[1] = send(3, OP_RD_S, line_key(16'h1402, set + 1));
+      handles[2] = send(5, OP_RD_S, line_key(16'h1403, set + 2));
+      drain($sformatf("three decisions with snoops, round %0d", round + 1), 500);
+      for (int k = 0; k < 3; k++) begin
+        t[k] = txn_of(handles[k]);
+      end
+      if (t[0] == null || t[1] == null || t[2] == null || t[1].beat_cycle != t[0].beat_cycle + 1
+          || t[2].beat_cycle != t[0].beat_cycle + 2) begin
+        sb.fail("bench error: the three tag words did not come in consecutive cycles");
+        continue;
+      end
+      $display("cycle %0d: tag words in cycles %0d to %0d, first snoops %0d, %0d and %0d cycles after them", cycle,
+               t[0].beat_cycle, t[2].beat_cycle, t[0].first_snoop_cycle - t[0].beat_cycle,
+               t[1].first_snoop_cycle - t[1].beat_cycle, t[2].first_snoop_cycle - t[2].beat_cycle);
+      for (int k = 0; k < 3; k++) begin
+        snoop_within_limit(t[k], names[k]);
+      end
+    end
+  endtask
+
+  // snoop_wait: a stream of ownership reads, one every second cycle, each with two SNP_INV, so
+  // that msh_snp is busy in every cycle, and a RD_S that recalls a line whose tag word comes
+  // between two of the stream's. Its snoop follows the second snoop of the decision before it,
+  // in its cycle 5, and must not wait for the stream to end.
+  task automatic run_snoop_wait();
+    longint first;
+    longint handle;
+    longint key;
+    logic [23:0] set;
+    longint stream_handles [$];
+    lf_txn t;
+    lf_txn before_it;
+    lf_txn after_it;
+    int count;
+    int requester;
+    bit reported;
+    count = 300;
+    mesh.answer_delay_min = 1;
+    mesh.answer_delay_max = 1;
+    first = cycle + 4;
+    for (int k = 0; k < count; k++) begin
+      set = 24'h120000 + 24'(k);
+      preload(set, 16'h1501, rng.chance(50), DIR_S, 8'b0000_0110, rng.line());
+      requester = rng.below(6);
+      requester = requester == 0 ? 0 : requester + 2;
+      stream_handles.push_back(send(requester, OP_RD_X, line_key(16'h1501, set), first + 2 * k));
+      if (k == 20) begin
+        set = 24'h121000;
+        key = line_key(16'h1502, set);
+        preload(set, 16'h1502, 0, DIR_R, socket_bit(4), rng.line());
+        mesh.modify(4, key, rng.next());
+        handle = send(3, OP_RD_S, key, first + 2 * k + 1);
+      end
+    end
+
+    // Watch the recall while the stream runs
+    reported = 0;
+    t = null;
+    while (cycle < first + 2 * count) begin
+      tick();
+      t = txn_of(handle);
+      if (!reported && t != null && t.beat_done && t.first_snoop_cycle < 0
+          && cycle - t.beat_cycle > DECISION_LIMIT) begin
+        sb.fail($sformatf("SNP_RECALL of %s not at msh_snp within %0d cycles of its tag word (cycle %0d) while the stream runs",
+                          t.name(), DECISION_LIMIT, t.beat_cycle));
+        reported = 1;
+      end
+    end
+    if (t != null && t.beat_done) begin
+      if (t.first_snoop_cycle >= 0) begin
+        $display("cycle %0d: SNP_RECALL of %s at msh_snp %0d cycles after its tag word", cycle, t.name(),
+                 t.first_snoop_cycle - t.beat_cycle);
+      end else begin
+        $display("cycle %0d: SNP_RECALL of %s still waits %0d cycles after its tag word, as the stream ends", cycle,
+                 t.name(), cycle - t.beat_cycle);
+      end
+    end
+    drain("ownership reads around a recall", 1000);
+    t = txn_of(handle);
+    before_it = txn_of(stream_handles[20]);
+    after_it = txn_of(stream_handles[21]);
+    if (t == null || before_it == null || after_it == null || t.beat_cycle <= before_it.beat_cycle
+        || t.beat_cycle >= after_it.beat_cycle) begin
+      sb.fail("bench error: the tag word of the recall did not come between two of the stream's");
+    end else begin
+      snoop_within_limit(t, "recall between the stream's decisions");
+    end
+  endtask
+
+  // The last input that a request waits for, and its last output
+  function automatic longint last_input(lf_txn t);
+    longint when;
+    when = t.beat_cycle;
+    when = t.last_answer_cycle > when ? t.last_answer_cycle : when;
+    when = t.wb_data_cycle > when ? t.wb_data_cycle : when;
+    when = t.fill_cycle > when ? t.fill_cycle : when;
+    return when;
+  endfunction
+
+  function automatic longint last_output(lf_txn t);
+    longint when;
+    when = t.rsp_cycle;
+    when = t.wr_cycle > when ? t.wr_cycle : when;
+    when = t.vic_cycle > when ? t.vic_cycle : when;
+    when = t.vic_write_cycle > when ? t.vic_write_cycle : when;
+    return when;
+  endfunction
+
+  // Requests whose last output is timed from their last input
+  longint timed_handles [$];
+  string timed_names [$];
+  bit timed_late [$];
+  longint timed_worst = 0;
+
+  function automatic void time_request(longint handle, string what);
+    timed_handles.push_back(handle);
+    timed_names.push_back(what);
+    timed_late.push_back(0);
+  endfunction
+
+  // Tick while checking that no timed request waits longer than the bound after an input
+  task automatic tick_timed(int count, int bound);
+    lf_txn t;
+    longint input_cycle;
+    repeat (count) begin
+      tick();
+      foreach (timed_handles[i]) begin
+        t = txn_of(timed_handles[i]);
+        if (t == null || t.complete || timed_late[i] || !t.beat_done) begin
+          continue;
+        end
+        input_cycle = last_input(t);
+        if (cycle - input_cycle > bound) begin
+          sb.fail($sformatf("%s (%s) not complete %0d cycles after its last input in cycle %0d", timed_names[i], t.name(),
+                            bound, input_cycle));
+          timed_late[i] = 1;
+        end
+      end
+    end
+  endtask
+
+  // Check the wait of each timed request from its last input to its last output, and forget them
+  function automatic void report_timed(int bound);
+    lf_txn t;
+    longint wait_cycles;
+    foreach (timed_handles[i]) begin
+      t = txn_of(timed_handles[i]);
+      if (t == null || !t.complete) begin
+        continue;
+      end
+      wait_cycles = last_output(t) - last_input(t);
+      $display("cycle %0d: %s complete %0d cycles after it was accepted, its last output %0d cycles after its last input",
+               cycle, timed_names[i], t.complete_cycle - t.accept_cycle, wait_cycles);
+      if (wait_cycles > timed_worst) begin
+        timed_worst = wait_cycles;
+      end
+      if (wait_cycles > bound && !timed_late[i]) begin
+        sb.fail($sformatf("%s (%s): last output %0d cycles after its last input, more than %0d", timed_names[i], t.name(),
+                          wait_cycles, bound));
+      end
+    end
+    timed_handles.delete();
+    timed_names.delete();
+    timed_late.delete();
+  endfunction
+
+  // Count the tracker entries with more misses than it holds, each waiting for a late fill
+  task automatic count_entries(output int depth);
+    logic [23:0] set;
+    mesh.fill_latency_min = 100;
+    mesh.fill_latency_max = 100;
+    for (int i = 0; i < 64; i++) begin
+      set = 24'h134000 + 24'(i);
+      preload(set, 16'h1610, 0, DIR_I, 8'h00, rng.line());
+      mesh.request(rng.below(8), OP_RD_S, line_key(16'h1611, set));
+    end
+    drain("tracker full of misses", 3000);
+    depth = int'(sb.entries_seen);
+  endtask
+
+  // A parked action gets its pass within PARKED_CHOICE_CYCLES x (2 x TRACKER_DEPTH - 1) cycles
+  // of becoming ready, and within PARKED_CHOICE_CYCLES when it waits alone. An input on msh_wb or
+  // ch_rd makes an action ready two cycles later, and the output is at its port two cycles after
+  // the pass.
+  localparam int PARKED_CHOICE_CYCLES = 28;
+  localparam int PARKED_PIPELINE = 4;
+
+  // parked_pass: streams that keep a beat at ch_rd in every cycle, and every 97 cycles a request
+  // that needs a parked pass to complete
+  task automatic run_parked_pass();
+    logic [23:0] set;
+    longint key;
+    int depth;
+    int bound;
+    int alone;
+    int kind;
+
+    count_entries(depth);
+    bound = PARKED_CHOICE_CYCLES * (2 * depth - 1) + PARKED_PIPELINE;
+    alone = PARKED_CHOICE_CYCLES + PARKED_PIPELINE;
+    $display("cycle %0d: %0d entries, so a parked action waits at most %0d cycles, and %0d alone", cycle, depth, bound, alone);
+    mesh.fill_latency_min = 8;
+    mesh.fill_latency_max = 8;
+
+    // Run hits that need no snoop, one a cycle, and add a recall, a miss, a WB and a retried read
+    stream_base = 24'h136000;
+    stream_sets = 4096;
+    preload_stream(stream_base, stream_sets, 0, DIR_S, 0);
+    stream_op = OP_RD_S;
+    stream_next = 0;
+    stream_on = 1;
+    tick(600);
+    $display("cycle %0d: hit stream running", cycle);
+    for (int k = 0; k < 8; k++) begin
+      set = 24'h131000 + 24'(k);
+      kind = k % 4;
+      case (kind)
+        0: begin
+          key = line_key(16'h1601, set);
+          preload(set, 16'h1601, 0, DIR_R, socket_bit(6), rng.line());
+          mesh.modify(6, key, rng.next());
+          time_request(send(5, OP_RD_S, key), "read that recalls a modified line");
+        end
+        1: begin
+          preload(set, 16'h1602, 0, DIR_I, 8'h00, rng.line());
+          time_request(send(2, OP_RD_X, line_key(16'h1603, set)), "RD_X miss");
+        end
+        2: begin
+          key = line_key(16'h1604, set);
+          preload(set, 16'h1604, rng.chance(50), DIR_R, socket_bit(7), rng.line());
+          mesh.modify(7, key, rng.next());
+          time_request(send(7, OP_WB, key), "WB");
+        end
+        default: begin
+          preload(set, 16'h1605, 0, DIR_S, socket_bit(1), rng.line());
+          plan_retry(set, '0);
+          time_request(send(4, OP_RD_S, line_key(16'h1605, set)), "read with an uncorrectable first tag word");
+        end
+      endcase
+      tick_timed(97, bound);
+    end
+
+    // Keep the stream on past the bound, so that a starved action shows as one
+    tick_timed(bound, bound);
+    $display("cycle %0d: %0d beats so far, %0d entries used", cycle, sb.beats, sb.entries_seen);
+    stream_on = 0;
+    drain("hit stream with parked passes", 2 * bound + 2000);
+    report_timed(alone);
+
+    // Run dirty misses, one a cycle, and add misses whose victims wait for a recall answer
+    mesh.fill_latency_min = 4;
+    mesh.fill_latency_max = 4;
+    mesh.clean_recall_data_percent = 0;
+    stream_base = 24'h138000;
+    stream_sets = 4096;
+    for (int i = 0; i < stream_sets; i++) begin
+      preload(stream_base + 24'(i), stream_tag(i) ^ 16'h8000, 1, DIR_I, 8'h00, rng.line());
+    end
+    stream_next = 0;
+    stream_on = 1;
+    tick(300);
+    for (int k = 0; k < 4; k++) begin
+      set = 24'h133000 + 24'(k);
+      key = line_key(16'h1606, set);
+      if (k % 2 == 0) begin
+        preload(set, 16'h1606, rng.chance(50), DIR_R, socket_bit(6), rng.line());
+        mesh.modify(6, key, rng.next());
+        time_request(send(5, OP_RD_S, line_key(16'h1607, set)), "miss whose victim comes from a recall");
+      end else begin
+        preload(set, 16'h1606, 1, DIR_R, socket_bit(6), rng.line());
+        time_request(send(5, OP_RD_S, line_key(16'h1607, set)), "miss whose dirty victim waits for a recall answer");
+      end
+      tick_timed(97, bound);
+    end
+    tick_timed(bound, bound);
+    stream_on = 0;
+    drain("miss stream with parked passes", 2 * bound + 2000);
+    report_timed(alone);
+    $display("FIGURE parked_pass_wait %0d", timed_worst);
+    mesh.clean_recall_data_percent = 50;
+    mesh.fill_latency_min = 4;
+    mesh.fill_latency_max = 4;
+  endtask
+
+  // Return the line that a socket received for a key, after it has finished its request
+  function automatic line_t received(int socket, longint key);
+    if (!mesh.sockets[socket].data.exists(key)) begin
+      return '0;
+    end
+    return mesh.sockets[socket].data[key];
+  endfunction
+
+  // Read a line after a reset and check its data
+  task automatic read_back(int socket, longint key, line_t expected, string what);
+    void'(send(socket, OP_RD_S, key));
+    drain(what, 800);
+    if (mesh.sockets[socket].state_of(key) != LINE_S || received(socket, key) != expected) begin
+      sb.fail($sformatf("%s: socket %0d received other data for line %010h than memory held at the reset", what, socket,
+                        key));
+    end
+  endtask
+
+  // reset_victim: rst_mem_n while a miss's dirty victim waits for msh_vic, before and after the
+  // fill write of the new line. The victim is the only copy of its data.
+  task automatic run_reset_victim();
+    logic [23:0] set;
+    longint victim;
+    longint handle;
+    line_t data;
+    lf_txn t;
+    bit written;
+    mesh.fill_latency_min = 4;
+    mesh.fill_latency_max = 4;
+    for (int offset = 0; offset <= 20; offset += 2) begin
+      set = 24'h140000 + 24'(offset);
+      victim = line_key(16'h1701, set);
+      data = rng.line();
+      preload(set, 16'h1701, 1, DIR_I, 8'h00, data);
+
+      // Miss on another line of the set with msh_vic held
+      mesh.vic_hold = 1;
+      handle = send(1, OP_RD_S, line_key(16'h1702, set));
+      t = null;
+      for (int k = 0; k < 200 && (t == null || !t.rsp_done); k++) begin
+        tick();
+        t = txn_of(handle);
+      end
+      if (t == null || !t.rsp_done || t.vic_done) begin
+        sb.fail("bench error: no RSP_FILL with the victim held");
+      end
+      tick(offset);
+      written = chan.writes_of(set) > 0;
+      $display("cycle %0d: rst_mem_n %0d cycles after RSP_FILL, victim held, fill write %s", cycle, offset,
+               written ? "sent" : "not sent");
+      mem_reset(64, period_ns * 0.4);
+      mesh.vic_hold = 0;
+      while (release_pending) begin
+        tick();
+      end
+
+      // Read the victim line, replace it and read it again
+      read_back(2, victim, data, $sformatf("read of the dirty line after rst_mem_n %0d cycles after RSP_FILL", offset));
+      void'(send(3, OP_RD_S, line_key(16'h1703, set)));
+      drain("replacement of the dirty line", 800);
+      read_back(4, victim, data, $sformatf("read of the dirty line after its replacement, reset %0d cycles after RSP_FILL",
+                                           offset));
+    end
+  endtask
+
+  // reset_recall: rst_mem_n while a miss whose victim came from a recall waits for its fill,
+  // with the victim line clean or dirty in HBM
+  task automatic run_reset_recall();
+    logic [23:0] set;
+    longint victim;
+    longint handle;
+    line_t data;
+    lf_txn t;
+    int offsets [$] = '{1, 8, 22, 60};
+    foreach (offsets[i]) begin
+      for (int dirty = 0; dirty < 2; dirty++) begin
+        mesh.fill_latency_min = 300;
+        mesh.fill_latency_max = 300;
+        set = 24'h150000 + 24'(2 * i + dirty);
+        victim = line_key(16'h1801, set);
+        preload(set, 16'h1801, dirty, DIR_R, socket_bit(0), rng.line());
+        mesh.modify(0, victim, rng.next());
+        data = mesh.sockets[0].data[victim];
+
+        // Miss on another line of the set, which recalls the victim line from socket 0
+        handle = send(1, OP_RD_S, line_key(16'h1802, set));
+        t = null;
+        for (int k = 0; k < 200 && (t == null || !t.rsp_done || !t.vic_done); k++) begin
+          tick();
+          t = txn_of(handle);
+        end
+        if (t == null || !t.rsp_done || !t.vic_done || !t.recalled) begin
+          sb.fail("bench error: no RSP_FILL and victim after a recall with data");
+        end
+        tick(offsets[i]);
+        $display("cycle %0d: rst_mem_n %0d cycles after the recalled victim, line %s in HBM", cycle, offsets[i],
+                 dirty ? "dirty" : "clean");
+        mem_reset(64, period_ns * 0.4);
+        while (release_pending) begin
+          tick();
+        end
+        mesh.fill_latency_min = 4;
+        mesh.fill_latency_max = 4;
+
+        // Read the recalled line, replace it and read it again
+        read_back(2, victim, data, $sformatf("read of the recalled line after rst_mem_n (%s in HBM, %0d cycles after the victim)",
+                                             dirty ? "dirty" : "clean", offsets[i]));
+        void'(send(3, OP_RD_S, line_key(16'h1803, set)));
+        drain("replacement of the recalled line", 800);
+        read_back(4, victim, data, $sformatf("read of the recalled line after its replacement (%s in HBM, %0d cycles after the victim)",
+                                             dirty ? "dirty" : "clean", offsets[i]));
+      end
+    end
+  endtask
+
   // Split +test into its comma-separated tests, which run one after another
   string tests [$];
   bit ring_reset_run;
@@ -3237,6 +3706,9 @@ module lionfish_dcc_tb;
       "go_ahead": return 100000;
       "retry_stream": return 12000;
       "snoop_order": return 12000;
+      "parked_pass": return 20000;
+      "reset_victim": return 12000;
+      "reset_recall": return 12000;
       default: return 8000;
     endcase
   endfunction
@@ -3262,6 +3734,11 @@ module lionfish_dcc_tb;
       "retry_same_set": run_retry_same_set();
       "retry_scrub": run_retry_scrub();
       "retry_reset": run_retry_reset();
+      "snoop_latency": run_snoop_latency();
+      "snoop_wait": run_snoop_wait();
+      "parked_pass": run_parked_pass();
+      "reset_victim": run_reset_victim();
+      "reset_recall": run_reset_recall();
       default: sb.fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -10,6 +10,19 @@ BENCH_TB := tb/lf_ref_model.sv tb/lf_tb_env.sv tb/lionfish_dcc_tb.sv
 BENCH_PERIOD := +period_ns=1.25
 BENCH_DESIGN ?= design.json
 
+# Build at another tracker depth with BENCH_DEPTH, from a copy of the top whose default is
+# changed, since the bench instantiates the block without parameters
+BENCH_DEPTH ?=
+ifneq ($(BENCH_DEPTH),)
+BENCH_TOP_COPY := $(BENCH_BUILD)/depth-$(BENCH_DEPTH)/lionfish_dcc.sv
+BENCH_RTL := $(filter-out rtl/lionfish_dcc.sv,$(BENCH_RTL)) $(BENCH_TOP_COPY)
+
+$(BENCH_TOP_COPY): rtl/lionfish_dcc.sv
+	mkdir -p $(dir $@)
+	sed 's/parameter int TRACKER_DEPTH = [0-9]*/parameter int TRACKER_DEPTH = $(BENCH_DEPTH)/' $< > $@
+	grep -q 'parameter int TRACKER_DEPTH = $(BENCH_DEPTH)$$' $@
+endif
+
 # Take the runs from the design file, one line of plusargs each
 bench_runs = $(PYTHON) -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))'
 
@@ -44,6 +57,13 @@ ARGS ?= +test=workload +seed=1
 bench-one: $(BENCH_BUILD)/lionfish_dcc_tb
 	$(BENCH_BUILD)/lionfish_dcc_tb $(ARGS) $(BENCH_PERIOD) +verilator+quiet | tee $(BENCH_BUILD)/one.log
 	test "$$(grep -v '^- ' $(BENCH_BUILD)/one.log | tail -n 1)" = "BENCH PASS"
+
+# Run parked_pass at the largest tracker depth, where a stream of beats no longer fills the tracker
+DEEP_BUILD ?= $(BUILD)-48
+.PHONY: bench-deep
+bench-deep:
+	$(MAKE) -f tests/bench.mk bench-one BENCH_BUILD=$(DEEP_BUILD) BENCH_DEPTH=48 \
+		ARGS="+test=parked_pass +seed=1 +verilator+rand+reset+2 +verilator+seed+15"
 
 # Run the random test over the seeds of tests/cases/random_seeds.txt, each from a random start
 bench-seeds: $(BENCH_BUILD)/lionfish_dcc_tb
