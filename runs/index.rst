@@ -19,6 +19,26 @@ Overflow and DRC stay empty until routing is run.
      - DRC
      - instances
      - cell area um2
+   * - trial-r1
+     - fcafdb2, one clean clone
+     - synthesis to the threshold ECO (stopped before the hold ECO)
+     - -7.7 (flow, SS, after the threshold ECO)
+     - -10.7
+     - -5.5 (flow, FF, before the hold ECO)
+     - 0
+     - 0 (router)
+     - 62,976 (after the tree)
+     - 9,853.4 (after the tree)
+   * - function-r2
+     - 2729aaa (bench), 662d67f (sign-off function checks)
+     - bench, coverage and mutants; no layout
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - trial-d32
      - b67a0a3
      - place
@@ -376,6 +396,10 @@ Records of the runs that decided something:
 - ``release-21.rst``: ECO 1 of cf50497 on release-20's release 1.2 database and both sign-offs:
   release 1.2 signed off again, and the ECO's sign-off meeting every item, with a verdict that
   failed only on two pending rows of release-20's misses
+- ``trial-r1.rst``: the read retry in the RTL and the SRAM check derate through the threshold
+  ECO: routed clean, 7.7 ps of setup left at SS before the hold ECO
+- ``function-r2.rst``: release 2.0's bench, coverage and mutants, the failing line of each new
+  test on the RTL before the mends, and the new surviving mutant
 - ``ci-stall.rst``: the synthesis hang in a CI run without ``TERM``, its cause in ABC's line
   editor, the fixed terminal setting and the time-out of synthesis in CI
 - ``mutants-tests.rst``: the five surviving mutants read against the specification, none of them
