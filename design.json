@@ -65,7 +65,7 @@
       "+test=poison +verilator+rand+reset+2 +verilator+seed+6",
       "+test=set_conflict,reset_victim,reset_recall +verilator+rand+reset+2 +verilator+seed+7",
       "+test=mem_reset +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=ring_reset +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=ring_reset,ring_reset_command +verilator+rand+reset+2 +verilator+seed+9",
       "+test=random +seed=3 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=random +seed=8 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=go_ahead +verilator+rand+reset+2 +verilator+seed+12",

@@ -2210,6 +2210,61 @@ module lionfish_dcc_tb;
     end
   endtask
 
+  // ring_reset_command: rst_ring_n alone after a CLEAR, after a SCRUB and in each ring cycle of
+  // a SCRUB transfer. Each command is the third transfer since the previous ring reset, so the
+  // reset clears a command toggle that is set. A clk_mem side that the reset missed would take
+  // that change as a second transfer of the held command.
+  logic [23:0] command_ce_set = 24'h0c2000;
+
+  // Reset the ring and write CHANNEL after the automatic transfer
+  task automatic ring_reset_then_channel(string why);
+    $display("cycle %0d: rst_ring_n and a CHANNEL write before %s", cycle, why);
+    ring_reset_pulse(1);
+    ring_tick(25);
+    set_channel(model.channel);
+  endtask
+
+  task automatic run_ring_reset_command();
+    logic [23:0] set;
+
+    // Give the corrected reads a line of their own
+    ce_set = command_ce_set;
+    preload(ce_set, 16'h0668, 0, DIR_I, 8'h00, rng.line());
+    ce_key = line_key(16'h0668, ce_set);
+
+    // Record a corrected word after a CLEAR, then reset the ring
+    ring_reset_then_channel("a CLEAR");
+    corrected_read();
+    ring_write(REG_COMMAND, 16'h0002);
+    model.clear_status();
+    ring_tick(12);
+    corrected_read();
+    check_status("after a CLEAR and a corrected word");
+    ring_reset_pulse(1);
+    ring_tick(25);
+    check_status("after rst_ring_n that followed a CLEAR");
+    $display("cycle %0d: status checked after rst_ring_n that followed a CLEAR, %0d errors", cycle, sb.errors);
+
+    // Scrub a set, then reset the ring once the scrub write has left
+    ring_reset_then_channel("a SCRUB");
+    set = scrub_next;
+    scrub_next = scrub_next + 24'd1;
+    preload(set, 16'h0777, 0, DIR_I, 8'h00, rng.line());
+    scrub(set, 0);
+    ring_reset_pulse(1);
+    drain("after rst_ring_n that followed a SCRUB", 1000);
+    ring_tick(25);
+    check_status("after rst_ring_n that followed a SCRUB");
+    $display("cycle %0d: writes to set %06h checked after rst_ring_n that followed its SCRUB, %0d errors", cycle, set, sb.errors);
+
+    // Reset the ring in each ring cycle of a SCRUB transfer
+    for (int offset = 0; offset < 12; offset++) begin
+      ring_reset_then_channel($sformatf("a SCRUB cut at ring cycle %0d", offset));
+      reset_experiment(0, 1, offset);
+      $display("cycle %0d: offset %0d done, %0d errors", cycle, offset, sb.errors);
+    end
+  endtask
+
   // Random traffic over a few sets
   int random_sets = 4;
   int random_tags = 3;
@@ -3701,6 +3756,7 @@ module lionfish_dcc_tb;
       "dirty_miss": return 9000;
       "random": return 12000;
       "ring_reset": return 60000;
+      "ring_reset_command": return 30000;
       "set_conflict": return 20000;
       "poison": return 24000;
       "go_ahead": return 100000;
@@ -3726,6 +3782,7 @@ module lionfish_dcc_tb;
       "random": run_random();
       "poison": run_poison();
       "ring_reset": run_ring_reset();
+      "ring_reset_command": run_ring_reset_command();
       "go_ahead": run_go_ahead();
       "retry_transient": run_retry_transient();
       "retry_persistent": run_retry_persistent();
