@@ -469,7 +469,8 @@ synthesis. Each bench test and check named below fails on the RTL before its men
        assert at once drive only asynchronous clears (port valids and readies), and all logic
        uses the edge copies. ``rst_ring_n`` is asynchronous to both clocks in the constraints,
        and the reset crossing waiver names the synchronizer stages only.
-     - ``make check-resets`` (fails on the RTL before the mend); unit test ``lf_ring_tb``
+     - ``make check-resets`` (fails on the RTL before the mend); unit test ``lf_ring_tb``;
+       bench ``ring_reset_command``
    * - V3-6
      - The SRAMs' typical-only view was derated on cell delays only, so their 50 ps setup and
        hold times were timed as the view gives them.

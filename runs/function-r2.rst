@@ -82,9 +82,16 @@ Sign-off function checks
 
 The draw caught 28 of 30 (one judged equivalent) and 19 of 20 control mutants. Survivors 18 and
 106 are the ones that ``mutants-tests.rst`` read against the specification (there 18 and 104).
-Survivor 17 is new: it leaves the clk_mem copy of ``rst_ring_n`` that asserts on an edge never
-asserted, and no bench run resets the ring while the clk_mem side of a transfer would show it.
-A test for it is the next work on the bench.
+Survivor 17 was new: it leaves the clk_mem copy of ``rst_ring_n`` that asserts on an edge never
+asserted, and no bench run reset the ring while the command toggle was set with a SCRUB or CLEAR
+held. The bench run ``ring_reset_command`` (commit 228719f) does: a CLEAR followed by a
+corrected word, a SCRUB whose write has left, and a SCRUB transfer cut in each of 12 ring cycles,
+each followed by ``rst_ring_n`` alone. On a copy of the RTL with the mutant's change it fails::
+
+    STATUS after rst_ring_n that followed a CLEAR reads 0000, expected 0004
+
+and on the RTL it passes. The mutant check on that commit (``--only lock,design,bench,mutants``)
+passed with mutant 17 caught, 29 of 30 and 19 of 20, and survivors 18 and 106 left.
 
 Seen at 48 entries and not checked by the sign-off bench, which runs at the block's 30: in
 ``dirty_miss`` after its ``msh_vic`` stall, victims with later tag words take ``msh_vic`` ahead

@@ -1,0 +1,41 @@
+Run trial-r2: release 2.0's RTL through the release's flow
+==========================================================
+
+Commit 2729aaa holds release 2.0's RTL: the read retry and the mends of the faults found in
+release 1.3 (design review V3-1 to V3-6). This run took it through the release's flow in a clone
+with an empty build folder: ``make cts THREADS=8``, then, once run trial-r1's detailed route had
+ended, ``make route THREADS=8 ROUTE_THREADS=8`` and ``make final THREADS=8 ROUTE_THREADS=8``.
+Later commits change documents, scripts, the bench and ``signoff/`` only, so the flow's inputs
+are those of the head.
+
+Stages
+------
+
+::
+
+    synth: 49999 1.94E+04 cells
+    floorplan utilization, cells and macros: 52.43 %
+    place cells: 55702
+    place setup WNS: 0.3 ps
+    cts cells: 63631
+    cts setup WNS: -2.9 ps
+    cts hold buffers: 3482, 355.4 um2, 3.57 % of cell area
+    hold func: WNS after repair 7.1 ps, 282 cells added, setup WNS -4.4 ps
+    hold shift: WNS after repair 7.8 ps, 159 cells added, setup WNS 3709.0 ps
+    global route overflow: 0
+    global route after hold repair slow setup WNS: -42.6 ps, TNS: -7753.9 ps, hold WNS: 14.1 ps
+    global route after hold repair fast setup WNS: 135.8 ps, TNS: 0.0 ps, hold WNS: 4.9 ps
+
+The mends add 778 cells to synthesis (49,221 in trial-r1), most of them the snoop issuer's
+queue of waiting decisions (268 flops against 132 for the round robin it replaces) and the
+tracker's victim line write. ``make check-floorplan`` passes 7 of 7 on the placed database,
+``signoff run --early`` on the global placement passes lock, placement, exceptions, constrained
+and sdc, and ``signoff run --only crossings,structure,macros,grid,size -D stage=cts`` passes
+all five.
+
+At global route the worst setup paths at SS are the victim buffer's SRAM address (-42.6 ps),
+whose read slot comes from a round-robin search over 30 stored flags that synthesis maps as a
+chain of about 25 AO21 and OA21 gates from ``drain_entry``, then clock-gate enables of the
+write buffer's rows (-31.0 ps), the completion unit's parked choice (-27.2 ps) and the snoop
+issuer's ``current_bits`` (-23.0 ps). The SRAM address now needs 55 ps of setup, 5 ps more
+than in release 1.2.

@@ -74,8 +74,8 @@ only, are estimates.
 | line rate, writebacks alone | 1.0 a cycle | 0.50 (missed, `wb_rate`) | function-r2, bench `writeback` |
 | line rate, hits after a retry | 1.0 a cycle | 0.937 (missed, `stream_rate`) | function-r2, bench `retry_stream` |
 | decision latency | at most 5 cycles | at most 5 from the deciding tag word, checked on every transaction, except a first snoop that waits for earlier decisions' snoops, checked at cycle 4 + n exactly: 44 such, the largest at 33 cycles (missed, `snoop_latency`); a retried request decides 32 cycles after its first tag word (the specification's retry exception) | function-r2, every bench run |
-| coverage, lines and branches | 90% | pass (sign-off `coverage`, 3 of 3 items) | release-11 |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 (sign-off `mutants`), with the snoop order and command hold checks | command-hold (this bench on the frozen RTL) |
+| coverage, lines and branches | 90% | pass (sign-off `coverage`, 3 of 3 items) | function-r2 |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 (sign-off `mutants`) | function-r2, with `ring_reset_command` |
 | setup at SS | no violation | +4.8 ps (estimate, SRAM paths without the check derate) | release-11 |
 | hold at SS and FF | no violation | +4.0 ps at FF (estimate, SRAM paths without the check derate) | release-11 |
 | clk_mem insertion delay | at most 350 ps | 347.7 ps after the tree, 341.5 ps routed, at SS | release-11 (tree of release-7) |
