@@ -25,6 +25,14 @@ Stages
     global route overflow: 0
     global route after hold repair slow setup WNS: -42.6 ps, TNS: -7753.9 ps, hold WNS: 14.1 ps
     global route after hold repair fast setup WNS: 135.8 ps, TNS: 0.0 ps, hold WNS: 4.9 ps
+    detailed route time: 6135 s
+    detailed route violations: 1
+    detailed route antenna violations: 0
+    eco func before slow: setup WNS -79.7 ps, TNS -5154.4 ps, hold WNS 9.7 ps, TNS 0.0 ps
+    eco func: 141 cells swapped to another threshold, no cell moved
+    eco func after slow: setup WNS 5.1 ps, TNS 0.0 ps, hold WNS 9.7 ps, TNS 0.0 ps
+    eco func after fast: setup WNS 155.5 ps, TNS 0.0 ps, hold WNS 0.1 ps, TNS 0.0 ps
+    eco shift after fast: setup WNS 4217.2 ps, TNS 0.0 ps, hold WNS -4.6 ps, TNS -11.1 ps
 
 The mends add 778 cells to synthesis (49,221 in trial-r1), most of them the snoop issuer's
 queue of waiting decisions (268 flops against 132 for the round robin it replaces) and the
@@ -39,3 +47,16 @@ chain of about 25 AO21 and OA21 gates from ``drain_entry``, then clock-gate enab
 write buffer's rows (-31.0 ps), the completion unit's parked choice (-27.2 ps) and the snoop
 issuer's ``current_bits`` (-23.0 ps). The SRAM address now needs 55 ps of setup, 5 ps more
 than in release 1.2.
+
+After the threshold ECO, setup at SS is +5.1 ps in the flow's own report (release 1.2's
+sign-off: +4.8 ps), with the SRAM checks 10% larger, and the one hold miss left is in scan shift
+at FF (-4.6 ps), which the hold ECO is there to repair.
+
+The detailed route left one violation after its 40 iterations, a metal spacing between the
+signal net ``_26400_`` and VDD on M3 at (126.897, 43.453) um. Sign-off's routing check would
+fail on it. The hold ECO routes only the nets that it touches, so it stays unless a scripted
+repair of that net routes it again.
+
+.. image:: layout-trial-r2.png
+
+The picture shows the units after the clock tree (``make pictures`` on ``cts.def``).
