@@ -19,6 +19,16 @@ Overflow and DRC stay empty until routing is run.
      - DRC
      - instances
      - cell area um2
+   * - trial-r2
+     - 2729aaa, one clean clone
+     - synthesis to the hold ECO's functional session (stopped in its scan shift session)
+     - +5.1 (flow, SS, after the threshold ECO)
+     - 0.0
+     - +0.1 (flow, FF, func, before the hold ECO)
+     - 0
+     - 1 (router, M3 spacing), 0 after the hold ECO's route
+     - 63,631 (after the tree)
+     - 9,954.7 (after the tree)
    * - trial-r1
      - fcafdb2, one clean clone
      - synthesis to the threshold ECO (stopped before the hold ECO)
@@ -400,6 +410,9 @@ Records of the runs that decided something:
   ECO: routed clean, 7.7 ps of setup left at SS before the hold ECO
 - ``function-r2.rst``: release 2.0's bench, coverage and mutants, the failing line of each new
   test on the RTL before the mends, and the new surviving mutant
+- ``trial-r2.rst``: release 2.0's RTL from an empty build folder to the hold ECO: the victim
+  buffer's SRAM address at global route, setup +5.1 ps after the threshold ECO, and the route
+  violation that the hold ECO's route cleared
 - ``ci-stall.rst``: the synthesis hang in a CI run without ``TERM``, its cause in ABC's line
   editor, the fixed terminal setting and the time-out of synthesis in CI
 - ``mutants-tests.rst``: the five surviving mutants read against the specification, none of them

@@ -33,6 +33,8 @@ Stages
     eco func after slow: setup WNS 5.1 ps, TNS 0.0 ps, hold WNS 9.7 ps, TNS 0.0 ps
     eco func after fast: setup WNS 155.5 ps, TNS 0.0 ps, hold WNS 0.1 ps, TNS 0.0 ps
     eco shift after fast: setup WNS 4217.2 ps, TNS 0.0 ps, hold WNS -4.6 ps, TNS -11.1 ps
+    hold eco func: 5 cells added, 0 resized, 31 nets of them and 6 cells beside them routed again
+    hold eco func: detailed route 0 violations, 1390 s
 
 The mends add 778 cells to synthesis (49,221 in trial-r1), most of them the snoop issuer's
 queue of waiting decisions (268 flops against 132 for the round robin it replaces) and the
@@ -54,8 +56,9 @@ at FF (-4.6 ps), which the hold ECO is there to repair.
 
 The detailed route left one violation after its 40 iterations, a metal spacing between the
 signal net ``_26400_`` and VDD on M3 at (126.897, 43.453) um. Sign-off's routing check would
-fail on it. The hold ECO routes only the nets that it touches, so it stays unless a scripted
-repair of that net routes it again.
+fail on it. The functional session of the hold ECO routed the design again in detail around
+its 5 new cells and reported 0 violations, so that route cleared it; no DRC of the result has
+been run.
 
 .. image:: layout-trial-r2.png
 

@@ -16,8 +16,11 @@ tracker leaves a read slot empty for a waiting parked pass, a miss writes its fi
 victim is accepted and writes a recalled victim line to HBM before the victim leaves, every reset
 copy that asserts at once reaches only asynchronous clears, and the constraints take the SRAMs'
 setup and hold times 10% larger. Release 2.0 is laid out from synthesis with the release's flow.
-Run trial-r2 (`runs/trial-r2.rst`) laid it out to the clock tree and beyond, and is the only
-layout of this RTL so far. The physical rows of the table below are release 1.2's, whose RTL
+Run trial-r2 (`runs/trial-r2.rst`), the only layout of this RTL so far, took it from an empty
+build folder through routing and the threshold ECO to the hold ECO, where it was stopped. In the
+flow's own reports setup at SS was +5.1 ps after the threshold ECO, and its detailed route left
+one spacing violation, which the hold ECO's route no longer reported. No sign-off check has
+judged that database. The physical rows of the table below are release 1.2's, whose RTL
 predates these changes, and the functional rows are this commit's.
 
 Release 1.2 was **signed off** at commit 921f591: the sign-off command's verdict on the routed
