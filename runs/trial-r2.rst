@@ -35,6 +35,7 @@ Stages
     eco shift after fast: setup WNS 4217.2 ps, TNS 0.0 ps, hold WNS -4.6 ps, TNS -11.1 ps
     hold eco func: 5 cells added, 0 resized, 31 nets of them and 6 cells beside them routed again
     hold eco func: detailed route 0 violations, 1390 s
+    check_opens: 67463 nets, 0 open
 
 The mends add 778 cells to synthesis (49,221 in trial-r1), most of them the snoop issuer's
 queue of waiting decisions (268 flops against 132 for the round robin it replaces) and the
@@ -63,3 +64,8 @@ been run.
 .. image:: layout-trial-r2.png
 
 The picture shows the units after the clock tree (``make pictures`` on ``cts.def``).
+
+The run was stopped at 15:03 in the hold ECO's scan shift session, after the functional
+session's output had been extracted with no open net, so that the work could land. The hold
+stage has no database yet and runs again in full. Not run: the hold ECO's shift session, fill,
+extraction, GDS, views, ``make signoff`` and every sign-off check that needs routing.
