@@ -180,14 +180,41 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 
 eco: $(BUILD)/eco.odb
 
+# clock-pin slew ECO on the routed database: a clock net whose register clock
+# pins are over the limit gets a copy of its driver for its far loads. It runs
+# ahead of the hold ECO, so that hold repair times the clock as it stands. The
+# last session extracts the result, reports the slews again, and the step
+# fails on an open net.
+.PHONY: clock-slew
+$(BUILD)/clock_slew.stamp: $(BUILD)/eco.odb FORCE
+	$(call stamp,$(BUILD)/eco.odb $(SDC) $(FLOW)/lib/clock_slew.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version))
+
+$(BUILD)/clock_slew.odb: $(BUILD)/clock_slew.stamp
+	@rm -f $(BUILD)/clock_slew.report.txt
+	$(call run,clock_slew_extract,ECO_INPUT=$(BUILD)/eco.odb ECO_EXTRACT=$(BUILD)/clock_slew.spef \
+	  $(OPENROAD) $(FLOW)/lib/clock_slew.tcl)
+	$(call run,clock_slew,ECO_SDC=$(SDC) ECO_INPUT=$(BUILD)/eco.odb ECO_SPEF=$(BUILD)/clock_slew.spef \
+	  ECO_OUTPUT=$(BUILD)/clock_slew.new.odb ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW)/lib/clock_slew.tcl)
+	$(call run,clock_slew_check,ECO_SDC=$(SDC) ECO_INPUT=$(BUILD)/clock_slew.new.odb \
+	  ECO_CHECK=$(BUILD)/clock_slew.check.spef $(OPENROAD) $(FLOW)/lib/clock_slew.tcl)
+	$(PYTHON) scripts/check_opens.py $(BUILD)/clock_slew.check.spef | tee -a $(BUILD)/clock_slew.report.txt
+	mv $(BUILD)/clock_slew.new.odb $@
+	@cat $(BUILD)/clock_slew.report.txt
+
+clock-slew: $(BUILD)/clock_slew.odb
+
 # hold ECO on the routed database, functional mode then shift mode, each
-# extracted in one session and repaired and routed again in another
+# extracted in one session and repaired and routed again in another. A second
+# pass times both modes again on the first pass's routed wires and repairs what
+# the routing moved: in run trial-r2 the shift session's repair met 4.1 ps at
+# FF on its estimate of the new nets, and one input path was at -4.0 ps once
+# routed. A pass that finds no miss leaves the database unchanged.
 .PHONY: hold
 # An ECO may run the sessions through a script of its own (eco/eco1_hold.tcl)
 HOLD_ECO_SCRIPT ?= $(FLOW)/lib/hold_eco.tcl
 HOLD_ECO_INPUTS ?=
-$(BUILD)/hold.stamp: $(BUILD)/eco.odb FORCE
-	$(call stamp,$(BUILD)/eco.odb $(SDC) $(SHIFT_SDC) $(FLOW)/lib/hold_eco.tcl $(FLOW)/lib/hold_keep.tcl $(HOLD_ECO_INPUTS) \
+$(BUILD)/hold.stamp: $(BUILD)/clock_slew.odb FORCE
+	$(call stamp,$(BUILD)/clock_slew.odb $(SDC) $(SHIFT_SDC) $(FLOW)/lib/hold_eco.tcl $(FLOW)/lib/hold_keep.tcl $(HOLD_ECO_INPUTS) \
 	  $(LIBRARY) $(SETTINGS),$(shell openroad -version))
 
 # If a hold ECO session itself stops, say so in the report and let the routed
@@ -232,14 +259,23 @@ hold_repair = for round in 1 2 3 4; do \
 
 $(BUILD)/hold.odb: $(BUILD)/hold.stamp
 	@rm -f $(BUILD)/hold.report.txt
-	$(call run,hold_func_extract,ECO_INPUT=$(BUILD)/eco.odb ECO_EXTRACT=$(BUILD)/hold_func.spef \
+	$(call run,hold_func_extract,ECO_INPUT=$(BUILD)/clock_slew.odb ECO_EXTRACT=$(BUILD)/hold_func.spef \
 	  $(OPENROAD) $(HOLD_ECO_SCRIPT))
-	$(call run,hold_func,($(call hold_session,func,$(SDC),$(BUILD)/eco.odb,$(BUILD)/hold_func.spef,$(BUILD)/hold_func.odb)))
+	$(call run,hold_func,($(call hold_session,func,$(SDC),$(BUILD)/clock_slew.odb,$(BUILD)/hold_func.spef,$(BUILD)/hold_func.odb)))
 	$(call run,hold_func_opens,($(call hold_repair,func,$(SDC),$(BUILD)/hold_func.odb)))
 	$(call run,hold_shift_extract,ECO_INPUT=$(BUILD)/hold_func.odb ECO_EXTRACT=$(BUILD)/hold_shift.spef \
 	  $(OPENROAD) $(HOLD_ECO_SCRIPT))
-	$(call run,hold_shift,($(call hold_session,shift,$(SHIFT_SDC),$(BUILD)/hold_func.odb,$(BUILD)/hold_shift.spef,$@)))
-	$(call run,hold_shift_opens,($(call hold_repair,shift,$(SHIFT_SDC),$@)))
+	$(call run,hold_shift,($(call hold_session,shift,$(SHIFT_SDC),$(BUILD)/hold_func.odb,$(BUILD)/hold_shift.spef,$(BUILD)/hold_shift.odb)))
+	$(call run,hold_shift_opens,($(call hold_repair,shift,$(SHIFT_SDC),$(BUILD)/hold_shift.odb)))
+	@echo "hold eco: second pass, on the routed wires of the first" >> $(BUILD)/hold.report.txt
+	$(call run,hold_func2_extract,ECO_INPUT=$(BUILD)/hold_shift.odb ECO_EXTRACT=$(BUILD)/hold_func2.spef \
+	  $(OPENROAD) $(HOLD_ECO_SCRIPT))
+	$(call run,hold_func2,($(call hold_session,func,$(SDC),$(BUILD)/hold_shift.odb,$(BUILD)/hold_func2.spef,$(BUILD)/hold_func2.odb)))
+	$(call run,hold_func2_opens,($(call hold_repair,func,$(SDC),$(BUILD)/hold_func2.odb)))
+	$(call run,hold_shift2_extract,ECO_INPUT=$(BUILD)/hold_func2.odb ECO_EXTRACT=$(BUILD)/hold_shift2.spef \
+	  $(OPENROAD) $(HOLD_ECO_SCRIPT))
+	$(call run,hold_shift2,($(call hold_session,shift,$(SHIFT_SDC),$(BUILD)/hold_func2.odb,$(BUILD)/hold_shift2.spef,$@)))
+	$(call run,hold_shift2_opens,($(call hold_repair,shift,$(SHIFT_SDC),$@)))
 	@cat $(BUILD)/hold.report.txt
 
 hold: $(BUILD)/hold.odb
