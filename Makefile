@@ -354,36 +354,45 @@ check-views:
 	  --threads $(THREADS) $(CHECK_VIEWS_ARGS)
 
 # whole sign-off: every stage to GDS and the views, then the sign-off command and
-# the project's own checks. Each step runs even after a failure, and the last
-# line counts them.
+# the project's own checks side by side. Each step runs even after a failure,
+# and the last line counts them.
 .PHONY: signoff
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_OUT := build/signoff/$(BLOCK)
 OWN_CHECKS := check-floorplan sram-checks scan-sim four-state check-resets check-cells skew-report ir-columns check-views stream-rate bench-deep
 # Add SIGNOFF_ARGS=--record to write the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
+# The project's checks run beside the sign-off command, on threads of their
+# own, except those that read its results
+OWN_THREADS ?= 4
+AFTER_SIGNOFF := ir-columns
 
 signoff: views
 	@mkdir -p $(SIGNOFF_OUT)
 	@passed=0; failed=0; \
-	echo "signoff: signoff run $(SIGNOFF_CONFIG)"; \
-	if signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff.log 2>&1 \
-	  && grep -q '^SIGNOFF PASS' build/signoff.log; then \
+	echo "signoff: signoff run $(SIGNOFF_CONFIG), beside the project's checks"; \
+	rm -f build/signoff.status; \
+	{ signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff.log 2>&1; \
+	  echo $$? > build/signoff.status; } & signoff_pid=$$!; \
+	own_check() { \
+	  echo "signoff: $$1"; \
+	  if $(MAKE) --no-print-directory $$1 THREADS=$(OWN_THREADS) SKEW_DB=$(BUILD)/final.odb \
+	    SKEW_SPEF=$(BUILD)/final.spef SRAM_CHECKS_DB=$(BUILD)/final.odb > build/signoff-$$1.log 2>&1; then \
+	    passed=$$((passed + 1)); tail -2 build/signoff-$$1.log; echo "signoff: $$1 passed"; \
+	  else \
+	    failed=$$((failed + 1)); tail -15 build/signoff-$$1.log; echo "signoff: $$1 failed"; \
+	  fi; \
+	}; \
+	for check in $(filter-out $(AFTER_SIGNOFF),$(OWN_CHECKS)); do own_check $$check; done; \
+	wait $$signoff_pid; \
+	if [ "$$(cat build/signoff.status 2>/dev/null)" = 0 ] && grep -q '^SIGNOFF PASS' build/signoff.log; then \
 	  passed=$$((passed + 1)); \
 	else \
 	  failed=$$((failed + 1)); \
 	fi; \
+	echo "signoff: signoff run $(SIGNOFF_CONFIG) ended"; \
 	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' build/signoff.log; \
-	for check in $(OWN_CHECKS); do \
-	  echo "signoff: $$check"; \
-	  if $(MAKE) --no-print-directory $$check SKEW_DB=$(BUILD)/final.odb SKEW_SPEF=$(BUILD)/final.spef \
-	    SRAM_CHECKS_DB=$(BUILD)/final.odb \
-	    > build/signoff-$$check.log 2>&1; then \
-	    passed=$$((passed + 1)); tail -2 build/signoff-$$check.log; echo "signoff: $$check passed"; \
-	  else \
-	    failed=$$((failed + 1)); tail -15 build/signoff-$$check.log; echo "signoff: $$check failed"; \
-	  fi; \
-	done; \
+	for check in $(filter $(AFTER_SIGNOFF),$(OWN_CHECKS)); do own_check $$check; done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
