@@ -19,6 +19,16 @@ Overflow and DRC stay empty until routing is run.
      - DRC
      - instances
      - cell area um2
+   * - trial-r3
+     - cf918f8 on a copy of trial-r2's build (stages to the threshold ECO)
+     - hold ECO to make signoff (SIGNOFF FAIL: slack, clocks, record)
+     - +5.3 (sign-off, SS)
+     - 0.0
+     - -4.1 (sign-off, FF, shift)
+     - 0
+     - 0 (sign-off routing), DRC pass
+     - 64,140 (routed)
+     - 10,006.6
    * - trial-r2
      - 2729aaa, one clean clone
      - synthesis to the hold ECO's functional session (stopped in its scan shift session)
@@ -413,6 +423,10 @@ Records of the runs that decided something:
 - ``trial-r2.rst``: release 2.0's RTL from an empty build folder to the hold ECO: the victim
   buffer's SRAM address at global route, setup +5.1 ps after the threshold ECO, and the route
   violation that the hold ECO's route cleared
+- ``trial-r3.rst``: ``make signoff`` on trial-r2's layout: the hold ECO's output routed clean
+  and signed off but for one shift-mode hold miss at FF (-4.1 ps) that no step timed after the
+  hold ECO's route and 14 clock pins of two tracker leaves over the slew limit (80.7 ps at TT);
+  the clock-pin slew ECO and the hold ECO's second pass that followed
 - ``ci-stall.rst``: the synthesis hang in a CI run without ``TERM``, its cause in ABC's line
   editor, the fixed terminal setting and the time-out of synthesis in CI
 - ``mutants-tests.rst``: the five surviving mutants read against the specification, none of them

@@ -137,11 +137,12 @@ checks, `make sram-checks` (the SRAMs' setup and hold times, 55 ps in each mode 
 `signoff run --early` on the placed database. It ends with a count of passed and failed steps.
 
 `make signoff` builds every stage to GDS and the hand-off views (`make views`), runs the
-sign-off command on `signoff/lionfish_dcc.toml`, then the project's own checks: the floorplan
+sign-off command on `signoff/lionfish_dcc.toml` and, beside it, the project's own checks: the floorplan
 script, `make scan-sim` (a shift through all 16 chains of the routed netlist), `make four-state`
 (no unknown control output after reset, in Icarus), `make check-cells` (instances, SLVT share,
 hold-buffer area), `make skew-report` (the skew schedule report for the top-level owner),
-`make ir-columns` (the sign-off command's static IR drop split by SRAM column) and
+`make ir-columns` (the sign-off command's static IR drop split by SRAM column, after the
+command's run) and
 `make check-views` (Liberty arcs and the abstract against the block itself), with
 `make sram-checks`, `make check-resets`, `make stream-rate` (the listed stream-rate miss) and
 `make bench-deep` (the bench's `parked_pass` run at 48 entries, which needs a bench build of its
@@ -150,7 +151,9 @@ Release 1.2's reached the views in 2 hours 51 minutes on this machine at THREADS
 release-12), before the sign-off command's run, and it runs outside CI. Its stages are synthesis, floorplan, placement, the
 clock tree (with clock gate copies, the scan chains ordered by clock leaf, and hold repair in
 each mode), routing (with a hold repair on global-route parasitics before the detailed route),
-a timing ECO that swaps cells to SLVT in place, a hold ECO on the routed database (slew
+a timing ECO that swaps cells to SLVT in place, a clock-pin slew ECO (a clock net with a
+register clock pin over 58 ps at SS gets a copy of its driver for its far loads, and only those
+nets are routed again), a hold ECO on the routed database in two passes of both modes (slew
 buffers, setup sizing and hold buffers, legalized with every other cell locked, then their nets
 routed again in detail; when the router stops on a pin with no access point, DRT-1231, or on an
 open net, DRT-0206, a new session routes the saved database again with that cell's or net's
