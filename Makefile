@@ -280,9 +280,34 @@ $(BUILD)/hold.odb: $(BUILD)/hold.stamp
 
 hold: $(BUILD)/hold.odb
 
+# Hold misses that the hold ECO's repair leaves: each mode lists its endpoints
+# under the hold margin on the hold ECO's routed wires, and one session puts a
+# delay cell ahead of each, checks its setup in functional mode and routes
+# them. With none listed the database goes on unchanged.
+.PHONY: hold-fix
+$(BUILD)/hold_fix.stamp: $(BUILD)/hold.odb FORCE
+	$(call stamp,$(BUILD)/hold.odb $(SDC) $(SHIFT_SDC) $(FLOW)/lib/hold_fix.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version))
+
+$(BUILD)/hold_fix.odb: $(BUILD)/hold_fix.stamp
+	@rm -f $(BUILD)/hold_fix.report.txt $(BUILD)/hold_fix.plan
+	$(call run,hold_fix_extract,ECO_INPUT=$(BUILD)/hold.odb ECO_EXTRACT=$(BUILD)/hold_fix.spef \
+	  $(OPENROAD) $(FLOW)/lib/hold_fix.tcl)
+	$(call run,hold_fix_func,ECO_SDC=$(SDC) ECO_INPUT=$(BUILD)/hold.odb ECO_SPEF=$(BUILD)/hold_fix.spef \
+	  ECO_PLAN=$(BUILD)/hold_fix.plan $(OPENROAD) $(FLOW)/lib/hold_fix.tcl)
+	$(call run,hold_fix_shift,ECO_SDC=$(SHIFT_SDC) ECO_INPUT=$(BUILD)/hold.odb ECO_SPEF=$(BUILD)/hold_fix.spef \
+	  ECO_PLAN=$(BUILD)/hold_fix.plan $(OPENROAD) $(FLOW)/lib/hold_fix.tcl)
+	@touch $(BUILD)/hold_fix.plan
+	$(call run,hold_fix,ECO_SDC=$(SDC) ECO_INPUT=$(BUILD)/hold.odb ECO_SPEF=$(BUILD)/hold_fix.spef \
+	  ECO_APPLY=$(BUILD)/hold_fix.plan ECO_OUTPUT=$(BUILD)/hold_fix.new.odb ROUTE_THREADS=$(ROUTE_THREADS) \
+	  $(OPENROAD) $(FLOW)/lib/hold_fix.tcl)
+	mv $(BUILD)/hold_fix.new.odb $@
+	@cat $(BUILD)/hold_fix.report.txt
+
+hold-fix: $(BUILD)/hold_fix.odb
+
 # fill, final database and extraction
-$(BUILD)/final.stamp: $(BUILD)/hold.odb FORCE
-	$(call stamp,$(BUILD)/hold.odb $(SDC) $(FLOW)/lib/finish.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version))
+$(BUILD)/final.stamp: $(BUILD)/hold_fix.odb FORCE
+	$(call stamp,$(BUILD)/hold_fix.odb $(SDC) $(FLOW)/lib/finish.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version))
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
 	$(call run,final,$(OPENROAD) $(FLOW)/lib/finish.tcl)

@@ -1,7 +1,7 @@
 # Fill and final database step
 
 source $::env(FLOW_DIR)/lib/open.tcl
-read_db $out_dir/hold.odb
+read_db $out_dir/hold_fix.odb
 
 set block [ord::get_db_block]
 set report [open $out_dir/final.report.txt w]
