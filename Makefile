@@ -206,9 +206,9 @@ clock-slew: $(BUILD)/clock_slew.odb
 # hold ECO on the routed database, functional mode then shift mode, each
 # extracted in one session and repaired and routed again in another. A second
 # pass times both modes again on the first pass's routed wires and repairs what
-# the routing moved: in run trial-r2 the shift session's repair met 4.1 ps at
-# FF on its estimate of the new nets, and one input path was at -4.0 ps once
-# routed. A pass that finds no miss leaves the database unchanged.
+# the routing moved; a pass that finds no miss leaves the database unchanged.
+# In run release-r2 it changed nothing: the shift-mode miss that trial-r3's
+# sign-off found is one that repair_timing drops (see hold-fix below).
 .PHONY: hold
 # An ECO may run the sessions through a script of its own (eco/eco1_hold.tcl)
 HOLD_ECO_SCRIPT ?= $(FLOW)/lib/hold_eco.tcl

@@ -19,6 +19,16 @@ Overflow and DRC stay empty until routing is run.
      - DRC
      - instances
      - cell area um2
+   * - release-r2
+     - cf918f8, one clean clone, brought to e065897/829ab2c and f84dfb0 at the hold and final stages
+     - synthesis to the final database (stopped in the views, before sign-off)
+     - +5.0 (flow, SS, final)
+     - 0.0
+     - -3.6 (flow, FF, shift, before the hold-fix stage)
+     - 0
+     - 0 (clock-slew, hold ECO and hold-fix routes)
+     - 63,631 (after the tree)
+     - 9,954.7 (after the tree)
    * - trial-r3
      - cf918f8 on a copy of trial-r2's build (stages to the threshold ECO)
      - hold ECO to make signoff (SIGNOFF FAIL: slack, clocks, record)
@@ -427,6 +437,10 @@ Records of the runs that decided something:
   and signed off but for one shift-mode hold miss at FF (-4.1 ps) that no step timed after the
   hold ECO's route and 14 clock pins of two tracker leaves over the slew limit (80.7 ps at TT);
   the clock-pin slew ECO and the hold ECO's second pass that followed
+- ``release-r2.rst``: release 2.0 from an empty build folder with the clock-slew stage (the two
+  leaves at 40.3 ps at TT at most), the hold ECO's second pass and the hold-fix stage, stopped
+  before its sign-off; the flow repeated trial-r2 exactly up to the threshold ECO, and the
+  hold miss that ``repair_timing -hold`` drops
 - ``ci-stall.rst``: the synthesis hang in a CI run without ``TERM``, its cause in ABC's line
   editor, the fixed terminal setting and the time-out of synthesis in CI
 - ``mutants-tests.rst``: the five surviving mutants read against the specification, none of them

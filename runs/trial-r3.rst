@@ -65,11 +65,13 @@ gave SIGNOFF FAIL with 26 checks passed and three failed (``excerpts/trial-r3-si
   849 more synthesized cells than release 1.2's (49,991 in sign-off's count against 49,146).
 
 The shift-mode hold miss: the hold ECO's shift session found 6 endpoints under its 4 ps margin,
-worst ``header_address[0]`` at -4.6 ps, and its repair met +4.1 ps at all of them on its
-estimate. Its four hold buffers went on ``ring_in_data[10]``, ``scan_in[10]``, ``scan_in[11]``
-and one scan hop, and none on the path from ``ring_in_data[0]``, which after the route was at
--4.0 ps in the flow's own timing of the final database and -4.1 ps in sign-off's. No step of the
-flow timed shift mode after that route. The reference register of the port budgets is not the
+worst ``header_address[0]`` at -4.6 ps, and ``repair_timing -hold`` ended reporting +4.1 ps.
+Its four hold buffers went on ``ring_in_data[10]``, ``scan_in[10]``, ``scan_in[11]`` and one
+scan hop, and none on the path from ``ring_in_data[0]``, which was at -4.0 ps in the flow's own
+timing of the final database and -4.1 ps in sign-off's. No step of the flow timed shift mode
+after that session. Run release-r2 showed why: on routed wires with nothing else to repair, the
+repair listed that endpoint at -3.7 ps, inserted no cell and reported +4.1 ps, so it drops the
+endpoint (``runs/release-r2.rst``). The reference register of the port budgets is not the
 cause: with both corners loaded the flow picks ``u_rsp_queue.g_slot[1].line[404]``, sign-off at
 FF picks ``u_tracker.g_entry[18].set_q[22]``, and the input delay at FF is 219.7 ps in the
 flow's timing against 219.6 ps in sign-off's.
@@ -93,5 +95,7 @@ Changes after this run
   two leaves above (8 of 18 loads each onto the copy). Its last session stops on a net without
   a wire, which extraction leaves out of the SPEF file so that ``check_opens.py`` does not see
   it; on a copy of the split database before routing it stopped on 18 such nets.
-- A second pass of the hold ECO, both modes, on the first pass's routed wires.
+- A second pass of the hold ECO, both modes, on the first pass's routed wires (it changed
+  nothing in run release-r2), and a hold-fix stage that puts a delay cell ahead of each endpoint
+  still under the hold margin in either mode (``flow/lib/hold_fix.tcl``).
 - The project's checks run beside the sign-off command in ``make signoff``.

@@ -8,20 +8,28 @@ directory, and rewrites the tag word, at one line a cycle. It is built as one fl
 
 ![Placed units of run release-12 (release 1.2) by colour, with the SRAM macros and the M8 and M9 straps](runs/layout-release-1.2.png)
 
-The RTL of this commit is release 2.0's, and release 2.0 is **not signed off**: no
-`make signoff` of it has run. It puts release 1.3's read retry into the RTL itself, with the
-mends of the faults that verification found in release 1.3 (`doc/design_review.rst`, Faults
-found in release 1.3). The snoop issuer sends decisions in the order of their tag words, the
-tracker leaves a read slot empty for a waiting parked pass, a miss writes its fill only after its
-victim is accepted and writes a recalled victim line to HBM before the victim leaves, every reset
-copy that asserts at once reaches only asynchronous clears, and the constraints take the SRAMs'
-setup and hold times 10% larger. Release 2.0 is laid out from synthesis with the release's flow.
-Run trial-r2 (`runs/trial-r2.rst`), the only layout of this RTL so far, took it from an empty
-build folder through routing and the threshold ECO to the hold ECO, where it was stopped. In the
-flow's own reports setup at SS was +5.1 ps after the threshold ECO, and its detailed route left
-one spacing violation, which the hold ECO's route no longer reported. No sign-off check has
-judged that database. The physical rows of the table below are release 1.2's, whose RTL
-predates these changes, and the functional rows are this commit's.
+The RTL of this commit is release 2.0's, and release 2.0 is **not signed off**. It puts release
+1.3's read retry into the RTL itself, with the mends of the faults that verification found in
+release 1.3 (`doc/design_review.rst`, Faults found in release 1.3). The snoop issuer sends
+decisions in the order of their tag words, the tracker leaves a read slot empty for a waiting
+parked pass, a miss writes its fill only after its victim is accepted and writes a recalled
+victim line to HBM before the victim leaves, every reset copy that asserts at once reaches only
+asynchronous clears, and the constraints take the SRAMs' setup and hold times 10% larger.
+Release 2.0 is laid out from synthesis with the release's flow.
+
+Run trial-r3 (`runs/trial-r3.rst`) ran `make signoff` on the layout of run trial-r2 (release
+2.0's RTL from an empty build folder): the sign-off command's verdict was **SIGNOFF FAIL**, with
+26 checks passed and three failed. Setup at SS was +5.3 ps, routing and DRC passed, but one
+shift-mode hold path missed by 4.1 ps at FF, two leaves of the tracker's clock tree gave up to
+80.7 ps of clock-pin slew at TT against 60 ps, and the run was not recorded. The flow now has a
+clock-pin slew stage that splits such a leaf, and a hold-fix stage for endpoints that
+`repair_timing -hold` drops. Run release-r2 (`runs/release-r2.rst`), from an empty build folder
+with those stages, brought the split leaves to 40.3 ps at TT at most, put delay cells ahead of
+the dropped endpoint and one other, routed with 0 violations and reached the final database
+(setup +5.0 ps at SS, functional hold +4.1 ps at FF in the flow's report), and was stopped in
+the views stage. No sign-off command has yet judged a layout with the new stages. The
+physical rows of the table below are release 1.2's, whose RTL predates these changes, and the
+functional rows are this commit's.
 
 Release 1.2 was **signed off** at commit 921f591: the sign-off command's verdict on the routed
 database of run release-12 (`runs/release-12.rst`) is SIGNOFF PASS, with 29 checks passed, and
@@ -39,7 +47,15 @@ at minimum spacing beside them, and sign-off failed (run release-10). At double 
 default width the routed insertion delay is 341.5 ps, with 45.2 ps of skew and every group
 within its window.
 
-Weaknesses seen and not yet mended: the first detailed route of a hold ECO has stopped on
+Weaknesses seen and not yet mended: `repair_timing -hold` drops some endpoints without a change
+and reports them met (run release-r2), which the hold-fix stage now catches; `scripts/check_opens.py`
+reads the extraction, which leaves out a net with no wire at all, so the hold stage's open-net
+check cannot see one (the clock-slew and hold-fix stages count such nets in the database
+instead); the clock-slew stage's detailed route took 2,780 s for two leaves; `clock_slew.tcl` and
+`hold_fix.tcl` repeat the legalize-and-route steps of `hold_eco.tcl` (`duplicates` finds three
+such runs), left so because one library file for them changes the stamps of every stage after
+the threshold ECO; on trial-r2's layout the routed clk_mem insertion delay was 349.2 ps at SS
+against its 350 ps limit (run trial-r3, `make skew-report`). The first detailed route of a hold ECO has stopped on
 DRT-1231 at a pin that the ECO did not touch (releases 5 to 7 and 10, not in release-11), for a
 cause not found, and a retry session routes it again; in an ECO route the router neither kept
 the spacing beside wires of a non-default rule nor, at times, their connection (run
