@@ -21,13 +21,13 @@ Overflow and DRC stay empty until routing is run.
      - cell area um2
    * - release-r2
      - cf918f8, one clean clone, brought to e065897/829ab2c and f84dfb0 at the hold and final stages
-     - synthesis to the final database (stopped in the views, before sign-off)
+     - synthesis to the views (stopped as its sign-off began)
      - +5.0 (flow, SS, final)
      - 0.0
      - -3.6 (flow, FF, shift, before the hold-fix stage)
      - 0
      - 0 (clock-slew, hold ECO and hold-fix routes)
-     - 63,631 (after the tree)
+     - 64,145 (routed)
      - 9,954.7 (after the tree)
    * - trial-r3
      - cf918f8 on a copy of trial-r2's build (stages to the threshold ECO)

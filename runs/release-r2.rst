@@ -101,6 +101,25 @@ shift mode, so the hold of the two mended endpoints after their route rests on t
 figures and the delay cell's 28.7 ps at FF (HB4xp67 in trial-r3's sign-off report), not on a
 timing of the routed result.
 
+Skew schedule report and cell table on the final database (``make views``)::
+
+    corner    sinks  mean ps  skew ps  insertion ps  max slew ps
+    slow      12208    323.3     51.8         349.2         55.3
+    fast      12208    221.8     42.6         247.6         52.5
+
+    group               sinks  SS plan  SS mean        SS range  FF plan  FF mean        FF range
+    channel_commands      603     -100   -107.0 -112.3 to -104.2      -60    -74.0  -79.5 to -70.6
+    srams                   8      -70    -60.6  -61.4 to -58.8      -42    -32.0  -32.8 to -30.3
+    intake                 71        0     -3.9   -13.9 to -2.6        0     -0.6     -8.6 to 0.8
+
+    PASS every limit met
+    standard cells, without fill, decap and tap         64145
+    SLVT share of standard cells (%)                     3.43   <= 25  PASS
+    hold-buffer share of standard-cell area (%)          4.07    < 10  PASS
+
+The clock slew at SS is down from trial-r3's 83.3 ps to 55.3 ps. The insertion delay is 349.2
+ps, 0.8 ps under the limit, as in trial-r3.
+
 .. image:: layout-release-r2.png
 
 The picture is the routed final database (``make gds``).
@@ -108,8 +127,9 @@ The picture is the routed final database (``make gds``).
 Stop
 ----
 
-The run was stopped at the session's end in the views stage, so that the work could land.
-Not run on this layout: the views after the first, the skew and cell reports, the sign-off
-command and the project's checks. Its build folder holds every stage up to the final database;
-with the content stamps, ``make signoff`` in a clone of the head on that folder goes on from
-the views.
+The views were written at 21:13, and ``make signoff`` started the sign-off command with the
+project's checks beside it; check-floorplan (7 of 7) and sram-checks (16 checks) passed. The run
+was stopped at 21:14 in scan-sim, so that the work could land. Not run on this layout: the
+sign-off command and the other project checks. Its build folder holds every stage up to the
+views; with the content stamps, ``make signoff`` in a clone of the head on that folder goes on
+from the sign-off command.

@@ -26,8 +26,9 @@ clock-pin slew stage that splits such a leaf, and a hold-fix stage for endpoints
 `repair_timing -hold` drops. Run release-r2 (`runs/release-r2.rst`), from an empty build folder
 with those stages, brought the split leaves to 40.3 ps at TT at most, put delay cells ahead of
 the dropped endpoint and one other, routed with 0 violations and reached the final database
-(setup +5.0 ps at SS, functional hold +4.1 ps at FF in the flow's report), and was stopped in
-the views stage. No sign-off command has yet judged a layout with the new stages. The
+(setup +5.0 ps at SS, functional hold +4.1 ps at FF in the flow's report, 55.3 ps of clock slew
+at SS, every skew-report limit met) and its views, and was stopped as its sign-off began. No
+sign-off command has yet judged a layout with the new stages. The
 physical rows of the table below are release 1.2's, whose RTL predates these changes, and the
 functional rows are this commit's.
 
