@@ -28,7 +28,7 @@ Overflow and DRC stay empty until routing is run.
      - 0
      - 0 (clock-slew, hold ECO and hold-fix routes)
      - 64,145 (routed)
-     - 9,954.7 (after the tree)
+     - 10,007.6 (routed)
    * - trial-r3
      - cf918f8 on a copy of trial-r2's build (stages to the threshold ECO)
      - hold ECO to make signoff (SIGNOFF FAIL: slack, clocks, record)
