@@ -757,7 +757,8 @@ scan chains, ordered by clock leaf, need 3,805 hold buffers on the routed databa
 7,808. In run release-7 (placement run again on the new power grid, 54,620 cells) the routed
 count is 63,316: leaves under the gate copies whose registers spread over 30 um, and 4,106 hold
 buffers. Run release-11, routed on release-7's tree with the feeds at double spacing, has 63,296
-and 4,086 hold buffers.
+and 4,086 hold buffers. Run release-r3, on release 2.0's RTL, synthesizes 49,999 cells, places
+55,702 and routes 64,143, of which 3,992 are hold buffers and delay cells.
 
 Floorplan
 ---------

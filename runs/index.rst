@@ -19,6 +19,16 @@ Overflow and DRC stay empty until routing is run.
      - DRC
      - instances
      - cell area um2
+   * - release-r3
+     - d09b819, one clean clone (ROUTE_THREADS=14 from the route stage)
+     - synthesis to make signoff (SIGNOFF FAIL: clocks, sdc, constrained and exceptions timed out)
+     - +5.1 (sign-off, SS)
+     - 0.0
+     - +4.0 (sign-off, FF, both modes)
+     - 0
+     - 0 (sign-off routing), DRC pass
+     - 64,143 (routed)
+     - 10,007.4 (routed)
    * - release-r2
      - cf918f8, one clean clone, brought to e065897/829ab2c and f84dfb0 at the hold and final stages
      - synthesis to the views (stopped as its sign-off began)

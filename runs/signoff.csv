@@ -1,26 +1,31 @@
 name,figure,value
 lionfish_dcc,bench_clean_miss_rate,0.83
 lionfish_dcc,bench_cycles,3311
+lionfish_dcc,bench_decision_latency,4
+lionfish_dcc,bench_decision_latency_exceptions,0
 lionfish_dcc,bench_dirty_miss_rate,0.83
 lionfish_dcc,bench_dirty_miss_rate_after_stall,0.83
 lionfish_dcc,bench_line_rate,1
+lionfish_dcc,bench_parked_pass_wait,29
+lionfish_dcc,bench_retry_latency,32
+lionfish_dcc,bench_retry_stream_cost,4.03
 lionfish_dcc,bench_rsp_stall_rate,1
+lionfish_dcc,bench_served_rate,1
+lionfish_dcc,bench_stream_rate_after,0.937
+lionfish_dcc,bench_stream_rate_before,1
+lionfish_dcc,bench_stream_rate_with_retries,0.919
 lionfish_dcc,bench_update_rate,1
 lionfish_dcc,bench_writeback_rate,0.5
 lionfish_dcc,bench_writeback_rate_parked,0.5
-lionfish_dcc,cell_area_um2,9889.75
+lionfish_dcc,cell_area_um2,10007.4
 lionfish_dcc,core_area_um2,39452.8
 lionfish_dcc,die_area_um2,41224.5
-lionfish_dcc,excepted_endpoints,14116
-lionfish_dcc,exceptions,9
-lionfish_dcc,hold_slack_ns,0.003997
-lionfish_dcc,max_delays_ns,6.25
+lionfish_dcc,hold_slack_ns,0.004009
 lionfish_dcc,period_ns,1.25
-lionfish_dcc,power_mw,83.9814
-lionfish_dcc,setup_slack_ns,0.00477
-lionfish_dcc,synth_cells,49146
-lionfish_dcc,timed_endpoints,87692
-lionfish_dcc,wire_length_um,964865
+lionfish_dcc,power_mw,84.0101
+lionfish_dcc,setup_slack_ns,0.005065
+lionfish_dcc,synth_cells,49991
+lionfish_dcc,wire_length_um,977553
 lionfish_dcc_eco1,bench_clean_miss_rate,0.83
 lionfish_dcc_eco1,bench_cycles,3311
 lionfish_dcc_eco1,bench_dirty_miss_rate,0.83

@@ -6,57 +6,54 @@ access, corrects the tag word (SEC-DED), decides hit, victim and snoops against 
 directory, and rewrites the tag word, at one line a cycle. It is built as one flat block,
 `lionfish_dcc`, in ASAP7 at 800 MHz with eight `fakeram7_64x256` SRAMs.
 
-![Placed units of run release-12 (release 1.2) by colour, with the SRAM macros and the M8 and M9 straps](runs/layout-release-1.2.png)
+![Routed layout of run release-r3 (release 2.0), with the eight SRAM macros](runs/layout-release-r3.png)
 
-The RTL of this commit is release 2.0's, and release 2.0 is **not signed off**. It puts release
-1.3's read retry into the RTL itself, with the mends of the faults that verification found in
-release 1.3 (`doc/design_review.rst`, Faults found in release 1.3). The snoop issuer sends
-decisions in the order of their tag words, the tracker leaves a read slot empty for a waiting
-parked pass, a miss writes its fill only after its victim is accepted and writes a recalled
-victim line to HBM before the victim leaves, every reset copy that asserts at once reaches only
-asynchronous clears, and the constraints take the SRAMs' setup and hold times 10% larger.
-Release 2.0 is laid out from synthesis with the release's flow.
+The RTL of this commit is release 2.0's, and release 2.0 is **not signed off**. Run release-r3
+(`runs/release-r3.rst`) built it with `make signoff` from an empty build folder at commit
+d09b819, whose RTL, constraints and flow this commit keeps. The sign-off command's verdict on its
+routed database is **SIGNOFF FAIL**, with 24 checks passed and four in error: `clocks`, `sdc`,
+`constrained` and `exceptions` share one timing audit at SS, which had not ended after the 60
+minutes that the command allowed, so those four checks did not judge the layout. Every other
+check passed: setup +5.1 ps at SS, hold +4.0 ps at FF in both modes, routing with 0 violations,
+0 shorts and 0 opens, DRC, LVS, equivalence, gate simulation, crossings, IR drop, bench,
+coverage and mutants. The project's own checks in the same `make signoff` passed, except
+`make stream-rate`, which measures the listed stream-rate miss; `make bench-deep` and
+`make ir-columns` had not ended when the run was stopped. The configuration now gives the
+sign-off command four times its default time-outs (`patience = 4`), which no run has used yet.
 
-Run trial-r3 (`runs/trial-r3.rst`) ran `make signoff` on the layout of run trial-r2 (release
-2.0's RTL from an empty build folder): the sign-off command's verdict was **SIGNOFF FAIL**, with
-26 checks passed and three failed. Setup at SS was +5.3 ps, routing and DRC passed, but one
-shift-mode hold path missed by 4.1 ps at FF, two leaves of the tracker's clock tree gave up to
-80.7 ps of clock-pin slew at TT against 60 ps, and the run was not recorded. The flow now has a
-clock-pin slew stage that splits such a leaf, and a hold-fix stage for endpoints that
-`repair_timing -hold` drops. Run release-r2 (`runs/release-r2.rst`), from an empty build folder
-with those stages, brought the split leaves to 40.3 ps at TT at most, put delay cells ahead of
-the dropped endpoint and one other, routed with 0 violations and reached the final database
-(setup +5.0 ps at SS, functional hold +4.1 ps at FF in the flow's report, 55.3 ps of clock slew
-at SS, every skew-report limit met) and its views, and was stopped as its sign-off began. No
-sign-off command has yet judged a layout with the new stages. The
-physical rows of the table below are release 1.2's, whose RTL predates these changes, and the
-functional rows are this commit's.
-
-Release 1.2 was **signed off** at commit 921f591: the sign-off command's verdict on the routed
-database of run release-12 (`runs/release-12.rst`) is SIGNOFF PASS, with 29 checks passed, and
-the project's seven own checks passed in the same `make signoff`. Its setup and hold margins
-rest on paths into the SRAMs, whose view is typical only and whose setup and hold times were not
-derated then, so they and that verdict are **estimates**. `runs/signoff.csv` holds its figures
-(`signoff run --record`). Figures of the specification that the design does not reach stay
-listed in `signoff/pending` with their cause.
+Release 2.0 puts release 1.3's read retry into the RTL itself, with the mends of the faults that
+verification found in release 1.3 (`doc/design_review.rst`, Faults found in release 1.3). The
+snoop issuer sends decisions in the order of their tag words, the tracker leaves a read slot
+empty for a waiting parked pass, a miss writes its fill only after its victim is accepted and
+writes a recalled victim line to HBM before the victim leaves, every reset copy that asserts at
+once reaches only asynchronous clears, and the constraints take the SRAMs' setup and hold times
+10% larger. The SRAMs' view is typical only, so the margins of paths into the SRAMs are
+**estimates**. `runs/signoff.csv` holds run release-r3's figures (`signoff run --record`).
+Figures of the specification that the design does not reach stay listed in `signoff/pending`
+with their cause. Release 1.2 was signed off at commit 921f591 (run release-12,
+`runs/release-12.rst`).
 
 The clock feeds of the regions and of the intake group are routed at double spacing. At the
 default rule their coupling through the dense centre made routing add 15.5 ps of insertion
 delay, and run release-7 missed 350 ps (363.2 ps). Feeds of a wider rule met it on the detailed
 route (run release-9), but the ECO's detailed route left two of them open and put signal wires
 at minimum spacing beside them, and sign-off failed (run release-10). At double spacing and
-default width the routed insertion delay is 341.5 ps, with 45.2 ps of skew and every group
-within its window.
+default width the routed insertion delay is 349.4 ps at SS, 0.6 ps under the limit, with 52.0
+ps of skew and every group within its window (run release-r3, `make skew-report`).
 
 Weaknesses seen and not yet mended: `repair_timing -hold` drops some endpoints without a change
 and reports them met (run release-r2), which the hold-fix stage now catches; `scripts/check_opens.py`
 reads the extraction, which leaves out a net with no wire at all, so the hold stage's open-net
 check cannot see one (the clock-slew and hold-fix stages count such nets in the database
-instead); the clock-slew stage's detailed route took 2,780 s for two leaves; `clock_slew.tcl` and
+instead); the clock-slew stage's detailed route took 2,780 s for two leaves in run release-r2
+and 1,587 s in run release-r3; a hold session's detailed route runs even when the session
+changed nothing (883 s in run release-r3's second shift session); `clock_slew.tcl` and
 `hold_fix.tcl` repeat the legalize-and-route steps of `hold_eco.tcl` (`duplicates` finds three
 such runs), left so because one library file for them changes the stamps of every stage after
-the threshold ECO; on trial-r2's layout the routed clk_mem insertion delay was 349.2 ps at SS
-against its 350 ps limit (run trial-r3, `make skew-report`). The first detailed route of a hold ECO has stopped on
+the threshold ECO; the routed clk_mem insertion delay is 349.4 ps at SS against its 350 ps
+limit (run release-r3), a margin that a small change of the tree's routes can use up; the
+detailed route gives a different layout on another thread count (release-r2 on 8 threads,
+release-r3 on 14), so a run repeats exactly only at the same `ROUTE_THREADS`. The first detailed route of a hold ECO has stopped on
 DRT-1231 at a pin that the ECO did not touch (releases 5 to 7 and 10, not in release-11), for a
 cause not found, and a retry session routes it again; in an ECO route the router neither kept
 the spacing beside wires of a non-default rule nor, at times, their connection (run
@@ -80,11 +77,9 @@ CI fails a synthesis that runs past 20 minutes (`runs/ci-stall.rst`).
 **RTL freeze.** The RTL is frozen. An RTL change needs a reason from a report, a review or a
 failing test, and each change of release 2.0 answers a test that fails on release 1.3's RTL.
 
-The functional rows are this commit's bench (run function-r2, `runs/function-r2.rst`). The
-physical rows give release 1.2's figures as run release-11 measured them, on the RTL before
-release 2.0's changes; run release-12 rebuilt that database from a clean clone with all 24
-recorded figures within 2%. Figures that rest on paths into the SRAMs, whose view is typical
-only, are estimates.
+The functional rows are this commit's bench (run function-r2, `runs/function-r2.rst`), and the
+physical rows are run release-r3's, on this commit's RTL. Figures that rest on paths into the
+SRAMs, whose view is typical only, are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -96,28 +91,30 @@ only, are estimates.
 | decision latency | at most 5 cycles | at most 5 from the deciding tag word, checked on every transaction, except a first snoop that waits for earlier decisions' snoops, checked at cycle 4 + n exactly: 44 such, the largest at 33 cycles (missed, `snoop_latency`); a retried request decides 32 cycles after its first tag word (the specification's retry exception) | function-r2, every bench run |
 | coverage, lines and branches | 90% | pass (sign-off `coverage`, 3 of 3 items) | function-r2 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 (sign-off `mutants`) | function-r2, with `ring_reset_command` |
-| setup at SS | no violation | +4.8 ps (estimate, SRAM paths without the check derate) | release-11 |
-| hold at SS and FF | no violation | +4.0 ps at FF (estimate, SRAM paths without the check derate) | release-11 |
-| clk_mem insertion delay | at most 350 ps | 347.7 ps after the tree, 341.5 ps routed, at SS | release-11 (tree of release-7) |
-| clk_mem skew outside offsets | at most 80 ps | 33.3 ps after the tree, 45.2 ps routed, at SS | release-11 (tree of release-7) |
-| scheduled offsets | at most 120 ps, routed within 20 ps of plan | routed: channel commands -102.5/-71.1, SRAMs -72.7/-43.2 and intake +2.7/+3.2 ps against -100/-60, -70/-42 and 0/0 at SS/FF | release-11 |
-| clock-pin slew | at most 60 ps at TT | 54.5 ps | release-11 |
-| hold buffers | under 10% of cell area | 3.65% after the tree, 4.22% routed | release-11 (tree of release-7) |
-| SLVT share | at most 25% | 4.09% routed | release-11 |
-| static IR drop | 3% per rail | VDD 1.61%, VSS 1.99% | release-11 |
-| outline and utilization | 1.5:1, 52%, die at most 41,300 um2 | 1.500:1, 52.06% at the floorplan, 41,224.5 um2, 56.62% routed | release-11 (floorplan of release-7) |
-| placed instances | about 48,000 | 54,620 placed, 63,296 routed (without fill, decap and tap) | release-11 (placement of release-7) |
-| detailed routing | no violation | none | release-11 |
-| slew, capacitance, fanout | no violation | none (sign-off `electrical`) | release-11 |
-| scan chains | every flop but the listed exceptions | 16 chains of 802 or 803 flops, ordered by clock leaf, flushed by `make scan-sim` on the routed netlist | release-11 |
-| DRC, LVS, equivalence, gate simulation, crossings | pass | pass (DRC on 85 of the 425 windows that the command samples) | release-11 |
+| setup at SS | no violation | +5.1 ps (sign-off, `u_tracker.dep[228]` to a write-buffer clock gate's enable) | release-r3 |
+| hold at SS and FF | no violation | +4.0 ps at FF in both modes, +16.9 ps at SS (sign-off) | release-r3 |
+| clk_mem insertion delay | at most 350 ps | 349.4 ps routed, at SS | release-r3 |
+| clk_mem skew outside offsets | at most 80 ps | 52.0 ps routed, at SS | release-r3 |
+| scheduled offsets | at most 120 ps, routed within 20 ps of plan | routed: channel commands -106.7/-73.7, SRAMs -60.4/-31.9 and intake -3.1/+0.1 ps against -100/-60, -70/-42 and 0/0 at SS/FF | release-r3 |
+| clock-pin slew | at most 60 ps at TT | not judged: sign-off's `clocks` check timed out; 55.3 ps at SS in the skew report | release-r3 |
+| hold buffers | under 10% of cell area | 3.57% after the tree, 4.07% routed | release-r3 |
+| SLVT share | at most 25% | 3.43% routed | release-r3 |
+| static IR drop | 3% per rail | VDD 1.41%, VSS 1.65% (sign-off `ir`) | release-r3 |
+| outline and utilization | 1.5:1, 52%, die at most 41,300 um2 | 1.500:1, 52.43% at the floorplan, 41,224.5 um2, 56.92% routed | release-r3 |
+| placed instances | about 48,000 | 55,702 placed, 64,143 routed (without fill, decap and tap) | release-r3 |
+| detailed routing | no violation | none (sign-off `routing`) | release-r3 |
+| slew, capacitance, fanout | no violation | none (sign-off `electrical`) | release-r3 |
+| scan chains | every flop but the listed exceptions | 16 chains of 814 or 815 flops (13,029 scan flops), ordered by clock leaf, flushed by `make scan-sim` on the routed netlist | release-r3 |
+| DRC, LVS, equivalence, gate simulation, crossings | pass | pass (DRC on 85 of the 425 windows that the command samples) | release-r3 |
 
 ## Releases
 
-Release 1.2 handed the top-level owner the views of run release-11's routed database: GDS with
+Release 2.0's views, once it is signed off, are those of run release-r3's routed database: GDS with
 fill, the LEF abstract, Liberty at SS and FF, the power-aware netlist, SPEF, the SDC of both
 modes, the skew schedule report and the hold-buffer area figure (`doc/integration.rst`, Views).
-`make views` builds them, and none is committed. Release 1.1 (run release-7) is superseded.
+`make views` builds them, and none is committed. Release 1.2 was signed off at commit 921f591
+(run release-12, `runs/release-12.rst`); release 2.0's RTL supersedes it, and release 1.1
+(run release-7) before it.
 
 Release 1.3 was ECO 1 on release 1.2's routed database: the read retry, with its RTL and
 testbench as patches and its own sign-off configuration. Its scripts, patches and configuration
@@ -164,8 +161,9 @@ command's run) and
 `make sram-checks`, `make check-resets`, `make stream-rate` (the listed stream-rate miss) and
 `make bench-deep` (the bench's `parked_pass` run at 48 entries, which needs a bench build of its
 own and is left out of CI for its time).
-Release 1.2's reached the views in 2 hours 51 minutes on this machine at THREADS=8 (run
-release-12), before the sign-off command's run, and it runs outside CI. Its stages are synthesis, floorplan, placement, the
+Run release-r3 reached the views in 4 hours 45 minutes on this machine, at THREADS=8 with
+ROUTE_THREADS=14 from the route stage on, before the sign-off command's run, and it runs outside
+CI. Its stages are synthesis, floorplan, placement, the
 clock tree (with clock gate copies, the scan chains ordered by clock leaf, and hold repair in
 each mode), routing (with a hold repair on global-route parasitics before the detailed route),
 a timing ECO that swaps cells to SLVT in place, a clock-pin slew ECO (a clock net with a
@@ -175,7 +173,10 @@ buffers, setup sizing and hold buffers, legalized with every other cell locked, 
 routed again in detail; when the router stops on a pin with no access point, DRT-1231, or on an
 open net, DRT-0206, a new session routes the saved database again with that cell's or net's
 wires taken off too; each mode's output is extracted, `scripts/check_opens.py` names any open
-net, and a repair session routes it again), fill and extraction, GDS and views. The router stops after 40
+net, and a repair session routes it again), a hold-fix stage (an HB4xp67 delay cell ahead of
+each endpoint still under 4 ps of hold in either mode, which `repair_timing -hold` can drop,
+with the functional setup slack checked after it, then a detailed route of its nets), fill and
+extraction, GDS and views. The router stops after 40
 iterations and leaves any violation to sign-off's routing check. `make hold-classes` breaks the
 hold buffers down by endpoint class, `make tracker-loop` prints the tracker loop's setup slack on
 the routed database at SS, and `make model` runs the Murphi models, all outside CI.
