@@ -19,6 +19,16 @@ Overflow and DRC stay empty until routing is run.
      - DRC
      - instances
      - cell area um2
+   * - release-r4
+     - d0748a7, on run release-r3's build folder (every stage's stamp matched)
+     - make signoff on release-r3's layout (SIGNOFF PASS, 28 checks; stream-rate, a listed miss, failed)
+     - +5.1 (sign-off, SS)
+     - 0.0
+     - +4.0 (sign-off, FF, both modes)
+     - 0
+     - 0 (sign-off routing), DRC pass
+     - 64,143 (routed)
+     - 10,007.4 (routed)
    * - release-r3
      - d09b819, one clean clone (ROUTE_THREADS=14 from the route stage)
      - synthesis to make signoff (SIGNOFF FAIL: clocks, sdc, constrained and exceptions timed out)
@@ -451,6 +461,12 @@ Records of the runs that decided something:
   leaves at 40.3 ps at TT at most), the hold ECO's second pass and the hold-fix stage, stopped
   before its sign-off; the flow repeated trial-r2 exactly up to the threshold ECO, and the
   hold miss that ``repair_timing -hold`` drops
+- ``release-r3.rst``: release 2.0 from an empty build folder through ``make signoff``, with the
+  detailed routes on 14 threads: every stage's figures, and SIGNOFF FAIL from the time-out of the
+  timing audit at SS, which left clocks, sdc, constrained and exceptions unjudged
+- ``release-r4.rst``: ``make signoff`` on release-r3's layout with ``patience = 4``: SIGNOFF PASS
+  (28 checks), the audit's 74 minutes against the 80 allowed, and the project's checks, of which
+  only the listed stream-rate miss failed
 - ``ci-stall.rst``: the synthesis hang in a CI run without ``TERM``, its cause in ABC's line
   editor, the fixed terminal setting and the time-out of synthesis in CI
 - ``mutants-tests.rst``: the five surviving mutants read against the specification, none of them

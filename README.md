@@ -8,18 +8,19 @@ directory, and rewrites the tag word, at one line a cycle. It is built as one fl
 
 ![Routed layout of run release-r3 (release 2.0), with the eight SRAM macros](runs/layout-release-r3.png)
 
-The RTL of this commit is release 2.0's, and release 2.0 is **not signed off**. Run release-r3
-(`runs/release-r3.rst`) built it with `make signoff` from an empty build folder at commit
-d09b819, whose RTL, constraints and flow this commit keeps. The sign-off command's verdict on its
-routed database is **SIGNOFF FAIL**, with 24 checks passed and four in error: `clocks`, `sdc`,
-`constrained` and `exceptions` share one timing audit at SS, which had not ended after the 60
-minutes that the command allowed, so those four checks did not judge the layout. Every other
-check passed: setup +5.1 ps at SS, hold +4.0 ps at FF in both modes, routing with 0 violations,
-0 shorts and 0 opens, DRC, LVS, equivalence, gate simulation, crossings, IR drop, bench,
-coverage and mutants. The project's own checks in the same `make signoff` passed, except
-`make stream-rate`, which measures the listed stream-rate miss; `make bench-deep` and
-`make ir-columns` had not ended when the run was stopped. The configuration now gives the
-sign-off command four times its default time-outs (`patience = 4`), which no run has used yet.
+The RTL of this commit is release 2.0's, and the sign-off command gives release 2.0 **SIGNOFF
+PASS**. Run release-r3 (`runs/release-r3.rst`) built it with `make signoff` from an empty build
+folder at commit d09b819, whose RTL, constraints and flow this commit keeps; its sign-off command
+timed out in the timing audit at SS. Run release-r4 (`runs/release-r4.rst`) ran `make signoff`
+again at commit d0748a7 on that build folder, whose content stamps matched at every stage, with
+the configuration's `patience = 4`: the verdict on release-r3's routed database is SIGNOFF PASS,
+28 checks passed (setup +5.1 ps at SS, hold +4.0 ps at FF in both modes, clock-pin slew 52.3 ps
+at TT, routing with 0 violations, 0 shorts and 0 opens, DRC, LVS, equivalence, gate simulation,
+crossings, IR drop, bench, coverage and mutants). The project's own checks in that run passed,
+except `make stream-rate`, which measures the listed stream-rate miss. The design does not meet
+every figure of the specification: the misses in `signoff/pending` (miss, writeback and
+after-retry stream rates, the latency of a first snoop that waits, and the cell count) stand
+with their figures and causes.
 
 Release 2.0 puts release 1.3's read retry into the RTL itself, with the mends of the faults that
 verification found in release 1.3 (`doc/design_review.rst`, Faults found in release 1.3). The
@@ -28,7 +29,7 @@ empty for a waiting parked pass, a miss writes its fill only after its victim is
 writes a recalled victim line to HBM before the victim leaves, every reset copy that asserts at
 once reaches only asynchronous clears, and the constraints take the SRAMs' setup and hold times
 10% larger. The SRAMs' view is typical only, so the margins of paths into the SRAMs are
-**estimates**. `runs/signoff.csv` holds run release-r3's figures (`signoff run --record`).
+**estimates**. `runs/signoff.csv` holds run release-r4's figures (`signoff run --record`).
 Figures of the specification that the design does not reach stay listed in `signoff/pending`
 with their cause. Release 1.2 was signed off at commit 921f591 (run release-12,
 `runs/release-12.rst`).
@@ -53,7 +54,9 @@ such runs), left so because one library file for them changes the stamps of ever
 the threshold ECO; the routed clk_mem insertion delay is 349.4 ps at SS against its 350 ps
 limit (run release-r3), a margin that a small change of the tree's routes can use up; the
 detailed route gives a different layout on another thread count (release-r2 on 8 threads,
-release-r3 on 14), so a run repeats exactly only at the same `ROUTE_THREADS`. The first detailed route of a hold ECO has stopped on
+release-r3 on 14), so a run repeats exactly only at the same `ROUTE_THREADS`; the sign-off
+command's timing audit at SS took 74 minutes of the 80 that `patience = 4` allows (run
+release-r4), so a slower or busier machine can time it out, as run release-r3 did at 60. The first detailed route of a hold ECO has stopped on
 DRT-1231 at a pin that the ECO did not touch (releases 5 to 7 and 10, not in release-11), for a
 cause not found, and a retry session routes it again; in an ECO route the router neither kept
 the spacing beside wires of a non-default rule nor, at times, their connection (run
@@ -78,7 +81,8 @@ CI fails a synthesis that runs past 20 minutes (`runs/ci-stall.rst`).
 failing test, and each change of release 2.0 answers a test that fails on release 1.3's RTL.
 
 The functional rows are this commit's bench (run function-r2, `runs/function-r2.rst`), and the
-physical rows are run release-r3's, on this commit's RTL. Figures that rest on paths into the
+physical rows are run release-r3's layout, on this commit's RTL, which run release-r4's sign-off
+command judged with the same figures. Figures that rest on paths into the
 SRAMs, whose view is typical only, are estimates.
 
 | target | specification | measured | run |
@@ -96,7 +100,7 @@ SRAMs, whose view is typical only, are estimates.
 | clk_mem insertion delay | at most 350 ps | 349.4 ps routed, at SS | release-r3 |
 | clk_mem skew outside offsets | at most 80 ps | 52.0 ps routed, at SS | release-r3 |
 | scheduled offsets | at most 120 ps, routed within 20 ps of plan | routed: channel commands -106.7/-73.7, SRAMs -60.4/-31.9 and intake -3.1/+0.1 ps against -100/-60, -70/-42 and 0/0 at SS/FF | release-r3 |
-| clock-pin slew | at most 60 ps at TT | not judged: sign-off's `clocks` check timed out; 55.3 ps at SS in the skew report | release-r3 |
+| clock-pin slew | at most 60 ps at TT | 52.3 ps at TT in both modes (sign-off `clocks`); 55.3 ps at SS in the skew report | release-r4, release-r3 |
 | hold buffers | under 10% of cell area | 3.57% after the tree, 4.07% routed | release-r3 |
 | SLVT share | at most 25% | 3.43% routed | release-r3 |
 | static IR drop | 3% per rail | VDD 1.41%, VSS 1.65% (sign-off `ir`) | release-r3 |
@@ -109,7 +113,7 @@ SRAMs, whose view is typical only, are estimates.
 
 ## Releases
 
-Release 2.0's views, once it is signed off, are those of run release-r3's routed database: GDS with
+Release 2.0's views are those of run release-r3's routed database, signed off in run release-r4: GDS with
 fill, the LEF abstract, Liberty at SS and FF, the power-aware netlist, SPEF, the SDC of both
 modes, the skew schedule report and the hold-buffer area figure (`doc/integration.rst`, Views).
 `make views` builds them, and none is committed. Release 1.2 was signed off at commit 921f591
@@ -162,8 +166,8 @@ command's run) and
 `make bench-deep` (the bench's `parked_pass` run at 48 entries, which needs a bench build of its
 own and is left out of CI for its time).
 Run release-r3 reached the views in 4 hours 45 minutes on this machine, at THREADS=8 with
-ROUTE_THREADS=14 from the route stage on, before the sign-off command's run, and it runs outside
-CI. Its stages are synthesis, floorplan, placement, the
+ROUTE_THREADS=14 from the route stage on; the sign-off command with the project's checks beside
+it then took 80 minutes (run release-r4). `make signoff` runs outside CI. Its stages are synthesis, floorplan, placement, the
 clock tree (with clock gate copies, the scan chains ordered by clock leaf, and hold repair in
 each mode), routing (with a hold repair on global-route parasitics before the detailed route),
 a timing ECO that swaps cells to SLVT in place, a clock-pin slew ECO (a clock net with a
