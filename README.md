@@ -16,7 +16,9 @@ again at commit d0748a7 on that build folder, whose content stamps matched at ev
 the configuration's `patience = 4`: the verdict on release-r3's routed database is SIGNOFF PASS,
 28 checks passed (setup +5.1 ps at SS, hold +4.0 ps at FF in both modes, clock-pin slew 52.3 ps
 at TT, routing with 0 violations, 0 shorts and 0 opens, DRC, LVS, equivalence, gate simulation,
-crossings, IR drop, bench, coverage and mutants). The project's own checks in that run passed,
+crossings, IR drop, bench, coverage and mutants). No single `make signoff` from an empty build
+folder has given SIGNOFF PASS: run release-r4 reused run release-r3's stages, whose inputs
+have the same content at both commits. The project's own checks in run release-r4 passed,
 except `make stream-rate`, which measures the listed stream-rate miss. The design does not meet
 every figure of the specification: the misses in `signoff/pending` (miss, writeback and
 after-retry stream rates, the latency of a first snoop that waits, and the cell count) stand
