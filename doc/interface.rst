@@ -152,7 +152,8 @@ they do not toggle while the slot is idle. After ``rst_mem_n`` the fields of bot
 until the slot's first command, except ``ch_cmd_wr_data``, which changes only with a command
 whose ``ch_cmd_wr_line`` is 1 and has no value before the first one. Around a ``rst_mem_n``
 assertion, ``ch_cmd_wr_data`` can change without a command at the edge before the assertion and
-at the first edge in reset, because a line write that the reset cuts off still loads its data at
+at the first two edges in reset, or the first three when the pin falls within the setup time of
+the first, because a line write that the reset cuts off still loads its data at
 the reset's first edges.
 
 The controller must perform commands to one set in the order they leave the block: a read
