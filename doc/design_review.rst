@@ -434,9 +434,9 @@ synthesis. Each bench test and check named below fails on the RTL before its men
        cycles at 48 entries).
      - serious
      - While another entry has a write, a victim or a decided response ready, the tracker leaves
-       one read slot and allocation empty, at most once in 28 cycles, and the parked choice
-       takes the empty C0 cycle. A parked action gets its pass within
-       28 x (2 x TRACKER_DEPTH - 1) cycles, and each empty slot costs a stream one line.
+       one read slot and allocation empty, and the parked choice takes the empty C0 cycle. At a
+       24-cycle read latency a choice is made at least every 28 cycles, and each empty slot
+       costs a stream one line. V4-1 covers a channel that fills the empty cycle.
      - bench ``parked_pass`` at 48 entries (``make -f tests/bench.mk bench-deep``)
    * - V3-3
      - A miss's fill write could leave while its dirty victim still waited for ``msh_vic``. A
@@ -486,3 +486,32 @@ synthesis. Each bench test and check named below fails on the RTL before its men
        counts the cycles against 5. A first snoop behind earlier decisions' snoops is the
        specification's stated exception, checked at cycle 4 + n exactly and counted.
      - every bench run (``decision_latency`` and ``decision_latency_exceptions`` figures)
+
+Faults found in release 2.0
+---------------------------
+
+Verification of release 2.0 found the fault below. It changes the RTL, so release 2.0 is laid
+out again from synthesis with its mend. The bench test named below fails on the RTL before the
+mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V4-1
+     - The empty read slot of V3-2 gives an empty C0 cycle only if every read keeps the same
+       latency. A channel that returns later reads one cycle sooner for each cycle without a
+       read command kept a beat in C0 in every cycle. The tracker then left no further slot
+       empty, and a recalled read's response and line write were held for the whole stream
+       (6,026 cycles at 30 entries, and the same at 48).
+     - serious
+     - Once TRACKER_DEPTH beats have followed the empty slot with no empty C0 cycle, the tracker
+       stops reads and allocations until C0 is empty. A choice is made at least every
+       2 x TRACKER_DEPTH + 4 cycles while an action waits, and a parked action gets its pass
+       within (2 x TRACKER_DEPTH + 4) x (2 x TRACKER_DEPTH - 1) cycles.
+     - bench ``parked_drain`` at 30 entries and at 48 (``make -f tests/bench.mk bench-deep``)

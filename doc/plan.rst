@@ -101,7 +101,9 @@ Cycle numbers count from the cycle in which a beat is at ``ch_rd`` (cycle 0).
      - port
      - response, first snoop, victim and tag-word write at their ports
 
-Requests enter through ``lf_req_intake`` and take an entry one cycle after they are accepted.
+Requests enter through ``lf_req_intake`` and take an entry one cycle after they are accepted,
+except in a cycle that the tracker leaves without a read and an allocation for a parked pass
+(see `Completion passes`_), when the request at the head waits for the next cycle.
 When no live entry has the same set and no older entry is waiting to read, the read command is
 loaded into the read slot in the allocation cycle itself. A hit whose fresh pass carries every
 action it needs is released at the end of cycle 4, when ``msh_rsp`` accepts its response, so
@@ -405,13 +407,21 @@ holds a beat, while an entry other than the one in K0 has a write, a victim or a
 response ready, it leaves the next cycle without a read and without an allocation, unless a
 slot left empty earlier has not yet been followed by a cycle with an empty C0 register. At a
 24-cycle read latency the empty slot reaches C0 26 cycles later, so while an action waits a
-choice is made at least every 28 cycles. A parked action therefore gets its pass within
-28 x (2 x TRACKER_DEPTH - 1) cycles of becoming ready (1,652 at TRACKER_DEPTH 30 and 2,660 at
-48), and one that waits alone gets it 28 cycles after. Each empty slot costs the stream one
-line. Under a stream with no other empty cycle every slot serves a parked pass, so the cost is
-one cycle for each parked pass, and a stream of hits that parks nothing keeps one line a cycle.
-A WB's RSP_WB_GO leaves no slot empty before the WB is decided, because the fresh pass of its
-own beat carries it.
+choice is made at least every 28 cycles, and an action that waits alone gets its pass 28
+cycles after it becomes ready. A WB's RSP_WB_GO leaves no slot empty before the WB is decided,
+because the fresh pass of its own beat carries it.
+
+A read may return in any cycle after its command, so the channel can fill the empty slot with a
+later read. At a fixed latency, at most TRACKER_DEPTH beats reach C0 between the empty slot
+and its empty cycle, because each comes from a read of its own live entry. Once TRACKER_DEPTH
+beats have followed the slot and C0 still holds a beat, the tracker leaves every cycle without
+a read and an allocation until C0 is empty. At most TRACKER_DEPTH reads are outstanding, so C0
+is empty within TRACKER_DEPTH cycles more. While an action waits, a choice is therefore made
+at least every 2 x TRACKER_DEPTH + 4 cycles whatever the read timing, and a parked action gets
+its pass within (2 x TRACKER_DEPTH + 4) x (2 x TRACKER_DEPTH - 1) cycles of becoming ready
+(3,776 at TRACKER_DEPTH 30 and 9,500 at 48). Each empty slot costs the stream one line. At a
+fixed latency with no other empty cycle every slot serves a parked pass, so the cost is one
+cycle for each parked pass, and a stream of hits that parks nothing keeps one line a cycle.
 
 A WB_FILL at the head of ``lf_wb_intake`` is written straight to the write slot of
 ``lf_channel_out`` (the fill bypass) in a cycle where K1 carries no write, a credit is left

@@ -224,9 +224,16 @@ module lf_tracker
   // A beat in C0 every cycle keeps K0 on fresh passes. The empty slot comes
   // back as a cycle without a beat, in which a parked pass is chosen, and only
   // one is on its way at a time. A go-ahead rides on its WB's beat until decided.
+  // The channel may return later reads early and fill that cycle. At most
+  // TRACKER_DEPTH beats can follow the empty slot at any fixed latency, so after
+  // that many, reads and allocations stop until C0 is empty.
   logic [E-1:0] park_waiting;
-  logic         read_hold;
+  logic         hold_start;
+  logic         hold_stop;
+  logic         hold_slot;
   logic         hold_pending;
+  logic [5:0]   hold_beats;
+  logic         read_hold;
   logic         read_open;
 
   always_comb begin
@@ -235,13 +242,24 @@ module lf_tracker
     end
   end
 
+  assign hold_start = c0_valid && |park_waiting && !hold_slot && !hold_pending;
+  assign hold_stop = hold_pending && c0_valid && hold_beats == 6'(E);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_hold <= 1'b0;
+      hold_slot <= 1'b0;
       hold_pending <= 1'b0;
+      hold_beats <= '0;
+      read_hold <= 1'b0;
     end else begin
-      read_hold <= c0_valid && |park_waiting && !read_hold && !hold_pending;
-      hold_pending <= read_hold || (hold_pending && c0_valid);
+      hold_slot <= hold_start;
+      hold_pending <= hold_slot || (hold_pending && c0_valid);
+      if (hold_slot) begin
+        hold_beats <= '0;
+      end else if (hold_pending && c0_valid && hold_beats != 6'(E)) begin
+        hold_beats <= hold_beats + 6'd1;
+      end
+      read_hold <= hold_start || hold_stop;
     end
   end
 
