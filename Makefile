@@ -473,9 +473,9 @@ RESET_CHECK_DIR ?= build/reset_check
 check-resets:
 	$(PYTHON) scripts/check_resets.py --out $(RESET_CHECK_DIR) --tie scan_mode=0 --tie scan_en=0 $(RESET_CHECK_ARGS)
 
-# The bench's parked_pass run at 48 entries, where a stream of hits no longer
-# fills the tracker. It needs a bench build of its own, so it runs in make
-# signoff and not in CI.
+# The bench's parked_pass and parked_drain runs at 48 entries, where a stream of
+# hits no longer fills the tracker. They need a bench build of their own, so they
+# run in make signoff and not in CI.
 .PHONY: bench-deep
 bench-deep:
 	$(MAKE) -f tests/bench.mk bench-deep BUILD=build/bench BENCH_THREADS=$(THREADS)

@@ -61,7 +61,7 @@
     "plusargs": [
       "+test=workload +verilator+rand+reset+2 +verilator+seed+1",
       "+test=dirty_miss,snoop,snoop_order,snoop_latency,snoop_wait +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=writeback,rsp_stall,parked_pass +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=writeback,rsp_stall,parked_pass,parked_drain +verilator+rand+reset+2 +verilator+seed+3",
       "+test=poison +verilator+rand+reset+2 +verilator+seed+6",
       "+test=set_conflict,reset_victim,reset_recall +verilator+rand+reset+2 +verilator+seed+7",
       "+test=mem_reset +verilator+rand+reset+2 +verilator+seed+8",

@@ -1255,6 +1255,14 @@ package lf_tb_env;
 
     int latency_min = 24;
     int latency_max = 24;
+
+    // Drain mode: each cycle without a read command returns every later read one cycle sooner,
+    // down to one cycle after its command, as a controller does while it works off a backlog.
+    // Beats then stay back to back across a gap in the read commands.
+    bit drain_mode = 0;
+    int drain_latency = 24;
+    longint drain_last_read = 0;
+
     int credit_delay_min = 1;
     int credit_delay_max = 1;
     int initial_credits = 16;
@@ -1401,6 +1409,12 @@ package lf_tb_env;
         end
       end
       due = cycle + rng.range(latency_min, latency_max);
+      if (drain_mode) begin
+        drain_latency -= int'(cycle - drain_last_read - 1);
+        drain_latency = drain_latency < 1 ? 1 : drain_latency;
+        drain_last_read = cycle;
+        due = cycle + drain_latency;
+      end
       if (hold_set.exists(int'(set)) || hold) begin
         if (hold_set.exists(int'(set))) begin
           hold_set.delete(int'(set));
@@ -1413,6 +1427,17 @@ package lf_tb_env;
       return_data.push_back(line_of(set));
       return_flip.push_back(flip);
       rd_pulse_due.push_back(cycle + rng.range(credit_delay_min, credit_delay_max));
+    endfunction
+
+    // Start drain mode at the usual latency, counting gaps from the next cycle
+    function void start_drain();
+      drain_mode = 1;
+      drain_latency = latency_max;
+      drain_last_read = cycle;
+    endfunction
+
+    function void stop_drain();
+      drain_mode = 0;
     endfunction
 
     // Let the held reads return after the usual latency

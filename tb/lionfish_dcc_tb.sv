@@ -1007,6 +1007,7 @@ module lionfish_dcc_tb;
   logic [23:0] stream_base = 24'h000000;
   int stream_op = OP_RD_S;
   bit stream_on = 0;
+  bit stream_in_turn = 0;
 
   function automatic logic [15:0] stream_tag(int index);
     return 16'(16'h1000 + index * 7);
@@ -1020,7 +1021,7 @@ module lionfish_dcc_tb;
         longint key;
         index = stream_next % stream_sets;
         key = line_key(stream_tag(index), stream_base + 24'(index));
-        socket = rng.below(8);
+        socket = stream_in_turn ? 1 + stream_next % 7 : rng.below(8);
         for (int k = 0; k < 8 && mesh.sockets[socket].is_busy(key); k++) begin
           socket = (socket + 1) % 8;
         end
@@ -3454,6 +3455,53 @@ module lionfish_dcc_tb;
     timed_late.push_back(0);
   endfunction
 
+  // Name the outputs that a request still owes
+  function automatic string owed_outputs(lf_txn t);
+    string names [$];
+    string text;
+    if (!t.rsp_done) begin
+      names.push_back("response");
+    end
+    if (model.write_wanted(t) && !t.wr_done) begin
+      names.push_back("write");
+    end
+    if (model.victim_wanted(t) && !t.vic_done) begin
+      names.push_back("victim");
+    end
+    if (model.victim_write_wanted(t) && !t.vic_write_done) begin
+      names.push_back("victim write");
+    end
+    if (names.size() == 0) begin
+      return "none";
+    end
+    text = names[0];
+    for (int i = 1; i < names.size(); i++) begin
+      text = {text, i == names.size() - 1 ? " and " : ", ", names[i]};
+    end
+    return text;
+  endfunction
+
+  // Give the cycle of each output seen, counted from a request's last input
+  function automatic string output_times(lf_txn t);
+    string text;
+    longint from;
+    from = last_input(t);
+    text = "";
+    if (t.rsp_done) begin
+      text = {text, $sformatf(", response %0d", t.rsp_cycle - from)};
+    end
+    if (t.wr_done) begin
+      text = {text, $sformatf(", write %0d", t.wr_cycle - from)};
+    end
+    if (t.vic_done) begin
+      text = {text, $sformatf(", victim %0d", t.vic_cycle - from)};
+    end
+    if (t.vic_write_done) begin
+      text = {text, $sformatf(", victim write %0d", t.vic_write_cycle - from)};
+    end
+    return text == "" ? "no output" : text.substr(2, text.len() - 1);
+  endfunction
+
   // Tick while checking that no timed request waits longer than the bound after an input
   task automatic tick_timed(int count, int bound);
     lf_txn t;
@@ -3467,8 +3515,8 @@ module lionfish_dcc_tb;
         end
         input_cycle = last_input(t);
         if (cycle - input_cycle > bound) begin
-          sb.fail($sformatf("%s (%s) not complete %0d cycles after its last input in cycle %0d", timed_names[i], t.name(),
-                            bound, input_cycle));
+          sb.fail($sformatf("%s (%s) not complete %0d cycles after its last input in cycle %0d, outputs owed: %s",
+                            timed_names[i], t.name(), bound, input_cycle, owed_outputs(t)));
           timed_late[i] = 1;
         end
       end
@@ -3485,8 +3533,8 @@ module lionfish_dcc_tb;
         continue;
       end
       wait_cycles = last_output(t) - last_input(t);
-      $display("cycle %0d: %s complete %0d cycles after it was accepted, its last output %0d cycles after its last input",
-               cycle, timed_names[i], t.complete_cycle - t.accept_cycle, wait_cycles);
+      $display("cycle %0d: %s complete %0d cycles after it was accepted, its last output %0d cycles after its last input (bound %0d; %s)",
+               cycle, timed_names[i], t.complete_cycle - t.accept_cycle, wait_cycles, bound, output_times(t));
       if (wait_cycles > timed_worst) begin
         timed_worst = wait_cycles;
       end
@@ -3500,9 +3548,16 @@ module lionfish_dcc_tb;
     timed_late.delete();
   endfunction
 
-  // Count the tracker entries with more misses than it holds, each waiting for a late fill
+  // Count the tracker entries with more misses than it holds, each waiting for a late fill.
+  // A second test of the run takes the first count, since its sets are filled by then.
+  int entries_counted = 0;
+
   task automatic count_entries(output int depth);
     logic [23:0] set;
+    if (entries_counted > 0) begin
+      depth = entries_counted;
+      return;
+    end
     mesh.fill_latency_min = 100;
     mesh.fill_latency_max = 100;
     for (int i = 0; i < 64; i++) begin
@@ -3512,6 +3567,7 @@ module lionfish_dcc_tb;
     end
     drain("tracker full of misses", 3000);
     depth = int'(sb.entries_seen);
+    entries_counted = depth;
   endtask
 
   // A parked action gets its pass within PARKED_CHOICE_CYCLES x (2 x TRACKER_DEPTH - 1) cycles
@@ -3614,6 +3670,109 @@ module lionfish_dcc_tb;
     report_timed(alone);
     $display("FIGURE parked_pass_wait %0d", timed_worst);
     mesh.clean_recall_data_percent = 50;
+    mesh.fill_latency_min = 4;
+    mesh.fill_latency_max = 4;
+  endtask
+
+  // A parked action gets its pass within (2 x TRACKER_DEPTH + PARKED_DRAIN_EXTRA) x
+  // (2 x TRACKER_DEPTH - 1) cycles of becoming ready for any read timing that the link allows
+  localparam int PARKED_DRAIN_EXTRA = 4;
+
+  // parked_drain: the hit stream of parked_pass with the channel in drain mode, which closes up
+  // every gap that the tracker leaves in the read commands, so that no cycle without a beat
+  // reaches C0 while the stream lasts. Recalls, a miss, a WB and a retried read each need a
+  // parked pass.
+  task automatic run_parked_drain();
+    logic [23:0] set;
+    longint key;
+    longint recall_handles [$];
+    longint recall_keys [$];
+    line_t recall_lines [$];
+    lf_txn t;
+    int depth;
+    int bound;
+
+    timed_worst = 0;
+    count_entries(depth);
+    bound = (2 * depth + PARKED_DRAIN_EXTRA) * (2 * depth - 1) + PARKED_PIPELINE;
+    $display("cycle %0d: %0d entries, so a parked action waits at most %0d cycles under any read timing", cycle, depth,
+             bound);
+    mesh.fill_latency_min = 8;
+    mesh.fill_latency_max = 8;
+
+    // Start hits on lines shared by socket 0, read by sockets 1 to 7 in turn
+    stream_base = 24'h13a000;
+    stream_sets = 8192;
+    for (int i = 0; i < stream_sets; i++) begin
+      preload(stream_base + 24'(i), stream_tag(i), 0, DIR_S, socket_bit(0), rng.line());
+    end
+    stream_op = OP_RD_S;
+    stream_next = 0;
+    stream_in_turn = 1;
+    stream_on = 1;
+    tick(600);
+
+    // Close up the gaps in the read commands from here on
+    chan.start_drain();
+    $display("cycle %0d: hit stream running, channel in drain mode", cycle);
+    tick(80);
+
+    // Add two recalls of modified lines, a miss, a WB and a retried read, 100 cycles apart
+    for (int k = 0; k < 5; k++) begin
+      set = 24'h13c000 + 24'(k);
+      case (k)
+        0, 1: begin
+          key = line_key(16'h1621, set);
+          preload(set, 16'h1621, 0, DIR_R, socket_bit(6), rng.line());
+          mesh.modify(6, key, rng.next());
+          recall_keys.push_back(key);
+          recall_lines.push_back(mesh.sockets[6].data[key]);
+          recall_handles.push_back(send(5, OP_RD_S, key));
+          time_request(recall_handles[k], $sformatf("read %0d that recalls a modified line", k + 1));
+        end
+        2: begin
+          preload(set, 16'h1622, 0, DIR_I, 8'h00, rng.line());
+          time_request(send(2, OP_RD_X, line_key(16'h1623, set)), "RD_X miss");
+        end
+        3: begin
+          key = line_key(16'h1624, set);
+          preload(set, 16'h1624, rng.chance(50), DIR_R, socket_bit(7), rng.line());
+          mesh.modify(7, key, rng.next());
+          time_request(send(7, OP_WB, key), "WB");
+        end
+        default: begin
+          preload(set, 16'h1625, 0, DIR_S, socket_bit(1), rng.line());
+          plan_retry(set, '0);
+          time_request(send(4, OP_RD_S, line_key(16'h1625, set)), "read with an uncorrectable first tag word");
+        end
+      endcase
+      tick_timed(100, bound);
+    end
+
+    // Keep the stream on past the bound, so that a starved action shows as one
+    tick_timed(bound, bound);
+    $display("cycle %0d: %0d beats so far, %0d entries used, read latency now %0d cycles", cycle, sb.beats,
+             sb.entries_seen, chan.drain_latency);
+    stream_on = 0;
+    drain("hit stream with parked passes in drain mode", 2 * bound + 2000);
+    chan.stop_drain();
+    stream_in_turn = 0;
+
+    // Check that each recall sent the owner's line to the reader and wrote it to HBM
+    foreach (recall_handles[k]) begin
+      t = txn_of(recall_handles[k]);
+      if (t == null || !t.recalled || !t.rsp_done || !t.wr_done) begin
+        sb.fail($sformatf("read %0d that recalls a modified line: recall, response or write not seen", k + 1));
+      end else if (received(5, recall_keys[k]) != recall_lines[k]) begin
+        sb.fail($sformatf("read %0d that recalls a modified line (%s): socket 5 did not receive socket 6's line", k + 1,
+                          t.name()));
+      end else if (chan.line_of(t.set) != recall_lines[k]) begin
+        sb.fail($sformatf("read %0d that recalls a modified line (%s): HBM does not hold socket 6's line", k + 1,
+                          t.name()));
+      end
+    end
+    report_timed(bound);
+    $display("cycle %0d: worst wait of a parked action %0d cycles, bound %0d", cycle, timed_worst, bound);
     mesh.fill_latency_min = 4;
     mesh.fill_latency_max = 4;
   endtask
@@ -3763,6 +3922,7 @@ module lionfish_dcc_tb;
       "retry_stream": return 12000;
       "snoop_order": return 12000;
       "parked_pass": return 20000;
+      "parked_drain": return 30000;
       "reset_victim": return 12000;
       "reset_recall": return 12000;
       default: return 8000;
@@ -3794,6 +3954,7 @@ module lionfish_dcc_tb;
       "snoop_latency": run_snoop_latency();
       "snoop_wait": run_snoop_wait();
       "parked_pass": run_parked_pass();
+      "parked_drain": run_parked_drain();
       "reset_victim": run_reset_victim();
       "reset_recall": run_reset_recall();
       default: sb.fail($sformatf("unknown test %s", name));

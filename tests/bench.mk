@@ -58,12 +58,13 @@ bench-one: $(BENCH_BUILD)/lionfish_dcc_tb
 	$(BENCH_BUILD)/lionfish_dcc_tb $(ARGS) $(BENCH_PERIOD) +verilator+quiet | tee $(BENCH_BUILD)/one.log
 	test "$$(grep -v '^- ' $(BENCH_BUILD)/one.log | tail -n 1)" = "BENCH PASS"
 
-# Run parked_pass at the largest tracker depth, where a stream of beats no longer fills the tracker
+# Run parked_pass and parked_drain at the largest tracker depth, where a stream of beats no longer
+# fills the tracker
 DEEP_BUILD ?= $(BUILD)-48
 .PHONY: bench-deep
 bench-deep:
 	$(MAKE) -f tests/bench.mk bench-one BENCH_BUILD=$(DEEP_BUILD) BENCH_DEPTH=48 \
-		ARGS="+test=parked_pass +seed=1 +verilator+rand+reset+2 +verilator+seed+15"
+		ARGS="+test=parked_pass,parked_drain +seed=1 +verilator+rand+reset+2 +verilator+seed+15"
 
 # Run the random test over the seeds of tests/cases/random_seeds.txt, each from a random start
 bench-seeds: $(BENCH_BUILD)/lionfish_dcc_tb

@@ -165,8 +165,8 @@ hold-buffer area), `make skew-report` (the skew schedule report for the top-leve
 command's run) and
 `make check-views` (Liberty arcs and the abstract against the block itself), with
 `make sram-checks`, `make check-resets`, `make stream-rate` (the listed stream-rate miss) and
-`make bench-deep` (the bench's `parked_pass` run at 48 entries, which needs a bench build of its
-own and is left out of CI for its time).
+`make bench-deep` (the bench's `parked_pass` and `parked_drain` runs at 48 entries, which need
+a bench build of their own and are left out of CI for their time).
 Run release-r3 reached the views in 4 hours 45 minutes on this machine, at THREADS=8 with
 ROUTE_THREADS=14 from the route stage on; the sign-off command with the project's checks beside
 it then took 80 minutes (run release-r4). `make signoff` runs outside CI. Its stages are synthesis, floorplan, placement, the
