@@ -19,6 +19,26 @@ Overflow and DRC stay empty until routing is run.
      - DRC
      - instances
      - cell area um2
+   * - release-r5
+     - dcedd2e, one clean clone (ROUTE_THREADS=12), in progress
+     - synthesis to the detailed route (stopped with the session)
+     - -57.7 (global route, SS)
+     - -4,561.5
+     - +5.0 (global route, FF)
+     - 0
+     - 454 (router, iteration 8)
+     - 64,145 (after the tree)
+     - 10,031.1 (after the tree)
+   * - function-r3
+     - 6d3a8ae
+     - bench, bench-deep, coverage and mutants; no layout
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - release-r4
      - d0748a7, on run release-r3's build folder (every stage's stamp matched)
      - make signoff on release-r3's layout (SIGNOFF PASS, 28 checks; stream-rate, a listed miss, failed)
@@ -467,6 +487,11 @@ Records of the runs that decided something:
 - ``release-r4.rst``: ``make signoff`` on release-r3's layout with ``patience = 4``: SIGNOFF PASS
   (28 checks), the audit's 74 minutes against the 80 allowed, and the project's checks, of which
   only the listed stream-rate miss failed
+- ``function-r3.rst``: the parked-pass mend for a channel that closes the empty cycle (V4-1),
+  ``parked_drain`` failing before it at 30 and 48 entries and passing after, and the bench,
+  coverage and mutants of the mended RTL
+- ``release-r5.rst``: the mended RTL from synthesis, stage by stage against release-r3, up to
+  the detailed route
 - ``ci-stall.rst``: the synthesis hang in a CI run without ``TERM``, its cause in ABC's line
   editor, the fixed terminal setting and the time-out of synthesis in CI
 - ``mutants-tests.rst``: the five surviving mutants read against the specification, none of them

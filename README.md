@@ -8,21 +8,25 @@ directory, and rewrites the tag word, at one line a cycle. It is built as one fl
 
 ![Routed layout of run release-r3 (release 2.0), with the eight SRAM macros](runs/layout-release-r3.png)
 
-The RTL of this commit is release 2.0's, and the sign-off command gives release 2.0 **SIGNOFF
-PASS**. Run release-r3 (`runs/release-r3.rst`) built it with `make signoff` from an empty build
-folder at commit d09b819, whose RTL, constraints and flow this commit keeps; its sign-off command
-timed out in the timing audit at SS. Run release-r4 (`runs/release-r4.rst`) ran `make signoff`
-again at commit d0748a7 on that build folder, whose content stamps matched at every stage, with
-the configuration's `patience = 4`: the verdict on release-r3's routed database is SIGNOFF PASS,
-28 checks passed (setup +5.1 ps at SS, hold +4.0 ps at FF in both modes, clock-pin slew 52.3 ps
-at TT, routing with 0 violations, 0 shorts and 0 opens, DRC, LVS, equivalence, gate simulation,
-crossings, IR drop, bench, coverage and mutants). No single `make signoff` from an empty build
-folder has given SIGNOFF PASS: run release-r4 reused run release-r3's stages, whose inputs
-have the same content at both commits. The project's own checks in run release-r4 passed,
-except `make stream-rate`, which measures the listed stream-rate miss. The design does not meet
-every figure of the specification: the misses in `signoff/pending` (miss, writeback and
-after-retry stream rates, the latency of a first snoop that waits, and the cell count) stand
-with their figures and causes.
+The RTL of this commit is release 2.0's with one more mend (design review V4-1): when the channel
+fills the cycle that the tracker leaves empty for a parked completion pass, the tracker stops
+reads and allocations until a cycle without a beat reaches C0. This RTL has no layout yet, so
+this commit is **not signed off**. Run release-r5 (`runs/release-r5.rst`) lays it out from
+synthesis, and it had not reached the views when this commit was made.
+
+The RTL before that mend (commit d0748a7) has SIGNOFF PASS. Run release-r3 (`runs/release-r3.rst`)
+built it with `make signoff` from an empty build folder, and its sign-off command timed out in
+the timing audit at SS. Run release-r4 (`runs/release-r4.rst`) ran `make signoff` again on that
+build folder, whose content stamps matched at every stage, with the configuration's
+`patience = 4`. Its verdict on release-r3's routed database is SIGNOFF PASS, 28 checks passed
+(setup +5.1 ps at SS, hold +4.0 ps at FF in both modes, clock-pin slew 52.3 ps at TT, routing
+with 0 violations, 0 shorts and 0 opens, DRC, LVS, equivalence, gate simulation, crossings, IR
+drop, bench, coverage and mutants). No single `make signoff` from an empty build folder has
+given SIGNOFF PASS. The project's own checks in run release-r4 passed, except `make
+stream-rate`, which measures the listed stream-rate miss. The design does not meet every figure
+of the specification: the misses in `signoff/pending` (miss, writeback and after-retry stream
+rates, the latency of a first snoop that waits, and the cell count) stand with their figures
+and causes.
 
 Release 2.0 puts release 1.3's read retry into the RTL itself, with the mends of the faults that
 verification found in release 1.3 (`doc/design_review.rst`, Faults found in release 1.3). The
@@ -72,7 +76,10 @@ listed as `stream_rate` in `signoff/pending`, since every retry sets it off). Th
 (`make model`) follow release 1.3's pipeline and do not include release 2.0's mends, which only
 the bench checks. At 48 entries the bench's `rsp_stall` run measures 0.985 lines a cycle after
 the stall against its 0.995, since the parked responses now take empty read slots inside the
-measured window; the sign-off bench runs at the block's 30 entries, where it passes.
+measured window; the sign-off bench runs at the block's 30 entries, where it passes. When the channel closes
+the cycle left empty for a parked pass, the tracker stops reads for up to TRACKER_DEPTH cycles
+after TRACKER_DEPTH beats, so such a channel costs the stream that many lines for each parked
+choice until its latency can fall no further (bench `parked_drain`).
 
 A CI run started with a stripped environment (`env -i`) once hung in synthesis for 57 minutes.
 Without TERM, ABC's line editor cut the echo of the script command once the build path was long
@@ -80,12 +87,14 @@ enough, and yosys waited on ABC for good. Synthesis now runs with a fixed termin
 CI fails a synthesis that runs past 20 minutes (`runs/ci-stall.rst`).
 
 **RTL freeze.** The RTL is frozen. An RTL change needs a reason from a report, a review or a
-failing test, and each change of release 2.0 answers a test that fails on release 1.3's RTL.
+failing test, and each change of release 2.0 answers a test that fails on the RTL before it
+(`runs/function-r2.rst`, `runs/function-r3.rst`).
 
-The functional rows are this commit's bench (run function-r2, `runs/function-r2.rst`), and the
-physical rows are run release-r3's layout, on this commit's RTL, which run release-r4's sign-off
-command judged with the same figures. Figures that rest on paths into the
-SRAMs, whose view is typical only, are estimates.
+The functional rows are run function-r2's (`runs/function-r2.rst`). Run function-r3
+(`runs/function-r3.rst`), this commit's RTL and bench, gave the same sign-off figures. The
+physical rows are run release-r3's layout of the RTL before the V4-1 mend (commit d0748a7),
+which run release-r4's sign-off command judged with the same figures. Figures that rest on
+paths into the SRAMs, whose view is typical only, are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -115,7 +124,8 @@ SRAMs, whose view is typical only, are estimates.
 
 ## Releases
 
-Release 2.0's views are those of run release-r3's routed database, signed off in run release-r4: GDS with
+The views of the RTL before the V4-1 mend are those of run release-r3's routed database, signed
+off in run release-r4: GDS with
 fill, the LEF abstract, Liberty at SS and FF, the power-aware netlist, SPEF, the SDC of both
 modes, the skew schedule report and the hold-buffer area figure (`doc/integration.rst`, Views).
 `make views` builds them, and none is committed. Release 1.2 was signed off at commit 921f591
