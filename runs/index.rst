@@ -26,7 +26,7 @@ Overflow and DRC stay empty until routing is run.
      - -4,561.5
      - +5.0 (global route, FF)
      - 0
-     - 454 (router, iteration 8)
+     - 66 (router, iteration 14)
      - 64,145 (after the tree)
      - 10,031.1 (after the tree)
    * - function-r3

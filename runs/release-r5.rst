@@ -39,13 +39,17 @@ Stages reached
      - -42.6 ps
      - -57.7 ps (TNS -4,561.5 ps, against -7,753.9)
 
+``signoff run --early`` on the run's global placement passed lock, placement, exceptions,
+constrained (19 of 19) and sdc (20 of 20).
+
 The placed worst path is the tracker loop's dependency row into ``c1_wdata``, as in earlier
 runs, and does not pass through the new hold logic. The threshold ECO after the detailed route
 took release-r3 from -80.4 ps to +5.0 ps with 141 cells. Whether it closes the 15 ps more that
 this run has at global route is not yet known.
 
-The detailed route had cut its violations to 47,820, 14,250, 13,737, 2,669, 1,146, 822, 666 and
-454 in its first eight iterations when this record was written. Nothing after the detailed
+The detailed route, from about 08:16, had cut its violations to 47,820, 14,250, 13,737, 2,669,
+1,146, 822, 666, 454, 400, 252, 136, 107, 71 and 66 in its first fourteen iterations at 10:28,
+when this record was written (release-r3 reached 0 after nineteen). Nothing after the detailed
 route has run: threshold ECO, clock-slew and hold stages, GDS, views and sign-off remain, and
 the make is stopped when this session ends. Its build folder keeps each finished stage, whose
 content stamps let a later ``make`` go on from there.
