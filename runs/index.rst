@@ -20,13 +20,13 @@ Overflow and DRC stay empty until routing is run.
      - instances
      - cell area um2
    * - release-r5
-     - dcedd2e, one clean clone (ROUTE_THREADS=12), in progress
-     - synthesis to the detailed route (stopped with the session)
-     - -57.7 (global route, SS)
-     - -4,561.5
-     - +5.0 (global route, FF)
+     - dcedd2e (route on from 3e7ddd6), one build folder (ROUTE_THREADS=12), in progress
+     - synthesis to the threshold ECO and clock-slew stage; hold ECO in its retries
+     - +5.0 (threshold ECO, SS)
+     - 0.0
+     - -7.3 (before the hold ECO, FF)
      - 0
-     - 66 (router, iteration 14)
+     - 0 (router, iteration 30)
      - 64,145 (after the tree)
      - 10,031.1 (after the tree)
    * - function-r3
@@ -491,7 +491,7 @@ Records of the runs that decided something:
   ``parked_drain`` failing before it at 30 and 48 entries and passing after, and the bench,
   coverage and mutants of the mended RTL
 - ``release-r5.rst``: the mended RTL from synthesis, stage by stage against release-r3, up to
-  the detailed route
+  the hold ECO, whose detailed routes stopped on three flops without an access point
 - ``ci-stall.rst``: the synthesis hang in a CI run without ``TERM``, its cause in ABC's line
   editor, the fixed terminal setting and the time-out of synthesis in CI
 - ``mutants-tests.rst``: the five surviving mutants read against the specification, none of them

@@ -10,9 +10,10 @@ directory, and rewrites the tag word, at one line a cycle. It is built as one fl
 
 The RTL of this commit is release 2.0's with one more mend (design review V4-1): when the channel
 fills the cycle that the tracker leaves empty for a parked completion pass, the tracker stops
-reads and allocations until a cycle without a beat reaches C0. This RTL has no layout yet, so
+reads and allocations until a cycle without a beat reaches C0. This RTL has no finished layout yet, so
 this commit is **not signed off**. Run release-r5 (`runs/release-r5.rst`) lays it out from
-synthesis, and it had not reached the views when this commit was made.
+synthesis: its detailed route ended with no violation and its threshold ECO at +5.0 ps of setup
+at SS, and it had reached the hold ECO, not the views, when this commit was made.
 
 The RTL before that mend (commit d0748a7) has SIGNOFF PASS. Run release-r3 (`runs/release-r3.rst`)
 built it with `make signoff` from an empty build folder, and its sign-off command timed out in
@@ -64,7 +65,9 @@ release-r3 on 14), so a run repeats exactly only at the same `ROUTE_THREADS`; th
 command's timing audit at SS took 74 minutes of the 80 that `patience = 4` allows (run
 release-r4), so a slower or busier machine can time it out, as run release-r3 did at 60. The first detailed route of a hold ECO has stopped on
 DRT-1231 at a pin that the ECO did not touch (releases 5 to 7 and 10, not in release-11), for a
-cause not found, and a retry session routes it again; in an ECO route the router neither kept
+cause not found, and a retry session routes it again; in run release-r5 the session needed all three
+retries, since each route named a pin on a flop whose D net the ECO had not changed, and a retry
+takes only the first pin that the log names, though the first log named two; in an ECO route the router neither kept
 the spacing beside wires of a non-default rule nor, at times, their connection (run
 release-10), so the hold ECO takes the feeds' rule off, a feed that an ECO routes again keeps
 only the default spacing, and an extraction after each hold session looks for open nets. A
