@@ -21,14 +21,14 @@ Overflow and DRC stay empty until routing is run.
      - cell area um2
    * - release-r5
      - dcedd2e (route on from 3e7ddd6), one build folder (ROUTE_THREADS=12), in progress
-     - synthesis to the threshold ECO and clock-slew stage; hold ECO in its retries
-     - +5.0 (threshold ECO, SS)
+     - synthesis to the views; insertion delay 362.2 ps at SS (limit 350), no sign-off
+     - +5.3 (final, SS)
      - 0.0
-     - -7.3 (before the hold ECO, FF)
+     - +4.0 (final, FF)
      - 0
      - 0 (router, iteration 30)
-     - 64,145 (after the tree)
-     - 10,031.1 (after the tree)
+     - 64,536 (final)
+     - 10,071.1 (final)
    * - function-r3
      - 6d3a8ae
      - bench, bench-deep, coverage and mutants; no layout
@@ -491,7 +491,7 @@ Records of the runs that decided something:
   ``parked_drain`` failing before it at 30 and 48 entries and passing after, and the bench,
   coverage and mutants of the mended RTL
 - ``release-r5.rst``: the mended RTL from synthesis, stage by stage against release-r3, up to
-  the hold ECO, whose detailed routes stopped on three flops without an access point
+  the views, the hold ECO's three DRT-1231 retries, and the two clock targets it misses
 - ``ci-stall.rst``: the synthesis hang in a CI run without ``TERM``, its cause in ABC's line
   editor, the fixed terminal setting and the time-out of synthesis in CI
 - ``mutants-tests.rst``: the five surviving mutants read against the specification, none of them

@@ -124,10 +124,65 @@ The session's log named two pins before the first stop, and the retry took only 
 pin already named. The script is left as it is for this run, since a change to it enters the
 hold stage's stamp and would start the stage again.
 
+Second hold pass, hold fix, final stage and views
+-------------------------------------------------
+
+The make went on after this record's first version was committed::
+
+    hold eco shift before fast: setup WNS 4172.5 ps, hold WNS -0.2 ps, TNS -0.2 ps
+    hold eco shift: 85 cells added, 0 resized, 474 nets of them and 135 cells beside them routed again
+    hold eco shift: detailed route 0 violations, 1362 s
+    hold eco: second pass, on the routed wires of the first
+    hold eco func before slow: setup WNS 4.9 ps, hold WNS 20.9 ps, TNS 0.0 ps
+    hold eco func: 0 cells added, 1 resized, 6 nets of them and 1 cells beside them routed again
+    hold eco func: detailed route 0 violations, 1168 s
+    hold eco shift before fast: setup WNS 4174.0 ps, hold WNS 3.8 ps, TNS 0.0 ps
+    hold eco shift: 1 cells added, 0 resized, 9 nets of them and 3 cells beside them routed again
+    hold eco shift: detailed route 0 violations, 1122 s
+    hold fix func: 0 endpoints under 4 ps
+    hold fix shift: 0 endpoints under 4 ps
+    final fill: 61160 decap cells, 40429 filler cells
+    final slow setup WNS: 5.3 ps, TNS: 0.0 ps, hold WNS: 20.9 ps, TNS: 0.0 ps
+    final fast setup WNS: 156.6 ps, TNS: 0.0 ps, hold WNS: 4.0 ps, TNS: 0.0 ps
+
+Every open-net check after the hold sessions found 0 open nets. The views were written at 20:55.
+Skew schedule report and cell table on the final database (``make views``)::
+
+    corner    sinks  mean ps  skew ps  insertion ps  max slew ps
+    slow      12215    326.6     69.7         362.2         48.1
+    fast      12215    228.7     61.0         262.4         45.1
+
+    group               sinks  SS plan  SS mean        SS range  FF plan  FF mean        FF range
+    channel_commands      603     -100   -118.2 -124.8 to -113.4      -60    -84.6  -93.6 to -78.9
+    srams                   8      -70    -75.7  -87.3 to -63.2      -42    -48.8  -53.1 to -43.6
+    intake                 71        0      2.5      0.7 to 8.7        0      3.9      2.1 to 5.7
+
+    MISS insertion delay 362.2 ps at slow exceeds 350 ps
+    MISS channel_commands: offset -84.6 ps at fast, planned -60 ps within 20 ps
+
+    standard cells, without fill, decap and tap         64536
+    SLVT share of standard cells (%)                     3.40   <= 25  PASS
+    hold-buffer share of standard-cell area (%)          4.16    < 10  PASS
+    core utilization, cells and macros (%)              57.08
+
+.. image:: layout-release-r5.png
+
+The picture is this run's routed final database (``make gds``, ``scripts/layout_picture.py``).
+
+This layout misses two of the specification's clock targets: the clk_mem insertion delay is
+362.2 ps at SS against at most 350 (release-r3: 349.4), and the channel-command group sits
+24.6 ps from its planned offset at FF, against at most 20. The latest sinks are the
+``msh_vic_data`` output registers: of the 525 clock pins whose arrival (the midpoint of early
+and late) is over 350 ps at SS, the largest groups are those registers at the top level, then
+``u_wb_intake``, ``u_tracker``, ``u_completion`` and ``u_rsp_queue`` (read from
+``arrivals.slow.txt`` of ``make skew-report``). A later mean of the unscheduled sinks also
+moves every scheduled group's offset further from its plan, which is the likely reason for the
+second miss; that was not checked. The cause of the late branches has not been traced. The
+setup, hold, slew, SLVT and hold-buffer figures are within their limits.
+
 What remains
 ------------
 
-The hold ECO's shift session and second pass, the hold-fix and final stages, GDS, views and
-``make signoff``; the shift session had started at 19:15 when this record was written. The route, threshold ECO and clock-slew stages are in the build folder
-with their stamps. Run release-r3 took 2 hours 25 minutes from the end of its route to the
-views and 80 minutes more for sign-off (run release-r4), which did not fit in this session.
+Closing the two clock misses above, which changes the layout after the tree, and then
+``make signoff`` (about 80 minutes in run release-r4), which did not fit in this session. The
+build folder holds every stage up to the views with their stamps.

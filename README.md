@@ -12,8 +12,10 @@ The RTL of this commit is release 2.0's with one more mend (design review V4-1):
 fills the cycle that the tracker leaves empty for a parked completion pass, the tracker stops
 reads and allocations until a cycle without a beat reaches C0. This RTL has no finished layout yet, so
 this commit is **not signed off**. Run release-r5 (`runs/release-r5.rst`) lays it out from
-synthesis: its detailed route ended with no violation and its threshold ECO at +5.0 ps of setup
-at SS, and it had reached the hold ECO, not the views, when this commit was made.
+synthesis. It reached the views with setup +5.3 ps at SS and hold +4.0 ps at FF in its final
+report, but its clk_mem insertion delay is 362.2 ps at SS, over the 350 ps limit, and its
+channel-command group sits 24.6 ps from its planned offset at FF, over 20; it has not been given
+to the sign-off command.
 
 The RTL before that mend (commit d0748a7) has SIGNOFF PASS. Run release-r3 (`runs/release-r3.rst`)
 built it with `make signoff` from an empty build folder, and its sign-off command timed out in
