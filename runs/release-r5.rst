@@ -177,7 +177,12 @@ and late) is over 350 ps at SS, the largest groups are those registers at the to
 ``u_wb_intake``, ``u_tracker``, ``u_completion`` and ``u_rsp_queue`` (read from
 ``arrivals.slow.txt`` of ``make skew-report``). A later mean of the unscheduled sinks also
 moves every scheduled group's offset further from its plan, which is the likely reason for the
-second miss; that was not checked. The cause of the late branches has not been traced. The
+second miss; that was not checked. One clock path was read after the views, with ``report_checks -format
+full_clock_expanded`` on the final database and its SPEF at SS in functional mode: the capture
+clock of ``msh_vic_data[60]`` runs from the root buffer through region 22's buffer, its two
+repeaters and its hub (39.6, 39.2, 44.3 and 46.8 ps, each BUFx24 driving 15 to 17 fF), a tap,
+the ``u_vbuf`` port clock gate (ICGx5, 42.1 ps) and a leaf buffer (24.5 ps). Why that branch is
+later than in release-r3 has not been traced, and no other branch was read. The
 setup, hold, slew, SLVT and hold-buffer figures are within their limits.
 
 What remains
