@@ -158,19 +158,48 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 
 route: $(BUILD)/route.odb
 
+# clock balance ECO on the routed database: the clk_mem feeds' delay chains set
+# again from the routed arrivals (see clock_balance.tcl), ahead of the timing
+# and hold ECOs, which then time the clock as it stands. One session extracts,
+# one plans, applies and routes the changes, up to three more route them again
+# when the router stops on a pin without an access point (DRT-1231), and the
+# last extracts the result and reports the arrivals again; the step fails on an
+# open net.
+.PHONY: clock-balance
+$(BUILD)/clock_balance.stamp: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.odb $(SDC) $(SCHEDULE) $(FLOW)/lib/clock_balance.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version))
+
+$(BUILD)/clock_balance.odb: $(BUILD)/clock_balance.stamp
+	@rm -f $(BUILD)/clock_balance.report.txt
+	$(call run,clock_balance_extract,ECO_INPUT=$(BUILD)/route.odb ECO_EXTRACT=$(BUILD)/clock_balance.spef \
+	  $(OPENROAD) $(FLOW)/lib/clock_balance.tcl)
+	$(call run,clock_balance,(rm -f $(BUILD)/clock_balance.blocked; \
+	  ECO_INPUT=$(BUILD)/route.odb ECO_SPEF=$(BUILD)/clock_balance.spef ECO_OUTPUT=$(BUILD)/clock_balance.new.odb \
+	    ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW)/lib/clock_balance.tcl; code=$$?; retry=0; \
+	  while [ $$code = 3 ] && [ $$retry -lt 3 ]; do retry=$$((retry + 1)); \
+	    ECO_RETRY=$$retry ECO_OUTPUT=$(BUILD)/clock_balance.new.odb ROUTE_THREADS=$(ROUTE_THREADS) \
+	      $(OPENROAD) $(FLOW)/lib/clock_balance.tcl; code=$$?; done; exit $$code))
+	$(call run,clock_balance_check,ECO_INPUT=$(BUILD)/clock_balance.new.odb \
+	  ECO_CHECK=$(BUILD)/clock_balance.check.spef $(OPENROAD) $(FLOW)/lib/clock_balance.tcl)
+	$(PYTHON) scripts/check_opens.py $(BUILD)/clock_balance.check.spef | tee -a $(BUILD)/clock_balance.report.txt
+	mv $(BUILD)/clock_balance.new.odb $@
+	@cat $(BUILD)/clock_balance.report.txt
+
+clock-balance: $(BUILD)/clock_balance.odb
+
 # timing ECO on the routed database, functional mode then shift mode, each
 # planned in one session and applied in another. It runs ahead of the hold
 # ECO, because the threshold swaps speed up short paths too (-0.7 ps of hold at
 # FF after them in run release-4), and the hold ECO then ends on their timing.
 .PHONY: eco
-$(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb $(SDC) $(SHIFT_SDC) $(FLOW)/lib/eco.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version))
+$(BUILD)/eco.stamp: $(BUILD)/clock_balance.odb FORCE
+	$(call stamp,$(BUILD)/clock_balance.odb $(SDC) $(SHIFT_SDC) $(FLOW)/lib/eco.tcl $(LIBRARY) $(SETTINGS),$(shell openroad -version))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	@rm -f $(BUILD)/eco.report.txt
-	$(call run,eco_func_plan,ECO_SDC=$(SDC) ECO_INPUT=$(BUILD)/route.odb ECO_SWAPS=$(BUILD)/eco_func.swaps \
+	$(call run,eco_func_plan,ECO_SDC=$(SDC) ECO_INPUT=$(BUILD)/clock_balance.odb ECO_SWAPS=$(BUILD)/eco_func.swaps \
 	  $(OPENROAD) $(FLOW)/lib/eco.tcl)
-	$(call run,eco_func,ECO_SDC=$(SDC) ECO_INPUT=$(BUILD)/route.odb ECO_SWAPS=$(BUILD)/eco_func.swaps \
+	$(call run,eco_func,ECO_SDC=$(SDC) ECO_INPUT=$(BUILD)/clock_balance.odb ECO_SWAPS=$(BUILD)/eco_func.swaps \
 	  ECO_APPLY=1 ECO_OUTPUT=$(BUILD)/eco_func.odb $(OPENROAD) $(FLOW)/lib/eco.tcl)
 	$(call run,eco_shift_plan,ECO_SDC=$(SHIFT_SDC) ECO_INPUT=$(BUILD)/eco_func.odb ECO_SWAPS=$(BUILD)/eco_shift.swaps \
 	  $(OPENROAD) $(FLOW)/lib/eco.tcl)

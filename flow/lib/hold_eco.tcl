@@ -53,11 +53,16 @@ proc route_eco {mode added resized} {
   set log [utl::redirectStringEnd]
   puts -nonewline $log
   if {$failed} {
-    if {[regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
-      report_line "hold eco $mode: the detailed route stopped after [expr {[clock seconds] - $start}] s;\
- $pin_name has no access point (DRT-1231)"
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {[llength $pins]} {
+      # Name every pin that the log names: a retry that took only the first
+      # met the second on its own route (run release-r5)
       set blocked [open $out_dir/hold_$mode.blocked a]
-      puts $blocked $pin_name
+      foreach {match pin_name} $pins {
+        report_line "hold eco $mode: the detailed route stopped after [expr {[clock seconds] - $start}] s;\
+ $pin_name has no access point (DRT-1231)"
+        puts $blocked $pin_name
+      }
       close $blocked
       close $::report
       exit 3
