@@ -204,7 +204,11 @@ Requests
      - reserved
      - not used by this block
 
-A request is accepted whenever a tracker entry is free. Requests from any sockets may name the
+A request is accepted whenever a tracker entry is free, except while the tracker stops allocations
+for a parked pass (plan, Completion passes): once ``ch_rd`` has carried a beat in TRACKER_DEPTH
+consecutive cycles after a cycle without a read command, no request takes an entry and no read
+leaves until a cycle without a beat, and ``msh_req_ready`` falls when the intake queue is full.
+Requests from any sockets may name the
 same line or set; `Ordering and races`_ gives the outcome. A writeback (WB) announces that the
 socket, the line's owner, wants to write the line back. The block answers it with
 RSP_WB_GO naming an entry once every earlier entry of the same set has been released, and the
