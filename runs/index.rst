@@ -19,6 +19,16 @@ Overflow and DRC stay empty until routing is run.
      - DRC
      - instances
      - cell area um2
+   * - release-r6
+     - 0022118, one clean clone (ROUTE_THREADS=12), in progress
+     - synthesis to make signoff, with the clock balance stage
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - release-r5
      - dcedd2e (route on from 3e7ddd6), one build folder (ROUTE_THREADS=12), in progress
      - synthesis to the views; insertion delay 362.2 ps at SS (limit 350), no sign-off

@@ -1,0 +1,128 @@
+Run release-r6: release 2.0 with the V4-1 mend and the clock balance stage, from synthesis (in progress)
+=======================================================================================================
+
+Run release-r6 runs ``make signoff THREADS=8 ROUTE_THREADS=12 SIGNOFF_ARGS=--record`` in a clone
+of commit 0022118 with an empty build folder, from 03:35. Its RTL is release-r5's (commit
+dcedd2e); the flow adds the clock balance stage (``make clock-balance``,
+``flow/lib/clock_balance.tcl``) between the detailed route and the threshold ECO, and the hold
+ECO's retry after DRT-1231 takes every pin that the stopped route names. The stages up to the
+detailed route have the same inputs and thread counts as release-r5's, so their figures are
+expected to repeat release-r5's; each is compared below as it is reached.
+
+Why release-r5 missed its clock targets
+---------------------------------------
+
+Release-r5's routed clk_mem tree reached 362.2 ps of insertion delay at SS (limit 350), and its
+channel-command group sat at -84.6 ps at FF against a plan of -60 within 20. The tree of its
+final database was read branch by branch at SS and FF (OpenROAD sessions on release-r5's final
+database and SPEF, scripts outside the flow), and compared with release-r3's:
+
+- The latest feed is region 22, the farthest from the mux: its hub stands 325 um from it, with
+  two repeaters and no delay buffer, and it drives 38 branches and 1,729 sinks (mean arrival
+  347.1 ps, latest 362.2 ps at SS). Release-r3's farthest feed, region 19, drove 19 branches
+  and 1,227 sinks (mean 334.5 ps, latest 349.4 ps).
+- Stage delays on the latest path, release-r5 against release-r3, in ps at SS:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - stage
+       - release-r5
+       - release-r3
+     * - feed buffer
+       - 44.3
+       - 33.7
+     * - repeaters
+       - 41.8 / 47.3
+       - 40.0 / 47.3
+     * - hub
+       - 50.1
+       - 47.7
+     * - clock gate
+       - 47.1
+       - 34.1
+     * - mux output
+       - 36.1
+       - 43.1
+
+- Release-r5's tree has 746 branches on 22 regional feeds, against release-r3's 692 on 19. At
+  the clock tree stage, 191 of release-r5's 746 branches ended more than 10 ps from their
+  target (the worst 38.4 ps), against 59 of 692 (31.1 ps) in release-r3. The tree stage only
+  pads early branches, so a late branch stays late. Region 3, with four delay buffers, reached
+  351.9 ps as well.
+- The unscheduled sinks' mean sets where each scheduled group's offset falls, since the groups
+  on the mux keep their own arrivals. A later mean therefore moved the channel-command group
+  away from its plan.
+
+A delay on the channel-command feed in place of earlier unscheduled feeds would have taken 238
+of its outputs to -12.6 ps of setup (an estimate from release-r5's routed paths, not a run).
+
+The clock balance stage
+-----------------------
+
+``make clock-balance`` reads the routed database, extracts it, measures each feed's arrivals
+at SS and FF with the routed parasitics, and plans new delay chains on the feeds:
+
+1. A late unscheduled feed loses delay buffers; a feed with none left moves onto the mux.
+2. The groups on the mux (channel commands, SRAMs) keep their arrivals; the unscheduled feeds
+   then lose up to n buffers each, n chosen to bring those groups nearest their plan.
+3. The intake group, on the root buffer, adjusts its own chain.
+
+The stage's settings are in the script: a target of 345 ps of insertion at SS, at most 4
+buffers taken from a group, and a skew limit of 70 ps. It then routes the changed nets in
+detail, retrying up to three times when the router stops on DRT-1231, and a check session
+extracts the result, reports the insertion, skew and group offsets at both corners, and
+``scripts/check_opens.py`` looks for open nets. The threshold ECO and every later stage read its
+database.
+
+First try, on release-r5's routed database
+------------------------------------------
+
+The stage first ran on a copy of release-r5's build folder, from its routed database (that
+build folder was lost with the machine's cache afterwards). It measured one delay buffer at
+21.0 ps at SS and 14.1 ps at FF, and the root buffer's stage at 34.7 and 20.3 ps. It took one
+delay buffer off each of 19 feeds, the intake group's among them, and moved region 22 onto the
+mux. Its detailed route stopped twice on DRT-1231, at the same three flops' pins as release-r5's
+hold ECO (``u_tracker.g_entry[17].victim_tag_q[3]``, ``u_tracker.g_entry[2].rsp_status_q[1]``
+and ``u_wbuf.g_row[1].row[8]``), none of them on a net that the stage changed; the third session
+routed with no violation in 1,019 s. The check session read, against release-r5's routed tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-r5, routed
+     - after the stage
+   * - insertion delay at SS
+     - 361.6 ps
+     - 340.2 ps (planned 334.8)
+   * - skew at SS / FF
+     -
+     - 67.5 / 48.1 ps
+   * - channel commands at SS / FF (plan -100 / -60)
+     - -117.9 / -84.3 ps
+     - -95.2 / -67.7 ps
+   * - SRAMs at SS / FF (plan -70 / -42)
+     - -75.3 / -48.5 ps
+     - -51.8 / -31.1 ps
+   * - intake at SS / FF (plan 0 / 0)
+     - -0.7 / 1.2 ps
+     - 2.5 / 4.3 ps
+   * - unscheduled mean at SS / FF
+     -
+     - 309.0 / 214.7 ps
+   * - open nets
+     -
+     - 0
+
+The insertion came 5.4 ps over the plan, from the mux's larger load once region 22 hangs on
+it. The SRAM group moved to 18.2 ps from its plan at SS, inside the 20 ps window with little
+room. The threshold ECO then took setup at SS from -110.3 to +5.0 ps with 82 swaps, and hold
+before the hold ECO was -16.1 ps at SS and -22.8 ps at FF (TNS -874.6 ps) in functional mode.
+The clock-pin slew stage found 48.2 ps and changed nothing. That make stopped with the session
+during the functional hold ECO.
+
+Stages reached in this run
+--------------------------
+
+(in progress)

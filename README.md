@@ -11,11 +11,14 @@ directory, and rewrites the tag word, at one line a cycle. It is built as one fl
 The RTL of this commit is release 2.0's with one more mend (design review V4-1): when the channel
 fills the cycle that the tracker leaves empty for a parked completion pass, the tracker stops
 reads and allocations until a cycle without a beat reaches C0. This RTL has no finished layout yet, so
-this commit is **not signed off**. Run release-r5 (`runs/release-r5.rst`) lays it out from
-synthesis. It reached the views with setup +5.3 ps at SS and hold +4.0 ps at FF in its final
-report, but its clk_mem insertion delay is 362.2 ps at SS, over the 350 ps limit, and its
-channel-command group sits 24.6 ps from its planned offset at FF, over 20; it has not been given
-to the sign-off command.
+this commit is **not signed off**. Run release-r5 (`runs/release-r5.rst`) laid it out from
+synthesis and reached the views with setup +5.3 ps at SS and hold +4.0 ps at FF, but its clk_mem
+insertion delay was 362.2 ps at SS, over the 350 ps limit, and its channel-command group sat
+24.6 ps from its planned offset at FF, over 20. The clock balance stage (`make clock-balance`)
+now sets the feeds' delay chains again from the routed arrivals; on a copy of release-r5's routed
+database it gave 340.2 ps of insertion and every group within 20 ps of its plan. Run release-r6
+(`runs/release-r6.rst`) builds this commit with `make signoff` from an empty build folder and
+is in progress.
 
 The RTL before that mend (commit d0748a7) has SIGNOFF PASS. Run release-r3 (`runs/release-r3.rst`)
 built it with `make signoff` from an empty build folder, and its sign-off command timed out in
@@ -68,8 +71,9 @@ command's timing audit at SS took 74 minutes of the 80 that `patience = 4` allow
 release-r4), so a slower or busier machine can time it out, as run release-r3 did at 60. The first detailed route of a hold ECO has stopped on
 DRT-1231 at a pin that the ECO did not touch (releases 5 to 7 and 10, not in release-11), for a
 cause not found, and a retry session routes it again; in run release-r5 the session needed all three
-retries, since each route named a pin on a flop whose D net the ECO had not changed, and a retry
-takes only the first pin that the log names, though the first log named two; in an ECO route the router neither kept
+retries, since each route named a pin on a flop whose D net the ECO had not changed (a retry now
+takes every pin that the log names), and the clock balance stage's route stopped twice at the
+same three flops on a copy of that database; in an ECO route the router neither kept
 the spacing beside wires of a non-default rule nor, at times, their connection (run
 release-10), so the hold ECO takes the feeds' rule off, a feed that an ECO routes again keeps
 only the default spacing, and an extraction after each hold session looks for open nets. A
@@ -187,6 +191,10 @@ ROUTE_THREADS=14 from the route stage on; the sign-off command with the project'
 it then took 80 minutes (run release-r4). `make signoff` runs outside CI. Its stages are synthesis, floorplan, placement, the
 clock tree (with clock gate copies, the scan chains ordered by clock leaf, and hold repair in
 each mode), routing (with a hold repair on global-route parasitics before the detailed route),
+a clock balance ECO (each clk_mem feed's delay chain set again from the routed arrivals: a late
+feed loses delay buffers or moves onto the mux, and the unscheduled feeds lose as many as bring
+the groups on the mux nearest their planned offsets; only the changed nets are routed again,
+with the same DRT-1231 retry as the hold ECO, and an open-net check),
 a timing ECO that swaps cells to SLVT in place, a clock-pin slew ECO (a clock net with a
 register clock pin over 58 ps at SS gets a copy of its driver for its far loads, and only those
 nets are routed again), a hold ECO on the routed database in two passes of both modes (slew
