@@ -125,4 +125,45 @@ during the functional hold ECO.
 Stages reached in this run
 --------------------------
 
-(in progress)
+Every stage up to the detailed route repeated release-r5's figures (``build/lionfish_dcc/*.report.txt``)::
+
+    synth: 50354 cells, chip area 19457.762740
+    floorplan utilization, cells and macros: 52.52 %
+    global_place setup WNS: -283.2 ps, TNS: -912.6 ps
+    place cells: 55911, setup WNS: -17.1 ps
+    cts cells: 64145, hold buffers: 3718, 379.5 um2, 3.78 % of cell area, run time: 591 s
+    global route overflow: 0
+    global route after hold repair slow setup WNS: -57.7 ps, TNS: -4561.5 ps, hold WNS: 18.2 ps
+    detailed route time: 6251 s
+    detailed route violations: 0
+
+The detailed route's violation counts repeated release-r5's iteration by iteration, to 0 after
+the thirtieth. It took 6,251 s on the same 12 threads, against
+12,472 s in release-r5, whose machine also ran the bench and sign-off function checks beside
+it.
+
+The clock balance stage repeated its first try on release-r5's database figure for figure: the
+same 20 changes, the same DRT-1231 stops at the same three pins, and the same check session
+(insertion 340.2 ps and skew 67.5 ps at SS, offsets -95.2/-67.7, -51.8/-31.1 and 2.5/4.3 ps,
+0 open nets). The third route session took 542 s::
+
+    clock balance: 0 delay buffers added, 21 nets routed again
+    clock balance: retry 2, wires taken off 12 more nets of the cells of {... three flops ...}
+    clock balance: detailed route 0 violations, 542 s
+
+Threshold ECO and clock-pin slew stage::
+
+    eco func before slow: setup WNS -110.3 ps, TNS -8059.0 ps, hold WNS -16.1 ps, TNS -59.3 ps
+    eco func before fast: setup WNS 153.3 ps, TNS 0.0 ps, hold WNS -22.8 ps, TNS -874.6 ps
+    eco func: 82 cells swapped to another threshold, no cell moved
+    eco func after slow: setup WNS 5.0 ps, TNS 0.0 ps, hold WNS -16.1 ps, TNS -59.3 ps
+    eco shift: no setup violation, no change
+    clock slew after: worst register clock-pin slew 48.2 ps, 0 nets over 58.0 ps
+
+Hold before the hold ECO is -22.8 ps at FF (TNS -874.6 ps), against -7.3 ps (TNS -65.3) in
+release-r5, and -16.1 ps at SS, where release-r5 had none. The likely cause is that the stage
+moves feeds by different amounts (region 22 by 34.7 ps at SS, the others by 21.0 or none), so
+paths between feeds gain skew in either direction; the paths were not read. The hold ECO repairs
+both corners.
+
+(in progress: the hold ECO from 06:34)
