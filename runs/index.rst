@@ -20,15 +20,15 @@ Overflow and DRC stay empty until routing is run.
      - instances
      - cell area um2
    * - release-r6
-     - 0022118, one clean clone (ROUTE_THREADS=12), in progress
-     - synthesis to make signoff, with the clock balance stage
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - 0022118, one clean clone (ROUTE_THREADS=12)
+     - synthesis to make signoff, with the clock balance stage (SIGNOFF PASS, 28 checks; stream-rate, a listed miss, failed)
+     - +5.1 (sign-off, SS)
+     - 0.0
+     - +4.0 (sign-off, FF, both modes)
+     - 0
+     - 0 (sign-off routing), DRC pass
+     - 64,674 (routed)
+     - 10,078.8 (routed)
    * - release-r5
      - dcedd2e (route on from 3e7ddd6), one build folder (ROUTE_THREADS=12), in progress
      - synthesis to the views; insertion delay 362.2 ps at SS (limit 350), no sign-off

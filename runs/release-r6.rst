@@ -1,8 +1,8 @@
-Run release-r6: release 2.0 with the V4-1 mend and the clock balance stage, from synthesis (in progress)
-=======================================================================================================
+Run release-r6: release 2.0 with the V4-1 mend and the clock balance stage, from synthesis to SIGNOFF PASS
+=========================================================================================================
 
 Run release-r6 runs ``make signoff THREADS=8 ROUTE_THREADS=12 SIGNOFF_ARGS=--record`` in a clone
-of commit 0022118 with an empty build folder, from 03:35. Its RTL is release-r5's (commit
+of commit 0022118 with an empty build folder, from 03:35; the make ended at 08:55. Its RTL is release-r5's (commit
 dcedd2e); the flow adds the clock balance stage (``make clock-balance``,
 ``flow/lib/clock_balance.tcl``) between the detailed route and the threshold ECO, and the hold
 ECO's retry after DRT-1231 takes every pin that the stopped route names. The stages up to the
@@ -166,4 +166,77 @@ moves feeds by different amounts (region 22 by 34.7 ps at SS, the others by 21.0
 paths between feeds gain skew in either direction; the paths were not read. The hold ECO repairs
 both corners.
 
-(in progress: the hold ECO from 06:34)
+Hold ECO, hold fix and final stage
+----------------------------------
+
+No route of the hold ECO stopped on DRT-1231 in this run::
+
+    hold eco func: 1 slew buffers
+    hold eco func: 269 cells added, 0 resized, 1351 nets of them and 358 cells beside them routed again
+    hold eco func: detailed route 0 violations, 843 s
+    hold eco shift before fast: setup WNS 4184.8 ps, hold WNS -8.3 ps, TNS -111.2 ps
+    hold eco shift: 49 cells added, 0 resized, 285 nets of them and 77 cells beside them routed again
+    hold eco shift: detailed route 0 violations, 510 s
+    hold eco: second pass, on the routed wires of the first
+    hold eco func before slow: setup WNS 4.3 ps, hold WNS 21.1 ps, TNS 0.0 ps
+    hold eco func before fast: setup WNS 155.0 ps, hold WNS 4.0 ps, TNS 0.0 ps
+    hold eco func: 0 cells added, 2 resized, 14 nets of them and 3 cells beside them routed again
+    hold eco func: detailed route 0 violations, 480 s
+    hold eco shift before fast: setup WNS 4184.8 ps, hold WNS 3.5 ps, TNS 0.0 ps
+    hold eco shift: 4 cells added, 0 resized, 21 nets of them and 6 cells beside them routed again
+    hold eco shift: detailed route 0 violations, 451 s
+    hold fix shift: u_ring.u_node.header_address\[0\]$_DFF_P_/D at 3.5 ps
+    hold fix: 1 delay cells, 5 nets of them and 1 cells beside them routed again
+    hold fix: detailed route 0 violations, 489 s
+    final fill: 61180 decap cells, 40559 filler cells
+    final slow setup WNS: 5.1 ps, TNS: 0.0 ps, hold WNS: 21.1 ps, TNS: 0.0 ps
+    final fast setup WNS: 155.0 ps, TNS: 0.0 ps, hold WNS: 4.0 ps, TNS: 0.0 ps
+
+Every open-net check after the hold sessions found 0 open nets. The hold ECO added 322 cells,
+against release-r5's 166, for the larger hold miss that the clock balance left.
+
+Views, skew schedule report and cell table
+------------------------------------------
+
+The views were written at 07:44. ``make views`` on the final database::
+
+    corner    sinks  mean ps  skew ps  insertion ps  max slew ps
+    slow      12215    309.9     62.8         340.7         48.3
+    fast      12215    215.5     49.0         238.7         45.1
+
+    group               sinks  SS plan  SS mean        SS range  FF plan  FF mean        FF range
+    channel_commands      603     -100    -96.0 -102.6 to -91.3      -60    -68.5  -77.5 to -62.8
+    srams                   8      -70    -52.8  -64.5 to -40.2      -42    -31.9  -36.3 to -26.7
+    intake                 71        0      2.2      0.4 to 8.3        0      3.9      2.1 to 5.8
+
+    PASS every limit met
+
+    standard cells, without fill, decap and tap         64674
+    SLVT share of standard cells (%)                     3.37   <= 25  PASS
+    hold-buffer share of standard-cell area (%)          4.32    < 10  PASS
+    core utilization, cells and macros (%)              57.10
+
+The insertion delay is 340.7 ps at SS, 9.3 ps under the limit (release-r5: 362.2 ps). The SRAM
+group sits 17.2 ps from its plan at SS, the nearest of the groups to the 20 ps window.
+
+Sign-off
+--------
+
+``signoff run signoff/lionfish_dcc.toml -j 8 --record`` ran from 07:44 to 08:21, beside the
+project's checks (``build/signoff.log``)::
+
+    SIGNOFF PASS lionfish_dcc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +5.1 ps at SS and hold +4.0 ps at FF in both modes (+21.1 ps at SS), clock-pin
+slew 45.4 ps at TT, IR drop 1.40% on VDD and 1.81% on VSS, routing with no violation, DRC on 85
+of the die's 425 windows, mutants 29 of 30 and 19 of 20 (survivors 18 and 106, the two
+mutants that run mutants-tests lists as 18 and 104), 31 figures written to ``runs/signoff.csv``. The project's checks: 11 passed and 1
+failed, ``make stream-rate``, which measures the listed ``stream_rate`` miss (line rate 0.938 in
+the workload with link errors, against 0.995). ``make bench-deep`` (48 entries) passed.
+
+.. image:: layout-release-r6.png
+
+The picture is this run's routed final database (``make gds``, ``scripts/layout_picture.py``).
+
+This is the first single ``make signoff`` from an empty build folder to give SIGNOFF PASS. It
+took 5 hours 20 minutes on this machine at THREADS=8 and ROUTE_THREADS=12.

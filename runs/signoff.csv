@@ -17,19 +17,19 @@ lionfish_dcc,bench_stream_rate_with_retries,0.919
 lionfish_dcc,bench_update_rate,1
 lionfish_dcc,bench_writeback_rate,0.5
 lionfish_dcc,bench_writeback_rate_parked,0.5
-lionfish_dcc,cell_area_um2,10007.4
+lionfish_dcc,cell_area_um2,10078.8
 lionfish_dcc,core_area_um2,39452.8
 lionfish_dcc,die_area_um2,41224.5
-lionfish_dcc,excepted_endpoints,14273
+lionfish_dcc,excepted_endpoints,14327
 lionfish_dcc,exceptions,9
-lionfish_dcc,hold_slack_ns,0.004009
+lionfish_dcc,hold_slack_ns,0.00404
 lionfish_dcc,max_delays_ns,6.25
 lionfish_dcc,period_ns,1.25
-lionfish_dcc,power_mw,84.0101
-lionfish_dcc,setup_slack_ns,0.005065
-lionfish_dcc,synth_cells,49991
-lionfish_dcc,timed_endpoints,88542
-lionfish_dcc,wire_length_um,977553
+lionfish_dcc,power_mw,84.3454
+lionfish_dcc,setup_slack_ns,0.005139
+lionfish_dcc,synth_cells,50346
+lionfish_dcc,timed_endpoints,88772
+lionfish_dcc,wire_length_um,984028
 lionfish_dcc_eco1,bench_clean_miss_rate,0.83
 lionfish_dcc_eco1,bench_cycles,3311
 lionfish_dcc_eco1,bench_dirty_miss_rate,0.83

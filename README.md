@@ -6,33 +6,24 @@ access, corrects the tag word (SEC-DED), decides hit, victim and snoops against 
 directory, and rewrites the tag word, at one line a cycle. It is built as one flat block,
 `lionfish_dcc`, in ASAP7 at 800 MHz with eight `fakeram7_64x256` SRAMs.
 
-![Routed layout of run release-r3 (release 2.0), with the eight SRAM macros](runs/layout-release-r3.png)
+![Routed layout of run release-r6 (release 2.0), with the eight SRAM macros](runs/layout-release-r6.png)
 
 The RTL of this commit is release 2.0's with one more mend (design review V4-1): when the channel
 fills the cycle that the tracker leaves empty for a parked completion pass, the tracker stops
-reads and allocations until a cycle without a beat reaches C0. This RTL has no finished layout yet, so
-this commit is **not signed off**. Run release-r5 (`runs/release-r5.rst`) laid it out from
-synthesis and reached the views with setup +5.3 ps at SS and hold +4.0 ps at FF, but its clk_mem
-insertion delay was 362.2 ps at SS, over the 350 ps limit, and its channel-command group sat
-24.6 ps from its planned offset at FF, over 20. The clock balance stage (`make clock-balance`)
-now sets the feeds' delay chains again from the routed arrivals; on a copy of release-r5's routed
-database it gave 340.2 ps of insertion and every group within 20 ps of its plan. Run release-r6
-(`runs/release-r6.rst`) builds this commit with `make signoff` from an empty build folder and
-is in progress.
-
-The RTL before that mend (commit d0748a7) has SIGNOFF PASS. Run release-r3 (`runs/release-r3.rst`)
-built it with `make signoff` from an empty build folder, and its sign-off command timed out in
-the timing audit at SS. Run release-r4 (`runs/release-r4.rst`) ran `make signoff` again on that
-build folder, whose content stamps matched at every stage, with the configuration's
-`patience = 4`. Its verdict on release-r3's routed database is SIGNOFF PASS, 28 checks passed
-(setup +5.1 ps at SS, hold +4.0 ps at FF in both modes, clock-pin slew 52.3 ps at TT, routing
-with 0 violations, 0 shorts and 0 opens, DRC, LVS, equivalence, gate simulation, crossings, IR
-drop, bench, coverage and mutants). No single `make signoff` from an empty build folder has
-given SIGNOFF PASS. The project's own checks in run release-r4 passed, except `make
-stream-rate`, which measures the listed stream-rate miss. The design does not meet every figure
-of the specification: the misses in `signoff/pending` (miss, writeback and after-retry stream
-rates, the latency of a first snoop that waits, and the cell count) stand with their figures
-and causes.
+reads and allocations until a cycle without a beat reaches C0. Run release-r6
+(`runs/release-r6.rst`) built it with one `make signoff` from an empty build folder at commit
+0022118, whose RTL, constraints and flow this commit keeps (the later commits change documents
+and run records only), and its sign-off verdict is **SIGNOFF PASS**, 28 checks passed (setup +5.1 ps at SS, hold +4.0 ps
+at FF in both modes, clock-pin slew 45.4 ps at TT, routing with 0 violations, DRC, LVS,
+equivalence, gate simulation, crossings, IR drop, bench, coverage and mutants). The project's own
+checks in that run passed, except `make stream-rate`, which measures the listed stream-rate miss.
+The layout of run release-r5 (`runs/release-r5.rst`) had missed the clk_mem insertion delay
+(362.2 ps at SS) and the channel-command group's offset at FF; the clock balance stage (`make
+clock-balance`) now sets the feeds' delay chains again from the routed arrivals, and release-r6's
+routed tree has 340.7 ps of insertion with every group within 20 ps of its plan. The design does
+not meet every figure of the specification: the misses in `signoff/pending` (miss, writeback and
+after-retry stream rates, the latency of a first snoop that waits, and the cell count) stand with
+their figures and causes.
 
 Release 2.0 puts release 1.3's read retry into the RTL itself, with the mends of the faults that
 verification found in release 1.3 (`doc/design_review.rst`, Faults found in release 1.3). The
@@ -41,7 +32,7 @@ empty for a waiting parked pass, a miss writes its fill only after its victim is
 writes a recalled victim line to HBM before the victim leaves, every reset copy that asserts at
 once reaches only asynchronous clears, and the constraints take the SRAMs' setup and hold times
 10% larger. The SRAMs' view is typical only, so the margins of paths into the SRAMs are
-**estimates**. `runs/signoff.csv` holds run release-r4's figures (`signoff run --record`).
+**estimates**. `runs/signoff.csv` holds run release-r6's figures (`signoff run --record`).
 Figures of the specification that the design does not reach stay listed in `signoff/pending`
 with their cause. Release 1.2 was signed off at commit 921f591 (run release-12,
 `runs/release-12.rst`).
@@ -51,8 +42,9 @@ default rule their coupling through the dense centre made routing add 15.5 ps of
 delay, and run release-7 missed 350 ps (363.2 ps). Feeds of a wider rule met it on the detailed
 route (run release-9), but the ECO's detailed route left two of them open and put signal wires
 at minimum spacing beside them, and sign-off failed (run release-10). At double spacing and
-default width the routed insertion delay is 349.4 ps at SS, 0.6 ps under the limit, with 52.0
-ps of skew and every group within its window (run release-r3, `make skew-report`).
+default width, and with the clock balance stage after the detailed route, the final insertion
+delay is 340.7 ps at SS, with 62.8 ps of skew and every group within its window (run
+release-r6, `make skew-report`).
 
 Weaknesses seen and not yet mended: `repair_timing -hold` drops some endpoints without a change
 and reports them met (run release-r2), which the hold-fix stage now catches; `scripts/check_opens.py`
@@ -63,17 +55,21 @@ and 1,587 s in run release-r3; a hold session's detailed route runs even when th
 changed nothing (883 s in run release-r3's second shift session); `clock_slew.tcl` and
 `hold_fix.tcl` repeat the legalize-and-route steps of `hold_eco.tcl` (`duplicates` finds three
 such runs), left so because one library file for them changes the stamps of every stage after
-the threshold ECO; the routed clk_mem insertion delay is 349.4 ps at SS against its 350 ps
-limit (run release-r3), a margin that a small change of the tree's routes can use up; the
+the threshold ECO; the clock tree stage sets the feeds' delay chains on wires estimated from placement, and
+without the clock balance stage the routed insertion delay reached 362.2 ps (run release-r5); the
+balance stage's moves leave the SRAM group 17.2 ps from its planned offset at SS against the 20
+ps window, and they raised hold before the hold ECO to -22.8 ps at FF (322 hold cells added,
+against 166 in release-r5) (run release-r6); the
 detailed route gives a different layout on another thread count (release-r2 on 8 threads,
 release-r3 on 14), so a run repeats exactly only at the same `ROUTE_THREADS`; the sign-off
-command's timing audit at SS took 74 minutes of the 80 that `patience = 4` allows (run
-release-r4), so a slower or busier machine can time it out, as run release-r3 did at 60. The first detailed route of a hold ECO has stopped on
+command's timing audit at SS took 74 minutes of the 80 that `patience = 4` allows in run
+release-r4 and 36 in run release-r6, so a slower or busier machine can time it out, as run
+release-r3 did at 60. The first detailed route of a hold ECO has stopped on
 DRT-1231 at a pin that the ECO did not touch (releases 5 to 7 and 10, not in release-11), for a
 cause not found, and a retry session routes it again; in run release-r5 the session needed all three
 retries, since each route named a pin on a flop whose D net the ECO had not changed (a retry now
-takes every pin that the log names), and the clock balance stage's route stopped twice at the
-same three flops on a copy of that database; in an ECO route the router neither kept
+takes every pin that the log names), and in run release-r6 the clock balance stage's route
+stopped twice at the same three flops, while no hold route stopped; in an ECO route the router neither kept
 the spacing beside wires of a non-default rule nor, at times, their connection (run
 release-10), so the hold ECO takes the feeds' rule off, a feed that an ECO routes again keeps
 only the default spacing, and an extraction after each hold session looks for open nets. A
@@ -100,10 +96,9 @@ failing test, and each change of release 2.0 answers a test that fails on the RT
 (`runs/function-r2.rst`, `runs/function-r3.rst`).
 
 The functional rows are run function-r2's (`runs/function-r2.rst`). Run function-r3
-(`runs/function-r3.rst`), this commit's RTL and bench, gave the same sign-off figures. The
-physical rows are run release-r3's layout of the RTL before the V4-1 mend (commit d0748a7),
-which run release-r4's sign-off command judged with the same figures. Figures that rest on
-paths into the SRAMs, whose view is typical only, are estimates.
+(`runs/function-r3.rst`) and run release-r6's sign-off command, on this commit's RTL and bench,
+gave the same sign-off figures. The physical rows are run release-r6's layout of this commit.
+Figures that rest on paths into the SRAMs, whose view is typical only, are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -115,31 +110,31 @@ paths into the SRAMs, whose view is typical only, are estimates.
 | decision latency | at most 5 cycles | at most 5 from the deciding tag word, checked on every transaction, except a first snoop that waits for earlier decisions' snoops, checked at cycle 4 + n exactly: 44 such, the largest at 33 cycles (missed, `snoop_latency`); a retried request decides 32 cycles after its first tag word (the specification's retry exception) | function-r2, every bench run |
 | coverage, lines and branches | 90% | pass (sign-off `coverage`, 3 of 3 items) | function-r2 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 (sign-off `mutants`) | function-r2, with `ring_reset_command` |
-| setup at SS | no violation | +5.1 ps (sign-off, `u_tracker.dep[228]` to a write-buffer clock gate's enable) | release-r3 |
-| hold at SS and FF | no violation | +4.0 ps at FF in both modes, +16.9 ps at SS (sign-off) | release-r3 |
-| clk_mem insertion delay | at most 350 ps | 349.4 ps routed, at SS | release-r3 |
-| clk_mem skew outside offsets | at most 80 ps | 52.0 ps routed, at SS | release-r3 |
-| scheduled offsets | at most 120 ps, routed within 20 ps of plan | routed: channel commands -106.7/-73.7, SRAMs -60.4/-31.9 and intake -3.1/+0.1 ps against -100/-60, -70/-42 and 0/0 at SS/FF | release-r3 |
-| clock-pin slew | at most 60 ps at TT | 52.3 ps at TT in both modes (sign-off `clocks`); 55.3 ps at SS in the skew report | release-r4, release-r3 |
-| hold buffers | under 10% of cell area | 3.57% after the tree, 4.07% routed | release-r3 |
-| SLVT share | at most 25% | 3.43% routed | release-r3 |
-| static IR drop | 3% per rail | VDD 1.41%, VSS 1.65% (sign-off `ir`) | release-r3 |
-| outline and utilization | 1.5:1, 52%, die at most 41,300 um2 | 1.500:1, 52.43% at the floorplan, 41,224.5 um2, 56.92% routed | release-r3 |
-| placed instances | about 48,000 | 55,702 placed, 64,143 routed (without fill, decap and tap) | release-r3 |
-| detailed routing | no violation | none (sign-off `routing`) | release-r3 |
-| slew, capacitance, fanout | no violation | none (sign-off `electrical`) | release-r3 |
-| scan chains | every flop but the listed exceptions | 16 chains of 814 or 815 flops (13,029 scan flops), ordered by clock leaf, flushed by `make scan-sim` on the routed netlist | release-r3 |
-| DRC, LVS, equivalence, gate simulation, crossings | pass | pass (DRC on 85 of the 425 windows that the command samples) | release-r3 |
+| setup at SS | no violation | +5.1 ps (sign-off) | release-r6 |
+| hold at SS and FF | no violation | +4.0 ps at FF in both modes, +21.1 ps at SS in functional mode (sign-off) | release-r6 |
+| clk_mem insertion delay | at most 350 ps | 340.7 ps routed, at SS | release-r6 |
+| clk_mem skew outside offsets | at most 80 ps | 62.8 ps routed, at SS | release-r6 |
+| scheduled offsets | at most 120 ps, routed within 20 ps of plan | routed: channel commands -96.0/-68.5, SRAMs -52.8/-31.9 and intake 2.2/3.9 ps against -100/-60, -70/-42 and 0/0 at SS/FF | release-r6 |
+| clock-pin slew | at most 60 ps at TT | 45.4 ps at TT (sign-off `clocks`); 48.3 ps at SS in the skew report | release-r6 |
+| hold buffers | under 10% of cell area | 3.78% after the tree, 4.32% routed | release-r6 |
+| SLVT share | at most 25% | 3.37% routed | release-r6 |
+| static IR drop | 3% per rail | VDD 1.40%, VSS 1.81% (sign-off `ir`) | release-r6 |
+| outline and utilization | 1.5:1, 52%, die at most 41,300 um2 | 1.500:1, 52.52% at the floorplan, 41,225 um2, 57.10% routed | release-r6 |
+| placed instances | about 48,000 | 55,911 placed, 64,674 routed (without fill, decap and tap) | release-r6 |
+| detailed routing | no violation | none (sign-off `routing`) | release-r6 |
+| slew, capacitance, fanout | no violation | none (sign-off `electrical`) | release-r6 |
+| scan chains | every flop but the listed exceptions | 16 chains of 814 or 815 flops (13,036 scan flops), ordered by clock leaf, flushed by `make scan-sim` on the routed netlist | release-r6 |
+| DRC, LVS, equivalence, gate simulation, crossings | pass | pass (DRC on 85 of the 425 windows that the command samples) | release-r6 |
 
 ## Releases
 
-The views of the RTL before the V4-1 mend are those of run release-r3's routed database, signed
-off in run release-r4: GDS with
-fill, the LEF abstract, Liberty at SS and FF, the power-aware netlist, SPEF, the SDC of both
-modes, the skew schedule report and the hold-buffer area figure (`doc/integration.rst`, Views).
-`make views` builds them, and none is committed. Release 1.2 was signed off at commit 921f591
-(run release-12, `runs/release-12.rst`); release 2.0's RTL supersedes it, and release 1.1
-(run release-7) before it.
+The views of this commit are those of run release-r6's routed database, signed off in the same
+run: GDS with fill, the LEF abstract, Liberty at SS and FF, the power-aware netlist, SPEF, the SDC
+of both modes, the skew schedule report and the hold-buffer area figure (`doc/integration.rst`,
+Views). `make views` builds them, and none is committed. The RTL before the V4-1 mend (commit
+d0748a7) was signed off in run release-r4 on run release-r3's layout. Release 1.2 was signed off
+at commit 921f591 (run release-12, `runs/release-12.rst`); release 2.0's RTL supersedes it, and
+release 1.1 (run release-7) before it.
 
 Release 1.3 was ECO 1 on release 1.2's routed database: the read retry, with its RTL and
 testbench as patches and its own sign-off configuration. Its scripts, patches and configuration
@@ -186,9 +181,9 @@ command's run) and
 `make sram-checks`, `make check-resets`, `make stream-rate` (the listed stream-rate miss) and
 `make bench-deep` (the bench's `parked_pass` and `parked_drain` runs at 48 entries, which need
 a bench build of their own and are left out of CI for their time).
-Run release-r3 reached the views in 4 hours 45 minutes on this machine, at THREADS=8 with
-ROUTE_THREADS=14 from the route stage on; the sign-off command with the project's checks beside
-it then took 80 minutes (run release-r4). `make signoff` runs outside CI. Its stages are synthesis, floorplan, placement, the
+Run release-r6 ran `make signoff THREADS=8 ROUTE_THREADS=12` from an empty build folder in 5
+hours 20 minutes on this machine: the views after 4 hours 9 minutes, the sign-off command beside
+the project's checks after that. `make signoff` runs outside CI. Its stages are synthesis, floorplan, placement, the
 clock tree (with clock gate copies, the scan chains ordered by clock leaf, and hold repair in
 each mode), routing (with a hold repair on global-route parasitics before the detailed route),
 a clock balance ECO (each clk_mem feed's delay chain set again from the routed arrivals: a late
